@@ -1,0 +1,222 @@
+Hambo-FPC implementation plan
+=============================
+
+Hambo-FPC is the pairwise gravity force cluster of the N-body accelerator.
+It runs a list of sources against a group of V resident targets and sums, for
+every target, the acceleration and potential that the sources exert on it.
+Eight identical force tiles compute one interaction each per cycle.
+The top level holds the list buffers, the feeder that deals sources to the
+tiles, the reduction tree and the accumulators.
+We build it on ASAP7 at 1.0 GHz as a two-level hierarchy: one hardened
+``force_tile``, placed eight times, and the top ``hambo_fpc``.
+
+The ports, the register ring, the pass schedule and the reset behaviour are
+defined in the Hambo-FPC interface specification (doc/interface.rst).
+This document gives the arithmetic, the pipeline, the floorplan, the clocks,
+power and test.
+
+Arithmetic
+----------
+
+Physics
+~~~~~~~
+
+For a target at position t and a source j at position s_j with mass m_j, the
+cluster computes, with the softening length ε set over the ring,
+
+* acceleration a = Σ m_j (s_j − t) / (r² + ε²)^(3/2)
+* potential φ = − Σ m_j / (r² + ε²)^(1/2)
+
+with r² = |s_j − t|².
+Positions are integers in coordinate units.
+Every step below is defined bit for bit, and the reference model (model/)
+follows it exactly.
+Accumulation is in integers, so results do not depend on the order of the
+sources.
+
+Float format
+~~~~~~~~~~~~
+
+The mass and the softening arrive as a 20-bit float:
+
+===========  =========================================
+bits         field
+===========  =========================================
+19           sign
+18:11        biased exponent e (bias 127)
+10:0         stored significand f
+===========  =========================================
+
+The value is (−1)^sign · 2^(e−127) · (1 + f/2048).
+A biased exponent of 0 means zero, whatever the sign and significand.
+There are no infinities, NaNs or subnormals.
+
+Inside the tile a float is held as a zero flag, a sign, a 12-bit significand
+M (2048 ≤ M ≤ 4095, hidden one included) and an unbiased exponent E in 11-bit
+two's complement, with value (−1)^sign · M · 2^(E−11).
+The input ranges bound every intermediate exponent to −460 ≤ E ≤ 470, so the
+11-bit exponent never overflows and no intermediate is flushed.
+
+Rounding
+~~~~~~~~
+
+RNE12(X) rounds a positive integer X of bit length b to 12 significant bits.
+For b ≤ 12 it is exact (M = X · 2^(12−b)).
+For b > 12 the low b−12 bits are dropped and the kept value is rounded to
+nearest, ties to even.
+If rounding carries to 4096, M becomes 2048 and the exponent grows by one.
+All rounding in the tile is RNE12, except where a step says it truncates.
+
+Steps of one interaction
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+1. Differences.
+   dx = s.x − t.x, and likewise dy and dz, as exact 33-bit two's-complement
+   values.
+   Coordinates do not wrap, so a source and a target at opposite ends of the
+   32-bit range give a 33-bit difference.
+
+2. Conversion to float.
+   A zero difference is the zero float.
+   Otherwise the sign is that of the difference, b is the bit length of its
+   magnitude (1 to 33), M = RNE12(|d|) and E = b − 1, plus one if rounding
+   carried.
+
+3. Float product FMUL(a, b), used by every multiply below.
+   If either operand is zero the product is zero.
+   Otherwise P = Ma · Mb (24 bits), the sign is the exclusive OR of the signs,
+   M = RNE12(P) and E = Ea + Eb + (1 if P ≥ 2^23 else 0), plus one if rounding
+   carried.
+
+4. Squares: qx = FMUL(dx, dx), qy and qz alike.
+
+5. Softened sum S = qx + qy + qz + ε².
+   ε² is the SOFTENING register, converted from the 20-bit format with
+   E = e − 127.
+   If all four terms are zero, S is zero.
+   Otherwise Emax is the largest exponent of the non-zero terms, and each
+   non-zero term is aligned with four guard bits and truncated:
+   A_i = floor(M_i · 2^4 / 2^(Emax − E_i)), which is zero for a shift of 16 or
+   more.
+   The sum T = Σ A_i has at most 18 bits and at least 16.
+   M = RNE12(T) and E = Emax + (bit length of T − 16), plus one if rounding
+   carried.
+
+6. Inverse square root y = 1/√S, by a seed table and one Newton step.
+   If S is zero, the interaction's four terms are zero (a source at the
+   target's own position with no softening).
+   Let p = E mod 2 (0 or 1).
+   The table is indexed by {p, M[10:5]} (128 entries).
+   Entry (p, j) holds Y0 = round(4096 / √u_mid), with
+   u_mid = (1 + (j + 0.5)/64) · 2^p, rounded to nearest (no entry is a tie).
+   Then, in integers:
+
+   * Q = Y0²
+   * R = M · Q
+   * Tn = floor(R / 2^(19 − p))
+   * H = 3 · 2^16 − Tn
+   * Y1 = Y0 · H
+
+   y is then M_y = RNE12(Y1), with E_y = (bit length of Y1) − 30 − (E − p)/2,
+   plus one if rounding carried, and a positive sign.
+   The table generator is model/seed_table.py, and the RTL's table is written
+   by it.
+
+7. Products, three levels deep:
+
+   * y2 = FMUL(y, y) and my = FMUL(m, y), where m is the source mass
+   * w = FMUL(my, y2)
+   * fx = FMUL(w, dx), fy = FMUL(w, dy), fz = FMUL(w, dz), and the potential
+     term u = my with its sign inverted (zero stays zero)
+
+8. Conversion to 40-bit fixed point.
+   The accelerations use the signed 8-bit scale SCALE.ACC and the potential
+   uses SCALE.POT.
+   For a float with exponent E and scale c, let k = E − 11 + c.
+   The magnitude is M · 2^k rounded to an integer, to nearest with ties to
+   even, and saturated to 2^39 − 1.
+   The sign is then applied, so the term lies in [−(2^39 − 1), 2^39 − 1].
+   A zero float gives 0.
+
+A tile whose interaction is not valid (no source in its slot, or an empty
+target slot) outputs zeros.
+
+Accumulation
+~~~~~~~~~~~~
+
+Each target has four accumulators of 49 bits, one guard bit above the 48 of
+the result.
+The eight tiles' terms are summed by the adder tree, and each cycle's sum is
+added into the accumulators of the target that was broadcast.
+The first round of a pass loads instead of adding.
+A list of at most 512 sources sums to at most 512 · (2^39 − 1) < 2^48 in
+magnitude, so the 49-bit sum is exact.
+At the end of the pass each sum is saturated to the 48-bit range
+[−2^47, 2^47 − 1]; a saturated component sets its sticky overflow flag, which
+the ring reads in STATUS.
+
+Pipeline and latency
+--------------------
+
+Cycle 0 is the cycle in which the first source read of a pass's final round is
+presented to the source SRAMs.
+The first result of that pass is on the east port, with ``res_valid`` high, in
+cycle 40 (``PASS_LATENCY``), on every pass and for every V.
+
+=========================================================  ==================
+step                                                        cycle
+=========================================================  ==================
+reads of the final round, two sources a cycle              0 to 3
+SRAM output captured, two transport stages                 2 to 7
+last pair in the tiles' next-source registers              8
+round starts, target 0 and the new sources at tile ports   9
+tile pipeline, 24 stages                                   9 to 33
+column adder (north and south tile of a column)            34
+tree level two (columns 0+1 and 2+3)                       35
+tree level three, at the east end                          36
+transport to the accumulators                              37
+accumulator add                                            38
+result register with saturation                            39
+east output register, ``res_valid`` high                   40
+=========================================================  ==================
+
+The bound is 48 cycles, so 8 cycles are left for stages that closure may add.
+Any stage added later is entered in this table and in ``PASS_LATENCY``.
+
+Tile pipeline
+~~~~~~~~~~~~~
+
+The tile latency is 24 cycles: the operands on the tile's input ports in
+cycle c give terms on its output ports in cycle c + 24.
+Every port of the tile is registered inside it, and the top registers the
+other side.
+
+======  ==========================================================
+stage   work
+======  ==========================================================
+1       input registers (source held, target every cycle)
+2       differences
+3–4     conversion to float (leading one, shift, round)
+5–6     squares
+7–9     softened sum (SOFTENING is used here)
+10–15   seed table and Newton step
+16–21   products, two stages a multiply level
+22–23   conversion to fixed point (SCALE is used here)
+24      output registers
+======  ==========================================================
+
+Clock gating follows the valid bit that travels with each stage's data.
+The valid bits themselves are never gated.
+
+Configuration at pass boundaries
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first target of a pass carries a pass-start strobe into the tiles.
+Each configuration register in the tile loads from the tile's configuration
+ports when the strobe reaches the stage that uses it, so a pass never mixes
+two configurations.
+The top keeps its configuration ports stable from the strobe's entry until it
+has passed the last configuration stage.
+When a new configuration has arrived from the ring, the feeder holds the next
+pass back until no earlier strobe is still in the tile pipeline, changes the
+staged values, and then starts it.
