@@ -1,0 +1,16 @@
+{
+  "top": "force_tile",
+  "files": ["rtl/hambo_pkg.sv", "rtl/clock_gate.sv", "rtl/force_seed_table.sv", "rtl/force_tile.sv"],
+  "inc": [],
+  "clocks": [{"port": "clk", "period_ns": 1.0, "target_ns": 1.0}],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "bench": {"top": "force_tile_tb", "files": ["tb/force_tile_tb.sv"], "inc": [], "data": ["tests/cases/tile"], "seconds": 20,
+            "plusargs": ["+test=random"]},
+  "spec": "doc/interface.rst",
+  "model": "model/hambo_model.py",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {"config": "flow/force_tile/config.tcl", "sdc": ["constraints/force_tile.sdc"]},
+  "goal": {"figure": "bench_interactions_per_cycle", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
