@@ -1,0 +1,281 @@
+import math
+
+import pytest
+
+from hambo_model import (
+    Config, Fp, RESULT_MAX, RESULT_MIN, Source, TERM_MAX, Target, decode_float20,
+    decode_result_word, encode_float20, exponent_range, fmul, int_to_fp, interaction,
+    inverse_sqrt, pair_passes, predict_schedule, result_word, rne12, run_cluster,
+    softened_sum, source_word, target_word, to_fixed,
+)
+from seed_table import seed, table
+
+ONE = encode_float20(0, 127, 0)
+MINUS_ONE = encode_float20(1, 127, 0)
+ORIGIN = Target(0, 0, 0)
+
+
+# SEED TABLE
+
+def test_seed_table_matches_formula():
+    for index, value in enumerate(table()):
+        parity = index >> 6
+        column = index & 63
+        middle = (1 + (column + 0.5) / 64) * 2 ** parity
+        assert value == round(4096 / math.sqrt(middle))
+        assert 2048 <= value <= 4095
+
+
+# ROUNDING
+
+def test_rne12_exact_below_13_bits():
+    assert rne12(1) == (2048, 1)
+    assert rne12(3) == (3072, 2)
+    assert rne12(4095) == (4095, 12)
+
+
+def test_rne12_ties_to_even():
+    # 4097 keeps 2048 with a dropped half, 2048 is even so it stays
+    assert rne12(4097) == (2048, 13)
+    # 4099 keeps 2049 with a dropped half, 2049 is odd so it rounds up
+    assert rne12(4099) == (2050, 13)
+    assert rne12(4101) == (2050, 13)
+    assert rne12(4103) == (2052, 13)
+
+
+def test_rne12_carry():
+    # 8191 keeps 4095 plus a half, rounds to 4096 and carries
+    assert rne12(8191) == (2048, 14)
+    assert int_to_fp(8191) == Fp(0, 2048, 13)
+
+
+def test_difference_conversion_ties():
+    assert int_to_fp(4097) == Fp(0, 2048, 12)
+    assert int_to_fp(-4099) == Fp(1, 2050, 12)
+    assert int_to_fp(0) is None
+
+
+def test_fixed_point_ties():
+    # power -1 halves the significand, 2049 / 2 = 1024.5 goes to 1024
+    assert to_fixed(Fp(0, 2049, 10), 0) == 1024
+    # 2051 / 2 = 1025.5 goes to 1026
+    assert to_fixed(Fp(0, 2051, 10), 0) == 1026
+    assert to_fixed(Fp(1, 2051, 10), 0) == -1026
+    # power -12, 2048 / 4096 is a tie at 0.5 that goes to 0
+    assert to_fixed(Fp(0, 2048, -1), 0) == 0
+    assert to_fixed(Fp(0, 2049, -1), 0) == 1
+
+
+# FLOAT FORMAT
+
+def test_float20_decode():
+    assert decode_float20(ONE) == Fp(0, 2048, 0)
+    assert decode_float20(encode_float20(1, 130, 1024)) == Fp(1, 3072, 3)
+    assert decode_float20(encode_float20(0, 255, 2047)) == Fp(0, 4095, 128)
+    assert decode_float20(encode_float20(0, 1, 0)) == Fp(0, 2048, -126)
+
+
+def test_subnormal_input_flushes_to_zero():
+    # a biased exponent of 0 is zero whatever the significand and sign
+    assert decode_float20(encode_float20(0, 0, 1)) is None
+    assert decode_float20(encode_float20(1, 0, 2047)) is None
+
+    # a subnormal mass gives a valid interaction with zero terms
+    terms = interaction(Source(4, 0, 0, encode_float20(0, 0, 5)), ORIGIN, Config(0, 20, 20))
+    assert terms == (True, 0, 0, 0, 0)
+
+    # a subnormal softening counts as no softening
+    plain = interaction(Source(3, 4, 0, ONE), ORIGIN, Config(0, 20, 20))
+    flushed = interaction(Source(3, 4, 0, ONE), ORIGIN, Config(encode_float20(0, 0, 99), 20, 20))
+    assert plain == flushed
+
+
+# HAND-WORKED INTERACTIONS
+
+def test_distance_four_unit_mass():
+    """Source at (4, 0, 0), target at the origin, m = 1, no softening.
+
+    dx = 4 is M 2048, E 2. qx = 2048 * 2048 = 2^22, below 2^23, so M 2048, E 4 (16).
+    S = 16 has p 0 and M[10:5] = 0, so Y0 = round(4096 / sqrt(1 + 0.5/64)) = 4080.
+    Q = 16646400, Tn = 2048 * Q / 2^19 = 65025, H = 196608 - 65025 = 131583,
+    Y1 = 4080 * 131583 = 536858640 (29 bits), which rounds to 4096 and carries,
+    so y = M 2048, E 30 - 30 - 2 = -2, exactly 1/4.
+    y2 = 1/16, my = 1/4, w = 1/64, fx = 4/64 = 1/16, u = -1/4.
+    SCALE.ACC 20 gives ax = 2^16, SCALE.POT 20 gives pot = -2^18.
+    """
+    assert softened_sum([Fp(0, 2048, 4), None, None, None]) == Fp(0, 2048, 4)
+    assert seed(0, 0) == 4080
+    assert inverse_sqrt(Fp(0, 2048, 4)) == Fp(0, 2048, -2)
+    terms = interaction(Source(4, 0, 0, ONE), ORIGIN, Config(0, 20, 20))
+    assert terms == (True, 1 << 16, 0, 0, -(1 << 18))
+
+
+def test_distance_four_signs():
+    # the term points from the target to the source and scales with the mass
+    terms = interaction(Source(0, -4, 0, ONE), ORIGIN, Config(0, 20, 20))
+    assert terms == (True, 0, -(1 << 16), 0, -(1 << 18))
+    terms = interaction(Source(0, 0, 4, MINUS_ONE), ORIGIN, Config(0, 20, 20))
+    assert terms == (True, 0, 0, -(1 << 16), 1 << 18)
+
+    # moving both by the same offset changes nothing
+    shifted = interaction(Source(1004, -7, 3, ONE), Target(1000, -7, 3), Config(0, 20, 20))
+    assert shifted == (True, 1 << 16, 0, 0, -(1 << 18))
+
+
+def test_three_four_five():
+    """Source at (3, 4, 0), m = 1, no softening.
+
+    dx = 3 is M 3072, E 1 and dy = 4 is M 2048, E 2.
+    qx: 3072^2 = 9 * 2^20, at least 2^23, so M 2304, E 3 (9).
+    qy: 2^22, so M 2048, E 4 (16).
+    Aligned to E 4: 2048 * 16 + (2304 * 16 >> 1) = 32768 + 18432 = 51200,
+    16 bits, so S = M 3200, E 4 (25).
+    The terms are then within the 12-bit rounding of 3/125, 4/125 and -1/5.
+    """
+    assert int_to_fp(3) == Fp(0, 3072, 1)
+    assert fmul(Fp(0, 3072, 1), Fp(0, 3072, 1)) == Fp(0, 2304, 3)
+    assert softened_sum([Fp(0, 2304, 3), Fp(0, 2048, 4), None, None]) == Fp(0, 3200, 4)
+
+    terms = interaction(Source(3, 4, 0, ONE), ORIGIN, Config(0, 30, 30))
+    assert terms.valid
+    assert terms.ax == pytest.approx(3 / 125 * 2 ** 30, rel=2e-3)
+    assert terms.ay == pytest.approx(4 / 125 * 2 ** 30, rel=2e-3)
+    assert terms.az == 0
+    assert terms.pot == pytest.approx(-1 / 5 * 2 ** 30, rel=2e-3)
+
+
+def test_softening_only():
+    """Zero distance with softening 4 (e 129): S = 4, y = 1/2, no force.
+
+    S has p 0, so it is the same table entry as 16 and y is exactly 1/2.
+    The potential is -m / 2, so SCALE.POT 10 gives -512.
+    """
+    softening = encode_float20(0, 129, 0)
+    terms = interaction(Source(5, 6, 7, ONE), Target(5, 6, 7), Config(softening, 10, 10))
+    assert terms == (True, 0, 0, 0, -512)
+
+
+def test_zero_distance_without_softening():
+    terms = interaction(Source(-9, 9, 123, ONE), Target(-9, 9, 123), Config(0, 127, 127))
+    assert terms == (True, 0, 0, 0, 0)
+
+
+def test_invalid_slots():
+    assert interaction(None, ORIGIN, Config()) == (False, 0, 0, 0, 0)
+    assert interaction(Source(1, 2, 3, ONE), None, Config()) == (False, 0, 0, 0, 0)
+
+
+def test_33_bit_differences():
+    """x of 2^31 - 1 against -2^31 is dx = 2^32 - 1, which rounds to 2^32.
+
+    S = 2^64 (M 2048, E 64), the entry of 16 again, so y = 2^-32 exactly.
+    ax = m / dx^2 = 2^-64, so SCALE.ACC 100 gives 2^36.
+    pot = -2^-32, so SCALE.POT 60 gives -2^28.
+    """
+    assert int_to_fp(2 ** 32 - 1) == Fp(0, 2048, 32)
+    top = 2 ** 31 - 1
+    bottom = -2 ** 31
+    config = Config(0, 100, 60)
+    assert interaction(Source(top, 0, 0, ONE), Target(bottom, 0, 0), config) == (True, 1 << 36, 0, 0, -(1 << 28))
+    assert interaction(Source(0, bottom, 0, ONE), Target(0, top, 0), config) == (True, 0, -(1 << 36), 0, -(1 << 28))
+
+
+def test_term_saturation():
+    huge = encode_float20(0, 255, 2047)
+    terms = interaction(Source(4, -4, 0, huge), ORIGIN, Config(0, 0, 0))
+    assert terms == (True, TERM_MAX, -TERM_MAX, 0, -TERM_MAX)
+    terms = interaction(Source(4, -4, 0, huge | (1 << 19)), ORIGIN, Config(0, 0, 0))
+    assert terms == (True, -TERM_MAX, TERM_MAX, 0, TERM_MAX)
+
+    # scale 2^27 keeps the distance-four term 2^-4 * 2^27 below 2^39
+    assert interaction(Source(4, 0, 0, ONE), ORIGIN, Config(0, 27, 0)).ax == 1 << 23
+
+
+# CLUSTER
+
+def sources_at(position, mass, count):
+    words = [source_word(Source(*position, mass)) for _ in range(count)]
+    words[-1] |= 1 << 127
+    return words
+
+
+def test_sum_saturation_and_overflow_flags():
+    huge = encode_float20(0, 255, 2047)
+    target = target_word(Target(0, 0, 0, tag=0x1234), end=True, last=True)
+
+    # 256 saturated terms sum to 2^47 - 256, inside the 48-bit range
+    run = run_cluster(sources_at((4, 4, -4), huge, 256), [target], Config(0, 0, 0))
+    assert decode_result_word(run.results[0]) == (0x1234, 256 * TERM_MAX, 256 * TERM_MAX, -256 * TERM_MAX, -256 * TERM_MAX)
+    assert run.overflow == 0
+
+    # 512 of them pass 2^47, so each sum saturates and sets its flag
+    run = run_cluster(sources_at((4, 4, -4), huge, 512), [target], Config(0, 0, 0))
+    assert decode_result_word(run.results[0]) == (0x1234, RESULT_MAX, RESULT_MAX, RESULT_MIN, RESULT_MIN)
+    assert run.overflow == 0b1111
+
+    # only the potential overflows when the source sits beside the target on x
+    run = run_cluster(sources_at((0, 0, 0), huge, 512), [target], Config(encode_float20(0, 127, 0), 0, 0))
+    tag, ax, ay, az, pot = decode_result_word(run.results[0])
+    assert (ax, ay, az, pot) == (0, 0, 0, RESULT_MIN)
+    assert run.overflow == 0b1000
+
+
+def test_list_and_group_boundaries():
+    # a list of 512 ends without its flag, a group ends at the V-th target
+    sources = [source_word(Source(index, 0, 0, ONE)) for index in range(515)]
+    sources[-1] |= 1 << 127
+    targets = [target_word(Target(0, 0, 0, tag)) for tag in range(4)]
+    targets += [target_word(Target(0, 0, 0, 4), end=True, last=True)]
+    targets += [target_word(Target(0, 0, 0, 5), end=True, last=True)]
+    passes, lists, groups = pair_passes(sources, targets, targets=4)
+    assert [len(words) for _, words in lists] == [512, 3]
+    assert [len(group.words) for group in groups] == [4, 1, 1]
+    assert [(item.list_index, item.targets) for item in passes] == [(0, 4), (0, 1), (1, 1)]
+
+
+def test_results_in_order_with_tags():
+    sources = sources_at((4, 0, 0), ONE, 3)
+    targets = [
+        target_word(Target(0, 0, 0, 7)),
+        target_word(Target(8, 0, 0, 9), end=True, last=True),
+    ]
+    run = run_cluster(sources, targets, Config(0, 20, 20))
+    assert run.pass_sizes == [2]
+    assert decode_result_word(run.results[0]) == (7, 3 << 16, 0, 0, -3 << 18)
+    assert decode_result_word(run.results[1]) == (9, -3 << 16, 0, 0, -3 << 18)
+    assert run.results[1] == result_word(9, -3 << 16, 0, 0, -3 << 18)
+
+
+def test_reserved_bits_ignored():
+    plain = run_cluster(sources_at((4, 0, 0), ONE, 1), [target_word(Target(0, 0, 0, 1), end=True, last=True)], Config(0, 20, 20))
+    noisy_source = source_word(Source(4, 0, 0, ONE), end=True, reserved=0x7FF)
+    noisy_target = target_word(Target(0, 0, 0, 1), end=True, last=True, reserved=0x3FFF)
+    noisy = run_cluster([noisy_source], [noisy_target], Config(0, 20, 20))
+    assert plain.results == noisy.results
+
+
+# PASS SCHEDULE
+
+def test_schedule_prediction():
+    sources = sources_at((4, 0, 0), ONE, 9)          # two rounds
+    targets = [target_word(Target(0, 0, 0, 1), end=True)]
+    targets += [target_word(Target(0, 0, 0, 2), end=True, last=True)]
+    source_cycles = list(range(10, 19))
+    target_cycles = [5, 30]
+    first, second = predict_schedule(sources, targets, source_cycles, target_cycles, targets=8)
+    assert first.start == 21 and first.first_result == 21 + 8 + 40
+    assert second.start == 37 and second.first_result == 37 + 8 + 40
+
+
+# EXPONENT RANGE
+
+def test_exponent_extremes_stay_in_11_bits():
+    masses = [encode_float20(0, 1, 0), encode_float20(1, 255, 2047)]
+    softenings = [0, encode_float20(0, 1, 0), encode_float20(0, 255, 2047)]
+    positions = [(0, 0, 0), (1, 0, 0), (2 ** 31 - 1, 2 ** 31 - 1, 2 ** 31 - 1)]
+    for mass in masses:
+        for softening in softenings:
+            for position in positions:
+                interaction(Source(*position, mass), Target(-2 ** 31, -2 ** 31, -2 ** 31), Config(softening, 0, 0))
+                interaction(Source(*position, mass), ORIGIN, Config(softening, 0, 0))
+    assert -460 <= exponent_range.low and exponent_range.high <= 470
