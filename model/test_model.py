@@ -1,4 +1,8 @@
+import filecmp
 import math
+import pathlib
+import subprocess
+import sys
 
 import pytest
 
@@ -279,3 +283,15 @@ def test_exponent_extremes_stay_in_11_bits():
                 interaction(Source(*position, mass), Target(-2 ** 31, -2 ** 31, -2 ** 31), Config(softening, 0, 0))
                 interaction(Source(*position, mass), ORIGIN, Config(softening, 0, 0))
     assert -460 <= exponent_range.low and exponent_range.high <= 470
+
+
+# COMMITTED VECTORS
+
+def test_committed_vectors_reproduce(tmp_path):
+    model = pathlib.Path(__file__).resolve().parent
+    committed = model.parent / "tests" / "cases"
+    subprocess.run([sys.executable, str(model / "gen_vectors.py"), "--output", str(tmp_path)], check=True)
+    generated = sorted(path.relative_to(tmp_path) for path in tmp_path.rglob("*.*"))
+    assert generated
+    for path in generated:
+        assert filecmp.cmp(tmp_path / path, committed / path, shallow=False), path
