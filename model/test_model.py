@@ -1,6 +1,7 @@
 import filecmp
 import math
 import pathlib
+import random
 import subprocess
 import sys
 
@@ -193,6 +194,26 @@ def test_term_saturation():
 
     # scale 2^27 keeps the distance-four term 2^-4 * 2^27 below 2^39
     assert interaction(Source(4, 0, 0, ONE), ORIGIN, Config(0, 27, 0)).ax == 1 << 23
+
+
+def test_close_to_physics():
+    """The 12-bit arithmetic stays within a few parts in a thousand of the real values."""
+    rnd = random.Random(3)
+    for _ in range(500):
+        reach = rnd.randint(4, 30)
+        source = Source(*[rnd.randint(-(1 << reach), 1 << reach) for _ in range(3)],
+                        encode_float20(rnd.getrandbits(1), rnd.randint(120, 134), rnd.getrandbits(11)))
+        softening = encode_float20(0, 127 + 2 * reach - rnd.randint(2, 12), rnd.getrandbits(11))
+        config = Config(softening, 2 * reach + 20, reach + 20)
+        terms = interaction(source, ORIGIN, config)
+
+        mass = (-1) ** (source.mass >> 19) * 2.0 ** (((source.mass >> 11) & 255) - 127) * (1 + (source.mass & 2047) / 2048)
+        square = source.x ** 2 + source.y ** 2 + source.z ** 2 + 2.0 ** (((softening >> 11) & 255) - 127) * (1 + (softening & 2047) / 2048)
+        expected = [mass * coordinate / square ** 1.5 * 2.0 ** config.scale_acc for coordinate in (source.x, source.y, source.z)]
+        expected.append(-mass / square ** 0.5 * 2.0 ** config.scale_pot)
+        for value, reference in zip(terms[1:], expected):
+            if 2 ** 12 < abs(reference) < 2 ** 38:
+                assert value == pytest.approx(reference, rel=4e-3)
 
 
 # CLUSTER
