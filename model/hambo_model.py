@@ -71,14 +71,6 @@ def make_fp(sign, mantissa, exponent):
     return Fp(sign, mantissa, exponent)
 
 
-def fp_value(number):
-    """Exact value as a (numerator, power of two) pair, for tests."""
-    if number is None:
-        return 0, 0
-    signed = -number.mantissa if number.sign else number.mantissa
-    return signed, number.exponent - 11
-
-
 def round_shift(value, shift):
     """value / 2^shift rounded to nearest, ties to even, for value >= 0."""
     if shift <= 0:
@@ -233,7 +225,7 @@ INVALID_TERMS = Terms(False, 0, 0, 0, 0)
 
 
 def interaction(source, target, config):
-    """Terms of one source on one target; None for either gives invalid terms."""
+    """Terms of one source on one target, invalid if either is None."""
     if source is None or target is None:
         return INVALID_TERMS
 
@@ -356,7 +348,7 @@ class Pass:
 
 
 def split_lists(source_words):
-    """Complete lists as (first index, words); an unfinished tail is dropped."""
+    """Complete lists as (first index, words), without an unfinished tail."""
     lists = []
     current = []
     first = 0

@@ -31,6 +31,15 @@ def test_seed_table_matches_formula():
         assert 2048 <= value <= 4095
 
 
+def test_newton_step_over_every_significand():
+    """Every significand and parity gives y within 12-bit rounding of 1/sqrt(S)."""
+    for exponent in (-2, -1, 0, 1):
+        for mantissa in range(2048, 4096):
+            y = inverse_sqrt(Fp(0, mantissa, exponent))
+            exact = (mantissa * 2.0 ** (exponent - 11)) ** -0.5
+            assert y.mantissa * 2.0 ** (y.exponent - 11) == pytest.approx(exact, rel=5e-4)
+
+
 # ROUNDING
 
 def test_rne12_exact_below_13_bits():
