@@ -246,6 +246,28 @@ def tile_random(cycles=3000, seed=7):
     return bench
 
 
+def tile_config(passes=20, seed=41):
+    """Back-to-back passes, each under a new configuration, with a valid interaction every cycle."""
+    rnd = random.Random(seed)
+    bench = TileBench()
+    reach = 12
+    for _ in range(passes):
+        config = Config(encode_float20(0, 127 + 2 * reach + rnd.randint(-6, 2), rnd.getrandbits(11)),
+                        2 * reach + rnd.randint(10, 30), reach + rnd.randint(10, 30))
+        for cycle in range(CONFIG_HOLD):
+            stimulus = idle_stimulus(config)
+            if cycle % 8 == 0:
+                position = tuple(rnd.randint(-(1 << reach), 1 << reach) for _ in range(3))
+                stimulus.update(src_load=1, src_valid=1, src_mass=random_mass(rnd, spread=2))
+                stimulus.update(src_x=position[0], src_y=position[1], src_z=position[2])
+            target = tuple(rnd.randint(-(1 << reach), 1 << reach) for _ in range(3))
+            stimulus.update(tgt_valid=1, tgt_x=target[0], tgt_y=target[1], tgt_z=target[2])
+            stimulus["pass_start"] = int(cycle == 0)
+            bench.cycle(stimulus)
+    bench.drain()
+    return bench
+
+
 # TOP CASES
 
 def build_streams(rnd, lists, targets_per_group, flag_full_list=True, flag_full_group=1.0, reserved=False):
@@ -463,7 +485,7 @@ def main():
     output = arguments.output
     summary = []
 
-    for name, bench in (("basic", tile_basic()), ("random", tile_random())):
+    for name, bench in (("basic", tile_basic()), ("config", tile_config()), ("random", tile_random())):
         write_tile_set(output / "tile", name, bench)
         valid = [line for line in bench.lines if (int(line, 16) >> 252) & 1]
         summary.append((f"tile/{name}", len(bench.lines), len(valid)))
