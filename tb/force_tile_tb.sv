@@ -1,0 +1,296 @@
+// Self-checking testbench of the force tile against the reference model's vectors.
+`timescale 1ns / 1ps
+
+module force_tile_tb;
+
+  import hambo_pkg::*;
+
+  localparam int MAX_LINES    = 16384;
+  localparam int LINE_BITS    = 413;
+  localparam int RESET_CYCLES = 4;     // shortest legal rst_n
+  localparam int CLEAR_CYCLES = 2;     // valid bits clear this long after rst_n falls
+  localparam int WATCHDOG     = 200000;
+
+  // VECTOR LINE FIELDS
+  localparam int F_SRC_LOAD  = 0;
+  localparam int F_SRC_VALID = 1;
+  localparam int F_SRC_X     = 2;
+  localparam int F_SRC_Y     = 34;
+  localparam int F_SRC_Z     = 66;
+  localparam int F_SRC_MASS  = 98;
+  localparam int F_TGT_VALID = 118;
+  localparam int F_TGT_X     = 119;
+  localparam int F_TGT_Y     = 151;
+  localparam int F_TGT_Z     = 183;
+  localparam int F_START     = 215;
+  localparam int F_SOFTENING = 216;
+  localparam int F_SCALE_ACC = 236;
+  localparam int F_SCALE_POT = 244;
+  localparam int F_VALID     = 252;
+  localparam int F_AX        = 253;
+  localparam int F_AY        = 293;
+  localparam int F_AZ        = 333;
+  localparam int F_POT       = 373;
+
+  // PORTS
+  logic                      clk;
+  logic                      rst_n;
+  logic                      src_load;
+  logic                      src_valid;
+  logic [COORD_BITS-1:0]     src_x;
+  logic [COORD_BITS-1:0]     src_y;
+  logic [COORD_BITS-1:0]     src_z;
+  logic [MASS_BITS-1:0]      src_mass;
+  logic                      tgt_valid;
+  logic [COORD_BITS-1:0]     tgt_x;
+  logic [COORD_BITS-1:0]     tgt_y;
+  logic [COORD_BITS-1:0]     tgt_z;
+  logic                      pass_start;
+  logic [SOFTENING_BITS-1:0] cfg_softening;
+  logic [SCALE_BITS-1:0]     cfg_scale_acc;
+  logic [SCALE_BITS-1:0]     cfg_scale_pot;
+  logic                      term_valid;
+  logic [TERM_BITS-1:0]      term_ax;
+  logic [TERM_BITS-1:0]      term_ay;
+  logic [TERM_BITS-1:0]      term_az;
+  logic [TERM_BITS-1:0]      term_pot;
+  logic                      scan_en;
+  logic [TILE_SCAN_CHAINS-1:0] scan_in;
+  logic [TILE_SCAN_CHAINS-1:0] scan_out;
+
+  force_tile dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .src_load      (src_load),
+    .src_valid     (src_valid),
+    .src_x         (src_x),
+    .src_y         (src_y),
+    .src_z         (src_z),
+    .src_mass      (src_mass),
+    .tgt_valid     (tgt_valid),
+    .tgt_x         (tgt_x),
+    .tgt_y         (tgt_y),
+    .tgt_z         (tgt_z),
+    .pass_start    (pass_start),
+    .cfg_softening (cfg_softening),
+    .cfg_scale_acc (cfg_scale_acc),
+    .cfg_scale_pot (cfg_scale_pot),
+    .term_valid    (term_valid),
+    .term_ax       (term_ax),
+    .term_ay       (term_ay),
+    .term_az       (term_az),
+    .term_pot      (term_pot),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // VECTORS
+  logic [LINE_BITS-1:0] lines [MAX_LINES];
+  logic [31:0]          count_word [1];
+  int                   line_count;
+  string                test_name;
+  string                case_folder;
+  int                   reset_at;
+
+  // CLOCK
+  real period_ns;
+
+  initial begin
+    period_ns = 1.0;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    clk = 1'b0;
+    forever begin
+      #(period_ns / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  // RUN STATE
+  int  cycle;         // cycles since time zero, counted at each rising edge
+  int  stream_start;  // cycle in which line 0 is on the ports
+  int  reset_start;   // first cycle of the mid-stream reset
+  int  reset_end;     // first cycle after it
+  bit  mid_reset_done;
+  int  errors;
+  int  checked_valid;
+  bit  finished;
+
+  function automatic logic [LINE_BITS-1:0] line_at(input int index);
+    if (index < 0 || index >= line_count)
+      return '0;
+    return lines[index];
+  endfunction
+
+  // Some simulators stop at the first $error, so the verdict line goes out before it.
+  task automatic fail(input string reason);
+    errors++;
+    $display("BENCH FAIL cycle %0d: %s", cycle, reason);
+    $error("cycle %0d: %s", cycle, reason);
+    if (errors >= 20)
+      $finish;
+  endtask
+
+  // DRIVE
+  // Inputs change on the falling edge, so the tile captures them cleanly on the next rising edge.
+  task automatic drive_line(input logic [LINE_BITS-1:0] line);
+    src_load      = line[F_SRC_LOAD];
+    src_valid     = line[F_SRC_VALID];
+    src_x         = line[F_SRC_X +: COORD_BITS];
+    src_y         = line[F_SRC_Y +: COORD_BITS];
+    src_z         = line[F_SRC_Z +: COORD_BITS];
+    src_mass      = line[F_SRC_MASS +: MASS_BITS];
+    tgt_valid     = line[F_TGT_VALID];
+    tgt_x         = line[F_TGT_X +: COORD_BITS];
+    tgt_y         = line[F_TGT_Y +: COORD_BITS];
+    tgt_z         = line[F_TGT_Z +: COORD_BITS];
+    pass_start    = line[F_START];
+    cfg_softening = line[F_SOFTENING +: SOFTENING_BITS];
+    cfg_scale_acc = line[F_SCALE_ACC +: SCALE_BITS];
+    cfg_scale_pot = line[F_SCALE_POT +: SCALE_BITS];
+  endtask
+
+  always @(negedge clk) begin
+    int index;
+
+    // mid-stream reset at its shortest length
+    if (reset_at >= 0 && !mid_reset_done && cycle == stream_start + reset_at) begin
+      rst_n = 1'b0;
+      reset_start = cycle;
+      reset_end = cycle + RESET_CYCLES;
+    end
+    if (reset_start >= 0 && !mid_reset_done && cycle == reset_end) begin
+      rst_n = 1'b1;
+      mid_reset_done = 1'b1;
+      stream_start = cycle + CLEAR_CYCLES;
+    end
+
+    // lines in reset are driven as they come, so the tile sees valid work that it must drop
+    index = cycle - stream_start;
+    if (reset_start >= 0 && cycle >= reset_end && index < 0)
+      drive_line('0);
+    else if (reset_start >= 0 && cycle >= reset_start && cycle < reset_end)
+      drive_line(line_at(cycle - reset_start + reset_at));
+    else
+      drive_line(line_at(index));
+  end
+
+  // CHECK
+  always @(posedge clk) begin
+    logic [LINE_BITS-1:0] line;
+    logic [TERM_BITS-1:0] zero_term;
+    int index;
+    bit expect_zero;
+    bit either;
+
+    zero_term = '0;
+    index = cycle - stream_start - TILE_LATENCY;
+    line = line_at(index);
+    expect_zero = 1'b0;
+    either = 1'b0;
+
+    // the reset clears the pipeline in two cycles, and no fresh line reaches the outputs before its time
+    if (reset_start >= 0 && cycle >= reset_start) begin
+      if (cycle < reset_start + CLEAR_CYCLES) begin
+        either = 1'b1;
+        line = line_at(cycle - TILE_LATENCY - (reset_start - reset_at));
+      end
+      else if (cycle < reset_end || index < 0) begin
+        expect_zero = 1'b1;
+      end
+    end
+    if (expect_zero)
+      line = '0;
+
+    if (cycle >= CLEAR_CYCLES) begin
+      if (either && term_valid === 1'b0) begin
+        if (term_ax !== zero_term || term_ay !== zero_term || term_az !== zero_term || term_pot !== zero_term)
+          fail("terms not zero while term_valid is low");
+      end
+      else begin
+        if (term_valid !== line[F_VALID])
+          fail($sformatf("line %0d: term_valid %b, expected %b", index, term_valid, line[F_VALID]));
+        if (term_ax !== line[F_AX +: TERM_BITS])
+          fail($sformatf("line %0d: term_ax %h, expected %h", index, term_ax, line[F_AX +: TERM_BITS]));
+        if (term_ay !== line[F_AY +: TERM_BITS])
+          fail($sformatf("line %0d: term_ay %h, expected %h", index, term_ay, line[F_AY +: TERM_BITS]));
+        if (term_az !== line[F_AZ +: TERM_BITS])
+          fail($sformatf("line %0d: term_az %h, expected %h", index, term_az, line[F_AZ +: TERM_BITS]));
+        if (term_pot !== line[F_POT +: TERM_BITS])
+          fail($sformatf("line %0d: term_pot %h, expected %h", index, term_pot, line[F_POT +: TERM_BITS]));
+        if (term_valid === 1'b1)
+          checked_valid++;
+      end
+    end
+
+    if (index == line_count - 1 && (reset_at < 0 || mid_reset_done))
+      finished = 1'b1;
+    cycle++;
+  end
+
+  // WATCHDOG
+  always @(posedge clk) begin
+    if (cycle > WATCHDOG) begin
+      fail("watchdog, the run did not end");
+      $finish;
+    end
+  end
+
+  // MAIN
+  initial begin
+    cycle = 0;
+    errors = 0;
+    checked_valid = 0;
+    finished = 1'b0;
+    mid_reset_done = 1'b0;
+    reset_start = -1;
+    reset_end = -1;
+    count_word[0] = '0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    rst_n = 1'b0;
+    drive_line('0);
+
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "random";
+    if (!$value$plusargs("cases=%s", case_folder))
+      case_folder = "tests/cases/tile";
+    if (!$value$plusargs("reset_at=%d", reset_at))
+      reset_at = -1;
+
+    $readmemh({case_folder, "/", test_name, ".count"}, count_word);
+    line_count = int'(count_word[0]);
+    if (line_count <= TILE_LATENCY || line_count > MAX_LINES || $isunknown(count_word[0])) begin
+      fail($sformatf("no usable vectors in %s/%s", case_folder, test_name));
+      $finish;
+    end
+    $readmemh({case_folder, "/", test_name, ".hex"}, lines, 0, line_count - 1);
+    if ($isunknown(lines[line_count - 1])) begin
+      fail($sformatf("vector file %s/%s.hex is shorter than its count", case_folder, test_name));
+      $finish;
+    end
+    if (reset_at >= line_count) begin
+      fail($sformatf("reset_at %0d lies beyond the vectors", reset_at));
+      $finish;
+    end
+
+    // power-on reset, longer than the shortest so the first check sees a cleared pipeline
+    stream_start = 2 * RESET_CYCLES + CLEAR_CYCLES;
+    repeat (2 * RESET_CYCLES) @(negedge clk);
+    rst_n = 1'b1;
+
+    wait (finished);
+    @(posedge clk);
+    if (checked_valid == 0)
+      fail("no valid term was compared");
+    if (errors == 0) begin
+      $display("force_tile_tb: %0d lines, %0d valid terms compared", line_count, checked_valid);
+      $display("BENCH PASS");
+    end
+    else begin
+      $display("BENCH FAIL %0d mismatches", errors);
+    end
+    $finish;
+  end
+
+endmodule
