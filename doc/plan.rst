@@ -93,6 +93,7 @@ Steps of one interaction
 5. Softened sum S = qx + qy + qz + ε².
    ε² is the SOFTENING register, converted from the 20-bit format with
    E = e − 127.
+   Its sign bit is ignored, because the register holds a square.
    If all four terms are zero, S is zero.
    Otherwise Emax is the largest exponent of the non-zero terms, and each
    non-zero term is aligned with four guard bits and truncated:
