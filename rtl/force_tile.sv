@@ -833,8 +833,10 @@ module force_tile
     );
   end
 
+  // The terms are cleared in the same cycle as the valid bits, so a reset
+  // never leaves a term on the ports beside a low term_valid.
   always_ff @(posedge stage_clk[24]) begin
-    if (valid[TILE_LATENCY-1]) begin
+    if (valid[TILE_LATENCY-1] && reset_n_q) begin
       term_ax <= term_value[0];
       term_ay <= term_value[1];
       term_az <= term_value[2];
