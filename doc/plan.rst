@@ -191,20 +191,41 @@ The tile latency is 24 cycles: the operands on the tile's input ports in
 cycle c give terms on its output ports in cycle c + 24.
 Every port of the tile is registered inside it, and the top registers the
 other side.
+Stage n is the n-th register of the tile with the logic in front of it, so
+the operands of cycle c are held in the stage-n register in cycle c + n.
 
 ======  ==========================================================
 stage   work
 ======  ==========================================================
 1       input registers (source held, target every cycle)
-2       differences
-3–4     conversion to float (leading one, shift, round)
-5–6     squares
-7–9     softened sum (SOFTENING is used here)
-10–15   seed table and Newton step
-16–21   products, two stages a multiply level
-22–23   conversion to fixed point (SCALE is used here)
-24      output registers
+2       differences, as sign and magnitude
+3       leading one and normalization of each difference
+4       rounding of the differences to floats
+5–6     squares (partial products, then sum and RNE12)
+7       squares aligned to the largest of them
+8       softening aligned to the squares (SOFTENING is read here)
+9       sum of the four aligned terms and its normalization
+10      rounding of the sum and the seed table
+11–12   seed square Q
+13–14   R = M · Q, then Tn and H
+15–16   Y1 = Y0 · H, then rounding to y
+17–18   y² and m · y
+19–20   w
+21–22   fx, fy and fz, with the potential term carried beside them
+23      scaled shift to the 40-bit grid and the rounding and
+        saturation decisions (SCALE is read here)
+24      rounding increment, sign and the output registers
 ======  ==========================================================
+
+Every float product takes two stages.
+The first forms two partial products, one for each half of the second
+significand, and the second adds them and rounds.
+The softening register loads when the strobe is in stage 6 and is read by
+stage 8 alone.
+The scale registers load when the strobe is in stage 21 and are read by
+stage 23 alone.
+An interaction ahead of the strobe has then passed the reading stage before
+the register changes.
 
 Clock gating follows the valid bit that travels with each stage's data.
 The valid bits themselves are never gated.
