@@ -1,0 +1,51 @@
+# INPUTS
+set design_name  hambo_fpc
+set results_dir  [expr {[info exists ::env(RESULTS_DIR)] ? $::env(RESULTS_DIR) : "build/hambo_fpc/place"}]
+set netlist      [expr {[info exists ::env(TOP_NETLIST)] ? $::env(TOP_NETLIST) : "build/hambo_fpc/synth/hambo_fpc.v"}]
+set sdc_file     constraints/hambo_fpc.sdc
+set tile_lef     [expr {[info exists ::env(TILE_LEF)] ? $::env(TILE_LEF) : "build/force_tile/abstract/force_tile.lef"}]
+set tile_lib     [expr {[info exists ::env(TILE_LIB)] ? $::env(TILE_LIB) : "build/force_tile/abstract/force_tile_slow.lib"}]
+set sram_master  fakeram_256x128
+set tile_master  force_tile
+# FLOORPLAN
+set spine_rows     75      ;# 20.25 um between the tile rows
+set sram_channel   18.0    ;# rows east of each SRAM column, wide enough for taps
+set tile_channel   10.0    ;# wires and repeaters only
+set east_zone      16.0    ;# accumulators and result registers
+set macro_halo     1.0     ;# row keep-out around SRAMs and tiles
+set sram_halo_y    0.54    ;# rows stop here, beyond the end of the SRAM grid
+set sram_grid_halo_y 0.27
+
+# PINS
+set pin_layer      M6
+set pin_pitch      0.128   ;# every second M6 track
+set pin_depth      0.512
+
+# TAPS
+set tap_distance   25.0    ;# tapcell step; the kit allows 30 um to a tap
+
+# POWER GRID
+set rail_width     0.018
+set m5_width       0.216
+set m5_pitch       5.4
+set m8_width       1.0
+set m8_pitch       8.0     ;# VDD to VDD over the tile rows
+set m8_tile_edge   4.0     ;# first M8 strap from a tile's pin edge
+set m8_spine_width 0.5
+set m8_spine_vdd   7.0     ;# VDD straps this far either side of the spine axis
+set m8_spine_vss   3.5
+set m9_width       2.0
+set m9_pitch       8.0     ;# VDD to VDD, two straps under every 16 um bump
+set bump_pitch     40.0
+set bump_size      16.0
+set cut_pitch_m5_m8 0.078  ;# V6 cut spacing of the kit's deck
+set cut_pitch_m8_m9 0.114
+
+# ROUTING
+set min_signal_layer M2
+set max_signal_layer M7
+set max_supply_layer M9
+
+# PLACEMENT
+set place_density  0.55
+set place_seed     7
