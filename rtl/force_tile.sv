@@ -35,9 +35,9 @@ module force_tile
   // Floats are held as sign, two's complement exponent and a 12-bit significand
   // whose top bit is set, except for a zero float, whose significand is zero.
 
-  // SCAN
-  // Chains are stitched after placement. The sign of the softening is not
-  // used because the register holds a square.
+  // SCAN AND UNUSED INPUTS
+  // Chains are stitched after placement. The sign of the softening is
+  // dropped because the register holds a square.
   logic unused_inputs;
 
   assign unused_inputs = ^{scan_in, cfg_softening[SOFTENING_BITS-1]};
@@ -49,7 +49,7 @@ module force_tile
   logic                  slot_valid_q;
   logic                  interaction_valid;
   logic [TILE_LATENCY:1] valid;
-  logic [SCALE_LOAD:1]   start;
+  logic [SCALE_LOAD:1]   strobe;
 
   always_ff @(posedge clk) begin
     reset_n_q <= rst_n;
@@ -70,10 +70,10 @@ module force_tile
   always_ff @(posedge clk) begin
     if (reset_active) begin
       valid <= '0;
-      start <= '0;
+      strobe <= '0;
     end else begin
       valid <= {valid[TILE_LATENCY-1:1], interaction_valid};
-      start <= {start[SCALE_LOAD-1:1], pass_start};
+      strobe <= {strobe[SCALE_LOAD-1:1], pass_start};
     end
   end
 
@@ -109,14 +109,14 @@ module force_tile
 
   clock_gate u_softening_gate (
     .clk         (clk),
-    .enable      (start[SOFTENING_LOAD]),
+    .enable      (strobe[SOFTENING_LOAD]),
     .test_enable (scan_en),
     .gated_clk   (softening_clk)
   );
 
   clock_gate u_scale_gate (
     .clk         (clk),
-    .enable      (start[SCALE_LOAD]),
+    .enable      (strobe[SCALE_LOAD]),
     .test_enable (scan_en),
     .gated_clk   (scale_clk)
   );
