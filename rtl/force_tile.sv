@@ -35,12 +35,8 @@ module force_tile
   // Floats are held as sign, two's complement exponent and a 12-bit significand
   // whose top bit is set, except for a zero float, whose significand is zero.
 
-  // SCAN AND UNUSED INPUTS
-  // Chains are stitched after placement. The sign of the softening is
-  // dropped because the register holds a square.
-  logic unused_inputs;
-
-  assign unused_inputs = ^{scan_in, cfg_softening[SOFTENING_BITS-1]};
+  // SCAN
+  // Chains are stitched after placement.
   assign scan_out = '0;
 
   // RESET, VALID AND PASS STROBE
@@ -234,21 +230,16 @@ module force_tile
     delta_mantissa_s4 <= delta_mantissa_next;
   end
 
-  force_delay_line #(
-    .WIDTH  (AXES * 19),
-    .STAGES (16)
-  ) u_delta_delay (
-    .stage_clk (stage_clk[20:5]),
-    .value_in  ({delta_sign_s4, delta_exponent_s4, delta_mantissa_s4}),
-    .value_out ({delta_sign_s20, delta_exponent_s20, delta_mantissa_s20})
-  );
-
   // STAGE 5: SQUARES, PARTIAL PRODUCTS
+  // Bit 1 of a square is always zero, so it is not stored. The same holds
+  // for the seed square and the root square below.
   logic [AXES-1:0][17:0] square_low;
   logic [AXES-1:0][17:0] square_high;
-  logic [AXES-1:0][17:0] square_low_s5;
+  logic [AXES-1:0][16:0] square_low_s5;
   logic [AXES-1:0][17:0] square_high_s5;
-  logic [AXES-1:0][6:0]  square_exponent_sum_s5;
+  logic [AXES-1:0]       delta_sign_s5;
+  logic [AXES-1:0][5:0]  delta_exponent_s5;
+  logic [AXES-1:0][11:0] delta_mantissa_s5;
 
   for (genvar axis = 0; axis < AXES; axis++) begin : gen_square_product
     force_split_product #(
@@ -263,12 +254,23 @@ module force_tile
   end
 
   always_ff @(posedge stage_clk[5]) begin
-    square_low_s5 <= square_low;
-    square_high_s5 <= square_high;
     for (int axis = 0; axis < AXES; axis++) begin
-      square_exponent_sum_s5[axis] <= {delta_exponent_s4[axis], 1'b0};
+      square_low_s5[axis] <= {square_low[axis][17:2], square_low[axis][0]};
     end
+    square_high_s5 <= square_high;
+    delta_sign_s5 <= delta_sign_s4;
+    delta_exponent_s5 <= delta_exponent_s4;
+    delta_mantissa_s5 <= delta_mantissa_s4;
   end
+
+  force_delay_line #(
+    .WIDTH  (AXES * 19),
+    .STAGES (15)
+  ) u_delta_delay (
+    .stage_clk (stage_clk[20:6]),
+    .value_in  ({delta_sign_s5, delta_exponent_s5, delta_mantissa_s5}),
+    .value_out ({delta_sign_s20, delta_exponent_s20, delta_mantissa_s20})
+  );
 
   // STAGE 6: SQUARES, ROUNDING
   // A square exponent lies in 0 to 66, so seven unsigned bits hold it.
@@ -281,9 +283,9 @@ module force_tile
     force_product_round #(
       .EXPONENT_BITS (7)
     ) u_round (
-      .low          (square_low_s5[axis]),
+      .low          ({square_low_s5[axis][16:1], 1'b0, square_low_s5[axis][0]}),
       .high         (square_high_s5[axis]),
-      .exponent_sum (square_exponent_sum_s5[axis]),
+      .exponent_sum ({delta_exponent_s5[axis], 1'b0}),
       .mantissa     (square_mantissa[axis]),
       .exponent     (square_exponent[axis])
     );
@@ -335,6 +337,7 @@ module force_tile
   end
 
   // STAGE 8: SOFTENING ALIGNED
+  // The largest exponent lies in -126 to 128, so nine bits carry it on.
   logic                   softening_present;
   logic [11:0]            softening_mantissa;
   logic signed [9:0]      softening_exponent;
@@ -345,9 +348,9 @@ module force_tile
   logic [8:0]             square_shift;
   logic [8:0]             softening_shift;
   logic [3:0][15:0]       addend;
-  logic signed [9:0]      sum_largest;
+  logic signed [8:0]      sum_largest;
   logic [3:0][15:0]       addend_s8;
-  logic signed [9:0]      sum_largest_s8;
+  logic signed [8:0]      sum_largest_s8;
   logic                   sum_present_s8;
 
   assign softening_present = softening_q[18:11] != 8'd0;
@@ -362,7 +365,7 @@ module force_tile
   // The squares move by at most 128 and the softening by at most 192.
   assign square_shift = softening_leads ? gap[8:0] : 9'd0;
   assign softening_shift = softening_leads ? 9'd0 : gap_negated;
-  assign sum_largest = softening_leads ? softening_exponent : largest_wide;
+  assign sum_largest = softening_leads ? softening_exponent[8:0] : largest_wide[8:0];
 
   for (genvar axis = 0; axis < AXES; axis++) begin : gen_softening_align
     assign addend[axis] = square_aligned_s7[axis] >> square_shift;
@@ -380,9 +383,9 @@ module force_tile
   // A present sum has 16 to 18 bits.
   logic [17:0]        sum_total;
   logic [17:0]        sum_normalized;
-  logic signed [10:0] sum_exponent;
+  logic signed [9:0]  sum_exponent;
   logic [13:0]        sum_rounding_s9;
-  logic signed [10:0] sum_exponent_s9;
+  logic signed [9:0]  sum_exponent_s9;
   logic               sum_present_s9;
 
   assign sum_total = {2'd0, addend_s8[0]} + {2'd0, addend_s8[1]} + {2'd0, addend_s8[2]} + {2'd0, addend_s8[3]};
@@ -390,13 +393,13 @@ module force_tile
   always_comb begin
     if (sum_total[17]) begin
       sum_normalized = sum_total;
-      sum_exponent = {sum_largest_s8[9], sum_largest_s8} + 11'sd2;
+      sum_exponent = {sum_largest_s8[8], sum_largest_s8} + 10'sd2;
     end else if (sum_total[16]) begin
       sum_normalized = {sum_total[16:0], 1'b0};
-      sum_exponent = {sum_largest_s8[9], sum_largest_s8} + 11'sd1;
+      sum_exponent = {sum_largest_s8[8], sum_largest_s8} + 10'sd1;
     end else begin
       sum_normalized = {sum_total[15:0], 2'd0};
-      sum_exponent = {sum_largest_s8[9], sum_largest_s8};
+      sum_exponent = {sum_largest_s8[8], sum_largest_s8};
     end
   end
 
@@ -407,14 +410,15 @@ module force_tile
   end
 
   // STAGE 10: SUM ROUNDING AND SEED
+  // Every seed lies in 2052 to 4080, so its top bit is set and not stored.
   logic [11:0]        sum_mantissa;
   logic               sum_carry;
-  logic signed [10:0] sum_exponent_rounded;
+  logic signed [9:0]  sum_exponent_rounded;
   logic [11:0]        seed;
-  logic [11:0]        seed_s10;
+  logic [10:0]        seed_s10;
   logic [11:0]        sum_mantissa_s10;
   logic               parity_s10;
-  logic [9:0]         half_exponent_s15;
+  logic [8:0]         half_exponent_s15;
   logic               sum_present_s15;
 
   force_round12 #(
@@ -425,7 +429,7 @@ module force_tile
     .carry    (sum_carry)
   );
 
-  assign sum_exponent_rounded = sum_exponent_s9 + {10'd0, sum_carry};
+  assign sum_exponent_rounded = sum_exponent_s9 + {9'd0, sum_carry};
 
   force_seed_table u_seed_table (
     .index ({sum_exponent_rounded[0], sum_mantissa[10:5]}),
@@ -433,26 +437,26 @@ module force_tile
   );
 
   always_ff @(posedge stage_clk[10]) begin
-    seed_s10 <= seed;
+    seed_s10 <= seed[10:0];
     sum_mantissa_s10 <= sum_mantissa;
     parity_s10 <= sum_exponent_rounded[0];
   end
 
   force_delay_line #(
-    .WIDTH  (11),
+    .WIDTH  (10),
     .STAGES (6)
   ) u_root_exponent_delay (
     .stage_clk (stage_clk[15:10]),
-    .value_in  ({sum_exponent_rounded[10:1], sum_present_s9}),
+    .value_in  ({sum_exponent_rounded[9:1], sum_present_s9}),
     .value_out ({half_exponent_s15, sum_present_s15})
   );
 
   // STAGE 11: SEED SQUARE, PARTIAL PRODUCTS
   logic [17:0] seed_square_low;
   logic [17:0] seed_square_high;
-  logic [17:0] seed_square_low_s11;
+  logic [16:0] seed_square_low_s11;
   logic [17:0] seed_square_high_s11;
-  logic [11:0] seed_s14;
+  logic [10:0] seed_s14;
   logic [11:0] sum_mantissa_s12;
   logic        parity_s13;
 
@@ -460,19 +464,19 @@ module force_tile
     .A_BITS (12),
     .B_BITS (12)
   ) u_seed_square (
-    .a    (seed_s10),
-    .b    (seed_s10),
+    .a    ({1'b1, seed_s10}),
+    .b    ({1'b1, seed_s10}),
     .low  (seed_square_low),
     .high (seed_square_high)
   );
 
   always_ff @(posedge stage_clk[11]) begin
-    seed_square_low_s11 <= seed_square_low;
+    seed_square_low_s11 <= {seed_square_low[17:2], seed_square_low[0]};
     seed_square_high_s11 <= seed_square_high;
   end
 
   force_delay_line #(
-    .WIDTH  (12),
+    .WIDTH  (11),
     .STAGES (4)
   ) u_seed_delay (
     .stage_clk (stage_clk[14:11]),
@@ -499,41 +503,45 @@ module force_tile
   );
 
   // STAGE 12: SEED SQUARE
-  logic [23:0] seed_square_s12;
+  logic [23:0] seed_square;
+  logic [22:0] seed_square_s12;
+
+  assign seed_square = {6'd0, seed_square_low_s11[16:1], 1'b0, seed_square_low_s11[0]} + {seed_square_high_s11, 6'd0};
 
   always_ff @(posedge stage_clk[12]) begin
-    seed_square_s12 <= {6'd0, seed_square_low_s11} + {seed_square_high_s11, 6'd0};
+    seed_square_s12 <= {seed_square[23:2], seed_square[0]};
   end
 
   // STAGE 13: SUM TIMES SEED SQUARE, PARTIAL PRODUCTS
   logic [29:0] newton_low;
   logic [29:0] newton_high;
-  logic [29:0] newton_low_s13;
+  logic [23:0] newton_low_s13;
   logic [29:0] newton_high_s13;
 
   force_split_product #(
     .A_BITS (24),
     .B_BITS (12)
   ) u_newton_product (
-    .a    (seed_square_s12),
+    .a    ({seed_square_s12[22:1], 1'b0, seed_square_s12[0]}),
     .b    (sum_mantissa_s12),
     .low  (newton_low),
     .high (newton_high)
   );
 
   always_ff @(posedge stage_clk[13]) begin
-    newton_low_s13 <= newton_low;
+    newton_low_s13 <= newton_low[29:6];
     newton_high_s13 <= newton_high;
   end
 
   // STAGE 14: NEWTON FACTOR
+  // The low six bits of R never reach Tn, so R is summed from bit 6 up.
   // Over every seed and significand the factor lies in 130598 to 131583.
-  logic [35:0] newton_product;
+  logic [29:0] newton_product;
   logic [17:0] newton_scaled;
   logic [17:0] factor_s14;
 
-  assign newton_product = {6'd0, newton_low_s13} + {newton_high_s13, 6'd0};
-  assign newton_scaled = parity_s13 ? 18'(newton_product >> 18) : 18'(newton_product >> 19);
+  assign newton_product = {6'd0, newton_low_s13} + newton_high_s13;
+  assign newton_scaled = parity_s13 ? 18'(newton_product >> 12) : 18'(newton_product >> 13);
 
   always_ff @(posedge stage_clk[14]) begin
     factor_s14 <= 18'd196608 - newton_scaled;
@@ -543,21 +551,21 @@ module force_tile
   logic [23:0] refined_low;
   logic [23:0] refined_high;
   logic [23:0] refined_low_s15;
-  logic [23:0] refined_high_s15;
+  logic [22:0] refined_high_s15;
 
   force_split_product #(
     .A_BITS (18),
     .B_BITS (12)
   ) u_refined_product (
     .a    (factor_s14),
-    .b    (seed_s14),
+    .b    ({1'b1, seed_s14}),
     .low  (refined_low),
     .high (refined_high)
   );
 
   always_ff @(posedge stage_clk[15]) begin
     refined_low_s15 <= refined_low;
-    refined_high_s15 <= refined_high;
+    refined_high_s15 <= refined_high[22:0];
   end
 
   // STAGE 16: INVERSE SQUARE ROOT
@@ -567,9 +575,9 @@ module force_tile
   logic [11:0]        root_rounded;
   logic               root_carry;
   logic [11:0]        root_mantissa_s16;
-  logic signed [10:0] root_exponent_s16;
+  logic signed [9:0]  root_exponent_s16;
 
-  assign refined = 29'({6'd0, refined_low_s15} + {refined_high_s15, 6'd0});
+  assign refined = {5'd0, refined_low_s15} + {refined_high_s15, 6'd0};
 
   force_round12 #(
     .WIDTH (29)
@@ -581,7 +589,7 @@ module force_tile
 
   always_ff @(posedge stage_clk[16]) begin
     root_mantissa_s16 <= sum_present_s15 ? root_rounded : 12'd0;
-    root_exponent_s16 <= {~half_exponent_s15[9], ~half_exponent_s15} + {10'd0, root_carry};
+    root_exponent_s16 <= {~half_exponent_s15[8], ~half_exponent_s15} + {9'd0, root_carry};
   end
 
   // STAGE 17: ROOT SQUARE AND MASS PRODUCT, PARTIAL PRODUCTS
@@ -592,9 +600,9 @@ module force_tile
   logic [17:0]        root_square_high;
   logic [17:0]        mass_root_low;
   logic [17:0]        mass_root_high;
-  logic [17:0]        root_square_low_s17;
+  logic [16:0]        root_square_low_s17;
   logic [17:0]        root_square_high_s17;
-  logic [10:0]        root_square_exponent_sum_s17;
+  logic [9:0]         root_exponent_s17;
   logic [17:0]        mass_root_low_s17;
   logic [17:0]        mass_root_high_s17;
   logic [10:0]        mass_root_exponent_sum_s17;
@@ -625,12 +633,12 @@ module force_tile
   );
 
   always_ff @(posedge stage_clk[17]) begin
-    root_square_low_s17 <= root_square_low;
+    root_square_low_s17 <= {root_square_low[17:2], root_square_low[0]};
     root_square_high_s17 <= root_square_high;
-    root_square_exponent_sum_s17 <= {root_exponent_s16[9:0], 1'b0};
+    root_exponent_s17 <= root_exponent_s16;
     mass_root_low_s17 <= mass_root_low;
     mass_root_high_s17 <= mass_root_high;
-    mass_root_exponent_sum_s17 <= mass_exponent + root_exponent_s16;
+    mass_root_exponent_sum_s17 <= mass_exponent + {root_exponent_s16[9], root_exponent_s16};
     mass_sign_s17 <= mass_s16[19];
   end
 
@@ -649,9 +657,9 @@ module force_tile
   logic [11:0] mass_root_mantissa_s20;
 
   force_product_round u_root_square_round (
-    .low          (root_square_low_s17),
+    .low          ({root_square_low_s17[16:1], 1'b0, root_square_low_s17[0]}),
     .high         (root_square_high_s17),
-    .exponent_sum (root_square_exponent_sum_s17),
+    .exponent_sum ({root_exponent_s17, 1'b0}),
     .mantissa     (root_square_mantissa),
     .exponent     (root_square_exponent)
   );
@@ -848,5 +856,13 @@ module force_tile
       term_pot <= '0;
     end
   end
+
+  // UNUSED BITS
+  // The sign of the softening is dropped because the register holds a square.
+  // The other bits are known to be constant or never reach a result.
+  logic unused_bits;
+
+  assign unused_bits = ^{scan_in, cfg_softening[SOFTENING_BITS-1], seed[11], seed_square_low[1], seed_square[1],
+                         newton_low[5:0], refined_high[23], root_square_low[1]};
 
 endmodule
