@@ -60,14 +60,17 @@ module accumulator_bank
   end
 
   // ADD
+  // The sum is registered before it is written back, so the adder drives one
+  // register and the V banks are loaded from it a cycle later. A target's
+  // next read comes V cycles after its add, later than that write.
   logic                  valid1;
   logic                  pass_end1;
   logic [TAG_BITS-1:0]   tag1;
   logic [3:0]            index1;
   logic                  final1;
   logic [4*SUM_BITS-1:0] sum;
-  logic [4*SUM_BITS-1:0] final_sum;
-  logic                  final_clk;
+  logic [4*SUM_BITS-1:0] sum_q;
+  logic                  sum_clk;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -93,40 +96,24 @@ module accumulator_bank
     end
   end
 
-  for (genvar target = 0; target < TARGETS; target++) begin : g_bank
-    logic bank_clk;
-
-    clock_gate u_gate (
-      .clk         (clk),
-      .enable      ((valid1 && !final1 && index1 == 4'(target)) || reset),
-      .test_enable (scan_en),
-      .gated_clk   (bank_clk)
-    );
-
-    logic [4*SUM_BITS-1:0] bank_q;
-
-    always_ff @(posedge bank_clk) begin
-      bank_q <= sum;
-    end
-
-    assign bank[target] = bank_q;
-  end
-
-  clock_gate u_final_gate (
+  clock_gate u_sum_gate (
     .clk         (clk),
-    .enable      ((valid1 && final1) || reset),
+    .enable      (valid1 | reset),
     .test_enable (scan_en),
-    .gated_clk   (final_clk)
+    .gated_clk   (sum_clk)
   );
 
-  always_ff @(posedge final_clk) begin
-    final_sum <= sum;
+  always_ff @(posedge sum_clk) begin
+    sum_q <= sum;
   end
 
-  // SATURATION
+  // WRITE BACK AND SATURATION
   logic                   valid2;
   logic                   pass_end2;
   logic [TAG_BITS-1:0]    tag2;
+  logic [3:0]             index2;
+  logic                   final2;
+  logic                   result2;
   logic [3:0]             saturated;
   logic [4*ACC_BITS-1:0]  clamped;
   logic                   valid3;
@@ -140,19 +127,41 @@ module accumulator_bank
       pass_end2 <= 1'b0;
     end
     else begin
-      valid2    <= valid1 & final1;
+      valid2    <= valid1;
       pass_end2 <= pass_end1;
     end
   end
 
   always_ff @(posedge clk) begin
-    tag2 <= tag1;
+    tag2   <= tag1;
+    index2 <= index1;
+    final2 <= final1;
+  end
+
+  assign result2 = valid2 & final2;
+
+  for (genvar target = 0; target < TARGETS; target++) begin : g_bank
+    logic                  bank_clk;
+    logic [4*SUM_BITS-1:0] bank_q;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      ((valid2 && !final2 && index2 == 4'(target)) || reset),
+      .test_enable (scan_en),
+      .gated_clk   (bank_clk)
+    );
+
+    always_ff @(posedge bank_clk) begin
+      bank_q <= sum_q;
+    end
+
+    assign bank[target] = bank_q;
   end
 
   always_comb begin
     for (int component = 0; component < 4; component++) begin
       logic [SUM_BITS-1:0] value;
-      value = final_sum[component*SUM_BITS +: SUM_BITS];
+      value = sum_q[component*SUM_BITS +: SUM_BITS];
       saturated[component] = value[SUM_BITS-1] != value[SUM_BITS-2];
       if (!saturated[component])
         clamped[component*ACC_BITS +: ACC_BITS] = value[ACC_BITS-1:0];
@@ -169,14 +178,14 @@ module accumulator_bank
       pass_end3 <= 1'b0;
     end
     else begin
-      valid3    <= valid2;
+      valid3    <= result2;
       pass_end3 <= pass_end2;
     end
   end
 
   clock_gate u_result_gate (
     .clk         (clk),
-    .enable      (valid2 | reset),
+    .enable      (result2 | reset),
     .test_enable (scan_en),
     .gated_clk   (result_clk)
   );
@@ -188,18 +197,34 @@ module accumulator_bank
   // OVERFLOW FLAGS AND PASS COUNT
   always_ff @(posedge clk) begin
     if (reset) begin
-      overflow   <= '0;
-      pass_count <= '0;
+      overflow <= '0;
     end
     else begin
       for (int component = 0; component < 4; component++) begin
-        if (valid2 && saturated[component])
+        if (result2 && saturated[component])
           overflow[component] <= 1'b1;
         else if (overflow_clear_valid && overflow_clear[component])
           overflow[component] <= 1'b0;
       end
-      if (pass_end3)
-        pass_count <= pass_count + 32'd1;
+    end
+  end
+
+  // The pass counter counts in bytes, each carrying into the next by a
+  // registered all-ones flag, to keep a 32-bit carry chain out of the cycle.
+  logic [3:0] byte_full;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pass_count <= '0;
+      byte_full  <= '0;
+    end
+    else begin
+      for (int section = 0; section < 4; section++) begin
+        logic [7:0] next_byte;
+        next_byte = pass_count[8*section +: 8] + 8'(pass_end3 && &(byte_full | ~4'((1 << section) - 1)));
+        pass_count[8*section +: 8] <= next_byte;
+        byte_full[section]         <= next_byte == 8'hff;
+      end
     end
   end
 

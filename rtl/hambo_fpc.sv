@@ -59,6 +59,7 @@ module hambo_fpc
   // SOURCE BUFFER
   logic [1:0]   list_done;
   logic [9:0]   list_length [2];
+  logic [1:0]   list_short;
   logic         release_valid;
   logic         release_buffer;
   logic         read_buffer;
@@ -80,6 +81,7 @@ module hambo_fpc
     .src_data           (src_data),
     .list_done          (list_done),
     .list_length        (list_length),
+    .list_short         (list_short),
     .release_valid      (release_valid),
     .release_buffer     (release_buffer),
     .read_buffer        (read_buffer),
@@ -150,6 +152,7 @@ module hambo_fpc
     .reset            (reset),
     .list_done        (list_done),
     .list_length      (list_length),
+    .list_short       (list_short),
     .release_valid    (release_valid),
     .release_buffer   (release_buffer),
     .read_buffer      (read_buffer),

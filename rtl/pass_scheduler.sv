@@ -9,6 +9,7 @@ module pass_scheduler
 
   input  logic [1:0]  list_done,
   input  logic [9:0]  list_length [2],
+  input  logic [1:0]  list_short,      // the list has at most eight sources
   output logic        release_valid,
   output logic        release_buffer,
 
@@ -66,6 +67,7 @@ module pass_scheduler
   logic       start;
   logic       next_list;
   logic [9:0] start_length;
+  logic       start_short;
   logic [1:0] read_count;
   logic [9:0] sources_after;
 
@@ -76,7 +78,11 @@ module pass_scheduler
   assign read_count   = {read_odd, read_even & !read_odd};
   assign sources_after = sources_left - {8'd0, read_count};
 
-  assign window_end = active && since_start >= 5'(WINDOW_LAST)
+  // Registered comparisons of the pass age keep the start decision shallow.
+  logic window_age;
+  logic config_age;
+
+  assign window_end = active && window_age
                     && (!in_round || (final_round && slot == 4'(LAST_SLOT)));
 
   // GROUP LAST FLAG OF THE RUNNING PASS
@@ -88,8 +94,12 @@ module pass_scheduler
 
   assign last_known_now = last_known || (since_start <= 5'(COPY_STAGE) && shadow_loaded);
   assign last_group_now = last_known ? last_group : shadow_last;
-  assign next_list      = pass_list ^ (last_known_now & last_group_now);
-  assign start_length   = list_length[next_list];
+
+  // A pass can start no earlier than eight cycles after the one before, by
+  // which time the group flag is held in last_group.
+  assign next_list    = pass_list ^ (last_known & last_group);
+  assign start_length = list_length[next_list];
+  assign start_short  = list_short[next_list];
 
   // PASS START
   logic [8:0] groups_ready;
@@ -100,7 +110,7 @@ module pass_scheduler
                && list_done[next_list]
                && groups_ready != 0
                && config_valid
-               && (!config_pending || since_start >= 5'(CONFIG_SPACING))
+               && (!config_pending || config_age)
                && !reset;
 
   always_ff @(posedge clk) begin
@@ -114,6 +124,8 @@ module pass_scheduler
       round_left   <= '0;
       address      <= '0;
       since_start  <= '1;
+      window_age   <= 1'b1;
+      config_age   <= 1'b1;
       pass_list    <= 1'b0;
       apply_config <= 1'b0;
     end
@@ -121,12 +133,14 @@ module pass_scheduler
       active       <= 1'b1;
       in_round     <= 1'b1;
       first_round  <= 1'b1;
-      final_round  <= start_length <= 10'd8;
+      final_round  <= start_short;
       slot         <= '0;
       sources_left <= start_length;
-      round_left   <= (start_length <= 10'd8) ? start_length[3:0] : 4'd8;
+      round_left   <= start_short ? start_length[3:0] : 4'd8;
       address      <= '0;
       since_start  <= '0;
+      window_age   <= 1'b0;
+      config_age   <= 1'b0;
       pass_list    <= next_list;
       apply_config <= config_pending;
     end
@@ -135,6 +149,10 @@ module pass_scheduler
         active <= 1'b0;
       if (since_start != '1)
         since_start <= since_start + 5'd1;
+      if (since_start >= 5'(WINDOW_LAST - 1))
+        window_age <= 1'b1;
+      if (since_start >= 5'(CONFIG_SPACING - 1))
+        config_age <= 1'b1;
       if (in_round) begin
         sources_left <= sources_after;
         round_left   <= round_left - {2'd0, read_count};
@@ -255,7 +273,9 @@ module pass_scheduler
   // CHECKS
   always_ff @(posedge clk) begin
     if (!reset) begin
-      a_group_flag_in_time: assert (!(start && active && !last_known_now));
+      a_group_flag_in_time: assert (!(start && active && !last_known));
+      a_window_age: assert (window_age == (since_start >= 5'(WINDOW_LAST)));
+      a_config_age: assert (config_age == (since_start >= 5'(CONFIG_SPACING)));
       a_release_before_start: assert (!(start && active && release_pending));
       a_list_present: assert (!(in_round && read_even && !list_done[pass_list]));
     end

@@ -13,6 +13,7 @@ module source_buffer
 
   output logic [1:0]           list_done,          // per buffer, complete and not released
   output logic [9:0]           list_length [2],
+  output logic [1:0]           list_short,         // at most eight sources
   input  logic                 release_valid,
   input  logic                 release_buffer,
 
@@ -118,8 +119,10 @@ module source_buffer
 
   always_ff @(posedge clk) begin
     for (int buffer = 0; buffer < 2; buffer++) begin
-      if (write_valid_q && write_end_q && write_buffer_q == 1'(buffer))
+      if (write_valid_q && write_end_q && write_buffer_q == 1'(buffer)) begin
         list_length[buffer] <= write_length_q;
+        list_short[buffer]  <= write_length_q <= 10'd8;
+      end
     end
   end
 

@@ -39,7 +39,7 @@ module target_buffer
   logic [9:0] write_entry;           // wraps at 1024 so that full and empty differ
   logic [9:0] write_entry_next;
   logic [8:0] read_row;
-  logic [9:0] used_next;
+  logic [9:0] used;
   logic       full_next;
   logic       command_valid_next;
 
@@ -55,8 +55,14 @@ module target_buffer
       write_entry_next = write_entry + 10'd1;
   end
 
-  assign used_next = write_entry_next - {read_row, 1'b0};
-  assign full_next = used_next == 10'd512;
+  // The buffer is full after this cycle if it is full now or if the word
+  // accepted now takes its last entry, with the pad after a group that
+  // ends on an even entry. The input arrives late, so it only picks between
+  // conditions formed from registers.
+  assign used      = write_entry - {read_row, 1'b0};
+  assign full_next = used == 10'd512
+                   || (accept && used == 10'd511)
+                   || (accept && group_end && used == 10'd510 && !write_entry[0]);
 
   // A load reads both SRAMs, so any load read in the cycle after the next
   // one would meet the write of a word accepted in the next cycle.
