@@ -1,4 +1,4 @@
-// Scaled float placed on the 40-bit integer grid, rounding increment and saturation still apart.
+// Scaled float shifted onto the 40-bit integer grid, ahead of its rounding increment and saturation.
 module force_fixed_shift
   import hambo_pkg::*;
 (

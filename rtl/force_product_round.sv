@@ -1,4 +1,4 @@
-// Second half of a float product: sum of the partial products, RNE12 and the exponent.
+// Second stage of a float product, which adds the partial products and rounds to 12 bits.
 module force_product_round #(
   parameter int EXPONENT_BITS = 11
 ) (
