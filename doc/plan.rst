@@ -27,7 +27,7 @@ cluster computes, with the softening length ε set over the ring,
 * acceleration a = Σ m_j (s_j − t) / (r² + ε²)^(3/2)
 * potential φ = − Σ m_j / (r² + ε²)^(1/2)
 
-with r² = |s_j − t|².
+with r² the squared distance between s_j and t.
 Positions are integers in coordinate units.
 Every step below is defined bit for bit, and the reference model (model/)
 follows it exactly.
@@ -79,7 +79,7 @@ Steps of one interaction
 2. Conversion to float.
    A zero difference is the zero float.
    Otherwise the sign is that of the difference, b is the bit length of its
-   magnitude (1 to 33), M = RNE12(|d|) and E = b − 1, plus one if rounding
+   magnitude (1 to 33), M = RNE12 of the magnitude and E = b − 1, plus one if rounding
    carried.
 
 3. Float product FMUL(a, b), used by every multiply below.
