@@ -49,3 +49,7 @@ set max_supply_layer M9
 # PLACEMENT
 set place_density  0.55
 set place_seed     7
+
+# SCAN
+set scan_chains    32      ;# through the tiles, the ring's chain comes on top
+set scan_max_flops 3000

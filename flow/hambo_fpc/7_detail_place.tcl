@@ -1,0 +1,28 @@
+source flow/hambo_fpc/config.tcl
+source flow/common/setup.tcl
+source flow/common/checks.tcl
+open_stage 6_scan_stitch SS [list $sram_lib $tile_lib]
+set_routing_layers -signal $min_signal_layer-$max_signal_layer
+
+# REPAIR
+estimate_parasitics -placement
+repair_design
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# CHECKS
+estimate_parasitics -placement
+check_supplies_connected
+check_macros_legal
+
+# REPORTS
+report_worst_slack -max
+report_tns
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded
+report_design_area
+
+save_stage 7_detail_place
