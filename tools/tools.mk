@@ -1,0 +1,22 @@
+# TOOLS
+SYNTH := gatesyn
+PNR   := laypnr
+EQUIV := eqcheck
+SIM   := poppy
+
+# Words that go into every stage's stamp, so that a new tool version redoes the stages.
+TOOL_VERSIONS := $(shell $(SYNTH) --version 2>&1 | head -1; $(PNR) -version 2>&1 | head -1; $(EQUIV) --version 2>&1 | head -1)
+
+# SYNTHESIS
+# $(call synthesize,TOP,FILES,SDC,OUT_DIR,BLACK_BOXES,EXTRA_LIBERTY)
+synthesize = mkdir -p $(4) && rm -rf $(4)/stages && \
+  SYNTH_TOP=$(1) SYNTH_FILES="$(2)" SYNTH_SDC=$(3) SYNTH_OUT=$(4) SYNTH_BLACKBOX="$(5)" SYNTH_EXTRA_LIBS="$(6)" \
+  THREADS=$(THREADS) $(SYNTH) tools/synth.tcl > $(4)/synth.log 2>&1 || { tail -40 $(4)/synth.log; false; }
+
+# PLACE AND ROUTE
+# $(call pnr,SCRIPT,LOG); the flow's settings and paths reach the script through the environment.
+pnr = $(PNR) -exit -no_init -threads $(THREADS) $(1) > $(2) 2>&1 || { tail -40 $(2); false; }
+
+# EQUIVALENCE
+# $(call equiv,TOP,RTL_FILES,NETLIST,STAGES_DIR,WORK_DIR,CLOCKS,BLACK_BOXES,REMOVED_OUTPUTS)
+equiv = THREADS=$(THREADS) tools/equiv.sh "$(1)" "$(2)" "$(3)" "$(4)" "$(5)" "$(6)" "$(7)" "$(8)"
