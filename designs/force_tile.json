@@ -1,11 +1,14 @@
 {
   "top": "force_tile",
-  "files": ["rtl/hambo_pkg.sv", "rtl/clock_gate.sv", "rtl/force_seed_table.sv", "rtl/force_tile.sv"],
+  "files": ["rtl/hambo_pkg.sv", "rtl/clock_gate.sv", "rtl/force_round12.sv", "rtl/force_normalize.sv",
+            "rtl/force_product_round.sv", "rtl/force_split_product.sv", "rtl/force_fixed_shift.sv",
+            "rtl/force_fixed_sign.sv", "rtl/force_delay_line.sv", "rtl/force_seed_table.sv",
+            "rtl/force_tile.sv"],
   "inc": [],
   "clocks": [{"port": "clk", "period_ns": 1.0, "target_ns": 1.0}],
   "reset": {"port": "rst_n", "active": "low", "sync": true},
-  "bench": {"top": "force_tile_tb", "files": ["tb/force_tile_tb.sv"], "inc": [], "data": ["tests/cases/tile"], "seconds": 20,
-            "plusargs": ["+test=random"]},
+  "bench": {"top": "force_tile_tb", "files": ["tb/force_tile_tb.sv"], "inc": [], "data": ["tests/cases/tile"], "seconds": 10,
+            "plusargs": ["+test=basic", "+test=random", "+test=config", "+test=random +reset_at=1500"]},
   "spec": "doc/interface.rst",
   "model": "model/hambo_model.py",
   "macros": [],

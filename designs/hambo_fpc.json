@@ -1,12 +1,21 @@
 {
   "top": "hambo_fpc",
-  "files": ["rtl/hambo_pkg.sv", "rtl/clock_gate.sv", "rtl/sync_2ff.sv", "rtl/sram_256x128.sv", "rtl/force_seed_table.sv", "rtl/force_tile.sv", "rtl/hambo_fpc.sv"],
+  "files": ["rtl/hambo_pkg.sv", "rtl/clock_gate.sv", "rtl/force_round12.sv", "rtl/force_normalize.sv",
+            "rtl/force_product_round.sv", "rtl/force_split_product.sv", "rtl/force_fixed_shift.sv",
+            "rtl/force_fixed_sign.sv", "rtl/force_delay_line.sv", "rtl/force_seed_table.sv",
+            "rtl/force_tile.sv", "rtl/sync_2ff.sv", "rtl/sram_256x128.sv",
+            "rtl/config_crossing.sv", "rtl/status_crossing.sv", "rtl/ring_segment.sv",
+            "rtl/source_buffer.sv", "rtl/target_buffer.sv", "rtl/pass_scheduler.sv",
+            "rtl/source_transport.sv", "rtl/target_broadcast.sv", "rtl/tile_column.sv",
+            "rtl/reduction_tree.sv", "rtl/flag_delay_line.sv", "rtl/accumulator_bank.sv",
+            "rtl/hambo_fpc.sv"],
   "inc": [],
   "clocks": [{"port": "clk", "period_ns": 1.0, "target_ns": 1.0}, {"port": "ring_clk", "period_ns": 20.0, "target_ns": 20.0}],
   "reset": {"port": "rst_n", "active": "low", "sync": true},
   "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": true}],
-  "bench": {"top": "hambo_fpc_tb", "files": ["tb/hambo_fpc_tb.sv"], "inc": [], "data": ["tests/cases/top"], "seconds": 30,
-            "plusargs": ["+test=workload"]},
+  "bench": {"top": "hambo_fpc_tb", "files": ["tb/hambo_fpc_tb.sv"], "inc": [], "data": ["tests/cases/top"], "seconds": 40,
+            "plusargs": ["+test=workload", "+test=stalls +seed=1", "+test=stalls +seed=2", "+test=short", "+test=edge",
+                         "+test=ring_update", "+test=resets", "+test=crossing"]},
   "spec": "doc/interface.rst",
   "model": "model/hambo_model.py",
   "macros": ["fakeram_256x128"],
