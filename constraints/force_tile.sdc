@@ -1,0 +1,66 @@
+# MODE
+# The flow reads this file with no mode set and times the functional clock with scan_en free, so shift paths get
+# hold repair too. Sign-off names the mode (func or shift) and holds scan_en by case analysis.
+set sdc_mode flow
+if {[info exists ::env(SIGNOFF_MODE)]} { set sdc_mode $::env(SIGNOFF_MODE) }
+
+set clk_period [expr {$sdc_mode eq "shift" ? 10000.0 : 1000.0}]
+
+# CLOCK
+create_clock -name clk -period $clk_period [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 10 [get_clocks clk]
+
+# Scan shift enable, low in functional operation
+if {$sdc_mode eq "func"} {
+  set_case_analysis 0 [get_ports scan_en]
+}
+# Scan shift enable, high for the whole shift
+if {$sdc_mode eq "shift"} {
+  set_case_analysis 1 [get_ports scan_en]
+}
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# PORT DRIVERS AND LOADS
+# The timing views are written without the driver, because it would be counted into every arc.
+if {![info exists no_driving_cell]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 10 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set clk_outside [at_mean_arrival clk]
+
+# Both sides of every spine port are registered. The top launches into the tile 300 ps after its clock and captures
+# what the tile drives 300 ps before the next edge (see the constraints notes). Shift gives every port 40%.
+set spine_input  [expr {$sdc_mode eq "shift" ? 0.4 * $clk_period : 300.0}]
+set spine_output [expr {$sdc_mode eq "shift" ? 0.4 * $clk_period : 300.0}]
+
+# SPINE INPUTS
+set spine_inputs [get_ports {rst_n src_load src_valid src_x[*] src_y[*] src_z[*] src_mass[*] tgt_valid tgt_x[*] tgt_y[*] tgt_z[*] pass_start cfg_softening[*] cfg_scale_acc[*] cfg_scale_pot[*]}]
+set_input_delay {*}$clk_outside -max $spine_input $spine_inputs
+set_input_delay {*}$clk_outside -min 0 $spine_inputs
+
+# SPINE OUTPUTS
+set spine_outputs [get_ports {term_valid term_ax[*] term_ay[*] term_az[*] term_pot[*]}]
+set_output_delay {*}$clk_outside -max $spine_output $spine_outputs
+set_output_delay {*}$clk_outside -min 0 $spine_outputs
+
+# SCAN
+set scan_inputs [get_ports {scan_in[*]}]
+set_input_delay {*}$clk_outside -max [expr {0.4 * $clk_period}] $scan_inputs
+set_input_delay {*}$clk_outside -min 0 $scan_inputs
+
+set scan_outputs [get_ports {scan_out[*]}]
+set_output_delay {*}$clk_outside -max [expr {0.4 * $clk_period}] $scan_outputs
+set_output_delay {*}$clk_outside -min 0 $scan_outputs
+
+if {$sdc_mode eq "flow"} {
+  set_input_delay {*}$clk_outside -max [expr {0.4 * $clk_period}] [get_ports scan_en]
+  set_input_delay {*}$clk_outside -min 0 [get_ports scan_en]
+}

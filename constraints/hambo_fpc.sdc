@@ -1,0 +1,119 @@
+# MODE
+# The flow reads this file with no mode set and times the functional clocks with scan_en free, so shift paths get
+# hold repair too. Sign-off names the mode (func or shift) and holds scan_en by case analysis.
+set sdc_mode flow
+if {[info exists ::env(SIGNOFF_MODE)]} { set sdc_mode $::env(SIGNOFF_MODE) }
+
+set clk_period      [expr {$sdc_mode eq "shift" ? 10000.0 : 1000.0}]
+set ring_clk_period [expr {$sdc_mode eq "shift" ? 10000.0 : 20000.0}]
+
+# CLOCKS
+create_clock -name clk -period $clk_period [get_ports clk]
+create_clock -name ring_clk -period $ring_clk_period [get_ports ring_clk]
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 10 [all_clocks]
+
+# Scan shift enable, low in functional operation
+if {$sdc_mode eq "func"} {
+  set_case_analysis 0 [get_ports scan_en]
+}
+# Scan shift enable, high for the whole shift
+if {$sdc_mode eq "shift"} {
+  set_case_analysis 1 [get_ports scan_en]
+}
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAM has a typical view only, so its instances get 10% on both sides in place of 5%.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
+
+# PORT DRIVERS AND LOADS
+# The tile's timing views are written without the driver, because it would be counted into every arc.
+if {![info exists no_driving_cell]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 10 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set clk_outside [at_mean_arrival clk]
+set ring_outside [at_mean_arrival ring_clk]
+
+# Every port gets 40% of the period in shift mode, whatever its functional budget.
+set stream_input   [expr {$sdc_mode eq "shift" ? 0.4 * $clk_period : 400.0}]
+set stream_output  [expr {$sdc_mode eq "shift" ? 0.4 * $clk_period : 400.0}]
+set result_output  [expr {$sdc_mode eq "shift" ? 0.4 * $clk_period : 500.0}]
+
+# WEST EDGE: SOURCE AND TARGET STREAMS
+set stream_inputs [get_ports {src_valid src_data[*] tgt_valid tgt_data[*]}]
+set_input_delay {*}$clk_outside -max $stream_input $stream_inputs
+set_input_delay {*}$clk_outside -min 0 $stream_inputs
+
+set ready_outputs [get_ports {src_ready tgt_ready}]
+set_output_delay {*}$clk_outside -max $stream_output $ready_outputs
+set_output_delay {*}$clk_outside -min 0 $ready_outputs
+
+# EAST EDGE: RESULTS
+set result_outputs [get_ports {res_valid res_data[*]}]
+set_output_delay {*}$clk_outside -max $result_output $result_outputs
+set_output_delay {*}$clk_outside -min 0 $result_outputs
+
+# RING
+set ring_ports_in [get_ports {ring_in_data ring_in_mark}]
+set_input_delay {*}$ring_outside -max [expr {0.4 * $ring_clk_period}] $ring_ports_in
+set_input_delay {*}$ring_outside -min 0 $ring_ports_in
+
+set ring_ports_out [get_ports {ring_out_data ring_out_mark}]
+set_output_delay {*}$ring_outside -max [expr {0.4 * $ring_clk_period}] $ring_ports_out
+set_output_delay {*}$ring_outside -min 0 $ring_ports_out
+
+# SCAN
+# Chains 0 to 31 run through the tiles on clk and chain 32 holds the ring domain.
+set clk_scan_in  {}
+set clk_scan_out {}
+for {set chain 0} {$chain < 32} {incr chain} {
+  lappend clk_scan_in [get_ports "scan_in\[$chain\]"]
+  lappend clk_scan_out [get_ports "scan_out\[$chain\]"]
+}
+set_input_delay {*}$clk_outside -max [expr {0.4 * $clk_period}] $clk_scan_in
+set_input_delay {*}$clk_outside -min 0 $clk_scan_in
+set_output_delay {*}$clk_outside -max [expr {0.4 * $clk_period}] $clk_scan_out
+set_output_delay {*}$clk_outside -min 0 $clk_scan_out
+
+set_input_delay {*}$ring_outside -max [expr {0.4 * $ring_clk_period}] [get_ports {scan_in[32]}]
+set_input_delay {*}$ring_outside -min 0 [get_ports {scan_in[32]}]
+set_output_delay {*}$ring_outside -max [expr {0.4 * $ring_clk_period}] [get_ports {scan_out[32]}]
+set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[32]}]
+
+# scan_en reaches flops and clock gates of both domains, so it is timed against clk, the faster one.
+if {$sdc_mode eq "flow"} {
+  set_input_delay {*}$clk_outside -max [expr {0.4 * $clk_period}] [get_ports scan_en]
+  set_input_delay {*}$clk_outside -min 0 [get_ports scan_en]
+}
+
+# RESETS
+# Both resets are asynchronous at the port and enter their own domain through a two-flop synchronizer, so the way
+# into its first stage is bounded to one clk period instead of being timed against a clock edge.
+set reset_first_stages [get_pins {u_reset_sync.stage1*/D u_ring_reset_sync.stage1*/D}]
+set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}] -to $reset_first_stages
+
+# The raw resets also hold src_ready, tgt_ready and the ring outputs low, through a gate with no register between.
+# Each such path is bounded to one period of the output's clock, its output budget included.
+set_max_delay $clk_period -from [get_ports rst_n] -to [get_ports {src_ready tgt_ready}]
+set_max_delay $ring_clk_period -from [get_ports ring_rst_n] -to [get_ports {ring_out_data ring_out_mark}]
+
+# Hold means nothing for an asynchronous reset.
+set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+
+# CROSSINGS BETWEEN clk AND ring_clk
+# The two clocks are asynchronous. Every path between them passes a two-flop synchronizer or is handshake data that is
+# held until the synchronized request has arrived, so each is bounded to one clk period instead of being timed.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+# Hold between asynchronous clocks has no meaning, and the bounds above keep the setup side.
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
