@@ -1,0 +1,26 @@
+source flow/force_tile/config.tcl
+source flow/common/setup.tcl
+set view $::env(VIEW)
+set views_dir [expr {[info exists ::env(VIEWS_DIR)] ? $::env(VIEWS_DIR) : "build/force_tile/abstract"}]
+file mkdir $views_dir
+
+# ABSTRACT
+# M1 to M5 are blocked whole over the tile, so the top routes across it only on M6 and M7.
+if {$view eq "lef"} {
+  read_db $results_dir/7_detail_place.odb
+  write_abstract_lef -bloat_occupied_layers $views_dir/$design_name.lef
+  exit
+}
+
+# TIMING VIEW
+# One corner a session, because with several loaded every view takes the slow clock to output. The constraints
+# are read without the port driver, which the model would count into every arc.
+set corner_names {SS slow TT typical FF fast}
+set role [dict get $corner_names $view]
+read_corner_libraries $view
+read_db $results_dir/7_detail_place.odb
+set no_driving_cell 1
+read_sdc $sdc_file
+set_layout_rc
+estimate_parasitics -placement
+write_timing_model -library_name ${design_name}_$role -cell_name $design_name $views_dir/${design_name}_$role.lib

@@ -1,0 +1,49 @@
+# INPUTS
+set design_name  force_tile
+set results_dir  [expr {[info exists ::env(RESULTS_DIR)] ? $::env(RESULTS_DIR) : "build/force_tile/place"}]
+set netlist      [expr {[info exists ::env(TILE_NETLIST)] ? $::env(TILE_NETLIST) : "build/force_tile/synth/force_tile.v"}]
+set sdc_file     constraints/force_tile.sdc
+
+# FLOORPLAN
+set utilization  0.58
+set aspect_ratio [expr {84.0 / 66.0}]   ;# height over width
+set row_height   0.27
+set site_width   0.054
+set pin_margin   1.08                    ;# rows start this far above the pin edge, so M5 straps stop short of the pins
+
+# PINS
+# Every signal pin is on the south edge, on M5 at three tracks (0.144 um). Tiles in the south row are placed MX,
+# so the same order serves both rows. Inputs come from the feeder in the west and terms go east to the tree.
+set pin_layer    M5
+set pin_pitch    0.144
+set pin_width    0.024
+set pin_length   0.288
+set pin_order {
+  scan_en scan_in rst_n
+  src_load src_valid src_x src_y src_z src_mass
+  tgt_valid tgt_x tgt_y tgt_z
+  pass_start cfg_softening cfg_scale_acc cfg_scale_pot
+  clk
+  term_valid term_ax term_ay term_az term_pot
+  scan_out
+}
+
+# TAPS
+set tap_distance 25.0
+
+# POWER GRID
+set rail_width   0.018
+set m5_width     0.12
+set m5_spacing   0.072
+set m5_pitch     5.4
+set m5_offset    0.3
+
+# PLACEMENT
+set place_density 0.66
+set place_seed    1
+set min_layer     M2
+set max_layer     M5
+
+# SCAN
+set scan_chains   4
+set scan_max_flops 3000
