@@ -168,15 +168,17 @@ cycle 40 (``PASS_LATENCY``), on every pass and for every V.
 step                                                        cycle
 =========================================================  ==================
 reads of the final round, two sources a cycle              0 to 3
-SRAM output captured, two transport stages                 2 to 7
-last pair in the tiles' next-source registers              8
+SRAM output captured                                       2 to 5
+two transport stages along the spine                       3 to 7
+last pair in the columns' next-source registers            8
+target 0 in the broadcast bus register                     8
 round starts, target 0 and the new sources at tile ports   9
 tile pipeline, 24 stages                                   9 to 33
-column adder (north and south tile of a column)            34
-tree level two (columns 0+1 and 2+3)                       35
-tree level three, at the east end                          36
-transport to the accumulators                              37
-accumulator add                                            38
+terms registered on the top side of the tile ports         34
+column adder (north and south tile of a column)            35
+tree level two (columns 0+1 and 2+3)                       36
+tree level three, beside the accumulators                  37
+accumulator sum register                                   38
 result register with saturation                            39
 east output register, ``res_valid`` high                   40
 =========================================================  ==================
