@@ -622,6 +622,7 @@ module hambo_fpc_tb;
   int                     packet_start [MAX_PACKETS];
   int                     packet_state [MAX_PACKETS];   // 0 queued, 1 on the ring, 2 back, 3 lost, 4 vanished
   bit                     packet_may_vanish [MAX_PACKETS];
+  int                     packet_window [MAX_PACKETS];  // window that the answer closes, or -1
   int                     packet_count;
   int                     ring_queue [$];               // packet * 64 + bit
   int                     ring_checked;                 // oldest packet still on the ring
@@ -678,8 +679,11 @@ module hambo_fpc_tb;
         expected_mark = (position == 0);
         checked = packet_mask[packet][position];
         packet_received[packet][position] = ring_out_data;
-        if (position == PACKET_BITS - 1 && packet_state[packet] == 1)
+        if (position == PACKET_BITS - 1 && packet_state[packet] == 1) begin
           packet_state[packet] = 2;
+          if (packet_window[packet] >= 0)
+            window_end[packet_window[packet]] = cycle + ns_to_cycles(SETTLE_NS);
+        end
       end
       if (packet_state[packet] == 4) begin
         checked = 1'b0;
@@ -758,13 +762,16 @@ module hambo_fpc_tb;
     packet_start[packet] = -1;
     packet_state[packet] = 0;
     packet_may_vanish[packet] = may_vanish;
+    packet_window[packet] = -1;
     packet_count++;
     for (int position = 0; position < PACKET_BITS; position++)
       ring_queue.push_back(packet * 64 + position);
 
     // a write that starts a transfer may hold back the passes that follow it
-    if (write && !done && hop == 4'd0 && (address == ADDR_SOFTENING || address == ADDR_SCALE || address == ADDR_STATUS))
-      open_window(cycle, cycle + ns_to_cycles((SEGMENT_DELAY + 2 * PACKET_BITS) * RING_PERIOD + SETTLE_NS));
+    if (write && !done && hop == 4'd0 && (address == ADDR_SOFTENING || address == ADDR_SCALE || address == ADDR_STATUS)) begin
+      packet_window[packet] = window_count;
+      open_window(cycle, 32'h7fff_ffff);
+    end
   endtask
 
   task automatic ring_wait(input int packet);
@@ -821,8 +828,11 @@ module hambo_fpc_tb;
   task automatic assert_ring_rst_n();
     ring_rst_n = 1'b0;
     for (int packet = 0; packet < packet_count; packet++) begin
-      if (packet_state[packet] <= 1)
+      if (packet_state[packet] <= 1) begin
         packet_state[packet] = 3;
+        if (packet_window[packet] >= 0)
+          window_end[packet_window[packet]] = cycle + ns_to_cycles(SETTLE_NS);
+      end
     end
     ring_queue.delete();
     host_softening = '0;
