@@ -34,13 +34,17 @@ set site_width [um [$site getWidth]]
 set macro_grid 0.432
 
 # DIE AND ZONES
+# The taller of the two macro columns, tiles or SRAMs, sets the die height
+# with the least spine between them. The tiles sit on the die's north and
+# south edges, and the spine takes what is left between them.
 set tile_rows    [expr {int(ceil($tile_height / $row_height - 1e-6))}]
-set row_block    [expr {$tile_rows * $row_height}]
-set spine_height [expr {$spine_rows * $row_height}]
-set spine_bottom $row_block
-set spine_top    [expr {$spine_bottom + $spine_height}]
-set spine_axis   [expr {$spine_bottom + $spine_height / 2.0}]
-set die_height   [expr {2 * $row_block + $spine_height}]
+set sram_rows    [expr {int(ceil($sram_height / $row_height - 1e-6))}]
+set die_rows     [expr {2 * max($tile_rows, $sram_rows) + $spine_rows}]
+set die_height   [expr {$die_rows * $row_height}]
+set spine_bottom [expr {$tile_rows * $row_height}]
+set spine_top    [expr {$die_height - $spine_bottom}]
+set spine_height [expr {$spine_top - $spine_bottom}]
+set spine_axis   [expr {$die_height / 2.0}]
 
 set sram_column_pitch [expr {$sram_width + $sram_channel}]
 set tile_field_x  [snap_up [expr {3 * $sram_column_pitch}] $macro_grid]
@@ -77,12 +81,12 @@ if {[llength $target_macros] != 2 || [llength $source_macros] != 4} {
 }
 
 # SRAM pins run on M4, whose tracks repeat every 0.048 um from the origin.
-set sram_north_y [snap_up $spine_top 0.048]
-set sram_south_y [snap_down [expr {$spine_bottom - $sram_height}] 0.048]
+set sram_north_y [snap_down [expr {$die_height - $sram_height}] 0.048]
+set sram_south_y 0
 set sram_columns [list $target_macros [lrange $source_macros 0 1] [lrange $source_macros 2 3]]
 set column 0
 foreach pair $sram_columns {
-  set x [snap_down [expr {$column * $sram_column_pitch}] $macro_grid]
+  set x [snap_up [expr {$column * $sram_column_pitch}] $macro_grid]
   place_macro -macro_name [[lindex $pair 0] getName] -location [list $x $sram_north_y] -orientation MY -exact
   place_macro -macro_name [[lindex $pair 1] getName] -location [list $x $sram_south_y] -orientation MY -exact
   incr column

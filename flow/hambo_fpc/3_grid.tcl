@@ -36,33 +36,34 @@ add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_width -pitch $m5_pitch \
   -spacing [expr {$m5_pitch / 2.0 - $m5_width}] -offset 1.0
 
-# M8 over the tile rows
+# M8 BANDS
+# Each band of M8 straps is counted from an anchor edge, VDD and VSS in
+# turn every half pitch, and ends where the next strap would leave it.
+proc m8_band {anchor direction first_net first_distance reach width} {
+  global m8_pitch
+  set other [expr {$first_net eq "VDD" ? "VSS" : "VDD"}]
+  foreach net [list $first_net $other] start [list $first_distance [expr {$first_distance + $m8_pitch / 2.0}]] {
+    set places {}
+    for {set distance $start} {$distance + $width / 2.0 <= $reach} {set distance [expr {$distance + $m8_pitch}]} {
+      lappend places [expr {$anchor + $direction * $distance}]
+    }
+    if {![llength $places]} continue
+    add_pdn_stripe -grid core -layer M8 -width $width -nets $net -pitch $m8_pitch \
+      -offset [tcl::mathfunc::min {*}$places] -number_of_straps [llength $places]
+  }
+}
+
 # Each tile row gets the same pattern counted from its pin edge, so every
 # tile sees the same via stacks in its own coordinates, R0 or MX.
-set m8_half_pitch [expr {$m8_pitch / 2.0}]
-set m8_local {}
-for {set y $m8_tile_edge} {$y + $m8_width < $tile_height} {set y [expr {$y + $m8_half_pitch}]} {
-  lappend m8_local $y
-}
-set m8_count [llength $m8_local]
-set m8_last  [lindex $m8_local end]
-set m8_last_net [expr {($m8_count - 1) % 2 ? "GROUND" : "POWER"}]
-add_pdn_stripe -grid core -layer M8 -width $m8_width -pitch $m8_pitch \
-  -spacing [expr {$m8_half_pitch - $m8_width}] -starts_with POWER \
-  -offset [expr {$spine_top + $m8_tile_edge}] \
-  -number_of_straps [expr {($m8_count + 1) / 2}]
-add_pdn_stripe -grid core -layer M8 -width $m8_width -pitch $m8_pitch \
-  -spacing [expr {$m8_half_pitch - $m8_width}] -starts_with $m8_last_net \
-  -offset [expr {$spine_bottom - $m8_last}] \
-  -number_of_straps [expr {($m8_count + 1) / 2}]
+set tile_reach [expr {$tile_height - $m8_width}]
+m8_band $spine_top 1 VDD $m8_tile_edge $tile_reach $m8_width
+m8_band $spine_bottom -1 VDD $m8_tile_edge $tile_reach $m8_width
 
-# M8 over the spine
-# Two straps of each net feed the spine's short M5 straps from both ends,
-# and they are kept narrow to leave most M6 tracks of the spine to signals.
-add_pdn_stripe -grid core -layer M8 -width $m8_spine_width -nets VDD -number_of_straps 2 \
-  -pitch [expr {2 * $m8_spine_vdd}] -offset [expr {$spine_axis - $m8_spine_vdd}]
-add_pdn_stripe -grid core -layer M8 -width $m8_spine_width -nets VSS -number_of_straps 2 \
-  -pitch [expr {2 * $m8_spine_vss}] -offset [expr {$spine_axis - $m8_spine_vss}]
+# The spine gets the same pitch from its axis outwards, with narrower
+# straps to leave more of its M6 tracks to signals.
+set spine_reach [expr {$spine_top - $spine_axis - 1.0}]
+m8_band $spine_axis 1 VSS [expr {$m8_pitch / 4.0}] $spine_reach $m8_spine_width
+m8_band $spine_axis -1 VSS [expr {$m8_pitch / 4.0}] $spine_reach $m8_spine_width
 
 # M9 under the bumps
 # VDD and VSS bumps sit on 40 um grids offset by half a pitch, with a VDD
@@ -101,18 +102,18 @@ add_pdn_connect -grid tile -layers {M5 M8} -cut_pitch $cut_pitch_m5_m8
 pdngen -failed_via_report $results_dir/failed_vias.rpt
 
 # SUPPLY POINTS
-# Each bump feeds the M9 straps of its net under its pad. Sign-off takes
-# those points as the grid's sources, three along each strap.
+# Each bump whose centre lies over the die feeds the M9 straps of its net
+# under its pad, also where the pad reaches past the die edge, because the
+# bump array runs on over the neighbouring blocks. Sign-off takes those
+# points as the grid's sources, three along each strap.
 set bump_file [open $results_dir/bumps.csv w]
 set sources_file [open $results_dir/hambo_fpc_sources.toml w]
 puts $sources_file "\[power\]"
 foreach net {VDD VSS} first_x [list $bump_vdd_x0 [expr {$bump_vdd_x0 + $bump_pitch / 2.0}]] \
                      first_y [list $bump_vdd_y0 [expr {$bump_vdd_y0 + $bump_pitch / 2.0}]] {
   set points {}
-  for {set x $first_x} {$x + $bump_size / 2.0 <= $die_width} {set x [expr {$x + $bump_pitch}]} {
-    if {$x - $bump_size / 2.0 < 0} { continue }
-    for {set y $first_y} {$y + $bump_size / 2.0 <= $die_height} {set y [expr {$y + $bump_pitch}]} {
-      if {$y - $bump_size / 2.0 < 0} { continue }
+  for {set x [expr {fmod($first_x, $bump_pitch)}]} {$x <= $die_width} {set x [expr {$x + $bump_pitch}]} {
+    for {set y [expr {fmod($first_y, $bump_pitch)}]} {$y <= $die_height} {set y [expr {$y + $bump_pitch}]} {
       puts $bump_file [format "%s,%.3f,%.3f" $net $x $y]
       foreach swire [[$block findNet $net] getSWires] {
         foreach box [$swire getWires] {
@@ -120,7 +121,9 @@ foreach net {VDD VSS} first_x [list $bump_vdd_x0 [expr {$bump_vdd_x0 + $bump_pit
           set strap_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
           if {abs($strap_x - $x) > $bump_size / 2.0} { continue }
           foreach offset {-6.0 0.0 6.0} {
-            lappend points [format {["M9", %.3f, %.3f]} $strap_x [expr {$y + $offset}]]
+            set point_y [expr {$y + $offset}]
+            if {$point_y < 0 || $point_y > $die_height} { continue }
+            lappend points [format {["M9", %.3f, %.3f]} $strap_x $point_y]
           }
         }
       }

@@ -8,7 +8,7 @@ set tile_lib     [expr {[info exists ::env(TILE_LIB)] ? $::env(TILE_LIB) : "buil
 set sram_master  fakeram_256x128
 set tile_master  force_tile
 # FLOORPLAN
-set spine_rows     75      ;# 20.25 um between the tile rows
+set spine_rows     75      ;# at least 20.25 um between the macro rows
 set sram_channel   18.0    ;# rows east of each SRAM column, wide enough for taps
 set tile_channel   10.0    ;# wires and repeaters only
 set east_zone      16.0    ;# accumulators and result registers
@@ -32,8 +32,6 @@ set m8_width       1.0
 set m8_pitch       8.0     ;# VDD to VDD over the tile rows
 set m8_tile_edge   4.0     ;# first M8 strap from a tile's pin edge
 set m8_spine_width 0.5
-set m8_spine_vdd   7.0     ;# VDD straps this far either side of the spine axis
-set m8_spine_vss   3.5
 set m9_width       2.0
 set m9_pitch       8.0     ;# VDD to VDD, two straps under every 16 um bump
 set bump_pitch     40.0

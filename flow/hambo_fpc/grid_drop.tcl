@@ -14,11 +14,16 @@ source $platform_dir/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
+# The netlist's cells are not placed yet and make way for the decaps.
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  if {![$inst isPlaced]} { odb::dbInst_destroy $inst }
+}
+
 filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
                   DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 global_connect
 
-set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set total_power 0.0
 foreach inst [$block getInsts] {
@@ -51,3 +56,23 @@ analyze_power_grid -net VDD -vsrc $results_dir/drop_vdd.vsrc \
   -voltage_file $results_dir/drop_vdd.csv -enable_em -em_outfile $results_dir/drop_vdd_em.csv
 analyze_power_grid -net VSS -vsrc $results_dir/drop_vss.vsrc \
   -voltage_file $results_dir/drop_vss.csv
+
+# WORST DROP BY KIND
+# The tiles' figure is that of the node where the analysis hangs each
+# tile's current, so cells and SRAMs are listed apart from it.
+foreach net {VDD VSS} reference [list $supply_volts 0.0] {
+  set worst [dict create cells 0.0 srams 0.0 tiles 0.0]
+  set voltages [open $results_dir/drop_[string tolower $net].csv]
+  gets $voltages
+  while {[gets $voltages line] >= 0} {
+    lassign [split $line ,] inst - - - - volts
+    set master [[[$block findInst $inst] getMaster] getName]
+    set kind [expr {$master eq $tile_master ? "tiles" : ($master eq $sram_master ? "srams" : "cells")}]
+    set drop [expr {abs($volts - $reference) * 1e3}]
+    if {$drop > [dict get $worst $kind]} { dict set worst $kind $drop }
+  }
+  close $voltages
+  dict for {kind drop} $worst {
+    puts [format "grid-only drop %s %-5s %6.2f mV %5.2f%%" $net $kind $drop [expr {$drop / $supply_volts / 10.0}]]
+  }
+}
