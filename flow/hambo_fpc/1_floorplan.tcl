@@ -46,8 +46,13 @@ set spine_top    [expr {$die_height - $spine_bottom}]
 set spine_height [expr {$spine_top - $spine_bottom}]
 set spine_axis   [expr {$die_height / 2.0}]
 
-set sram_column_pitch [expr {$sram_width + $sram_channel}]
-set tile_field_x  [snap_up [expr {3 * $sram_column_pitch}] $macro_grid]
+set sram_columns_x {}
+set x 0.0
+for {set column 0} {$column < 3} {incr column} {
+  lappend sram_columns_x $x
+  set x [snap_up [expr {$x + $sram_width + $sram_channel}] $macro_grid]
+}
+set tile_field_x $x
 set tile_pitch    [snap_up [expr {$tile_width + $tile_channel}] $macro_grid]
 set tile_field_end [expr {$tile_field_x + 3 * $tile_pitch + $tile_width}]
 set die_width     [snap_up [expr {$tile_field_end + $east_zone}] $site_width]
@@ -84,12 +89,9 @@ if {[llength $target_macros] != 2 || [llength $source_macros] != 4} {
 set sram_north_y [snap_down [expr {$die_height - $sram_height}] 0.048]
 set sram_south_y 0
 set sram_columns [list $target_macros [lrange $source_macros 0 1] [lrange $source_macros 2 3]]
-set column 0
-foreach pair $sram_columns {
-  set x [snap_up [expr {$column * $sram_column_pitch}] $macro_grid]
+foreach pair $sram_columns x $sram_columns_x {
   place_macro -macro_name [[lindex $pair 0] getName] -location [list $x $sram_north_y] -orientation MY -exact
   place_macro -macro_name [[lindex $pair 1] getName] -location [list $x $sram_south_y] -orientation MY -exact
-  incr column
 }
 
 # TILES

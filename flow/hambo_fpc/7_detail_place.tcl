@@ -22,7 +22,11 @@ check_macros_legal
 # REPORTS
 report_worst_slack -max
 report_tns
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded
+foreach clock {clk ring_clk} {
+  report_checks -path_delay max -path_group $clock -group_path_count 5 -format end
+}
+report_checks -path_delay max -path_group clk -fields {fanout cap slew}
+report_checks -path_delay max -group_path_count 3 -format end
 report_design_area
 
 save_stage 7_detail_place
