@@ -1,0 +1,156 @@
+THREADS ?= 4
+export THREADS
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.PHONY: FORCE all synth-tile synth-top floorplan-tile place-tile views-tile picture-tile \
+        equiv-tile early-tile early-top bench-tile bench-top ci signoff
+
+all: place-tile views-tile synth-top
+
+include tools/tools.mk
+
+design_files = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+STAMP = STAMP_WORDS="$(TOOL_VERSIONS) $(THREADS)" flow/common/stamp
+
+# SYNTHESIS
+TILE_DIR     := build/force_tile
+TILE_RTL     := $(call design_files,designs/force_tile.json)
+TILE_NETLIST := $(TILE_DIR)/synth/force_tile.v
+
+TOP_DIR      := build/hambo_fpc
+TOP_RTL      := $(call design_files,designs/hambo_fpc.json)
+TOP_NETLIST  := $(TOP_DIR)/synth/hambo_fpc.v
+SRAM_LIB     := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib
+export TOP_NETLIST
+
+SYNTH_SCRIPTS := tools/synth.tcl flow/common/platform.tcl
+
+synth-tile: $(TILE_NETLIST)
+synth-top: $(TOP_NETLIST)
+
+$(TILE_DIR)/synth/inputs.sha: FORCE
+	@$(STAMP) $@ $(TILE_RTL) constraints/force_tile.sdc $(SYNTH_SCRIPTS)
+
+$(TILE_NETLIST): $(TILE_DIR)/synth/inputs.sha
+	$(call synthesize,force_tile,$(TILE_RTL),constraints/force_tile.sdc,$(TILE_DIR)/synth,,)
+
+# The top sees force_tile as a hardened block, so the tile is a black box here.
+$(TOP_DIR)/synth/inputs.sha: FORCE
+	@$(STAMP) $@ $(TOP_RTL) constraints/hambo_fpc.sdc $(SYNTH_SCRIPTS)
+
+$(TOP_NETLIST): $(TOP_DIR)/synth/inputs.sha
+	$(call synthesize,hambo_fpc,$(TOP_RTL),constraints/hambo_fpc.sdc,$(TOP_DIR)/synth,force_tile,$(SRAM_LIB))
+
+# TILE PLACEMENT
+# Each stage reads the database of the one before and writes its own, as odb and DEF.
+TILE_PLACE := $(TILE_DIR)/place
+TILE_FLOW  := flow/force_tile/config.tcl $(wildcard flow/common/*.tcl) constraints/force_tile.sdc
+TILE_STAGES := 1_floorplan 2_taps 3_grid 4_scan_swap 5_global_place 6_scan_stitch 7_detail_place
+export TILE_NETLIST
+
+# $(call tile_stage,STAGE,PREVIOUS_DATABASE)
+define tile_stage
+$(TILE_PLACE)/$(1).sha: $(2) FORCE
+	@$$(STAMP) $$@ flow/force_tile/$(1).tcl $(TILE_FLOW) $(2)
+
+$(TILE_PLACE)/$(1).odb: $(TILE_PLACE)/$(1).sha
+	$$(call pnr,flow/force_tile/$(1).tcl,$(TILE_PLACE)/$(1).log)
+endef
+
+$(eval $(call tile_stage,1_floorplan,$(TILE_NETLIST)))
+$(eval $(call tile_stage,2_taps,$(TILE_PLACE)/1_floorplan.odb))
+$(eval $(call tile_stage,3_grid,$(TILE_PLACE)/2_taps.odb))
+$(eval $(call tile_stage,4_scan_swap,$(TILE_PLACE)/3_grid.odb))
+$(eval $(call tile_stage,5_global_place,$(TILE_PLACE)/4_scan_swap.odb))
+$(eval $(call tile_stage,6_scan_stitch,$(TILE_PLACE)/5_global_place.odb))
+$(eval $(call tile_stage,7_detail_place,$(TILE_PLACE)/6_scan_stitch.odb))
+
+floorplan-tile: $(TILE_PLACE)/3_grid.odb
+place-tile: $(TILE_PLACE)/7_detail_place.odb
+
+picture-tile: $(TILE_PLACE)/7_detail_place.png
+
+$(TILE_PLACE)/%.png: $(TILE_PLACE)/%.odb flow/common/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TILE_PLACE)/$*.def PICTURE_OUT=$@ \
+	  openroad -exit -no_init -threads $(THREADS) flow/common/picture.tcl > $(TILE_PLACE)/$*.png.log 2>&1
+
+# TILE VIEWS FOR THE TOP
+# Abstract LEF from the placed tile, and Liberty at SS, TT and FF, each corner in a session of its own.
+TILE_ABSTRACT := $(TILE_DIR)/abstract
+TILE_LEF := $(TILE_ABSTRACT)/force_tile.lef
+TILE_LIBS := $(TILE_ABSTRACT)/force_tile_slow.lib $(TILE_ABSTRACT)/force_tile_typical.lib $(TILE_ABSTRACT)/force_tile_fast.lib
+export TILE_LEF
+
+views-tile: $(TILE_LEF) $(TILE_LIBS)
+
+$(TILE_ABSTRACT)/views.sha: $(TILE_PLACE)/7_detail_place.odb FORCE
+	@$(STAMP) $@ flow/force_tile/8_views.tcl $(TILE_FLOW) $<
+
+$(TILE_LEF): $(TILE_ABSTRACT)/views.sha
+	mkdir -p $(TILE_ABSTRACT)
+	VIEW=lef $(call pnr,flow/force_tile/8_views.tcl,$(TILE_ABSTRACT)/lef.log)
+
+$(TILE_ABSTRACT)/force_tile_slow.lib: $(TILE_ABSTRACT)/views.sha
+	mkdir -p $(TILE_ABSTRACT)
+	VIEW=SS $(call pnr,flow/force_tile/8_views.tcl,$(TILE_ABSTRACT)/slow.log)
+
+$(TILE_ABSTRACT)/force_tile_typical.lib: $(TILE_ABSTRACT)/views.sha
+	mkdir -p $(TILE_ABSTRACT)
+	VIEW=TT $(call pnr,flow/force_tile/8_views.tcl,$(TILE_ABSTRACT)/typical.log)
+
+$(TILE_ABSTRACT)/force_tile_fast.lib: $(TILE_ABSTRACT)/views.sha
+	mkdir -p $(TILE_ABSTRACT)
+	VIEW=FF $(call pnr,flow/force_tile/8_views.tcl,$(TILE_ABSTRACT)/fast.log)
+
+# TILE EQUIVALENCE
+# The stitched netlist after global placement against the RTL, with scan_en held low.
+TILE_EQUIV := $(TILE_DIR)/equiv
+
+equiv-tile: $(TILE_EQUIV)/passed
+
+$(TILE_EQUIV)/inputs.sha: $(TILE_PLACE)/6_scan_stitch.odb FORCE
+	@$(STAMP) $@ $(TILE_RTL) $(TILE_PLACE)/6_scan_stitch.v tools/equiv.sh
+
+$(TILE_EQUIV)/passed: $(TILE_EQUIV)/inputs.sha
+	rm -f $@
+	$(call equiv,force_tile,$(TILE_RTL),$(TILE_PLACE)/6_scan_stitch.v,$(TILE_DIR)/synth/stages,$(TILE_EQUIV),clk,,scan_out)
+	touch $@
+
+# TOP LEVEL
+include flow/hambo_fpc/rules.mk
+
+# SIGN-OFF
+# Early runs hold each level's constraints and taps to the limits before routing.
+early-tile: $(TILE_PLACE)/7_detail_place.odb
+	signoff run signoff/force_tile.toml --early $(TILE_PLACE)/7_detail_place.def --out build/signoff_early_force_tile
+
+early-top: $(TOP_DIR)/place/7_detail_place.odb $(TILE_LEF) $(TILE_LIBS)
+	signoff run signoff/hambo_fpc.toml --early $(TOP_DIR)/place/7_detail_place.def --out build/signoff_early_hambo_fpc
+
+bench-tile:
+	signoff run signoff/force_tile.toml --only lock,design,bench --out build/signoff_bench_force_tile
+
+bench-top:
+	signoff run signoff/hambo_fpc.toml --only lock,design,bench --out build/signoff_bench_hambo_fpc
+
+# The whole sign-off of both levels rebuilds the tile first. Routing, fill and the final views are not scripted
+# yet, so this chain stops where their files are missing.
+signoff: views-tile place-top
+	signoff run signoff/force_tile.toml --out build/signoff_force_tile
+	signoff run signoff/hambo_fpc.toml --out build/signoff_hambo_fpc
+
+# CONTINUOUS INTEGRATION
+# Every step runs, and the count of passes and failures closes the log.
+CI_STEPS := bench-tile bench-top place-tile equiv-tile views-tile early-tile place-top early-top check-floorplan
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "=== $$step FAILED"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
