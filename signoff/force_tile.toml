@@ -1,0 +1,48 @@
+include = "signoff/force_tile.limits.toml"
+design = "designs/force_tile.json"
+
+[files]
+synth = "build/force_tile/synth/force_tile.v"
+def = "build/force_tile/final/force_tile.def"
+gds = "build/force_tile/final/force_tile.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/force_tile.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/force_tile.sdc"]
+
+# Spine inputs: the top launches 300 ps after its clock.
+[[timing.port]]
+name = ["rst_n", "src_*", "tgt_*", "pass_start", "cfg_*"]
+modes = ["func"]
+input_ns = [0.0, 0.3]
+
+# Spine outputs: the top captures 300 ps before the next edge.
+[[timing.port]]
+name = ["term_*"]
+modes = ["func"]
+output_ns = [0.0, 0.3]
+
+# Every port in scan shift: 40% of the shift period.
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+
+# Scan ports in functional mode, and the driver and load of every port.
+[[timing.port]]
+name = "*"
+input_pct = [0, 40]
+output_pct = [0, 40]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the RTL ties the scan outputs low; the chains are stitched by location after global placement"
