@@ -98,6 +98,9 @@ if {$sdc_mode eq "flow"} {
 # RESETS
 # Both resets are asynchronous at the port and enter their own domain through a two-flop synchronizer, so the way
 # into its first stage is bounded to one clk period instead of being timed against a clock edge.
+# The ports get an input delay of 0 on their own clock only so that the flow's timer sees the bounds.
+set_input_delay {*}$clk_outside 0 [get_ports rst_n]
+set_input_delay {*}$ring_outside 0 [get_ports ring_rst_n]
 set reset_first_stages [get_pins {u_reset_sync.stage1*/D u_ring_reset_sync.stage1*/D}]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}] -to $reset_first_stages
 
