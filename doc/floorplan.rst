@@ -1,0 +1,178 @@
+Hambo-FPC top floorplan
+=======================
+
+The top is a die of 411.588 x 188.730 um.
+The six SRAMs stand in three columns at the west end, and the eight tiles in
+two rows of four east of them, north and south of a spine that runs from the
+SRAM zone to the east edge.
+Every size below is derived by the floorplan script from the views it reads
+(the SRAM LEF, the tile's abstract LEF and the site), so a new tile outline
+moves the zones without an edit.
+The figures here are those of the tile outline from the tile flow's first
+placement, 65.070 x 60.480 um.
+
+Zones
+-----
+
+==================  ==================  ==================  =========================================
+zone                x (um)              y (um)              contents
+==================  ==================  ==================  =========================================
+target SRAMs        0 to 16.72          0 to 84, 104.688    ``u_target_buffer`` macros, MY
+                                        to 188.688
+SRAM channel 0      16.72 to 34.992     full height         target buffer logic, hold buffers
+source SRAMs 0      34.992 to 51.712    as above            list 0 even and odd, MY
+SRAM channel 1      51.712 to 69.984    full height         source buffer logic
+source SRAMs 1      69.984 to 86.704    as above            list 1 even and odd, MY
+SRAM channel 2      86.704 to 104.976   full height         source transport, feeder
+tile columns 0-3    104.976 + 75.168 k  0 to 60.48 (MX),    ``u_tile_s0..s3`` and ``u_tile_n0..n3``
+                                        128.25 to 188.73
+tile channels       10.098 wide         tile rows           wires and repeaters only
+spine               104.976 to 395.55   60.48 to 128.25     tile port registers, column adders, tree
+east zone           395.55 to 411.588   full height         accumulators, result registers
+==================  ==================  ==================  =========================================
+
+Sizes and margins
+-----------------
+
+We derive the outline in this order.
+
+* Die height.
+  An SRAM is 84 um tall, so a column of two macros with the least spine of
+  75 rows (20.25 um) between them needs 2 x 312 + 75 = 699 rows, or
+  188.73 um.
+  The tiles are shorter (224 rows), so they sit on the die's north and south
+  edges and the spine takes the remaining 67.77 um.
+  With the plan's tile of 84 um the tiles would set the height and the spine
+  would stay at 20.25 um.
+* SRAM columns.
+  Each column is 16.72 um wide with a channel of at least 18 um east of it,
+  and every macro origin is snapped up to a 0.432 um grid, which meets both
+  the site (0.054 um) and the M5 tracks (0.048 um).
+  The channels come out at 18.272 um, which leaves 16.27 um of rows after the
+  1 um row halo on each side, above the 14 um under which the tap step gives
+  no taps.
+* Tiles.
+  The tile pitch is the tile width plus a 10 um channel, snapped up to the
+  same grid, 75.168 um, so the channels are 10.098 um, within the 12 um
+  limit.
+  Soft placement blockages cover the channels, so global placement keeps out
+  while repair buffers may still go in.
+* East zone.
+  16 um of rows over the full height east of the last tile column.
+* Utilization.
+  The synthesized top has 4,396 um2 of cells, 5,497 um2 after the scan swap
+  and repair at placement (27,724 cells).
+  The rows outside macros and tile channels hold about 33,800 um2, so the top
+  is about 16% full and the spine is where the placer packs it.
+
+Orientation and pins
+--------------------
+
+The SRAMs are placed MY, so their M4 pins face the channel east of them.
+North tiles are placed R0 and south tiles MX, so the pin edge of every tile
+faces the spine, and the tile's pin order (inputs west, terms east) holds in
+both rows.
+Macros are found by query: SRAMs by their master, and sorted into the target
+and source buffers by instance name.
+
+Ports are placed on M6 at every second track (0.128 um), grouped around the
+spine axis (y = 94.365 um).
+
+=====  ========================================================================
+edge   groups, from the axis outwards
+=====  ========================================================================
+west   ``clk``, ``rst_n``, ``scan_en`` on the axis; ``tgt_*`` north, then
+       ``ring_clk``, ``ring_rst_n``, ``ring_in_*``; ``src_*`` south, then
+       ``scan_in``
+east   ``res_valid`` and ``res_data`` centred on the axis; ``ring_out_*`` north;
+       ``scan_out`` south
+=====  ========================================================================
+
+Track budgets
+-------------
+
+M5 and M7 run north to south and M4 and M6 west to east.
+
+* Spine.
+  67.77 um gives 1,412 M4 and 1,059 M6 tracks.
+  The spine's M8 straps take about 145 M6 tracks at their via stacks, which
+  leaves about 910 M6 tracks, above the 720 bits of the busiest cut even
+  before the tracks over the tiles are counted.
+* Over a tile row.
+  60.48 um gives 945 M6 tracks, of which the 14 M8 straps and their stacks
+  take about 236, leaving about 700 for the buses that cross the tiles.
+* Tile pin edge.
+  The tiles' pins sit at 0.144 um on M5.
+  The top's M5 straps in the spine (0.216 um, a VDD and VSS pair every
+  5.4 um) cover about 11 of the 112 M5 tracks in each 5.4 um, so about one
+  pin in ten jogs before it drops into the spine.
+
+Power grid
+----------
+
+==========  ========  ==============  =====================================================
+layer       width     pitch (VDD)     use
+==========  ========  ==============  =====================================================
+M1, M2      0.018     0.54            followpins
+M5          0.216     5.4             spine, channels, east zone; 4.32 over the SRAMs
+M8          1.0       8.0             bands over each tile row, from 4 um off its pin edge
+M8 spine    0.5       8.0             bands from 2 um off the spine axis
+M9          2.0       8.0             VDD at x = 1.794 + 8k, VSS 4 um east of each
+==========  ========  ==============  =====================================================
+
+VDD and VSS alternate every 4 um on M8 and M9.
+M5 joins M8 by via stacks wherever two straps of one net cross, with a cut
+pitch of 0.078 um, and M8 joins M9 with a cut pitch of 0.114 um, to meet the
+kit's cut spacing.
+M6 and M7 carry only the landing pads of these stacks, so every M6 and M7
+track between the M8 straps is free for signals.
+
+Bumps.
+VDD bumps are on a 40 um grid with one over the die centre, at
+(5.794 + 40i, 14.365 + 40j), and VSS bumps are half a pitch off, at
+(25.794 + 40i, 34.365 + 40j).
+Each bump feeds the M9 straps of its net under its 16 um pad, and a bump
+whose centre lies over the die counts even where its pad runs past the edge,
+because the bump array continues over the neighbouring blocks.
+That gives 55 VDD and 40 VSS bumps.
+The placement of the cluster on the chip's bump grid must keep a VDD bump
+over the die centre.
+signoff/hambo_fpc_sources.toml lists the feed points, three along each strap
+under each pad, and is rewritten from the floorplan by ``make sources-top``.
+
+Via stacks over the tiles.
+Every M8 band is counted from the tile row's pin edge, so every tile, R0 or
+MX, sees the same 168 stacks in its own coordinates:
+
+* VDD at y = 4, 12, 20, 28, 36, 44, 52 um on each of the tile's 12 VDD straps
+* VSS at y = 8, 16, 24, 32, 40, 48, 56 um on each of its 12 VSS straps
+
+The floorplan script checks that all eight tiles see the same set and writes
+it to signoff/force_tile_sources.toml, for the tile's own drop analysis, in
+which the tile's M5 straps carry the current between stacks 8 um apart.
+
+Grid-only drop
+--------------
+
+Before placement we load the grid alone: every row is filled with decap
+cells, and every instance, tiles and SRAMs included, draws 3.6 W/mm2 over
+its area (271.6 mW in all).
+The grid is fed only at the bump pads, and the drop is read at every cell
+pin.
+The top's share of the 3% per rail is 2.5%, 17.5 mV at 0.7 V.
+
+==========  =========  =========
+pins        VDD        VSS
+==========  =========  =========
+cells       0.94%      0.98%
+SRAMs       0.39%      0.92%
+==========  =========  =========
+
+The analysis hangs each tile's current on one node at the tile's centre and
+reports 6.7% there.
+That node is an artefact of the tile's model, not a point of the grid: with
+the tiles' power set to zero it reads 0.2%, while the cells beside the tile
+rows change by only 0.6 mV (3.2 to 3.8 mV), and the current spreads over all
+168 stacks of each tile.
+We read the top's share at the tiles from those cells.
+runs/grid_drop.rst records the sweep that chose the strap sizes.
