@@ -1,9 +1,12 @@
 include = "signoff/force_tile.limits.toml"
 design = "designs/force_tile.json"
 
+[vars]
+layout = "build/force_tile/final/force_tile.def"
+
 [files]
 synth = "build/force_tile/synth/force_tile.v"
-def = "build/force_tile/final/force_tile.def"
+def = "$layout"
 gds = "build/force_tile/final/force_tile.gds"
 
 [[mode]]

@@ -3,10 +3,11 @@ design = "designs/hambo_fpc.json"
 
 [vars]
 tile_views = "build/force_tile/abstract"
+layout = "build/hambo_fpc/final/hambo_fpc.def"
 
 [files]
 synth = "build/hambo_fpc/synth/hambo_fpc.v"
-def = "build/hambo_fpc/final/hambo_fpc.def"
+def = "$layout"
 gds = "build/hambo_fpc/final/hambo_fpc.gds"
 
 [[mode]]
