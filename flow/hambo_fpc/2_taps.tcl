@@ -10,9 +10,10 @@ proc snap_down {value grid} { return [expr {floor($value / $grid + 1e-6) * $grid
 proc snap_up {value grid} { return [expr {ceil($value / $grid - 1e-6) * $grid}] }
 
 # ROWS AND TAPS
-# The tap step leaves rows under 14 um without taps (the SRAM channels and
-# the channels between tiles), so every row piece that still has none gets
-# a tap at each end and every 2 * tap_distance between.
+# The tap step can leave a row piece under 14 um beside a macro without a
+# tap (the SRAM channels and the channels between tiles). Every row piece is
+# checked, and one that has none gets a tap at each end and every
+# 2 * tap_distance between.
 tapcell -tapcell_master $tap_master -endcap_master $tap_master -distance $tap_distance \
   -halo_width_x $macro_halo -halo_width_y $sram_halo_y
 

@@ -4,7 +4,7 @@ TOP_PLACE := $(TOP_DIR)/place
 TOP_FLOW  := flow/hambo_fpc/config.tcl $(wildcard flow/common/*.tcl) constraints/hambo_fpc.sdc
 TOP_TILE_VIEWS := $(TILE_LEF) $(TILE_ABSTRACT)/force_tile_slow.lib
 
-.PHONY: floorplan-top grid-drop-top place-top sources-top check-floorplan
+.PHONY: floorplan-top grid-drop-top place-top picture-top sources-top check-floorplan
 
 # $(call top_stage,STAGE,INPUTS)
 define top_stage
@@ -26,6 +26,12 @@ $(eval $(call top_stage,7_detail_place,$(TOP_PLACE)/6_scan_stitch.odb))
 
 floorplan-top: $(TOP_PLACE)/3_grid.odb
 place-top: $(TOP_PLACE)/7_detail_place.odb
+picture-top: $(TOP_PLACE)/7_detail_place.png
+
+$(TOP_PLACE)/%.png: $(TOP_PLACE)/%.odb flow/common/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP_PLACE)/$*.def PICTURE_OUT=$@ \
+	  PICTURE_LEFS="$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(TILE_LEF)" \
+	  openroad -exit -no_init -threads $(THREADS) flow/common/picture.tcl > $(TOP_PLACE)/$*.png.log 2>&1
 
 # GRID-ONLY DROP
 grid-drop-top: $(TOP_PLACE)/grid_drop.log
