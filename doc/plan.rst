@@ -244,3 +244,115 @@ has passed the last configuration stage.
 When a new configuration has arrived from the ring, the feeder holds the next
 pass back until no earlier strobe is still in the tile pipeline, changes the
 staged values, and then starts it.
+
+Size and the choice of V
+------------------------
+
+V sizes the accumulators, the target shadow and broadcast registers and the
+flag delay line, and leaves the tile unchanged.
+The first synthesis gave about 14,000 cells for the tile and 23,400 for the
+top at V = 8, so eight tiles and the top come to about 135,000 cells, well
+below the 220,000 of the estimate.
+The tile is smaller than planned because its multiplies are 12 by 12 bits and
+its flops carry only what later stages read.
+We set V to the largest legal value, 10, which comes nearest the estimate.
+The figures and the choice are recorded in the runs table (runs/).
+
+Floorplan
+---------
+
+The die is 411.6 x 188.7 um.
+The six SRAMs stand in three columns at the west end, targets in the west
+column and sources next to the tiles, each macro flipped so that its pins
+face an 18.3 um channel east of it.
+The eight tiles sit in two rows of four on the north and south edges, with
+10.1 um channels between them that hold only wires and repeaters.
+North tiles are placed R0 and south tiles MX, so every tile's pin edge faces
+the spine between the rows.
+The spine holds the transport registers, the tile port registers and column
+adders of each column, the tree, and, in a 16 um east zone, the accumulators
+and the result registers.
+Because the synthesized tile is 60.5 um tall rather than the 84 um first
+estimated, the SRAM columns set the die height and the spine is 67.8 um tall.
+The derivation of every size, the track budgets and the grid are in the top
+floorplan notes (doc/floorplan.rst).
+
+The tile is 65.1 um wide and 60.5 um tall at 58% utilization.
+Its signal pins sit on its south edge on M5, inputs to the west and terms to
+the east, in the order of the spine.
+
+Clocks
+------
+
+``clk`` enters on the west edge at the spine's axis.
+Its trunk runs east along the spine on M6 with M7 branches, and a tap at
+each tile column feeds both tiles' clock pins and the spine's local trees.
+The SRAM clock pins hang on the register tree, not on a separate macro tree.
+Each tile's clock pin is clocked early by the tile's own insertion delay, so
+tile and spine registers are clocked together.
+The skew targets at SS are 30 ps inside a tile and 60 ps across the cluster,
+measured flat.
+
+``ring_clk`` drives a small tree in the spine's west part.
+Configuration moves from ``ring_clk`` to ``clk``, and status back, by a
+four-phase handshake whose request and acknowledge each pass a two-flop
+synchronizer.
+The sender holds the data word stable while its request is high, so the
+receiver's capture needs no synchronizer of its own.
+Each crossing is bounded by ``set_max_delay -ignore_clock_latency`` of one
+``clk`` period.
+
+Clock gates have their test enable on ``scan_en``.
+They gate each tile stage by its valid bit, and the top's accumulator banks,
+target shadow and broadcast registers, source registers and flag delay line.
+
+Resets
+------
+
+Both resets pass a two-flop synchronizer of plain flops in their own domain,
+because the kit's scan flops have no asynchronous reset.
+Only control state is reset: valid bits, counters, pointers, flags, handshake
+state and the ring.
+The behaviour of each reset and its minimum length are in the interface
+specification.
+
+Power
+-----
+
+The tile has M1 and M2 followpins and M5 straps, which are also its power
+pins, and nothing above M5.
+The top adds M5 straps in the spine and the SRAM channels and M8 and M9
+straps used only for power, joined to the tiles' M5 straps by via stacks at
+fixed positions.
+The static IR drop is shared as 0.5% for the tile and 2.5% for the top.
+The tile's own analysis takes its supply only at the via-stack positions, so
+the drop along its M5 straps between stacks is counted in the tile's share.
+The strap sizes come from a drop run of the grid alone at 3.6 W/mm², which is
+recorded in the floorplan notes.
+
+Timing
+------
+
+Setup is timed at SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV on
+cells and nets and 10% on the SRAMs, whose only view is typical.
+The setup uncertainty is 30 ps and the hold uncertainty 10 ps.
+LVT is the base flavour, and SLVT is limited to 32% of each level's cells.
+Every flop is a scan flop from the first placement.
+Tile ports are registered on both sides, so the spine transport has a full
+cycle.
+
+Test
+----
+
+Every flop is on a scan chain, one clock domain a chain and at most 3,000
+flops a chain.
+The tile has four chains, which are ports of the tile, and the top joins
+each of the 32 tile chains with its own flops into one top chain; the ring
+domain has a chain of its own.
+The chains are stitched by location after a first global placement.
+
+The reference model (model/) is bit-exact and generates the test vectors in
+tests/cases/.
+The tile and top testbenches read them and check every cycle.
+The top testbench's workload run measures the throughput and gives the
+activity for power.
