@@ -7,7 +7,7 @@ SHELL := /bin/bash
 .PHONY: FORCE all synth-tile synth-top floorplan-tile place-tile views-tile picture-tile \
         equiv-tile early-tile early-top bench-tile bench-top ci signoff
 
-all: place-tile views-tile synth-top
+all: place-tile views-tile picture-tile place-top
 
 include tools/tools.mk
 

@@ -54,3 +54,23 @@ proc check_macros_legal {} {
     }
   }
 }
+
+# FLAVOURS
+# SLVT may take at most the given share of the standard cells.
+proc check_slvt_share {limit} {
+  set slvt 0
+  set cells 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [[$inst getMaster] getName]
+    if {![regexp {_ASAP7_75t_(\w+)$} $name -> flavour]} continue
+    incr cells
+    if {$flavour eq "SL"} {
+      incr slvt
+    }
+  }
+  set share [expr {$cells ? double($slvt) / $cells : 0.0}]
+  puts [format "checks: SLVT %d of %d cells (%.1f%%)" $slvt $cells [expr {100.0 * $share}]]
+  if {$share > $limit} {
+    error "checks: SLVT share over [expr {100.0 * $limit}]%"
+  }
+}

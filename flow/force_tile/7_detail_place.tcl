@@ -25,6 +25,7 @@ estimate_parasitics -placement
 # CHECKS
 check_constraints_complete
 check_supplies_connected
+check_slvt_share $slvt_limit
 foreach net {VDD VSS} {
   check_power_grid -net $net
 }

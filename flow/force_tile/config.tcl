@@ -43,6 +43,7 @@ set place_density 0.66
 set place_seed    1
 set min_layer     M2
 set max_layer     M5
+set slvt_limit    0.32
 
 # SCAN
 set scan_chains   4
