@@ -47,7 +47,6 @@ $(TOP_NETLIST): $(TOP_DIR)/synth/inputs.sha
 # Each stage reads the database of the one before and writes its own, as odb and DEF.
 TILE_PLACE := $(TILE_DIR)/place
 TILE_FLOW  := flow/force_tile/config.tcl $(wildcard flow/common/*.tcl) constraints/force_tile.sdc
-TILE_STAGES := 1_floorplan 2_taps 3_grid 4_scan_swap 5_global_place 6_scan_stitch 7_detail_place
 export TILE_NETLIST
 
 # $(call tile_stage,STAGE,PREVIOUS_DATABASE)
