@@ -40,13 +40,13 @@ if {$rows % 2} {
   incr rows
 }
 set core_height [expr {$rows * $row_height}]
-set height [expr {$core_height + $pin_margin}]
+set height [expr {$pin_margin + $core_height + $north_margin}]
 puts "floorplan: cell area [format %.1f $cell_area] um2 with scan flops, $pin_count pins over [format %.2f $pin_span] um"
 puts "floorplan: die [format %.3f $width] x [format %.3f $height] um, $rows rows"
 
 initialize_floorplan -site $site_name \
   -die_area [list 0 0 $width $height] \
-  -core_area [list 0 $pin_margin $width $height]
+  -core_area [list 0 $pin_margin $width [expr {$height - $north_margin}]]
 source $platform_dir/openRoad/make_tracks.tcl
 
 # PINS

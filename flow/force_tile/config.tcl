@@ -10,6 +10,7 @@ set aspect_ratio [expr {84.0 / 66.0}]   ;# height over width
 set row_height   0.27
 set site_width   0.054
 set pin_margin   1.08                    ;# rows start this far above the pin edge, so M5 straps stop short of the pins
+set north_margin 0.27                    ;# rows end this far below the north edge, so the last rail stays inside
 
 # PINS
 # Every signal pin is on the south edge, on M5 at three tracks (0.144 um). Tiles in the south row are placed MX,
