@@ -113,10 +113,28 @@ set_max_delay $ring_clk_period -from [get_ports ring_rst_n] -to [get_ports {ring
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 # CROSSINGS BETWEEN clk AND ring_clk
-# The two clocks are asynchronous. Every path between them passes a two-flop synchronizer or is handshake data that is
-# held until the synchronized request has arrived, so each is bounded to one clk period instead of being timed.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
-# Hold between asynchronous clocks has no meaning, and the bounds above keep the setup side.
-set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+# The two clocks are asynchronous. Each path between them ends either in the first stage of a two-flop synchronizer
+# (request or acknowledge of a four-phase handshake) or in a register that takes a held word only after the
+# synchronized request has arrived. Each is bounded instead of being timed against a clock edge.
+set into_clk [get_pins {
+  u_config_crossing.u_request_sync.stage1*/D
+  u_status_crossing.u_acknowledge_sync.stage1*/D
+  u_config_crossing.config_received*/D
+  u_config_crossing.overflow_clear*/D
+}]
+# Configuration handshake and word into the compute domain, one clk period at most.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to $into_clk
+# No hold check across the asynchronous clocks on these endpoints.
+set_false_path -hold -from [get_clocks ring_clk] -to $into_clk
+
+set into_ring_clk [get_pins {
+  u_status_crossing.u_request_sync.stage1*/D
+  u_config_crossing.u_acknowledge_sync.stage1*/D
+  u_status_crossing.ring_pass_count*/D
+  u_status_crossing.ring_overflow*/D
+  u_status_crossing.ring_config_request*/D
+}]
+# Status handshake and word into the ring domain, one clk period at most.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to $into_ring_clk
+# No hold check across the asynchronous clocks on these endpoints.
+set_false_path -hold -from [get_clocks clk] -to $into_ring_clk

@@ -93,8 +93,10 @@ Each has its reason in a comment right above it in the SDC.
   Every path between them is either a request or acknowledge into a two-flop synchronizer
   (``u_config_crossing`` and ``u_status_crossing``, each with ``u_request_sync`` and ``u_acknowledge_sync``) or
   a held word (``hold_q``) that is taken only after the synchronized request has arrived.
-  All of them are bounded to one ``clk`` period by ``set_max_delay -ignore_clock_latency`` in both directions,
-  and hold is false between the two clocks.
+  The exceptions name these endpoints, and each is bounded to one ``clk`` period by
+  ``set_max_delay -ignore_clock_latency`` from the other clock, with hold false on the same endpoints.
+  A timing run of the synthesized top finds no other path between the clocks, so a crossing added later
+  without an entry here is timed as a synchronous path and shows as a setup failure.
   Clock groups are not used, because they would remove the bound.
 
 The same crossings are listed for the crossing check in ``signoff/hambo_fpc.toml``.
