@@ -1,4 +1,4 @@
-include = "signoff/hambo_fpc.limits.toml"
+include = ["signoff/hambo_fpc.limits.toml", "signoff/hambo_fpc_sources.toml"]
 design = "designs/hambo_fpc.json"
 
 [vars]
