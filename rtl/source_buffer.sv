@@ -4,7 +4,7 @@ module source_buffer
 (
   input  logic                 clk,
   input  logic                 reset,
-  input  logic                 rst_n,              // raw port, holds ready low
+  input  logic                 rst_n,              // raw port, gates the ready port
   input  logic                 scan_en,
 
   input  logic                 src_valid,
@@ -39,8 +39,11 @@ module source_buffer
   logic [1:0] lists_held;
   logic       list_closed;
 
+  // The port is gated by the raw reset, but the fill takes its accepts from the
+  // registered ready so that the raw reset reaches only its synchronizer. A word
+  // taken while the reset is being synchronized is cleared with everything else.
   assign src_ready   = ready_q & rst_n;
-  assign accept      = src_valid & src_ready;
+  assign accept      = src_valid & ready_q;
   assign list_end    = src_data[WORD_BITS-1] | (fill_index == 9'd511);
   assign list_closed = accept & list_end;
 

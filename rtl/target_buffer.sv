@@ -6,7 +6,7 @@ module target_buffer
 ) (
   input  logic                 clk,
   input  logic                 reset,
-  input  logic                 rst_n,              // raw port, holds ready low
+  input  logic                 rst_n,              // raw port, gates the ready port
   input  logic                 scan_en,
 
   input  logic                 tgt_valid,
@@ -43,8 +43,11 @@ module target_buffer
   logic       full_next;
   logic       command_valid_next;
 
+  // The port is gated by the raw reset, but the fill takes its accepts from the
+  // registered ready so that the raw reset reaches only its synchronizer. A word
+  // taken while the reset is being synchronized is cleared with everything else.
   assign tgt_ready = ready_q & rst_n;
-  assign accept    = tgt_valid & tgt_ready;
+  assign accept    = tgt_valid & ready_q;
   assign group_end = tgt_data[END_BIT] | (position == 4'(TARGETS - 1));
 
   always_comb begin
