@@ -18,7 +18,7 @@
                          "+test=ring_update", "+test=resets", "+test=crossing"]},
   "spec": "doc/interface.rst",
   "model": "model/hambo_model.py",
-  "macros": ["fakeram_256x128"],
+  "macros": ["fakeram_256x128", "force_tile"],
   "platform": "asap7",
   "flow": {"config": "flow/hambo_fpc/config.tcl", "sdc": ["constraints/hambo_fpc.sdc"]},
   "goal": {"figure": "bench_interactions_per_cycle", "claimed": null},
