@@ -9,7 +9,7 @@ and every pass returns the group's results in target order.
 Configuration and status travel on a serial register ring in the ``ring_clk``
 domain.
 Everything else is in the ``clk`` domain.
-V is the parameter ``TARGETS`` of ``hambo_fpc`` (default 8, legal 4 to 10).
+V is the parameter ``TARGETS`` of ``hambo_fpc`` (default 10, legal 4 to 10).
 
 Ports
 -----

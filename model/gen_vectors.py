@@ -14,6 +14,9 @@ CASES = ROOT / "tests" / "cases"
 COORD_MIN = -(1 << 31)
 COORD_MAX = (1 << 31) - 1
 
+# V of the top's default build; the top_v4 and top_v8 cases cover other sizes
+TARGETS = 10
+
 # cfg ports must hold from a pass_start in cycle c to cycle c + 22
 CONFIG_HOLD = 23
 
@@ -297,7 +300,7 @@ def build_streams(rnd, lists, targets_per_group, flag_full_list=True, flag_full_
     return source_words, target_words
 
 
-def write_top_case(directory, source_words, target_words, config, targets=8, alternative=None):
+def write_top_case(directory, source_words, target_words, config, targets=TARGETS, alternative=None):
     name = "/".join(directory.parts[-2:])
     run = run_cluster(source_words, target_words, config, targets)
     assert sum(run.pass_sizes) == len(run.results)
@@ -368,10 +371,10 @@ def top_workload():
             for position in cluster_points(rnd, subcenter, 1 << 20, 128):
                 sign = int(rnd.random() < 0.2)
                 sources.append(Source(*position, encode_float20(sign, 127 + rnd.randint(-3, 2), rnd.getrandbits(11))))
-        groups = [mixed_group(rnd, tags, 8, center, 1 << 21) for _ in range(4)]
+        groups = [mixed_group(rnd, tags, TARGETS, center, 1 << 21) for _ in range(4)]
         lists.append((sources, groups))
     config = Config(encode_float20(0, 127 + 28, 0), 64, 48)
-    return build_streams(rnd, lists, 8), config
+    return build_streams(rnd, lists, TARGETS), config
 
 
 def top_stalls(seed, targets, lengths):
@@ -397,10 +400,10 @@ def top_short():
     for index in range(16):
         center = random_center(rnd)
         sources = mixed_sources(rnd, index % 8 + 1, center, 1 << 12)
-        groups = [mixed_group(rnd, tags, rnd.randint(1, 8), center, 1 << 12) for _ in range(rnd.randint(1, 3))]
+        groups = [mixed_group(rnd, tags, rnd.randint(1, TARGETS), center, 1 << 12) for _ in range(rnd.randint(1, 3))]
         lists.append((sources, groups))
     config = Config(encode_float20(0, 127 + 6, 0), 40, 24)
-    return build_streams(rnd, lists, 8), config
+    return build_streams(rnd, lists, TARGETS), config
 
 
 def top_edge():
@@ -442,7 +445,7 @@ def top_edge():
     lists.append((sources, [[Target(7, 7, 7, tags.next())]]))
 
     config = Config(0, 80, 50)
-    return build_streams(rnd, lists, 8), config
+    return build_streams(rnd, lists, TARGETS), config
 
 
 def top_ring_update():
@@ -453,13 +456,13 @@ def top_ring_update():
     while passes < 12:
         center = random_center(rnd)
         sources = mixed_sources(rnd, rnd.randint(8, 120), center, 1 << 16)
-        groups = [mixed_group(rnd, tags, rnd.randint(1, 8), center, 1 << 16) for _ in range(rnd.randint(1, 3))]
+        groups = [mixed_group(rnd, tags, rnd.randint(1, TARGETS), center, 1 << 16) for _ in range(rnd.randint(1, 3))]
         groups = groups[:12 - passes]
         passes += len(groups)
         lists.append((sources, groups))
     config = Config(encode_float20(0, 127 + 16, 0), 56, 36)
     alternative = Config(encode_float20(0, 127 + 24, 1536), 58, 30)
-    return build_streams(rnd, lists, 8), config, alternative
+    return build_streams(rnd, lists, TARGETS), config, alternative
 
 
 def top_resets():
@@ -469,10 +472,10 @@ def top_resets():
     for length in (40, 96, 65):
         center = random_center(rnd)
         sources = mixed_sources(rnd, length, center, 1 << 18)
-        groups = [mixed_group(rnd, tags, rnd.randint(3, 8), center, 1 << 18) for _ in range(2)]
+        groups = [mixed_group(rnd, tags, rnd.randint(3, TARGETS), center, 1 << 18) for _ in range(2)]
         lists.append((sources, groups))
     config = Config(encode_float20(0, 127 + 20, 0), 60, 40)
-    return build_streams(rnd, lists, 8), config
+    return build_streams(rnd, lists, TARGETS), config
 
 
 # MAIN
@@ -493,7 +496,7 @@ def main():
     (source_words, target_words), config = top_workload()
     summary += write_top_case(output / "top" / "workload", source_words, target_words, config)
 
-    (source_words, target_words), config = top_stalls(29, 8, [1, 9, 12, 505, 512, 37, 3, 200])
+    (source_words, target_words), config = top_stalls(29, TARGETS, [1, 9, 12, 505, 512, 37, 3, 200])
     summary += write_top_case(output / "top" / "stalls", source_words, target_words, config)
 
     (source_words, target_words), config = top_short()
@@ -512,8 +515,8 @@ def main():
     (source_words, target_words), config = top_stalls(31, 4, [1, 9, 12, 505, 512, 24, 5])
     summary += write_top_case(output / "top_v4" / "stalls", source_words, target_words, config, targets=4)
 
-    (source_words, target_words), config = top_stalls(37, 10, [1, 9, 12, 505, 512, 70, 8])
-    summary += write_top_case(output / "top_v10" / "stalls", source_words, target_words, config, targets=10)
+    (source_words, target_words), config = top_stalls(37, 8, [1, 9, 12, 505, 512, 70, 8])
+    summary += write_top_case(output / "top_v8" / "stalls", source_words, target_words, config, targets=8)
 
     if arguments.verbose:
         for row in summary:

@@ -2,7 +2,7 @@
 module accumulator_bank
   import hambo_pkg::*;
 #(
-  parameter int TARGETS = 8
+  parameter int TARGETS = 10
 ) (
   input  logic                       clk,
   input  logic                       reset,

@@ -2,7 +2,7 @@
 module hambo_fpc
   import hambo_pkg::*;
 #(
-  parameter int TARGETS = 8
+  parameter int TARGETS = 10
 ) (
   input  logic                   clk,
   input  logic                   rst_n,

@@ -2,7 +2,7 @@
 module target_buffer
   import hambo_pkg::*;
 #(
-  parameter int TARGETS = 8
+  parameter int TARGETS = 10
 ) (
   input  logic                 clk,
   input  logic                 reset,

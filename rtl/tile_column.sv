@@ -3,7 +3,7 @@ module tile_column
   import hambo_pkg::*;
 #(
   parameter int COLUMN  = 0,
-  parameter int TARGETS = 8
+  parameter int TARGETS = 10
 ) (
   input  logic                      clk,
   input  logic                      reset,

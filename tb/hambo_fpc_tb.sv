@@ -8,7 +8,7 @@ module hambo_fpc_tb;
 `ifdef BENCH_TARGETS
   localparam int V = `BENCH_TARGETS;
 `else
-  localparam int V = 8;
+  localparam int V = 10;
 `endif
 
   // LIMITS AND TIMING
