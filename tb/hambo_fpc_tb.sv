@@ -445,6 +445,7 @@ module hambo_fpc_tb;
   int       change_earliest;   // passes starting before this use the old configuration
   int       change_latest;     // passes starting after this use the new one
   int       last_category;     // 0 old, 1 between the writes, 2 new; never goes back
+  bit       between_allowed;   // the change takes two writes
   int       passes_old;
   int       passes_between;
   int       passes_new;
@@ -527,7 +528,7 @@ module hambo_fpc_tb;
       else if (actual_start > change_latest)
         pass_sets = 3'b010;
       else
-        pass_sets = 3'b111;
+        pass_sets = between_allowed ? 3'b111 : 3'b011;
       if (last_category == 1)
         pass_sets = pass_sets & 3'b110;
       if (last_category == 2)
@@ -1002,8 +1003,8 @@ module hambo_fpc_tb;
   // writes, and passes that start between their transfers run SOFTENING new with SCALE old, for which the
   // case has no results; those passes are held to their tags, order and timing only.
   task automatic test_ring_update();
-    int packet_first;
-    int packet_second;
+    int packet;
+    int writes;
     int lead_ns;
     int send_cycle;
 
@@ -1017,15 +1018,27 @@ module hambo_fpc_tb;
     start_traffic(0, list_count - 1, 3);
     wait_ns(real'(lead_ns));
     send_cycle = cycle;
-    ring_send(4'd0, 1'b1, 1'b0, ADDR_SOFTENING, cfg_alt[0], 1'b0, packet_first);
-    ring_send(4'd0, 1'b1, 1'b0, ADDR_SCALE, cfg_alt[1], 1'b0, packet_second);
+    writes = 0;
+    if (cfg_alt[0] != cfg_main[0]) begin
+      ring_send(4'd0, 1'b1, 1'b0, ADDR_SOFTENING, cfg_alt[0], 1'b0, packet);
+      writes++;
+    end
+    if (cfg_alt[1] != cfg_main[1]) begin
+      ring_send(4'd0, 1'b1, 1'b0, ADDR_SCALE, cfg_alt[1], 1'b0, packet);
+      writes++;
+    end
+    if (writes == 0) begin
+      fail("the alternative configuration equals the case's");
+      return;
+    end
+    between_allowed = (writes == 2);
 
-    // The segment cannot act on the first write before its last bit is in, and acts on the second before
+    // The segment cannot act on the first write before its last bit is in, and acts on the last before
     // it leaves; the transfer then takes at most 400 ns and the pass that applies it waits for the pipeline.
     change_earliest = send_cycle + ns_to_cycles(PACKET_BITS * RING_PERIOD);
-    change_latest = send_cycle + ns_to_cycles((2 * PACKET_BITS + SEGMENT_DELAY) * RING_PERIOD + 400.0)
+    change_latest = send_cycle + ns_to_cycles((writes * PACKET_BITS + SEGMENT_DELAY) * RING_PERIOD + 400.0)
                     + TILE_LATENCY + 16;
-    ring_wait(packet_second);
+    ring_wait(packet);
     wait_results(40000);
     stop_traffic();
     $display("ring_update: %0d passes with the old configuration, %0d between the writes, %0d with the new",
@@ -1204,6 +1217,7 @@ module hambo_fpc_tb;
     change_earliest = 0;
     change_latest = 0;
     last_category = 0;
+    between_allowed = 1'b0;
     passes_old = 0;
     passes_between = 0;
     passes_new = 0;
