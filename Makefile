@@ -4,7 +4,8 @@ export THREADS
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: FORCE all synth-tile synth-top floorplan-tile place-tile views-tile picture-tile \
+.PHONY: FORCE all synth-tile synth-top floorplan-tile place-tile cts-tile route-tile finish-tile views-tile \
+        picture-tile slack-tile \
         equiv-tile early-tile early-top bench-tile bench-top ci signoff
 
 all: place-tile views-tile picture-tile place-top
@@ -75,33 +76,81 @@ $(TILE_PLACE)/%.png: $(TILE_PLACE)/%.odb flow/common/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TILE_PLACE)/$*.def PICTURE_OUT=$@ \
 	  openroad -exit -no_init -threads $(THREADS) flow/common/picture.tcl > $(TILE_PLACE)/$*.png.log 2>&1
 
+# TILE CLOCK TREE, ROUTING AND FILL
+# These stages repair at SS and FF together, so they keep their own folder and helper script.
+TILE_ROUTE := $(TILE_DIR)/route
+TILE_FINAL := $(TILE_DIR)/final
+TILE_GDS   := $(TILE_FINAL)/force_tile.gds
+TILE_ROUTE_FLOW := $(TILE_FLOW) flow/force_tile/corners.tcl
+
+# $(call tile_route_stage,STAGE,PREVIOUS_DATABASE)
+define tile_route_stage
+$(TILE_ROUTE)/$(1).sha: $(2) FORCE
+	@$$(STAMP) $$@ flow/force_tile/$(1).tcl $(TILE_ROUTE_FLOW) $(2)
+
+$(TILE_ROUTE)/$(1).odb: $(TILE_ROUTE)/$(1).sha
+	$$(call pnr,flow/force_tile/$(1).tcl,$(TILE_ROUTE)/$(1).log)
+endef
+
+$(eval $(call tile_route_stage,8_cts,$(TILE_PLACE)/7_detail_place.odb))
+$(eval $(call tile_route_stage,9_global_route,$(TILE_ROUTE)/8_cts.odb))
+$(eval $(call tile_route_stage,10_detail_route,$(TILE_ROUTE)/9_global_route.odb))
+$(eval $(call tile_route_stage,11_eco,$(TILE_ROUTE)/10_detail_route.odb))
+
+cts-tile: $(TILE_ROUTE)/8_cts.odb
+route-tile: $(TILE_ROUTE)/11_eco.odb
+finish-tile: $(TILE_GDS)
+
+$(TILE_FINAL)/finish.sha: $(TILE_ROUTE)/11_eco.odb FORCE
+	@$(STAMP) $@ flow/force_tile/12_finish.tcl $(TILE_ROUTE_FLOW) $<
+
+$(TILE_FINAL)/force_tile.odb: $(TILE_FINAL)/finish.sha
+	$(call pnr,flow/force_tile/12_finish.tcl,$(TILE_FINAL)/12_finish.log)
+
+$(TILE_GDS): $(TILE_FINAL)/force_tile.odb flow/common/stream_gds.py
+	klayout -zz -r flow/common/stream_gds.py -rd def_file=$(TILE_FINAL)/force_tile.def -rd gds_file=$@ \
+	  > $(TILE_FINAL)/gds.log 2>&1 || { tail -20 $(TILE_FINAL)/gds.log; false; }
+
+# The picture in the documents is drawn at 1200 pixels and kept small for the repository.
+doc/images/force_tile_routed.png: $(TILE_FINAL)/force_tile.odb flow/common/picture.tcl
+	mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TILE_FINAL)/force_tile.def PICTURE_OUT=$(TILE_FINAL)/force_tile.png \
+	  openroad -exit -no_init -threads $(THREADS) flow/common/picture.tcl > $(TILE_FINAL)/picture.log 2>&1
+	convert $(TILE_FINAL)/force_tile.png -resize 800x800 -colors 128 $@
+
 # TILE VIEWS FOR THE TOP
-# Abstract LEF from the placed tile, and Liberty at SS, TT and FF, each corner in a session of its own.
+# Abstract LEF and Liberty at SS, TT and FF from the routed tile, each corner in a session of its own. CI has no
+# routing, so it takes the views from the placed tile (TILE_VIEWS_FROM=place).
 TILE_ABSTRACT := $(TILE_DIR)/abstract
 TILE_LEF := $(TILE_ABSTRACT)/force_tile.lef
 TILE_LIBS := $(TILE_ABSTRACT)/force_tile_slow.lib $(TILE_ABSTRACT)/force_tile_typical.lib $(TILE_ABSTRACT)/force_tile_fast.lib
 export TILE_LEF
 
+TILE_VIEWS_FROM ?= final
+ifeq ($(TILE_VIEWS_FROM),place)
+TILE_VIEW_SOURCE := $(TILE_PLACE)/7_detail_place.odb
+TILE_VIEW_ENV := VIEWS_FROM=$(TILE_VIEW_SOURCE)
+else
+TILE_VIEW_SOURCE := $(TILE_GDS)
+TILE_VIEW_ENV :=
+endif
+
 views-tile: $(TILE_LEF) $(TILE_LIBS)
 
-$(TILE_ABSTRACT)/views.sha: $(TILE_PLACE)/7_detail_place.odb FORCE
-	@$(STAMP) $@ flow/force_tile/8_views.tcl $(TILE_FLOW) $<
+$(TILE_ABSTRACT)/views.sha: $(TILE_VIEW_SOURCE) FORCE
+	@$(STAMP) $@ flow/force_tile/views.tcl $(TILE_FLOW) $<
 
 $(TILE_LEF): $(TILE_ABSTRACT)/views.sha
 	mkdir -p $(TILE_ABSTRACT)
-	VIEW=lef $(call pnr,flow/force_tile/8_views.tcl,$(TILE_ABSTRACT)/lef.log)
+	VIEW=lef $(TILE_VIEW_ENV) $(call pnr,flow/force_tile/views.tcl,$(TILE_ABSTRACT)/lef.log)
 
-$(TILE_ABSTRACT)/force_tile_slow.lib: $(TILE_ABSTRACT)/views.sha
+$(TILE_ABSTRACT)/force_tile_%.lib: $(TILE_ABSTRACT)/views.sha
 	mkdir -p $(TILE_ABSTRACT)
-	VIEW=SS $(call pnr,flow/force_tile/8_views.tcl,$(TILE_ABSTRACT)/slow.log)
+	VIEW=$(VIEW_$*) $(TILE_VIEW_ENV) $(call pnr,flow/force_tile/views.tcl,$(TILE_ABSTRACT)/$*.log)
 
-$(TILE_ABSTRACT)/force_tile_typical.lib: $(TILE_ABSTRACT)/views.sha
-	mkdir -p $(TILE_ABSTRACT)
-	VIEW=TT $(call pnr,flow/force_tile/8_views.tcl,$(TILE_ABSTRACT)/typical.log)
-
-$(TILE_ABSTRACT)/force_tile_fast.lib: $(TILE_ABSTRACT)/views.sha
-	mkdir -p $(TILE_ABSTRACT)
-	VIEW=FF $(call pnr,flow/force_tile/8_views.tcl,$(TILE_ABSTRACT)/fast.log)
+VIEW_slow    := SS
+VIEW_typical := TT
+VIEW_fast    := FF
 
 # TILE EQUIVALENCE
 # The stitched netlist after global placement against the RTL, with scan_en held low.
@@ -134,10 +183,16 @@ bench-tile:
 bench-top:
 	signoff run signoff/hambo_fpc.toml --only lock,design,bench --out build/signoff_bench_hambo_fpc
 
-# The whole sign-off of both levels rebuilds the tile first. Routing, fill and the final views are not scripted
-# yet, so this chain stops where their files are missing.
-signoff: views-tile place-top
-	signoff run signoff/force_tile.toml --out build/signoff_force_tile
+# Slack and limits of the routed tile, a few minutes, between layouts.
+slack-tile: $(TILE_GDS)
+	signoff run signoff/force_tile.toml --only slack,electrical --out build/signoff_tile_slack
+
+# The whole sign-off of both levels rebuilds the tile through GDS first. Only one whole run may go at a time on
+# this machine, so each waits for the shared lock.
+SIGNOFF_LOCK := /var/cache/hambo/signoff.lock
+
+signoff: finish-tile views-tile place-top
+	flock $(SIGNOFF_LOCK) signoff run signoff/force_tile.toml --out build/signoff_force_tile
 	signoff run signoff/hambo_fpc.toml --out build/signoff_hambo_fpc
 
 # CONTINUOUS INTEGRATION
@@ -148,7 +203,7 @@ ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
 	  echo "=== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  if $(MAKE) --no-print-directory $$step TILE_VIEWS_FROM=place; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "=== $$step FAILED"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \

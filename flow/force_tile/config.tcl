@@ -49,3 +49,22 @@ set slvt_limit    0.32
 # SCAN
 set scan_chains   4
 set scan_max_flops 3000
+
+# CLOCK TREE AND REPAIR
+set route_dir    [expr {[info exists ::env(ROUTE_DIR)] ? $::env(ROUTE_DIR) : "build/force_tile/route"}]
+set cts_max_skew 25.0                    ;# ps, 5 under the 30 ps plan, kept for routing
+set cts_max_slew 50.0                    ;# ps at SS, so that the clock pins stay under 60 ps at TT
+set cts_buffers  {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts_root     BUFx12f_ASAP7_75t_L
+set setup_margin 10.0
+set hold_margin  8.0                     ;# hold inside the tile reads 4 to 6 ps worse in flat timing
+
+# ROUTING
+set route_adjustment 0.15                ;# share of each layer's tracks held back in global route
+set route_iterations 64
+
+# FINISH
+set final_dir    [expr {[info exists ::env(FINAL_DIR)] ? $::env(FINAL_DIR) : "build/force_tile/final"}]
+# Fill comes in both flavours, because a gap takes the implant of the cells beside it.
+set decap_cells  {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_* DECAPx1_ASAP7_75t_*}
+set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

@@ -1,0 +1,24 @@
+source flow/force_tile/config.tcl
+source flow/common/setup.tcl
+source flow/common/checks.tcl
+source flow/force_tile/corners.tcl
+open_layout $route_dir/11_eco.odb
+set reports $route_dir/reports
+
+# FILL
+# Decaps take every gap they fit and plain fillers the rest. The taps stay where the tap step put them.
+filler_placement -prefix FILL_ [concat $decap_cells $filler_cells]
+global_connect
+check_placement -verbose
+
+# ROUTE CHECK WITH FILL
+# A decap's M1 could meet a pin-access wire, so the router's checker runs again on the filled rows.
+detailed_route -check_only -output_drc $reports/12_drc.rpt
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+check_supplies_connected
+
+# FINAL VIEWS
+save_layout $final_dir/$design_name
+write_verilog -remove_cells [concat $decap_cells $filler_cells $tap_master] $final_dir/$design_name.v

@@ -1,0 +1,40 @@
+source flow/force_tile/config.tcl
+source flow/common/setup.tcl
+source flow/common/checks.tcl
+source flow/force_tile/corners.tcl
+open_layout $results_dir/7_detail_place.odb 0
+set_routing_layers -signal $min_layer-$max_layer
+
+# CLOCK TREE
+# Clock wires are estimated on M5 (set_layout_rc). The skew bound keeps the builder from spending skew on data paths.
+clock_tree_synthesis -max_skew $cts_max_skew -max_slew $cts_max_slew -buf_list $cts_buffers -root_buf $cts_root
+set_propagated_clock [all_clocks]
+
+# PORT BUDGETS AFTER THE TREE
+# The SDC is read again so that every port delay counts from the mean clock arrival at the registers.
+set ::clock_tree_built 1
+read_sdc $sdc_file
+estimate_parasitics -placement
+
+# REPAIR
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+# CHECKS
+check_constraints_complete
+check_supplies_connected
+check_slvt_share $slvt_limit
+
+# REPORTS
+set reports $route_dir/reports
+file mkdir $reports
+report_checks -path_delay max -scenes SS -group_path_count 5 -format full_clock_expanded > $reports/8_setup.rpt
+report_checks -path_delay min -scenes FF -group_path_count 5 -format full_clock_expanded > $reports/8_hold.rpt
+report_stage 8_cts $reports/8_summary.rpt
+
+save_layout $route_dir/8_cts
