@@ -131,6 +131,16 @@ module force_tile_tb;
       $finish;
   endtask
 
+  // A target with no source load after the reset, which must find the source slot empty.
+  function automatic logic [LINE_BITS-1:0] probe_line();
+    logic [LINE_BITS-1:0] line;
+    line = line_at(0);
+    line[F_SRC_LOAD] = 1'b0;
+    line[F_TGT_VALID] = 1'b1;
+    line[F_START] = 1'b0;
+    return line;
+  endfunction
+
   // DRIVE
   // Inputs change on the falling edge, so the tile captures them cleanly on the next rising edge.
   task automatic drive_line(input logic [LINE_BITS-1:0] line);
@@ -168,7 +178,7 @@ module force_tile_tb;
     // lines in reset are driven as they come, so the tile sees valid work that it must drop
     index = cycle - stream_start;
     if (reset_start >= 0 && cycle >= reset_end && index < 0)
-      drive_line('0);
+      drive_line(probe_line());
     else if (reset_start >= 0 && cycle >= reset_start && cycle < reset_end)
       drive_line(line_at(cycle - reset_start + reset_at));
     else
