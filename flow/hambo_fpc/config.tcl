@@ -51,3 +51,5 @@ set place_seed     7
 # SCAN
 set scan_chains    32      ;# through the tiles, the ring's chain comes on top
 set scan_max_flops 3000
+set scan_repeater_step 90.0   ;# um between repeaters on the scan port wires
+set scan_repeater_cell BUFx8_ASAP7_75t_L
