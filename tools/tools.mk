@@ -20,3 +20,7 @@ pnr = $(PNR) -exit -no_init -threads $(THREADS) $(1) > $(2) 2>&1 || { tail -40 $
 # EQUIVALENCE
 # $(call equiv,TOP,RTL_FILES,NETLIST,STAGES_DIR,WORK_DIR,CLOCKS,BLACK_BOXES,REMOVED_OUTPUTS)
 equiv = THREADS=$(THREADS) tools/equiv.sh "$(1)" "$(2)" "$(3)" "$(4)" "$(5)" "$(6)" "$(7)" "$(8)"
+
+# SIMULATION
+# $(call simulate,TOP,FILES,DEFINES,PLUSARGS,LOG[,OPTIONS]); the run fails on $$error, a failed assertion or a crash.
+simulate = $(SIM) sim --top $(1) --threads 1 $(addprefix -D,$(3)) $(6) $(2) $(4) > $(5) 2>&1 || { tail -40 $(5); false; }
