@@ -1,4 +1,4 @@
-// Self-checking testbench of the force tile against the reference model's vectors.
+// Self-checking testbench of the force tile.
 `timescale 1ns / 1ps
 
 module force_tile_tb;
@@ -175,7 +175,7 @@ module force_tile_tb;
       stream_start = cycle + CLEAR_CYCLES;
     end
 
-    // lines in reset are driven as they come, so the tile sees valid work that it must drop
+    // lines in reset carry valid work that the tile must drop
     index = cycle - stream_start;
     if (reset_start >= 0 && cycle >= reset_end && index < 0)
       drive_line(probe_line());
@@ -199,7 +199,7 @@ module force_tile_tb;
     expect_zero = 1'b0;
     either = 1'b0;
 
-    // the reset clears the pipeline in two cycles, and no fresh line reaches the outputs before its time
+    // pipeline cleared two cycles into the reset
     if (reset_start >= 0 && cycle >= reset_start) begin
       if (cycle < reset_start + CLEAR_CYCLES) begin
         either = 1'b1;
@@ -284,7 +284,7 @@ module force_tile_tb;
       $finish;
     end
 
-    // power-on reset, longer than the shortest so the first check sees a cleared pipeline
+    // power-on reset
     stream_start = 2 * RESET_CYCLES + CLEAR_CYCLES;
     repeat (2 * RESET_CYCLES) @(negedge clk);
     rst_n = 1'b1;

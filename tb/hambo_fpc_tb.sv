@@ -1,4 +1,4 @@
-// Self-checking testbench of the cluster: streams, register ring, results, pass schedule and resets.
+// Self-checking testbench of the cluster top.
 `timescale 1ns / 1ps
 
 module hambo_fpc_tb;
@@ -27,7 +27,7 @@ module hambo_fpc_tb;
   localparam int  RING_RESET_CYCLES = 4;   // shortest ring_rst_n
   localparam int  READY_RISE    = 8;
   localparam real RING_PERIOD   = 20.0;
-  localparam real SETTLE_NS     = 2000.0;  // a pass may be held back this long after a ring write or a reset
+  localparam real SETTLE_NS     = 2000.0;  // longest hold-back of a pass after a ring write or a reset
   localparam real REFRESH_NS    = 1000.0;  // more than the 400 ns refresh of the ring's copies
   localparam real FIGURE_MIN    = 7.5;
 
@@ -136,7 +136,7 @@ module hambo_fpc_tb;
       $finish;
   endtask
 
-  // Own generator, so that the draws do not depend on the simulator's seeding.
+  // Own generator, so the draws do not depend on the simulator's seeding.
   function automatic int random_below(input int limit);
     rng_state = rng_state ^ (rng_state << 13);
     rng_state = rng_state ^ (rng_state >> 17);
@@ -178,11 +178,11 @@ module hambo_fpc_tb;
     end
   end
 
-  // The count moves on the falling edge, so every block that samples on the rising edge reads the same value.
+  // The count moves on the falling edge, so that every block sampling on the rising edge reads the same value.
   always @(negedge clk)
     cycle++;
 
-  // The main sequence acts a quarter period after a rising edge, away from every edge that samples or drives.
+  // The main sequence acts a quarter period after a rising edge, away from the edges that sample and drive.
   task automatic wait_cycles(input int count);
     repeat (count) @(posedge clk);
     #(period_ns / 4.0);
@@ -197,9 +197,7 @@ module hambo_fpc_tb;
     #(RING_PERIOD / 4.0);
   endtask
 
-  // ---------------------------------------------------------------------------
   // CASE LOADING AND PASS PAIRING
-  // ---------------------------------------------------------------------------
 
   task automatic load_case(input string name);
     case_path = {case_folder, "/", name};
@@ -293,7 +291,7 @@ module hambo_fpc_tb;
       list_count++;
     end
 
-    // the vectors' own pass sizes must agree with this pairing
+    // pass sizes of the vectors
     $readmemh({case_path, "/passes.hex"}, pass_sizes, 0, pass_count - 1);
     for (int index = 0; index < pass_count; index++) begin
       if ($isunknown(pass_sizes[index]) || int'(pass_sizes[index]) != pass_targets[index])
@@ -305,9 +303,7 @@ module hambo_fpc_tb;
     $readmemh({case_path, "/flags.hex"}, pass_flags, 0, pass_count - 1);
   endtask
 
-  // ---------------------------------------------------------------------------
   // STREAM DRIVERS
-  // ---------------------------------------------------------------------------
 
   int src_next;         // next source word to offer
   int src_stop;         // one past the last word of this traffic
@@ -345,7 +341,7 @@ module hambo_fpc_tb;
     return random_below(100) < stall_percent;
   endfunction
 
-  // Valid stays high until the word is taken; gaps come only between words and carry junk data.
+  // Valid stays high until the word is taken. Gaps come only between words and carry junk data.
   always @(negedge clk) begin
     if (streams_on && src_next < src_stop && (src_valid !== 1'b1 || src_taken)) begin
       if (stall_now()) begin
@@ -393,11 +389,9 @@ module hambo_fpc_tb;
     end
   end
 
-  // ---------------------------------------------------------------------------
   // RESET MONITOR AND READY CHECKS
-  // ---------------------------------------------------------------------------
 
-  int  edges_in_reset;     // rising clk edges since rst_n fell
+  int  edges_in_reset;     // rising edges since rst_n fell
   int  ready_deadline;     // last cycle by which both readies must have risen
   bit  src_ready_seen;
   bit  tgt_ready_seen;
@@ -429,9 +423,7 @@ module hambo_fpc_tb;
     end
   end
 
-  // ---------------------------------------------------------------------------
   // RESULT, ORDER AND SCHEDULE CHECKER
-  // ---------------------------------------------------------------------------
 
   // Windows in which a pass may start later than the rule, after a ring write or a reset.
   int window_from [MAX_WINDOWS];
@@ -444,7 +436,7 @@ module hambo_fpc_tb;
   bit       change_on;
   int       change_earliest;   // passes starting before this use the old configuration
   int       change_latest;     // passes starting after this use the new one
-  int       last_category;     // 0 old, 1 between the writes, 2 new; never goes back
+  int       last_category;     // 0 old, 1 between the writes, 2 new, never lower
   bit       between_allowed;   // the change takes two writes
   int       passes_old;
   int       passes_between;
@@ -502,7 +494,7 @@ module hambo_fpc_tb;
       predicted = previous_start + ((previous_rounds * V > MIN_PASS_SPACING) ? previous_rounds * V : MIN_PASS_SPACING);
     first_predicted = predicted + (pass_rounds[case_pass(pass)] - 1) * V + PASS_LATENCY;
 
-    // A pass that may wait for a configuration is only bounded from below; its order and results still count.
+    // A pass that may wait for a configuration is only bounded from below. Its order and results still count.
     if (in_window(predicted)) begin
       relaxed_passes++;
       if (cycle < first_predicted)
@@ -560,7 +552,7 @@ module hambo_fpc_tb;
     logic [RESULT_BITS-1:0] alt_word;
     bit [2:0] agree;
 
-    // res_valid goes low from the third edge after rst_n falls, so what is seen after it is unexpected
+    // res_valid must be low from the third edge after rst_n falls
     if (rst_n === 1'b0)
       edges_in_reset++;
     if (rst_n === 1'b0 && edges_in_reset >= 4 && results_on) begin
@@ -612,9 +604,7 @@ module hambo_fpc_tb;
     end
   end
 
-  // ---------------------------------------------------------------------------
   // REGISTER RING HOST
-  // ---------------------------------------------------------------------------
 
   logic [PACKET_BITS-1:0] packet_sent [MAX_PACKETS];
   logic [PACKET_BITS-1:0] packet_expected [MAX_PACKETS];
@@ -768,7 +758,7 @@ module hambo_fpc_tb;
     for (int position = 0; position < PACKET_BITS; position++)
       ring_queue.push_back(packet * 64 + position);
 
-    // a write that starts a transfer may hold back the passes that follow it
+    // a transfer may hold back the next passes
     if (write && !done && hop == 4'd0 && (address == ADDR_SOFTENING || address == ADDR_SCALE || address == ADDR_STATUS)) begin
       packet_window[packet] = window_count;
       open_window(cycle, 32'h7fff_ffff);
@@ -806,11 +796,8 @@ module hambo_fpc_tb;
     #(period_ns / 4.0);
   endtask
 
-  // ---------------------------------------------------------------------------
   // RESETS
-  // ---------------------------------------------------------------------------
 
-  // rst_n falls at once; the streams stop offering and restart from their first word when told.
   task automatic assert_rst_n();
     rst_n = 1'b0;
     edges_in_reset = 0;
@@ -844,9 +831,7 @@ module hambo_fpc_tb;
     ring_rst_n = 1'b1;
   endtask
 
-  // ---------------------------------------------------------------------------
   // TRAFFIC
-  // ---------------------------------------------------------------------------
 
   // Offers lists first to last (with their groups) the given number of times and expects their passes in order.
   task automatic start_traffic(input int first_list, input int last_list, input int repeats = 1);
@@ -910,9 +895,7 @@ module hambo_fpc_tb;
       fail($sformatf("%s reads %h, expected %h", name, value, expected));
   endtask
 
-  // ---------------------------------------------------------------------------
   // TESTS
-  // ---------------------------------------------------------------------------
 
   // Both resets from time zero, then the case's configuration over the ring and time for it to arrive.
   task automatic power_up(input int clk_cycles, input int ring_cycles);
@@ -972,7 +955,7 @@ module hambo_fpc_tb;
     wait_ns(SETTLE_NS);
     check_register(ADDR_STATUS, 32'd0, "STATUS after the flags were cleared");
 
-    // a packet for the next cluster passes with its hop count decremented and changes nothing here
+    // packets for other clusters
     begin
       int packet;
       ring_send(4'd1, 1'b1, 1'b0, ADDR_SCALE, 32'h0000_7f7f, 1'b0, packet);
@@ -986,22 +969,22 @@ module hambo_fpc_tb;
     check_register(ADDR_SCALE, cfg_main[1], "SCALE after packets for other clusters");
     check_register(ADDR_SOFTENING, cfg_main[0], "SOFTENING after packets for other clusters");
 
-    // read-only and unused addresses ignore writes
+    // read-only and unused addresses
     write_register(ADDR_PASS_COUNT, 32'h0000_00ff);
     write_register(4'd9, 32'hffff_ffff);
     check_register(4'd9, 32'd0, "an unused address");
     wait_ns(SETTLE_NS);
     check_pass_count();
 
-    // the same traffic again gives the same results, so nothing above changed the configuration
+    // configuration unchanged by all of the above
     start_traffic(0, list_count - 1);
     wait_results(40000);
     stop_traffic();
   endtask
 
-  // The alternative configuration is written while passes run back to back. SOFTENING and SCALE need two
-  // writes, and passes that start between their transfers run SOFTENING new with SCALE old, for which the
-  // case has no results; those passes are held to their tags, order and timing only.
+  // The alternative configuration is written while passes run back to back. Where it changes both registers,
+  // passes that start between the two transfers run with SOFTENING new and SCALE old. The case has no results
+  // for that mix, so those passes are held to their tags, order and timing only.
   task automatic test_ring_update();
     int packet;
     int writes;
@@ -1033,8 +1016,8 @@ module hambo_fpc_tb;
     end
     between_allowed = (writes == 2);
 
-    // The segment cannot act on the first write before its last bit is in, and acts on the last before
-    // it leaves; the transfer then takes at most 400 ns and the pass that applies it waits for the pipeline.
+    // The segment cannot act on the first write before its last bit is in, and acts on the last before it
+    // leaves. The transfer then takes at most 400 ns, and the pass that applies it waits for the pipeline.
     change_earliest = send_cycle + ns_to_cycles(PACKET_BITS * RING_PERIOD);
     change_latest = send_cycle + ns_to_cycles((writes * PACKET_BITS + SEGMENT_DELAY) * RING_PERIOD + 400.0)
                     + TILE_LATENCY + 16;
@@ -1046,7 +1029,7 @@ module hambo_fpc_tb;
     if (passes_old == 0 || passes_new == 0)
       fail("the configuration did not change in the middle of the passes");
 
-    // all later passes use the new configuration
+    // later passes
     wait_ns(SETTLE_NS);
     start_traffic(0, list_count - 1);
     wait_results(40000);
@@ -1060,7 +1043,7 @@ module hambo_fpc_tb;
     int packet;
     int cut;
 
-    // rst_n alone in mid-traffic; the host keeps its configuration (no new ring write follows)
+    // rst_n alone in mid-traffic, with no ring write after it
     start_traffic(0, list_count - 1);
     wait (expect_pass >= 2);
     wait_cycles(5);
@@ -1075,7 +1058,7 @@ module hambo_fpc_tb;
       fail("no result came before the compute reset");
     check_pass_count();
 
-    // ring_rst_n alone while a packet is inside the segment; passes keep their configuration and timing
+    // ring_rst_n alone while a packet is inside the segment
     start_traffic(0, list_count - 1);
     wait_cycles(60);
     ring_send(4'd0, 1'b0, 1'b0, ADDR_SCALE, 32'd0, 1'b0, packet);
@@ -1093,12 +1076,12 @@ module hambo_fpc_tb;
     check_register(ADDR_SCALE, 32'd0, "SCALE after ring_rst_n");
     check_pass_count();
 
-    // after the ring reset the compute domain still runs the old configuration
+    // compute configuration kept
     start_traffic(0, list_count - 1);
     wait_results(40000);
     stop_traffic();
 
-    // both resets together at their shortest, then the configuration again
+    // both resets together
     assert_rst_n();
     assert_ring_rst_n();
     fork
@@ -1155,7 +1138,7 @@ module hambo_fpc_tb;
       iterations++;
     end
 
-    // rst_n over the same span in steps of clk cycles prime to the ring period, with traffic at once after it
+    // rst_n over the same span, in steps prime to the ring period
     if (!$value$plusargs("clk_step=%d", clk_step))
       clk_step = 7;
     for (int offset = ns_to_cycles(first_offset * RING_PERIOD); offset <= ns_to_cycles(last_offset * RING_PERIOD);
@@ -1175,9 +1158,7 @@ module hambo_fpc_tb;
     $display("crossing: %0d resets during transfers", iterations);
   endtask
 
-  // ---------------------------------------------------------------------------
   // MAIN
-  // ---------------------------------------------------------------------------
 
   initial begin
     cycle = 0;
@@ -1265,7 +1246,7 @@ module hambo_fpc_tb;
       end
     endcase
 
-    // checks of outputs start once the power-on reset has acted, from a random start state
+    // output checks once the power-on reset has acted
     fork
       begin
         wait_cycles(3);

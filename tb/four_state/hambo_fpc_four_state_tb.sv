@@ -1,4 +1,4 @@
-// Four-state run of the cluster from an unknown start: no control output may be unknown once both resets have acted.
+// Four-state run of the cluster top from an unknown start.
 `timescale 1ns / 1ps
 
 module hambo_fpc_four_state_tb;
