@@ -17,6 +17,9 @@ synthesize = mkdir -p $(4) && rm -rf $(4)/stages && \
 # $(call pnr,SCRIPT,LOG); the flow's settings and paths reach the script through the environment.
 pnr = $(PNR) -exit -no_init -threads $(THREADS) $(1) > $(2) 2>&1 || { tail -40 $(2); false; }
 
+# $(call pnr_check,SCRIPT,LOG); for the project's own checks, which print their verdict themselves.
+pnr_check = $(PNR) -exit -no_init -threads $(THREADS) $(1) > $(2) 2>&1
+
 # EQUIVALENCE
 # $(call equiv,TOP,RTL_FILES,NETLIST,STAGES_DIR,WORK_DIR,CLOCKS,BLACK_BOXES,REMOVED_OUTPUTS)
 equiv = THREADS=$(THREADS) tools/equiv.sh "$(1)" "$(2)" "$(3)" "$(4)" "$(5)" "$(6)" "$(7)" "$(8)"
