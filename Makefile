@@ -168,6 +168,7 @@ $(TILE_EQUIV)/passed: $(TILE_EQUIV)/inputs.sha
 
 # TOP LEVEL
 include flow/hambo_fpc/rules.mk
+include scripts/checks.mk
 
 # SIGN-OFF
 # Early runs hold each level's constraints and taps to the limits before routing.

@@ -1,0 +1,97 @@
+.PHONY: own-checks flat-timing clock-report scan-shift-tile scan-shift-top latency-top check-targets
+
+include tb/bench.mk
+
+OWN_DIR := build/own_checks
+
+# FINAL LAYOUTS
+# Each level's netlist and parasitics as its whole sign-off run wrote them. A run on other layouts names these
+# folders on make's command line.
+TILE_FINAL_DIR ?= build/signoff_force_tile
+TOP_FINAL_DIR  ?= build/signoff_hambo_fpc
+FINAL_TILE_NETLIST := $(TILE_FINAL_DIR)/layout/final.v
+FINAL_TOP_NETLIST  := $(TOP_FINAL_DIR)/layout/final.v
+
+own-checks: flat-timing clock-report scan-shift-tile scan-shift-top latency-top four-state check-targets
+
+# FLAT TIMING
+# Both netlists linked into one design, every tile copy with the tile's own parasitics, in each mode and corner.
+FLAT_MODES   := func shift
+FLAT_CORNERS := SS FF
+
+# $(call flat_run,SCRIPT,MODE,CORNER,LOG)
+flat_run = FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_REPORTS=$(OWN_DIR)/flat \
+  FLAT_TOP_NETLIST=$(FINAL_TOP_NETLIST) FLAT_TOP_SPEF=$(TOP_FINAL_DIR)/parasitics/$(3).spef \
+  FLAT_TILE_NETLIST=$(FINAL_TILE_NETLIST) FLAT_TILE_SPEF=$(TILE_FINAL_DIR)/parasitics/$(3).spef \
+  $(call pnr_check,$(1),$(4))
+
+flat-timing:
+	@mkdir -p $(OWN_DIR)/flat
+	@failed=0; \
+	for mode in $(FLAT_MODES); do \
+	  for corner in $(FLAT_CORNERS); do \
+	    log=$(OWN_DIR)/flat/timing_$${mode}_$${corner}.log; \
+	    $(call flat_run,scripts/flat_timing.tcl,$$mode,$$corner,$$log) || failed=1; \
+	    grep -E '^(flat design|flat timing|FAIL|FIGURE)' $$log || { tail -5 $$log; failed=1; }; \
+	  done; \
+	done; \
+	test $$failed -eq 0 && echo "flat-timing PASS" || { echo "flat-timing FAIL"; false; }
+
+# CLOCK TREE
+# Skew and insertion at SS in the functional mode, and the clock path slew wherever an SDC limits it.
+clock-report:
+	@mkdir -p $(OWN_DIR)/flat
+	@failed=0; \
+	for mode in $(FLAT_MODES); do \
+	  for corner in $(FLAT_CORNERS); do \
+	    log=$(OWN_DIR)/flat/clock_$${mode}_$${corner}.log; \
+	    $(call flat_run,scripts/clock_report.tcl,$$mode,$$corner,$$log) || failed=1; \
+	    grep -E '^(flat design|clock|FAIL|FIGURE)' $$log || { tail -5 $$log; failed=1; }; \
+	  done; \
+	done; \
+	test $$failed -eq 0 && echo "clock-report PASS" || { echo "clock-report FAIL"; false; }
+
+# CELL MODELS
+# The kit ships simulation models of its RVT cells only. The netlists use LVT and SLVT, whose models are the same
+# apart from the name, so renamed copies are made at run time.
+CELL_MODELS_DIR := $(OWN_DIR)/cells
+KIT_CELL_MODELS := $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_*.v) \
+                   $(FLOW_HOME)/platforms/asap7/verilog/stdcell/empty.v
+
+$(CELL_MODELS_DIR)/done: $(KIT_CELL_MODELS)
+	rm -rf $(CELL_MODELS_DIR) && mkdir -p $(CELL_MODELS_DIR)
+	for model in $(KIT_CELL_MODELS); do \
+	  for flavour in L SL; do \
+	    sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g" $$model > $(CELL_MODELS_DIR)/$$flavour.$$(basename $$model); \
+	  done; \
+	done
+	touch $@
+
+# SCAN SHIFT
+# The chains are walked in each netlist for their length and inversion, and the bench then shifts a pattern
+# through every chain and expects it back after exactly that many cycles.
+SCAN_DIR := $(OWN_DIR)/scan
+SCAN_SIM_FILES := $(CELL_MODELS_DIR)/*.v rtl/hambo_pkg.sv tb/scan/scan_chain_checker.sv
+
+# $(call scan_walk,LEVEL,NETLIST,NAME)
+scan_walk = SCAN_LEVEL=$(1) SCAN_NETLIST=$(2) SCAN_CHAIN_FILE=$(SCAN_DIR)/$(3)_chains.txt \
+  SCAN_TILE_LIB=$(TILE_ABSTRACT)/force_tile_slow.lib SCAN_TILE_CHAIN_FILE=$(SCAN_DIR)/tile_chains.txt \
+  $(call pnr_check,scripts/scan_chains.tcl,$(SCAN_DIR)/$(3)_chains.log) || { grep -E '^(FAIL|scan)' $(SCAN_DIR)/$(3)_chains.log; \
+  tail -3 $(SCAN_DIR)/$(3)_chains.log; false; }
+
+scan-shift-tile: $(CELL_MODELS_DIR)/done
+	@mkdir -p $(SCAN_DIR)
+	@$(call scan_walk,tile,$(FINAL_TILE_NETLIST),tile)
+	@$(call simulate,force_tile_scan_tb,$(SCAN_SIM_FILES) $(FINAL_TILE_NETLIST) tb/scan/force_tile_scan_tb.sv,,\
+	  +chains=$(SCAN_DIR)/tile_chains.txt,$(SCAN_DIR)/tile_shift.log,-nospecify)
+	@grep -E '^(scan chain|FIGURE|SCAN)' $(SCAN_DIR)/tile_shift.log
+	@grep -q '^SCAN PASS' $(SCAN_DIR)/tile_shift.log
+
+scan-shift-top: $(CELL_MODELS_DIR)/done
+	@mkdir -p $(SCAN_DIR)
+	@$(call scan_walk,tile,$(FINAL_TILE_NETLIST),tile)
+	@$(call scan_walk,top,$(FINAL_TOP_NETLIST),top)
+	@$(call simulate,hambo_fpc_scan_tb,$(SCAN_SIM_FILES) tb/models/fakeram_256x128.sv $(FINAL_TILE_NETLIST) \
+	  $(FINAL_TOP_NETLIST) tb/scan/hambo_fpc_scan_tb.sv,,+chains=$(SCAN_DIR)/top_chains.txt,$(SCAN_DIR)/top_shift.log,-nospecify)
+	@grep -E '^(scan chain|FIGURE|SCAN)' $(SCAN_DIR)/top_shift.log
+	@grep -q '^SCAN PASS' $(SCAN_DIR)/top_shift.log

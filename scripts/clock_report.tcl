@@ -1,0 +1,106 @@
+source scripts/flat_design.tcl
+
+set failures 0
+proc verdict {pass line} {
+  global failures
+  if {$pass} {
+    puts "$line  ok"
+  } else {
+    puts "FAIL $line"
+    incr failures
+  }
+}
+
+# SKEW AND INSERTION
+# A register's arrival is taken midway between its early and late arrival, so the OCV derates do not count as skew.
+# Macros and clock gates are not sinks of the tree.
+if {$corner eq "SS" && $mode eq "func"} {
+  set tile_limit    30.0
+  set cluster_limit 60.0
+  foreach clock {clk ring_clk} {
+    set arrivals {}
+    foreach pin [all_registers -clock $clock -rise_clock $clock -edge_triggered -clock_pins] {
+      set cell [get_cells -of_objects $pin]
+      if {[get_property $cell is_macro] || [string match ICG* [get_property [get_lib_cells -of_objects $cell] name]]} continue
+      set early [get_property $pin arrival_min_rise]
+      set late  [get_property $pin arrival_max_rise]
+      if {![string is double -strict $early] || ![string is double -strict $late] || abs($late) > 1e6} {
+        puts "clock report: no arrival at [get_full_name $pin]"
+        exit 1
+      }
+      set group top
+      regexp {^(u_tile_[^/]+)/} [get_full_name $pin] -> group
+      dict lappend arrivals $group [expr {($early + $late) / 2.0}]
+    }
+    if {![dict size $arrivals]} {
+      puts "clock report: clock $clock reaches no register"
+      exit 1
+    }
+
+    set all {}
+    dict for {group values} $arrivals {
+      set low  [tcl::mathfunc::min {*}$values]
+      set high [tcl::mathfunc::max {*}$values]
+      set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+      lappend all {*}$values
+      set line [format "clock %-8s %-10s %6d registers  insertion %6.1f to %6.1f ps, mean %6.1f  skew %5.1f ps" \
+        $clock $group [llength $values] $low $high $mean [expr {$high - $low}]]
+      if {$clock eq "clk" && $group ne "top"} {
+        verdict [expr {$high - $low <= $tile_limit}] "$line (at most $tile_limit)"
+      } else {
+        puts $line
+      }
+    }
+    set low  [tcl::mathfunc::min {*}$all]
+    set high [tcl::mathfunc::max {*}$all]
+    set line [format "clock %-8s %-10s %6d registers  insertion %6.1f to %6.1f ps  skew %5.1f ps" \
+      $clock cluster [llength $all] $low $high [expr {$high - $low}]]
+    if {$clock eq "clk"} {
+      verdict [expr {$high - $low <= $cluster_limit}] "$line (at most $cluster_limit)"
+      puts [format "FIGURE clock_skew_cluster_ps %.1f" [expr {$high - $low}]]
+      puts [format "FIGURE clock_insertion_max_ps %.1f" $high]
+    } else {
+      puts $line
+    }
+  }
+}
+
+# CLOCK PATH SLEW
+# The limit is read from the SDC as written. A limit given by a variable or an expression cannot be read here, so it
+# fails instead of being skipped.
+set limit ""
+set sdc_text [read [open constraints/hambo_fpc.sdc]]
+foreach line [split $sdc_text "\n"] {
+  if {[regexp {^\s*set_max_transition\s} $line] && [regexp {\-clock_path} $line]} {
+    if {![regexp {^\s*set_max_transition\s+(?:-clock_path\s+)?([0-9.]+)\s} $line -> limit]} {
+      puts "clock report: cannot read the limit in: $line"
+      exit 1
+    }
+  }
+}
+if {$limit eq ""} {
+  puts "clock path slew: the SDC sets no set_max_transition -clock_path, so no pin is held to a limit"
+} else {
+  set over 0
+  set pins 0
+  set worst 0.0
+  set worst_pin ""
+  foreach pin [get_pins -hierarchical *] {
+    if {![sta::is_clock $pin]} continue
+    incr pins
+    set slew [get_property $pin slew_max]
+    if {$slew > $worst} { set worst $slew; set worst_pin [get_full_name $pin] }
+    if {$slew > $limit} {
+      incr over
+      if {$over <= 10} { puts [format "  %s %.1f ps" [get_full_name $pin] $slew] }
+    }
+  }
+  if {$pins == 0} {
+    puts "clock report: no clock pin found in $mode at $corner"
+    exit 1
+  }
+  verdict [expr {$over == 0}] [format "clock path slew %-5s %-2s  %d pins, worst %.1f ps at %s, %d over %s ps" \
+    $mode $corner $pins $worst $worst_pin $over $limit]
+}
+
+exit [expr {$failures ? 1 : 0}]
