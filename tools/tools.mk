@@ -25,5 +25,10 @@ pnr_check = $(PNR) -exit -no_init -threads $(THREADS) $(1) > $(2) 2>&1
 equiv = THREADS=$(THREADS) tools/equiv.sh "$(1)" "$(2)" "$(3)" "$(4)" "$(5)" "$(6)" "$(7)" "$(8)"
 
 # SIMULATION
-# $(call simulate,TOP,FILES,DEFINES,PLUSARGS,LOG[,OPTIONS]); the run fails on $$error, a failed assertion or a crash.
-simulate = $(SIM) sim --top $(1) --threads 1 $(addprefix -D,$(3)) $(6) $(2) $(4) > $(5) 2>&1 || { tail -40 $(5); false; }
+# $(call simulate,TOPS,FILES,DEFINES,PLUSARGS,LOG[,OPTIONS]); the run fails on $$error, a failed assertion or a crash.
+simulate = $(SIM) sim $(addprefix --top ,$(1)) --threads 1 $(addprefix -D,$(3)) $(6) $(2) $(4) > $(5) 2>&1 || \
+  { tail -40 $(5); false; }
+
+# $(call simulate_netlist,TOPS,FILES,DEFINES,PLUSARGS,LOG[,SEED]); cell models without their timing, and with a
+# SEED every flop starts from a random value instead of unknown.
+simulate_netlist = $(call simulate,$(1),$(2),$(3),$(4),$(5),-nospecify $(if $(6),-initreg random:$(6)))
