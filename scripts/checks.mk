@@ -82,8 +82,8 @@ scan_walk = SCAN_LEVEL=$(1) SCAN_NETLIST=$(2) SCAN_CHAIN_FILE=$(SCAN_DIR)/$(3)_c
 scan-shift-tile: $(CELL_MODELS_DIR)/done
 	@mkdir -p $(SCAN_DIR)
 	@$(call scan_walk,tile,$(FINAL_TILE_NETLIST),tile)
-	@$(call simulate,force_tile_scan_tb,$(SCAN_SIM_FILES) $(FINAL_TILE_NETLIST) tb/scan/force_tile_scan_tb.sv,,\
-	  +chains=$(SCAN_DIR)/tile_chains.txt,$(SCAN_DIR)/tile_shift.log,-nospecify)
+	@$(call simulate_netlist,force_tile_scan_tb,$(SCAN_SIM_FILES) $(FINAL_TILE_NETLIST) tb/scan/force_tile_scan_tb.sv,,\
+	  +chains=$(SCAN_DIR)/tile_chains.txt,$(SCAN_DIR)/tile_shift.log)
 	@grep -E '^(scan chain|FIGURE|SCAN)' $(SCAN_DIR)/tile_shift.log
 	@grep -q '^SCAN PASS' $(SCAN_DIR)/tile_shift.log
 
@@ -91,7 +91,22 @@ scan-shift-top: $(CELL_MODELS_DIR)/done
 	@mkdir -p $(SCAN_DIR)
 	@$(call scan_walk,tile,$(FINAL_TILE_NETLIST),tile)
 	@$(call scan_walk,top,$(FINAL_TOP_NETLIST),top)
-	@$(call simulate,hambo_fpc_scan_tb,$(SCAN_SIM_FILES) tb/models/fakeram_256x128.sv $(FINAL_TILE_NETLIST) \
-	  $(FINAL_TOP_NETLIST) tb/scan/hambo_fpc_scan_tb.sv,,+chains=$(SCAN_DIR)/top_chains.txt,$(SCAN_DIR)/top_shift.log,-nospecify)
+	@$(call simulate_netlist,hambo_fpc_scan_tb,$(SCAN_SIM_FILES) tb/models/fakeram_256x128.sv $(FINAL_TILE_NETLIST) \
+	  $(FINAL_TOP_NETLIST) tb/scan/hambo_fpc_scan_tb.sv,,+chains=$(SCAN_DIR)/top_chains.txt,$(SCAN_DIR)/top_shift.log)
 	@grep -E '^(scan chain|FIGURE|SCAN)' $(SCAN_DIR)/top_shift.log
 	@grep -q '^SCAN PASS' $(SCAN_DIR)/top_shift.log
+
+# PASS LATENCY
+# The cluster testbench's workload run on both routed netlists, with a monitor on the source SRAMs' pins. Flops
+# start from random values, as on power-up, because the kit's cell models would carry an unknown start through
+# the clock gates and the reset logic of the netlist.
+LATENCY_DIR := $(OWN_DIR)/latency
+
+latency-top: $(CELL_MODELS_DIR)/done
+	@mkdir -p $(LATENCY_DIR)
+	@$(call simulate_netlist,hambo_fpc_tb hambo_fpc_latency_probe,$(CELL_MODELS_DIR)/*.v rtl/hambo_pkg.sv \
+	  tb/models/fakeram_256x128.sv $(FINAL_TILE_NETLIST) $(FINAL_TOP_NETLIST) tb/hambo_fpc_tb.sv \
+	  tb/latency/pass_latency_monitor.sv tb/latency/hambo_fpc_latency_probe.sv,,+test=workload,\
+	  $(LATENCY_DIR)/workload.log,1)
+	@grep -E '^(pass [0-9]|FIGURE|LATENCY|BENCH|hambo_fpc_tb)' $(LATENCY_DIR)/workload.log
+	@grep -q '^BENCH PASS' $(LATENCY_DIR)/workload.log && grep -q '^LATENCY PASS' $(LATENCY_DIR)/workload.log
