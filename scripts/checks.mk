@@ -110,3 +110,23 @@ latency-top: $(CELL_MODELS_DIR)/done
 	  $(LATENCY_DIR)/workload.log,1)
 	@grep -E '^(pass [0-9]|FIGURE|LATENCY|BENCH|hambo_fpc_tb)' $(LATENCY_DIR)/workload.log
 	@grep -q '^BENCH PASS' $(LATENCY_DIR)/workload.log && grep -q '^LATENCY PASS' $(LATENCY_DIR)/workload.log
+
+# SPECIFICATION TARGETS
+# Targets that neither sign-off nor the floorplan check measures: the SLVT share, clock gates on scan_en, the top's
+# outline and the arrangement of tiles and SRAMs.
+TARGETS_DIR := $(OWN_DIR)/targets
+
+# $(call targets_run,LEVEL,FINAL_DIR)
+targets_run = TARGETS_LEVEL=$(1) TARGETS_NETLIST=$(2)/layout/final.v TARGETS_DEF=$(2)/layout/final.def \
+  TARGETS_TILE_LEF=$(TILE_LEF) $(call pnr_check,scripts/check_targets.tcl,$(TARGETS_DIR)/$(1).log)
+
+check-targets:
+	@mkdir -p $(TARGETS_DIR)
+	@failed=0; \
+	$(call targets_run,tile,$(TILE_FINAL_DIR)) || failed=1; \
+	$(call targets_run,top,$(TOP_FINAL_DIR)) || failed=1; \
+	for level in tile top; do \
+	  grep -E '^(FAIL|FIGURE|check targets|  |[a-zA-Z].* ok$$)' $(TARGETS_DIR)/$$level.log | grep -v '^\[' \
+	    || { tail -5 $(TARGETS_DIR)/$$level.log; failed=1; }; \
+	done; \
+	test $$failed -eq 0 && echo "check-targets PASS" || { echo "check-targets FAIL"; false; }

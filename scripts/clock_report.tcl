@@ -66,26 +66,31 @@ if {$corner eq "SS" && $mode eq "func"} {
 }
 
 # CLOCK PATH SLEW
-# The limit is read from the SDC as written. A limit given by a variable or an expression cannot be read here, so it
-# fails instead of being skipped.
+# The limit is read from the SDC text of either level, and the tighter one binds every clock pin of the flat design.
+# A limit given by a variable or an expression cannot be read here, so it fails instead of being skipped.
 set limit ""
-set sdc_text [read [open constraints/hambo_fpc.sdc]]
-foreach line [split $sdc_text "\n"] {
-  if {[regexp {^\s*set_max_transition\s} $line] && [regexp {\-clock_path} $line]} {
-    if {![regexp {^\s*set_max_transition\s+(?:-clock_path\s+)?([0-9.]+)\s} $line -> limit]} {
-      puts "clock report: cannot read the limit in: $line"
+foreach sdc {constraints/force_tile.sdc constraints/hambo_fpc.sdc} {
+  set sdc_file [open $sdc]
+  set sdc_text [read $sdc_file]
+  close $sdc_file
+  foreach line [split $sdc_text "\n"] {
+    if {![regexp {^\s*set_max_transition\s} $line] || ![regexp {\-clock_path} $line]} continue
+    if {![regexp {^\s*set_max_transition\s+(?:-clock_path\s+)?([0-9.]+)\s} $line -> value]} {
+      puts "clock report: cannot read the limit in $sdc: $line"
       exit 1
     }
+    if {$limit eq "" || $value < $limit} { set limit $value }
   }
 }
 if {$limit eq ""} {
-  puts "clock path slew: the SDC sets no set_max_transition -clock_path, so no pin is held to a limit"
+  puts "clock path slew: neither SDC sets set_max_transition -clock_path, so no pin is held to a limit"
 } else {
   set over 0
   set pins 0
   set worst 0.0
   set worst_pin ""
-  foreach pin [get_pins -hierarchical *] {
+  # The ports of the tile copies are hierarchical pins, which carry no slew of their own.
+  foreach pin [get_pins -hierarchical * -filter "is_hierarchical == false"] {
     if {![sta::is_clock $pin]} continue
     incr pins
     set slew [get_property $pin slew_max]
