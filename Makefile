@@ -195,6 +195,7 @@ SIGNOFF_LOCK := /var/cache/hambo/signoff.lock
 signoff: finish-tile views-tile place-top
 	flock $(SIGNOFF_LOCK) signoff run signoff/force_tile.toml --out build/signoff_force_tile
 	signoff run signoff/hambo_fpc.toml --out build/signoff_hambo_fpc
+	$(MAKE) --no-print-directory own-checks
 
 # CONTINUOUS INTEGRATION
 # Every step runs, and the count of passes and failures closes the log.

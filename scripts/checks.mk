@@ -12,7 +12,18 @@ TOP_FINAL_DIR  ?= build/signoff_hambo_fpc
 FINAL_TILE_NETLIST := $(TILE_FINAL_DIR)/layout/final.v
 FINAL_TOP_NETLIST  := $(TOP_FINAL_DIR)/layout/final.v
 
-own-checks: flat-timing clock-report scan-shift-tile scan-shift-top latency-top four-state check-targets
+# Every check runs, whatever the one before it found, and the count closes the log.
+OWN_CHECKS := flat-timing clock-report scan-shift-tile scan-shift-top latency-top four-state check-targets
+
+own-checks:
+	@passed=0; failed=0; \
+	for check in $(OWN_CHECKS); do \
+	  echo "=== $$check"; \
+	  if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "=== $$check FAILED"; fi; \
+	done; \
+	echo "own checks: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 # FLAT TIMING
 # Both netlists linked into one design, every tile copy with the tile's own parasitics, in each mode and corner.
