@@ -5,6 +5,10 @@ set netlist      [expr {[info exists ::env(TOP_NETLIST)] ? $::env(TOP_NETLIST) :
 set sdc_file     constraints/hambo_fpc.sdc
 set tile_lef     [expr {[info exists ::env(TILE_LEF)] ? $::env(TILE_LEF) : "build/force_tile/abstract/force_tile.lef"}]
 set tile_lib     [expr {[info exists ::env(TILE_LIB)] ? $::env(TILE_LIB) : "build/force_tile/abstract/force_tile_slow.lib"}]
+set tile_lib_dir [file dirname $tile_lib]
+set route_dir    [expr {[info exists ::env(ROUTE_DIR)] ? $::env(ROUTE_DIR) : "build/hambo_fpc/route"}]
+set final_dir    [expr {[info exists ::env(FINAL_DIR)] ? $::env(FINAL_DIR) : "build/hambo_fpc/final"}]
+set views_dir    [expr {[info exists ::env(VIEWS_DIR)] ? $::env(VIEWS_DIR) : "build/hambo_fpc/views"}]
 set sram_master  fakeram_256x128
 set tile_master  force_tile
 # FLOORPLAN
@@ -53,3 +57,24 @@ set scan_chains    32      ;# through the tiles, the ring's chain comes on top
 set scan_max_flops 3000
 set scan_repeater_step 90.0   ;# um between repeaters on the scan port wires
 set scan_repeater_cell BUFx8_ASAP7_75t_L
+
+# CLOCK TREE
+set trunk_cell     BUFx16f_ASAP7_75t_L
+set tap_cell       BUFx12f_ASAP7_75t_L
+set cts_buffers    {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts_max_skew   30      ;# ps, the tree builder's own limit below the trunk
+set cts_max_slew   60      ;# ps at register clock pins, the kit's sign-off limit
+set trunk_layers   M6-M7
+set sram_clock_reach 40.0  ;# um from an SRAM clock pin to the tree buffer that drives it
+set tile_delay_cell BUFx4_ASAP7_75t_L
+set tile_clock_slew 30     ;# ps, slew at the tile clock pins for the tile's tree delay
+set tile_clock_step 10     ;# ps within which a tile pin counts as on time
+
+# FILL
+set decap_cells  {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_* DECAPx1_ASAP7_75t_*}
+set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+
+# REPAIR
+set setup_margin   10
+set hold_margin    10
+set slvt_limit     0.32

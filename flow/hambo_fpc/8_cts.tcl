@@ -1,0 +1,267 @@
+source flow/hambo_fpc/config.tcl
+source flow/common/setup.tcl
+source flow/common/checks.tcl
+source flow/hambo_fpc/corners.tcl
+open_layout $results_dir/7_detail_place.odb 0
+set_routing_layers -signal $min_signal_layer-$max_signal_layer
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set db [ord::get_db]
+
+proc um {value} { return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}] }
+proc dbu {value} { return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}] }
+
+# ZONES FROM THE FLOORPLAN
+set die [$block getDieArea]
+set north_tile [[$block findInst u_tile_n0] getBBox]
+set south_tile [[$block findInst u_tile_s0] getBBox]
+set spine_axis [expr {([$south_tile yMax] + [$north_tile yMin]) / 2.0 / $dbu}]
+set tile_field_x [um [$north_tile xMin]]
+set tile_field_end [um [[[$block findInst u_tile_n3] getBBox] xMax]]
+
+# SRAM CLOCK PINS
+# The tree builder would put the SRAMs on a macro tree of their own and clock them far from their flops. Their
+# clock pins are taken off the net here and hung on the register tree once it stands.
+set clock_net [[$block findBTerm clk] getNet]
+set srams {}
+foreach iterm [$clock_net getITerms] {
+  if {[[[$iterm getInst] getMaster] getName] eq $sram_master} {
+    lappend srams [$iterm getInst]
+    $iterm disconnect
+  }
+}
+puts "clock: [llength $srams] SRAM clock pins taken off clk"
+
+# TAPS
+# One tap in the SRAM zone, one at the centre of each tile column and one in the east zone, all on the spine
+# axis. Each tap drives both tiles of its column directly and the local tree of its part of the spine.
+set tap_places [list [expr {$tile_field_x / 2.0}]]
+for {set column 0} {$column < 4} {incr column} {
+  set box [[$block findInst u_tile_n$column] getBBox]
+  lappend tap_places [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+}
+lappend tap_places [expr {($tile_field_end + [um [$die xMax]]) / 2.0}]
+
+proc place_clock_buffer {name master x y} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $inst setOrient R0
+  $inst setLocation [dbu $x] [dbu $y]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+proc clock_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+set trunk_net [clock_net clk_trunk]
+set tap_nets {}
+set taps {}
+foreach x $tap_places {
+  set index [llength $taps]
+  set tap [place_clock_buffer clk_tap_$index $tap_cell $x $spine_axis]
+  lappend taps $tap
+  set net [clock_net clk_tap_$index]
+  [$tap findITerm A] connect $trunk_net
+  [$tap findITerm Y] connect $net
+  lappend tap_nets $net
+}
+
+# Every sink on clk goes to the tap nearest it along the spine.
+set moved 0
+foreach iterm [$clock_net getITerms] {
+  lassign [$iterm getAvgXY] - x
+  set best 0
+  for {set index 1} {$index < [llength $tap_places]} {incr index} {
+    if {abs([um $x] - [lindex $tap_places $index]) < abs([um $x] - [lindex $tap_places $best])} { set best $index }
+  }
+  $iterm disconnect
+  $iterm connect [lindex $tap_nets $best]
+  incr moved
+}
+puts "clock: $moved sinks moved to [llength $tap_nets] taps"
+
+# TRUNK
+# clk enters on the west edge at the spine axis. A feed buffer halfway takes it to the trunk driver, which sits
+# midway between the outer taps, so that the trunk's wire to the SRAM zone and to the east zone are of one length.
+set trunk_x [expr {([lindex $tap_places 0] + [lindex $tap_places end]) / 2.0}]
+set feed [place_clock_buffer clk_feed $trunk_cell [expr {$trunk_x / 2.0}] $spine_axis]
+set driver [place_clock_buffer clk_trunk_driver $trunk_cell $trunk_x $spine_axis]
+set feed_net [clock_net clk_feed]
+[$feed findITerm A] connect $clock_net
+[$feed findITerm Y] connect $feed_net
+[$driver findITerm A] connect $feed_net
+[$driver findITerm Y] connect $trunk_net
+global_connect
+
+# The trunk runs on M6 with M7 branches, at twice the spacing. The kit's width table on M6 and M7 (0.032, then
+# 0.16 um) has no double width, and the router tapers any wider rule to the least width, so the rule keeps the
+# spacing alone.
+create_ndr -name clock_trunk -spacing {M6:M7 *2}
+set trunk_nets [list [$clock_net getName] clk_feed clk_trunk]
+foreach net $trunk_nets {
+  assign_ndr -ndr clock_trunk -net $net
+  set_net_routing -layers $trunk_layers [get_nets $net]
+}
+detailed_placement
+foreach name {clk_feed clk_trunk_driver} {
+  set_dont_touch [get_cells $name]
+}
+foreach net $trunk_nets {
+  set_dont_touch [get_nets $net]
+}
+foreach tap $taps {
+  set_dont_touch [get_cells [$tap getName]]
+}
+
+# LOCAL TREES
+# The tree builder keeps the trunk, which is under dont_touch, and builds the trees below the taps and on
+# ring_clk. It is run on the whole clock rather than on the tap nets, because only then are the branches behind
+# the clock gates balanced against the rest.
+clock_tree_synthesis -buf_list $cts_buffers -root_buf $tap_cell -max_skew $cts_max_skew -max_slew $cts_max_slew
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# REGISTER ARRIVAL
+proc pin_latency {pin} {
+  return [get_property [get_pins $pin] arrival_max_rise]
+}
+
+set register_arrivals {}
+foreach pin [get_pins -hierarchical */CLK] {
+  if {![string match SDFH* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+  lappend register_arrivals [get_property $pin arrival_max_rise]
+}
+set register_mean [expr {[tcl::mathop::+ {*}$register_arrivals] / double([llength $register_arrivals])}]
+
+# SRAMS ON THE REGISTER TREE
+# Each SRAM clock pin joins the net of a tree buffer that drives flops, within sram_clock_reach of the pin, the
+# one whose clock comes nearest the registers' mean.
+set leaf_drivers {}
+foreach inst [$block getInsts] {
+  if {![string match BUF* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+  foreach iterm [$net getITerms] {
+    if {[string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+      lappend leaf_drivers $inst
+      break
+    }
+  }
+}
+foreach sram $srams {
+  set pin [$sram findITerm clk]
+  lassign [$pin getAvgXY] - sram_x sram_y
+  set best ""
+  set best_score 1e12
+  foreach inst $leaf_drivers {
+    lassign [$inst getLocation] x y
+    set distance [um [expr {abs($x - $sram_x) + abs($y - $sram_y)}]]
+    set miss [expr {abs([pin_latency [$inst getName]/Y] - $register_mean)}]
+    set score [expr {$distance <= $sram_clock_reach ? $miss : 1e6 + $distance}]
+    if {$score < $best_score} {
+      set best $inst
+      set best_score $score
+    }
+  }
+  $pin connect [[$best findITerm Y] getNet]
+  puts [format "clock: %s on %s" [$sram getName] [[[$best findITerm Y] getNet] getName]]
+}
+estimate_parasitics -placement
+
+# TILES CLOCKED EARLY
+# Each tile's registers sit behind its own tree, whose delay its slow Liberty gives as max_clock_tree_path. The
+# tile pin is to see the clock that much before the spine's registers, so that both are clocked together.
+# Delay cells go in front of a pin that is earlier than that, each followed by a new look at the latency.
+set handle [open $tile_lib_dir/force_tile_slow.lib]
+set liberty [read $handle]
+close $handle
+# The table runs over the slew at the tile pin, and the value at tile_clock_slew is taken.
+set clock_pin [string first {pin("clk")} $liberty]
+set tree_path [string first max_clock_tree_path $liberty $clock_pin]
+if {$clock_pin < 0 || $tree_path < 0 ||
+    ![regexp {cell_rise\((\w+)\)\s*\{\s*values\("([^"]+)"\)} [string range $liberty $tree_path [expr {$tree_path + 400}]] -> template values]} {
+  error "clock: no max_clock_tree_path for clk in the tile's slow Liberty"
+}
+set values [split $values ,]
+set slews [list 0]
+set template_start [string first "lu_table_template($template)" $liberty]
+if {$template_start >= 0} {
+  regexp {index_1\s*\("([^"]+)"\)} [string range $liberty $template_start [expr {$template_start + 400}]] -> slews
+  set slews [split $slews ,]
+}
+set tile_insertion [lindex $values 0]
+foreach slew $slews value $values {
+  if {$slew ne "" && $value ne "" && $slew <= $tile_clock_slew} { set tile_insertion $value }
+}
+set tile_target [expr {$register_mean - $tile_insertion}]
+puts [format "clock: registers at %.1f ps on average at SS, tile tree %.1f ps, tile pins aimed at %.1f ps" \
+  $register_mean $tile_insertion $tile_target]
+
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $tile_master} continue
+  set pin [$inst getName]/clk
+  set added 0
+  while {[pin_latency $pin] < $tile_target - $tile_clock_step && $added < 20} {
+    lassign [[$inst findITerm clk] getAvgXY] - x y
+    insert_buffer -buffer_cell $tile_delay_cell -load_pins [get_pins $pin] -location [list [um $x] [um $y]] \
+      -buffer_name clk_tile_delay -net_name clk_tile_delay
+    estimate_parasitics -placement
+    incr added
+  }
+  puts [format "clock: %s at %.1f ps after %d delay cells" $pin [pin_latency $pin] $added]
+}
+detailed_placement
+
+# PORT BUDGETS AFTER THE TREE
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# SCAN HEADS OPEN TO HOLD REPAIR
+# The last wire of each scan input, from its last repeater to the first flop or tile, is freed again, so that
+# hold repair can pad the path from the port, whose earliest change is at the clock edge.
+foreach port [$block getBTerms] {
+  if {![string match scan_in* [$port getName]]} continue
+  set net [$port getNet]
+  while {1} {
+    set next ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [string match scan_repeater* [[$iterm getInst] getName]]} {
+        set next [[[$iterm getInst] findITerm Y] getNet]
+      }
+    }
+    if {$next eq ""} break
+    set net $next
+  }
+  unset_dont_touch [get_nets [$net getName]]
+}
+
+# REPAIR
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+# CHECKS
+check_constraints_complete
+check_supplies_connected
+check_macros_legal
+check_slvt_share $slvt_limit
+
+# REPORTS
+set reports $route_dir/reports
+file mkdir $reports
+report_checks -path_delay max -scenes SS -group_path_count 5 -format full_clock_expanded > $reports/8_setup.rpt
+report_checks -path_delay min -scenes FF -group_path_count 5 -format full_clock_expanded > $reports/8_hold.rpt
+report_stage 8_cts $reports/8_summary.rpt
+
+save_layout $route_dir/8_cts
