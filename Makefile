@@ -98,7 +98,11 @@ $(eval $(call tile_route_stage,10_detail_route,$(TILE_ROUTE)/9_global_route.odb)
 $(eval $(call tile_route_stage,11_eco,$(TILE_ROUTE)/10_detail_route.odb))
 
 cts-tile: $(TILE_ROUTE)/8_cts.odb
-route-tile: $(TILE_ROUTE)/11_eco.odb
+route-tile: $(TILE_ROUTE)/11_eco.odb $(TILE_ROUTE)/reports/9_congestion.png
+
+$(TILE_ROUTE)/reports/9_congestion.png: $(TILE_ROUTE)/9_global_route.odb flow/common/congestion_map.py
+	python3 flow/common/congestion_map.py $(TILE_ROUTE)/9_global_route.guide $(TILE_ROUTE)/9_global_route.def $@ \
+	  $$(sed -n 's/^set route_adjustment *\([0-9.]*\).*/\1/p' flow/force_tile/config.tcl)
 finish-tile: $(TILE_GDS)
 
 $(TILE_FINAL)/finish.sha: $(TILE_ROUTE)/11_eco.odb FORCE
@@ -111,12 +115,12 @@ $(TILE_GDS): $(TILE_FINAL)/force_tile.odb flow/common/stream_gds.py
 	klayout -zz -r flow/common/stream_gds.py -rd def_file=$(TILE_FINAL)/force_tile.def -rd gds_file=$@ \
 	  > $(TILE_FINAL)/gds.log 2>&1 || { tail -20 $(TILE_FINAL)/gds.log; false; }
 
-# The picture in the documents is drawn at 1200 pixels and kept small for the repository.
+# The picture in the documents is drawn at 1200 pixels and brought down to 640 in 64 colours, under 300 KB.
 doc/images/force_tile_routed.png: $(TILE_FINAL)/force_tile.odb flow/common/picture.tcl
 	mkdir -p doc/images
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TILE_FINAL)/force_tile.def PICTURE_OUT=$(TILE_FINAL)/force_tile.png \
 	  openroad -exit -no_init -threads $(THREADS) flow/common/picture.tcl > $(TILE_FINAL)/picture.log 2>&1
-	convert $(TILE_FINAL)/force_tile.png -resize 800x800 -colors 128 $@
+	convert $(TILE_FINAL)/force_tile.png -resize 640x640 -colors 64 $@
 
 # TILE VIEWS FOR THE TOP
 # Abstract LEF and Liberty at SS, TT and FF from the routed tile, each corner in a session of its own. CI has no

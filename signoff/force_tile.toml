@@ -49,3 +49,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the RTL ties the scan outputs low; the chains are stitched by location after global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_softening[19]"]
+reason = "the softening register holds a square, so the tile ignores its sign bit (plan, Arithmetic, Steps of one interaction, step 5)"

@@ -57,7 +57,7 @@ set cts_max_slew 50.0                    ;# ps at SS, so that the clock pins sta
 set cts_buffers  {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts_root     BUFx12f_ASAP7_75t_L
 set setup_margin 10.0
-set hold_margin  8.0                     ;# hold inside the tile reads 4 to 6 ps worse in flat timing
+set hold_margin  12.0                    ;# ps; sign-off read 1.7 ps less than the flow, and flat timing 4 to 6 ps less again
 
 # ROUTING
 set route_adjustment 0.15                ;# share of each layer's tracks held back in global route
