@@ -27,7 +27,9 @@ module hambo_fpc_tb;
   localparam int  RING_RESET_CYCLES = 4;   // shortest ring_rst_n
   localparam int  READY_RISE    = 8;
   localparam real RING_PERIOD   = 20.0;
-  localparam real SETTLE_NS     = 2000.0;  // longest hold-back of a pass after a ring write or a reset
+  localparam real SETTLE_NS     = 2000.0;  // longest hold-back of a pass after a reset
+  localparam real TRANSFER_NS   = 800.0;   // a transfer, possibly behind another one
+  localparam int  HOLD_CYCLES   = TILE_LATENCY + 16;   // a pass that applies a configuration waits for the pipeline
   localparam real REFRESH_NS    = 1000.0;  // more than the 400 ns refresh of the ring's copies
   localparam real FIGURE_MIN    = 7.5;
 
@@ -673,7 +675,7 @@ module hambo_fpc_tb;
         if (position == PACKET_BITS - 1 && packet_state[packet] == 1) begin
           packet_state[packet] = 2;
           if (packet_window[packet] >= 0)
-            window_end[packet_window[packet]] = cycle + ns_to_cycles(SETTLE_NS);
+            window_end[packet_window[packet]] = cycle + ns_to_cycles(TRANSFER_NS) + HOLD_CYCLES;
         end
       end
       if (packet_state[packet] == 4) begin
@@ -758,10 +760,10 @@ module hambo_fpc_tb;
     for (int position = 0; position < PACKET_BITS; position++)
       ring_queue.push_back(packet * 64 + position);
 
-    // a transfer may hold back the next passes
+    // a transfer may hold back the passes after the segment has the whole packet
     if (write && !done && hop == 4'd0 && (address == ADDR_SOFTENING || address == ADDR_SCALE || address == ADDR_STATUS)) begin
       packet_window[packet] = window_count;
-      open_window(cycle, 32'h7fff_ffff);
+      open_window(cycle + ns_to_cycles((PACKET_BITS - 2) * RING_PERIOD), 32'h7fff_ffff);
     end
   endtask
 
@@ -1019,8 +1021,8 @@ module hambo_fpc_tb;
     // The segment cannot act on the first write before its last bit is in, and acts on the last before it
     // leaves. The transfer then takes at most 400 ns, and the pass that applies it waits for the pipeline.
     change_earliest = send_cycle + ns_to_cycles(PACKET_BITS * RING_PERIOD);
-    change_latest = send_cycle + ns_to_cycles((writes * PACKET_BITS + SEGMENT_DELAY) * RING_PERIOD + 400.0)
-                    + TILE_LATENCY + 16;
+    change_latest = send_cycle + ns_to_cycles((writes * PACKET_BITS + SEGMENT_DELAY) * RING_PERIOD + TRANSFER_NS)
+                    + HOLD_CYCLES;
     ring_wait(packet);
     wait_results(40000);
     stop_traffic();
