@@ -217,6 +217,9 @@ Configuration transfer
 A write to SOFTENING, SCALE or STATUS starts a transfer of the whole
 configuration (and the clear bits) to the compute domain.
 A write during a transfer is sent by a second transfer after it.
+Each write is a transfer of its own, so a host that writes SOFTENING and then
+SCALE may see passes between the two that use the new softening with the old
+scale; every pass still uses exactly one configuration.
 A transfer arrives within 400 ns of the write.
 The compute domain applies the new configuration from the first pass that
 starts after its arrival.
@@ -253,6 +256,9 @@ starts its streams afresh.
 ``ring_out_data`` and ``ring_out_mark`` are low in every cycle in which
 ``ring_rst_n`` is low, and the segment's registers are cleared.
 Packets that were inside the segment are lost.
+The segment is in reset until the second ``ring_clk`` edge after
+``ring_rst_n`` rises, so a packet must start at least 3 cycles after that
+rise to be taken; bits that enter earlier are lost.
 A ring reset alone leaves the compute domain's configuration as it was.
 A transfer between the domains that either reset interrupts delivers either
 the whole word or nothing, and never hangs.
@@ -313,3 +319,6 @@ Interactions behind the strobe use the new values, those ahead of it the old
 ones.
 ``rst_n`` clears the valid bits of the pipeline within two cycles; it must be
 low for at least 4 cycles.
+The source slot counts among them, so after a reset the tile pairs targets
+with no source until the next ``src_load``, and their terms are zero.
+The configuration registers keep their values through a reset.

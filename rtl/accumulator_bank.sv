@@ -6,6 +6,7 @@ module accumulator_bank
 ) (
   input  logic                       clk,
   input  logic                       reset,
+  input  logic                       rst_n,   // raw port, for the checks only
   input  logic                       scan_en,
 
   input  logic [4*(TERM_BITS+3)-1:0] total,            // one cycle after the flags below
@@ -252,8 +253,10 @@ module accumulator_bank
   end
 
   // CHECKS
+  // The checks wait for the raw reset as well, because the synchronized one is
+  // unknown for its first two edges after a random start.
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (!reset && rst_n) begin
       a_index_in_range: assert (!valid0 || index0 < 4'(TARGETS));
     end
   end

@@ -150,6 +150,7 @@ module hambo_fpc
   ) u_pass_scheduler (
     .clk              (clk),
     .reset            (reset),
+    .rst_n            (rst_n),
     .list_done        (list_done),
     .list_length      (list_length),
     .list_short       (list_short),
@@ -220,6 +221,7 @@ module hambo_fpc
   ) u_target_broadcast (
     .clk              (clk),
     .reset            (reset),
+    .rst_n            (rst_n),
     .scan_en          (scan_en),
     .load_valid       (load_valid),
     .load_row         (load_row),
@@ -581,6 +583,7 @@ module hambo_fpc
   ) u_accumulator_bank (
     .clk                  (clk),
     .reset                (reset),
+    .rst_n                (rst_n),
     .scan_en              (scan_en),
     .total                (total),
     .flag_control         (acc_flag_control),

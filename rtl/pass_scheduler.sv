@@ -6,6 +6,7 @@ module pass_scheduler
 ) (
   input  logic        clk,
   input  logic        reset,
+  input  logic        rst_n,   // raw port, for the checks only
 
   input  logic [1:0]  list_done,
   input  logic [9:0]  list_length [2],
@@ -271,8 +272,10 @@ module pass_scheduler
   end
 
   // CHECKS
+  // The checks wait for the raw reset as well, because the synchronized one is
+  // unknown for its first two edges after a random start.
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (!reset && rst_n) begin
       a_group_flag_in_time: assert (!(start && active && !last_known));
       a_window_age: assert (window_age == (since_start >= 5'(WINDOW_LAST)));
       a_config_age: assert (config_age == (since_start >= 5'(CONFIG_SPACING)));

@@ -236,8 +236,10 @@ module source_buffer
   end
 
   // CHECKS
+  // The checks wait for the raw reset as well, because the synchronized one is
+  // unknown for its first two edges after a random start.
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (!reset && rst_n) begin
       for (int bank = 0; bank < 4; bank++)
         a_fill_meets_read: assert (!(bank_write[bank] && (read_buffer == 1'(bank / 2)) && (bank % 2 == 1 ? read_odd : read_even)));
     end

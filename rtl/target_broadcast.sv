@@ -6,6 +6,7 @@ module target_broadcast
 ) (
   input  logic                  clk,
   input  logic                  reset,
+  input  logic                  rst_n,              // raw port, for the checks only
   input  logic                  scan_en,
 
   input  logic                  load_valid,
@@ -141,8 +142,10 @@ module target_broadcast
   assign flag_data    = {broadcast_word[0][111:96], slot_index, slot_first, slot_final};
 
   // CHECKS
+  // The checks wait for the raw reset as well, because the synchronized one is
+  // unknown for its first two edges after a random start.
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (!reset && rst_n) begin
       a_pass_start_has_target: assert (!slot_pass_start || target_valid);
       a_copy_outside_slot: assert (!(shadow_copy && slot_valid && !slot_pass_end));
     end

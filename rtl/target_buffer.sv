@@ -265,8 +265,10 @@ module target_buffer
   assign shadow_last   = group_last_q;
 
   // CHECKS
+  // The checks wait for the raw reset as well, because the synchronized one is
+  // unknown for its first two edges after a random start.
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (!reset && rst_n) begin
       a_write_meets_load: assert (!(write_valid_q && load_enable_q));
       a_group_ends_in_load: assert (!(load_valid && load_row == 4'(ROWS - 1)) || ended_before || found);
       a_release_when_busy: assert (!(shadow_release && shadow_free_q));
