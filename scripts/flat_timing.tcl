@@ -10,6 +10,18 @@ if {$endpoints == 0} {
   exit 1
 }
 
+# A register that no clock reaches would drop out of the slack silently.
+set clocked 0
+foreach clock [all_clocks] {
+  incr clocked [llength [all_registers -clock $clock -edge_triggered]]
+}
+set registers [llength [all_registers -edge_triggered]]
+puts "flat timing registers $mode $corner  $registers, $clocked on a clock"
+if {$clocked < $registers} {
+  incr failures
+  puts "FAIL flat timing: [expr {$registers - $clocked}] registers without a clock in $mode at $corner"
+}
+
 foreach {check delay} {setup max hold min} {
   set paths [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack]
   if {[llength $paths] == 0} {
