@@ -57,7 +57,7 @@ clock-report:
 	  for corner in $(FLAT_CORNERS); do \
 	    log=$(OWN_DIR)/flat/clock_$${mode}_$${corner}.log; \
 	    $(call flat_run,scripts/clock_report.tcl,$$mode,$$corner,$$log) || failed=1; \
-	    grep -E '^(flat design|clock|FAIL|FIGURE)' $$log || { tail -5 $$log; failed=1; }; \
+	    grep -E '^(flat design|clock|FAIL|FIGURE|  )' $$log || { tail -5 $$log; failed=1; }; \
 	  done; \
 	done; \
 	test $$failed -eq 0 && echo "clock-report PASS" || { echo "clock-report FAIL"; false; }

@@ -19,6 +19,7 @@ if {$corner eq "SS" && $mode eq "func"} {
   set cluster_limit 60.0
   foreach clock {clk ring_clk} {
     set arrivals {}
+    set sinks {}
     foreach pin [all_registers -clock $clock -rise_clock $clock -edge_triggered -clock_pins] {
       set cell [get_cells -of_objects $pin]
       if {[get_property $cell is_macro] || [string match ICG* [get_property [get_lib_cells -of_objects $cell] name]]} continue
@@ -30,7 +31,9 @@ if {$corner eq "SS" && $mode eq "func"} {
       }
       set group top
       regexp {^(u_tile_[^/]+)/} [get_full_name $pin] -> group
-      dict lappend arrivals $group [expr {($early + $late) / 2.0}]
+      set arrival [expr {($early + $late) / 2.0}]
+      dict lappend arrivals $group $arrival
+      lappend sinks [list $arrival [get_full_name $pin]]
     }
     if {![dict size $arrivals]} {
       puts "clock report: clock $clock reaches no register"
@@ -55,6 +58,10 @@ if {$corner eq "SS" && $mode eq "func"} {
     set high [tcl::mathfunc::max {*}$all]
     set line [format "clock %-8s %-10s %6d registers  insertion %6.1f to %6.1f ps  skew %5.1f ps" \
       $clock cluster [llength $all] $low $high [expr {$high - $low}]]
+    set sinks [lsort -real -index 0 $sinks]
+    foreach sink [concat [lrange $sinks 0 2] [lrange $sinks end-2 end]] {
+      puts [format "  %6.1f ps  %s" {*}$sink]
+    }
     if {$clock eq "clk"} {
       verdict [expr {$high - $low <= $cluster_limit}] "$line (at most $cluster_limit)"
       puts [format "FIGURE clock_skew_cluster_ps %.1f" [expr {$high - $low}]]
