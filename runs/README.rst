@@ -7,10 +7,13 @@ run                 stage reached    WNS (ps)  TNS      hold     overflow   DRC 
 top grid sweep      grid only        n/a       n/a      n/a      n/a        n/a    die 78,510
 top place 1         detail place     +101.6    0        not run  0.0996     n/a    5,596 cells
 top place 2         detail place     +47.1     0        not run  0.0994     n/a    5,497 cells
+flat routed 1       routed, flat     +30.8     0        +6.5     n/a        n/a    n/a
 ==================  ===============  ========  =======  =======  =========  =====  ============
 
 WNS is that of ``clk`` at SS with ideal clocks.
 Top place 1 and 2 ran with a stand-in timing view of the tile, so their
 slack is an estimate, and top place 1 also had a -7,373 ps path from
 ``ring_rst_n`` to the ring outputs under the constraints of that day.
+Flat routed 1 is both routed levels timed as one design with extracted
+parasitics, hold at FF; its record is own_checks.rst.
 The records are grid_drop.rst and top_place.rst.
