@@ -90,6 +90,8 @@ module pass_latency_monitor #(
   endfunction
 
   // VERDICT
+  // Each pass's results leave as one burst of res_valid, and in this workload the bursts of two passes are rounds
+  // apart, so the n-th burst is paired with the n-th pass. Bursts that merged would show as a count mismatch.
   final begin
     int latency;
     int first_latency;
