@@ -45,8 +45,10 @@ shift  FF      +727.9 ps  0         +6.5 ps
 
 Against the placed top, whose clock is still ideal in the netlist, the same
 script failed with setup at −5,379.5 ps (``rst_n`` to ``src_ready``) and hold
-at −4,665.3 ps, and it failed with a clear line when the top's netlist
-folder did not exist.
+at −4,665.3 ps. It failed with a clear line when the top's netlist folder did
+not exist, and when the tile's SPEF was that of an earlier tile layout
+(10,867 loaded nets without parasitics, which would otherwise be timed
+without wires).
 
 Clock report
 ------------

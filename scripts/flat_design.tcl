@@ -41,6 +41,33 @@ foreach tile $tiles {
   read_spef -path $tile $::env(FLAT_TILE_SPEF)
 }
 
+# Unused ports and unloaded outputs have no parasitics. Any other unannotated driver means a SPEF that does not
+# belong to its netlist, which would time those nets without wires.
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+set unannotated 0
+foreach line [split $annotation "\n"] {
+  set name [string trim $line]
+  if {$name eq "" || [string match Found* $name]} continue
+  set driver [get_pins -quiet $name]
+  if {$driver eq ""} { set driver [get_ports -quiet $name] }
+  if {$driver eq ""} {
+    puts "flat design: unannotated driver $name not found"
+    exit 1
+  }
+  set net [get_nets -quiet -of_objects $driver]
+  if {$net eq ""} continue
+  set loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+  incr loads [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]
+  if {$loads > 0} {
+    incr unannotated
+    if {$unannotated <= 5} { puts "  no parasitics on the net of $name" }
+  }
+}
+if {$unannotated > 0} {
+  puts "flat design: $unannotated loaded nets have no parasitics"
+  exit 1
+}
+
 # CONSTRAINTS
 # The SDC reads the mode from the environment, and its port budgets follow the built tree's mean arrival.
 set ::env(SIGNOFF_MODE) $mode
