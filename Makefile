@@ -192,13 +192,16 @@ bench-top:
 slack-tile: $(TILE_GDS)
 	signoff run signoff/force_tile.toml --only slack,electrical --out build/signoff_tile_slack
 
+slack-top: $(TOP_GDS)
+	signoff run signoff/hambo_fpc.toml --only slack,electrical --out build/signoff_top_slack
+
 # The whole sign-off of both levels rebuilds the tile through GDS first. Only one whole run may go at a time on
 # this machine, so each waits for the shared lock.
 SIGNOFF_LOCK := /var/cache/hambo/signoff.lock
 
-signoff: finish-tile views-tile place-top
+signoff: finish-tile views-tile finish-top views-top
 	flock $(SIGNOFF_LOCK) signoff run signoff/force_tile.toml --out build/signoff_force_tile
-	signoff run signoff/hambo_fpc.toml --out build/signoff_hambo_fpc
+	flock $(SIGNOFF_LOCK) signoff run signoff/hambo_fpc.toml --out build/signoff_hambo_fpc
 	$(MAKE) --no-print-directory own-checks
 
 # CONTINUOUS INTEGRATION
