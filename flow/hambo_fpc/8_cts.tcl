@@ -58,14 +58,16 @@ proc clock_net {name} {
   return $net
 }
 
-set trunk_net [clock_net clk_trunk]
+# Nets are named apart from the buffers that drive them, since a parasitics file reads NAME:NODE as a pin of
+# an instance NAME where both exist.
+set trunk_net [clock_net clk_trunk_wire]
 set tap_nets {}
 set taps {}
 foreach x $tap_places {
   set index [llength $taps]
   set tap [place_clock_buffer clk_tap_$index $tap_cell $x $spine_axis]
   lappend taps $tap
-  set net [clock_net clk_tap_$index]
+  set net [clock_net clk_branch_$index]
   [$tap findITerm A] connect $trunk_net
   [$tap findITerm Y] connect $net
   lappend tap_nets $net
@@ -91,7 +93,7 @@ puts "clock: $moved sinks moved to [llength $tap_nets] taps"
 set trunk_x [expr {([lindex $tap_places 0] + [lindex $tap_places end]) / 2.0}]
 set feed [place_clock_buffer clk_feed $trunk_cell [expr {$trunk_x / 2.0}] $spine_axis]
 set driver [place_clock_buffer clk_trunk_driver $trunk_cell $trunk_x $spine_axis]
-set feed_net [clock_net clk_feed]
+set feed_net [clock_net clk_feed_wire]
 [$feed findITerm A] connect $clock_net
 [$feed findITerm Y] connect $feed_net
 [$driver findITerm A] connect $feed_net
@@ -102,7 +104,7 @@ global_connect
 # 0.16 um) has no double width, and the router tapers any wider rule to the least width, so the rule keeps the
 # spacing alone.
 create_ndr -name clock_trunk -spacing {M6:M7 *2}
-set trunk_nets [list [$clock_net getName] clk_feed clk_trunk]
+set trunk_nets [list [$clock_net getName] clk_feed_wire clk_trunk_wire]
 foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net $net
   set_net_routing -layers $trunk_layers [get_nets $net]
@@ -209,7 +211,7 @@ foreach inst [$block getInsts] {
   while {[pin_latency $pin] < $tile_target - $tile_clock_step && $added < 20} {
     lassign [[$inst findITerm clk] getAvgXY] - x y
     insert_buffer -buffer_cell $tile_delay_cell -load_pins [get_pins $pin] -location [list [um $x] [um $y]] \
-      -buffer_name clk_tile_delay -net_name clk_tile_delay
+      -buffer_name clk_tile_delay -net_name clk_tile_wire
     estimate_parasitics -placement
     incr added
   }

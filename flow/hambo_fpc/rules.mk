@@ -58,7 +58,7 @@ TOP_VIEWS := $(TOP_DIR)/views
 TOP_GDS   := $(TOP_FINAL)/hambo_fpc.gds
 TOP_ROUTE_FLOW := $(TOP_FLOW) flow/hambo_fpc/corners.tcl $(TILE_LIBS)
 
-.PHONY: cts-top route-top finish-top views-top
+.PHONY: cts-top route-top finish-top views-top slack-top
 
 # $(call top_route_stage,STAGE,PREVIOUS_DATABASE)
 define top_route_stage
