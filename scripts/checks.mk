@@ -87,8 +87,8 @@ SCAN_SIM_FILES := $(CELL_MODELS_DIR)/*.v rtl/hambo_pkg.sv tb/scan/scan_chain_che
 # $(call scan_walk,LEVEL,NETLIST,NAME)
 scan_walk = SCAN_LEVEL=$(1) SCAN_NETLIST=$(2) SCAN_CHAIN_FILE=$(SCAN_DIR)/$(3)_chains.txt \
   SCAN_TILE_LIB=$(TILE_ABSTRACT)/force_tile_slow.lib SCAN_TILE_CHAIN_FILE=$(SCAN_DIR)/tile_chains.txt \
-  $(call pnr_check,scripts/scan_chains.tcl,$(SCAN_DIR)/$(3)_chains.log) || { grep -E '^(FAIL|scan)' $(SCAN_DIR)/$(3)_chains.log; \
-  tail -3 $(SCAN_DIR)/$(3)_chains.log; false; }
+  $(call pnr_check,scripts/scan_chains.tcl,$(SCAN_DIR)/$(3)_chains.log) || \
+  { grep -E '^(FAIL|scan)' $(SCAN_DIR)/$(3)_chains.log; tail -3 $(SCAN_DIR)/$(3)_chains.log; false; }
 
 scan-shift-tile: $(CELL_MODELS_DIR)/done
 	@mkdir -p $(SCAN_DIR)
