@@ -1,0 +1,53 @@
+Tile sign-off
+=============
+
+The whole sign-off of ``force_tile`` ran on the routed tile of run 2 (12 ps
+hold margin) and passed::
+
+    PASS  structure    7 of 7 items passed, 50 s
+            note: unread inputs that are listed: 1
+    PASS  slack        30 of 30 items passed, 131 s
+    PASS  clocks       10 of 10 items passed
+    PASS  routing      6 of 6 items passed, 159 s
+    PASS  lvs          7 of 7 items passed, 146 s
+    PASS  ir           2 of 2 items passed, 400 s
+            note: static, with ideal supplies: VDD at the 84 points of power.sources; VSS at the 84 points of power.sources
+    PASS  drc          3 of 3 items passed, 401 s
+            note: the deck ran on 36 of the die's 49 windows; --seed draws others
+    SIGNOFF PASS force_tile: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+The run before it, on run 1 (8 ps hold margin), failed on two items.
+``structure`` found ``cfg_softening[19]`` unread.
+The tile ignores the sign bit of the softening register by design, because
+the register holds a square, so the bit is now listed under ``[[allow]]``
+with that reason.
+``record`` found no row for the tile in runs/signoff.csv, which the passing
+run wrote with ``--record``.
+
+=========================  ==============  ==============
+figure                     run 1           run 2
+=========================  ==============  ==============
+setup WNS, SS              +48.8 ps        +32.1 ps
+hold WNS, FF               +6.3 ps         +10.2 ps
+clock skew                 9.0 ps          9.1 ps
+clock slew at registers    33.0 ps         33.0 ps
+port skew                  3.7 ps          2.7 ps
+placed cells               16,499          17,372
+cell area                  2,466 um2       2,537 um2
+utilization                64.3%           66.1%
+IR drop                    0.165%          0.164%
+power (bench workload)     1.224 mW        1.229 mW
+router and DRC markers     0               0
+verdict                    FAIL            PASS
+=========================  ==============  ==============
+
+Some things were not checked:
+
+* The DRC deck ran on 36 of the 49 windows of 10 um, so 13 windows were not
+  checked.
+* The RTL check settles 345 of 9,890 compare points by 20,000 random cycles
+  rather than by proof.
+* Equivalence and the RTL check hold ``scan_en`` at 0, so the chains are not
+  compared.
+* Flat timing with the top has not been run, so the tile's hold margin is
+  checked only against the 4 to 6 ps that flat timing is known to cost.
