@@ -20,5 +20,6 @@ Flat routed 1 is both routed levels timed as one design with extracted
 parasitics, hold at FF; its record is own_checks.rst.
 Tile route 1 and 2 give sign-off's slack on extracted wires, setup at SS and
 hold at FF, with the global route's overflow in tracks and the router's
-markers; their records are tile_route.rst and tile_signoff.rst.
+markers.
+Their records are tile_route.rst and tile_signoff.rst.
 The records are grid_drop.rst and top_place.rst.
