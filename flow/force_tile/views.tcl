@@ -35,9 +35,11 @@ if {$::clock_tree_built} {
 write_timing_model -library_name ${design_name}_$role -cell_name $design_name $views_dir/${design_name}_$role.lib
 
 # INSERTION DELAY
-# The top clocks the tile's pin early by this much, so it is reported with the view.
-with_output_to_variable latency { report_clock_latency -digits 1 }
-set handle [open $views_dir/${design_name}_$role.latency w]
-puts $handle $latency
-close $handle
-puts $latency
+# The top clocks the tile's pin early by this much, so the routed tile's figure is written beside its view.
+if {$::clock_tree_built} {
+  with_output_to_variable latency { report_clock_latency -digits 1 }
+  set handle [open $views_dir/${design_name}_$role.latency w]
+  puts $handle $latency
+  close $handle
+  puts $latency
+}
