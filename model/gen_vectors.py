@@ -4,7 +4,7 @@ import pathlib
 import random
 
 from hambo_model import (
-    Config, MAX_LIST, Source, TILE_LATENCY, Target, encode_float20, exponent_range,
+    Config, MAX_LIST, Source, TILE_LATENCY, TILES, Target, encode_float20, exponent_range,
     interaction, run_cluster, source_word, target_word, to_unsigned,
 )
 
@@ -19,6 +19,9 @@ TARGETS = 10
 
 # cfg ports must hold from a pass_start in cycle c to cycle c + 22
 CONFIG_HOLD = 23
+
+# one-round passes of the ring update, more than the 3.4 us that its two writes span at V cycles a pass
+SHORT_UPDATE_PASSES = 400
 
 
 # FILE OUTPUT
@@ -314,14 +317,30 @@ def write_top_case(directory, source_words, target_words, config, targets=TARGET
     summary = [(name, len(source_words), len(target_words), len(run.pass_sizes),
                 len(run.results), run.overflow, run.largest_sum)]
     if alternative is not None:
+        # Between the SOFTENING and SCALE writes the cluster runs the new softening with the old scale.
+        mixed = Config(alternative.softening, config.scale_acc, config.scale_pot)
         other = run_cluster(source_words, target_words, alternative, targets)
-        assert other.pass_sizes == run.pass_sizes
+        between = run_cluster(source_words, target_words, mixed, targets)
+        assert other.pass_sizes == run.pass_sizes == between.pass_sizes
+        assert_passes_differ(run, between, other)
         write_lines(directory / "cfg_alt.hex", hex_lines([alternative.softening, alternative.scale_register()], 8))
         write_lines(directory / "res_alt.hex", hex_lines(other.results, 52))
         write_lines(directory / "flags_alt.hex", hex_lines(other.saturated, 8))
-        summary.append((name + " (alt)", len(source_words), len(target_words),
-                        len(other.pass_sizes), len(other.results), other.overflow, other.largest_sum))
+        write_lines(directory / "res_mix.hex", hex_lines(between.results, 52))
+        write_lines(directory / "flags_mix.hex", hex_lines(between.saturated, 8))
+        for label, extra in ((" (alt)", other), (" (mix)", between)):
+            summary.append((name + label, len(source_words), len(target_words),
+                            len(extra.pass_sizes), len(extra.results), extra.overflow, extra.largest_sum))
     return summary
+
+
+def assert_passes_differ(*runs):
+    """Every pass of every run differs from the same pass of each other run in at least one result."""
+    first = 0
+    for size in runs[0].pass_sizes:
+        words = [tuple(run.results[first:first + size]) for run in runs]
+        assert len(set(words)) == len(words), f"pass at result {first} is the same under two configurations"
+        first += size
 
 
 class Tags:
@@ -452,6 +471,8 @@ def top_ring_update():
     rnd = random.Random(19)
     tags = Tags(rnd)
     lists = []
+
+    # a few passes of several rounds
     passes = 0
     while passes < 12:
         center = random_center(rnd)
@@ -460,6 +481,17 @@ def top_ring_update():
         groups = groups[:12 - passes]
         passes += len(groups)
         lists.append((sources, groups))
+
+    # one-round passes back to back for the whole span of the two writes
+    while passes < 12 + SHORT_UPDATE_PASSES:
+        center = random_center(rnd)
+        # no zero mass, so that every pass tells the three configurations apart
+        sources = [Source(*position, encode_float20(rnd.getrandbits(1), 127 + rnd.randint(-3, 3), rnd.getrandbits(11)))
+                   for position in cluster_points(rnd, center, 1 << 13, rnd.randint(1, TILES))]
+        groups = [mixed_group(rnd, tags, rnd.randint(1, 3), center, 1 << 13) for _ in range(rnd.randint(1, 3))]
+        passes += len(groups)
+        lists.append((sources, groups))
+
     config = Config(encode_float20(0, 127 + 16, 0), 56, 36)
     alternative = Config(encode_float20(0, 127 + 24, 1536), 58, 30)
     return build_streams(rnd, lists, TARGETS), config, alternative
