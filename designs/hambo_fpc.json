@@ -15,7 +15,8 @@
   "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": true}],
   "bench": {"top": "hambo_fpc_tb", "files": ["tb/hambo_fpc_tb.sv"], "inc": [], "data": ["tests/cases/top"], "seconds": 40,
             "plusargs": ["+test=workload", "+test=stalls +seed=1", "+test=stalls +seed=2", "+test=short", "+test=edge",
-                         "+test=ring_update", "+test=resets", "+test=crossing"]},
+                         "+test=ring_update", "+test=ring_update +ring_phase_ns=12.37", "+test=resets",
+                         "+test=crossing +sweep=ring", "+test=crossing +sweep=clk"]},
   "spec": "doc/interface.rst",
   "model": "model/hambo_model.py",
   "macros": ["fakeram_256x128", "force_tile"],

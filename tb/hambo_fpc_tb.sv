@@ -25,11 +25,13 @@ module hambo_fpc_tb;
   localparam int  PACKET_BITS   = 48;
   localparam int  RESET_CYCLES  = 16;      // shortest rst_n
   localparam int  RING_RESET_CYCLES = 4;   // shortest ring_rst_n
+  localparam int  RING_START    = 3;       // first ring_clk edge after ring_rst_n rises that takes a packet
   localparam int  READY_RISE    = 8;
   localparam real RING_PERIOD   = 20.0;
   localparam real SETTLE_NS     = 2000.0;  // longest hold-back of a pass after a reset
   localparam real TRANSFER_NS   = 800.0;   // a transfer, possibly behind another one
   localparam int  HOLD_CYCLES   = TILE_LATENCY + 16;   // a pass that applies a configuration waits for the pipeline
+  localparam int  CONFIG_GAP    = 23;      // the tile's configuration ports hold from a pass start to 22 cycles after
   localparam real REFRESH_NS    = 1000.0;  // more than the 400 ns refresh of the ring's copies
   localparam real FIGURE_MIN    = 7.5;
 
@@ -91,11 +93,14 @@ module hambo_fpc_tb;
   logic [WORD_BITS-1:0]   tgt_words [MAX_TARGETS];
   logic [RESULT_BITS-1:0] res_main [MAX_RESULTS];
   logic [RESULT_BITS-1:0] res_alt [MAX_RESULTS];
+  logic [RESULT_BITS-1:0] res_mix [MAX_RESULTS];   // new SOFTENING with the old SCALE
   logic [31:0]            counts [3];
   logic [31:0]            cfg_main [2];
   logic [31:0]            cfg_alt [2];
   logic [31:0]            pass_sizes [MAX_PASSES];
   logic [31:0]            pass_flags [MAX_PASSES];
+  logic [31:0]            pass_flags_alt [MAX_PASSES];
+  logic [31:0]            pass_flags_mix [MAX_PASSES];
   int                     source_count;
   int                     target_count;
   int                     result_count;
@@ -229,13 +234,18 @@ module hambo_fpc_tb;
     if (name == "ring_update") begin
       $readmemh({case_path, "/cfg_alt.hex"}, cfg_alt);
       $readmemh({case_path, "/res_alt.hex"}, res_alt, 0, result_count - 1);
-      if ($isunknown(cfg_alt[1]) || $isunknown(res_alt[result_count - 1])) begin
+      $readmemh({case_path, "/res_mix.hex"}, res_mix, 0, result_count - 1);
+      if ($isunknown(cfg_alt[1]) || $isunknown(res_alt[result_count - 1]) || $isunknown(res_mix[result_count - 1])) begin
         fail($sformatf("case %s has no usable alternative configuration", case_path));
         $finish;
       end
       have_alt = 1'b1;
     end
     pair_passes();
+    if (have_alt) begin
+      $readmemh({case_path, "/flags_alt.hex"}, pass_flags_alt, 0, pass_count - 1);
+      $readmemh({case_path, "/flags_mix.hex"}, pass_flags_mix, 0, pass_count - 1);
+    end
   endtask
 
   // Lists end on their flag or at 512 words, groups on their flag or at V words.
@@ -432,17 +442,27 @@ module hambo_fpc_tb;
   int window_end [MAX_WINDOWS];
   int window_count;
 
-  // Results that a pass may give: bit 0 the case's, bit 1 the alternative's, bit 2 any values with the right tags.
-  // Bit 2 is only allowed between the two writes of a configuration change, when SOFTENING is new and SCALE old.
+  // Configurations that a pass may use: bit 0 the case's (old), bit 1 the alternative (new), bit 2 the new
+  // SOFTENING with the old SCALE (mixed), which only passes between the two writes of a change may use.
+  // Every pass of the ring update differs under the three, so a pass that matches one of them used exactly it.
+  localparam bit [2:0] SET_OLD   = 3'b001;
+  localparam bit [2:0] SET_NEW   = 3'b010;
+  localparam bit [2:0] SET_MIXED = 3'b100;
+
   bit [2:0] epoch_sets;
   bit       change_on;
   int       change_earliest;   // passes starting before this use the old configuration
   int       change_latest;     // passes starting after this use the new one
-  int       last_category;     // 0 old, 1 between the writes, 2 new, never lower
+  int       last_category;     // 0 old, 1 mixed, 2 new, never lower
   bit       between_allowed;   // the change takes two writes
   int       passes_old;
   int       passes_between;
   int       passes_new;
+  int       previous_category; // of the pass before in this traffic, or -1
+  int       start_gap;         // from the previous pass's start to this one's
+  int       config_gaps;       // configuration changes between passes, each checked against CONFIG_GAP
+  int       crossing_new;      // crossing steps after which the compute side held the new word
+  logic [31:0] status_expected;
 
   bit results_on;            // results of the current traffic may come
   int expect_pass;           // pass whose results come next
@@ -510,6 +530,7 @@ module hambo_fpc_tb;
                        cycle, first_predicted, source_cycle, target_cycle));
     end
     actual_start = cycle - (pass_rounds[case_pass(pass)] - 1) * V - PASS_LATENCY;
+    start_gap = previous_on ? actual_start - previous_start : 32'h7fff_ffff;
     previous_on = 1'b1;
     previous_start = actual_start;
     previous_rounds = pass_rounds[case_pass(pass)];
@@ -518,33 +539,62 @@ module hambo_fpc_tb;
     pass_sets = epoch_sets;
     if (change_on) begin
       if (actual_start < change_earliest)
-        pass_sets = 3'b001;
+        pass_sets = SET_OLD;
       else if (actual_start > change_latest)
-        pass_sets = 3'b010;
+        pass_sets = SET_NEW;
       else
-        pass_sets = between_allowed ? 3'b111 : 3'b011;
+        pass_sets = between_allowed ? (SET_OLD | SET_MIXED | SET_NEW) : (SET_OLD | SET_NEW);
       if (last_category == 1)
-        pass_sets = pass_sets & 3'b110;
+        pass_sets = pass_sets & (SET_MIXED | SET_NEW);
       if (last_category == 2)
-        pass_sets = pass_sets & 3'b010;
+        pass_sets = pass_sets & SET_NEW;
       if (pass_sets == 3'b000)
         fail($sformatf("pass %0d starts in cycle %0d, after a pass with the new configuration", pass, actual_start));
     end
   endtask
 
+  function automatic int category_of(input bit [2:0] sets);
+    case (sets)
+      SET_OLD:   return 0;
+      SET_MIXED: return 1;
+      SET_NEW:   return 2;
+      default:   return -1;
+    endcase
+  endfunction
+
   task automatic finish_pass(input int pass);
+    int category;
+    int index;
+
+    index = case_pass(pass);
+    category = category_of(pass_sets);
+    if (category < 0) begin
+      fail($sformatf("pass %0d matches configurations %b, not exactly one", pass, pass_sets));
+    end
+    else begin
+      // A pass that takes a new configuration waits until the pass before it has taken its scales.
+      if (previous_category >= 0 && category != previous_category) begin
+        config_gaps++;
+        if (start_gap < CONFIG_GAP)
+          fail($sformatf("pass %0d changes configuration %0d cycles after the previous pass started, %0d at least",
+                         pass, start_gap, CONFIG_GAP));
+      end
+      previous_category = category;
+      case (category)
+        0: status_expected |= pass_flags[index];
+        1: status_expected |= pass_flags_mix[index];
+        default: status_expected |= pass_flags_alt[index];
+      endcase
+    end
     if (change_on) begin
-      if (pass_sets[0]) begin
-        passes_old++;
-      end
-      else if (pass_sets[1]) begin
-        passes_new++;
-        last_category = 2;
-      end
-      else begin
-        passes_between++;
-        last_category = 1;
-      end
+      case (category)
+        0: passes_old++;
+        1: passes_between++;
+        2: passes_new++;
+        default: ;
+      endcase
+      if (category > last_category)
+        last_category = category;
     end
     passes_done++;
   endtask
@@ -552,6 +602,7 @@ module hambo_fpc_tb;
   always @(posedge clk) begin
     logic [RESULT_BITS-1:0] main_word;
     logic [RESULT_BITS-1:0] alt_word;
+    logic [RESULT_BITS-1:0] mix_word;
     bit [2:0] agree;
 
     // res_valid must be low from the third edge after rst_n falls
@@ -575,13 +626,20 @@ module hambo_fpc_tb;
 
           main_word = res_main[pass_result_base[case_pass(expect_pass)] + expect_index];
           alt_word = have_alt ? res_alt[pass_result_base[case_pass(expect_pass)] + expect_index] : main_word;
-          agree = {res_data[TAG_BITS-1:0] === main_word[TAG_BITS-1:0], res_data === alt_word, res_data === main_word};
+          mix_word = have_alt ? res_mix[pass_result_base[case_pass(expect_pass)] + expect_index] : main_word;
+          agree = {res_data === mix_word, res_data === alt_word, res_data === main_word};
           if ((agree & pass_sets) == 3'b000) begin
-            if (pass_sets == 3'b010)
+            if (pass_sets == SET_NEW)
               fail($sformatf("pass %0d result %0d: %h, expected %h (new configuration)", expect_pass, expect_index,
                              res_data, alt_word));
-            else
+            else if (pass_sets == SET_MIXED)
+              fail($sformatf("pass %0d result %0d: %h, expected %h (mixed configuration)", expect_pass,
+                             expect_index, res_data, mix_word));
+            else if (pass_sets == SET_OLD)
               fail($sformatf("pass %0d result %0d: %h, expected %h", expect_pass, expect_index, res_data, main_word));
+            else
+              fail($sformatf("pass %0d result %0d: %h matches none of configurations %b", expect_pass,
+                             expect_index, res_data, pass_sets));
           end
           pass_sets = pass_sets & agree;
           results_seen++;
@@ -613,12 +671,13 @@ module hambo_fpc_tb;
   logic [PACKET_BITS-1:0] packet_mask [MAX_PACKETS];
   logic [PACKET_BITS-1:0] packet_received [MAX_PACKETS];
   int                     packet_start [MAX_PACKETS];
-  int                     packet_state [MAX_PACKETS];   // 0 queued, 1 on the ring, 2 back, 3 lost, 4 vanished
-  bit                     packet_may_vanish [MAX_PACKETS];
+  int                     packet_state [MAX_PACKETS];   // 0 queued, 1 on the ring, 2 back, 3 lost
+  bit                     packet_lost [MAX_PACKETS];    // sent while the segment is still in reset
   int                     packet_window [MAX_PACKETS];  // window that the answer closes, or -1
   int                     packet_count;
   int                     ring_queue [$];               // packet * 64 + bit
   int                     ring_checked;                 // oldest packet still on the ring
+  int                     ring_not_before;              // first ring cycle in which a packet may start
   logic [31:0]            host_softening;
   logic [31:0]            host_scale;
 
@@ -627,7 +686,7 @@ module hambo_fpc_tb;
     int packet;
     int position;
 
-    if (ring_queue.size() != 0 && ring_rst_n === 1'b1) begin
+    if (ring_queue.size() != 0 && ring_rst_n === 1'b1 && ring_cycle >= ring_not_before) begin
       entry = ring_queue.pop_front();
       packet = entry / 64;
       position = entry % 64;
@@ -651,36 +710,27 @@ module hambo_fpc_tb;
     logic expected_data;
     logic expected_mark;
     bit checked;
-    bit vanished;
 
     expected_data = 1'b0;
     expected_mark = 1'b0;
     checked = 1'b1;
-    vanished = 1'b0;
 
     while (ring_checked < packet_count && packet_state[ring_checked] >= 2)
       ring_checked++;
     packet = ring_checked;
     if (packet < packet_count && packet_state[packet] == 1) begin
       position = ring_cycle - packet_start[packet] - SEGMENT_DELAY;
+      // A lost packet leaves no mark, and its later bits pass as plain data, which is not checked.
       if (position >= 0 && position < PACKET_BITS) begin
-        if (position == 0 && packet_may_vanish[packet] && ring_out_mark === 1'b0) begin
-          packet_state[packet] = 4;
-          $display("ring packet %0d sent in the first cycle after ring_rst_n was not taken", packet);
-        end
         expected_data = packet_expected[packet][position];
-        expected_mark = (position == 0);
-        checked = packet_mask[packet][position];
+        expected_mark = (position == 0) && !packet_lost[packet];
+        checked = packet_mask[packet][position] && !packet_lost[packet];
         packet_received[packet][position] = ring_out_data;
         if (position == PACKET_BITS - 1 && packet_state[packet] == 1) begin
-          packet_state[packet] = 2;
+          packet_state[packet] = packet_lost[packet] ? 3 : 2;
           if (packet_window[packet] >= 0)
             window_end[packet_window[packet]] = cycle + ns_to_cycles(TRANSFER_NS) + HOLD_CYCLES;
         end
-      end
-      if (packet_state[packet] == 4) begin
-        checked = 1'b0;
-        vanished = 1'b1;
       end
     end
 
@@ -689,7 +739,7 @@ module hambo_fpc_tb;
         fail("ring_out is not low while ring_rst_n is low");
     end
     else if (checks_on) begin
-      if (ring_out_mark !== expected_mark && !vanished)
+      if (ring_out_mark !== expected_mark)
         fail($sformatf("ring_out_mark %b, expected %b (packet %0d)", ring_out_mark, expected_mark, packet));
       if (checked && ring_out_data !== expected_data)
         fail($sformatf("ring_out_data %b, expected %b (packet %0d bit %0d)", ring_out_data, expected_data, packet,
@@ -710,9 +760,10 @@ module hambo_fpc_tb;
     return packet;
   endfunction
 
-  // Queues a packet and works out its answer from the host's copy of the registers.
+  // Queues a packet and works out its answer from the host's copy of the registers. A packet sent as lost
+  // changes no register.
   task automatic ring_send(input logic [3:0] hop, input bit write, input bit done, input logic [3:0] address,
-                           input logic [31:0] data, input bit may_vanish, output int packet);
+                           input logic [31:0] data, input bit lost, output int packet);
     logic [PACKET_BITS-1:0] sent;
     logic [PACKET_BITS-1:0] answer;
     logic [PACKET_BITS-1:0] mask;
@@ -728,12 +779,12 @@ module hambo_fpc_tb;
         answer[5] = 1'b1;
         case (address)
           ADDR_SOFTENING: begin
-            if (write)
+            if (write && !lost)
               host_softening = {12'd0, data[SOFTENING_BITS-1:0]};
             answer[47:16] = host_softening;
           end
           ADDR_SCALE: begin
-            if (write)
+            if (write && !lost)
               host_scale = {16'd0, data[15:0]};
             answer[47:16] = host_scale;
           end
@@ -754,14 +805,15 @@ module hambo_fpc_tb;
     packet_received[packet] = '0;
     packet_start[packet] = -1;
     packet_state[packet] = 0;
-    packet_may_vanish[packet] = may_vanish;
+    packet_lost[packet] = lost;
     packet_window[packet] = -1;
     packet_count++;
     for (int position = 0; position < PACKET_BITS; position++)
       ring_queue.push_back(packet * 64 + position);
 
     // a transfer may hold back the passes after the segment has the whole packet
-    if (write && !done && hop == 4'd0 && (address == ADDR_SOFTENING || address == ADDR_SCALE || address == ADDR_STATUS)) begin
+    if (write && !done && !lost && hop == 4'd0
+        && (address == ADDR_SOFTENING || address == ADDR_SCALE || address == ADDR_STATUS)) begin
       packet_window[packet] = window_count;
       open_window(cycle + ns_to_cycles((PACKET_BITS - 2) * RING_PERIOD), 32'h7fff_ffff);
     end
@@ -804,6 +856,8 @@ module hambo_fpc_tb;
     rst_n = 1'b0;
     edges_in_reset = 0;
     previous_on = 1'b0;
+    previous_category = -1;
+    status_expected = '0;
   endtask
 
   task automatic release_rst_n();
@@ -829,8 +883,11 @@ module hambo_fpc_tb;
     host_scale = '0;
   endtask
 
+  // The segment leaves reset on the second ring_clk edge after the rise, so the first bit it takes is the one
+  // sampled on the third. The host starts packets no earlier.
   task automatic release_ring_rst_n();
     ring_rst_n = 1'b1;
+    ring_not_before = ring_cycle + RING_START - 1;
   endtask
 
   // TRAFFIC
@@ -854,6 +911,7 @@ module hambo_fpc_tb;
 
     expect_pass = 0;
     expect_stop = repeats * traffic_pass_span;
+    previous_category = -1;
     expect_index = 0;
     results_on = 1'b1;
 
@@ -984,59 +1042,69 @@ module hambo_fpc_tb;
     stop_traffic();
   endtask
 
-  // The alternative configuration is written while passes run back to back. Where it changes both registers,
-  // passes that start between the two transfers run with SOFTENING new and SCALE old. The case has no results
-  // for that mix, so those passes are held to their tags, order and timing only.
+  // The first list from which every list has at most eight sources, so that each of its passes is one round.
+  function automatic int first_short_list();
+    int list;
+    list = list_count;
+    while (list > 0 && list_source_end[list - 1] - ((list > 1) ? list_source_end[list - 2] : 0) <= TILES)
+      list--;
+    return list;
+  endfunction
+
+  // The alternative configuration is written, SOFTENING first, while one-round passes run back to back. Passes
+  // that start between the two transfers use the new softening with the old scale, so every pass must use exactly
+  // the old, the mixed or the new configuration, in that order.
   task automatic test_ring_update();
     int packet;
-    int writes;
     int lead_ns;
     int send_cycle;
+    int short_list;
+
+    if (!$value$plusargs("lead_ns=%d", lead_ns))
+      lead_ns = 100;
+    short_list = first_short_list();
+    if (short_list == 0 || short_list >= list_count - 1) begin
+      fail("the case has no run of one-round passes after longer ones");
+      return;
+    end
+    if (cfg_alt[0] == cfg_main[0] || cfg_alt[1] == cfg_main[1]) begin
+      fail("the alternative configuration does not change both registers");
+      return;
+    end
 
     change_on = 1'b1;
     change_earliest = 32'h7fff_ffff;
     change_latest = 32'h7fff_ffff;
     last_category = 0;
-    if (!$value$plusargs("lead_ns=%d", lead_ns))
-      lead_ns = 100;
-
-    start_traffic(0, list_count - 1, 3);
+    start_traffic(0, list_count - 1);
+    wait (expect_pass >= list_pass_end[short_list - 1]);
     wait_ns(real'(lead_ns));
+
     send_cycle = cycle;
-    writes = 0;
-    if (cfg_alt[0] != cfg_main[0]) begin
-      ring_send(4'd0, 1'b1, 1'b0, ADDR_SOFTENING, cfg_alt[0], 1'b0, packet);
-      writes++;
-    end
-    if (cfg_alt[1] != cfg_main[1]) begin
-      ring_send(4'd0, 1'b1, 1'b0, ADDR_SCALE, cfg_alt[1], 1'b0, packet);
-      writes++;
-    end
-    if (writes == 0) begin
-      fail("the alternative configuration equals the case's");
-      return;
-    end
-    between_allowed = (writes == 2);
+    ring_send(4'd0, 1'b1, 1'b0, ADDR_SOFTENING, cfg_alt[0], 1'b0, packet);
+    ring_send(4'd0, 1'b1, 1'b0, ADDR_SCALE, cfg_alt[1], 1'b0, packet);
+    between_allowed = 1'b1;
 
     // The segment cannot act on the first write before its last bit is in, and acts on the last before it
     // leaves. The transfer then takes at most 400 ns, and the pass that applies it waits for the pipeline.
     change_earliest = send_cycle + ns_to_cycles(PACKET_BITS * RING_PERIOD);
-    change_latest = send_cycle + ns_to_cycles((writes * PACKET_BITS + SEGMENT_DELAY) * RING_PERIOD + TRANSFER_NS)
+    change_latest = send_cycle + ns_to_cycles((2 * PACKET_BITS + SEGMENT_DELAY) * RING_PERIOD + TRANSFER_NS)
                     + HOLD_CYCLES;
     ring_wait(packet);
-    wait_results(40000);
+    wait_results(60000);
     stop_traffic();
-    $display("ring_update: %0d passes with the old configuration, %0d between the writes, %0d with the new",
-             passes_old, passes_between, passes_new);
-    if (passes_old == 0 || passes_new == 0)
-      fail("the configuration did not change in the middle of the passes");
+    $display("ring_update: %0d passes with the old configuration, %0d mixed, %0d with the new, %0d changes",
+             passes_old, passes_between, passes_new, config_gaps);
+    if (passes_old == 0 || passes_between == 0 || passes_new == 0)
+      fail("the passes did not run under all three configurations");
 
-    // later passes
+    // later passes, and the flags of the passes under their own configurations
     wait_ns(SETTLE_NS);
-    start_traffic(0, list_count - 1);
+    start_traffic(0, short_list - 1);
     wait_results(40000);
     stop_traffic();
     check_pass_count();
+    check_register(ADDR_STATUS, status_expected, "STATUS after the configuration change");
   endtask
 
   // Each reset alone in mid-traffic, both together at their shortest, and accesses right after each.
@@ -1069,14 +1137,33 @@ module hambo_fpc_tb;
     assert_ring_rst_n();
     wait_ring_cycles(RING_RESET_CYCLES);
     release_ring_rst_n();
-    ring_send(4'd0, 1'b0, 1'b0, ADDR_SOFTENING, 32'd0, 1'b1, packet);
+    ring_send(4'd0, 1'b0, 1'b0, ADDR_SOFTENING, 32'd0, 1'b0, packet);
     ring_wait(packet);
-    if (packet_state[packet] == 2 && packet_received[packet][47:16] !== 32'd0)
+    if (packet_start[packet] != ring_not_before)
+      fail("the first packet after ring_rst_n did not start on the third edge");
+    if (packet_state[packet] != 2)
+      fail("a packet started on the third ring_clk edge after ring_rst_n rose was not answered");
+    else if (packet_received[packet][47:16] !== 32'd0)
       fail("SOFTENING is not cleared by ring_rst_n");
     wait_results(40000);
     stop_traffic();
     check_register(ADDR_SCALE, 32'd0, "SCALE after ring_rst_n");
     check_pass_count();
+
+    // A write that starts on the second edge meets the segment in reset, so it is lost and SCALE stays cleared.
+    start_traffic(0, list_count - 1);
+    wait_cycles(60);
+    assert_ring_rst_n();
+    wait_ring_cycles(RING_RESET_CYCLES);
+    release_ring_rst_n();
+    ring_not_before = ring_not_before - 1;
+    ring_send(4'd0, 1'b1, 1'b0, ADDR_SCALE, 32'h0000_7f7f, 1'b1, packet);
+    wait (packet_state[packet] >= 2);
+    if (packet_start[packet] != ring_not_before)
+      fail("the lost packet did not start on the second edge after ring_rst_n");
+    check_register(ADDR_SCALE, 32'd0, "SCALE after a write that met the ring reset");
+    wait_results(40000);
+    stop_traffic();
 
     // compute configuration kept
     start_traffic(0, list_count - 1);
@@ -1105,59 +1192,116 @@ module hambo_fpc_tb;
     check_pass_count();
   endtask
 
-  // A reset in each cycle of a configuration transfer. Writing STATUS with no clear bit sends the
-  // configuration again, so whatever the reset cuts, the next pass must still use it exactly.
-  task automatic test_crossing();
+  // A reset in each cycle around a configuration transfer. Each swept transfer changes one register, so the
+  // compute side goes round old, mixed, new, mixed, old, and a word that arrived in part would match none of the
+  // result sets. The ring registers are read back after every reset, and the next pass shows the compute side's copy.
+  function automatic bit [2:0] crossing_from(input int kind);
+    case (kind % 4)
+      0: return SET_OLD;
+      1: return SET_MIXED;
+      2: return SET_NEW;
+      default: return SET_MIXED;
+    endcase
+  endfunction
+
+  function automatic bit [2:0] crossing_to(input int kind);
+    return crossing_from(kind + 1);
+  endfunction
+
+  // A ring reset clears both registers, so both are written again before the next transfer.
+  task automatic crossing_prepare(input int kind);
+    case (crossing_from(kind))
+      SET_OLD: configure(cfg_main[0], cfg_main[1]);
+      SET_MIXED: configure(cfg_alt[0], cfg_main[1]);
+      default: configure(cfg_alt[0], cfg_alt[1]);
+    endcase
+  endtask
+
+  task automatic crossing_step(input int kind, input bit ring_side, input int offset, input int list);
     int packet;
-    int first_offset;
-    int last_offset;
-    int step;
-    int clk_step;
-    int iterations;
+    int first;
+    int second;
 
-    if (!$value$plusargs("from=%d", first_offset))
-      first_offset = 44;
-    if (!$value$plusargs("to=%d", last_offset))
-      last_offset = 72;
-    if (!$value$plusargs("step=%d", step))
-      step = 1;
-    iterations = 0;
+    case (kind % 4)
+      0: ring_send(4'd0, 1'b1, 1'b0, ADDR_SOFTENING, cfg_alt[0], 1'b0, packet);
+      1: ring_send(4'd0, 1'b1, 1'b0, ADDR_SCALE, cfg_alt[1], 1'b0, packet);
+      2: ring_send(4'd0, 1'b1, 1'b0, ADDR_SCALE, cfg_main[1], 1'b0, packet);
+      default: ring_send(4'd0, 1'b1, 1'b0, ADDR_SOFTENING, cfg_main[0], 1'b0, packet);
+    endcase
+    wait (packet_state[packet] == 1);
 
-    // ring_rst_n at each ring cycle from the packet's start
-    for (int offset = first_offset; offset <= last_offset; offset += step) begin
-      ring_send(4'd0, 1'b1, 1'b0, ADDR_STATUS, 32'd0, 1'b0, packet);
-      wait (packet_state[packet] == 1);
+    // A ring reset leaves the compute side with one word or the other. After a compute reset the compute side
+    // asks for the ring's registers, which hold the new value once the write is back.
+    if (ring_side) begin
       wait_ring_cycles(offset - 1);
       assert_ring_rst_n();
       wait_ring_cycles(RING_RESET_CYCLES);
       release_ring_rst_n();
-      wait_ring_cycles(4);
-      configure(cfg_main[0], cfg_main[1]);
-      wait_ns(SETTLE_NS / 4.0);
-      start_traffic(0, 0);
-      wait_results(4000);
-      stop_traffic();
-      iterations++;
+      epoch_sets = crossing_from(kind) | crossing_to(kind);
     end
-
-    // rst_n over the same span, in steps prime to the ring period
-    if (!$value$plusargs("clk_step=%d", clk_step))
-      clk_step = 7;
-    for (int offset = ns_to_cycles(first_offset * RING_PERIOD); offset <= ns_to_cycles(last_offset * RING_PERIOD);
-         offset += clk_step) begin
-      ring_send(4'd0, 1'b1, 1'b0, ADDR_STATUS, 32'd0, 1'b0, packet);
-      wait (packet_state[packet] == 1);
+    else begin
       wait_cycles(offset);
       assert_rst_n();
       wait_cycles(RESET_CYCLES);
       release_rst_n();
-      start_traffic(0, 0);
-      wait_results(4000);
-      stop_traffic();
-      iterations++;
+      ring_wait(packet);
+      epoch_sets = crossing_to(kind);
     end
-    ring_wait(packet);
-    $display("crossing: %0d resets during transfers", iterations);
+    wait_ns(TRANSFER_NS);
+    start_traffic(list, list);
+    wait_results(4000);
+    stop_traffic();
+    epoch_sets = SET_OLD;
+    if (previous_category >= 0 && category_of(crossing_to(kind)) == previous_category)
+      crossing_new++;
+
+    ring_send(4'd0, 1'b0, 1'b0, ADDR_SOFTENING, 32'd0, 1'b0, first);
+    ring_send(4'd0, 1'b0, 1'b0, ADDR_SCALE, 32'd0, 1'b0, second);
+  endtask
+
+  task automatic test_crossing();
+    string sweep;
+    int first_offset;
+    int last_offset;
+    int clk_step;
+    int short_list;
+    int iterations;
+
+    if (!$value$plusargs("sweep=%s", sweep))
+      sweep = "ring";
+    if (!$value$plusargs("from=%d", first_offset))
+      first_offset = 46;
+    if (!$value$plusargs("to=%d", last_offset))
+      last_offset = 58;
+    if (!$value$plusargs("clk_step=%d", clk_step))
+      clk_step = 5;
+    short_list = first_short_list();
+    iterations = 0;
+
+    // ring_rst_n at each ring cycle from the packet's start, twice, over the four kinds of transfer in turn
+    if (sweep == "ring") begin
+      for (int offset = first_offset; offset <= last_offset; offset++) begin
+        for (int repeat_index = 0; repeat_index < 2; repeat_index++) begin
+          crossing_prepare(iterations);
+          crossing_step(iterations, 1'b1, offset, short_list + iterations % (list_count - short_list));
+          iterations++;
+        end
+      end
+    end
+
+    // rst_n over the same span in steps prime to the ring period. The ring keeps its registers, so each
+    // transfer starts from where the one before left the configuration.
+    else begin
+      for (int offset = ns_to_cycles((first_offset - 2) * RING_PERIOD); offset <= ns_to_cycles(last_offset * RING_PERIOD);
+           offset += clk_step) begin
+        crossing_step(iterations, 1'b0, offset, short_list + iterations % (list_count - short_list));
+        iterations++;
+      end
+    end
+    wait_ring_cycles(2 * PACKET_BITS + SEGMENT_DELAY);
+    $display("crossing: %0d resets during transfers, %0d left the new word", iterations, crossing_new);
+    if (sweep == "ring" && (crossing_new == 0 || crossing_new == iterations))
+      fail("the ring resets did not straddle the transfer");
   endtask
 
   // MAIN
@@ -1195,7 +1339,7 @@ module hambo_fpc_tb;
     src_ready_seen = 1'b0;
     tgt_ready_seen = 1'b0;
     window_count = 0;
-    epoch_sets = 3'b001;
+    epoch_sets = SET_OLD;
     change_on = 1'b0;
     change_earliest = 0;
     change_latest = 0;
@@ -1204,6 +1348,11 @@ module hambo_fpc_tb;
     passes_old = 0;
     passes_between = 0;
     passes_new = 0;
+    previous_category = -1;
+    start_gap = 0;
+    config_gaps = 0;
+    crossing_new = 0;
+    status_expected = '0;
     results_on = 1'b0;
     expect_pass = 0;
     expect_stop = 0;
@@ -1220,6 +1369,7 @@ module hambo_fpc_tb;
     results_seen = 0;
     packet_count = 0;
     ring_checked = 0;
+    ring_not_before = 0;
     host_softening = '0;
     host_scale = '0;
 
@@ -1241,7 +1391,7 @@ module hambo_fpc_tb;
         if (!$value$plusargs("stall_percent=%d", stall_percent))
           stall_percent = 35;
       end
-      "crossing": load_case("resets");
+      "crossing": load_case("ring_update");
       default: begin
         fail($sformatf("unknown test %s", test_name));
         $finish;
