@@ -13,7 +13,7 @@ proc verdict {pass line} {
 
 # SKEW AND INSERTION
 # A register's arrival is taken midway between its early and late arrival, so the OCV derates do not count as skew.
-# Macros and clock gates are not sinks of the tree.
+# Only the kit's flops count, so the SRAMs and the clock gates are left out.
 if {$corner eq "SS" && $mode eq "func"} {
   set tile_limit    30.0
   set cluster_limit 60.0
@@ -21,8 +21,8 @@ if {$corner eq "SS" && $mode eq "func"} {
     set arrivals {}
     set sinks {}
     foreach pin [all_registers -clock $clock -rise_clock $clock -edge_triggered -clock_pins] {
-      set cell [get_cells -of_objects $pin]
-      if {[get_property $cell is_macro] || [string match ICG* [get_property [get_lib_cells -of_objects $cell] name]]} continue
+      set master [get_property [get_lib_cells -of_objects [get_cells -of_objects $pin]] name]
+      if {![regexp {^(SDF|DFF)\w*_ASAP7_75t_} $master]} continue
       set early [get_property $pin arrival_min_rise]
       set late  [get_property $pin arrival_max_rise]
       if {![string is double -strict $early] || ![string is double -strict $late] || abs($late) > 1e6} {
