@@ -8,6 +8,7 @@ top grid sweep      grid only        n/a       n/a      n/a      n/a        n/a 
 top place 1         detail place     +101.6    0        not run  0.0996     n/a    5,596 cells
 top place 2         detail place     +47.1     0        not run  0.0994     n/a    5,497 cells
 flat routed 1       routed, flat     +30.8     0        +6.5     n/a        n/a    n/a
+flat routed 2       routed, flat     +36.9     0        +7.5     n/a        n/a    n/a
 tile route 1        GDS, sign-off    +48.8     0        +6.3     0          0      2,466
 tile route 2        GDS, sign-off    +32.1     0        +10.2    0          0      2,537
 ==================  ===============  ========  =======  =======  =========  =====  ============
@@ -16,8 +17,8 @@ WNS is that of ``clk`` at SS with ideal clocks.
 Top place 1 and 2 ran with a stand-in timing view of the tile, so their
 slack is an estimate, and top place 1 also had a -7,373 ps path from
 ``ring_rst_n`` to the ring outputs under the constraints of that day.
-Flat routed 1 is both routed levels timed as one design with extracted
-parasitics, hold at FF; its record is own_checks.rst.
+Flat routed 1 and 2 are both routed levels timed as one design with
+extracted parasitics, hold at FF; their record is own_checks.rst.
 Tile route 1 and 2 give sign-off's slack on extracted wires, setup at SS and
 hold at FF, with the global route's overflow in tracks and the router's
 markers.
