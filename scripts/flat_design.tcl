@@ -27,9 +27,9 @@ read_verilog $::env(FLAT_TILE_NETLIST)
 read_verilog $::env(FLAT_TOP_NETLIST)
 link_design hambo_fpc
 
-set top_text [read [open $::env(FLAT_TOP_NETLIST)]]
-set tiles [lsort [lmap {match name} [regexp -all -inline {\mforce_tile\s+(\S+)\s*\(} $top_text] { set name }]]
-unset top_text
+set top_file [open $::env(FLAT_TOP_NETLIST)]
+set tiles [lsort [lmap {match name} [regexp -all -inline {\mforce_tile\s+(\S+)\s*\(} [read $top_file]] { set name }]]
+close $top_file
 if {[llength $tiles] != 8} {
   puts "flat design: the top netlist has [llength $tiles] force_tile instances, not 8"
   exit 1
