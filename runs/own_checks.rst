@@ -72,12 +72,12 @@ ring_clk      224        158.1 to 160.2   2.1 ps    2.3 ps
 The cluster misses its 60 ps by 11.2 ps, and the top alone by 3.8 ps. The
 earliest flops are the top's own (``u_pass_scheduler.slot_delay`` and
 ``u_flag_delay_line`` at 289.5 ps), while the tile copies' mean arrivals run
-from 344.7 ps (``u_tile_s0``) to 355.2 ps (``u_tile_n2``), so the top's tree
-reaches its earliest flops 55 to 66 ps ahead of the tile copies. On the first layouts the
-earliest were the column sum registers (``g_column[0].u_column.sum``) at
-305.8 ps and the latest ``u_tile_s1`` at 381.5 ps. Sign-off's own skew figure
-counts only the top's registers at its ports, so it cannot see this. The row
-stands in ``signoff/pending``.
+from 344.7 ps (``u_tile_s0``) to 355.2 ps (``u_tile_n2``). The top's tree
+thus reaches its earliest flops 55 to 66 ps ahead of the tile copies. On the
+first layouts the earliest were the column sum registers
+(``g_column[0].u_column.sum``) at 305.8 ps and the latest ``u_tile_s1`` at
+381.5 ps. Sign-off's own skew figure counts only the top's registers at its
+ports, so it cannot see this. The row stands in ``signoff/pending``.
 
 Neither SDC sets ``set_max_transition -clock_path``, so no clock pin is held
 to a slew limit, and the report says so on every mode and corner. The slew
@@ -168,10 +168,10 @@ Which check covers each target
 * Compute and ring clocks, modes, port budgets and hold at FF: sign-off's
   timing checks at each level, and ``flat-timing`` across both.
 * Scan shift and clock gating: ``scan-shift-tile``, ``scan-shift-top`` and
-  ``check-targets``; full scan (no plain flop, every flop on a chain) is in
+  ``check-targets``. Full scan (no plain flop, every flop on a chain) is in
   the floorplan check.
 * Latency: ``latency-top``.
-* Outline and arrangement: ``check-targets``; tile utilization and the
+* Outline and arrangement: ``check-targets``. Tile utilization and the
   channels of at most 12 um are in the floorplan check.
 * Layers: sign-off's routing check against each level's top layer, and the
   pin layers in the floorplan check.
