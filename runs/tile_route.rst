@@ -3,8 +3,9 @@ Tile clock tree, routing and hold margin
 
 The tile went from its placement (15,010 cells, +39.8 ps at SS with ideal
 clocks) through the clock tree, global and detailed routing, one ECO round on
-the routed database and fill, in two runs that differ only in the hold margin
-of repair.
+the routed database and fill, in three runs.
+Run 2 raised the hold margin of repair, and run 3 gave the routed stages and
+the views their extracted parasitics.
 Each stage repairs with the SS and FF libraries loaded together, so that setup
 at SS and hold at FF are mended in one pass.
 Both runs reached GDS in under a minute of flow time on 4 threads.
@@ -32,15 +33,16 @@ Insertion delay seen by the top
 =======  ===========================  ================================
 corner   tile view, clk pin to regs   sign-off mean arrival
 =======  ===========================  ================================
-SS       104.6 to 139.8 ps            158.1 ps
-TT       77.5 to 102.2 ps             116.6 ps
-FF       62.3 to 81.4 ps              93.6 ps
+SS       132.4 to 169.3 ps            158.0 ps
+TT       98.3 to 125.3 ps             116.5 ps
+FF       79.1 to 100.9 ps             93.5 ps
 =======  ===========================  ================================
 
 The view figures are derated minimum and maximum from the tile's own clock
-pin, and the views carry them as ``min_clock_tree_path`` and
-``max_clock_tree_path``.
-Sign-off's figure counts from the port's driving cell, which adds about 20 ps.
+pin, on the extracted wires of run 3, and the views carry them as
+``min_clock_tree_path`` and ``max_clock_tree_path``.
+Sign-off's figure is the mean over the registers, midway between early and
+late.
 
 Global route
 ------------
@@ -75,26 +77,53 @@ cells after ECO              17,161       18,034
 hold buffers (final)         about 1,940  2,798
 SLVT share                   8.0%         5.7%
 utilization                  64%          66%
-setup WNS, SS (sign-off)     +48.8 ps     +32.1 ps
-hold WNS, FF (sign-off)      +6.3 ps      +10.2 ps
 router markers               0            0
 ===========================  ===========  ===========
 
 Of the 2,798 hold buffers of run 2, 1,528 drive scan inputs and 667 drive
 data inputs, and the rest are further buffers of the same chains.
-A chain order that follows the clock gates' branches would save many of the
-scan ones.
-That order was not tried.
+Run 3 ends with 2,983.
+Most of these ends would miss the margin even under one leaf buffer, because
+the 10 ps hold uncertainty and the 12 ps margin are more than a flop's clock
+to QN leaves over its hold time at FF.
+A delay cell in place of a chain of buffers would save cells, but the kit's
+delay cells are among the small cells that the flow bars.
+
+The flat timing of both levels (own_checks.rst) read the FF hold of run 2's
+tile as +6.5 ps, 3.7 ps below the tile's own sign-off, which is the loss that
+the margin was raised for.
 
 Detailed route and ECO
 ----------------------
 
-The router finished with no marker in both runs.
-Its extracted timing left FF hold at +4.7 ps in run 2, and the ECO stage
-repaired that with 35 hold buffers, rerouted their nets and again left no
-marker.
-The ECO also shows setup at SS fall from +87.5 ps, the detailed route stage's
-own reading, to +31.2 ps once the repaired layout is extracted afresh, close
-to sign-off's +32.1 ps.
-We have not found why the first reading is so optimistic, so only the ECO
-stage's figures are to be trusted.
+The router finished with no marker in every run.
+In runs 1 and 2 the routed stages read setup at SS as +87.5 ps, far above
+sign-off's +48.8 and +32.1 ps.
+A fresh session on the routed database showed the cause::
+
+    fresh: SS setup 87.4864273071289 FF hold 4.6912078857421875
+    [WARNING STA-9772] The design is placed, but its wires have no parasitics: see estimate_parasitics.
+
+Extraction without ``-for_timing`` hands nothing to the timer, so the ECO
+repaired hold on wires with no load, and the timing views were written the
+same way, with 105 to 140 ps of insertion at SS instead of 132 to 169 ps.
+Run 3 extracts with ``-for_timing`` in the detailed route, ECO and view
+stages.
+The routed stage then reads +39.6 ps of setup at SS and +9.9 ps of hold at
+FF, and the ECO adds 223 hold buffers to reach the 12 ps margin, reroutes
+their nets and leaves no marker.
+
+===========================  ===========  ===========  ===========
+figure                       run 1        run 2        run 3
+===========================  ===========  ===========  ===========
+hold margin of repair        8 ps         12 ps        12 ps
+ECO timed on                 no wires     no wires     extraction
+cells after ECO              17,161       18,034       18,219
+setup WNS, SS (flow)         +34.3 ps     +31.2 ps     +39.5 ps
+hold WNS, FF (flow)          +8.0 ps      +12.0 ps     +11.9 ps
+setup WNS, SS (sign-off)     +48.8 ps     +32.1 ps     +47.1 ps
+hold WNS, FF (sign-off)      +6.3 ps      +10.2 ps     +11.3 ps
+===========================  ===========  ===========  ===========
+
+Flow and sign-off now agree within 0.6 ps on hold and 7.6 ps on setup, the
+flow being the more pessimistic.

@@ -1,19 +1,19 @@
 Tile sign-off
 =============
 
-The whole sign-off of ``force_tile`` ran on the routed tile of run 2 (12 ps
-hold margin) and passed::
+The whole sign-off of ``force_tile`` passed on the routed tile of run 3
+(12 ps hold margin, ECO on extracted wires), as it had on run 2::
 
-    PASS  structure    7 of 7 items passed, 50 s
+    PASS  structure    7 of 7 items passed, 33 s
             note: unread inputs that are listed: 1
-    PASS  slack        30 of 30 items passed, 131 s
-    PASS  clocks       10 of 10 items passed
-    PASS  routing      6 of 6 items passed, 159 s
-    PASS  lvs          7 of 7 items passed, 146 s
-    PASS  ir           2 of 2 items passed, 400 s
-            note: static, with ideal supplies: VDD at the 84 points of power.sources; VSS at the 84 points of power.sources
-    PASS  drc          3 of 3 items passed, 401 s
+    PASS  slack        30 of 30 items passed, 70 s
+    PASS  routing      6 of 6 items passed, 99 s
+    PASS  lvs          7 of 7 items passed, 116 s
+    PASS  clocks       10 of 10 items passed, 235 s
+    PASS  drc          3 of 3 items passed, 363 s
             note: the deck ran on 36 of the die's 49 windows; --seed draws others
+    PASS  ir           2 of 2 items passed, 368 s
+            note: static, with ideal supplies: VDD at the 84 points of power.sources; VSS at the 84 points of power.sources
     SIGNOFF PASS force_tile: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
 
 The run before it, on run 1 (8 ps hold margin), failed on two items.
@@ -23,23 +23,24 @@ the register holds a square, so the bit is now listed under ``[[allow]]``
 with that reason.
 ``record`` found no row for the tile in runs/signoff.csv, which the passing
 run wrote with ``--record``.
+Runs 2 and 3 were recorded, and the file holds run 3.
 
-=========================  ==============  ==============
-figure                     run 1           run 2
-=========================  ==============  ==============
-setup WNS, SS              +48.8 ps        +32.1 ps
-hold WNS, FF               +6.3 ps         +10.2 ps
-clock skew                 9.0 ps          9.1 ps
-clock slew at registers    33.0 ps         33.0 ps
-port skew                  3.7 ps          2.7 ps
-placed cells               16,499          17,372
-cell area                  2,466 um2       2,537 um2
-utilization                64.3%           66.1%
-IR drop                    0.165%          0.164%
-power (bench workload)     1.224 mW        1.229 mW
-router and DRC markers     0               0
-verdict                    FAIL            PASS
-=========================  ==============  ==============
+=========================  ==========  ==========  ==========
+figure                     run 1       run 2       run 3
+=========================  ==========  ==========  ==========
+setup WNS, SS              +48.8 ps    +32.1 ps    +47.1 ps
+hold WNS, FF               +6.3 ps     +10.2 ps    +11.3 ps
+clock skew                 9.0 ps      9.1 ps      9.0 ps
+clock slew at registers    33.0 ps     33.0 ps     33.0 ps
+port skew                  3.7 ps      2.7 ps      2.7 ps
+placed cells               16,499      17,372      17,557
+cell area                  2,466 um2   2,537 um2   2,553 um2
+utilization                64.3%       66.1%       66.6%
+IR drop                    0.165%      0.164%      0.165%
+power (bench workload)     1.224 mW    1.229 mW    1.234 mW
+router and DRC markers     0           0           0
+verdict                    FAIL        PASS        PASS
+=========================  ==========  ==========  ==========
 
 Some things were not checked:
 
