@@ -2,6 +2,7 @@ source flow/hambo_fpc/config.tcl
 source flow/common/setup.tcl
 source flow/common/checks.tcl
 source flow/hambo_fpc/corners.tcl
+source flow/hambo_fpc/ports.tcl
 open_layout $route_dir/10_detail_route.odb
 set_propagated_clock [all_clocks]
 set reports $route_dir/reports
@@ -14,6 +15,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+buffer_bare_ports $port_buffer_cell
 detailed_placement
 check_placement -verbose
 global_route -end_incremental

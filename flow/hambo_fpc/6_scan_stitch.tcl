@@ -173,7 +173,33 @@ proc repeat_scan_wire {port} {
   return $count
 }
 
+# A scan output can reach its port through a buffer that synthesis left at the port, which would take the
+# repeaters' place at the wrong end of the wire. Such buffers are taken out first.
+proc bypass_port_buffers {port} {
+  set block [ord::get_db_block]
+  while {1} {
+    set net [$port getNet]
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq "NULL" || [llength [$net getITerms]] != 1} return
+    set inst [$driver getInst]
+    if {![regexp {^BUFx} [[$inst getMaster] getName]]} return
+    set input [[$inst findITerm A] getNet]
+    $port disconnect
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    $port connect $input
+  }
+}
+
 set repeaters 0
+foreach port [$block getBTerms] {
+  if {[regexp {^scan_out\[\d+\]$} [$port getName]]} {
+    bypass_port_buffers $port
+  }
+}
 foreach port [$block getBTerms] {
   if {[regexp {^scan_(in|out)\[\d+\]$} [$port getName]]} {
     incr repeaters [repeat_scan_wire $port]

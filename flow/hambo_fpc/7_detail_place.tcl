@@ -1,6 +1,7 @@
 source flow/hambo_fpc/config.tcl
 source flow/common/setup.tcl
 source flow/common/checks.tcl
+source flow/hambo_fpc/ports.tcl
 open_stage 6_scan_stitch SS [list $sram_lib $tile_lib]
 set_routing_layers -signal $min_signal_layer-$max_signal_layer
 
@@ -13,6 +14,10 @@ repair_timing -setup -setup_margin 0
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+
+# PORT BUFFERS
+buffer_bare_ports $port_buffer_cell
+detailed_placement
 
 # CHECKS
 estimate_parasitics -placement

@@ -2,6 +2,7 @@ source flow/hambo_fpc/config.tcl
 source flow/common/setup.tcl
 source flow/common/checks.tcl
 source flow/hambo_fpc/corners.tcl
+source flow/hambo_fpc/ports.tcl
 open_layout $results_dir/7_detail_place.odb 0
 set_routing_layers -signal $min_signal_layer-$max_signal_layer
 
@@ -248,6 +249,7 @@ foreach port [$block getBTerms] {
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+buffer_bare_ports $port_buffer_cell
 detailed_placement
 optimize_mirroring
 check_placement -verbose

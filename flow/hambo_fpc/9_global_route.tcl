@@ -2,6 +2,7 @@ source flow/hambo_fpc/config.tcl
 source flow/common/setup.tcl
 source flow/common/checks.tcl
 source flow/hambo_fpc/corners.tcl
+source flow/hambo_fpc/ports.tcl
 open_layout $route_dir/8_cts.odb
 set_propagated_clock [all_clocks]
 set reports $route_dir/reports
@@ -18,6 +19,7 @@ estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+buffer_bare_ports $port_buffer_cell
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental

@@ -49,8 +49,10 @@ set max_signal_layer M7
 set max_supply_layer M9
 
 # PLACEMENT
+set port_buffer_cell BUFx4_ASAP7_75t_L
 set place_density  0.55
 set place_seed     7
+set ring_zone_width 40.0   ;# um of the spine west part for the ring domain
 
 # SCAN
 set scan_chains    32      ;# through the tiles, the ring's chain comes on top

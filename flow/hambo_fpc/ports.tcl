@@ -1,0 +1,23 @@
+# PORT BUFFERS
+# An input port whose net reaches logic directly (anything but a buffer or a flop) gets a buffer of its own in
+# front of it. Repair can take such buffers out again, so every stage that repairs calls this at its end.
+# buffer_ports would put one at every port, the scan ports included, whose wires already have their repeaters.
+proc buffer_bare_ports {cell} {
+  set added 0
+  foreach port [[ord::get_db_block] getBTerms] {
+    if {[$port getIoType] ne "INPUT" || [$port getSigType] ne "SIGNAL" || [$port getName] in {clk ring_clk}} continue
+    set net [$port getNet]
+    if {$net eq "NULL"} continue
+    set bare 0
+    foreach iterm [$net getITerms] {
+      if {![regexp {^(BUF|HB|SDFH)} [[[$iterm getInst] getMaster] getName]]} { set bare 1 }
+    }
+    if {$bare} {
+      insert_buffer -buffer_cell $cell -net [get_nets -of_objects [get_ports [$port getName]]] \
+        -buffer_name port_buffer -net_name port_wire
+      puts "port buffer on [$port getName]"
+      incr added
+    }
+  }
+  return $added
+}
