@@ -8,7 +8,8 @@
   "clocks": [{"port": "clk", "period_ns": 1.0, "target_ns": 1.0}],
   "reset": {"port": "rst_n", "active": "low", "sync": true},
   "bench": {"top": "force_tile_tb", "files": ["tb/force_tile_tb.sv"], "inc": [], "data": ["tests/cases/tile"], "seconds": 10,
-            "plusargs": ["+test=basic", "+test=random", "+test=config", "+test=random +reset_at=1500", "+test=config +reset_at=200"]},
+            "plusargs": ["+test=basic", "+test=random", "+test=config", "+test=random +reset_at=1500", "+test=config +reset_at=200",
+                         "+test=config +reset_at=209"]},
   "spec": "doc/interface.rst",
   "model": "model/hambo_model.py",
   "macros": [],

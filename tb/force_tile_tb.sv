@@ -9,6 +9,7 @@ module force_tile_tb;
   localparam int LINE_BITS    = 413;
   localparam int RESET_CYCLES = 4;     // shortest legal rst_n
   localparam int CLEAR_CYCLES = 2;     // valid bits clear this long after rst_n falls
+  localparam int CONFIG_SETTLE = 22;   // a pass start has loaded its scales this many lines later
   localparam int WATCHDOG     = 200000;
 
   // VECTOR LINE FIELDS
@@ -112,8 +113,12 @@ module force_tile_tb;
   int  reset_start;   // first cycle of the mid-stream reset
   int  reset_end;     // first cycle after it
   bit  mid_reset_done;
+  int  replay_first;  // first line replayed after the reset, or -1
+  int  replay_length;
+  int  replay_start;  // cycle in which the first replayed line is on the ports
   int  errors;
   int  checked_valid;
+  int  replay_checked;
   bit  finished;
 
   function automatic logic [LINE_BITS-1:0] line_at(input int index);
@@ -138,6 +143,47 @@ module force_tile_tb;
     line[F_SRC_LOAD] = 1'b0;
     line[F_TGT_VALID] = 1'b1;
     line[F_START] = 1'b0;
+    return line;
+  endfunction
+
+  // REPLAY AFTER A RESET
+  // A reset that comes within three lines of a pass start clears its strobe before the softening stage, so the
+  // tile keeps the previous pass's whole configuration. The lines of that pass from its last source load are
+  // then driven again, with inverted values on the configuration ports, and must give their own terms.
+  task automatic plan_replay();
+    int pass_line;
+    int previous_line;
+
+    replay_first = -1;
+    replay_length = 0;
+    pass_line = -1;
+    for (int index = reset_at; index >= 0 && pass_line < 0; index--) begin
+      if (lines[index][F_START])
+        pass_line = index;
+    end
+    if (pass_line < 0 || reset_at - pass_line > 3)
+      return;
+    previous_line = -1;
+    for (int index = pass_line - 1; index >= 0 && previous_line < 0; index--) begin
+      if (lines[index][F_START])
+        previous_line = index;
+    end
+    if (previous_line < 0 || reset_at - previous_line < CONFIG_SETTLE)
+      return;
+    for (int index = pass_line - 1; index > previous_line && replay_first < 0; index--) begin
+      if (lines[index][F_SRC_LOAD])
+        replay_first = index;
+    end
+    if (replay_first >= 0)
+      replay_length = pass_line - replay_first;
+  endtask
+
+  function automatic logic [LINE_BITS-1:0] replay_line(input int offset);
+    logic [LINE_BITS-1:0] line;
+    line = line_at(replay_first + offset);
+    line[F_SOFTENING +: SOFTENING_BITS] = ~line[F_SOFTENING +: SOFTENING_BITS];
+    line[F_SCALE_ACC +: SCALE_BITS] = ~line[F_SCALE_ACC +: SCALE_BITS];
+    line[F_SCALE_POT +: SCALE_BITS] = ~line[F_SCALE_POT +: SCALE_BITS];
     return line;
   endfunction
 
@@ -172,12 +218,15 @@ module force_tile_tb;
     if (reset_start >= 0 && !mid_reset_done && cycle == reset_end) begin
       rst_n = 1'b1;
       mid_reset_done = 1'b1;
-      stream_start = cycle + CLEAR_CYCLES;
+      replay_start = cycle + CLEAR_CYCLES;
+      stream_start = replay_start + replay_length;
     end
 
     // lines in reset carry valid work that the tile must drop
     index = cycle - stream_start;
-    if (reset_start >= 0 && cycle >= reset_end && index < 0)
+    if (reset_start >= 0 && cycle >= replay_start && index < 0)
+      drive_line(replay_line(cycle - replay_start));
+    else if (reset_start >= 0 && cycle >= reset_end && index < 0)
       drive_line(probe_line());
     else if (reset_start >= 0 && cycle >= reset_start && cycle < reset_end)
       drive_line(line_at(cycle - reset_start + reset_at));
@@ -204,6 +253,11 @@ module force_tile_tb;
       if (cycle < reset_start + CLEAR_CYCLES) begin
         either = 1'b1;
         line = line_at(cycle - TILE_LATENCY - (reset_start - reset_at));
+      end
+      else if (mid_reset_done && cycle - TILE_LATENCY >= replay_start && index < 0) begin
+        index = replay_first + cycle - TILE_LATENCY - replay_start;
+        line = line_at(index);
+        replay_checked++;
       end
       else if (cycle < reset_end || index < 0) begin
         expect_zero = 1'b1;
@@ -255,6 +309,10 @@ module force_tile_tb;
     mid_reset_done = 1'b0;
     reset_start = -1;
     reset_end = -1;
+    replay_first = -1;
+    replay_length = 0;
+    replay_start = 32'h7fff_ffff;
+    replay_checked = 0;
     count_word[0] = '0;
     scan_en = 1'b0;
     scan_in = '0;
@@ -283,6 +341,8 @@ module force_tile_tb;
       fail($sformatf("reset_at %0d lies beyond the vectors", reset_at));
       $finish;
     end
+    if (reset_at >= 0)
+      plan_replay();
 
     // power-on reset
     stream_start = 2 * RESET_CYCLES + CLEAR_CYCLES;
@@ -293,8 +353,11 @@ module force_tile_tb;
     @(posedge clk);
     if (checked_valid == 0)
       fail("no valid term was compared");
+    if (replay_length > 0 && replay_checked != replay_length)
+      fail($sformatf("%0d of %0d replayed lines were compared", replay_checked, replay_length));
     if (errors == 0) begin
-      $display("force_tile_tb: %0d lines, %0d valid terms compared", line_count, checked_valid);
+      $display("force_tile_tb: %0d lines, %0d valid terms compared, %0d lines replayed after the reset", line_count,
+               checked_valid, replay_length);
       $display("BENCH PASS");
     end
     else begin
