@@ -20,7 +20,7 @@ check_antennas
 save_layout $route_dir/10_detail_route
 
 # TIMING ON EXTRACTED WIRES
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+read_extracted $route_dir/10_detail_route.spef
 report_checks -path_delay max -scenes SS -group_path_count 5 -format full_clock_expanded > $reports/10_setup.rpt
 report_checks -path_delay min -scenes FF -group_path_count 5 -format full_clock_expanded > $reports/10_hold.rpt
 report_stage 10_detail_route $reports/10_summary.rpt

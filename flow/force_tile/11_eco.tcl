@@ -8,8 +8,10 @@ set_routing_layers -signal $min_layer-$max_layer
 set_global_routing_layer_adjustment $min_layer-$max_layer $route_adjustment
 
 # REPAIR ON EXTRACTED WIRES
-# Repair reads the routed parasitics. Only new and resized cells move, and only their nets are routed again.
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+# Repair reads the routed stage's parasitics. Only new and resized cells move, and only their nets are routed again.
+foreach corner {SS FF} {
+  read_spef -corner $corner $route_dir/10_detail_route.spef
+}
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
@@ -31,7 +33,7 @@ check_slvt_share $slvt_limit
 save_layout $route_dir/11_eco
 
 # TIMING ON EXTRACTED WIRES
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+read_extracted $route_dir/11_eco.spef
 report_checks -path_delay max -scenes SS -group_path_count 5 -format full_clock_expanded > $reports/11_setup.rpt
 report_checks -path_delay min -scenes FF -group_path_count 5 -format full_clock_expanded > $reports/11_hold.rpt
 report_stage 11_eco $reports/11_summary.rpt

@@ -22,3 +22,8 @@ check_supplies_connected
 # FINAL VIEWS
 save_layout $final_dir/$design_name
 write_verilog -remove_cells [concat $decap_cells $filler_cells $tap_master] $final_dir/$design_name.v
+
+# PARASITICS FOR THE TOP
+# Fill adds no signal wire, so this SPEF serves flat timing of the routed tile.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $final_dir/$design_name.spef

@@ -41,3 +41,14 @@ proc report_stage {stage file} {
   puts $handle "$stage\n$summary"
   close $handle
 }
+
+# EXTRACTION
+# The routed wires reach the timer through a SPEF, read once for each corner as sign-off reads it.
+proc read_extracted {spef} {
+  global platform_dir
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $spef
+  foreach corner {SS FF} {
+    read_spef -corner $corner $spef
+  }
+}

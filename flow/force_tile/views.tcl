@@ -28,7 +28,9 @@ set_layout_rc
 # A routed tile is timed on extracted wires and a placed one on estimates.
 if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
-  extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $views_dir/${design_name}_$role.spef
+  read_spef $views_dir/${design_name}_$role.spef
 } else {
   estimate_parasitics -placement
 }
