@@ -33,6 +33,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the RTL ties the scan outputs low; the chains are stitched through the tiles after global placement"
 
+# RESERVED WORD BITS
+[[allow]]
+what = "unread_input"
+names = ["src_data[116]", "src_data[117]", "src_data[118]", "src_data[119]", "src_data[120]", "src_data[121]", "src_data[122]", "src_data[123]", "src_data[124]", "src_data[125]", "src_data[126]", "tgt_data[114]", "tgt_data[115]", "tgt_data[116]", "tgt_data[117]", "tgt_data[118]", "tgt_data[119]", "tgt_data[120]", "tgt_data[121]", "tgt_data[122]", "tgt_data[123]", "tgt_data[124]", "tgt_data[125]", "tgt_data[126]", "tgt_data[127]"]
+reason = "reserved bits of the source and target words, which the interface specification says are ignored"
+
 # RESETS
 [[crossing]]
 scheme = "synchroniser"
