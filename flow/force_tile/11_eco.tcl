@@ -24,6 +24,9 @@ global_route -end_incremental
 detailed_route -bottom_routing_layer $min_layer -top_routing_layer $max_layer \
   -output_drc $reports/11_drc.rpt -droute_end_iter $route_iterations -verbose 1
 check_antennas
+if {[file size $reports/11_drc.rpt] > 0} {
+  error "eco: the router left markers, listed in $reports/11_drc.rpt"
+}
 
 # CHECKS
 check_constraints_complete
