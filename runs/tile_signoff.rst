@@ -44,8 +44,9 @@ verdict                    FAIL        PASS        PASS
 
 Some things were not checked:
 
-* The DRC deck ran on 36 of the 49 windows of 10 um, so 13 windows were not
-  checked.
+* The DRC deck runs on 36 of the 49 windows of 10 um.
+  A second draw (``--only drc --seed 2``) on run 3's layout also passed, but
+  the two draws were not compared, so some windows may still be unchecked.
 * The RTL check settles 345 of 9,890 compare points by 20,000 random cycles
   rather than by proof.
 * Equivalence and the RTL check hold ``scan_en`` at 0, so the chains are not
