@@ -9,6 +9,7 @@ top place 1         detail place     +101.6    0        not run  0.0996     n/a 
 top place 2         detail place     +47.1     0        not run  0.0994     n/a    5,497 cells
 flat routed 1       routed, flat     +30.8     0        +6.5     n/a        n/a    n/a
 flat routed 2       routed, flat     +36.9     0        +7.5     n/a        n/a    n/a
+flat routed 3       routed, flat     +32.0     0        +6.1     n/a        n/a    n/a
 tile route 1        GDS, sign-off    +48.8     0        +6.3     0          0      2,466
 tile route 2        GDS, sign-off    +32.1     0        +10.2    0          0      2,537
 tile route 3        GDS, sign-off    +47.1     0        +11.3    0          0      2,553
@@ -18,7 +19,7 @@ WNS is that of ``clk`` at SS with ideal clocks.
 Top place 1 and 2 ran with a stand-in timing view of the tile, so their
 slack is an estimate, and top place 1 also had a -7,373 ps path from
 ``ring_rst_n`` to the ring outputs under the constraints of that day.
-Flat routed 1 and 2 are both routed levels timed as one design with
+Flat routed 1 to 3 are both routed levels timed as one design with
 extracted parasitics, hold at FF; their record is own_checks.rst.
 Tile routes 1 to 3 give sign-off's slack on extracted wires, setup at SS and
 hold at FF, with the global route's overflow in tracks and the router's

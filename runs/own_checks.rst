@@ -7,13 +7,14 @@ the pass latency in the netlist, and the targets that no other check
 measures. ``make own-checks`` runs them all, and ``make signoff`` runs them
 after the two whole sign-off runs.
 
-We ran them twice, on the first routed tile and top and on the second of
-each, with the netlists and SPEF that sign-off exported
-(``layout/final.v`` and ``parasitics/SS.spef``, ``FF.spef``). The tile came
-from its whole sign-off run, which passed. The top came from a slack-only
-sign-off run, because its whole run had not been made yet. The figures below
-are those of the second layouts unless a line says otherwise. Slack on paths
-through the SRAMs rests on their typical-only view and is an estimate.
+We ran them on three routed tops as they came, each with the routed tile of
+the tile's whole sign-off run, which passed. They read the netlists and SPEF
+that sign-off exported (``layout/final.v`` and ``parasitics/SS.spef``,
+``FF.spef``). The first two tops came from slack-only sign-off runs, and the
+third from the top's whole sign-off run, which ``make own-checks`` reads by
+default. The figures below are those of the third run unless a line says
+otherwise. Slack on paths through the SRAMs rests on their typical-only view
+and is an estimate.
 
 =====================  ============================================  ==========
 check                  what it holds                                 result
@@ -35,14 +36,16 @@ takes the tile's parasitics by ``read_spef -path``, and the top's SDC is read
 in each mode with the clocks propagated. The run fails on any negative slack
 and on a register that no clock reaches (all 37,363 are clocked).
 
-=====  ======  =========  ========  =========  ==================
-mode   corner  setup WNS  TNS       hold WNS   first layouts
-=====  ======  =========  ========  =========  ==================
-func   SS      +36.9 ps   0         +21.8 ps   +30.8 and +16.8 ps
-func   FF      +290.5 ps  0         +7.5 ps    +289.8 and +6.5 ps
-shift  SS      +542.4 ps  0         +21.8 ps   +539.6 and +16.8 ps
-shift  FF      +730.0 ps  0         +7.5 ps    +727.9 and +6.5 ps
-=====  ======  =========  ========  =========  ==================
+=====  ======  =========  ========  =========  =============  =============
+mode   corner  setup WNS  TNS       hold WNS   run 1          run 2
+=====  ======  =========  ========  =========  =============  =============
+func   SS      +32.0 ps   0         +14.4 ps   +30.8, +16.8   +36.9, +21.8
+func   FF      +286.4 ps  0         +6.1 ps    +289.8, +6.5   +290.5, +7.5
+shift  SS      +528.7 ps  0         +14.4 ps   +539.6, +16.8  +542.4, +21.8
+shift  FF      +720.7 ps  0         +6.1 ps    +727.9, +6.5   +730.0, +7.5
+=====  ======  =========  ========  =========  =============  =============
+
+The columns of runs 1 and 2 give setup and hold WNS. All TNS were 0.
 
 Against the placed top, whose clock is still ideal in the netlist, the same
 script failed with setup at −5,379.5 ps (``rst_n`` to ``src_ready``) and hold
@@ -60,24 +63,24 @@ kit's flops are sinks. The SRAMs pass the timer's macro query as registers,
 so the first version of the script counted their clock pins too, and it was
 changed to take flops by cell name.
 
-============  =========  ===============  ========  =============
-group         flops      insertion (ps)   skew      first layouts
-============  =========  ===============  ========  =============
-each tile     3,243      341.3 to 360.7   9.0 ps    9.1 ps
-top           11,189     289.5 to 353.3   63.8 ps   48.1 ps
-cluster       37,133     289.5 to 360.7   71.2 ps   75.7 ps
-ring_clk      224        158.1 to 160.2   2.1 ps    2.3 ps
-============  =========  ===============  ========  =============
+============  =========  ===============  ========  =======  =======
+group         flops      insertion (ps)   skew      run 1    run 2
+============  =========  ===============  ========  =======  =======
+each tile     3,243      333.1 to 353.0   9.0 ps    9.1 ps   9.0 ps
+top           11,189     303.2 to 369.6   66.4 ps   48.1 ps  63.8 ps
+cluster       37,133     303.2 to 369.6   66.4 ps   75.7 ps  71.2 ps
+ring_clk      224        103.2 to 111.4   8.2 ps    2.3 ps   2.1 ps
+============  =========  ===============  ========  =======  =======
 
-The cluster misses its 60 ps by 11.2 ps, and the top alone by 3.8 ps. The
-earliest flops are the top's own (``u_pass_scheduler.slot_delay`` and
-``u_flag_delay_line`` at 289.5 ps), while the tile copies' mean arrivals run
-from 344.7 ps (``u_tile_s0``) to 355.2 ps (``u_tile_n2``). The top's tree
-thus reaches its earliest flops 55 to 66 ps ahead of the tile copies. On the
-first layouts the earliest were the column sum registers
-(``g_column[0].u_column.sum``) at 305.8 ps and the latest ``u_tile_s1`` at
-381.5 ps. Sign-off's own skew figure counts only the top's registers at its
-ports, so it cannot see this. The row stands in ``signoff/pending``.
+The cluster misses its 60 ps by 6.4 ps, and the whole spread now lies among
+the top's own flops. The earliest are in ``u_pass_scheduler.slot_delay`` at
+303.2 ps and the latest in ``u_source_transport.g_stage[0].even_q`` at
+369.6 ps, while the tile copies sit between, with means from 336.6 ps
+(``u_tile_n0``) to 347.4 ps (``u_tile_s3``). In run 2 the earliest top flops
+led the tile copies by 55 to 66 ps, and in run 1 the latest flops were those
+of ``u_tile_s1`` at 381.5 ps. Sign-off's own skew figure counts only the
+top's registers at its ports, so it cannot see this. The row stands in
+``signoff/pending``.
 
 Neither SDC sets ``set_max_transition -clock_path``, so no clock pin is held
 to a slew limit, and the report says so on every mode and corner. The slew
@@ -98,8 +101,8 @@ says so, exactly that many cycles later.
 
 * Tile: chain 0 has 810 flops and does not invert, chains 1 to 3 have 811
   and invert.
-* Top: chains 0 to 15 (north tiles) have 1,130 to 1,132 flops, chains 16
-  to 31 (south tiles) 1,188 to 1,190, and the ring chain 32 has 224.
+* Top: chains 0 to 15 (north tiles) have 1,112 to 1,113 flops, chains 16
+  to 31 (south tiles) 1,207 to 1,209, and the ring chain 32 has 224.
 
 All 37 chains returned 128 bits without an error. A chain list with one
 length raised by one failed (70 of 128 bits wrong), one with a chain's
@@ -118,26 +121,26 @@ round, so the last read of an address that is a multiple of four before the
 next pass starts is the first read of the final round. The monitor pairs it
 with the pass's first ``res_valid``.
 
-The run fails on both routed tops. On the second, ``tgt_ready`` goes unknown
-in cycle 5,157 and no pass is ever read. On the first, pass 0 measured 40
-cycles and then its results were unknown. SRAM clock pins are on gated
+The run fails on all three routed tops. On runs 2 and 3, ``tgt_ready`` goes
+unknown in cycle 5,157 and no pass is ever read. On run 1, pass 0 measured
+40 cycles and then its results were unknown. SRAM clock pins are on gated
 branches of the tree, because the clock tree stage hangs each SRAM on the
-nearest leaf buffer that drives flops, gated or not. On the second top five
-of the six are:
+nearest leaf buffer that drives flops, gated or not. Four SRAMs were behind a
+gate in run 1, and five in runs 2 and 3. In run 3 they are:
 
 ========================================  ================================================
 SRAM                                      gate in front of its clock
 ========================================  ================================================
-``u_source_buffer.u_list0_even.u_macro``  ``u_target_broadcast.u_broadcast_gate``
-``u_source_buffer.u_list0_odd.u_macro``   ``u_target_broadcast.g_shadow[7].u_gate``
-``u_source_buffer.u_list1_even.u_macro``  ``u_source_buffer.u_capture_even_gate``
-``u_source_buffer.u_list1_odd.u_macro``   ``u_flag_delay_line.g_stage[0].u_data_gate``
-``u_target_buffer.u_odd.u_macro``         ``u_target_broadcast.g_shadow[7].u_gate``
+``u_source_buffer.u_list0_even.u_macro``  ``u_source_transport.g_stage[0].u_even_gate``
+``u_source_buffer.u_list0_odd.u_macro``   ``u_source_buffer.u_write_gate``
+``u_source_buffer.u_list1_even.u_macro``  ``u_source_transport.g_stage[0].u_even_gate``
+``u_source_buffer.u_list1_odd.u_macro``   ``u_target_broadcast.u_broadcast_gate``
+``u_target_buffer.u_odd.u_macro``         ``u_target_broadcast.u_broadcast_gate``
 ========================================  ================================================
 
 With every SRAM clock pin moved to an ungated leaf in a scratch copy of the
-netlist, the workload passed on both tops with 16 passes of 40 cycles each,
-which is the specification's figure. The placed top with the routed tile
+netlist, the workload passed on each of the three tops with 16 passes of 40
+cycles each, which is the specification's figure. The placed top with the routed tile
 gave the same. The leaf choice in the clock tree stage must skip buffers
 behind a clock gate.
 
@@ -153,7 +156,7 @@ and decaps, and reads the layout for the rest.
 target                                      measured                limit
 ==========================================  ======================  ===========
 SLVT share, tile                            7.8% of 17,557 cells    32%
-SLVT share, top                             2.0% of 48,332 cells    32%
+SLVT share, top                             4.2% of 50,973 cells    32%
 clock gates on ``scan_en``, tile and top    27 and 90, all          all
 outline, width to height                    2.18 (411.6 x 188.7)    1.75 to 2.25
 tiles in two rows of four, SRAMs west       4 and 4, SRAMs to 86.7  west of 105.0
@@ -187,5 +190,6 @@ Not checked
   so they show connectivity and function, not delays.
 * The flat run reads the top's SDC only, so the tile's own port budgets are
   not part of it. They are judged in the tile's sign-off.
-* The top's whole sign-off run had not been made, so its figures here come
-  from the slack-only run's export of the same routed top.
+* Runs 1 and 2 read tops exported by slack-only sign-off runs. Run 3 read
+  the export of the top's whole sign-off run while that run went on, so its
+  verdict was not known yet.
