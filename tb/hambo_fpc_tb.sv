@@ -930,6 +930,15 @@ module hambo_fpc_tb;
     streams_on = 1'b0;
   endtask
 
+  task automatic wait_passes(input int passes, input int limit_cycles);
+    int deadline;
+    deadline = cycle + limit_cycles;
+    while (expect_pass < passes && cycle < deadline)
+      wait_cycles(1);
+    if (expect_pass < passes)
+      fail($sformatf("only %0d of the first %0d passes seen", expect_pass, passes));
+  endtask
+
   task automatic wait_results(input int limit_cycles);
     int deadline;
     deadline = cycle + limit_cycles;
@@ -1077,7 +1086,7 @@ module hambo_fpc_tb;
     change_latest = 32'h7fff_ffff;
     last_category = 0;
     start_traffic(0, list_count - 1);
-    wait (expect_pass >= list_pass_end[short_list - 1]);
+    wait_passes(list_pass_end[short_list - 1], 20000);
     wait_ns(real'(lead_ns));
 
     send_cycle = cycle;
@@ -1115,7 +1124,7 @@ module hambo_fpc_tb;
 
     // rst_n alone in mid-traffic, with no ring write after it
     start_traffic(0, list_count - 1);
-    wait (expect_pass >= 2);
+    wait_passes(2, 20000);
     wait_cycles(5);
     cut = results_seen;
     assert_rst_n();
@@ -1437,8 +1446,10 @@ module hambo_fpc_tb;
   // WATCHDOG
   initial begin
     real limit_us;
+
+    // about three times the longest run of each test, so a stuck design ends the run early
     if (!$value$plusargs("watchdog_us=%f", limit_us))
-      limit_us = 2000.0;
+      limit_us = $test$plusargs("test=crossing") ? 800.0 : 150.0;
     #(limit_us * 1000.0);
     fail($sformatf("watchdog after %.0f us", limit_us));
     $finish;
