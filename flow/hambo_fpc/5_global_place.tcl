@@ -6,15 +6,18 @@ open_stage 4_scan_swap SS [list $sram_lib $tile_lib]
 # RING ZONE
 # The ring's registers, its reset synchronizer and both crossings are held to the spine's west part, next to
 # the ring ports on the west edge, so that ring_clk gets a small tree there. The zone spans ring_zone_width of
-# the spine from the first tile column, short of the rows' edges.
+# the spine from the first tile column and ring_zone_height about the spine axis, clear of the tiles' input
+# pins, where a zone of the spine's full height crowded the routes.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set north_tile [[$block findInst u_tile_n0] getBBox]
 set south_tile [[$block findInst u_tile_s0] getBBox]
+set axis [expr {([$south_tile yMax] + [$north_tile yMin]) / 2}]
+set half_height [expr {round($ring_zone_height * $dbu / 2)}]
 set ring_zone [odb::dbRegion_create $block ring_zone]
 $ring_zone setRegionType INCLUSIVE
-odb::dbBox_create $ring_zone [$north_tile xMin] [expr {[$south_tile yMax] + round($macro_halo * $dbu)}] \
-  [expr {[$north_tile xMin] + round($ring_zone_width * $dbu)}] [expr {[$north_tile yMin] - round($macro_halo * $dbu)}]
+odb::dbBox_create $ring_zone [$north_tile xMin] [expr {$axis - $half_height}] \
+  [expr {[$north_tile xMin] + round($ring_zone_width * $dbu)}] [expr {$axis + $half_height}]
 set ring_members 0
 foreach inst [$block getInsts] {
   if {[regexp {^(u_ring_segment|u_ring_reset_sync|u_config_crossing|u_status_crossing)\.} [$inst getName]]} {

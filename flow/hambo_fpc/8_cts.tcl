@@ -142,38 +142,58 @@ foreach pin [get_pins -hierarchical */CLK] {
 set register_mean [expr {[tcl::mathop::+ {*}$register_arrivals] / double([llength $register_arrivals])}]
 
 # SRAMS ON THE REGISTER TREE
-# Each SRAM clock pin joins the net of a tree buffer that drives flops, within sram_clock_reach of the pin, the
-# one whose clock comes nearest the registers' mean.
-set leaf_drivers {}
-foreach inst [$block getInsts] {
-  if {![string match BUF* [[$inst getMaster] getName]]} continue
-  set net [[$inst findITerm Y] getNet]
-  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
-  foreach iterm [$net getITerms] {
-    if {[string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
-      lappend leaf_drivers $inst
-      break
+# Each SRAM clock pin gets a buffer of its own beside it, fed from the tree net, within sram_clock_reach, whose
+# clock comes nearest the registers' mean less that buffer's delay. Hung on a leaf net directly, the pin's
+# 25 fF made the leaf's flops late. Only nets that reach the clk port with no clock gate between qualify,
+# since an SRAM behind a gate would miss its reads and writes.
+proc ungated {inst} {
+  set net [[$inst findITerm A] getNet]
+  for {set depth 0} {$net ne "NULL" && $depth < 40} {incr depth} {
+    foreach port [$net getBTerms] { return [expr {[$port getName] eq "clk"}] }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
     }
+    if {$driver eq "NULL" || [string match ICG* [[$driver getMaster] getName]]} { return 0 }
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} { return 0 }
+    set net [$input getNet]
   }
+  return 0
+}
+
+set tree_drivers {}
+foreach inst [$block getInsts] {
+  if {![string match BUF* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || ![ungated $inst]} continue
+  lappend tree_drivers $inst
 }
 foreach sram $srams {
   set pin [$sram findITerm clk]
   lassign [$pin getAvgXY] - sram_x sram_y
   set best ""
   set best_score 1e12
-  foreach inst $leaf_drivers {
+  foreach inst $tree_drivers {
     lassign [$inst getLocation] x y
     set distance [um [expr {abs($x - $sram_x) + abs($y - $sram_y)}]]
-    set miss [expr {abs([pin_latency [$inst getName]/Y] - $register_mean)}]
+    set miss [expr {abs([pin_latency [$inst getName]/Y] + $sram_buffer_delay - $register_mean)}]
     set score [expr {$distance <= $sram_clock_reach ? $miss : 1e6 + $distance}]
     if {$score < $best_score} {
       set best $inst
       set best_score $score
     }
   }
-  $pin connect [[$best findITerm Y] getNet]
-  puts [format "clock: %s on %s" [$sram getName] [[[$best findITerm Y] getNet] getName]]
+  set name clk_sram_[llength [lsearch -all -glob [lmap inst [$block getInsts] { $inst getName }] clk_sram_*]]
+  set buffer [place_clock_buffer $name $sram_clock_cell [um $sram_x] [um $sram_y]]
+  set net [clock_net ${name}_wire]
+  [$buffer findITerm A] connect [[$best findITerm Y] getNet]
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  puts [format "clock: %s through %s from %s" [$sram getName] $name [[[$best findITerm Y] getNet] getName]]
 }
+global_connect
+detailed_placement
 estimate_parasitics -placement
 
 # TILES CLOCKED EARLY
@@ -223,6 +243,7 @@ detailed_placement
 # PORT BUDGETS AFTER THE TREE
 set ::clock_tree_built 1
 read_sdc $sdc_file
+flow_exceptions
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -257,6 +278,7 @@ estimate_parasitics -placement
 
 # CHECKS
 check_constraints_complete
+flow_exceptions
 check_supplies_connected
 check_macros_legal
 check_slvt_share $slvt_limit

@@ -53,6 +53,7 @@ set port_buffer_cell BUFx4_ASAP7_75t_L
 set place_density  0.55
 set place_seed     7
 set ring_zone_width 40.0   ;# um of the spine west part for the ring domain
+set ring_zone_height 24.0  ;# um about the spine axis
 
 # SCAN
 set scan_chains    32      ;# through the tiles, the ring's chain comes on top
@@ -67,7 +68,9 @@ set cts_buffers    {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx1
 set cts_max_skew   30      ;# ps, the tree builder's own limit below the trunk
 set cts_max_slew   60      ;# ps at register clock pins, the kit's sign-off limit
 set trunk_layers   M6-M7
-set sram_clock_reach 40.0  ;# um from an SRAM clock pin to the tree buffer that drives it
+set sram_clock_reach 40.0  ;# um from an SRAM clock pin to the tree net that feeds it
+set sram_clock_cell BUFx4_ASAP7_75t_L
+set sram_buffer_delay 25   ;# ps of that buffer with an SRAM clock pin as its load, at SS
 set tile_delay_cell BUFx4_ASAP7_75t_L
 set tile_clock_slew 30     ;# ps, slew at the tile clock pins for the tile's tree delay
 set tile_clock_step 10     ;# ps within which a tile pin counts as on time

@@ -12,8 +12,18 @@ proc open_layout {database {tree_built 1}} {
   read_db $database
   set ::clock_tree_built $tree_built
   read_sdc $sdc_file
+  flow_exceptions
   set_layout_rc
   set_dont_use $dont_use_cells
+}
+
+# FLOW EXCEPTIONS
+# scan_en is held by case analysis in both sign-off modes and changes only between shift and capture, with the
+# shift clock at 10 ns. The flow leaves it free for hold repair on the shift paths, but its 1 ns setup to the
+# tiles' scan_en pins, 350 um from the port, is no requirement, and repair bent the clock tree to meet it.
+# Setup from the port is therefore not timed in the flow.
+proc flow_exceptions {} {
+  set_false_path -setup -from [get_ports scan_en]
 }
 
 proc save_layout {database} {
