@@ -16,6 +16,12 @@ The whole sign-off of ``force_tile`` passed on the routed tile of run 3
             note: static, with ideal supplies: VDD at the 84 points of power.sources; VSS at the 84 points of power.sources
     SIGNOFF PASS force_tile: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
 
+A last run on the committed flow, which rebuilt the same layout, passed with
+the record check too::
+
+    PASS  record       14 of 14 items passed, 0 s
+    SIGNOFF PASS force_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+
 The run before it, on run 1 (8 ps hold margin), failed on two items.
 ``structure`` found ``cfg_softening[19]`` unread.
 The tile ignores the sign bit of the softening register by design, because
