@@ -29,9 +29,9 @@ lib = { slow = "$tile_views/force_tile_slow.lib", typical = "$tile_views/force_t
 
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_tile_*/scan_in*"]
 stage = "layout"
-reason = "the RTL ties the scan outputs low; the chains are stitched through the tiles after global placement"
+reason = "the RTL ties the scan outputs low; the chains are stitched through the tiles after global placement, which rewires the tiles' scan inputs"
 
 # RESERVED WORD BITS
 [[allow]]

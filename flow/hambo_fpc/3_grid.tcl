@@ -78,7 +78,7 @@ add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $m9_pitch \
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $cut_pitch_m5_m8
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $cut_pitch_m5_m8 -max_rows $m5_m8_max_rows
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
 
 # SRAMS
@@ -89,7 +89,7 @@ define_pdn_grid -name sram -macro -cells $sram_master -voltage_domains CORE \
 add_pdn_stripe -grid sram -layer M5 -width $m5_width -pitch 4.32 \
   -spacing [expr {2.16 - $m5_width}] -offset 1.0
 add_pdn_connect -grid sram -layers {M4 M5}
-add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch $cut_pitch_m5_m8
+add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch $cut_pitch_m5_m8 -max_rows $m5_m8_max_rows
 
 # TILES
 # The tiles' own M5 straps are their supply pins. Via stacks join them to
@@ -97,7 +97,7 @@ add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch $cut_pitch_m5_m8
 # the M8 straps.
 define_pdn_grid -name tile -macro -cells $tile_master -voltage_domains CORE \
   -halo [list $macro_halo 0 $macro_halo 0] -grid_over_pg_pins
-add_pdn_connect -grid tile -layers {M5 M8} -cut_pitch $cut_pitch_m5_m8
+add_pdn_connect -grid tile -layers {M5 M8} -cut_pitch $cut_pitch_m5_m8 -max_rows $m5_m8_max_rows
 
 pdngen -failed_via_report $results_dir/failed_vias.rpt
 

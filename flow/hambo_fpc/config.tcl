@@ -42,6 +42,7 @@ set bump_pitch     40.0
 set bump_size      16.0
 set cut_pitch_m5_m8 0.078  ;# V6 cut spacing of the kit's deck
 set cut_pitch_m8_m9 0.114
+set m5_m8_max_rows 6       ;# keeps the M6 pads of a stack under 1 um M8 within the deck's 0.64 um (M6.W.2)
 
 # ROUTING
 set min_signal_layer M2
