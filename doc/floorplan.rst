@@ -176,3 +176,88 @@ rows change by only 0.6 mV (3.2 to 3.8 mV), and the current spreads over all
 168 stacks of each tile.
 We read the top's share at the tiles from those cells.
 runs/grid_drop.rst records the sweep that chose the strap sizes.
+
+Scan chains
+-----------
+
+Each chain 4t+k collects the top's flops of its own group, which is the
+quarter of its side of the spine (split by x) that lies nearest tile t.
+Within a group the flops are cut into four bands by y, one a chain.
+A chain enters its band at the west end, runs east along one half of the
+band and back west along the other, and ends beside the tile's scan inputs,
+which sit at the tile's west corner.
+
+The scan ports are on the die's west and east edges, up to 350 um from the
+chains' first flops and from the tiles' scan outputs.
+Each of these wires gets a BUFx8 every 90 um on the straight line between
+its ends, under ``dont_touch``, after any buffer that synthesis left at the
+port has been taken out.
+Left to repair, such a wire got a small buffer every 30 to 47 um, more
+stops than the floorplan check follows.
+The last wire of each scan input is freed again before the clock tree's
+repair, so that hold buffers can go in front of the first flop.
+
+Clock tree
+----------
+
+``clk`` enters on the west edge at the spine axis.
+A feed buffer halfway takes it to the trunk driver, which sits on the axis
+midway between the outer taps, so that the trunk's wires to the SRAM zone
+and to the east zone are of one length.
+The trunk drives six taps on the axis:
+
+==========  ==================================  =====================================
+tap         place                               sinks
+==========  ==================================  =====================================
+0           middle of the SRAM zone             buffer logic of the SRAM channels
+1 to 4      centre of tile column 0 to 3        both tiles' clock pins, column logic
+5           middle of the east zone             accumulators, result registers
+==========  ==================================  =====================================
+
+Every sink goes to the tap nearest it along the spine.
+The trunk's nets run on M6 and M7 at twice the spacing.
+The kit's width table on those layers has no double width (0.032 um, then
+0.16 um), and the router tapers any wider rule to the least width, so the
+rule keeps the spacing alone.
+The feed, driver and taps are under ``dont_touch``, and the tree builder is
+run on the whole clock, which keeps them and builds the trees below the
+taps.
+Run on the tap nets alone it left the branches behind the 86 clock gates
+unbalanced, with 392 ps between the earliest and latest register.
+
+The SRAM clock pins are taken off the net before the tree is built,
+because the builder would put them on a macro tree of their own.
+Afterwards each gets a BUFx4 beside it, fed from the ungated tree net within
+40 um whose arrival comes nearest the registers' mean less 25 ps.
+Hung on a leaf net directly, an SRAM's 25 fF made that leaf's flops late,
+and a leaf behind a clock gate stopped the SRAM's reads and writes.
+
+Each tile's clock pin is to see the clock earlier than the spine's
+registers by the tile's own tree delay, which the tile's slow Liberty gives
+as ``max_clock_tree_path`` (taken at 30 ps of slew).
+The builder already places macro pins early, and the stage adds a delay
+buffer in front of a tile pin that is more than 10 ps earlier than its aim.
+
+``ring_clk`` drives a tree of its own over the ring zone.
+The ring's registers, its reset synchronizer and both crossings are held to
+a zone of 40 x 24 um on the spine axis at the west end of the spine, next to
+the ring ports and clear of the tiles' input pins.
+
+The clock gates' test enables are on ``scan_en``, which repair gives a
+buffer tree.
+The flow times ``scan_en`` for hold only.
+Both sign-off modes hold it by case analysis, and its 1 ns setup to the
+tiles' pins, 350 um from the port, made repair bend the clock tree, so the
+stages from detailed placement on set a false setup path from the port.
+
+Routing
+-------
+
+Signals and clocks route on M2 to M7, and M8 and M9 carry only the grid.
+The global route of the repaired placement uses about 8% of the tracks.
+Its tightest gcell (107%) and the overflow that is left, three tracks on
+three gcell edges, lie on the die's south edge beside the SRAM columns, and
+detailed routing clears them.
+The spine centre, where the tiles' terms meet the column adders, was
+expected to gather the congestion but is not where the route is tightest,
+so no guide or blockage was added for the column logic.

@@ -29,9 +29,9 @@ lib = { slow = "$tile_views/force_tile_slow.lib", typical = "$tile_views/force_t
 
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "u_tile_*/scan_in*"]
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the RTL ties the scan outputs low; the chains are stitched through the tiles after global placement, which rewires the tiles' scan inputs"
+reason = "the RTL ties the scan outputs low; the chains are stitched through the tiles after global placement"
 
 # RESERVED WORD BITS
 [[allow]]
