@@ -183,10 +183,12 @@ early-top: $(TOP_DIR)/place/7_detail_place.odb $(TILE_LEF) $(TILE_LIBS)
 	signoff run signoff/hambo_fpc.toml --early $(TOP_DIR)/place/7_detail_place.def --out build/signoff_early_hambo_fpc
 
 bench-tile:
-	signoff run signoff/force_tile.toml --only lock,design,bench --out build/signoff_bench_force_tile
+	signoff run signoff/force_tile.toml -j $(THREADS) --only lock,design,bench,coverage,mutants \
+	  --out build/signoff_bench_force_tile
 
 bench-top:
-	signoff run signoff/hambo_fpc.toml --only lock,design,bench --out build/signoff_bench_hambo_fpc
+	signoff run signoff/hambo_fpc.toml -j $(THREADS) --only lock,design,bench,coverage,mutants \
+	  --out build/signoff_bench_hambo_fpc
 
 # Slack and limits of the routed tile, a few minutes, between layouts.
 slack-tile: $(TILE_GDS)
