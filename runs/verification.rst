@@ -111,7 +111,7 @@ Netlist runs
 ------------
 
 The tile's gatesim passes on the synthesized and the final netlist from the
-three random starts and from all ones (10 of 10 items).
+three random starts and from all ones (12 of 12 items, six runs on each netlist).
 
 At the top, all ten runs pass on the synthesized netlist from every start.
 On the routed netlist (build/hambo_fpc/final/hambo_fpc.v, written at 17:57)
@@ -135,7 +135,24 @@ The runs stand in signoff/pending until that is mended.
 CI time
 -------
 
-See the table below.
+The CI bench steps now run coverage and mutants at both levels, each on
+``THREADS`` cores.
+We timed ``make ci THREADS=4`` on a fresh copy of the checkout with an empty
+build folder, first with coverage alone in both bench steps, and then the
+top's bench step with mutants added:
+
+==========================================  ========
+run                                         wall
+==========================================  ========
+whole CI, coverage in both bench steps      223 s
+top bench step with coverage alone          75 s
+top bench step with coverage and mutants    462 s
+whole CI, estimated                         610 s
+==========================================  ========
+
+The machine was shared with other runs, so the figures vary by about a
+third between runs (the top's bench took 34 s in one and 65 s in the other).
+CI stays near ten minutes, well inside the twenty we allow.
 
 Not checked
 -----------
