@@ -32,8 +32,9 @@ Changes to the checks
   ``ring_rst_n`` is applied in each ring cycle from 46 to 58 after the write's
   first bit, twice, and the next pass must use exactly the word before or
   the word after the transfer (20 of 26 ended with the new word).
-  ``rst_n`` is applied every 5 ``clk`` cycles over the same span, and the next
-  pass must use the new word, which the compute side fetches from the ring.
+  ``rst_n`` is applied every 5 ``clk`` cycles from 44 to 58 ring cycles after
+  the write's first bit (57 resets), and the next pass must use the new word,
+  which the compute side fetches from the ring.
   SOFTENING and SCALE are read back after every reset.
 * Tile reset.
   A reset two lines after a pass start must clear the pass strobe before the
