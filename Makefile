@@ -6,7 +6,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .PHONY: FORCE all synth-tile synth-top floorplan-tile place-tile cts-tile route-tile finish-tile views-tile \
         picture-tile slack-tile \
-        equiv-tile early-tile early-top bench-tile bench-top ci signoff
+        equiv-tile early-tile early-top bench-tile bench-top model-test ci signoff
 
 all: place-tile views-tile picture-tile place-top
 
@@ -206,9 +206,13 @@ signoff: finish-tile views-tile finish-top views-top
 	flock $(SIGNOFF_LOCK) signoff run signoff/hambo_fpc.toml --out build/signoff_hambo_fpc
 	$(MAKE) --no-print-directory own-checks
 
+# MODEL
+model-test:
+	python3 -m pytest -q model
+
 # CONTINUOUS INTEGRATION
 # Every step runs, and the count of passes and failures closes the log.
-CI_STEPS := bench-tile bench-top place-tile equiv-tile views-tile early-tile place-top early-top check-floorplan
+CI_STEPS := model-test bench-tile bench-top place-tile equiv-tile views-tile early-tile place-top early-top check-floorplan
 
 ci:
 	@passed=0; failed=0; \
