@@ -1,15 +1,17 @@
 # PORT BUFFERS
-# An input port whose net reaches logic directly (anything but a buffer or a flop) gets a buffer of its own in
-# front of it. Repair can take such buffers out again, so every stage that repairs calls this at its end.
-# buffer_ports would put one at every port, the scan ports included, whose wires already have their repeaters.
+# A port whose net meets logic directly (anything but a buffer or a flop) gets a buffer of its own between: in
+# front of the loads of an input, behind the driver of an output. Repair can take such buffers out again, so
+# every stage that repairs calls this at its end. buffer_ports would put one at every port, the scan ports
+# included, whose wires already have their repeaters.
 proc buffer_bare_ports {cell} {
   set added 0
   foreach port [[ord::get_db_block] getBTerms] {
-    if {[$port getIoType] ne "INPUT" || [$port getSigType] ne "SIGNAL" || [$port getName] in {clk ring_clk}} continue
+    if {[$port getSigType] ne "SIGNAL" || [$port getName] in {clk ring_clk}} continue
     set net [$port getNet]
     if {$net eq "NULL"} continue
     set bare 0
     foreach iterm [$net getITerms] {
+      if {[$port getIoType] eq "OUTPUT" && ![$iterm isOutputSignal]} continue
       if {![regexp {^(BUF|HB|SDFH)} [[[$iterm getInst] getMaster] getName]]} { set bare 1 }
     }
     if {$bare} {
