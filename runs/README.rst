@@ -13,6 +13,9 @@ flat routed 3       routed, flat     +32.0     0        +6.1     n/a        n/a 
 tile route 1        GDS, sign-off    +48.8     0        +6.3     0          0      2,466
 tile route 2        GDS, sign-off    +32.1     0        +10.2    0          0      2,537
 tile route 3        GDS, sign-off    +47.1     0        +11.3    0          0      2,553
+top route 1         GDS, sign-off    +36.7     0        +6.2     0          166    7,764
+top route 2         GDS, sign-off    +124.2    0        +7.6     3 tracks   0      7,323
+top route 3         GDS, sign-off    +122.5    0        +8.6     3 tracks   0      7,314
 ==================  ===============  ========  =======  =======  =========  =====  ============
 
 WNS is that of ``clk`` at SS with ideal clocks.
@@ -25,4 +28,8 @@ Tile routes 1 to 3 give sign-off's slack on extracted wires, setup at SS and
 hold at FF, with the global route's overflow in tracks and the router's
 markers.
 Their records are tile_route.rst and tile_signoff.rst.
+Top routes 1 to 3 give the top's sign-off slack alike, with the tiles by
+their Liberty, DRC as the deck's markers in the sampled windows, and the
+cells' area without the macros.
+Their records are top_route.rst and top_signoff.rst.
 The records are grid_drop.rst and top_place.rst.
