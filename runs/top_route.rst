@@ -38,15 +38,18 @@ between the earliest and latest register at SS), so that was dropped.
 ========================================  ==========  ==========  ==========
 figure at SS, flow estimate                8_cts       9 (route)   11 (ECO)
 ========================================  ==========  ==========  ==========
-clk registers, mean arrival                429.5 ps    379.3 ps    353.0 ps
-clk register spread, derates included      65.0 ps     62.1 ps     54.9 ps
-ring_clk register spread                   3.0 ps      3.8 ps      3.5 ps
-setup WNS, SS                              +39.2 ps    +101.9 ps   +120.0 ps
-hold WNS, SS                               +6.9 ps     +19.7 ps    +18.7 ps
-hold WNS, FF                               +4.1 ps     +10.0 ps    +10.0 ps
-SLVT share                                 0.7%        2.1%        1.1%
-cells, utilization                         50,603      57,282      56,341, 61%
+clk registers, mean arrival                429.6 ps    379.9 ps    353.0 ps
+clk register spread, derates included      65.2 ps     63.5 ps     55.2 ps
+ring_clk register spread                   3.0 ps      3.7 ps      3.4 ps
+setup WNS, SS                              +33.8 ps    +104.1 ps   +120.2 ps
+hold WNS, SS                               +6.9 ps     +16.0 ps    +18.4 ps
+hold WNS, FF                               +3.9 ps     +10.0 ps    +10.1 ps
+SLVT share                                 0.5%        1.9%        1.1%
+cells                                      50,433      57,261      55,635
 ========================================  ==========  ==========  ==========
+
+Utilization stays at 61 to 62% of the core, macros included.
+The figures are those of the layout of the third sign-off run.
 
 The tile pins were aimed at 256.3 ps, the registers' mean less the tile's
 tree, and two of them took one delay buffer::
@@ -94,5 +97,7 @@ rebuilt from the grid.
   inserted scan ports.
 
 Before that run, the slack and electrical run had found ``rst_n`` and
-``tgt_valid`` meeting logic without a buffer.
-Bare input ports now get a BUFx4 at the end of each repairing stage.
+``tgt_valid`` meeting logic without a buffer, and the second whole run
+found ``tgt_ready``.
+A port whose net meets logic directly now gets a BUFx4 at the end of each
+repairing stage.

@@ -23,7 +23,6 @@ global_route -end_incremental
 # ROUTE THE CHANGES
 detailed_route -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer \
   -output_drc $reports/11_drc.rpt -verbose 1
-finish_route
 check_antennas
 
 # CHECKS
