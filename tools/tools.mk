@@ -14,6 +14,9 @@ synthesize = mkdir -p $(4) && rm -rf $(4)/stages && \
   THREADS=$(THREADS) $(SYNTH) tools/synth.tcl > $(4)/synth.log 2>&1 || { tail -40 $(4)/synth.log; false; }
 
 # PLACE AND ROUTE
+# The flow's scripts find the tool's own options through these hooks.
+export PNR_HOOKS := tools/pnr_hooks.tcl
+
 # $(call pnr,SCRIPT,LOG); the flow's settings and paths reach the script through the environment.
 pnr = $(PNR) -exit -no_init -threads $(THREADS) $(1) > $(2) 2>&1 || { tail -40 $(2); false; }
 
