@@ -47,7 +47,7 @@ $(TOP_NETLIST): $(TOP_DIR)/synth/inputs.sha
 # TILE PLACEMENT
 # Each stage reads the database of the one before and writes its own, as odb and DEF.
 TILE_PLACE := $(TILE_DIR)/place
-TILE_FLOW  := flow/force_tile/config.tcl $(wildcard flow/common/*.tcl) constraints/force_tile.sdc
+TILE_FLOW  := flow/force_tile/config.tcl $(wildcard flow/common/*.tcl) $(PNR_HOOKS) constraints/force_tile.sdc
 export TILE_NETLIST
 
 # $(call tile_stage,STAGE,PREVIOUS_DATABASE)

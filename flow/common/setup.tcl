@@ -1,5 +1,9 @@
 source flow/common/platform.tcl
 
+# TOOL HOOKS
+# Steps that take the layout tool's own options, named by the make include.
+source $::env(PNR_HOOKS)
+
 # LIBRARIES
 proc read_corner_libraries {corner {extra {}}} {
   foreach lib [concat [corner_libs $corner] $extra] {

@@ -13,7 +13,7 @@ check_placement -verbose
 
 # ROUTE CHECK WITH FILL
 # A decap's M1 could meet a pin-access wire, so the router's checker runs again on the filled rows.
-detailed_route -check_only -output_drc $reports/12_drc.rpt
+check_routed_layout $reports/12_drc.rpt
 if {[file size $reports/12_drc.rpt] > 0} {
   error "finish: the filled layout has router markers, listed in $reports/12_drc.rpt"
 }

@@ -5,7 +5,7 @@ open_stage 4_scan_swap
 
 # GLOBAL PLACEMENT
 set_routing_layers -signal $min_layer-$max_layer
-global_placement -density $place_density -timing_driven -random_seed $place_seed
+place_global $place_seed -density $place_density -timing_driven
 
 # CHECKS
 estimate_parasitics -placement

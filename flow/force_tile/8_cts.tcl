@@ -7,7 +7,7 @@ set_routing_layers -signal $min_layer-$max_layer
 
 # CLOCK TREE
 # Clock wires are estimated on M5 (set_layout_rc). The skew bound keeps the builder from spending skew on data paths.
-clock_tree_synthesis -max_skew $cts_max_skew -max_slew $cts_max_slew -buf_list $cts_buffers -root_buf $cts_root
+build_clock_tree $cts_max_skew $cts_max_slew -buf_list $cts_buffers -root_buf $cts_root
 set_propagated_clock [all_clocks]
 
 # PORT BUDGETS AFTER THE TREE

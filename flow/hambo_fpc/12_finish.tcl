@@ -12,7 +12,7 @@ global_connect
 check_placement -verbose
 
 # ROUTE CHECK WITH FILL
-detailed_route -check_only -output_drc $reports/12_drc.rpt
+check_routed_layout $reports/12_drc.rpt
 foreach net {VDD VSS} {
   check_power_grid -net $net
 }

@@ -29,7 +29,7 @@ puts "ring zone: $ring_members registers"
 
 # GLOBAL PLACEMENT
 set_routing_layers -signal $min_signal_layer-$max_signal_layer
-global_placement -density $place_density -timing_driven -random_seed $place_seed
+place_global $place_seed -density $place_density -timing_driven
 
 # CHECKS
 estimate_parasitics -placement

@@ -125,7 +125,7 @@ foreach tap $taps {
 # The tree builder keeps the trunk, which is under dont_touch, and builds the trees below the taps and on
 # ring_clk. It is run on the whole clock rather than on the tap nets, because only then are the branches behind
 # the clock gates balanced against the rest.
-clock_tree_synthesis -buf_list $cts_buffers -root_buf $tap_cell -max_skew $cts_max_skew -max_slew $cts_max_slew
+build_clock_tree $cts_max_skew $cts_max_slew -buf_list $cts_buffers -root_buf $tap_cell
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

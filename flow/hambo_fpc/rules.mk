@@ -1,7 +1,7 @@
 # TOP PLACEMENT
 # The top reads the tile only through its abstract LEF and its slow Liberty.
 TOP_PLACE := $(TOP_DIR)/place
-TOP_FLOW  := flow/hambo_fpc/config.tcl flow/hambo_fpc/ports.tcl $(wildcard flow/common/*.tcl) constraints/hambo_fpc.sdc
+TOP_FLOW  := flow/hambo_fpc/config.tcl flow/hambo_fpc/ports.tcl $(wildcard flow/common/*.tcl) $(PNR_HOOKS) constraints/hambo_fpc.sdc
 TOP_TILE_VIEWS := $(TILE_LEF) $(TILE_ABSTRACT)/force_tile_slow.lib
 
 .PHONY: floorplan-top grid-drop-top place-top picture-top sources-top check-floorplan
