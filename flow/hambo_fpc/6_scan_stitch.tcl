@@ -37,10 +37,10 @@ foreach flop [scan_flops] {
 puts "scan: [llength $compute_flops] compute flops, [llength $ring_flops] ring flops"
 
 # CHAINS THROUGH THE TILES
-# Chain 4t+k runs from scan_in through the top's flops nearest tile t and
-# on into the tile's chain k, which the RTL already joins to scan_out. The
-# compute flops are split by side of the spine axis, and each side into
-# four groups of equal size from west to east, one a tile.
+# Chain 4t+k keeps the RTL's wire from scan_in to the tile's chain k, and the
+# top's flops nearest tile t follow the tile's scan output on the way to
+# scan_out. The compute flops are split by side of the spine axis, and each
+# side into four groups of equal size from west to east, one a tile.
 # The whole chain's length, tile included, is held by the floorplan check.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -62,12 +62,12 @@ foreach side {n s} {
   }
 }
 
-# U-shaped chains. The scan inputs are on the west edge and the tiles' scan
-# inputs at their west corners, so each chain enters its group at the west
-# end, runs east along one half of its band and back west along the other,
-# and ends beside the tile. A band sweep would start and end anywhere in
-# the group, and repair then cuts the long head and tail wires into more
-# repeaters than the chain check follows.
+# U-shaped chains. The tiles' scan outputs sit at their east corners and the
+# scan_out ports on the east edge, so each chain enters its group at the east
+# end, runs west along one half of its band and back east along the other.
+# A band sweep would start and end anywhere in the group, and repair then
+# cuts the long head and tail wires into more repeaters than the chain check
+# follows.
 proc scan_order_u {flops chains} {
   set keyed [lsort -integer -index 1 [lmap flop $flops { list $flop [lindex [$flop getLocation] 1] }]]
   set total [llength $keyed]
@@ -77,13 +77,16 @@ proc scan_order_u {flops chains} {
     set half [expr {[llength $band] / 2}]
     set out [lmap entry [lrange $band 0 [expr {$half - 1}]] { list [lindex [[lindex $entry 0] getLocation] 0] [lindex $entry 0] }]
     set back [lmap entry [lrange $band $half end] { list [lindex [[lindex $entry 0] getLocation] 0] [lindex $entry 0] }]
-    set out [lsort -integer -index 0 $out]
-    set back [lsort -integer -decreasing -index 0 $back]
+    set out [lsort -integer -decreasing -index 0 $out]
+    set back [lsort -integer -index 0 $back]
     lappend order [lmap entry [concat $out $back] { lindex $entry 1 }]
   }
   return $order
 }
 
+# Global placement has buffered the tiles' scan outputs to their ports. The
+# stitch takes each port off that path, and the buffers, which then drive
+# nothing, go with it.
 set tile_chains [expr {$scan_chains / [llength $tile_names]}]
 set tile_index 0
 foreach name $tile_names {
@@ -93,12 +96,12 @@ foreach name $tile_names {
     set chain [expr {$tile_index * $tile_chains + $k}]
     set segment [lindex $order $k]
     if {[llength $segment] > $scan_max_flops} {
-      error "scan: chain $chain holds more than $scan_max_flops flops before the tile"
+      error "scan: chain $chain holds more than $scan_max_flops flops behind the tile"
     }
-    scan_stitch_chain "scan_in\[$chain\]" $segment "u_tile_$name/scan_in\[$k\]"
+    scan_stitch_chain "u_tile_$name/scan_out\[$k\]" $segment "scan_out\[$chain\]"
     lassign [[lindex $segment 0] getLocation] head_x
     lassign [[lindex $segment end] getLocation] tail_x
-    puts [format "scan: chain %d holds %d top flops before u_tile_%s, from x %.1f to x %.1f" \
+    puts [format "scan: chain %d holds %d top flops behind u_tile_%s, from x %.1f to x %.1f" \
       $chain [llength $segment] $name [expr {double($head_x) / $dbu}] [expr {double($tail_x) / $dbu}]]
   }
   incr tile_index
@@ -113,13 +116,43 @@ set order [lindex [scan_order_by_location $ring_flops 1 10.0] 0]
 scan_stitch_chain "scan_in\[$ring_chain\]" $order "scan_out\[$ring_chain\]"
 puts "scan: chain $ring_chain holds [llength $order] ring flops"
 
-# REPEATERS ON THE SCAN PORT WIRES
+# SCAN INPUT BUFFERS
+# Global placement has also buffered the scan inputs to the tiles. These
+# buffers are taken out, so that the repeaters below are the only stops.
+proc strip_input_buffers {port} {
+  set net [$port getNet]
+  while {1} {
+    set loads [lmap iterm [$net getITerms] { if {[$iterm isOutputSignal]} continue; set iterm }]
+    if {[llength $loads] != 1 || [llength [$net getBTerms]] != 1} return
+    set inst [[lindex $loads 0] getInst]
+    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} return
+    set output [[$inst findITerm Y] getNet]
+    set moved [lmap iterm [$output getITerms] { if {[$iterm getInst] eq $inst} continue; set iterm }]
+    odb::dbInst_destroy $inst
+    foreach iterm $moved {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    odb::dbNet_destroy $output
+  }
+}
+
+foreach port [$block getBTerms] {
+  if {[regexp {^scan_in\[\d+\]$} [$port getName]]} {
+    strip_input_buffers $port
+  }
+}
+
+# REPEATERS ON THE LONG SCAN WIRES
 # The scan ports sit on the die's west and east edges, up to 350 um from the
-# chains' first flops and from the tiles' scan outputs. Left to repair, such
-# a wire gets a small buffer every 30 to 47 um, more stops than the chain
-# check follows and a poor way to drive a wire of that length. Each gets a
-# strong repeater every scan_repeater_step instead, laid on the straight line
-# between its ends, and dont_touch keeps repair from cutting it again.
+# tiles' scan inputs and from the chains' last flops, and a tile's scan
+# output can lie some way from its group. Left to repair, such a wire gets a
+# small buffer every 30 to 47 um, more stops than the chain check follows
+# and a poor way to drive a wire of that length. Each gets a strong repeater
+# every scan_repeater_step instead, laid on the straight line between its
+# ends, and dont_touch keeps repair from cutting it again.
+# The repeaters are made in the database, because insert_buffer on the last
+# flop's net would put its functional loads behind them as well.
 proc pin_center {terminal} {
   if {[string match *dbBTerm* $terminal]} {
     set box [[lindex [$terminal getBPins] 0] getBBox]
@@ -129,83 +162,63 @@ proc pin_center {terminal} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-proc repeat_scan_wire {port} {
-  global scan_repeater_step scan_repeater_cell
+set repeaters 0
+proc repeat_scan_wire {driver load} {
+  global scan_repeater_step scan_repeater_cell repeaters
+  if {$driver eq "" || $driver eq "NULL" || $load eq ""} {
+    error "scan: a scan wire without driver or load"
+  }
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  set net [$port getNet]
-  set far NULL
-  foreach iterm [$net getITerms] {
-    if {[$port getIoType] eq "INPUT" || [$iterm isOutputSignal]} { set far $iterm }
-  }
-  if {$far eq "NULL"} { error "scan: [$port getName] reaches no pin" }
-  lassign [pin_center $port] port_x port_y
-  lassign [pin_center $far] far_x far_y
-  set length [expr {(abs($far_x - $port_x) + abs($far_y - $port_y)) / double($dbu)}]
+  set master [[ord::get_db] findMaster $scan_repeater_cell]
+  lassign [pin_center $driver] from_x from_y
+  lassign [pin_center $load] to_x to_y
+  set length [expr {(abs($to_x - $from_x) + abs($to_y - $from_y)) / double($dbu)}]
   set count [expr {int($length / $scan_repeater_step)}]
 
   # From the load back to the driver, each repeater goes in front of the last.
-  if {[$port getIoType] eq "INPUT"} {
-    set load [list -load_pins [get_pins "[[$far getInst] getName]/[[$far getMTerm] getName]"]]
-    set from [list $port_x $port_y]
-    set to [list $far_x $far_y]
-  } else {
-    set load [list -net [get_nets -of_objects [get_ports [$port getName]]]]
-    set from [list $far_x $far_y]
-    set to [list $port_x $port_y]
-  }
   set placed {}
   for {set index $count} {$index >= 1} {incr index -1} {
     set share [expr {double($index) / ($count + 1)}]
-    set x [expr {([lindex $from 0] + $share * ([lindex $to 0] - [lindex $from 0])) / double($dbu)}]
-    set y [expr {([lindex $from 1] + $share * ([lindex $to 1] - [lindex $from 1])) / double($dbu)}]
-    set repeater [insert_buffer -buffer_cell $scan_repeater_cell {*}$load -location [list $x $y] \
-      -buffer_name scan_repeater -net_name scan_wire]
-    set name [get_full_name $repeater]
-    set load [list -load_pins [get_pins $name/A]]
-    lappend placed $name
+    set repeater [odb::dbInst_create $block $master scan_repeater_$repeaters]
+    $repeater setLocation [expr {round($from_x + $share * ($to_x - $from_x))}] [expr {round($from_y + $share * ($to_y - $from_y))}]
+    $repeater setPlacementStatus PLACED
+    set wire [odb::dbNet_create $block scan_wire_$repeaters]
+    set feed [$load getNet]
+    $load disconnect
+    $load connect $wire
+    [$repeater findITerm A] connect $feed
+    [$repeater findITerm Y] connect $wire
+    lappend placed $repeater $wire
+    set load [$repeater findITerm A]
+    incr repeaters
   }
-  foreach name $placed {
-    set_dont_touch [get_cells $name]
-    set_dont_touch [get_nets -of_objects [get_pins $name/A]]
-    set_dont_touch [get_nets -of_objects [get_pins $name/Y]]
-  }
-  return $count
+  foreach object $placed { $object setDoNotTouch 1 }
+  if {$count > 0 && [llength [$feed getITerms]] + [llength [$feed getBTerms]] == 2} { $feed setDoNotTouch 1 }
 }
 
-# A scan output can reach its port through a buffer that synthesis left at the port, which would take the
-# repeaters' place at the wrong end of the wire. Such buffers are taken out first.
-proc bypass_port_buffers {port} {
-  set block [ord::get_db_block]
-  while {1} {
-    set net [$port getNet]
-    set driver NULL
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} { set driver $iterm }
-    }
-    if {$driver eq "NULL" || [llength [$net getITerms]] != 1} return
-    set inst [$driver getInst]
-    if {![regexp {^BUFx} [[$inst getMaster] getName]]} return
-    set input [[$inst findITerm A] getNet]
-    $port disconnect
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $net
-    $port connect $input
+for {set chain 0} {$chain <= $scan_chains} {incr chain} {
+  set output [$block findBTerm "scan_out\[$chain\]"]
+  set driver NULL
+  foreach iterm [[$output getNet] getITerms] {
+    if {[$iterm isOutputSignal]} { set driver $iterm }
+  }
+  repeat_scan_wire $driver $output
+}
+foreach name $tile_names {
+  for {set k 0} {$k < $tile_chains} {incr k} {
+    set input [[$block findInst u_tile_$name] findITerm "scan_in\[$k\]"]
+    repeat_scan_wire [lindex [[$input getNet] getBTerms] 0] $input
+    set output [[$block findInst u_tile_$name] findITerm "scan_out\[$k\]"]
+    set load [lmap iterm [[$output getNet] getITerms] { if {[$iterm isOutputSignal]} continue; set iterm }]
+    repeat_scan_wire $output [lindex $load 0]
   }
 }
-
-set repeaters 0
-foreach port [$block getBTerms] {
-  if {[regexp {^scan_out\[\d+\]$} [$port getName]]} {
-    bypass_port_buffers $port
-  }
-}
-foreach port [$block getBTerms] {
-  if {[regexp {^scan_(in|out)\[\d+\]$} [$port getName]]} {
-    incr repeaters [repeat_scan_wire $port]
-  }
-}
-puts "scan: $repeaters repeaters on the scan port wires"
+set input [$block findBTerm "scan_in\[$scan_chains\]"]
+set load [lmap iterm [[$input getNet] getITerms] { if {[$iterm isOutputSignal]} continue; set iterm }]
+repeat_scan_wire $input [lindex $load 0]
+puts "scan: $repeaters repeaters on the long scan wires"
+global_connect
 
 # CHECKS
 estimate_parasitics -placement
