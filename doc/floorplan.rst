@@ -180,22 +180,31 @@ runs/grid_drop.rst records the sweep that chose the strap sizes.
 Scan chains
 -----------
 
-Each chain 4t+k collects the top's flops of its own group, which is the
-quarter of its side of the spine (split by x) that lies nearest tile t.
-Within a group the flops are cut into four bands by y, one a chain.
-A chain enters its band at the west end, runs east along one half of the
-band and back west along the other, and ends beside the tile's scan inputs,
-which sit at the tile's west corner.
+Each chain 4t+k runs from its scan input port straight into chain k of
+tile t, as the RTL connects them, and from the tile's scan output through
+the top's flops of its own group to its scan output port.
+A group is the quarter of its side of the spine (split by x) that lies
+nearest tile t, and within a group the flops are cut into four bands by y,
+one a chain.
+The tiles' scan outputs sit at their east corners and the scan output ports
+on the east edge, so a chain enters its band at the east end, runs west
+along one half of the band and back east along the other.
+The tiles' scan pins thus keep the RTL's nets, and only the scan output
+ports are driven by the stitching.
 
 The scan ports are on the die's west and east edges, up to 350 um from the
-chains' first flops and from the tiles' scan outputs.
+tiles' scan inputs and from the chains' last flops.
 Each of these wires gets a BUFx8 every 90 um on the straight line between
-its ends, under ``dont_touch``, after any buffer that synthesis left at the
-port has been taken out.
+its ends, under ``dont_touch``, and so does a tile's scan output that lies
+more than 90 um from its group.
+The buffers that global placement put on these wires are taken out first.
 Left to repair, such a wire got a small buffer every 30 to 47 um, more
 stops than the floorplan check follows.
+The repeaters are made in the database rather than by buffer insertion,
+because the last flop's output also drives its functional loads, which must
+not be moved behind them.
 The last wire of each scan input is freed again before the clock tree's
-repair, so that hold buffers can go in front of the first flop.
+repair, so that hold buffers can go in front of the tile.
 
 Clock tree
 ----------

@@ -346,9 +346,11 @@ Test
 
 Every flop is on a scan chain, one clock domain a chain and at most 3,000
 flops a chain.
-The tile has four chains, which are ports of the tile, and the top joins
-each of the 32 tile chains with its own flops into one top chain; the ring
-domain has a chain of its own.
+The tile has four chains, which are ports of the tile, and the top
+extends each of the 32 tile chains with its own flops into one top chain,
+which passes the tile first, so that the tiles' scan pins keep the RTL's
+nets.
+The ring domain has a chain of its own.
 The chains are stitched by location after a first global placement.
 
 The reference model (model/) is bit-exact and generates the test vectors in
