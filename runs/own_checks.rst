@@ -7,23 +7,24 @@ the pass latency in the netlist, and the targets that no other check
 measures. ``make own-checks`` runs them all, and ``make signoff`` runs them
 after the two whole sign-off runs.
 
-We ran them on three routed tops as they came, each with the routed tile of
+We ran them on four routed tops as they came, each with the routed tile of
 the tile's whole sign-off run, which passed. They read the netlists and SPEF
 that sign-off exported (``layout/final.v`` and ``parasitics/SS.spef``,
 ``FF.spef``). The first two tops came from slack-only sign-off runs, and the
-third from the top's whole sign-off run, which ``make own-checks`` reads by
-default. The figures below are those of the third run unless a line says
-otherwise. Slack on paths through the SRAMs rests on their typical-only view
+third and fourth from the top's whole sign-off runs, which ``make own-checks``
+reads by default. The fourth top is the layout whose chains pass the tile
+first (top_signoff.rst). The figures below are those of the fourth run
+unless a line says otherwise. Slack on paths through the SRAMs rests on their typical-only view
 and is an estimate.
 
 =====================  ============================================  ==========
 check                  what it holds                                 result
 =====================  ============================================  ==========
 ``flat-timing``        setup and hold, both modes, SS and FF, flat   pass
-``clock-report``       skew 30 ps in a tile, 60 ps in the cluster    fail
+``clock-report``       skew 30 ps in a tile, 60 ps in the cluster    pass
 ``scan-shift-tile``    4 chains return the pattern, right length     pass
 ``scan-shift-top``     33 chains, 0 to 31 through the tiles          pass
-``latency-top``        at most 48 cycles, equal on every pass        fail
+``latency-top``        at most 48 cycles, equal on every pass        pass
 ``four-state``         no unknown control output after reset         pass
 ``check-targets``      SLVT share, clock gates, outline, macros      pass
 =====================  ============================================  ==========
@@ -36,16 +37,16 @@ takes the tile's parasitics by ``read_spef -path``, and the top's SDC is read
 in each mode with the clocks propagated. The run fails on any negative slack
 and on a register that no clock reaches (all 37,363 are clocked).
 
-=====  ======  =========  ========  =========  =============  =============
-mode   corner  setup WNS  TNS       hold WNS   run 1          run 2
-=====  ======  =========  ========  =========  =============  =============
-func   SS      +32.0 ps   0         +14.4 ps   +30.8, +16.8   +36.9, +21.8
-func   FF      +286.4 ps  0         +6.1 ps    +289.8, +6.5   +290.5, +7.5
-shift  SS      +528.7 ps  0         +14.4 ps   +539.6, +16.8  +542.4, +21.8
-shift  FF      +720.7 ps  0         +6.1 ps    +727.9, +6.5   +730.0, +7.5
-=====  ======  =========  ========  =========  =============  =============
+=====  ======  =========  ========  =========  =============  =============  =============
+mode   corner  setup WNS  TNS       hold WNS   run 1          run 2          run 3
+=====  ======  =========  ========  =========  =============  =============  =============
+func   SS      +46.9 ps   0         +25.0 ps   +30.8, +16.8   +36.9, +21.8   +32.0, +14.4
+func   FF      +292.1 ps  0         +8.6 ps    +289.8, +6.5   +290.5, +7.5   +286.4, +6.1
+shift  SS      +532.1 ps  0         +25.0 ps   +539.6, +16.8  +542.4, +21.8  +528.7, +14.4
+shift  FF      +722.8 ps  0         +8.6 ps    +727.9, +6.5   +730.0, +7.5   +720.7, +6.1
+=====  ======  =========  ========  =========  =============  =============  =============
 
-The columns of runs 1 and 2 give setup and hold WNS. All TNS were 0.
+The columns of runs 1 to 3 give setup and hold WNS. All TNS were 0.
 
 Against the placed top, whose clock is still ideal in the netlist, the same
 script failed with setup at −5,379.5 ps (``rst_n`` to ``src_ready``) and hold
@@ -63,24 +64,28 @@ kit's flops are sinks. The SRAMs pass the timer's macro query as registers,
 so the first version of the script counted their clock pins too, and it was
 changed to take flops by cell name.
 
-============  =========  ===============  ========  =======  =======
-group         flops      insertion (ps)   skew      run 1    run 2
-============  =========  ===============  ========  =======  =======
-each tile     3,243      333.1 to 353.0   9.0 ps    9.1 ps   9.0 ps
-top           11,189     303.2 to 369.6   66.4 ps   48.1 ps  63.8 ps
-cluster       37,133     303.2 to 369.6   66.4 ps   75.7 ps  71.2 ps
-ring_clk      224        103.2 to 111.4   8.2 ps    2.3 ps   2.1 ps
-============  =========  ===============  ========  =======  =======
+============  =========  ===============  ========  =======  =======  =======
+group         flops      insertion (ps)   skew      run 1    run 2    run 3
+============  =========  ===============  ========  =======  =======  =======
+each tile     3,243      330.5 to 354.5   9.0 ps    9.1 ps   9.0 ps   9.0 ps
+top           11,189     309.2 to 345.5   36.3 ps   48.1 ps  63.8 ps  66.4 ps
+cluster       37,133     309.2 to 354.5   45.4 ps   75.7 ps  71.2 ps  66.4 ps
+ring_clk      224        112.8 to 115.8   3.0 ps    2.3 ps   2.1 ps   8.2 ps
+============  =========  ===============  ========  =======  =======  =======
 
-The cluster misses its 60 ps by 6.4 ps, and the whole spread now lies among
-the top's own flops. The earliest are in ``u_pass_scheduler.slot_delay`` at
-303.2 ps and the latest in ``u_source_transport.g_stage[0].even_q`` at
-369.6 ps, while the tile copies sit between, with means from 336.6 ps
-(``u_tile_n0``) to 347.4 ps (``u_tile_s3``). In run 2 the earliest top flops
-led the tile copies by 55 to 66 ps, and in run 1 the latest flops were those
-of ``u_tile_s1`` at 381.5 ps. Sign-off's own skew figure counts only the
-top's registers at its ports, so it cannot see this. The row stands in
-``signoff/pending``.
+The cluster is within its 60 ps for the first time. The earliest flops are
+the top's ``u_target_broadcast.g_shadow[5].word_q`` at 309.2 ps and the
+latest are in ``u_tile_s3`` at 354.5 ps. The tile copies have means from
+334.0 ps (``u_tile_n2``) to 348.9 ps (``u_tile_s3``), and those of columns
+1 and 3 are about 10 to 15 ps later than the others. The clock tree stage
+was not changed for this run. It was rebuilt on the placement with the new
+chain order, and the spread among the top's own flops fell from 66.4 to
+36.3 ps. In run 3 the earliest top flops were in
+``u_pass_scheduler.slot_delay`` at 303.2 ps and the latest in
+``u_source_transport.g_stage[0].even_q`` at 369.6 ps, in run 2 the earliest
+top flops led the tile copies by 55 to 66 ps, and in run 1 the latest flops
+were those of ``u_tile_s1`` at 381.5 ps. Sign-off's own skew figure counts
+only the top's registers at its ports, so it cannot see any of this.
 
 Neither SDC sets ``set_max_transition -clock_path``, so no clock pin is held
 to a slew limit, and the report says so on every mode and corner. The slew
@@ -101,10 +106,13 @@ says so, exactly that many cycles later.
 
 * Tile: chain 0 has 810 flops and does not invert, chains 1 to 3 have 811
   and invert.
-* Top: chains 0 to 15 (north tiles) have 1,112 to 1,113 flops, chains 16
-  to 31 (south tiles) 1,207 to 1,209, and the ring chain 32 has 224.
+* Top: each of chains 0 to 31 passes its tile chain first and then the
+  top's flops of its group. Chains 0 to 15 (north tiles) have 1,101 to
+  1,103 flops, chains 16 to 31 (south tiles) 1,218 to 1,220, and the ring
+  chain 32 has 224.
 
-All 37 chains returned 128 bits without an error. A chain list with one
+All 37 chains returned 128 bits without an error, as they had on run 3,
+whose chains passed the top's flops before the tile. A chain list with one
 length raised by one failed (70 of 128 bits wrong), one with a chain's
 inversion flipped failed (128 wrong), a netlist copy with one scan input
 tied low failed the walk (chain 2 ends after 632 flops), and a netlist copy
@@ -121,7 +129,11 @@ round, so the last read of an address that is a multiple of four before the
 next pass starts is the first read of the final round. The monitor pairs it
 with the pass's first ``res_valid``.
 
-The run fails on all three routed tops. On runs 2 and 3, ``tgt_ready`` goes
+On run 4 the workload passes with 16 passes of 40 cycles each, which is the
+specification's figure. Each SRAM now has a clock buffer of its own, fed
+from a tree net that reaches ``clk`` without a gate (top_route.rst).
+
+The run failed on the first three routed tops. On runs 2 and 3, ``tgt_ready`` goes
 unknown in cycle 5,157 and no pass is ever read. On run 1, pass 0 measured
 40 cycles and then its results were unknown. SRAM clock pins are on gated
 branches of the tree, because the clock tree stage hangs each SRAM on the
@@ -144,7 +156,8 @@ cycles each, which is the specification's figure. The placed top with the routed
 gave the same. The leaf choice in the clock tree stage must skip buffers
 behind a clock gate.
 
-A scratch copy of the monitor with a bound of 39 cycles failed on every pass.
+A scratch copy of the monitor with a bound of 39 cycles failed on every pass
+of run 3.
 
 Targets
 -------
@@ -156,7 +169,7 @@ and decaps, and reads the layout for the rest.
 target                                      measured                limit
 ==========================================  ======================  ===========
 SLVT share, tile                            7.8% of 17,557 cells    32%
-SLVT share, top                             4.2% of 50,973 cells    32%
+SLVT share, top                             1.2% of 47,613 cells    32%
 clock gates on ``scan_en``, tile and top    27 and 90, all          all
 outline, width to height                    2.18 (411.6 x 188.7)    1.75 to 2.25
 tiles in two rows of four, SRAMs west       4 and 4, SRAMs to 86.7  west of 105.0
@@ -190,6 +203,7 @@ Not checked
   so they show connectivity and function, not delays.
 * The flat run reads the top's SDC only, so the tile's own port budgets are
   not part of it. They are judged in the tile's sign-off.
-* Runs 1 and 2 read tops exported by slack-only sign-off runs. Run 3 read
-  the export of the top's whole sign-off run while that run went on, so its
-  verdict was not known yet.
+* Runs 1 and 2 read tops exported by slack-only sign-off runs. Runs 3 and 4
+  read the export of a whole top sign-off run while that run went on, so its
+  verdict was not known yet. The layout of run 4 is the one that the top's
+  last whole run judged (top_signoff.rst).
