@@ -10,26 +10,30 @@ top place 2         detail place     +47.1     0        not run  0.0994     n/a 
 flat routed 1       routed, flat     +30.8     0        +6.5     n/a        n/a    n/a
 flat routed 2       routed, flat     +36.9     0        +7.5     n/a        n/a    n/a
 flat routed 3       routed, flat     +32.0     0        +6.1     n/a        n/a    n/a
+flat routed 4       routed, flat     +46.9     0        +8.6     n/a        n/a    n/a
 tile route 1        GDS, sign-off    +48.8     0        +6.3     0          0      2,466
 tile route 2        GDS, sign-off    +32.1     0        +10.2    0          0      2,537
 tile route 3        GDS, sign-off    +47.1     0        +11.3    0          0      2,553
 top route 1         GDS, sign-off    +36.7     0        +6.2     0          166    7,764
 top route 2         GDS, sign-off    +124.2    0        +7.6     3 tracks   0      7,323
 top route 3         GDS, sign-off    +122.5    0        +8.6     3 tracks   0      7,314
+top route 4         GDS, sign-off    +111.6    0        +8.6     0          0      7,362
 ==================  ===============  ========  =======  =======  =========  =====  ============
 
 WNS is that of ``clk`` at SS with ideal clocks.
 Top place 1 and 2 ran with a stand-in timing view of the tile, so their
 slack is an estimate, and top place 1 also had a -7,373 ps path from
 ``ring_rst_n`` to the ring outputs under the constraints of that day.
-Flat routed 1 to 3 are both routed levels timed as one design with
+Flat routed 1 to 4 are both routed levels timed as one design with
 extracted parasitics, hold at FF; their record is own_checks.rst.
 Tile routes 1 to 3 give sign-off's slack on extracted wires, setup at SS and
 hold at FF, with the global route's overflow in tracks and the router's
 markers.
 Their records are tile_route.rst and tile_signoff.rst.
-Top routes 1 to 3 give the top's sign-off slack alike, with the tiles by
+Top routes 1 to 4 give the top's sign-off slack alike, with the tiles by
 their Liberty, DRC as the deck's markers in the sampled windows, and the
 cells' area without the macros.
+Top route 4 and flat routed 4 are the layout whose scan chains pass the
+tile first.
 Their records are top_route.rst and top_signoff.rst.
 The records are grid_drop.rst and top_place.rst.
