@@ -27,6 +27,12 @@ scan port wire has a BUFx8 every 90 um under ``dont_touch``::
     scan flops off chains        0 of 11413     0                        ok
     check_floorplan: 0 failures
 
+After the third sign-off run the chains were turned round, so that each
+passes its tile first and the top's flops after it (top_signoff.rst).
+They now start and end at their group's east end, and 133 repeaters sit on
+the scan input wires to the tiles, the scan output wires and the eight tile
+scan outputs that lie more than 90 um from their group.
+
 Clock tree
 ----------
 
