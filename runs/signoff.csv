@@ -12,16 +12,16 @@ force_tile,synth_cells,13646
 force_tile,timed_endpoints,13356
 force_tile,wire_length_um,55962.7
 hambo_fpc,bench_interactions_per_cycle,7.967
-hambo_fpc,cell_area_um2,7313.91
+hambo_fpc,cell_area_um2,7361.75
 hambo_fpc,core_area_um2,77679
 hambo_fpc,die_area_um2,77679
 hambo_fpc,excepted_endpoints,348
 hambo_fpc,exceptions,10
-hambo_fpc,hold_slack_ns,0.00862
+hambo_fpc,hold_slack_ns,0.008627
 hambo_fpc,max_delays_ns,31
 hambo_fpc,period_ns,1
-hambo_fpc,power_mw,62.8938
-hambo_fpc,setup_slack_ns,0.122526
+hambo_fpc,power_mw,63.0142
+hambo_fpc,setup_slack_ns,0.111624
 hambo_fpc,synth_cells,24259
 hambo_fpc,timed_endpoints,51924
-hambo_fpc,wire_length_um,463546
+hambo_fpc,wire_length_um,468338
