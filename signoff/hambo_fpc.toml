@@ -31,7 +31,7 @@ lib = { slow = "$tile_views/force_tile_slow.lib", typical = "$tile_views/force_t
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the RTL ties the scan outputs low; the chains are stitched through the tiles after global placement"
+reason = "the RTL joins each top chain straight to its tile chain and ties the ring chain low; the top's flops are stitched behind the tiles' scan outputs after global placement"
 
 # RESERVED WORD BITS
 [[allow]]
