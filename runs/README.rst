@@ -18,6 +18,7 @@ top route 1         GDS, sign-off    +36.7     0        +6.2     0          166 
 top route 2         GDS, sign-off    +124.2    0        +7.6     3 tracks   0      7,323
 top route 3         GDS, sign-off    +122.5    0        +8.6     3 tracks   0      7,314
 top route 4         GDS, sign-off    +111.6    0        +8.6     0          0      7,362
+clean make signoff  both, sign-off   +111.6    0        +8.6     0          0      7,362
 ==================  ===============  ========  =======  =======  =========  =====  ============
 
 WNS is that of ``clk`` at SS with ideal clocks.
@@ -37,3 +38,6 @@ Top route 4 and flat routed 4 are the layout whose scan chains pass the
 tile first.
 Their records are top_route.rst and top_signoff.rst.
 The records are grid_drop.rst and top_place.rst.
+The choice of V is in first_synthesis.rst, and the clean rebuild of both
+levels with ``make signoff`` (the top's figures shown, the tile's equal to
+tile route 3) is in release_signoff.rst.
