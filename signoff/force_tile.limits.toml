@@ -4,7 +4,7 @@ kit = "asap7"
 cells = 50000                  # ceiling: twice the tile's planned 25,000 cells
 
 [limits]
-ir_drop_pct = 0.5              # the tile's share of the 3% per rail
+ir_drop_pct = 1.0              # the tile's share of the 3% per rail
 
 [routing]
 top_layer = "M5"

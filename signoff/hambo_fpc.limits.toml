@@ -4,7 +4,7 @@ kit = "asap7"
 cells = 40000                  # ceiling: twice the top level's planned 20,000 cells
 
 [limits]
-ir_drop_pct = 2.5              # the top's share of the 3% per rail
+ir_drop_pct = 2.0              # the top's share of the 3% per rail
 
 [routing]
 top_layer = "M7"
@@ -79,3 +79,9 @@ load_ff = 10
 [[goal]]
 figure = "bench_interactions_per_cycle"
 min = 7.5
+
+# Outline: about twice as wide as tall at the 188.7 um that two SRAM rows and
+# the spine between them set, so about 377 x 189 um, with 1% for the grids.
+[[goal]]
+figure = "die_area_um2"
+max = 72000
