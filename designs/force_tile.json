@@ -9,7 +9,7 @@
   "reset": {"port": "rst_n", "active": "low", "sync": true},
   "bench": {"top": "force_tile_tb", "files": ["tb/force_tile_tb.sv"], "inc": [], "data": ["tests/cases/tile"], "seconds": 10,
             "plusargs": ["+test=basic", "+test=random", "+test=config", "+test=random +reset_at=1500", "+test=config +reset_at=200",
-                         "+test=config +reset_at=209"]},
+                         "+test=config +reset_at=209", "+test=workload"]},
   "spec": "doc/interface.rst",
   "model": "model/hambo_model.py",
   "macros": [],

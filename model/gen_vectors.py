@@ -20,6 +20,12 @@ TARGETS = 10
 # cfg ports must hold from a pass_start in cycle c to cycle c + 22
 CONFIG_HOLD = 23
 
+# configuration of the sustained workload, shared by the top case and the tile set
+WORKLOAD_CONFIG = Config(encode_float20(0, 127 + 28, 0), 64, 48)
+
+# On the top's spine the next source reaches tile n0's ports four cycles before its load.
+SOURCE_LEAD = 4
+
 # one-round passes of the ring update, more than the 3.4 us that its two writes span at V cycles a pass
 SHORT_UPDATE_PASSES = 400
 
@@ -274,6 +280,34 @@ def tile_config(passes=20, seed=41):
     return bench
 
 
+def tile_workload(lists=2, seed=43):
+    """Tile n0's part of the top's sustained workload, with a source every V cycles and no idle cycle."""
+    rnd = random.Random(seed)
+    tags = Tags(rnd)
+
+    # every eighth source of a list, against each of the list's groups in turn
+    rounds = []
+    for _ in range(lists):
+        sources, groups = workload_list(rnd, tags)
+        for group in groups:
+            for index, source in enumerate(sources[::TILES]):
+                rounds.append((source, group, index == 0))
+
+    bench = TileBench()
+    for number, (source, group, first) in enumerate(rounds):
+        following = rounds[number + 1][0] if number + 1 < len(rounds) else source
+        for slot, target in enumerate(group):
+            shown = following if slot >= TARGETS - SOURCE_LEAD else source
+            stimulus = idle_stimulus(WORKLOAD_CONFIG)
+            stimulus.update(src_load=int(slot == 0), src_valid=1, src_mass=shown.mass)
+            stimulus.update(src_x=shown.x, src_y=shown.y, src_z=shown.z)
+            stimulus.update(tgt_valid=1, tgt_x=target.x, tgt_y=target.y, tgt_z=target.z)
+            stimulus["pass_start"] = int(first and slot == 0)
+            bench.cycle(stimulus)
+    bench.drain()
+    return bench
+
+
 # TOP CASES
 
 def build_streams(rnd, lists, targets_per_group, flag_full_list=True, flag_full_group=1.0, reserved=False):
@@ -378,22 +412,24 @@ def random_center(rnd):
     return tuple(rnd.randint(-(1 << 30), 1 << 30) for _ in range(3))
 
 
+def workload_list(rnd, tags):
+    """512 sources in four subclusters, a fifth of the masses negative, with four full groups."""
+    center = random_center(rnd)
+    sources = []
+    for _ in range(4):
+        subcenter = tuple(coordinate + rnd.randint(-(1 << 22), 1 << 22) for coordinate in center)
+        for position in cluster_points(rnd, subcenter, 1 << 20, 128):
+            sign = int(rnd.random() < 0.2)
+            sources.append(Source(*position, encode_float20(sign, 127 + rnd.randint(-3, 2), rnd.getrandbits(11))))
+    groups = [mixed_group(rnd, tags, TARGETS, center, 1 << 21) for _ in range(4)]
+    return sources, groups
+
+
 def top_workload():
     rnd = random.Random(11)
     tags = Tags(rnd)
-    lists = []
-    for _ in range(4):
-        center = random_center(rnd)
-        sources = []
-        for _ in range(4):
-            subcenter = tuple(coordinate + rnd.randint(-(1 << 22), 1 << 22) for coordinate in center)
-            for position in cluster_points(rnd, subcenter, 1 << 20, 128):
-                sign = int(rnd.random() < 0.2)
-                sources.append(Source(*position, encode_float20(sign, 127 + rnd.randint(-3, 2), rnd.getrandbits(11))))
-        groups = [mixed_group(rnd, tags, TARGETS, center, 1 << 21) for _ in range(4)]
-        lists.append((sources, groups))
-    config = Config(encode_float20(0, 127 + 28, 0), 64, 48)
-    return build_streams(rnd, lists, TARGETS), config
+    lists = [workload_list(rnd, tags) for _ in range(4)]
+    return build_streams(rnd, lists, TARGETS), WORKLOAD_CONFIG
 
 
 def top_stalls(seed, targets, lengths):
@@ -520,7 +556,9 @@ def main():
     output = arguments.output
     summary = []
 
-    for name, bench in (("basic", tile_basic()), ("config", tile_config()), ("random", tile_random())):
+    tile_sets = (("basic", tile_basic()), ("config", tile_config()), ("random", tile_random()),
+                 ("workload", tile_workload()))
+    for name, bench in tile_sets:
         write_tile_set(output / "tile", name, bench)
         valid = [line for line in bench.lines if (int(line, 16) >> 252) & 1]
         summary.append((f"tile/{name}", len(bench.lines), len(valid)))

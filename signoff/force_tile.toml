@@ -17,6 +17,11 @@ sdc = ["constraints/force_tile.sdc"]
 name = "shift"
 sdc = ["constraints/force_tile.sdc"]
 
+[power]
+workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
+
 # Spine inputs: the top launches 300 ps after its clock.
 [[timing.port]]
 name = ["rst_n", "src_*", "tgt_*", "pass_start", "cfg_*"]

@@ -120,6 +120,9 @@ module force_tile_tb;
   int  checked_valid;
   int  replay_checked;
   bit  finished;
+  bit  start_seen;
+  real workload_start_ns;  // edge that takes the first pass start
+  real workload_end_ns;    // edge that compares the last valid term
 
   function automatic logic [LINE_BITS-1:0] line_at(input int index);
     if (index < 0 || index >= line_count)
@@ -266,6 +269,12 @@ module force_tile_tb;
     if (expect_zero)
       line = '0;
 
+    // power window
+    if (!start_seen && pass_start === 1'b1) begin
+      start_seen = 1'b1;
+      workload_start_ns = $realtime;
+    end
+
     if (cycle >= CLEAR_CYCLES) begin
       if (either && term_valid === 1'b0) begin
         if (term_ax !== zero_term || term_ay !== zero_term || term_az !== zero_term || term_pot !== zero_term)
@@ -284,6 +293,8 @@ module force_tile_tb;
           fail($sformatf("line %0d: term_pot %h, expected %h", index, term_pot, line[F_POT +: TERM_BITS]));
         if (term_valid === 1'b1)
           checked_valid++;
+        if (line[F_VALID])
+          workload_end_ns = $realtime;
       end
     end
 
@@ -306,6 +317,9 @@ module force_tile_tb;
     errors = 0;
     checked_valid = 0;
     finished = 1'b0;
+    start_seen = 1'b0;
+    workload_start_ns = 0.0;
+    workload_end_ns = 0.0;
     mid_reset_done = 1'b0;
     reset_start = -1;
     reset_end = -1;
@@ -355,6 +369,8 @@ module force_tile_tb;
       fail("no valid term was compared");
     if (replay_length > 0 && replay_checked != replay_length)
       fail($sformatf("%0d of %0d replayed lines were compared", replay_checked, replay_length));
+    $display("FIGURE workload_start_ns %0.3f", workload_start_ns);
+    $display("FIGURE workload_end_ns %0.3f", workload_end_ns);
     if (errors == 0) begin
       $display("force_tile_tb: %0d lines, %0d valid terms compared, %0d lines replayed after the reset", line_count,
                checked_valid, replay_length);

@@ -477,6 +477,7 @@ module hambo_fpc_tb;
   int relaxed_passes;
   int passes_done;           // passes completed since rst_n, for PASS_COUNT
   int last_result_cycle;
+  real last_result_ns;
   int results_seen;
 
   function automatic bit in_window(input int start);
@@ -644,6 +645,7 @@ module hambo_fpc_tb;
           pass_sets = pass_sets & agree;
           results_seen++;
           last_result_cycle = cycle;
+          last_result_ns = $realtime;
           expect_index++;
           if (expect_index == pass_targets[case_pass(expect_pass)]) begin
             finish_pass(expect_pass);
@@ -995,16 +997,22 @@ module hambo_fpc_tb;
 
   task automatic test_workload();
     int interactions;
+    int sustained_cycles;
     real figure;
 
     run_plain(40000);
     interactions = 0;
     for (int pass = 0; pass < pass_count; pass++)
       interactions += pass_sources[pass] * pass_targets[pass];
-    figure = real'(interactions) / real'(last_result_cycle - src_accept[list_source_end[0] - 1]);
+    sustained_cycles = last_result_cycle - src_accept[list_source_end[0] - 1];
+    figure = real'(interactions) / real'(sustained_cycles);
     $display("FIGURE interactions_per_cycle %.3f", figure);
     if (figure < FIGURE_MIN)
       fail($sformatf("interactions_per_cycle %.3f is below %.1f", figure, FIGURE_MIN));
+
+    // power window over the same cycles
+    $display("FIGURE workload_start_ns %0.3f", last_result_ns - real'(sustained_cycles) * period_ns);
+    $display("FIGURE workload_end_ns %0.3f", last_result_ns);
   endtask
 
   // Overflow flags of the saturating lists, read over the ring, cleared by W1C and read again.
@@ -1375,6 +1383,7 @@ module hambo_fpc_tb;
     relaxed_passes = 0;
     passes_done = 0;
     last_result_cycle = 0;
+    last_result_ns = 0.0;
     results_seen = 0;
     packet_count = 0;
     ring_checked = 0;
