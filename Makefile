@@ -81,7 +81,7 @@ $(TILE_PLACE)/%.png: $(TILE_PLACE)/%.odb flow/common/picture.tcl
 TILE_ROUTE := $(TILE_DIR)/route
 TILE_FINAL := $(TILE_DIR)/final
 TILE_GDS   := $(TILE_FINAL)/force_tile.gds
-TILE_ROUTE_FLOW := $(TILE_FLOW) flow/force_tile/corners.tcl
+TILE_ROUTE_FLOW := $(TILE_FLOW)
 
 # $(call tile_route_stage,STAGE,PREVIOUS_DATABASE)
 define tile_route_stage

@@ -1,7 +1,6 @@
 # MODE
-# The flow reads this file with no mode set and times the functional clock with scan_en free, so shift paths get
-# hold repair too. Sign-off names the mode (func or shift) and holds scan_en by case analysis.
-set sdc_mode flow
+# Sign-off and the flow read this file once for each mode, func or shift, named by SIGNOFF_MODE.
+set sdc_mode func
 if {[info exists ::env(SIGNOFF_MODE)]} { set sdc_mode $::env(SIGNOFF_MODE) }
 
 set clk_period [expr {$sdc_mode eq "shift" ? 10000.0 : 1000.0}]
@@ -14,10 +13,6 @@ set_clock_uncertainty -hold 10 [get_clocks clk]
 # Scan shift enable, low in functional operation
 if {$sdc_mode eq "func"} {
   set_case_analysis 0 [get_ports scan_en]
-}
-# Scan shift enable, high for the whole shift
-if {$sdc_mode eq "shift"} {
-  set_case_analysis 1 [get_ports scan_en]
 }
 
 # DERATES
@@ -60,7 +55,9 @@ set scan_outputs [get_ports {scan_out[*]}]
 set_output_delay {*}$clk_outside -max [expr {0.4 * $clk_period}] $scan_outputs
 set_output_delay {*}$clk_outside -min 0 $scan_outputs
 
-if {$sdc_mode eq "flow"} {
+# scan_en changes only with the shift clock running, so it is timed in the shift mode alone, at 40% of that
+# period like every other scan port.
+if {$sdc_mode eq "shift"} {
   set_input_delay {*}$clk_outside -max [expr {0.4 * $clk_period}] [get_ports scan_en]
   set_input_delay {*}$clk_outside -min 0 [get_ports scan_en]
 }

@@ -1,7 +1,6 @@
 # MODE
-# The flow reads this file with no mode set and times the functional clocks with scan_en free, so shift paths get
-# hold repair too. Sign-off names the mode (func or shift) and holds scan_en by case analysis.
-set sdc_mode flow
+# Sign-off and the flow read this file once for each mode, func or shift, named by SIGNOFF_MODE.
+set sdc_mode func
 if {[info exists ::env(SIGNOFF_MODE)]} { set sdc_mode $::env(SIGNOFF_MODE) }
 
 set clk_period      [expr {$sdc_mode eq "shift" ? 10000.0 : 1000.0}]
@@ -16,10 +15,6 @@ set_clock_uncertainty -hold 10 [all_clocks]
 # Scan shift enable, low in functional operation
 if {$sdc_mode eq "func"} {
   set_case_analysis 0 [get_ports scan_en]
-}
-# Scan shift enable, high for the whole shift
-if {$sdc_mode eq "shift"} {
-  set_case_analysis 1 [get_ports scan_en]
 }
 
 # DERATES
@@ -89,8 +84,9 @@ set_input_delay {*}$ring_outside -min 0 [get_ports {scan_in[32]}]
 set_output_delay {*}$ring_outside -max [expr {0.4 * $ring_clk_period}] [get_ports {scan_out[32]}]
 set_output_delay {*}$ring_outside -min 0 [get_ports {scan_out[32]}]
 
-# scan_en reaches flops and clock gates of both domains, so it is timed against clk, the faster one.
-if {$sdc_mode eq "flow"} {
+# scan_en changes only with the shift clocks running, so it is timed in the shift mode alone, at 40% of that
+# period like every other scan port. It reaches flops and clock gates of both domains and is timed against clk.
+if {$sdc_mode eq "shift"} {
   set_input_delay {*}$clk_outside -max [expr {0.4 * $clk_period}] [get_ports scan_en]
   set_input_delay {*}$clk_outside -min 0 [get_ports scan_en]
 }

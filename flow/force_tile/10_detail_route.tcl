@@ -1,7 +1,7 @@
 source flow/force_tile/config.tcl
 source flow/common/setup.tcl
 source flow/common/checks.tcl
-source flow/force_tile/corners.tcl
+source flow/common/corners.tcl
 open_layout $route_dir/9_global_route.odb
 set reports $route_dir/reports
 

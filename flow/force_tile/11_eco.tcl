@@ -1,7 +1,7 @@
 source flow/force_tile/config.tcl
 source flow/common/setup.tcl
 source flow/common/checks.tcl
-source flow/force_tile/corners.tcl
+source flow/common/corners.tcl
 open_layout $route_dir/10_detail_route.odb
 set reports $route_dir/reports
 set_routing_layers -signal $min_layer-$max_layer
@@ -9,13 +9,11 @@ set_global_routing_layer_adjustment $min_layer-$max_layer $route_adjustment
 
 # REPAIR ON EXTRACTED WIRES
 # Repair reads the routed stage's parasitics. Only new and resized cells move, and only their nets are routed again.
-foreach corner {SS FF} {
-  read_spef -corner $corner $route_dir/10_detail_route.spef
-}
+read_spef $route_dir/10_detail_route.spef
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 check_placement -verbose
 global_route -end_incremental

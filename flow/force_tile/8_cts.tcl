@@ -1,7 +1,7 @@
 source flow/force_tile/config.tcl
 source flow/common/setup.tcl
 source flow/common/checks.tcl
-source flow/force_tile/corners.tcl
+source flow/common/corners.tcl
 open_layout $results_dir/7_detail_place.odb 0
 set_routing_layers -signal $min_layer-$max_layer
 
@@ -13,13 +13,13 @@ set_propagated_clock [all_clocks]
 # PORT BUDGETS AFTER THE TREE
 # The SDC is read again so that every port delay counts from the mean clock arrival at the registers.
 set ::clock_tree_built 1
-read_sdc $sdc_file
+read_modes
 estimate_parasitics -placement
 
 # REPAIR
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -1,7 +1,7 @@
 source flow/force_tile/config.tcl
 source flow/common/setup.tcl
 source flow/common/checks.tcl
-source flow/force_tile/corners.tcl
+source flow/common/corners.tcl
 open_layout $route_dir/8_cts.odb
 
 # GLOBAL ROUTE
@@ -18,7 +18,7 @@ report_stage 9_global_route_before_repair $reports/9_before_repair.rpt
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 check_placement -verbose
 global_route -end_incremental

@@ -1,7 +1,7 @@
 source flow/hambo_fpc/config.tcl
 source flow/common/setup.tcl
 source flow/common/checks.tcl
-source flow/hambo_fpc/corners.tcl
+source flow/common/corners.tcl
 open_layout $route_dir/9_global_route.odb
 set_propagated_clock [all_clocks]
 set reports $route_dir/reports

@@ -1,7 +1,7 @@
 source flow/hambo_fpc/config.tcl
 source flow/common/setup.tcl
 source flow/common/checks.tcl
-source flow/hambo_fpc/corners.tcl
+source flow/common/corners.tcl
 source flow/hambo_fpc/ports.tcl
 open_layout $route_dir/10_detail_route.odb
 set_propagated_clock [all_clocks]
@@ -14,7 +14,7 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 buffer_bare_ports $port_buffer_cell
 detailed_placement
 check_placement -verbose

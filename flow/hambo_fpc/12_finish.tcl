@@ -1,7 +1,7 @@
 source flow/hambo_fpc/config.tcl
 source flow/common/setup.tcl
 source flow/common/checks.tcl
-source flow/hambo_fpc/corners.tcl
+source flow/common/corners.tcl
 open_layout $route_dir/11_eco.odb
 set reports $route_dir/reports
 

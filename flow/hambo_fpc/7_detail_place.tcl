@@ -2,9 +2,7 @@ source flow/hambo_fpc/config.tcl
 source flow/common/setup.tcl
 source flow/common/checks.tcl
 source flow/hambo_fpc/ports.tcl
-source flow/hambo_fpc/corners.tcl
 open_stage 6_scan_stitch SS [list $sram_lib $tile_lib]
-flow_exceptions
 set_routing_layers -signal $min_signal_layer-$max_signal_layer
 
 # REPAIR

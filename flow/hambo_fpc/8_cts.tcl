@@ -1,7 +1,7 @@
 source flow/hambo_fpc/config.tcl
 source flow/common/setup.tcl
 source flow/common/checks.tcl
-source flow/hambo_fpc/corners.tcl
+source flow/common/corners.tcl
 source flow/hambo_fpc/ports.tcl
 open_layout $results_dir/7_detail_place.odb 0
 set_routing_layers -signal $min_signal_layer-$max_signal_layer
@@ -242,9 +242,7 @@ detailed_placement
 
 # PORT BUDGETS AFTER THE TREE
 set ::clock_tree_built 1
-read_sdc $sdc_file
-flow_exceptions
-set_propagated_clock [all_clocks]
+read_modes
 estimate_parasitics -placement
 
 # SCAN HEADS OPEN TO HOLD REPAIR
@@ -269,7 +267,7 @@ foreach port [$block getBTerms] {
 # REPAIR
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 buffer_bare_ports $port_buffer_cell
 detailed_placement
 optimize_mirroring
@@ -278,7 +276,6 @@ estimate_parasitics -placement
 
 # CHECKS
 check_constraints_complete
-flow_exceptions
 check_supplies_connected
 check_macros_legal
 check_slvt_share $slvt_limit

@@ -1,7 +1,7 @@
 source flow/hambo_fpc/config.tcl
 source flow/common/setup.tcl
 source flow/common/checks.tcl
-source flow/hambo_fpc/corners.tcl
+source flow/common/corners.tcl
 source flow/hambo_fpc/ports.tcl
 open_layout $route_dir/8_cts.odb
 set_propagated_clock [all_clocks]
@@ -18,7 +18,7 @@ estimate_parasitics -global_routing
 # REPAIR ON THE ROUTES
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 buffer_bare_ports $port_buffer_cell
 detailed_placement
 global_route -start_incremental

@@ -56,7 +56,7 @@ TOP_ROUTE := $(TOP_DIR)/route
 TOP_FINAL := $(TOP_DIR)/final
 TOP_VIEWS := $(TOP_DIR)/views
 TOP_GDS   := $(TOP_FINAL)/hambo_fpc.gds
-TOP_ROUTE_FLOW := $(TOP_FLOW) flow/hambo_fpc/corners.tcl $(TILE_LIBS)
+TOP_ROUTE_FLOW := $(TOP_FLOW) $(TILE_LIBS)
 
 .PHONY: cts-top route-top finish-top views-top slack-top
 
