@@ -61,6 +61,40 @@ proc scan_order_by_location {flops chains band_height} {
   return $order
 }
 
+# Flops are taken by clock gate, so that a scan path mostly joins two flops of one gated branch of the tree, whose
+# common clock path leaves little skew for hold repair to pad. Each gate's flops are swept as above, the gates are
+# taken in the order in which the sweep first meets them, and the whole is cut into chains of equal length.
+proc scan_order_by_clock_gate {flops chains band_height} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set band [expr {int($band_height * $dbu)}]
+  set groups [dict create]
+  foreach flop $flops {
+    lassign [$flop getLocation] x y
+    set row [expr {$y / $band}]
+    set along [expr {$row % 2 ? -$x : $x}]
+    set clock [[[$flop findITerm CLK] getNet] getName]
+    dict lappend groups $clock [list $row $along [$flop getName] $flop]
+  }
+  set keyed {}
+  dict for {clock members} $groups {
+    set sorted [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $members]]]
+    lassign [lindex $sorted 0] row along
+    lappend keyed [list $row $along $clock $sorted]
+  }
+  set sorted {}
+  foreach group [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $keyed]]] {
+    lappend sorted {*}[lindex $group 3]
+  }
+  set total [llength $sorted]
+  set order {}
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set first [expr {$chain * $total / $chains}]
+    set last [expr {($chain + 1) * $total / $chains - 1}]
+    lappend order [lmap entry [lrange $sorted $first $last] { lindex $entry 3 }]
+  }
+  return $order
+}
+
 # STITCHING
 # The chain starts on the net of head (a port or an output pin) and its last QN drives tail, a port or an input
 # pin. Whatever drove tail before is dropped, such as the tie cell that holds a scan output low in the RTL.

@@ -6,7 +6,7 @@ open_stage 5_global_place
 
 # CHAINS
 set flops [scan_flops]
-set chains [scan_order_by_location $flops $scan_chains 10.0]
+set chains [scan_order_by_clock_gate $flops $scan_chains 10.0]
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set members [lindex $chains $chain]
   if {[llength $members] > $scan_max_flops} {
