@@ -173,6 +173,7 @@ $(TILE_EQUIV)/passed: $(TILE_EQUIV)/inputs.sha
 # TOP LEVEL
 include flow/hambo_fpc/rules.mk
 include scripts/checks.mk
+include flow/handoff.mk
 
 # SIGN-OFF
 # Early runs hold each level's constraints and taps to the limits before routing.

@@ -1,0 +1,70 @@
+import hashlib
+import os
+import sys
+
+NOTES = """\
+Hambo-FPC hand-off views
+
+Each level (force_tile, hambo_fpc) has its own folder with the GDS, the abstract LEF, the netlist with and
+without physical cells (name_physical.v holds fill, decaps and taps), Liberty and SPEF at SS, TT and FF (slow,
+typical, fast) and the constraints of the func and shift modes. The top's GDS holds the tile's layout. Every view
+comes from the final routed database, and the Liberty of each corner was written in a session of its own from
+extracted parasitics.
+
+The SRAM (fakeram_256x128) has a typical timing view only, which stands in at SS and FF under the SDC's 10%
+derate on the SRAM cells (late 1.10, early 0.90). The top's SS and FF Liberty arcs through the SRAMs therefore
+carry that derate and are estimates. Port paths that end at an SRAM pin take its typical setup and hold times,
+which the derate does not scale.
+
+The Liberty models are written from the SDC as the flow reads it (the functional clocks with scan_en free) and
+without the port driver. The model leaves out every SDC exception with -to or -through points. At the top these
+are the bounds on the reset synchronizers, the reset paths to src_ready, tgt_ready and the ring outputs, and the
+clock crossings between clk and ring_clk, which the integrating design must apply again.
+
+Where an output's net also feeds logic inside the top, an output that this logic reaches gets a model arc slower
+than the layout (at the time of writing res_data[76], behind scan_out[31]). make check-views lists each one with
+its figure.
+"""
+
+
+def write_notes(path):
+    with open(path, "w") as handle:
+        handle.write(NOTES)
+
+
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for block in iter(lambda: handle.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+# Every listed file must exist and have the record of the run that wrote it.
+def write_manifest(path, root, records, files):
+    rows = []
+    for file in files:
+        relative = os.path.relpath(file, root)
+        record = os.path.join(records, relative + ".run")
+        if not os.path.isfile(file) or not os.path.isfile(record):
+            sys.exit(f"manifest: {file} or its run record {record} is missing")
+        with open(record) as handle:
+            fields = handle.read().rstrip("\n").split("\t")
+        if len(fields) != 4:
+            sys.exit(f"manifest: {record} is not a run record")
+        commit, tree, run, date = fields
+        rows.append([relative, sha256(file), str(os.path.getsize(file)), commit, tree, run, date])
+    with open(path + ".tmp", "w") as handle:
+        handle.write("file\tsha256\tbytes\tcommit\twork_tree\trun\tdate\n")
+        for row in rows:
+            handle.write("\t".join(row) + "\n")
+    os.replace(path + ".tmp", path)
+    print(f"manifest: {len(rows)} files in {path}")
+
+
+if sys.argv[1] == "notes":
+    write_notes(sys.argv[2])
+elif sys.argv[1] == "manifest":
+    write_manifest(sys.argv[2], sys.argv[3], sys.argv[4], sys.argv[5:])
+else:
+    sys.exit(f"manifest: unknown step {sys.argv[1]}")
