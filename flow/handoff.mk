@@ -1,4 +1,4 @@
-.PHONY: handoff
+.PHONY: handoff check-views check-views-selftest
 
 # HAND-OFF VIEWS
 # One folder per level under build/handoff, each file from the final layout. The tile's Liberty and SPEF must come
@@ -102,3 +102,55 @@ $(HANDOFF)/NOTES.txt: scripts/handoff_manifest.py FORCE
 $(HANDOFF)/MANIFEST.tsv: $(TILE_HANDOFF) $(TOP_HANDOFF) $(HANDOFF)/NOTES.txt scripts/handoff_manifest.py
 	python3 scripts/handoff_manifest.py manifest $@ $(HANDOFF) $(HANDOFF_WORK)/records $(TILE_HANDOFF) $(TOP_HANDOFF) \
 	  $(HANDOFF)/NOTES.txt
+
+# VIEW CHECK
+# The LEF of each level against its DEF, the netlists against the LEF, and the top's SS Liberty against the routed
+# top's own timing at its ports. The layout and the model are each timed in a session of their own.
+CHECK_VIEWS_DIR := $(HANDOFF_WORK)/check
+
+# $(call check_views,VIEWS_DIR,WORK_DIR)
+check_views = mkdir -p $(2) && \
+  python3 scripts/model_wrapper.py $(1)/hambo_fpc/hambo_fpc.v hambo_fpc hambo_fpc_model $(2)/wrapper.v && \
+  { CHECK_SOURCE=layout CHECK_FIGURES=$(2)/layout.txt CHECK_DATABASE=$(TOP_FINAL)/hambo_fpc.odb \
+      CHECK_SPEF=$(1)/hambo_fpc/hambo_fpc_slow.spef CHECK_INPUTS="$(TOP_FINAL)/hambo_fpc.odb $(1)/hambo_fpc/hambo_fpc_slow.spef" \
+      $(call pnr_check,scripts/port_timing.tcl,$(2)/layout.log) || { tail -5 $(2)/layout.log; echo "FAIL port timing of the layout"; false; }; } && \
+  { CHECK_SOURCE=model CHECK_FIGURES=$(2)/model.txt CHECK_LIBERTY=$(1)/hambo_fpc/hambo_fpc_slow.lib \
+      CHECK_WRAPPER=$(2)/wrapper.v CHECK_WRAPPER_TOP=hambo_fpc_model CHECK_INPUTS="$(1)/hambo_fpc/hambo_fpc_slow.lib $(2)/wrapper.v" \
+      $(call pnr_check,scripts/port_timing.tcl,$(2)/model.log) || { tail -5 $(2)/model.log; echo "FAIL port timing of the model"; false; }; } && \
+  python3 scripts/check_views.py --views $(1) --tile-def $(TILE_FINAL)/force_tile.def --top-def $(TOP_FINAL)/hambo_fpc.def \
+    --layout-figures $(2)/layout.txt --model-figures $(2)/model.txt 2>&1 | tee $(2)/check.log
+
+ifneq ($(TILE_VIEWS_FROM),place)
+check-views: $(HANDOFF)/MANIFEST.tsv
+	@$(call check_views,$(HANDOFF),$(CHECK_VIEWS_DIR))
+endif
+
+# SELF-TEST
+# The check must fail on a copy of the views with one fault: the tile's LEF with a pin renamed, and the top's SS
+# Liberty with the tables of res_valid scaled by 1.1. The self-test passes only if each copy fails for its fault.
+SELFTEST_DIR := $(HANDOFF_WORK)/selftest
+
+# $(call selftest_copy,CASE)
+selftest_copy = rm -rf $(SELFTEST_DIR)/$(1) && mkdir -p $(SELFTEST_DIR)/$(1)/views && \
+  for level in force_tile hambo_fpc; do \
+    mkdir -p $(SELFTEST_DIR)/$(1)/views/$$level && \
+    for file in $$level.lef $$level.v $${level}_physical.v $${level}_slow.lib $${level}_slow.spef; do \
+      ln -s $(abspath $(HANDOFF))/$$level/$$file $(SELFTEST_DIR)/$(1)/views/$$level/$$file || exit 1; \
+    done; \
+  done
+
+# $(call selftest_case,CASE,ALTER_ARGUMENTS,FILE,EXPECTED_LINE)
+selftest_case = $(call selftest_copy,$(1)) && rm $(SELFTEST_DIR)/$(1)/views/$(3) && \
+  python3 scripts/alter_view.py $(word 1,$(2)) $(HANDOFF)/$(3) $(SELFTEST_DIR)/$(1)/views/$(3) $(wordlist 2,3,$(2)) && \
+  if ( $(call check_views,$(SELFTEST_DIR)/$(1)/views,$(SELFTEST_DIR)/$(1)) ) > $(SELFTEST_DIR)/$(1).log 2>&1; then \
+    echo "FAIL self-test $(1): the check passed on the altered copy"; false; \
+  elif grep -qF '$(4)' $(SELFTEST_DIR)/$(1).log; then \
+    grep -E '^(FAIL|check views)' $(SELFTEST_DIR)/$(1).log; echo "self-test $(1): the check failed as it must"; \
+  else \
+    tail -5 $(SELFTEST_DIR)/$(1).log; echo "FAIL self-test $(1): the check failed, but not on the fault"; false; \
+  fi
+
+check-views-selftest: $(HANDOFF)/MANIFEST.tsv
+	@$(call selftest_case,lef,rename-pin src_x[0],force_tile/force_tile.lef,FAIL force_tile LEF pin src_x[0]_renamed is not in the DEF)
+	@$(call selftest_case,liberty,scale-pin res_valid 1.1,hambo_fpc/hambo_fpc_slow.lib,FAIL top model: setup slack at res_valid)
+	@echo "check-views-selftest PASS"
