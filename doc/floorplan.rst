@@ -1,15 +1,17 @@
 Hambo-FPC top floorplan
 =======================
 
-The top is a die of 411.588 x 188.730 um.
+The top is a die of 362.880 x 188.730 um (68,486 um2, 1.92 to 1), within the
+specification's 72,000 um2.
 The six SRAMs stand in three columns at the west end, and the eight tiles in
 two rows of four east of them, north and south of a spine that runs from the
 SRAM zone to the east edge.
-Every size below is derived by the floorplan script from the views it reads
-(the SRAM LEF, the tile's abstract LEF and the site), so a new tile outline
-moves the zones without an edit.
-The figures here are those of the tile outline from the tile flow's first
-placement, 65.070 x 60.480 um.
+The top's floorplan sets the tile's outline: the tile takes the height that
+the die leaves beside the spine and the width that its cells need at 58%.
+Both flows read these numbers from one settings file
+(flow/common/floorplan.tcl), and every size below follows from it, the SRAM
+LEF, the site and the tile's synthesized cell area (2,224.6 um2 with every
+flop counted at the size of its scan twin).
 
 Zones
 -----
@@ -17,18 +19,19 @@ Zones
 ==================  ==================  ==================  =========================================
 zone                x (um)              y (um)              contents
 ==================  ==================  ==================  =========================================
-target SRAMs        0 to 16.72          0 to 84, 104.688    ``u_target_buffer`` macros, MY
-                                        to 188.688
+target SRAMs        0 to 16.72          0 to 84 (MY),       ``u_target_buffer`` macros
+                                        104.712 to 188.712
+                                        (R180)
 SRAM channel 0      16.72 to 34.992     full height         target buffer logic, hold buffers
-source SRAMs 0      34.992 to 51.712    as above            list 0 even and odd, MY
+source SRAMs 0      34.992 to 51.712    as above            list 0 even and odd
 SRAM channel 1      51.712 to 69.984    full height         source buffer logic
-source SRAMs 1      69.984 to 86.704    as above            list 1 even and odd, MY
+source SRAMs 1      69.984 to 86.704    as above            list 1 even and odd
 SRAM channel 2      86.704 to 104.976   full height         source transport, feeder
-tile columns 0-3    104.976 + 75.168 k  0 to 60.48 (MX),    ``u_tile_s0..s3`` and ``u_tile_n0..n3``
-                                        128.25 to 188.73
-tile channels       10.098 wide         tile rows           wires and repeaters only
-spine               104.976 to 395.55   60.48 to 128.25     tile port registers, column adders, tree
-east zone           395.55 to 411.588   full height         accumulators, result registers
+tile columns 0-3    104.976 + 63.072 k  0 to 74.25 (MX),    ``u_tile_s0..s3`` and ``u_tile_n0..n3``
+                                        114.48 to 188.73
+tile channels       10.422 wide         tile rows           wires and repeaters only
+spine               104.976 to 346.842  74.25 to 114.48     tile port registers, column adders, tree
+east zone           346.842 to 362.88   full height         accumulators, result registers
 ==================  ==================  ==================  =========================================
 
 Sizes and margins
@@ -37,13 +40,38 @@ Sizes and margins
 We derive the outline in this order.
 
 * Die height.
-  An SRAM is 84 um tall, so a column of two macros with the least spine of
-  75 rows (20.25 um) between them needs 2 x 312 + 75 = 699 rows, or
-  188.73 um.
-  The tiles are shorter (224 rows), so they sit on the die's north and south
-  edges and the spine takes the remaining 67.77 um.
-  With the plan's tile of 84 um the tiles would set the height and the spine
-  would stay at 20.25 um.
+  An SRAM is 84 um tall (312 rows of 0.27 um), and the streams cross the SRAM
+  zone on M6 between the two macros of a column in a gap of 75 rows
+  (20.25 um), so the die is 2 x 312 + 75 = 699 rows, or 188.73 um.
+* Spine height.
+  The spine holds the tile port registers' partners, the column adders, the
+  tree, the tag delay line and the transport registers.
+  In the routed top of the previous floorplan (top route 4) the spine rows
+  held 4,872 um2 of cells (30,132 cells, clock and hold buffers included),
+  and the east zone 38 um2.
+  The spine is 149 rows (40.23 um).
+  The tap step keeps rows 0.54 um off each tile edge, which leaves 145 rows
+  (39.15 um) over the 257.9 um from the SRAM zone to the east edge, or
+  10,097 um2, about 48% full with that logic, under the top's placement
+  density of 0.55.
+  The row count is odd, so that the tiles' rows come out even.
+* Tile outline.
+  The tile is (699 - 149) / 2 = 275 rows tall (74.25 um).
+  Four rows below the core keep the tile's M5 straps clear of its pin row and
+  one row above it keeps the last rail inside, so the core has 270 rows
+  (72.9 um, an even count for both orientations).
+  At 58% the tile's 2,224.6 um2 of cells need 3,835.5 um2 of core, so the
+  tile is 3,835.5 / 72.9 = 52.61 um wide, 52.65 um on the site grid.
+  The 58% counts the synthesized cells with scan flops.
+  The clock tree and repair add cells after that, so the routed tile is
+  fuller (see the runs table).
+  The tile flow computes this from the settings file and its own netlist, so
+  its outline follows any change of spine or cell area without an edit.
+* Tile pins.
+  The tile has 424 signal pins on its spine edge.
+  At every second M5 track (0.096 um) they take 40.70 um, centred with
+  5.97 um to spare at each end.
+  The previous pitch of three tracks (0.144 um, 61.06 um) would not fit.
 * SRAM columns.
   Each column is 16.72 um wide with a channel of at least 18 um east of it,
   and every macro origin is snapped up to a 0.432 um grid, which meets both
@@ -53,22 +81,29 @@ We derive the outline in this order.
   no taps.
 * Tiles.
   The tile pitch is the tile width plus a 10 um channel, snapped up to the
-  same grid, 75.168 um, so the channels are 10.098 um, within the 12 um
+  same grid, 63.072 um, so the channels are 10.422 um, within the 12 um
   limit.
   Soft placement blockages cover the channels, so global placement keeps out
   while repair buffers may still go in.
 * East zone.
   16 um of rows over the full height east of the last tile column.
-* Utilization.
-  The synthesized top has 4,396 um2 of cells, 5,497 um2 after the scan swap
-  and repair at placement (27,724 cells).
-  The rows outside macros and tile channels hold about 33,800 um2, so the top
-  is about 16% full and the spine is where the placer packs it.
+* Area.
+  The die is 362.880 um wide, 68,486 um2, 3,514 um2 (4.9%) under the
+  specification's 72,000 um2 and 1.92 times as wide as tall.
+  The widest tile that would still fit is about 57.6 um, 5 um more than the
+  tile needs.
+  Both floorplan scripts stop with an error when the die would exceed the
+  goal.
 
 Orientation and pins
 --------------------
 
-The SRAMs are placed MY, so their M4 pins face the channel east of them.
+The south SRAMs are placed MY and the north SRAMs R180, so the M4 pins of
+every macro face the channel east of it, and the clock pin, which sits at
+the macro's top corner, comes to the spine side in both rows (10.8 um from
+the axis instead of 94 um for a north macro placed MY).
+An R180 macro's pins sit 0.036 um off the M4 grid of its origin, which the
+north origin (y = 104.712 um) makes up.
 North tiles are placed R0 and south tiles MX, so the pin edge of every tile
 faces the spine, and the tile's pin order (inputs west, terms east) holds in
 both rows.
@@ -94,18 +129,26 @@ Track budgets
 M5 and M7 run north to south and M4 and M6 west to east.
 
 * Spine.
-  67.77 um gives 1,412 M4 and 1,059 M6 tracks.
-  The spine's M8 straps take about 145 M6 tracks at their via stacks, which
-  leaves about 910 M6 tracks, above the 720 bits of the busiest cut even
-  before the tracks over the tiles are counted.
+  40.23 um gives 838 M4 and 628 M6 tracks.
+  The rails' via stacks up to the M5 straps put an M4 pad on every rail under
+  every strap, which takes about two M4 tracks a rail, about 300 in all, and
+  leaves about 540.
+  The spine's ten M8 straps (0.5 um, at 2, 6, 10, 14 and 18 um each side of
+  the axis) take about 8.4 M6 tracks each at their via stacks, 84 in all,
+  which leaves about 544.
+  The busiest cut, between columns 2 and 3, carries about 720 bits, so the
+  spine alone has about 1,084 tracks for them, 1.5 times as many.
 * Over a tile row.
-  60.48 um gives 945 M6 tracks, of which the 14 M8 straps and their stacks
-  take about 236, leaving about 700 for the buses that cross the tiles.
+  74.25 um gives 1,160 M6 tracks, of which the 18 M8 straps (1.0 um) and
+  their stacks take about 300, leaving about 860 a tile row, 1,720 over both,
+  for buses that leave the spine.
 * Tile pin edge.
-  The tiles' pins sit at 0.144 um on M5.
+  The tiles' pins sit at every second M5 track (0.096 um).
   The top's M5 straps in the spine (0.216 um, a VDD and VSS pair every
-  5.4 um) cover about 11 of the 112 M5 tracks in each 5.4 um, so about one
-  pin in ten jogs before it drops into the spine.
+  5.4 um) each cover about six M5 tracks with their spacing, three pin
+  places, so about 6 of the 56 pins in each 5.4 um jog before they drop into
+  the spine.
+  The tile's own M5 straps end 1.08 um short of its pin row.
 
 Power grid
 ----------
@@ -117,7 +160,7 @@ M1, M2      0.018     0.54            followpins
 M5          0.216     5.4             spine, channels, east zone; 4.32 over the SRAMs
 M8          1.0       8.0             bands over each tile row, from 4 um off its pin edge
 M8 spine    0.5       8.0             bands from 2 um off the spine axis
-M9          2.0       8.0             VDD at x = 1.794 + 8k, VSS 4 um east of each
+M9          2.0       8.0             VDD at x = 1.44 + 8k, VSS 4 um east of each
 ==========  ========  ==============  =====================================================
 
 VDD and VSS alternate every 4 um on M8 and M9.
@@ -129,12 +172,12 @@ track between the M8 straps is free for signals.
 
 Bumps.
 VDD bumps are on a 40 um grid with one over the die centre, at
-(5.794 + 40i, 14.365 + 40j), and VSS bumps are half a pitch off, at
-(25.794 + 40i, 34.365 + 40j).
+(21.44 + 40i, 14.365 + 40j), and VSS bumps are half a pitch off, at
+(1.44 + 40i, 34.365 + 40j).
 Each bump feeds the M9 straps of its net under its 16 um pad, and a bump
 whose centre lies over the die counts even where its pad runs past the edge,
 because the bump array continues over the neighbouring blocks.
-That gives 55 VDD and 40 VSS bumps.
+That gives 45 VDD and 40 VSS bumps.
 The placement of the cluster on the chip's bump grid must keep a VDD bump
 over the die centre.
 signoff/hambo_fpc_sources.toml lists the feed points, three along each strap
@@ -142,10 +185,10 @@ under each pad, and is rewritten from the floorplan by ``make sources-top``.
 
 Via stacks over the tiles.
 Every M8 band is counted from the tile row's pin edge, so every tile, R0 or
-MX, sees the same 168 stacks in its own coordinates:
+MX, sees the same 180 stacks in its own coordinates:
 
-* VDD at y = 4, 12, 20, 28, 36, 44, 52 um on each of the tile's 12 VDD straps
-* VSS at y = 8, 16, 24, 32, 40, 48, 56 um on each of its 12 VSS straps
+* VDD at y = 4, 12, ... 68 um (nine bands) on each of the tile's 10 VDD straps
+* VSS at y = 8, 16, ... 72 um (nine bands) on each of its 10 VSS straps
 
 The floorplan script checks that all eight tiles see the same set and writes
 it to signoff/force_tile_sources.toml, for the tile's own drop analysis, in

@@ -285,7 +285,10 @@ foreach inst [$block getInsts] {
   set orient [$inst getOrient]
   if {$master eq "fakeram_256x128"} {
     incr srams
-    if {$orient ne "MY"} { incr wrong; puts "  [$inst getName] is $orient, expected MY" }
+    set box [$inst getBBox]
+    set north [expr {[$box yMin] > [[$block getDieArea] dy] / 2}]
+    set expected [expr {$north ? "R180" : "MY"}]
+    if {$orient ne $expected} { incr wrong; puts "  [$inst getName] is $orient, expected $expected" }
   } elseif {$master eq "force_tile"} {
     set expected [expr {[string match u_tile_n* [$inst getName]] ? "R0" : "MX"}]
     if {$orient ne $expected} { incr wrong; puts "  [$inst getName] is $orient, expected $expected" }

@@ -26,27 +26,35 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {$cell_area / $utilization}]
 
+# The top leaves the tile its rows beside the spine. The core takes all but the pin and north margins, and the
+# width follows from the core area.
+source flow/common/floorplan.tcl
+set tile_rows [tile_rows]
+set rows [expr {$tile_rows - $tile_pin_rows - $tile_north_rows}]
+if {$rows % 2} {
+  error "floorplan: the core has $rows rows, an odd count"
+}
+set pin_margin  [expr {$tile_pin_rows * $row_height}]
+set core_height [expr {$rows * $row_height}]
+set height [expr {$tile_rows * $row_height}]
+set width [snap_up [expr {$core_area / $core_height}] $site_width]
+
 set pin_count 0
 foreach port $pin_order {
   set bits [llength [get_ports -quiet $port\[*\]]]
   incr pin_count [expr {$bits ? $bits : [llength [get_ports $port]]}]
 }
 set pin_span [expr {$pin_count * $pin_pitch}]
-
-set width [expr {max(sqrt($core_area / $aspect_ratio), $pin_span + 4.0)}]
-set width [expr {ceil($width / $site_width) * $site_width}]
-set rows [expr {int(ceil($core_area / $width / $row_height))}]
-if {$rows % 2} {
-  incr rows
+if {$pin_span + 2 * $pin_edge_spare > $width} {
+  error [format "floorplan: %d pins over %.2f um do not fit the %.3f um edge" $pin_count $pin_span $width]
 }
-set core_height [expr {$rows * $row_height}]
-set height [expr {$pin_margin + $core_height + $north_margin}]
+check_die_area $width
 puts "floorplan: cell area [format %.1f $cell_area] um2 with scan flops, $pin_count pins over [format %.2f $pin_span] um"
 puts "floorplan: die [format %.3f $width] x [format %.3f $height] um, $rows rows"
 
 initialize_floorplan -site $site_name \
   -die_area [list 0 0 $width $height] \
-  -core_area [list 0 $pin_margin $width [expr {$height - $north_margin}]]
+  -core_area [list 0 $pin_margin $width [expr {$pin_margin + $core_height}]]
 source $platform_dir/openRoad/make_tracks.tcl
 
 # PINS

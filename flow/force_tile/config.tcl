@@ -5,18 +5,16 @@ set netlist      [expr {[info exists ::env(TILE_NETLIST)] ? $::env(TILE_NETLIST)
 set sdc_file     constraints/force_tile.sdc
 
 # FLOORPLAN
+# The height comes from the top's floorplan (flow/common/floorplan.tcl), the width from the cells.
 set utilization  0.58
-set aspect_ratio [expr {84.0 / 66.0}]   ;# height over width
-set row_height   0.27
-set site_width   0.054
-set pin_margin   1.08                    ;# rows start this far above the pin edge, so M5 straps stop short of the pins
-set north_margin 0.27                    ;# rows end this far below the north edge, so the last rail stays inside
+set pin_edge_spare 2.0                   ;# um at least between the pin field and each corner
 
 # PINS
-# Every signal pin is on the south edge, on M5 at three tracks (0.144 um). Tiles in the south row are placed MX,
-# so the same order serves both rows. Inputs come from the feeder in the west and terms go east to the tree.
+# Every signal pin is on the south edge, on M5 at every second track (0.096 um), which fits the tile's width.
+# Tiles in the south row are placed MX, so the same order serves both rows. Inputs come from the feeder in the
+# west and terms go east to the tree.
 set pin_layer    M5
-set pin_pitch    0.144
+set pin_pitch    0.096
 set pin_width    0.024
 set pin_length   0.288
 set pin_order {
@@ -34,7 +32,7 @@ set tap_distance 25.0
 
 # POWER GRID
 set rail_width   0.018
-set m5_width     0.12
+set m5_width     0.216                   ;# the strap carries the tile's current between the top's via stacks, 8 um apart
 set m5_spacing   0.072
 set m5_pitch     5.4
 set m5_offset    0.3

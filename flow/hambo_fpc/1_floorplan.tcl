@@ -12,7 +12,7 @@ set dbu [$block getDbUnitsPerMicron]
 
 proc um {value} { return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}] }
 proc snap_down {value grid} { return [expr {floor($value / $grid + 1e-6) * $grid}] }
-proc snap_up {value grid} { return [expr {ceil($value / $grid - 1e-6) * $grid}] }
+source flow/common/floorplan.tcl
 
 # SIZES FROM THE VIEWS
 set sram_view [[ord::get_db] findMaster $sram_master]
@@ -22,27 +22,16 @@ set sram_height [um [$sram_view getHeight]]
 set tile_width  [um [$tile_view getWidth]]
 set tile_height [um [$tile_view getHeight]]
 
-foreach lib [[ord::get_db] getLibs] {
-  set site [$lib findSite $site_name]
-  if {$site ne "NULL"} { break }
-}
-set row_height [um [$site getHeight]]
-set site_width [um [$site getWidth]]
-
-# Macro origins sit on a 0.432 um grid, so that they meet both the site grid
-# and the M5 track grid and the tile pins land on the top's tracks.
-set macro_grid 0.432
-
 # DIE AND ZONES
-# The taller of the two macro columns, tiles or SRAMs, sets the die height
-# with the least spine between them. The tiles sit on the die's north and
-# south edges, and the spine takes what is left between them.
-set tile_rows    [expr {int(ceil($tile_height / $row_height - 1e-6))}]
-set sram_rows    [expr {int(ceil($sram_height / $row_height - 1e-6))}]
-set die_rows     [expr {2 * max($tile_rows, $sram_rows) + $spine_rows}]
-set die_height   [expr {$die_rows * $row_height}]
-set spine_bottom [expr {$tile_rows * $row_height}]
-set spine_top    [expr {$die_height - $spine_bottom}]
+# The die is two SRAMs tall with the stream gap between them. The tile's abstract must have the outline that this
+# floorplan gave it, and the spine takes what the two tile rows leave.
+set die_height   [expr {[die_rows] * $row_height}]
+set tile_rows    [expr {int(round($tile_height / $row_height))}]
+if {$tile_rows != [tile_rows]} {
+  error "floorplan: the tile is $tile_rows rows tall, the floorplan gives it [tile_rows]"
+}
+set spine_bottom $tile_height
+set spine_top    [expr {$die_height - $tile_height}]
 set spine_height [expr {$spine_top - $spine_bottom}]
 set spine_axis   [expr {$die_height / 2.0}]
 
@@ -52,10 +41,10 @@ for {set column 0} {$column < 3} {incr column} {
   lappend sram_columns_x $x
   set x [snap_up [expr {$x + $sram_width + $sram_channel}] $macro_grid]
 }
-set tile_field_x $x
-set tile_pitch    [snap_up [expr {$tile_width + $tile_channel}] $macro_grid]
-set tile_field_end [expr {$tile_field_x + 3 * $tile_pitch + $tile_width}]
-set die_width     [snap_up [expr {$tile_field_end + $east_zone}] $site_width]
+set tile_field_x [tile_field_x]
+set tile_pitch   [tile_pitch $tile_width]
+set die_width    [die_width $tile_width]
+check_die_area $tile_width
 
 initialize_floorplan -site $site_name \
   -die_area  [list 0 0 $die_width $die_height] \
@@ -67,8 +56,7 @@ puts [format "die %.3f x %.3f um, spine %.3f um, tile field from x %.3f, tile pi
 
 # SRAM COLUMNS
 # Targets take the west column and sources the two columns next to the
-# tiles. The macros are flipped about the y axis so that their pins face
-# the channel east of them.
+# tiles. Every macro's pins face the channel east of it.
 set target_macros {}
 set source_macros {}
 foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
@@ -85,12 +73,14 @@ if {[llength $target_macros] != 2 || [llength $source_macros] != 4} {
   error "expected 2 target and 4 source SRAMs, found [llength $target_macros] and [llength $source_macros]"
 }
 
-# SRAM pins run on M4, whose tracks repeat every 0.048 um from the origin.
-set sram_north_y [snap_down [expr {$die_height - $sram_height}] 0.048]
+# SRAM pins run on M4, whose tracks repeat every 0.048 um from 0.012. North macros are turned R180, so that
+# their clock pin, at the macro's top corner, comes to the spine as the south macros' does. Their pins then sit
+# 0.036 um off the grid of the origin, which the north origin makes up.
+set sram_north_y [expr {[snap_down [expr {$die_height - $sram_height - 0.024}] 0.048] + 0.024}]
 set sram_south_y 0
 set sram_columns [list $target_macros [lrange $source_macros 0 1] [lrange $source_macros 2 3]]
 foreach pair $sram_columns x $sram_columns_x {
-  place_macro -macro_name [[lindex $pair 0] getName] -location [list $x $sram_north_y] -orientation MY -exact
+  place_macro -macro_name [[lindex $pair 0] getName] -location [list $x $sram_north_y] -orientation R180 -exact
   place_macro -macro_name [[lindex $pair 1] getName] -location [list $x $sram_south_y] -orientation MY -exact
 }
 

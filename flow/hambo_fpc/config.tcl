@@ -12,10 +12,7 @@ set views_dir    [expr {[info exists ::env(VIEWS_DIR)] ? $::env(VIEWS_DIR) : "bu
 set sram_master  fakeram_256x128
 set tile_master  force_tile
 # FLOORPLAN
-set spine_rows     75      ;# at least 20.25 um between the macro rows
-set sram_channel   18.0    ;# rows east of each SRAM column, wide enough for taps
-set tile_channel   10.0    ;# wires and repeaters only
-set east_zone      16.0    ;# accumulators and result registers
+# Die, zones and the tile's outline come from flow/common/floorplan.tcl, which the tile flow reads too.
 set macro_halo     1.0     ;# row keep-out around SRAMs and tiles
 set sram_halo_y    0.54    ;# rows stop here, beyond the end of the SRAM grid
 set sram_grid_halo_y 0.27
@@ -54,7 +51,7 @@ set port_buffer_cell BUFx4_ASAP7_75t_L
 set place_density  0.55
 set place_seed     7
 set ring_zone_width 40.0   ;# um of the spine west part for the ring domain
-set ring_zone_height 24.0  ;# um about the spine axis
+set ring_zone_height 12.0  ;# um about the spine axis, clear of the first column's pins
 
 # SCAN
 set scan_chains    32      ;# through the tiles, the ring's chain comes on top
