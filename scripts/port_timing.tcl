@@ -30,9 +30,11 @@ foreach command {set_max_delay set_min_delay set_false_path set_multicycle_path}
 
 # DESIGN
 # The port delays name the bare clock in both sessions. With the tree marked built, the SDC would take the
-# reference pin of a register inside the layout, which the wrapper does not have.
+# reference pin of a register inside the layout, which the wrapper does not have. The SDC is read in the mode that
+# the model was written in, the shift mode, which leaves scan_en free.
 set ::clock_tree_built 0
 set no_driving_cell 1
+set ::env(SIGNOFF_MODE) shift
 if {$source eq "layout"} {
   read_corner_libraries SS [list $sram_lib $tile_lib_dir/force_tile_slow.lib]
   read_db $::env(CHECK_DATABASE)

@@ -15,12 +15,15 @@ if {$view eq "lef"} {
 
 # TIMING VIEW
 # One corner a session, because with several loaded every view takes the slow clock to output. The constraints
-# are read without the port driver, which the model would count into every arc.
+# are read without the port driver, which the model would count into every arc, and in the shift mode, which
+# leaves scan_en free, so that the model carries the scan arcs beside the functional ones. A model cannot hold a
+# case analysis.
 set corner_names {SS slow TT typical FF fast}
 set role [dict get $corner_names $view]
 read_corner_libraries $view
 read_db $layout
 set no_driving_cell 1
+set ::env(SIGNOFF_MODE) shift
 set ::clock_tree_built [expr {[info exists ::env(VIEWS_FROM)] ? 0 : 1}]
 read_sdc $sdc_file
 set_layout_rc

@@ -23,11 +23,13 @@ if {$view eq "netlist"} {
 # TIMING VIEW
 # One corner a session, because with several loaded every view takes the slow clock to output. The port driver is
 # left out, since the model would count it into every arc. The SDC's SRAM derate stays in force, because the SRAM
-# has a typical view only and serves the SS and FF models as well.
+# has a typical view only and serves the SS and FF models as well. The shift mode leaves scan_en free, so that the
+# model carries the scan arcs beside the functional ones.
 set role [dict get {SS slow TT typical FF fast} $view]
 read_corner_libraries $view [list $sram_lib $tile_lib_dir/force_tile_$role.lib]
 read_db $final_dir/$design_name.odb
 set no_driving_cell 1
+set ::env(SIGNOFF_MODE) shift
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
