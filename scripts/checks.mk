@@ -1,4 +1,4 @@
-.PHONY: own-checks flat-timing clock-report scan-shift-tile scan-shift-top latency-top check-targets
+.PHONY: own-checks flat-timing clock-report scan-shift-tile scan-shift-top latency-top check-targets check-sources
 
 include tb/bench.mk
 
@@ -13,7 +13,7 @@ FINAL_TILE_NETLIST := $(TILE_FINAL_DIR)/layout/final.v
 FINAL_TOP_NETLIST  := $(TOP_FINAL_DIR)/layout/final.v
 
 # Every check runs, whatever the one before it found, and the count closes the log.
-OWN_CHECKS := flat-timing clock-report scan-shift-tile scan-shift-top latency-top four-state check-targets
+OWN_CHECKS := check-sources flat-timing clock-report scan-shift-tile scan-shift-top latency-top four-state check-targets
 
 own-checks:
 	@passed=0; failed=0; \
@@ -23,6 +23,20 @@ own-checks:
 	  else failed=$$((failed + 1)); echo "=== $$check FAILED"; fi; \
 	done; \
 	echo "own checks: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# FEED POINTS
+# Sign-off reads the committed feed points of both levels, which the top's grid writes. They must be those of the
+# grid that was built.
+check-sources: $(TOP_DIR)/place/3_grid.odb
+	@failed=0; \
+	for name in hambo_fpc force_tile; do \
+	  if cmp -s $(TOP_DIR)/place/$${name}_sources.toml signoff/$${name}_sources.toml; then \
+	    echo "signoff/$${name}_sources.toml is that of the built grid"; \
+	  else \
+	    echo "FAIL signoff/$${name}_sources.toml differs from the built grid's, run make sources-top"; failed=1; \
+	  fi; \
+	done; \
 	test $$failed -eq 0
 
 # FLAT TIMING
