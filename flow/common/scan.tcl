@@ -51,14 +51,7 @@ proc scan_order_by_location {flops chains band_height} {
     lappend keyed [list $row $along [$flop getName] $flop]
   }
   set sorted [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $keyed]]]
-  set total [llength $sorted]
-  set order {}
-  for {set chain 0} {$chain < $chains} {incr chain} {
-    set first [expr {$chain * $total / $chains}]
-    set last [expr {($chain + 1) * $total / $chains - 1}]
-    lappend order [lmap entry [lrange $sorted $first $last] { lindex $entry 3 }]
-  }
-  return $order
+  return [scan_cut_chains $sorted $chains]
 }
 
 # Flops are taken by clock gate, so that a scan path mostly joins two flops of one gated branch of the tree, whose
@@ -85,12 +78,17 @@ proc scan_order_by_clock_gate {flops chains band_height} {
   foreach group [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $keyed]]] {
     lappend sorted {*}[lindex $group 3]
   }
+  return [scan_cut_chains $sorted $chains]
+}
+
+# The sweep is cut into chains of equal length. Each entry holds the flop last.
+proc scan_cut_chains {sorted chains} {
   set total [llength $sorted]
   set order {}
   for {set chain 0} {$chain < $chains} {incr chain} {
     set first [expr {$chain * $total / $chains}]
     set last [expr {($chain + 1) * $total / $chains - 1}]
-    lappend order [lmap entry [lrange $sorted $first $last] { lindex $entry 3 }]
+    lappend order [lmap entry [lrange $sorted $first $last] { lindex $entry end }]
   }
   return $order
 }
@@ -195,4 +193,170 @@ proc scan_flops {} {
     }
   }
   return $flops
+}
+
+# ORDER BY CLOCK ARRIVAL
+# Once the clock tree stands, the flops of a chain segment are taken again by the arrival of their clock at SS,
+# the latest leaf first and the flops of one leaf in their old order. Each scan path then runs into a flop that is
+# clocked no later than the one that launches it, so its hold slack is about the flop's own clock to output and
+# needs no padding. The segment keeps its head and tail and its flops.
+proc scan_is_buffer {inst} {
+  return [expr {[regexp {^(BUF|HB)} [[$inst getMaster] getName]] && ![string match scan_repeater* [$inst getName]]}]
+}
+
+# What a net reaches through plain buffers: scan inputs of flops, and the segment's tail (a port, or the first
+# of the long wire's repeaters). The buffers passed are gathered in the named list.
+proc scan_reach {net buffers_name} {
+  upvar $buffers_name buffers
+  set reached {}
+  foreach port [$net getBTerms] { lappend reached [list tail $port] }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    if {$pin eq "SI" && [string match SDFH* [[$inst getMaster] getName]]} {
+      lappend reached [list flop $inst]
+    } elseif {[string match scan_repeater* [$inst getName]]} {
+      lappend reached [list tail $iterm]
+    } elseif {[scan_is_buffer $inst]} {
+      lappend buffers $inst
+      lappend reached {*}[scan_reach [[$inst findITerm Y] getNet] buffers]
+    }
+  }
+  return $reached
+}
+
+proc scan_segment_from {net buffers_name} {
+  upvar $buffers_name buffers
+  while {1} {
+    set next ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [string match scan_repeater* [[$iterm getInst] getName]]} {
+        set next [[[$iterm getInst] findITerm Y] getNet]
+      }
+    }
+    if {$next eq ""} break
+    set net $next
+  }
+  set head $net
+  set flops {}
+  set tail {}
+  while {1} {
+    set reached [scan_reach $net buffers]
+    set next [lsearch -all -inline -index 0 $reached flop]
+    if {![llength $next]} {
+      set tail [lmap entry [lsearch -all -inline -index 0 $reached tail] { lindex $entry 1 }]
+      break
+    }
+    if {[llength $next] > 1} {
+      error "scan: [$net getName] reaches [llength $next] scan inputs"
+    }
+    set flop [lindex $next 0 1]
+    if {$flop in $flops} {
+      error "scan: the segment from [$head getName] loops at [$flop getName]"
+    }
+    lappend flops $flop
+    set net [[$flop findITerm QN] getNet]
+  }
+  if {[llength $tail] != 1} {
+    error "scan: the segment from [$head getName] ends in [llength $tail] tails"
+  }
+  return [list $head $flops [lindex $tail 0]]
+}
+
+proc scan_clock_arrivals {} {
+  set arrivals [dict create]
+  foreach pin [get_pins -hierarchical */CLK] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      dict set arrivals [$inst getName] [get_property $pin arrival_max_rise]
+    }
+  }
+  return $arrivals
+}
+
+proc scan_reorder_by_arrival {head flops tail arrivals} {
+  set block [ord::get_db_block]
+  set leaves [dict create]
+  set index 0
+  foreach flop $flops {
+    dict lappend leaves [[[$flop findITerm CLK] getNet] getName] [list $index $flop]
+    incr index
+  }
+  set keyed {}
+  dict for {leaf members} $leaves {
+    set latest [tcl::mathfunc::max {*}[lmap entry $members { dict get $arrivals [[lindex $entry 1] getName] }]]
+    lappend keyed [list $latest [lindex [lindex $members 0] 0] $members]
+  }
+  set order {}
+  foreach leaf [lsort -real -decreasing -index 0 [lsort -integer -index 1 $keyed]] {
+    foreach entry [lindex $leaf 2] { lappend order [lindex $entry 1] }
+  }
+
+  # Each scan input and the tail are joined straight to the output before them, past any buffer that repair
+  # had put on the old scan path. The repeated wires at both ends keep their dont_touch.
+  set head_kept [$head isDoNotTouch]
+  set tail_kept [[$tail getNet] isDoNotTouch]
+  $head setDoNotTouch 0
+  [$tail getNet] setDoNotTouch 0
+  foreach flop $flops {
+    set net [[$flop findITerm SI] getNet]
+    if {$net ne "NULL"} { $net setDoNotTouch 0 }
+    [$flop findITerm SI] disconnect
+  }
+  set net $head
+  foreach flop $order {
+    [$flop findITerm SI] connect $net
+    set output [$flop findITerm QN]
+    set net [$output getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block "[$flop getName]_scan_out"]
+      $output connect $net
+    }
+  }
+  set repeater [expr {[string match *dbITerm* $tail] ? [$tail getInst] : ""}]
+  if {$repeater ne ""} {
+    set repeater_kept [$repeater isDoNotTouch]
+    $repeater setDoNotTouch 0
+  }
+  $tail disconnect
+  $tail connect $net
+  if {$repeater ne ""} { $repeater setDoNotTouch $repeater_kept }
+  $head setDoNotTouch $head_kept
+  $net setDoNotTouch $tail_kept
+
+  # The old last flop's output may now drive nothing.
+  set old_net [[[lindex $flops end] findITerm QN] getNet]
+  if {$old_net ne $net && [llength [$old_net getITerms]] == 1 && ![llength [$old_net getBTerms]]} {
+    [[lindex $flops end] findITerm QN] disconnect
+    odb::dbNet_destroy $old_net
+  }
+  return $order
+}
+
+# Buffers that drive nothing once the scan paths are joined afresh are taken out, with their output nets.
+proc scan_drop_idle_buffers {buffers} {
+  set dropped 0
+  set changed 1
+  while {$changed} {
+    set changed 0
+    set kept {}
+    foreach inst [lsort -unique $buffers] {
+      set output [[$inst findITerm Y] getNet]
+      set loads 0
+      if {$output ne "NULL"} {
+        set loads [expr {[llength [$output getBTerms]] + [llength [$output getITerms]] - 1}]
+      }
+      if {$loads > 0} {
+        lappend kept $inst
+        continue
+      }
+      odb::dbInst_destroy $inst
+      if {$output ne "NULL"} { odb::dbNet_destroy $output }
+      incr dropped
+      set changed 1
+    }
+    set buffers $kept
+  }
+  return $dropped
 }

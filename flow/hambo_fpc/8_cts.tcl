@@ -1,6 +1,7 @@
 source flow/hambo_fpc/config.tcl
 source flow/common/setup.tcl
 source flow/common/checks.tcl
+source flow/common/scan.tcl
 source flow/common/corners.tcl
 source flow/hambo_fpc/ports.tcl
 open_layout $results_dir/7_detail_place.odb 0
@@ -243,6 +244,23 @@ detailed_placement
 # PORT BUDGETS AFTER THE TREE
 set ::clock_tree_built 1
 read_modes
+estimate_parasitics -placement
+
+# SCAN ORDER BY CLOCK ARRIVAL
+# The top's flops follow each tile's chain in the order of their clock, latest first, so that its scan paths need
+# no hold padding. Placement and stitching came before the tree, which spreads the top's registers over 47 ps.
+set arrivals [scan_clock_arrivals]
+set reordered 0
+set buffers {}
+foreach name {n0 n1 n2 n3 s0 s1 s2 s3} {
+  for {set k 0} {$k < $scan_chains / 8} {incr k} {
+    set pin [[$block findInst u_tile_$name] findITerm "scan_out\[$k\]"]
+    lassign [scan_segment_from [$pin getNet] buffers] head flops tail
+    scan_reorder_by_arrival $head $flops $tail $arrivals
+    incr reordered [llength $flops]
+  }
+}
+puts "scan: $reordered top flops taken again by clock arrival, [scan_drop_idle_buffers $buffers] idle buffers dropped"
 estimate_parasitics -placement
 
 # SCAN HEADS OPEN TO HOLD REPAIR
