@@ -90,8 +90,8 @@ $(TOP_FINAL)/hambo_fpc.odb: $(TOP_FINAL)/finish.sha
 	mkdir -p $(TOP_FINAL)
 	$(call pnr,flow/hambo_fpc/12_finish.tcl,$(TOP_FINAL)/12_finish.log)
 
-$(TOP_GDS): $(TOP_FINAL)/hambo_fpc.odb $(TILE_GDS) $(TILE_LEF) flow/hambo_fpc/stream_gds.py
-	klayout -zz -r flow/hambo_fpc/stream_gds.py -rd def_file=$(TOP_FINAL)/hambo_fpc.def -rd gds_file=$@ \
+$(TOP_GDS): $(TOP_FINAL)/hambo_fpc.odb $(TILE_GDS) $(TILE_LEF) flow/common/stream_gds.py
+	klayout -zz -r flow/common/stream_gds.py -rd def_file=$(TOP_FINAL)/hambo_fpc.def -rd gds_file=$@ \
 	  -rd macro_lefs="$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(TILE_LEF)" -rd macro_gds="$(TILE_GDS)" \
 	  -rd outline_cells=fakeram_256x128 > $(TOP_FINAL)/gds.log 2>&1 || { tail -20 $(TOP_FINAL)/gds.log; false; }
 
