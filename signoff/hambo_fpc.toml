@@ -51,6 +51,22 @@ from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset ports, each through a two-flop synchronizer in its own domain"
 
+# In the shift mode scan_en is timed and free, so the raw resets reach each synchronizer's first stage through
+# its scan mux as well.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.stage1"]
+modes = ["shift"]
+reason = "asynchronous reset port into the first stage of its two-flop synchronizer, through the stage's scan mux"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset_sync.stage1"]
+modes = ["shift"]
+reason = "asynchronous reset port into the first stage of its two-flop synchronizer, through the stage's scan mux"
+
 # CONFIGURATION AND STATUS HANDSHAKES
 [[crossing]]
 scheme = "synchroniser"
