@@ -4,10 +4,15 @@ Constraints
 Each level has one SDC file (``constraints/force_tile.sdc`` and ``constraints/hambo_fpc.sdc``), in picoseconds
 and femtofarads.
 The file is arranged by clock and interface, and it serves both the layout flow and the sign-off modes.
-Sign-off names the mode it times (``func`` or ``shift``) and the file holds ``scan_en`` by case analysis to
-match.
-The flow reads the file with no mode named, so it times the functional clocks with ``scan_en`` left free, and
-shift paths get hold repair as well.
+The reader names the mode (``func`` or ``shift``) in ``SIGNOFF_MODE``, and with none named the file gives
+``func``.
+The functional mode holds ``scan_en`` low by case analysis.
+The shift mode leaves it free and gives it 40% of the shift period, like every other port, so its buffer tree
+is timed at SS and FF to every scan flop and every clock gate's test enable.
+From the clock tree on, the flow reads the file once for each mode and repairs both (scenes ``SS``, ``FF``,
+``SS_shift`` and ``FF_shift``), so shift paths get hold repair and the flow sets no exception of its own.
+The timing views of both levels are written in the shift mode, because a model cannot hold a case analysis and
+the top needs the tile's scan arcs as well as its functional ones.
 
 Clocks and modes
 ----------------
@@ -16,7 +21,7 @@ Clocks and modes
 clock       ``func``         ``shift``        ``scan_en``
 ==========  ===============  ===============  ==============
 clk         1.0 ns           10 ns            0 in func
-ring_clk    20 ns            10 ns            1 in shift
+ring_clk    20 ns            10 ns            timed in shift
 ==========  ===============  ===============  ==============
 
 Both clocks have 30 ps of setup and 10 ps of hold uncertainty.
@@ -41,6 +46,7 @@ ports                                    clock       func (max, min)    shift (m
 ``ring_in_*``, ``ring_out_*``            ring_clk    8 ns, 0            4 ns, 0
 ``scan_in[31:0]``, ``scan_out[31:0]``    clk         400 ps, 0          4 ns, 0
 ``scan_in[32]``, ``scan_out[32]``        ring_clk    8 ns, 0            4 ns, 0
+``scan_en`` (in)                         clk         case analysis 0    4 ns, 0
 =======================================  ==========  =================  ================
 
 Tile ports

@@ -6,6 +6,11 @@ and who read only the requirements and the plan.
 They worked concrete cases through it and reported faults that they could
 show.
 A second review of the plan added the cases R1 to R3.
+After the first signed-off layouts, a read of the layouts, constraints and
+records found the gaps G1 to G4, and one reviewer who had no part in the new
+floorplan read the requirements and its derivation and worked the cases F1
+to F8 (tracks at the busiest cut, pin access at the tile edge, IR at the new
+via stacks, clock taps).
 Each row gives the failing case, its severity, the fix, and the test or run
 that covers it.
 Runs named ``test=...`` are runs of the top testbench, and every one of them
@@ -123,3 +128,97 @@ passes on the RTL and on both netlists of the top.
        tile's IR analysis takes its supply only at those points.
      - tile sign-off ``ir`` with its supply only at the 84 via-stack points
        (0.165% against 0.5%)
+   * - G1
+     - The top was 411.6 x 188.7 um (77,679 um²) against the specification's
+       72,000 um², with a 67.8 um spine, because the tile sized its own
+       outline from its aspect ratio and its 0.144 um pin row.
+     - high
+     - The top's floorplan sets the tile's outline from one settings file: a
+       149-row spine, tiles of 275 rows at the width that 58% gives, pins at
+       every second M5 track. Both floorplan scripts stop where the die
+       exceeds the goal.
+     - tile route 6 and top route 6: 362.88 x 188.73 um (68,486 um²), sign-off
+       ``goals`` and ``placement`` at the top, ``make check-targets``
+   * - G2
+     - The tile's sign-off power (1.23 mW) came from its short first bench
+       run, and the top's power and IR took that figure for all eight copies.
+     - high
+     - A tile run that holds each source for V = 10 cycles against its group,
+       back to back (``test=workload``), and a power window from the first
+       pass to the last result at both levels.
+     - tile sign-off ``power`` and ``ir``: 11.25 mW and 0.42% against 1.0%
+       (tile route 6), top sign-off ``power`` and ``ir`` (top route 6)
+   * - G3
+     - Both sign-off modes held ``scan_en`` by case analysis, and the flow set
+       a setup false path from the port, so its arrival at 37,000 scan flops
+       and every clock gate was timed nowhere for setup.
+     - medium
+     - The shift mode leaves ``scan_en`` free with 40% of the shift period,
+       and the flow repairs both modes at SS and FF from the clock tree on.
+       The false path is gone.
+     - sign-off ``slack`` in the shift mode at both levels, flat timing in
+       the shift mode (``make flat-timing``)
+   * - G4
+     - 2,983 hold buffers in the tile (17% of its cells), 1,901 of them on
+       scan paths between flops of different gated branches and most of the
+       rest on delay lines, took it from 57.6% to 66.6%.
+     - medium
+     - Chains stitched clock gate by clock gate, and the kit's delay cells
+       freed for hold repair alone.
+     - tile route 4 to 6: 2,983 to 1,480 hold cells (176 on scan inputs),
+       routed utilization 63%, FF hold +12.0 ps in the flow
+   * - F1
+     - The rails' via stacks take about two M4 tracks a rail in the spine,
+       not one, so the busiest cut has about 1.4 times its 720 bits in tracks
+       where 1.5 was stated.
+     - low
+     - Budget corrected in the top floorplan notes. Long buses use M6 over the
+       tile rows first.
+     - global route of top route 6 (no overflow)
+   * - F2
+     - The ring zone (40 x 24 um on the axis) covered 34.8 um of the first
+       column's pin field and left 6 um to each pin row.
+     - low
+     - The ring zone is 12 um tall.
+     - global route of top route 6, sign-off ``crossings`` at the top
+   * - F3
+     - The tile's drop between the top's via stacks scales with its power, and
+       at the plan's 20 mW a tile it reached about 2.5% with 0.12 um straps.
+     - medium
+     - The tile's M5 straps are 0.216 um, and the tile is measured on the
+       sustained workload (G2).
+     - tile sign-off ``ir``: 0.42% at 11.25 mW (tile route 6)
+   * - F4
+     - The SRAM clock pin sits at the macro's top corner, so a north SRAM
+       placed MY had it 94 um from the trunk, and one was clocked 83 ps after
+       the latest register.
+     - medium
+     - North SRAMs are placed R180, which keeps their pins east and brings
+       the clock pin to 10.8 um from the axis.
+     - clock report of top route 6 (macro clock pins), sign-off ``slack``
+   * - F5
+     - The tap step keeps rows 0.54 um off the tile edges, so a 133-row spine
+       would have been 56% full, above the placement density of 0.55.
+     - medium
+     - The spine is 149 rows (40.23 um), about 48% full.
+     - placement of top route 6, early sign-off of the placed top
+   * - F6
+     - The 58% counts the synthesized cells with scan flops; the routed tile
+       is fuller, and at 58% routed the die would exceed the goal.
+     - low
+     - The basis is stated in the plan and the floorplan notes, and the runs
+       table gives the routed figure.
+     - ``make check-floorplan``, runs table
+   * - F7
+     - The bump and M9 figures in the floorplan notes were those of the old
+       die.
+     - low
+     - Figures corrected (45 VDD and 40 VSS bumps), feed points rewritten from
+       the new grid, grid-only drop run again.
+     - grid-only drop of the new grid, ``make check-sources``
+   * - F8
+     - No fault in the tap rule of short rows, the 12 um channel limit and
+       the outline ratio (1.92 to 1).
+     - none
+     - None.
+     - early sign-off tap rule, ``make check-targets``

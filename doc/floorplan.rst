@@ -218,7 +218,7 @@ the tiles' power set to zero it reads 0.2%, while the cells beside the tile
 rows change by only 0.6 mV (3.2 to 3.8 mV), and the current spreads over all
 168 stacks of each tile.
 We read the top's share at the tiles from those cells.
-runs/grid_drop.rst records the sweep that chose the strap sizes.
+The run record "Grid-only drop of the top" gives the sweep that chose the strap sizes.
 
 Scan chains
 -----------
@@ -292,24 +292,24 @@ buffer in front of a tile pin that is more than 10 ps earlier than its aim.
 
 ``ring_clk`` drives a tree of its own over the ring zone.
 The ring's registers, its reset synchronizer and both crossings are held to
-a zone of 40 x 24 um on the spine axis at the west end of the spine, next to
-the ring ports and clear of the tiles' input pins.
+a zone of 40 x 12 um on the spine axis at the west end of the spine, next to
+the ring ports and 14 um clear of the first column's pin rows.
 
 The clock gates' test enables are on ``scan_en``, which repair gives a
 buffer tree.
-The flow times ``scan_en`` for hold only.
-Both sign-off modes hold it by case analysis, and its 1 ns setup to the
-tiles' pins, 350 um from the port, made repair bend the clock tree, so the
-stages from detailed placement on set a false setup path from the port.
+The shift mode times it against the 10 ns shift clock with 40% of the period
+for the port, and the flow repairs that mode beside the functional one from
+the clock tree on.
 
 Routing
 -------
 
 Signals and clocks route on M2 to M7, and M8 and M9 carry only the grid.
-The global route of the repaired placement uses about 8% of the tracks.
-Its tightest gcell (107%) and the overflow that is left, three tracks on
-three gcell edges, lie on the die's south edge beside the SRAM columns, and
-detailed routing clears them.
-The spine centre, where the tiles' terms meet the column adders, was
-expected to gather the congestion but is not where the route is tightest,
-so no guide or blockage was added for the column logic.
+The global route of the repaired placement (top route 6) uses 9.1% of the
+tracks and leaves no overflow.
+M4 is the fullest layer (18.9%), and M6 carries 9.3%.
+Its tightest gcell (107% of what detailed routing can fill) lies on the
+spine axis at x = 296 um, beside the tiles of column 3, where the column
+adders meet the tree, as the plan expected, and no gcell of the die is over
+100%.
+Detailed routing leaves no marker.

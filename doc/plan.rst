@@ -11,7 +11,7 @@ We build it on ASAP7 at 1.0 GHz as a two-level hierarchy: one hardened
 ``force_tile``, placed eight times, and the top ``hambo_fpc``.
 
 The ports, the register ring, the pass schedule and the reset behaviour are
-defined in the Hambo-FPC interface specification (doc/interface.rst).
+defined in the Hambo-FPC interface specification.
 This document gives the arithmetic, the pipeline, the floorplan, the clocks,
 power and test.
 
@@ -261,25 +261,29 @@ The figures and the choice are recorded in the runs table (runs/).
 Floorplan
 ---------
 
-The die is 411.6 x 188.7 um.
+The die is 362.9 x 188.7 um (68,486 um2), within the specification's
+72,000 um2.
 The six SRAMs stand in three columns at the west end, targets in the west
-column and sources next to the tiles, each macro flipped so that its pins
-face an 18.3 um channel east of it.
+column and sources next to the tiles, each macro turned so that its pins
+face an 18.3 um channel east of it and its clock pin faces the spine.
 The eight tiles sit in two rows of four on the north and south edges, with
-10.1 um channels between them that hold only wires and repeaters.
+10.4 um channels between them that hold only wires and repeaters.
 North tiles are placed R0 and south tiles MX, so every tile's pin edge faces
 the spine between the rows.
 The spine holds the transport registers, the tile port registers and column
 adders of each column, the tree, and, in a 16 um east zone, the accumulators
 and the result registers.
-Because the synthesized tile is 60.5 um tall rather than the 84 um first
-estimated, the SRAM columns set the die height and the spine is 67.8 um tall.
+The SRAMs and the stream gap between them set the die height.
+The top's floorplan then sets the tile's outline: the spine is sized for the
+top's logic (40.2 um), and the tile takes the height beside it and the width
+that its cells need at 58%.
 The derivation of every size, the track budgets and the grid are in the top
-floorplan notes (doc/floorplan.rst).
+floorplan notes (Hambo-FPC top floorplan, Sizes and margins).
 
-The tile is 65.1 um wide and 60.5 um tall at 58% utilization.
-Its signal pins sit on its south edge on M5, inputs to the west and terms to
-the east, in the order of the spine.
+The tile is 52.65 um wide and 74.25 um tall at 58% utilization.
+Its 424 signal pins sit on its south edge on M5 at every second track
+(0.096 um), inputs to the west and terms to the east, in the order of the
+spine.
 
 Clocks
 ------
