@@ -77,7 +77,7 @@ $(TILE_PLACE)/%.png: $(TILE_PLACE)/%.odb flow/common/picture.tcl
 	  openroad -exit -no_init -threads $(THREADS) flow/common/picture.tcl > $(TILE_PLACE)/$*.png.log 2>&1
 
 # TILE CLOCK TREE, ROUTING AND FILL
-# These stages repair at SS and FF together, so they keep their own folder and helper script.
+# These stages repair at SS and FF in both modes together, so they keep their own folder and stage file.
 TILE_ROUTE := $(TILE_DIR)/route
 TILE_FINAL := $(TILE_DIR)/final
 TILE_GDS   := $(TILE_FINAL)/force_tile.gds
