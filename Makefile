@@ -6,7 +6,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .PHONY: FORCE all synth-tile synth-top floorplan-tile place-tile cts-tile route-tile finish-tile views-tile \
         picture-tile slack-tile \
-        equiv-tile early-tile early-top bench-tile bench-top model-test ci signoff
+        equiv-tile early-tile early-top bench-tile bench-top model-test ci signoff release
 
 all: place-tile views-tile picture-tile place-top
 
@@ -202,10 +202,19 @@ slack-top: $(TOP_GDS)
 # this machine, so each waits for the shared lock.
 SIGNOFF_LOCK := /var/cache/hambo/signoff.lock
 
+SIGNOFF_JOBS ?= 8
+
 signoff: finish-tile views-tile finish-top views-top
-	flock $(SIGNOFF_LOCK) signoff run signoff/force_tile.toml --out build/signoff_force_tile
-	flock $(SIGNOFF_LOCK) signoff run signoff/hambo_fpc.toml --out build/signoff_hambo_fpc
+	flock $(SIGNOFF_LOCK) signoff run signoff/force_tile.toml -j $(SIGNOFF_JOBS) --out build/signoff_force_tile
+	flock $(SIGNOFF_LOCK) signoff run signoff/hambo_fpc.toml -j $(SIGNOFF_JOBS) --out build/signoff_hambo_fpc
 	$(MAKE) --no-print-directory own-checks
+
+# RELEASE
+# After make signoff: both levels under the release bars, where no item may be open, then the hand-off views.
+release:
+	flock $(SIGNOFF_LOCK) signoff run signoff/force_tile.toml -j $(SIGNOFF_JOBS) --release --out build/release_force_tile
+	flock $(SIGNOFF_LOCK) signoff run signoff/hambo_fpc.toml -j $(SIGNOFF_JOBS) --release --out build/release_hambo_fpc
+	$(MAKE) --no-print-directory handoff check-views
 
 # MODEL
 model-test:
