@@ -80,7 +80,9 @@ passes on the RTL and on both netlists of the top.
      - 0.5% for the tile and 2.5% for the top, bumps on a 40 um grid per rail,
        M8 and M9 sized from a drop run of the grid alone at 3.6 W/mm².
      - grid-only drop run (top floorplan notes), sign-off ``ir`` at both
-       levels (tile 0.165%, top 1.01%)
+       levels on the sustained workload (tile 0.42% against 1.0%, top 1.35%
+       against 2.0%, tile route 6 and top route 7); the split is now 1.0%
+       tile and 2.0% top
    * - DR8
      - Channels of 10 um beside the SRAMs leave 6 um rows, which get no taps.
      - high
@@ -126,8 +128,8 @@ passes on the RTL and on both netlists of the top.
      - medium
      - The via-stack positions are fixed in the top's floorplan, and the
        tile's IR analysis takes its supply only at those points.
-     - tile sign-off ``ir`` with its supply only at the 84 via-stack points
-       (0.165% against 0.5%)
+     - tile sign-off ``ir`` with its supply only at the top's 180 via-stack
+       points (0.42% against 1.0% at 11.25 mW, tile route 6)
    * - G1
      - The top was 411.6 x 188.7 um (77,679 um²) against the specification's
        72,000 um², with a 67.8 um spine, because the tile sized its own
@@ -137,7 +139,7 @@ passes on the RTL and on both netlists of the top.
        149-row spine, tiles of 275 rows at the width that 58% gives, pins at
        every second M5 track. Both floorplan scripts stop where the die
        exceeds the goal.
-     - tile route 6 and top route 6: 362.88 x 188.73 um (68,486 um²), sign-off
+     - tile route 6 and top route 7: 362.88 x 188.73 um (68,486 um²), sign-off
        ``goals`` and ``placement`` at the top, ``make check-targets``
    * - G2
      - The tile's sign-off power (1.23 mW) came from its short first bench
@@ -147,7 +149,8 @@ passes on the RTL and on both netlists of the top.
        back to back (``test=workload``), and a power window from the first
        pass to the last result at both levels.
      - tile sign-off ``power`` and ``ir``: 11.25 mW and 0.42% against 1.0%
-       (tile route 6), top sign-off ``power`` and ``ir`` (top route 6)
+       (tile route 6), top sign-off ``power`` and ``ir``: 153.6 mW and 1.35%
+       against 2.0% (top route 7)
    * - G3
      - Both sign-off modes held ``scan_en`` by case analysis, and the flow set
        a setup false path from the port, so its arrival at 37,000 scan flops
@@ -163,10 +166,12 @@ passes on the RTL and on both netlists of the top.
        scan paths between flops of different gated branches and most of the
        rest on delay lines, took it from 57.6% to 66.6%.
      - medium
-     - Chains stitched clock gate by clock gate, and the kit's delay cells
-       freed for hold repair alone.
+     - Chains stitched clock gate by clock gate, the kit's delay cells freed
+       for hold repair alone, and the top's scan segments taken again by
+       clock arrival once its tree stands.
      - tile route 4 to 6: 2,983 to 1,480 hold cells (176 on scan inputs),
-       routed utilization 63%, FF hold +12.0 ps in the flow
+       routed utilization 63.4%, FF hold +11.7 ps at sign-off; top route 7:
+       10,835 to 4,130 hold cells
    * - F1
      - The rails' via stacks take about two M4 tracks a rail in the spine,
        not one, so the busiest cut has about 1.4 times its 720 bits in tracks
@@ -174,13 +179,13 @@ passes on the RTL and on both netlists of the top.
      - low
      - Budget corrected in the top floorplan notes. Long buses use M6 over the
        tile rows first.
-     - global route of top route 6 (no overflow)
+     - global route of top route 7 (no overflow, 9.9% of the tracks)
    * - F2
      - The ring zone (40 x 24 um on the axis) covered 34.8 um of the first
        column's pin field and left 6 um to each pin row.
      - low
      - The ring zone is 12 um tall.
-     - global route of top route 6, sign-off ``crossings`` at the top
+     - global route of top route 7, sign-off ``crossings`` at the top
    * - F3
      - The tile's drop between the top's via stacks scales with its power, and
        at the plan's 20 mW a tile it reached about 2.5% with 0.12 um straps.
@@ -195,13 +200,14 @@ passes on the RTL and on both netlists of the top.
      - medium
      - North SRAMs are placed R180, which keeps their pins east and brings
        the clock pin to 10.8 um from the axis.
-     - clock report of top route 6 (macro clock pins), sign-off ``slack``
+     - clock report of top route 7: SRAM clock pins at 361 to 404 ps against
+       the top's registers at 319 to 366 ps at SS, sign-off ``slack``
    * - F5
      - The tap step keeps rows 0.54 um off the tile edges, so a 133-row spine
        would have been 56% full, above the placement density of 0.55.
      - medium
      - The spine is 149 rows (40.23 um), about 48% full.
-     - placement of top route 6, early sign-off of the placed top
+     - placement of top route 7, early sign-off of the placed top in CI
    * - F6
      - The 58% counts the synthesized cells with scan flops; the routed tile
        is fuller, and at 58% routed the die would exceed the goal.

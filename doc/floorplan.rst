@@ -305,11 +305,13 @@ Routing
 -------
 
 Signals and clocks route on M2 to M7, and M8 and M9 carry only the grid.
-The global route of the repaired placement (top route 6) uses 9.1% of the
+The global route of the repaired placement (top route 7) uses 9.9% of the
 tracks and leaves no overflow.
-M4 is the fullest layer (18.9%), and M6 carries 9.3%.
-Its tightest gcell (107% of what detailed routing can fill) lies on the
-spine axis at x = 296 um, beside the tiles of column 3, where the column
-adders meet the tree, as the plan expected, and no gcell of the die is over
+M4 is the fullest layer.
+Its tightest gcell (111% of what detailed routing can fill) lies at
+x = 299 um on the pin edge of tile s3, where the tile's pins at every second
+M5 track meet the column's spine registers, and 0.1% of the die is above
 100%.
+The spine centre, where the column adders meet the tree, is not where the
+route is tightest.
 Detailed routing leaves no marker.

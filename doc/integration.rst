@@ -6,22 +6,70 @@ eight copies of the hardened ``force_tile`` and six kit SRAMs
 (``fakeram_256x128``).
 The chip places sixteen clusters.
 This note is for the chip integrator: what sits on each edge, how the clocks,
-resets and power must be fed, and which views are handed off.
+resets, scan and power must be fed, which views are handed off and what
+sign-off covered.
 The ports and their behaviour are specified in the Hambo-FPC interface
 specification.
+Every figure below names the run that gave it; the runs are listed in the
+runs table.
 
-Edges
+Views
 -----
 
+``make handoff`` builds every view of both levels into ``build/handoff/``,
+one folder a level, and writes ``MANIFEST.tsv`` beside them with each file's
+SHA-256, size, the commit and the make target that made it.
+``make check-views`` reads the views back and fails where they disagree:
+the LEF's outline and pins against the DEF's, the netlists' ports against
+the LEF's pins, and the top's slow Liberty against the routed top's own
+timing at every port bit, within 5 ps.
+
+==========================  ====================================================
+file                        contents
+==========================  ====================================================
+``LEVEL.gds``               the layout; the top's holds the tile's GDS, and the
+                            SRAMs stay outlines, as the kit has no layout
+``LEVEL.lef``               abstract; M1 to M5 are blocked over the tile, so the
+                            top routes across it on M6 and M7 only
+``LEVEL_slow.lib``,         timing models at SS, TT and FF from the routed
+``_typical.lib``,           layout with extracted parasitics, one corner a
+``_fast.lib``               session, written without the port driver and in
+                            the shift mode, so they carry scan arcs too
+``LEVEL.v``                 netlist without fill, decap and tap cells
+``LEVEL_physical.v``        netlist with every instance
+``LEVEL_slow.spef`` ...     extracted parasitics at SS, TT and FF
+``LEVEL_func.sdc``,         the constraints of each mode, resolved
+``LEVEL_shift.sdc``
+==========================  ====================================================
+
+The SRAM has a typical timing view only, so the top's SS and FF arcs through
+the SRAMs rest on that view under a 10% derate and are estimates.
+The model writer leaves out exceptions with ``-to`` or ``-through`` (the
+reset and crossing bounds of the top); ``NOTES.txt`` in the hand-off folder
+lists them, and the integrator must carry them into the chip's constraints.
+
+Outline and pins
+----------------
+
+========  ====================  =============================================
+level     outline (um)          pins
+========  ====================  =============================================
+top       362.880 x 188.730     M6, every second track (0.128 um), west and
+                                east edges, grouped about the spine axis at
+                                y = 94.365 um
+tile      52.650 x 74.250       M5, every second track (0.096 um), 424 pins
+                                on the south edge, 40.70 um centred
+========  ====================  =============================================
+
 ==========  ===============================================================
-edge        ports
+top edge    ports, from the spine axis outwards
 ==========  ===============================================================
-west        ``src_valid``, ``src_ready``, ``src_data``, ``tgt_valid``,
-            ``tgt_ready``, ``tgt_data``, ``ring_in_data``, ``ring_in_mark``,
-            ``clk``, ``ring_clk``, ``rst_n``, ``ring_rst_n``, ``scan_en``,
-            ``scan_in``
-east        ``res_valid``, ``res_data``, ``ring_out_data``,
-            ``ring_out_mark``, ``scan_out``
+west        ``clk``, ``rst_n``, ``scan_en`` on the axis; ``tgt_valid``,
+            ``tgt_ready``, ``tgt_data`` north of them, then ``ring_clk``,
+            ``ring_rst_n``, ``ring_in_*``; ``src_valid``, ``src_ready``,
+            ``src_data`` south, then ``scan_in``
+east        ``res_valid`` and ``res_data`` on the axis; ``ring_out_*``
+            north; ``scan_out`` south
 ==========  ===============================================================
 
 The west neighbour (the host's list feed) drives the two streams and samples
@@ -29,6 +77,45 @@ The west neighbour (the host's list feed) drives the two streams and samples
 The east neighbour, the orbit integrator, takes one result a cycle and gives
 no backpressure.
 Clusters are chained on the ring from west to east.
+
+Clocks
+------
+
+``clk`` runs at 1.0 GHz and ``ring_clk`` at 50 MHz, asynchronous to each
+other.
+In scan shift both run at 100 MHz.
+The chip's clock tree must deliver each clock to the port so that the port
+budgets below hold; the cluster's own insertion delay from the port to its
+registers is:
+
+==============  ==========  ==========  ==========  ==============================
+clock           SS          TT          FF          registers at SS, flat
+==============  ==========  ==========  ==========  ==============================
+``clk``         314.3 ps    233.7 ps    189.8 ps    297.2 to 343.8 ps (46.6 ps)
+``ring_clk``    124.9 ps    91.7 ps     74.0 ps     224 registers of the ring
+==============  ==========  ==========  ==========  ==============================
+
+The corner figures are sign-off's mean arrival at the top's registers, and
+the last column is the range over every register of the cluster, tiles
+included, from the flat clock report, both on the layouts of top route 7 and
+tile route 6.
+Each tile's clock pin is clocked early by the tile's own tree (158.5 ps at
+SS), so its registers lie within that range.
+
+Resets
+------
+
+Each reset is asynchronous at the port and is synchronized inside the block,
+so its clock must run while it is low.
+
+==============  =============================
+reset           shortest pulse
+==============  =============================
+``rst_n``       16 ``clk`` cycles
+``ring_rst_n``  4 ``ring_clk`` cycles
+==============  =============================
+
+The two may be applied in any order, alone or together.
 
 Port budgets
 ------------
@@ -40,44 +127,108 @@ ports                               mode        budget outside the block
 ``src_ready``, ``tgt_ready``        func        400 ps output delay
 ``res_*``                           func        500 ps output delay
 ``ring_in_*``, ``ring_out_*``       func        40% of the ring period
-every port                          shift       40% of the 10 ns period
+``scan_en``                         func        held low
+every port, ``scan_en`` included    shift       40% of the 10 ns period
 ==================================  ==========  =========================
 
-Budgets count from the mean clock arrival at the block's registers.
+Budgets count from the mean clock arrival at the block's registers, and every
+minimum delay is 0.
 Every input is assumed to be driven by ``BUFx4_ASAP7_75t_R`` and every output
 to see 10 fF.
 
-Clocks and resets
------------------
+Scan
+----
 
-``clk`` runs at 1.0 GHz and ``ring_clk`` at 50 MHz, asynchronous to each
-other.
-In scan shift both run at 100 MHz with ``scan_en`` high.
-Each reset is asynchronous at the port and is synchronized inside the block,
-so its clock must run while it is low.
-``rst_n`` must stay low for at least 16 ``clk`` cycles and ``ring_rst_n`` for
-at least 4 ``ring_clk`` cycles.
-The two may be applied in any order, alone or together.
+The cluster has 33 scan chains, each on one clock, shifted at 100 MHz with
+``scan_en`` high.
+Chain 4t + k enters at ``scan_in[4t + k]``, runs through chain k of tile t
+(tiles in the order n0 to n3, s0 to s3), then through the top's flops next to
+that tile, and leaves at ``scan_out[4t + k]``.
+Chain 32 holds the ring domain on ``ring_clk``.
+Every scan flop drives the next from its inverted output, so a chain of odd
+length returns its data inverted.
+
+==========  ================  ============================  ====================
+chains      through           flops                         inverted
+==========  ================  ============================  ====================
+0 to 3      ``u_tile_n0``     1,143, 1,145, 1,145, 1,145    yes, yes, yes, yes
+4 to 7      ``u_tile_n1``     1,143, 1,145, 1,145, 1,145    yes, yes, yes, yes
+8 to 11     ``u_tile_n2``     1,143, 1,145, 1,145, 1,145    yes, yes, yes, yes
+12 to 15    ``u_tile_n3``     1,144, 1,145, 1,145, 1,145    no, yes, yes, yes
+16 to 19    ``u_tile_s0``     1,175, 1,177, 1,176, 1,177    yes, yes, no, yes
+20 to 23    ``u_tile_s1``     1,175, 1,177, 1,176, 1,177    yes, yes, no, yes
+24 to 27    ``u_tile_s2``     1,175, 1,177, 1,176, 1,177    yes, yes, no, yes
+28 to 31    ``u_tile_s3``     1,175, 1,177, 1,176, 1,177    yes, yes, no, yes
+32          ring domain       224                           no
+==========  ================  ============================  ====================
+
+The lengths and inversions are those that the scan shift check walked in the
+routed netlists of top route 7 and tile route 6, and a pattern shifted
+through every chain came back after exactly that many cycles
+(``make scan-shift-top``).
+The tile's own chains hold 810 and 811 flops.
 
 Power
 -----
 
 The block has one supply pair, VDD and VSS, at 0.7 V nominal (0.63 V at the
 slow corner).
-The top's grid ends in M8 and M9 straps, which are used only for power.
-We assume the chip's bumps lie above the cluster, VDD and VSS each on a
-40 um grid, and that each bump feeds the M9 straps under its 16 um pad.
-The static IR drop limit of 3% per rail is shared as 0.5% for the tile and
-2.5% for the top.
-Each SRAM is counted at 4 mW.
-The power and drop figures at the sustained workload are in the README.
 
-Hand-off views
---------------
+* Tile: M1 and M2 followpins and M5 straps of 0.216 um every 5.4 um, which
+  are also its supply pins. Nothing above M5.
+* Top: the same rails, M5 straps of 0.216 um in the spine and the channels,
+  M8 straps (1.0 um over the tile rows, 0.5 um in the spine, VDD and VSS
+  every 4 um) and M9 straps of 2.0 um, VDD at x = 1.44 + 8k um and VSS 4 um
+  east of each. M8 and M9 carry only the grid.
+* Via stacks join M5 to M8 wherever two straps of one net cross, 180 over
+  each tile, the same in every copy.
 
-``make views`` builds, for each level, the GDS, the abstract LEF, Liberty at
-the slow, typical and fast corners (each written in a session of its own), the
-routed netlist, the SPEF and the SDC of each mode.
-None of them is committed.
-Both levels are built from the one hardened tile, so all eight copies share
-one GDS and one set of views.
+The top is fed from bumps above it, VDD and VSS each on a 40 um grid with
+16 um pads, VSS half a pitch off VDD.
+The grid was drawn for a VDD bump over the die centre, at
+(181.44, 94.365) um, so VDD bumps sit at (21.44 + 40i, 14.365 + 40j) and VSS
+bumps at (1.44 + 40i, 34.365 + 40j): 45 VDD and 40 VSS bumps over the die.
+The cluster must be placed on the chip's bump grid so that a VDD bump lies
+over its centre, or the grid's M9 straps no longer fall under the pads.
+
+The static drop limit of 3% per rail is shared as 1.0% for the tile and
+2.0% for the top, with each SRAM counted at 4 mW.
+
+==============================  ==================  ==================
+figure, sustained workload      tile (route 6)      top (route 7)
+==============================  ==================  ==================
+power at TT                     11.25 mW            153.6 mW
+static drop, limit              0.42%, 1.0%         1.35%, 2.0%
+==============================  ==================  ==================
+
+The top's power counts each tile copy at 11.25 mW and each SRAM at 4 mW.
+The top's figure is that of the node on which the analysis hangs each tile's
+current, at the tile's centre; the top's own cells and the SRAM pins drop at
+most 0.55%.
+The grid was sized for 3.6 W/mm² over a tile, and the tile draws 2.88 W/mm²
+on the sustained workload.
+
+Sign-off
+--------
+
+Both levels were signed off by the machine's sign-off command (``signoff
+run``) on the layouts of tile route 6 and top route 7, which checks function, equivalence, crossings, timing in
+both modes at SS and FF with extracted parasitics and 5% OCV, electrical
+limits, placement, routing, the grid, power and static drop, DRC and LVS.
+What it left out:
+
+* The DRC deck samples windows of the die: 36 of the tile's 48 and 141 of
+  the top's 703, so windows outside those drawn were not checked.
+* The kit has no LVS deck: the GDS's metal and vias were traced to the cells'
+  pins, no device was extracted, and the tile was traced to its pins at the
+  top without being checked inside.
+* The SRAM has a typical timing view only, under a 10% derate at SS and FF;
+  timing through it is an estimate.
+* The kit has no antenna rules.
+* Crossings are checked for structure, not for metastability, and the
+  crossing sweeps of the top's testbench check the protocol's outcome.
+
+The project's own checks (flat timing across both levels, flat clock skew,
+scan shift through every chain, the latency of the routed top's workload, a
+four-state run and the specification's other targets) passed on the same
+layouts.

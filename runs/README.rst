@@ -19,6 +19,12 @@ top route 2         GDS, sign-off    +124.2    0        +7.6     3 tracks   0   
 top route 3         GDS, sign-off    +122.5    0        +8.6     3 tracks   0      7,314
 top route 4         GDS, sign-off    +111.6    0        +8.6     0          0      7,362
 clean make signoff  both, sign-off   +111.6    0        +8.6     0          0      7,362
+tile route 4        GDS, flow        +33.8     0        +12.1    0          0      2,509
+tile route 5        GDS, flow        +34.1     0        +12.0    0          0      2,442
+tile route 6        GDS, sign-off    +58.1     0        +11.7    0          0      2,410
+top route 5         GDS, flow        +99.6     0        +10.0    0          0      7,437
+top route 6         GDS, sign-off    +125.1    0        +6.6     0          0      7,063
+top route 7         GDS, sign-off    +122.2    0        +9.1     0          0      6,745
 ==================  ===============  ========  =======  =======  =========  =====  ============
 
 WNS is that of ``clk`` at SS with ideal clocks.
@@ -38,6 +44,13 @@ Top route 4 and flat routed 4 are the layout whose scan chains pass the
 tile first.
 Their records are top_route.rst and top_signoff.rst.
 The records are grid_drop.rst and top_place.rst.
+Tile routes 4 to 6 and top routes 5 to 7 closed the outline, the modes, the
+power on the sustained workload and the hold cells; tile routes 4 and 5 and
+top route 5 ran on the old floorplan, and their flow figures (setup at SS and
+hold at FF on extracted wires, the top's area as the flow's design area less
+the macros) stand where no sign-off ran.
+Tile route 6 with top route 7 is the released layout.
+Their record is outline_closure.rst.
 The choice of V is in first_synthesis.rst, and the clean rebuild of both
 levels with ``make signoff`` (the top's figures shown, the tile's equal to
 tile route 3) is in release_signoff.rst.
