@@ -199,26 +199,27 @@ Grid-only drop
 
 Before placement we load the grid alone: every row is filled with decap
 cells, and every instance, tiles and SRAMs included, draws 3.6 W/mm2 over
-its area (271.6 mW in all).
+its area (237.9 mW in all on this die).
 The grid is fed only at the bump pads, and the drop is read at every cell
 pin.
-The top's share of the 3% per rail is 2.5%, 17.5 mV at 0.7 V.
+The top's share of the 3% per rail is 2.0%, 14 mV at 0.7 V.
 
 ==========  =========  =========
 pins        VDD        VSS
 ==========  =========  =========
-cells       0.94%      0.98%
-SRAMs       0.39%      0.92%
+cells       0.75%      0.84%
+SRAMs       0.48%      0.57%
 ==========  =========  =========
 
 The analysis hangs each tile's current on one node at the tile's centre and
-reports 6.7% there.
-That node is an artefact of the tile's model, not a point of the grid: with
-the tiles' power set to zero it reads 0.2%, while the cells beside the tile
-rows change by only 0.6 mV (3.2 to 3.8 mV), and the current spreads over all
-168 stacks of each tile.
-We read the top's share at the tiles from those cells.
-The run record "Grid-only drop of the top" gives the sweep that chose the strap sizes.
+reports 4.8% there.
+That node is an artefact of the tile's model, not a point of the grid: the
+current reaches the grid through all 180 stacks of each tile, and the
+sign-off run on the routed top shows the same node as its worst (run record
+"Outline, power, scan_en and hold cells").
+We read the top's share at the tiles from the cells beside them.
+The run record "Grid-only drop of the top" gives the sweep that chose the
+strap sizes on the first die.
 
 Scan chains
 -----------
@@ -235,7 +236,16 @@ along one half of the band and back east along the other.
 The tiles' scan pins thus keep the RTL's nets, and only the scan output
 ports are driven by the stitching.
 
-The scan ports are on the die's west and east edges, up to 350 um from the
+Once the clock tree stands, each chain's top flops are taken again in the
+order of their clock arrival at SS, the latest leaf first and the flops of
+one leaf in their U order.
+Every scan path then runs into a flop that is clocked no later than the one
+that launches it, which took the top's hold cells on scan paths from 7,341
+to 652.
+Inside the tile the chains are stitched clock gate by clock gate, so that a
+scan path keeps the common clock path of one gated branch.
+
+The scan ports are on the die's west and east edges, up to 300 um from the
 tiles' scan inputs and from the chains' last flops.
 Each of these wires gets a BUFx8 every 90 um on the straight line between
 its ends, under ``dont_touch``, and so does a tile's scan output that lies

@@ -328,7 +328,9 @@ pins, and nothing above M5.
 The top adds M5 straps in the spine and the SRAM channels and M8 and M9
 straps used only for power, joined to the tiles' M5 straps by via stacks at
 fixed positions.
-The static IR drop is shared as 0.5% for the tile and 2.5% for the top.
+The static IR drop is shared as 1.0% for the tile and 2.0% for the top, and
+both are measured on the sustained workload, the tile on a run of its own that
+holds each source for V cycles against its group.
 The tile's own analysis takes its supply only at the via-stack positions, so
 the drop along its M5 straps between stacks is counted in the tile's share.
 The strap sizes come from a drop run of the grid alone at 3.6 W/mm², which is
@@ -355,7 +357,10 @@ extends each of the 32 tile chains with its own flops into one top chain,
 which passes the tile first, so that the tiles' scan pins keep the RTL's
 nets.
 The ring domain has a chain of its own.
-The chains are stitched by location after a first global placement.
+The chains are stitched by location after a first global placement, the
+tile's clock gate by clock gate, and the top's flops of each chain are taken
+again in the order of their clock arrival once the clock tree stands.
+``scan_en`` is timed in the shift mode, at 40% of the shift period.
 
 The reference model (model/) is bit-exact and generates the test vectors in
 tests/cases/.
