@@ -91,6 +91,9 @@ top hold WNS, FF       +8.6 ps (sign-off)     +10.0 ps (flow)
 top global route       0 overflow             0 overflow, 9.1% used
 =====================  =====================  =====================
 
+We judged the new floorplan at placement before routing it: with ideal
+clocks the placed tile had +44.8 ps at SS and the placed top +96.8 ps against
+the new tile's slow Liberty, both with no failing endpoint.
 The top's global route leaves no overflow.
 Its tightest gcell (107% of what detailed routing can fill) lies on the
 spine axis beside column 3, and detailed routing leaves no marker.
