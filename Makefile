@@ -214,7 +214,7 @@ signoff: finish-tile views-tile finish-top views-top
 release:
 	flock $(SIGNOFF_LOCK) signoff run signoff/force_tile.toml -j $(SIGNOFF_JOBS) --release --out build/release_force_tile
 	flock $(SIGNOFF_LOCK) signoff run signoff/hambo_fpc.toml -j $(SIGNOFF_JOBS) --release --out build/release_hambo_fpc
-	$(MAKE) --no-print-directory handoff check-views
+	$(MAKE) --no-print-directory handoff check-views check-views-selftest
 
 # MODEL
 model-test:

@@ -16,14 +16,14 @@ derate on the SRAM cells (late 1.10, early 0.90). The top's SS and FF Liberty ar
 carry that derate and are estimates. Port paths that end at an SRAM pin take its typical setup and hold times,
 which the derate does not scale.
 
-The Liberty models are written from the SDC as the flow reads it (the functional clocks with scan_en free) and
-without the port driver. The model leaves out every SDC exception with -to or -through points. At the top these
+The Liberty models are written from the SDC of the shift mode, which leaves scan_en free, so that they carry the
+scan arcs beside the functional ones, and without the port driver. Their arcs are those of the layout at every
+period; the clock periods and port budgets are the SDC's, in the func and shift files. The model leaves out every SDC exception with -to or -through points. At the top these
 are the bounds on the reset synchronizers, the reset paths to src_ready, tgt_ready and the ring outputs, and the
 clock crossings between clk and ring_clk, which the integrating design must apply again.
 
-Where an output's net also feeds logic inside the top, an output that this logic reaches gets a model arc slower
-than the layout (at the time of writing res_data[76], behind scan_out[31]). make check-views lists each one with
-its figure.
+Where an output's net also feeds logic inside the top, an output that this logic reaches can get a model arc
+slower than the layout. make check-views lists each such port with its figure.
 """
 
 
