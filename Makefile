@@ -199,7 +199,7 @@ slack-top: $(TOP_GDS)
 	signoff run signoff/hambo_fpc.toml --only slack,electrical --out build/signoff_top_slack
 
 # The whole sign-off of both levels rebuilds the tile through GDS first. Only one whole run may go at a time on
-# this machine, so each waits for the shared lock.
+# this machine, so each waits for the run lock.
 SIGNOFF_LOCK := /var/cache/hambo/signoff.lock
 
 SIGNOFF_JOBS ?= 8
