@@ -25,6 +25,7 @@ tile route 6        GDS, sign-off    +58.1     0        +11.7    0          0   
 top route 5         GDS, flow        +99.6     0        +10.0    0          0      7,437
 top route 6         GDS, sign-off    +125.1    0        +6.6     0          0      7,063
 top route 7         GDS, sign-off    +122.2    0        +9.1     0          0      6,745
+release 1.0         both, release    +122.2    0        +9.1     0          0      6,745
 ==================  ===============  ========  =======  =======  =========  =====  ============
 
 WNS is that of ``clk`` at SS with ideal clocks.
@@ -50,7 +51,9 @@ top route 5 ran on the old floorplan, and their flow figures (setup at SS and
 hold at FF on extracted wires, the top's area as the flow's design area less
 the macros) stand where no sign-off ran.
 Tile route 6 with top route 7 is the released layout.
-Their record is outline_closure.rst.
+Their record is outline_closure.rst, and the clean rebuild of release 1.0,
+whose DEF files equal theirs byte for byte, is in release_1_0.rst (the top's
+figures shown, the tile's equal to tile route 6).
 The choice of V is in first_synthesis.rst, and the clean rebuild of both
 levels with ``make signoff`` (the top's figures shown, the tile's equal to
 tile route 3) is in release_signoff.rst.
