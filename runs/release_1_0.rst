@@ -47,9 +47,10 @@ die area                    3,909 um²                68,486 um² (goal 72,000)
 placed cells                15,990                   39,753
 power, workload, TT         11.25 mW                 153.6 mW
 static drop                 0.42% (limit 1.0%)       1.35% (limit 2.0%)
-own checks                  8 of 8 passed, flat setup +58.0 ps, flat hold
-                            +9.2 ps, cluster skew 46.6 ps, 33 chains shift
 ==========================  =======================  =======================
+
+The own checks passed 8 of 8: flat setup +58.0 ps at SS, flat hold +9.2 ps at
+FF, cluster skew 46.6 ps, and a pattern shifted through all 33 chains.
 
 Hand-off
 --------
