@@ -62,11 +62,11 @@ A few of them:
 ::
 
   file                              sha256 (first 16)  bytes
-force_tile/force_tile.lef         11e1828484788d2f   107,039
-force_tile/force_tile_slow.lib    73c87d30370fadf8   1,143,811
-hambo_fpc/hambo_fpc.gds           cb91acdfceeedd04   79,671,644
-hambo_fpc/hambo_fpc.lef           a9d6fde8c1ee3c8b   162,684
-hambo_fpc/hambo_fpc_slow.lib      b8da391c07798b4e   1,463,208
+  force_tile/force_tile.lef         11e1828484788d2f   107,039
+  force_tile/force_tile_slow.lib    73c87d30370fadf8   1,143,811
+  hambo_fpc/hambo_fpc.gds           cb91acdfceeedd04   79,671,644
+  hambo_fpc/hambo_fpc.lef           a9d6fde8c1ee3c8b   162,684
+  hambo_fpc/hambo_fpc_slow.lib      b8da391c07798b4e   1,463,208
 
 The view check compared the LEF outline and pins of both levels with the
 DEF, the netlists' ports with the LEF, and 1,084 port figures of the top's
