@@ -1,5 +1,5 @@
 Own sign-off checks on the routed layouts
-========================================
+=========================================
 
 Sign-off judges each level on its own. Our scripts cover what it leaves out:
 timing and clock skew across the hierarchy, the scan chains in simulation,

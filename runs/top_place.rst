@@ -32,14 +32,14 @@ From 7_detail_place.log::
     tns max 0.00
     g_column[2].u_column.sum[40]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)  947.25  900.13   47.12 (MET)
 
-========================  =========  =========
-figure                    run 1      run 2
-========================  =========  =========
-cells placed              28,996     27,724
-cell area (um2)           5,596      5,497
-clk WNS (ps)              +101.6     +47.1
-global placement overflow 0.0996     0.0994
-========================  =========  =========
+==========================  =========  =========
+figure                      run 1      run 2
+==========================  =========  =========
+cells placed                28,996     27,724
+cell area (um2)             5,596      5,497
+clk WNS (ps)                +101.6     +47.1
+global placement overflow   0.0996     0.0994
+==========================  =========  =========
 
 The worst paths of run 2 are the column adders' 41-bit sums in
 ``g_column[k].u_column``, about 900 ps from the registered south terms.
