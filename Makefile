@@ -199,12 +199,14 @@ slack-top: $(TOP_GDS)
 	signoff run signoff/hambo_fpc.toml --only slack,electrical --out build/signoff_top_slack
 
 # The whole sign-off of both levels rebuilds the tile through GDS first. Only one whole run may go at a time on
-# this machine, so each waits for the run lock.
-SIGNOFF_LOCK := /var/cache/hambo/signoff.lock
+# this machine, so each waits for the run lock. The default lives in /tmp, which every machine has; a lock set on
+# the command line may name a folder that does not exist yet, and the rules make it.
+SIGNOFF_LOCK ?= /tmp/hambo_fpc_signoff.lock
 
 SIGNOFF_JOBS ?= 8
 
 signoff: finish-tile views-tile finish-top views-top
+	mkdir -p $(dir $(SIGNOFF_LOCK))
 	flock $(SIGNOFF_LOCK) signoff run signoff/force_tile.toml -j $(SIGNOFF_JOBS) --out build/signoff_force_tile
 	flock $(SIGNOFF_LOCK) signoff run signoff/hambo_fpc.toml -j $(SIGNOFF_JOBS) --out build/signoff_hambo_fpc
 	$(MAKE) --no-print-directory own-checks
@@ -212,6 +214,7 @@ signoff: finish-tile views-tile finish-top views-top
 # RELEASE
 # After make signoff: both levels under the release bars, where no item may be open, then the hand-off views.
 release:
+	mkdir -p $(dir $(SIGNOFF_LOCK))
 	flock $(SIGNOFF_LOCK) signoff run signoff/force_tile.toml -j $(SIGNOFF_JOBS) --release --out build/release_force_tile
 	flock $(SIGNOFF_LOCK) signoff run signoff/hambo_fpc.toml -j $(SIGNOFF_JOBS) --release --out build/release_hambo_fpc
 	$(MAKE) --no-print-directory handoff check-views check-views-selftest
