@@ -61,6 +61,13 @@ tile      52.650 x 74.250       M5, every second track (0.096 um), 424 pins
                                 on the south edge, 40.70 um centred
 ========  ====================  =============================================
 
+.. image:: images/force_tile_routed.png
+   :width: 320
+
+The routed tile of tile route 6 (52.65 x 74.25 um), drawn from the layout
+built at commit c167df8, which release 1.0 rebuilt byte for byte, with its
+424 pins along the south edge and its M5 straps.
+
 ==========  ===============================================================
 top edge    ports, from the spine axis outwards
 ==========  ===============================================================
@@ -201,7 +208,25 @@ power at TT                     11.25 mW            153.6 mW
 static drop, limit              0.42%, 1.0%         1.35%, 2.0%
 ==============================  ==================  ==================
 
-The top's power counts each tile copy at 11.25 mW and each SRAM at 4 mW.
+The top's 153.6 mW counts the SRAMs twice.
+Sign-off's power check adds the specification's 4 mW for each SRAM, which
+the specification takes for static IR drop, on top of the SRAM's own power
+model, and counts each tile copy at the tile's own figure.
+By the power check's instance table the sum is:
+
+==============================================  ==========
+part of the top's figure                        power, TT
+==============================================  ==========
+the top's own cells                             22.6 mW
+the six SRAMs, by their model on the workload   16.96 mW
+the specification's 4 mW for each of six SRAMs  24.0 mW
+eight tile copies at 11.25 mW                   90.0 mW
+==============================================  ==========
+
+Without the added 24.0 mW the cluster draws about 129.6 mW.
+The static drop at the SRAM pins rests on the same sum, so it counts their
+current twice too; the SRAM model is a typical view only, so its share is an
+estimate.
 The top's figure is that of the node on which the analysis hangs each tile's
 current, at the tile's centre; the top's own cells and the SRAM pins drop at
 most 0.55%.

@@ -27,6 +27,14 @@ with ``make check-views`` and showed the check failing on two altered copies
   check views PASS
   check-views-selftest PASS
 
+This run depended on a folder that had been made by hand: the run lock of
+``make signoff`` and ``make release`` lay in /var/cache/hambo, which existed
+on this machine but is made by nothing in the repository.
+On a machine without it, ``make signoff`` stops at the first sign-off with
+``flock: cannot open lock file``.
+Release 1.0.1 mends this (run record "Release 1.0.1"); the layouts are the
+same.
+
 Both final DEF files were the same, byte for byte, as those of tile route 6
 and top route 7 (commit c167df8), so every figure of those runs holds for the
 release.
