@@ -1,0 +1,153 @@
+Extra benches: tile streams and exact pass latency
+==================================================
+
+Two benches in ``tb/extra/`` drive the tile and the top at their ports and
+check them against the reference model's vectors.
+They aim at the parts of the RTL that a power change can move without
+touching a port: the tile's mass and delta delay lines, the top's target
+broadcast, the flag delay line and the columns' configuration registers.
+Sign-off runs them as ``[[extra_bench]]`` entries of
+``signoff/force_tile.toml`` and ``signoff/hambo_fpc.toml``, so they count for
+coverage and mutants.
+
+Tile streams
+------------
+
+``force_tile_stream_tb`` builds a pool of interactions from the committed
+vectors ``tests/cases/tile/{workload,random,config}.hex`` (7,916 valid
+interactions under 125 configurations).
+A tile's terms depend only on the source, the target and the configuration,
+so the bench pairs pool entries in a new order and knows every term exactly.
+Each cycle it drives one source load or a held source, a target or a bubble
+(``tgt_valid`` low with random target data), and it expects that cycle's
+terms exactly 24 cycles later and zeros in every other cycle.
+
+* A source is held for ``+hold`` cycles (1, 2, or 1 to 12 at random with 0),
+  and consecutive loads take different sources.
+* ``+empty_percent`` of the loads have ``src_valid`` low, so every target of
+  that hold must give zero terms.
+* A pass start with a new configuration comes at a load every 23 to 62
+  cycles, alternating between the workload's configuration and one of the
+  others. Outside the 23 cycles after a pass start the configuration ports
+  carry random values, which the tile must ignore.
+* ``+resets=N`` asserts ``rst_n`` N times at full rate, for 4 cycles or for
+  4 to 12, and only 23 cycles or more after the last pass start. Loads and
+  targets go on during the reset. Terms may still leave in the first two
+  cycles of the reset and must be zero from then on. The two cycles after
+  ``rst_n`` rises carry targets with no load, which must find the slot empty.
+  The stream then restarts with a load, every other time without a pass
+  start (the tile must keep its configuration through the reset), and the
+  first term is checked like any other.
+
+======================================================  ======  =======  ========  =========
+plusargs                                                loads   empty    bubbles   valid
+                                                                                   terms
+======================================================  ======  =======  ========  =========
+``+hold=1 +seed=1``                                     6000    0        902       5098
+``+hold=2 +seed=2``                                     3000    0        875       5125
+``+hold=1 +empty_percent=20 +seed=3``                   6000    1158     881       4156
+``+hold=2 +empty_percent=20 +bubble_percent=30``        3000    617      1779      3324
+``+hold=1 +resets=8 +seed=5``                           5939    0        863       4941
+``+hold=2 +resets=8 +empty_percent=10 +seed=7``         2975    295      911       4423
+``+hold=0 +resets=6 +empty_percent=10 +seed=6``         911     92       821       4545
+======================================================  ======  =======  ========  =========
+
+Each run is 6,000 stream cycles and takes about 0.1 s in Verilator.
+
+Top pass latency
+----------------
+
+``hambo_fpc_pass_tb`` loads the lists, groups and results of the ``stalls``,
+``short`` and ``ring_update`` cases side by side, with each case's
+configuration (and ``cfg_alt.hex`` for the last).
+It predicts the start of every pass from the acceptance cycles
+(interface specification, Pass schedule) and requires the first result in
+exactly cycle S + (R − 1)·V + 40 for every pass, with results consecutive and
+equal to the model's.
+A configuration change or a reset is always followed by enough idle time for
+the transfer, so no pass is only bounded.
+The run, at V = 10, goes through these steps:
+
+1. The ``stalls`` lists (groups of 1 to 10, lists of 1 to 512 sources).
+2. A new configuration, then the 16 ``short`` lists twice (one-round passes
+   back to back, groups of 1 to 10, a list switch every 1 to 3 passes).
+3. The ``ring_update`` configuration on its first 20 lists, then the
+   alternative configuration on the same lists (results from
+   ``res_alt.hex``).
+4. ``rst_n`` for 16 cycles in the middle of the third pass of the same
+   traffic. No result may leave from the third edge of the reset. The lists
+   are offered again from the first cycle after the reset (the first source
+   must be taken within 8 cycles), the targets 2,000 cycles later, and the
+   results must be those of the alternative configuration that the compute
+   side fetches from the ring.
+5. The first configuration again on three ``stalls`` lists.
+
+Stream stalls (``+stall_percent``, 20 by default) give idle gaps inside
+traffic, and random idle gaps of up to 200 cycles separate the steps.
+
+================================  =======  ============  ============  ===========================
+plusargs                          results  passes timed  back to back  groups of 1, 2, 9, 10
+================================  =======  ============  ============  ===========================
+``+seed=1``                       1019     226           183           41, 39, 5, 34
+``+seed=2 +stall_percent=0``      1019     226           193           41, 39, 5, 34
+================================  =======  ============  ============  ===========================
+
+Each run is about 40 us of simulated time and takes 1.7 s in Verilator.
+Configuration changes while passes run back to back stay with the locked
+``ring_update`` run, where the passes near the change are only bounded.
+
+Results on the current RTL
+--------------------------
+
+All nine runs pass in Verilator, through the sign-off command's coverage
+check, which runs the extra benches as well:
+
+.. code-block:: sh
+
+   signoff run signoff/force_tile.toml --only design,coverage --out build/signoff_cov_force_tile
+   signoff run signoff/hambo_fpc.toml --only design,coverage --out build/signoff_cov_hambo_fpc
+
+The ``bench`` check runs the design's own bench only.
+Coverage stays at 100% of lines and branches at both levels.
+Both benches also pass in the simulator of ``tools/``
+(``force_tile_stream_tb`` with ``+hold=2 +resets=4 +empty_percent=10
++cycles=3000``, ``hambo_fpc_pass_tb`` with ``+seed=1``).
+
+Failures on bad input
+---------------------
+
+Each bench was built once more from a scratch copy with one bad input, and
+each failed as below.
+
+=====================================================  ==================  ================================================
+bad input                                              run                 first failure
+=====================================================  ==================  ================================================
+one bit of one expected term flipped for a held        ``+hold=2`` seed 2  ``cycle 1197's interaction: terms ...28100,
+source                                                                     expected ...28101``
+the first expected term after every reset flipped      ``+hold=1           ``cycle 699's interaction: terms ...4b40,
+                                                       +resets=8``         expected ...4b41``
+terms expected 25 cycles after their inputs            every run           ``a term before the stream`` (cycle 34)
+mass delay line one stage short in a copy of the RTL   ``+hold=1``         ``cycle 10's interaction: terms fffaab80...,
+(14 stages from stage clock 3)                                             expected 00021100...``
+expected first result of one pass a cycle later        top ``+seed=1``     ``pass 15: first result in cycle 34658,
+                                                                           expected 34659``
+last target of the first pass after the reset taken    top ``+seed=1``     ``pass 0: first result in cycle 33697,
+a cycle later                                                              expected 33698 ... latency 39``
+top bit of one expected result of the alternative      top ``+seed=1``     ``pass 12 result 1: fffffffab7aa...,
+configuration flipped                                                      expected 7ffffffab7aa...``
+=====================================================  ==================  ================================================
+
+The short mass delay line also fails the locked tile bench (``random``,
+``workload`` and ``config``), though not ``basic``.
+A flipped term for a held source cannot fail the ``+hold=1`` runs, which
+hold no source.
+
+Not covered
+-----------
+
+* The tile is not restarted in the first cycle after ``rst_n`` rises.
+  The interface specification does not give that cycle, so the bench leaves
+  two cycles of targets without a load, as the locked tile bench does.
+* No tile reset falls within 22 cycles of a pass start here. The locked
+  bench's ``+reset_at`` runs cover that window.
+* The top bench does not read the ring registers or check ``ring_out``.
