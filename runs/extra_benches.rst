@@ -119,26 +119,21 @@ Failures on bad input
 Each bench was built once more from a scratch copy with one bad input, and
 each failed as below.
 
-=====================================================  ==================  ================================================
-bad input                                              run                 first failure
-=====================================================  ==================  ================================================
-one bit of one expected term flipped for a held        ``+hold=2`` seed 2  ``cycle 1197's interaction: terms ...28100,
-source                                                                     expected ...28101``
-the first expected term after every reset flipped      ``+hold=1           ``cycle 699's interaction: terms ...4b40,
-                                                       +resets=8``         expected ...4b41``
-terms expected 25 cycles after their inputs            every run           ``a term before the stream`` (cycle 34)
-mass delay line one stage short in a copy of the RTL   ``+hold=1``         ``cycle 10's interaction: terms fffaab80...,
-(14 stages from stage clock 3)                                             expected 00021100...``
-expected first result of one pass a cycle later        top ``+seed=1``     ``pass 15: first result in cycle 34658,
-                                                                           expected 34659``
-last target of the first pass after the reset taken    top ``+seed=1``     ``pass 0: first result in cycle 33697,
-a cycle later                                                              expected 33698 ... latency 39``
-top bit of one expected result of the alternative      top ``+seed=1``     ``pass 12 result 1: fffffffab7aa...,
-configuration flipped                                                      expected 7ffffffab7aa...``
-=====================================================  ==================  ================================================
+====================================================  =====================  ======================================================================
+bad input                                             run                    first failure
+====================================================  =====================  ======================================================================
+one bit of one expected term flipped (held source)    ``+hold=2 +seed=2``    ``cycle 1197's interaction: terms ...28100, expected ...28101``
+first expected term after every reset flipped         ``+hold=1 +resets=8``  ``cycle 699's interaction: terms ...4b40, expected ...4b41``
+terms expected 25 cycles after their inputs           every run              ``a term before the stream`` (cycle 34)
+RTL copy with the mass delay line one stage short     ``+hold=1 +seed=1``    ``cycle 10's interaction: terms fffaab80..., expected 00021100...``
+first result of one pass expected a cycle later       top ``+seed=1``        ``pass 15: first result in cycle 34658, expected 34659``
+last target after the reset taken a cycle later       top ``+seed=1``        ``pass 0: first result in cycle 33697, expected 33698 ... latency 39``
+one expected result of the new configuration flipped  top ``+seed=1``        ``pass 12 result 1: fffffffab7aa..., expected 7ffffffab7aa...``
+====================================================  =====================  ======================================================================
 
-The short mass delay line also fails the locked tile bench (``random``,
-``workload`` and ``config``), though not ``basic``.
+The RTL copy with the short mass delay line (14 stages clocked from stage 3)
+also fails the locked tile bench in ``random``, ``workload`` and ``config``,
+though not in ``basic``.
 A flipped term for a held source cannot fail the ``+hold=1`` runs, which
 hold no source.
 
