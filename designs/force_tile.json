@@ -2,7 +2,7 @@
   "top": "force_tile",
   "files": ["rtl/hambo_pkg.sv", "rtl/clock_gate.sv", "rtl/force_round12.sv", "rtl/force_normalize.sv",
             "rtl/force_product_round.sv", "rtl/force_split_product.sv", "rtl/force_fixed_shift.sv",
-            "rtl/force_fixed_sign.sv", "rtl/force_delay_line.sv", "rtl/force_seed_table.sv",
+            "rtl/force_fixed_sign.sv", "rtl/force_delay_line.sv", "rtl/delay_buffer.sv", "rtl/force_seed_table.sv",
             "rtl/force_tile.sv"],
   "inc": [],
   "clocks": [{"port": "clk", "period_ns": 1.0, "target_ns": 1.0}],

@@ -2,7 +2,7 @@
   "top": "hambo_fpc",
   "files": ["rtl/hambo_pkg.sv", "rtl/clock_gate.sv", "rtl/force_round12.sv", "rtl/force_normalize.sv",
             "rtl/force_product_round.sv", "rtl/force_split_product.sv", "rtl/force_fixed_shift.sv",
-            "rtl/force_fixed_sign.sv", "rtl/force_delay_line.sv", "rtl/force_seed_table.sv",
+            "rtl/force_fixed_sign.sv", "rtl/force_delay_line.sv", "rtl/delay_buffer.sv", "rtl/force_seed_table.sv",
             "rtl/force_tile.sv", "rtl/sync_2ff.sv", "rtl/sram_256x128.sv",
             "rtl/config_crossing.sv", "rtl/status_crossing.sv", "rtl/ring_segment.sv",
             "rtl/source_buffer.sv", "rtl/target_buffer.sv", "rtl/pass_scheduler.sv",

@@ -232,6 +232,22 @@ the register changes.
 Clock gating follows the valid bit that travels with each stage's data.
 The valid bits themselves are never gated.
 
+The mass leaves stage 1 and the deltas leave stage 5, and both are read again
+15 cycles later, at stages 16 and 20.
+Carrying them through 15 stages each would clock 1,155 flops every cycle of a
+sustained pass, although the mass changes only once in V cycles.
+They share instead one circular buffer of 14 entries of 77 bits.
+A one-hot pointer moves by one entry every cycle, valid or not, so the delay
+is fixed in cycles.
+The entry under the pointer is written when stage 1 or stage 5 holds a valid
+interaction, and is read through a masked AND-OR in the cycle that overwrites
+it, 14 cycles after its write.
+Stages 16 and 20 register the read value on their own valid bits as before,
+so 77 entry flops and the two output registers are clocked in a cycle
+instead of every stage.
+The sharing holds only while both spans are equal, and elaboration stops if
+they differ.
+
 Configuration at pass boundaries
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -307,8 +323,24 @@ Each crossing is bounded by ``set_max_delay -ignore_clock_latency`` of one
 ``clk`` period.
 
 Clock gates have their test enable on ``scan_en``.
-They gate each tile stage by its valid bit, and the top's accumulator banks,
-target shadow and broadcast registers, source registers and flag delay line.
+They gate each tile stage by its valid bit and each entry of the tile's line
+buffer by its pointer, and the top's accumulator banks, target shadow and
+broadcast registers, source registers, the columns' configuration port
+registers and the entries of the flag delay line.
+
+Three structures of the top clock only what changes.
+The broadcast set loads from the shadow once a pass and no longer rotates.
+Only its 10 valid bits rotate, and the slot index, which counts the slots
+since the copy, selects the word for the bus.
+The flag delay line keeps its control bits as a shift register with reset,
+and holds its 22 data bits in a circular buffer of 28 entries ahead of its
+last stage, in the same way as the tile's line buffer.
+The columns' configuration port registers load only in the cycle after the
+staged configuration moves, which gives the same values as loading it every
+cycle.
+A one-hot pointer may be left with no bit or several bits set by a scan load,
+and only a reset makes its delay right again, like the rest of the datapath
+state.
 
 Resets
 ------

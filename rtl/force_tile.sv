@@ -31,6 +31,11 @@ module force_tile
   localparam int AXES = 3;
   localparam int SOFTENING_LOAD = 6;   // strobe stage that loads the softening, read by stage 8
   localparam int SCALE_LOAD = 21;      // strobe stage that loads the scales, read by stage 23
+  localparam int MASS_WRITE = 1;       // stage whose mass enters the line buffer
+  localparam int MASS_READ = 16;       // stage that registers it again
+  localparam int DELTA_WRITE = 5;
+  localparam int DELTA_READ = 20;
+  localparam int LINE_DELAY = MASS_READ - MASS_WRITE;
 
   // Floats are held as sign, two's complement exponent and a 12-bit significand
   // whose top bit is set, except for a zero float, whose significand is zero.
@@ -169,15 +174,6 @@ module force_tile
     difference_magnitude_s2 <= difference_magnitude;
   end
 
-  force_delay_line #(
-    .WIDTH  (MASS_BITS),
-    .STAGES (15)
-  ) u_mass_delay (
-    .stage_clk (stage_clk[16:2]),
-    .value_in  (source_mass_q),
-    .value_out (mass_s16)
-  );
-
   // STAGE 3: LEADING ONE AND NORMALIZATION
   logic [AXES-1:0][13:0] difference_rounding;
   logic [AXES-1:0][4:0]  difference_length;
@@ -263,14 +259,40 @@ module force_tile
     delta_mantissa_s5 <= delta_mantissa_s4;
   end
 
-  force_delay_line #(
-    .WIDTH  (AXES * 19),
-    .STAGES (15)
-  ) u_delta_delay (
-    .stage_clk (stage_clk[20:6]),
-    .value_in  ({delta_sign_s5, delta_exponent_s5, delta_mantissa_s5}),
-    .value_out ({delta_sign_s20, delta_exponent_s20, delta_mantissa_s20})
+  // MASS AND DELTA DELAY
+  // The mass and the deltas come back the same number of cycles after they leave, so they share one circular
+  // buffer, whose read value the last stage of each line still registers. A stage added to only one of the two
+  // spans would break the sharing, so elaboration stops on it.
+  if (DELTA_READ - DELTA_WRITE != LINE_DELAY) begin : g_line_spans_differ
+    $error("force_tile: the mass and delta lines must span the same number of stages");
+  end
+
+  logic [MASS_BITS-1:0]  mass_delayed;
+  logic [AXES-1:0]       delta_sign_delayed;
+  logic [AXES-1:0][5:0]  delta_exponent_delayed;
+  logic [AXES-1:0][11:0] delta_mantissa_delayed;
+
+  delay_buffer #(
+    .WIDTH   (MASS_BITS + AXES * 19),
+    .ENTRIES (LINE_DELAY - 1)
+  ) u_line_buffer (
+    .clk          (clk),
+    .reset        (reset_active),
+    .scan_en      (scan_en),
+    .write_enable (valid[MASS_WRITE] | valid[DELTA_WRITE]),
+    .value_in     ({source_mass_q, delta_sign_s5, delta_exponent_s5, delta_mantissa_s5}),
+    .value_out    ({mass_delayed, delta_sign_delayed, delta_exponent_delayed, delta_mantissa_delayed})
   );
+
+  always_ff @(posedge stage_clk[MASS_READ]) begin
+    mass_s16 <= mass_delayed;
+  end
+
+  always_ff @(posedge stage_clk[DELTA_READ]) begin
+    delta_sign_s20 <= delta_sign_delayed;
+    delta_exponent_s20 <= delta_exponent_delayed;
+    delta_mantissa_s20 <= delta_mantissa_delayed;
+  end
 
   // STAGE 6: SQUARES, ROUNDING
   // A square exponent lies in 0 to 66, so seven unsigned bits hold it.

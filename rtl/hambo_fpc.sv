@@ -134,6 +134,7 @@ module hambo_fpc
   logic        config_arrived;
   logic [35:0] config_received;
   logic [35:0] config_staged;
+  logic        config_moved;
   logic        config_loaded;
   logic        deal_valid;
   logic [1:0]  deal_pair;
@@ -168,6 +169,7 @@ module hambo_fpc
     .config_arrived   (config_arrived),
     .config_received  (config_received),
     .config_staged    (config_staged),
+    .config_moved     (config_moved),
     .config_loaded    (config_loaded),
     .deal_valid       (deal_valid),
     .deal_pair        (deal_pair),
@@ -291,6 +293,7 @@ module hambo_fpc
       .bus_y            (bus_y),
       .bus_z            (bus_z),
       .config_staged    (config_staged),
+      .config_moved     (config_moved),
       .tile_rst_n       (tile_rst_n[column]),
       .src_load         (src_load[column]),
       .north_src_valid  (north_src_valid[column]),

@@ -28,6 +28,7 @@ module pass_scheduler
   input  logic        config_arrived,
   input  logic [35:0] config_received,
   output logic [35:0] config_staged,
+  output logic        config_moved,    // config_staged loaded in the cycle before
   output logic        config_loaded,   // a configuration has arrived since reset
 
   output logic        deal_valid,
@@ -269,6 +270,13 @@ module pass_scheduler
       config_staged <= '0;
     else if (slot_delay[BROADCAST_STAGE][3] && slot_delay[BROADCAST_STAGE][0])
       config_staged <= config_received;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      config_moved <= 1'b0;
+    else
+      config_moved <= slot_delay[BROADCAST_STAGE][3] && slot_delay[BROADCAST_STAGE][0];
   end
 
   // CHECKS

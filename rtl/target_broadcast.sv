@@ -1,4 +1,4 @@
-// Target shadow and broadcast registers: the next group waits in the shadow, the running one rotates.
+// Target shadow and broadcast registers: the next group waits in the shadow, and the slot index walks the running one.
 module target_broadcast
   import hambo_pkg::*;
 #(
@@ -74,11 +74,13 @@ module target_broadcast
   end
 
   // BROADCAST SET
-  // The set rotates by one entry per slot, so entry 0 always holds the
-  // target being sent and a copy from the shadow starts a new pass.
-  logic [ENTRY_BITS-1:0] broadcast_word [TARGETS];
-  logic [TARGETS-1:0]    broadcast_valid;
-  logic                  broadcast_clk;
+  // The words load only from the shadow. The valid bits rotate by one entry per slot, so entry 0 always tells
+  // whether the slot has a target, and slot_index, which counts the slots since the copy, picks its word.
+  logic [ENTRY_BITS-1:0]              broadcast_word [TARGETS];
+  logic [TARGETS-1:0]                 broadcast_valid;
+  logic                               broadcast_clk;
+  logic [TARGETS-1:0][ENTRY_BITS-1:0] pointed_word;
+  logic [ENTRY_BITS-1:0]              current_word;
 
   always_ff @(posedge clk) begin
     if (reset)
@@ -91,17 +93,25 @@ module target_broadcast
 
   clock_gate u_broadcast_gate (
     .clk         (clk),
-    .enable      (shadow_copy | slot_valid | reset),
+    .enable      (shadow_copy | reset),
     .test_enable (scan_en),
     .gated_clk   (broadcast_clk)
   );
 
   always_ff @(posedge broadcast_clk) begin
     for (int entry = 0; entry < TARGETS; entry++) begin
-      if (shadow_copy)
-        broadcast_word[entry] <= shadow_word[entry];
-      else
-        broadcast_word[entry] <= broadcast_word[(entry + 1) % TARGETS];
+      broadcast_word[entry] <= shadow_word[entry];
+    end
+  end
+
+  for (genvar entry = 0; entry < TARGETS; entry++) begin : g_pointed
+    assign pointed_word[entry] = broadcast_word[entry] & {ENTRY_BITS{slot_index == 4'(entry)}};
+  end
+
+  always_comb begin
+    current_word = '0;
+    for (int entry = 0; entry < TARGETS; entry++) begin
+      current_word = current_word | pointed_word[entry];
     end
   end
 
@@ -132,14 +142,14 @@ module target_broadcast
   );
 
   always_ff @(posedge bus_clk) begin
-    bus_x <= broadcast_word[0][31:0];
-    bus_y <= broadcast_word[0][63:32];
-    bus_z <= broadcast_word[0][95:64];
+    bus_x <= current_word[31:0];
+    bus_y <= current_word[63:32];
+    bus_z <= current_word[95:64];
   end
 
   // FLAGS FOR THE DELAY LINE
   assign flag_control = {slot_pass_end, target_valid};
-  assign flag_data    = {broadcast_word[0][111:96], slot_index, slot_first, slot_final};
+  assign flag_data    = {current_word[111:96], slot_index, slot_first, slot_final};
 
   // CHECKS
   // The checks wait for the raw reset as well, because the synchronized one is

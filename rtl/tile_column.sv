@@ -25,6 +25,7 @@ module tile_column
   input  logic [COORD_BITS-1:0]     bus_y,
   input  logic [COORD_BITS-1:0]     bus_z,
   input  logic [35:0]               config_staged,
+  input  logic                      config_moved,
 
   // TILE INPUT PORTS
   output logic                      tile_rst_n,
@@ -152,6 +153,20 @@ module tile_column
 
   always_ff @(posedge clk) begin
     tile_rst_n <= !reset;
+  end
+
+  // The configuration follows config_staged one cycle later, as if loaded every cycle, because config_staged
+  // only moves under reset or in the cycle before config_moved.
+  logic config_clk;
+
+  clock_gate u_config_gate (
+    .clk         (clk),
+    .enable      (config_moved | reset),
+    .test_enable (scan_en),
+    .gated_clk   (config_clk)
+  );
+
+  always_ff @(posedge config_clk) begin
     {cfg_scale_pot, cfg_scale_acc, cfg_softening} <= config_staged;
   end
 
