@@ -1,4 +1,5 @@
-.PHONY: own-checks flat-timing clock-report scan-shift-tile scan-shift-top latency-top check-targets check-sources
+.PHONY: own-checks flat-timing clock-report scan-shift-tile scan-shift-top latency-top check-targets check-sources \
+        port-budget hold-cells-tile
 
 include tb/bench.mk
 
@@ -61,6 +62,34 @@ flat-timing:
 	  done; \
 	done; \
 	test $$failed -eq 0 && echo "flat-timing PASS" || { echo "flat-timing FAIL"; false; }
+
+# PORT BUDGETS
+# The tile's spine ports alone and in the flat cluster, in both modes at SS, TT and FF. The tile's minimum port
+# delays are derived from these figures (constraints notes, Tile ports). This is no pass or fail check.
+PORT_DIR     := $(OWN_DIR)/ports
+PORT_CORNERS := SS TT FF
+
+port-budget:
+	@mkdir -p $(PORT_DIR)
+	@for mode in $(FLAT_MODES); do \
+	  for corner in $(PORT_CORNERS); do \
+	    table=$(PORT_DIR)/tile_$${mode}_$${corner}.txt; \
+	    PORT_LEVEL=tile PORT_MODE=$$mode PORT_CORNER=$$corner PORT_TABLE=$$table \
+	      PORT_TILE_NETLIST=$(FINAL_TILE_NETLIST) PORT_TILE_SPEF=$(TILE_FINAL_DIR)/parasitics/$$corner.spef \
+	      $(call pnr_check,scripts/port_budget.tcl,$(PORT_DIR)/tile_$${mode}_$${corner}.log) || exit 1; \
+	    PORT_LEVEL=flat PORT_MODE=$$mode PORT_CORNER=$$corner PORT_TABLE=$$table \
+	      $(call flat_run,scripts/port_budget.tcl,$$mode,$$corner,$(PORT_DIR)/flat_$${mode}_$${corner}.log) || exit 1; \
+	    grep -E '^(port budget tile|flat design| +group|input |output )' \
+	      $(PORT_DIR)/tile_$${mode}_$${corner}.log $(PORT_DIR)/flat_$${mode}_$${corner}.log | sed 's/^[^:]*://'; \
+	  done; \
+	done
+
+# HOLD CELLS
+# The routed tile's hold cells by what they pad.
+hold-cells-tile:
+	@mkdir -p $(OWN_DIR)
+	@HOLD_DATABASE=$(TILE_FINAL)/force_tile.odb $(call pnr_check,scripts/hold_cells.tcl,$(OWN_DIR)/hold_cells_tile.log)
+	@grep -E '^(hold cells|  )' $(OWN_DIR)/hold_cells_tile.log
 
 # CLOCK TREE
 # Skew and insertion at SS in the functional mode, and the clock path slew wherever an SDC limits it.

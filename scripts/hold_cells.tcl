@@ -1,0 +1,110 @@
+# Hold cells of a routed layout by what their chain pads: a register fed straight from an input port, a stage of
+# the delay lines, a scan input, a pin of a hardened block, or anything else. A hold cell is an instance whose
+# name begins with hold.
+read_db $::env(HOLD_DATABASE)
+set block [ord::get_db_block]
+
+proc is_hold {inst} {
+  return [string match hold* [$inst getName]]
+}
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getNet] }
+  }
+  return NULL
+}
+
+proc input_nets {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend nets [$iterm getNet] }
+  }
+  return $nets
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return NULL
+}
+
+proc has_input_port {net} {
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} { return 1 }
+  }
+  return 0
+}
+
+# CHAIN ENDS
+# Forward to the first pin that is no hold cell, and back to the first driver that is none.
+proc chain_sink {inst} {
+  set net [output_net $inst]
+  while {$net ne "NULL"} {
+    set next NULL
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      if {[is_hold [$iterm getInst]]} {
+        set next [output_net [$iterm getInst]]
+      } else {
+        return $iterm
+      }
+    }
+    set net $next
+  }
+  return NULL
+}
+
+proc chain_source_net {inst} {
+  set net [lindex [input_nets $inst] 0]
+  while {$net ne "" && $net ne "NULL"} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || ![is_hold $driver]} { return $net }
+    set net [lindex [input_nets $driver] 0]
+  }
+  return NULL
+}
+
+# An input port register takes the port through its input buffer alone.
+proc from_input_port {net} {
+  if {$net eq "NULL"} { return 0 }
+  if {[has_input_port $net]} { return 1 }
+  set driver [driver_of $net]
+  if {$driver eq "NULL" || ![string match input* [$driver getName]]} { return 0 }
+  foreach in [input_nets $driver] {
+    if {[has_input_port $in]} { return 1 }
+  }
+  return 0
+}
+
+# COUNT
+set counts [dict create input_port 0 delay_line 0 scan 0 block_pin 0 other 0]
+set ports [dict create]
+foreach inst [$block getInsts] {
+  if {![is_hold $inst]} continue
+  set sink [chain_sink $inst]
+  set pin [expr {$sink eq "NULL" ? "" : [[$sink getMTerm] getName]}]
+  set sink_name [expr {$sink eq "NULL" ? "" : [[$sink getInst] getName]}]
+  if {$pin eq "SI"} {
+    set class scan
+  } elseif {[from_input_port [chain_source_net $inst]]} {
+    set class input_port
+    regexp {^([a-z_]+)} $sink_name -> register
+    dict incr ports $register
+  } elseif {[regexp {_delay\.} $sink_name]} {
+    set class delay_line
+  } elseif {$sink ne "NULL" && [[[$sink getInst] getMaster] isBlock]} {
+    set class block_pin
+  } else {
+    set class other
+  }
+  dict incr counts $class
+}
+
+set total [tcl::mathop::+ {*}[dict values $counts]]
+puts [format "hold cells %s: %d, input port registers %d, delay lines %d, scan %d, block pins %d, other %d" \
+  [file tail $::env(HOLD_DATABASE)] $total {*}[dict values $counts]]
+dict for {register count} $ports {
+  puts [format "  input port register %-24s %4d" $register $count]
+}
