@@ -39,7 +39,16 @@ set spine_output [expr {$sdc_mode eq "shift" ? 0.4 * $clk_period : 300.0}]
 # SPINE INPUTS
 set spine_inputs [get_ports {rst_n src_load src_valid src_x[*] src_y[*] src_z[*] src_mass[*] tgt_valid tgt_x[*] tgt_y[*] tgt_z[*] pass_start cfg_softening[*] cfg_scale_acc[*] cfg_scale_pot[*]}]
 set_input_delay {*}$clk_outside -max $spine_input $spine_inputs
-set_input_delay {*}$clk_outside -min 0 $spine_inputs
+
+# A column register of the top drives every spine input, so the data cannot change before its clock to output and
+# the wire. Each group's -min is the earliest change that the routed cluster showed at FF, less 10 ps, in both
+# modes (see the constraints notes). It rests on the top as built and must be measured again (make port-budget)
+# when the top's column registers or clock tree change.
+set_input_delay {*}$clk_outside -min 5 [get_ports rst_n]
+set_input_delay {*}$clk_outside -min 0 [get_ports {src_load src_valid src_x[*] src_y[*] src_z[*] src_mass[*]}]
+set_input_delay {*}$clk_outside -min 6 [get_ports {tgt_valid tgt_x[*] tgt_y[*] tgt_z[*]}]
+set_input_delay {*}$clk_outside -min 8 [get_ports pass_start]
+set_input_delay {*}$clk_outside -min 2 [get_ports {cfg_softening[*] cfg_scale_acc[*] cfg_scale_pot[*]}]
 
 # SPINE OUTPUTS
 set spine_outputs [get_ports {term_valid term_ax[*] term_ay[*] term_az[*] term_pot[*]}]

@@ -22,11 +22,52 @@ workload = "test=workload"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
 
-# Spine inputs: the top launches 300 ps after its clock.
+# Spine inputs: the top launches 300 ps after its clock. Each group's least delay is derived from the routed
+# cluster at FF (constraints notes, Tile ports), and holds in both modes because hold does not depend on the period.
 [[timing.port]]
-name = ["rst_n", "src_*", "tgt_*", "pass_start", "cfg_*"]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.005, 0.3]
+
+[[timing.port]]
+name = "src_*"
 modes = ["func"]
 input_ns = [0.0, 0.3]
+
+[[timing.port]]
+name = "tgt_*"
+modes = ["func"]
+input_ns = [0.006, 0.3]
+
+[[timing.port]]
+name = "pass_start"
+modes = ["func"]
+input_ns = [0.008, 0.3]
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["func"]
+input_ns = [0.002, 0.3]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["shift"]
+input_ns = [0.005, 4.0]
+
+[[timing.port]]
+name = "tgt_*"
+modes = ["shift"]
+input_ns = [0.006, 4.0]
+
+[[timing.port]]
+name = "pass_start"
+modes = ["shift"]
+input_ns = [0.008, 4.0]
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["shift"]
+input_ns = [0.002, 4.0]
 
 # Spine outputs: the top captures 300 ps before the next edge.
 [[timing.port]]
