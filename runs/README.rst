@@ -57,3 +57,5 @@ figures shown, the tile's equal to tile route 6).
 The choice of V is in first_synthesis.rst, and the clean rebuild of both
 levels with ``make signoff`` (the top's figures shown, the tile's equal to
 tile route 3) is in release_signoff.rst.
+Tile route 7 and top route 8 take the tile's minimum input delays from the
+routed cluster, and their record is port_hold.rst.
