@@ -137,6 +137,97 @@ though not in ``basic``.
 A flipped term for a held source cannot fail the ``+hold=1`` runs, which
 hold no source.
 
+Surviving mutants of the top
+----------------------------
+
+Five mutants of the top's mutant check survived every bench, the extra ones
+included.
+Two of them move the configuration fetch after ``rst_n`` in time, and a third
+bench now pins that timing.
+The other three only change registers whose values never reach a port, and we
+answer them with an argument instead of a test.
+
+``hambo_fpc_refetch_tb`` configures the ``ring_update`` case's first
+configuration (A), then queues a SOFTENING write of ``cfg_alt.hex``'s
+softening and pulses ``rst_n`` so that the write reaches the segment one or two
+ring edges after the compute side's configuration request has been taken.
+The write is then sent by a second transfer behind the first, and the passes
+switch from A to the new softening with the old scale (M, ``res_mix.hex``).
+From the first cycle after ``rst_n`` rises the bench offers lists 5 to 40
+(one-round passes) without stalls, so the first pass waits only for the
+configuration.
+The bench follows the clock edges the way the handshakes do and predicts two
+cycles:
+
+* The first transfer is taken on the fifth ``ring_clk`` edge after the 130th
+  ``clk`` edge from the rise of ``rst_n`` (reset synchronizer, the status
+  crossing's 127-cycle holdoff, request synchronizer, capture, pending, take).
+  It arrives four ``clk`` edges later, and the first result must leave exactly
+  two cycles after that plus the pass latency of 40.
+* The second transfer is taken six ``ring_clk`` edges after the first, one
+  whole four-phase handshake.
+  Every pass that starts before its arrival must give A throughout, and every
+  later pass M.
+
+Ten trials move the rise of ``rst_n`` over one ``ring_clk`` period in steps of
+2 ns.
+The ten trials have 40 passes that start in the 40 cycles before a switch.
+These timings are not in the interface specification, which only bounds a
+transfer at 400 ns.
+A change to either crossing will therefore fail this bench even where it
+keeps to the specification, and the constants at the top of the bench must
+then be derived again.
+
+=============================  ============================================================  ===============================================================================================  ==================================
+survivor                       change                                                        answer                                                                                           run
+=============================  ============================================================  ===============================================================================================  ==================================
+17 ``status_crossing.sv:31``   holdoff after ``rst_n`` shorter, configuration fetched early  killed: ``first result after rst_n in cycle 6662, before the configuration can arrive``          ``+trials=10 +signoff_mutant=17``
+28 ``pass_scheduler.sv:271``   ``config_staged`` loads at every pass start                   equivalent (below)                                                                               survives every top run
+98 ``force_tile.sv:59``        every stage clock gate of ``u_tile_n1`` open                  equivalent (below)                                                                               stream runs on a tile copy pass
+103 ``config_crossing.sv:27``  next transfer taken while the acknowledge is still high       killed: ``pass 20 started in cycle 6775, before the new SOFTENING arrived (6802), but used it``  ``+trials=10 +signoff_mutant=103``
+109 ``tile_column.sv:175``     column 3's target registers not loaded under reset            equivalent (below)                                                                               survives every top run
+=============================  ============================================================  ===============================================================================================  ==================================
+
+The killing runs were built like the mutant check's own, from its
+``mutated.v`` with ``+signoff_mutant=N``.
+The same build with no mutant passes, as does the RTL.
+
+Mutant 28.
+``config_staged`` is read only by the configuration registers of the four
+columns, which load it in the cycle after ``config_moved`` or under reset.
+``config_moved`` still follows the unmutated condition, and in the cycle
+before it both versions load ``config_received``, so the columns see the same
+values in normal operation.
+Under reset the columns can take a different pre-reset ``config_staged`` at
+the first reset edge.
+The tile samples it only at a strobe of a pass that started before the reset,
+and the tile reset clears that pass's valid bits and loads zero terms before
+any interaction behind such a strobe reaches the output register.
+After every reset ``config_valid`` is clear, so the first pass is an applying
+pass whose strobe loads the new configuration in the cycle of its own first
+target, ahead of every valid interaction.
+
+Mutant 98.
+The mutant leaves the reset of the valid bits, the strobe, the line buffer's
+pointer and the output register of ``u_tile_n1`` alone and only opens every
+stage clock gate in every cycle.
+Each stage register is read by the next stage alone, in the cycle after a
+valid load, and the output register loads zeros unless ``valid[23]`` is set
+and the tile is out of reset.
+Extra loads of invalid data therefore never reach ``term_valid`` or the terms.
+A copy of ``force_tile.sv`` with all 24 stage enables tied high passes all
+seven ``force_tile_stream_tb`` runs above, which check every output in every
+cycle.
+
+Mutant 109.
+``tgt_x``, ``tgt_y`` and ``tgt_z`` of column 3 feed only the target ports of
+``u_tile_n3`` and ``u_tile_s3``.
+The column's ``tgt_valid`` register loads ``bus_target_valid`` on the same
+edge and is cleared under reset, so whenever the tiles see ``tgt_valid`` high
+the target registers were loaded from the bus on that edge in both versions.
+With ``tgt_valid`` low the tile takes its target port only under its own
+reset, into stages whose valid bits are clear, as for mutant 98.
+
 Not covered
 -----------
 

@@ -83,3 +83,9 @@ reason = "held words, taken only after the synchronized request has arrived and 
 top = "hambo_fpc_pass_tb"
 files = ["tb/extra/hambo_fpc_pass_tb.sv"]
 plusargs = ["+seed=1", "+seed=2 +stall_percent=0"]
+
+# Configuration fetched after rst_n at ten clk phases against ring_clk, with a SOFTENING write during the fetch
+[[extra_bench]]
+top = "hambo_fpc_refetch_tb"
+files = ["tb/extra/hambo_fpc_refetch_tb.sv"]
+plusargs = ["+trials=10"]
