@@ -191,6 +191,14 @@ survivor                       change                                           
 The killing runs were built like the mutant check's own, from its
 ``mutated.v`` with ``+signoff_mutant=N``.
 The same build with no mutant passes, as does the RTL.
+The sign-off command's run with the new entry confirms it:
+
+.. code-block:: sh
+
+   signoff run signoff/hambo_fpc.toml --only design,bench,coverage,mutants --out build/signoff_bench_hambo_fpc
+
+It marks 17 and 103 as caught by ``hambo_fpc_refetch_tb.trials=10`` and keeps
+28, 98 and 109 as survivors.
 
 Mutant 28.
 ``config_staged`` is read only by the configuration registers of the four
