@@ -18,3 +18,11 @@ proc place_global {seed args} {
 proc check_routed_layout {report} {
   detailed_route -check_only -output_drc $report
 }
+
+# REPAIR LIMITS
+# Besides the Liberty and SDC limits, the tool's repairs cure crosstalk of their own accord: they buffer nets into
+# and over hardened blocks and cut long wires, which sign-off neither times nor limits. The setting is kept in the
+# database, and each stage sets it again.
+proc repair_to_limits {} {
+  set_signoff_parts -noise_cures 0
+}
