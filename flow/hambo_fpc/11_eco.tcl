@@ -4,6 +4,7 @@ source flow/common/checks.tcl
 source flow/common/corners.tcl
 source flow/hambo_fpc/ports.tcl
 open_layout $route_dir/10_detail_route.odb
+repair_to_limits
 set_propagated_clock [all_clocks]
 set reports $route_dir/reports
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signal_layer-$max_signal_layer

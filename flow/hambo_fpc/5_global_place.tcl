@@ -2,6 +2,7 @@ source flow/hambo_fpc/config.tcl
 source flow/common/setup.tcl
 source flow/common/checks.tcl
 open_stage 4_scan_swap SS [list $sram_lib $tile_lib]
+repair_to_limits
 
 # RING ZONE
 # The ring's registers, its reset synchronizer and both crossings are held to the spine's west part, next to
@@ -28,8 +29,10 @@ foreach inst [$block getInsts] {
 puts "ring zone: $ring_members registers"
 
 # GLOBAL PLACEMENT
+# The timing-driven passes size and buffer the netlist on a rough placement. Their changes are not kept, so that
+# repair buffers the nets once the cells stand where they stay.
 set_routing_layers -signal $min_signal_layer-$max_signal_layer
-place_global $place_seed -density $place_density -timing_driven
+place_global $place_seed -density $place_density -timing_driven -keep_resize_below_overflow 0
 
 # CHECKS
 estimate_parasitics -placement

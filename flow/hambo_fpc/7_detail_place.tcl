@@ -3,6 +3,7 @@ source flow/common/setup.tcl
 source flow/common/checks.tcl
 source flow/hambo_fpc/ports.tcl
 open_stage 6_scan_stitch SS [list $sram_lib $tile_lib]
+repair_to_limits
 set_routing_layers -signal $min_signal_layer-$max_signal_layer
 
 # REPAIR

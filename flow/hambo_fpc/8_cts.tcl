@@ -5,6 +5,7 @@ source flow/common/scan.tcl
 source flow/common/corners.tcl
 source flow/hambo_fpc/ports.tcl
 open_layout $results_dir/7_detail_place.odb 0
+repair_to_limits
 set_routing_layers -signal $min_signal_layer-$max_signal_layer
 
 set block [ord::get_db_block]

@@ -4,6 +4,7 @@ source flow/common/checks.tcl
 source flow/common/corners.tcl
 source flow/hambo_fpc/ports.tcl
 open_layout $route_dir/8_cts.odb
+repair_to_limits
 set_propagated_clock [all_clocks]
 set reports $route_dir/reports
 
