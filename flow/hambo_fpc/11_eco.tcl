@@ -14,7 +14,12 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signa
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+# Setup repair runs only if a path is under the margin. On a layout that met the margin by 57 ps it still
+# resized 3,116 cells and added 338 buffers, for slack that no path needed.
+set worst [tcl::mathfunc::min {*}[lmap scene {SS FF SS_shift FF_shift} { worst_slack -max -scene $scene }]]
+if {$worst < $setup_margin} {
+  repair_timing -setup -setup_margin $setup_margin
+}
 repair_hold $hold_margin
 buffer_bare_ports $port_buffer_cell
 detailed_placement
