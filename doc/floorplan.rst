@@ -294,14 +294,11 @@ Afterwards each gets a BUFx4 beside it, fed from the ungated tree net within
 Hung on a leaf net directly, an SRAM's 25 fF made that leaf's flops late,
 and a leaf behind a clock gate stopped the SRAM's reads and writes.
 
-Each tile's clock pin is to see the clock earlier than the spine registers
-that its outputs feed by the tile's own tree delay, which the tile's slow
-Liberty gives as ``max_clock_tree_path`` (taken at 30 ps of slew).
+Each tile's clock pin is to see the clock earlier than the spine's
+registers by the tile's own tree delay, which the tile's slow Liberty gives
+as ``max_clock_tree_path`` (taken at 30 ps of slew).
 The builder already places macro pins early, and the stage adds a delay
 buffer in front of a tile pin that is more than 10 ps earlier than its aim.
-The aim follows those registers and not the mean of all, because they sit on
-leaves of their own up to 20 ps from the mean, and a tile clocked early of
-them needed hold cells on hundreds of its output wires.
 
 ``ring_clk`` drives a tree of its own over the ring zone.
 The ring's registers, its reset synchronizer and both crossings are held to

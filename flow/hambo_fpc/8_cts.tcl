@@ -200,9 +200,8 @@ estimate_parasitics -placement
 
 # TILES CLOCKED EARLY
 # Each tile's registers sit behind its own tree, whose delay its slow Liberty gives as max_clock_tree_path. The
-# tile pin is to see the clock that much before the spine registers that its outputs feed, so that both are
-# clocked together. Delay cells go in front of a pin that is earlier than that, each followed by a new look at the
-# latency.
+# tile pin is to see the clock that much before the spine's registers, so that both are clocked together.
+# Delay cells go in front of a pin that is earlier than that, each followed by a new look at the latency.
 set handle [open $tile_lib_dir/force_tile_slow.lib]
 set liberty [read $handle]
 close $handle
@@ -224,41 +223,12 @@ set tile_insertion [lindex $values 0]
 foreach slew $slews value $values {
   if {$slew ne "" && $value ne "" && $slew <= $tile_clock_slew} { set tile_insertion $value }
 }
-puts [format "clock: registers at %.1f ps on average at SS, tile tree %.1f ps" $register_mean $tile_insertion]
-
-# The aim is taken from these registers and not from the mean of all. They sit on leaves of their own, up to 20 ps
-# off the mean, and a tile clocked early of them needed hold cells on hundreds of its output wires.
-proc capture_registers {iterm} {
-  set registers {}
-  set nets [list [$iterm getNet]]
-  while {[llength $nets]} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    foreach load [$net getITerms] {
-      if {![$load isInputSignal]} continue
-      set inst [$load getInst]
-      set master [[$inst getMaster] getName]
-      if {[regexp {^(BUF|HB)} $master]} {
-        lappend nets [[$inst findITerm Y] getNet]
-      } elseif {[string match SDFH* $master] && [[$load getMTerm] getName] eq "D"} {
-        lappend registers [$inst getName]
-      }
-    }
-  }
-  return $registers
-}
+set tile_target [expr {$register_mean - $tile_insertion}]
+puts [format "clock: registers at %.1f ps on average at SS, tile tree %.1f ps, tile pins aimed at %.1f ps" \
+  $register_mean $tile_insertion $tile_target]
 
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $tile_master} continue
-  set arrivals {}
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
-    foreach register [capture_registers $iterm] {
-      lappend arrivals [pin_latency $register/CLK]
-    }
-  }
-  set capture [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
-  set tile_target [expr {$capture - $tile_insertion}]
   set pin [$inst getName]/clk
   set added 0
   while {[pin_latency $pin] < $tile_target - $tile_clock_step && $added < 20} {
@@ -268,8 +238,7 @@ foreach inst [$block getInsts] {
     estimate_parasitics -placement
     incr added
   }
-  puts [format "clock: %s at %.1f ps after %d delay cells, aimed at %.1f ps for %d registers at %.1f ps" \
-    $pin [pin_latency $pin] $added $tile_target [llength $arrivals] $capture]
+  puts [format "clock: %s at %.1f ps after %d delay cells" $pin [pin_latency $pin] $added]
 }
 detailed_placement
 
