@@ -84,9 +84,8 @@ proc scan_order_u {flops chains} {
   return $order
 }
 
-# Global placement has buffered the tiles' scan outputs to their ports. The
-# stitch takes each port off that path, and the buffers, which then drive
-# nothing, go with it.
+# The stitch takes each scan output port off the RTL's path from its tile,
+# and any buffers on that path, which then drive nothing, go with it.
 set tile_chains [expr {$scan_chains / [llength $tile_names]}]
 set tile_index 0
 foreach name $tile_names {
@@ -116,9 +115,20 @@ set order [lindex [scan_order_by_location $ring_flops 1 10.0] 0]
 scan_stitch_chain "scan_in\[$ring_chain\]" $order "scan_out\[$ring_chain\]"
 puts "scan: chain $ring_chain holds [llength $order] ring flops"
 
+# NETS NAMED AFTER PORTS
+# The RTL joins each tile's scan output to a top scan output port on a net of the port's name, and the stitch
+# takes the port off that net. Left under that name, the tile's net is written out as the port itself, which
+# then has two drivers, so it is renamed.
+foreach net [$block getNets] {
+  set port [$block findBTerm [$net getName]]
+  if {$port ne "NULL" && [$port getNet] ne $net} {
+    $net rename "[string map {[ _ ] {}} [$net getName]]_tile"
+  }
+}
+
 # SCAN INPUT BUFFERS
-# Global placement has also buffered the scan inputs to the tiles. These
-# buffers are taken out, so that the repeaters below are the only stops.
+# Any buffers between a scan input and its tile are taken out, so that the
+# repeaters below are the only stops.
 proc strip_input_buffers {port} {
   set net [$port getNet]
   while {1} {
