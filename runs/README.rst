@@ -26,6 +26,7 @@ top route 5         GDS, flow        +99.6     0        +10.0    0          0   
 top route 6         GDS, sign-off    +125.1    0        +6.6     0          0      7,063
 top route 7         GDS, sign-off    +122.2    0        +9.1     0          0      6,745
 release 1.0         both, release    +122.2    0        +9.1     0          0      6,745
+top route 8         GDS, partial     +102.4    0        +8.3     0          n/a    6,049
 ==================  ===============  ========  =======  =======  =========  =====  ============
 
 WNS is that of ``clk`` at SS with ideal clocks.
@@ -57,3 +58,7 @@ figures shown, the tile's equal to tile route 6).
 The choice of V is in first_synthesis.rst, and the clean rebuild of both
 levels with ``make signoff`` (the top's figures shown, the tile's equal to
 tile route 3) is in release_signoff.rst.
+Top route 8 keeps the top's repairs to the Liberty and SDC limits, with 56%
+fewer buffers and inverters of its own; sign-off ran its slack, electrical,
+structure, equivalence, clock, placement, routing, power and drop checks
+only, and its record is "Top repair buffers".
