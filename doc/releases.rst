@@ -1,6 +1,26 @@
 Releases
 ========
 
+1.0.1
+-----
+
+The layouts and views of release 1.0, rebuilt from a clean clone of commit
+93c3162 on a machine where no folder had been made by hand, with
+``make signoff`` and ``make release``; both final DEF files equal those of
+1.0 byte for byte (run record "Release 1.0.1").
+It changes the build and the documents only:
+
+* the sign-off run lock defaults to ``/tmp/hambo_fpc_signoff.lock``, may be
+  set on the command line, and the rules make its folder (in 1.0 the lock's
+  folder had to exist beforehand);
+* the README opens with the design and keeps one picture;
+* the README and the integration notes split the top's 153.6 mW and say that
+  it counts each SRAM twice, by its model and by the specification's 4 mW
+  that the power check adds.
+
+To rebuild it, check out commit 93c3162 with an empty build folder and run
+``make signoff`` and then ``make release``.
+
 1.0
 ---
 

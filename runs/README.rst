@@ -26,6 +26,7 @@ top route 5         GDS, flow        +99.6     0        +10.0    0          0   
 top route 6         GDS, sign-off    +125.1    0        +6.6     0          0      7,063
 top route 7         GDS, sign-off    +122.2    0        +9.1     0          0      6,745
 release 1.0         both, release    +122.2    0        +9.1     0          0      6,745
+release 1.0.1       both, release    +122.2    0        +9.1     0          0      6,745
 tile route 7        GDS, partial     +58.2     0        +11.7    0          n/a    n/a
 top route 8         GDS, partial     +132.4    0        +9.8     0          n/a    n/a
 top route 9         GDS, partial     +102.4    0        +8.3     0          n/a    6,049
@@ -56,7 +57,8 @@ the macros) stand where no sign-off ran.
 Tile route 6 with top route 7 is the released layout.
 Their record is outline_closure.rst, and the clean rebuild of release 1.0,
 whose DEF files equal theirs byte for byte, is in release_1_0.rst (the top's
-figures shown, the tile's equal to tile route 6).
+figures shown, the tile's equal to tile route 6), and the rebuild of release
+1.0.1 on a machine with no folder made by hand is in release_1_0_1.rst.
 The choice of V is in first_synthesis.rst, and the clean rebuild of both
 levels with ``make signoff`` (the top's figures shown, the tile's equal to
 tile route 3) is in release_signoff.rst.
