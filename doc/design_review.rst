@@ -11,6 +11,13 @@ records found the gaps G1 to G4, and one reviewer who had no part in the new
 floorplan read the requirements and its derivation and worked the cases F1
 to F8 (tracks at the busiest cut, pin access at the tile edge, IR at the new
 via stacks, clock taps).
+For the RTL changes of release 1.1, one reviewer who had no part in them
+read the requirements, the plan and the proposed changes and worked the
+cases P1 to P8 (latency on every pass, gating at pass and list boundaries and
+around each reset, a source that changes while the line is full, scan
+through the new structures).
+The findings came back while the RTL was drafted and were folded in before
+it was committed; P1 and P4 changed the design.
 Each row gives the failing case, its severity, the fix, and the test or run
 that covers it.
 Runs named ``test=...`` are runs of the top testbench, and every one of them
@@ -228,3 +235,68 @@ passes on the RTL and on both netlists of the top.
      - none
      - None.
      - early sign-off tap rule, ``make check-targets``
+   * - P1
+     - The mass (stage 1 to 16) and delta (stage 5 to 20) lines share one
+       buffer only because both spans are 15 cycles; a stage added to one of
+       them would break the sharing silently.
+     - medium
+     - The spans are named localparams, the entry count is derived from
+       them, and elaboration stops if they differ.
+     - the elaboration check, seen to stop on a copy with the delta span one
+       longer (run record "Power and area recovery")
+   * - P2
+     - An entry that was never written after reset is X in four-state
+       simulation, and an index conversion on the read would let it reach the
+       output register.
+     - medium
+     - The read is a masked AND-OR of the entries with the pointer, and the
+       output registers load only on their own valid bits.
+     - ``make four-state``, sign-off ``gatesim`` from random and all-ones
+       starts
+   * - P3
+     - After a scan load a one-hot pointer may have no bit or several bits
+       set, and keeps that until reset.
+     - low
+     - Accepted: the pointer recovers through reset, like the rest of the
+       datapath state; the plan says so.
+     - sign-off ``gatesim`` from random starts, ``make scan-shift-tile`` and
+       ``make scan-shift-top``
+   * - P4
+     - The proposed broadcast pointer duplicated ``slot_index``, which already
+       counts the slots since the copy, and indexing the valid bits would put
+       an AND-OR in front of the bus gate's enable.
+     - low
+     - ``slot_index`` selects the word and the valid bits keep rotating.
+     - ``test=short``, ``test=workload``, ``test=stalls``, the extra top bench
+       (every pass's latency exact)
+   * - P5
+     - ``tile_rst_n`` shares an always block with the configuration port
+       registers, and moved behind their gate it would hold the tiles in
+       reset into the first pass.
+     - high
+     - ``tile_rst_n`` stays on the free clock in a block of its own.
+     - ``test=resets`` and the first pass after reset in every top run
+   * - P6
+     - The flag line's depth is 29 for every V, not only V = 10.
+     - low
+     - The buffer takes DEPTH - 1 entries from the parameter, and the buffer
+       stops elaboration below two entries.
+     - ``make bench-v4``, ``make bench-v8``
+   * - P7
+     - No locked tile test loads a source more often than every 4 cycles, so
+       the buffer's mass half was not shown for a source that changes every
+       cycle.
+     - medium
+     - An extra tile bench holds sources for 1, 2 and 1 to 12 cycles with
+       bubbles and resets, and checks every term at exactly 24 cycles.
+     - ``force_tile_stream_tb`` (extra bench, run record "Extra testbenches")
+   * - P8
+     - Some mutants of the new enables and pointers change nothing at the
+       ports, and the side-by-side behaviour of old and new structures is not
+       compared by equivalence checking, which compares a netlist with its own
+       RTL.
+     - low
+     - Mutants read in the mutant check (tile 100%, top 93.3% with the
+       locked benches alone); side-by-side proofs of old and new structures.
+     - sign-off ``mutants``, ``make equal-old`` (run record "Old and new
+       structures")
