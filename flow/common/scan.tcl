@@ -204,23 +204,29 @@ proc scan_is_buffer {inst} {
   return [expr {[regexp {^(BUF|HB)} [[$inst getMaster] getName]] && ![string match scan_repeater* [$inst getName]]}]
 }
 
-# What a net reaches through plain buffers: scan inputs of flops, and the segment's tail (a port, or the first
-# of the long wire's repeaters). The buffers passed are gathered in the named list.
-proc scan_reach {net buffers_name} {
+# What a net reaches through plain buffers and through pairs of inverters, which repair may put on a scan path:
+# scan inputs of flops, and the segment's tail (a port, or the first of the long wire's repeaters), each only where
+# it sees the net's own polarity. The buffers and inverters passed are gathered in the named list.
+proc scan_reach {net buffers_name {inverted 0}} {
   upvar $buffers_name buffers
   set reached {}
-  foreach port [$net getBTerms] { lappend reached [list tail $port] }
+  if {!$inverted} {
+    foreach port [$net getBTerms] { lappend reached [list tail $port] }
+  }
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
     set pin [[$iterm getMTerm] getName]
     if {$pin eq "SI" && [string match SDFH* [[$inst getMaster] getName]]} {
-      lappend reached [list flop $inst]
+      if {!$inverted} { lappend reached [list flop $inst] }
     } elseif {[string match scan_repeater* [$inst getName]]} {
-      lappend reached [list tail $iterm]
+      if {!$inverted} { lappend reached [list tail $iterm] }
     } elseif {[scan_is_buffer $inst]} {
       lappend buffers $inst
-      lappend reached {*}[scan_reach [[$inst findITerm Y] getNet] buffers]
+      lappend reached {*}[scan_reach [[$inst findITerm Y] getNet] buffers $inverted]
+    } elseif {[string match INV* [[$inst getMaster] getName]]} {
+      lappend buffers $inst
+      lappend reached {*}[scan_reach [[$inst findITerm Y] getNet] buffers [expr {!$inverted}]]
     }
   }
   return $reached
