@@ -174,6 +174,7 @@ $(TILE_EQUIV)/passed: $(TILE_EQUIV)/inputs.sha
 include flow/hambo_fpc/rules.mk
 include scripts/checks.mk
 include flow/handoff.mk
+include formal/formal.mk
 
 # SIGN-OFF
 # Early runs hold each level's constraints and taps to the limits before routing.

@@ -1,0 +1,13 @@
+module config_top;
+
+  wire clk;
+
+  global_clock_source u_clock (
+    .clk (clk)
+  );
+
+  config_check u_check (
+    .clk (clk)
+  );
+
+endmodule

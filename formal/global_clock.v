@@ -1,0 +1,10 @@
+module global_clock_source (
+  output reg clk
+);
+
+  initial clk = 1'b0;
+
+  always @($global_clock)
+    clk <= !clk;
+
+endmodule
