@@ -21,6 +21,34 @@ if {$worst < $setup_margin} {
   repair_timing -setup -setup_margin $setup_margin
 }
 repair_hold $hold_margin
+
+# DELAY CELLS IN FRONT OF SRAM PAIRS
+# A delay cell drives like the smallest inverter. Where hold repair hangs one on a write data bit that runs on to
+# two SRAMs, sign-off read 437 ps of slew at its output against 320 (the flow's own extraction read 177), and a
+# second round of repair_design took the hold slack back. A buffer after such a cell drives the wire instead.
+set block [ord::get_db_block]
+proc um {value} { return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}] }
+proc pin_name {iterm} {
+  return [string map {[ \\[ ] \\]} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+set hold_drive_cell BUFx2_ASAP7_75t_L   ;# the slowest buffer that drives the pair, to keep the hold delay
+set driven 0
+foreach inst [$block getInsts] {
+  if {![string match HB* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm Y] getNet]
+  set macro_pins [lmap iterm [$net getITerms] {
+    expr {[[[$iterm getInst] getMaster] isBlock] ? [pin_name $iterm] : [continue]}
+  }]
+  if {[llength $macro_pins] < 2} continue
+  set loads [lmap iterm [$net getITerms] {
+    expr {[$iterm isInputSignal] ? [pin_name $iterm] : [continue]}
+  }]
+  lassign [$inst getLocation] x y
+  insert_buffer -buffer_cell $hold_drive_cell -load_pins [get_pins $loads] -location [list [um $x] [um $y]] \
+    -buffer_name hold_drive -net_name hold_drive_wire
+  incr driven
+}
+puts "eco: $driven delay cells in front of SRAM pairs get a buffer"
 buffer_bare_ports $port_buffer_cell
 detailed_placement
 check_placement -verbose
