@@ -1,6 +1,7 @@
 source flow/force_tile/config.tcl
 source flow/common/setup.tcl
 source flow/common/checks.tcl
+source flow/common/scan.tcl
 source flow/common/corners.tcl
 open_layout $results_dir/7_detail_place.odb 0
 set_routing_layers -signal $min_layer-$max_layer
@@ -14,6 +15,23 @@ set_propagated_clock [all_clocks]
 # The SDC is read again so that every port delay counts from the mean clock arrival at the registers.
 set ::clock_tree_built 1
 read_modes
+estimate_parasitics -placement
+
+# SCAN ORDER BY CLOCK ARRIVAL
+# The chains were stitched clock gate by clock gate before the tree, and the gates' branches still land apart, so
+# each chain is taken again by the arrival of its flops' clocks, latest first, as at the top. Its scan paths then
+# need no hold padding.
+set block [ord::get_db_block]
+set arrivals [scan_clock_arrivals]
+set reordered 0
+set buffers {}
+for {set k 0} {$k < $scan_chains} {incr k} {
+  set port [$block findBTerm "scan_in\[$k\]"]
+  lassign [scan_segment_from [$port getNet] buffers] head flops tail
+  scan_reorder_by_arrival $head $flops $tail $arrivals
+  incr reordered [llength $flops]
+}
+puts "scan: $reordered flops taken again by clock arrival, [scan_drop_idle_buffers $buffers] idle buffers dropped"
 estimate_parasitics -placement
 
 # REPAIR
