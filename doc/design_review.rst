@@ -11,6 +11,8 @@ records found the gaps G1 to G4, and one reviewer who had no part in the new
 floorplan read the requirements and its derivation and worked the cases F1
 to F8 (tracks at the busiest cut, pin access at the tile edge, IR at the new
 via stacks, clock taps).
+For release 1.1, the power check's instance tables of release 1.0 gave the
+classes C1 to C4, each fixed at its cause.
 For the RTL changes of release 1.1, one reviewer who had no part in them
 read the requirements, the plan and the proposed changes and worked the
 cases P1 to P8 (latency on every pass, gating at pass and list boundaries and
@@ -235,6 +237,44 @@ passes on the RTL and on both netlists of the top.
      - none
      - None.
      - early sign-off tap rule, ``make check-targets``
+   * - C1
+     - Half of the tile's 11.25 mW was clock: its mass and delta lines
+       clocked 1,155 flops every cycle of a sustained pass, although the mass
+       changes once in V cycles.
+     - medium
+     - One circular buffer with a gate on each entry carries both lines, so
+       168 flops are clocked in a cycle (plan, Tile pipeline).
+     - tile sign-off ``power``: 11.25 to 9.28 mW (tile route 8, run record
+       "Power and area recovery")
+   * - C2
+     - The top's broadcast set rotated 1,120 flops a slot, its flag delay line
+       shifted 638 data flops, and the columns' configuration port registers
+       loaded every cycle.
+     - medium
+     - The broadcast words load once a pass and the slot index selects them,
+       the flag data waits in a circular buffer, and the configuration
+       registers load when the staged configuration moves.
+     - top sign-off ``power``: own cells 22.63 to 17.33 mW (top route 10),
+       ``make equal-old``
+   * - C3
+     - The top carried 16,189 buffers and inverters for 7,413 logic cells at
+       +122 ps, because global placement kept its own repair buffers and the
+       repairs cured crosstalk that no limit asks for.
+     - medium
+     - Global placement keeps none of its buffers, the crosstalk cures are
+       off, and the ECO stage repairs setup only below the margin.
+     - top buffers and inverters 16,189 to 8,606 (top route 10, run records
+       "Top repair buffers" and "Power and area recovery")
+   * - C4
+     - The tile's 1,480 hold cells (9.3% of its cells) sat on its delay lines,
+       its input-port registers and its scan inputs.
+     - low
+     - The line buffer (C1), minimum input delays derived from the top's
+       column registers, and the tile's chains taken again by clock arrival
+       after its tree.
+     - tile hold cells 1,480 to 698, 4.7% of its cells (tile route 8, run
+       records "Minimum input delays of the tile" and "Power and area
+       recovery")
    * - P1
      - The mass (stage 1 to 16) and delta (stage 5 to 20) lines share one
        buffer only because both spans are 15 cycles; a stage added to one of

@@ -54,19 +54,19 @@ Outline and pins
 ========  ====================  =============================================
 level     outline (um)          pins
 ========  ====================  =============================================
-top       362.880 x 188.730     M6, every second track (0.128 um), west and
+top       366.498 x 188.730     M6, every second track (0.128 um), west and
                                 east edges, grouped about the spine axis at
                                 y = 94.365 um
-tile      52.650 x 74.250       M5, every second track (0.096 um), 424 pins
+tile      53.676 x 74.250       M5, every second track (0.096 um), 424 pins
                                 on the south edge, 40.70 um centred
 ========  ====================  =============================================
 
 .. image:: images/force_tile_routed.png
    :width: 320
 
-The routed tile of tile route 6 (52.65 x 74.25 um), drawn from the layout
-built at commit c167df8, which release 1.0 rebuilt byte for byte, with its
-424 pins along the south edge and its M5 straps.
+The routed tile of tile route 8 (53.676 x 74.25 um), drawn from the layout
+built at commit 97f5858, which release 1.1 rebuilt, with its 424 pins along
+the south edge and its M5 straps.
 
 ==========  ===============================================================
 top edge    ports, from the spine axis outwards
@@ -98,15 +98,15 @@ registers is:
 ==============  ==========  ==========  ==========  ==============================
 clock           SS          TT          FF          registers at SS, flat
 ==============  ==========  ==========  ==========  ==============================
-``clk``         314.3 ps    233.7 ps    189.8 ps    297.2 to 343.8 ps (46.6 ps)
-``ring_clk``    124.9 ps    91.7 ps     74.0 ps     224 registers of the ring
+``clk``         329.2 ps    244.1 ps    197.4 ps    309.6 to 358.5 ps (48.9 ps)
+``ring_clk``    122.1 ps    89.9 ps     72.7 ps     224 registers of the ring
 ==============  ==========  ==========  ==========  ==============================
 
 The corner figures are sign-off's mean arrival at the top's registers, and
 the last column is the range over every register of the cluster, tiles
-included, from the flat clock report, both on the layouts of top route 7 and
-tile route 6.
-Each tile's clock pin is clocked early by the tile's own tree (158.5 ps at
+included, from the flat clock report, both on the layouts of top route 10
+and tile route 8.
+Each tile's clock pin is clocked early by the tile's own tree (162.3 ps at
 SS), so its registers lie within that range.
 
 Resets
@@ -158,22 +158,22 @@ length returns its data inverted.
 ==========  ================  ============================  ====================
 chains      through           flops                         inverted
 ==========  ================  ============================  ====================
-0 to 3      ``u_tile_n0``     1,143, 1,145, 1,145, 1,145    yes, yes, yes, yes
-4 to 7      ``u_tile_n1``     1,143, 1,145, 1,145, 1,145    yes, yes, yes, yes
-8 to 11     ``u_tile_n2``     1,143, 1,145, 1,145, 1,145    yes, yes, yes, yes
-12 to 15    ``u_tile_n3``     1,144, 1,145, 1,145, 1,145    no, yes, yes, yes
-16 to 19    ``u_tile_s0``     1,175, 1,177, 1,176, 1,177    yes, yes, no, yes
-20 to 23    ``u_tile_s1``     1,175, 1,177, 1,176, 1,177    yes, yes, no, yes
-24 to 27    ``u_tile_s2``     1,175, 1,177, 1,176, 1,177    yes, yes, no, yes
-28 to 31    ``u_tile_s3``     1,175, 1,177, 1,176, 1,177    yes, yes, no, yes
+0 to 3      ``u_tile_n0``     1,187, 1,188, 1,188, 1,189    yes, no, no, yes
+4 to 7      ``u_tile_n1``     1,187, 1,188, 1,188, 1,189    yes, no, no, yes
+8 to 11     ``u_tile_n2``     1,187, 1,188, 1,188, 1,189    yes, no, no, yes
+12 to 15    ``u_tile_n3``     1,188, 1,188, 1,188, 1,189    no, no, no, yes
+16 to 19    ``u_tile_s0``     1,141, 1,141, 1,141, 1,143    yes, yes, yes, yes
+20 to 23    ``u_tile_s1``     1,141, 1,141, 1,141, 1,143    yes, yes, yes, yes
+24 to 27    ``u_tile_s2``     1,141, 1,141, 1,141, 1,143    yes, yes, yes, yes
+28 to 31    ``u_tile_s3``     1,141, 1,142, 1,141, 1,143    yes, no, yes, yes
 32          ring domain       224                           no
 ==========  ================  ============================  ====================
 
 The lengths and inversions are those that the scan shift check walked in the
-routed netlists of top route 7 and tile route 6, and a pattern shifted
+routed netlists of top route 10 and tile route 8, and a pattern shifted
 through every chain came back after exactly that many cycles
 (``make scan-shift-top``).
-The tile's own chains hold 810 and 811 flops.
+The tile's own chains hold 814 and 815 flops.
 
 Power
 -----
@@ -193,8 +193,9 @@ slow corner).
 The top is fed from bumps above it, VDD and VSS each on a 40 um grid with
 16 um pads, VSS half a pitch off VDD.
 The grid was drawn for a VDD bump over the die centre, at
-(181.44, 94.365) um, so VDD bumps sit at (21.44 + 40i, 14.365 + 40j) and VSS
-bumps at (1.44 + 40i, 34.365 + 40j): 45 VDD and 40 VSS bumps over the die.
+(183.249, 94.365) um, so VDD bumps sit at (23.249 + 40i, 14.365 + 40j) and
+VSS bumps at (3.249 + 40i, 34.365 + 40j): 45 VDD and 40 VSS bumps over the
+die.
 The cluster must be placed on the chip's bump grid so that a VDD bump lies
 over its centre, or the grid's M9 straps no longer fall under the pads.
 
@@ -202,13 +203,13 @@ The static drop limit of 3% per rail is shared as 1.0% for the tile and
 2.0% for the top, with each SRAM counted at 4 mW.
 
 ==============================  ==================  ==================
-figure, sustained workload      tile (route 6)      top (route 7)
+figure, sustained workload      tile (route 8)      top (route 10)
 ==============================  ==================  ==================
-power at TT                     11.25 mW            153.6 mW
-static drop, limit              0.42%, 1.0%         1.35%, 2.0%
+power at TT                     9.28 mW             132.6 mW
+static drop, limit              0.43%, 1.0%         1.11%, 2.0%
 ==============================  ==================  ==================
 
-The top's 153.6 mW counts the SRAMs twice.
+The top's 132.6 mW counts the SRAMs twice.
 Sign-off's power check adds the specification's 4 mW for each SRAM, which
 the specification takes for static IR drop, on top of the SRAM's own power
 model, and counts each tile copy at the tile's own figure.
@@ -217,27 +218,26 @@ By the power check's instance table the sum is:
 ==============================================  ==========
 part of the top's figure                        power, TT
 ==============================================  ==========
-the top's own cells                             22.6 mW
-the six SRAMs, by their model on the workload   16.96 mW
+the top's own cells                             17.33 mW
+the six SRAMs, by their model on the workload   16.97 mW
 the specification's 4 mW for each of six SRAMs  24.0 mW
-eight tile copies at 11.25 mW                   90.0 mW
+eight tile copies at 9.28 mW                    74.3 mW
 ==============================================  ==========
 
-Without the added 24.0 mW the cluster draws about 129.6 mW.
+Without the added 24.0 mW the cluster draws about 108.6 mW.
 The static drop at the SRAM pins rests on the same sum, so it counts their
 current twice too; the SRAM model is a typical view only, so its share is an
 estimate.
-The top's figure is that of the node on which the analysis hangs each tile's
-current, at the tile's centre; the top's own cells and the SRAM pins drop at
-most 0.55%.
-The grid was sized for 3.6 W/mm² over a tile, and the tile draws 2.88 W/mm²
+The top's figure is that of a node on which the analysis hangs a tile's
+current (``u_tile_s2`` on VDD, ``u_tile_n0`` on VSS).
+The grid was sized for 3.6 W/mm² over a tile, and the tile draws 2.33 W/mm²
 on the sustained workload.
 
 Sign-off
 --------
 
 Both levels were signed off by the machine's sign-off command (``signoff
-run``) on the layouts of tile route 6 and top route 7, which checks function, equivalence, crossings, timing in
+run``) on the layouts of tile route 8 and top route 10, which checks function, equivalence, crossings, timing in
 both modes at SS and FF with extracted parasitics and 5% OCV, electrical
 limits, placement, routing, the grid, power and static drop, DRC and LVS.
 What it left out:

@@ -277,7 +277,7 @@ The figures and the choice are recorded in the runs table (runs/).
 Floorplan
 ---------
 
-The die is 362.9 x 188.7 um (68,486 um2), within the specification's
+The die is 366.5 x 188.7 um (69,169 um2), within the specification's
 72,000 um2.
 The six SRAMs stand in three columns at the west end, targets in the west
 column and sources next to the tiles, each macro turned so that its pins
@@ -296,7 +296,7 @@ that its cells need at 58%.
 The derivation of every size, the track budgets and the grid are in the top
 floorplan notes (Hambo-FPC top floorplan, Sizes and margins).
 
-The tile is 52.65 um wide and 74.25 um tall at 58% utilization.
+The tile is 53.676 um wide and 74.25 um tall at 58% utilization.
 Its 424 signal pins sit on its south edge on M5 at every second track
 (0.096 um), inputs to the west and terms to the east, in the order of the
 spine.

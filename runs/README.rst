@@ -30,6 +30,8 @@ release 1.0.1       both, release    +122.2    0        +9.1     0          0   
 tile route 7        GDS, partial     +58.2     0        +11.7    0          n/a    n/a
 top route 8         GDS, partial     +132.4    0        +9.8     0          n/a    n/a
 top route 9         GDS, partial     +102.4    0        +8.3     0          n/a    6,049
+tile route 8        GDS, sign-off    +34.5     0        +12.4    2 tracks   0      2,415
+top route 10        GDS, sign-off    +88.8     0        +8.5     3 tracks   0      6,132
 ==================  ===============  ========  =======  =======  =========  =====  ============
 
 WNS is that of ``clk`` at SS with ideal clocks.
@@ -68,3 +70,7 @@ Top route 9 keeps the top's repairs to the Liberty and SDC limits, with 56%
 fewer buffers and inverters of its own; sign-off ran its slack, electrical,
 structure, equivalence, clock, placement, routing, power and drop checks
 only, and its record is "Top repair buffers".
+Tile route 8 and top route 10 carry the power-recovery RTL, the repair
+limits, the derived tile input delays and the scan chains taken by clock
+arrival at both levels; they are the layouts of release 1.1, and their
+record is power_recovery.rst.

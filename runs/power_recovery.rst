@@ -81,3 +81,194 @@ What the tables show:
 * The top carried 16,189 buffers and inverters for 7,413 logic cells at
   +122 ps of setup slack.
 * Leakage is 0.026 mW in the tile, too small for the Vt mix to matter.
+
+Changes
+-------
+
+Clock power of the tile.
+The mass and delta lines became one circular buffer of 14 entries with a
+gate on each entry and a one-hot pointer that moves every cycle
+(``delay_buffer``, commit 039eb74).
+One entry, the two output registers and the pointer are clocked in a cycle,
+168 flops instead of 1,155, and the delay stays 15 cycles.
+The other registers that load a new value less than once in V cycles (the
+source position and mass, the softening and the scales) already sat behind
+gates that open on their own load conditions, src_load and the pass strobe,
+and the other delay lines of the tile are at most 6 stages of data that
+changes every cycle, so they were left.
+
+Clock power of the top.
+The broadcast set loads from the shadow once a pass and no longer rotates;
+``slot_index`` selects its word.
+The flag delay line keeps its data in a buffer of 28 entries ahead of its
+last stage.
+The columns' configuration port registers load only in the cycle after the
+staged configuration moves.
+One reviewer with no part in the changes worked their cases before the RTL
+was committed (design review, P1 to P8), and SymbiYosys proves each new
+structure equal to release 1.0's where it is read (run record "Formal
+comparison with release 1.0").
+
+The clock tree's leaf slew.
+We tried a leaf slew of 60 ps at SS in place of 50 on the tile, which keeps
+the clock pins under the 60 ps limit at TT.
+The tree lost 3 buffers and 0.075 mW, and the flops' clock pins took back
+0.014 mW, so the tile fell only from 9.29 to 9.22 mW, while its hold cells
+rose from 773 to 995 (6.3% of its cells).
+The leaf slew stays at 50 ps.
+
+Repair buffers of the top.
+Timing-driven global placement kept its own repair buffers, made on a rough
+placement, and the layout tool's repairs buffered nets against crosstalk,
+which no limit asks for.
+Both are turned off, and the ECO stage repairs setup only where a path is
+under the margin (run record "Top repair buffers").
+
+Hold cells at their cause.
+The tile's delay lines were the largest class of tile hold cells, and the
+line buffer removed most of them.
+The tile's spine inputs take minimum delays measured in the routed cluster
+at FF less 10 ps, except ``src_*``, whose earliest pin leaves no room
+(run record "Minimum input delays of the tile"); the derivation is in the
+constraints notes (Tile minimum delays).
+On the final layouts (tile route 8, top route 10) ``make port-budget`` read
+the earliest arrivals at FF, against the mean clock of each copy's flops, as
+22.1 ps for ``rst_n``, 8.9 for ``src_*``, 19.2 for ``tgt_*``, 31.9 for
+``pass_start`` and 26.5 for ``cfg_*``, so each group's minimum delay
+(5, 0, 6, 8 and 2 ps) still lies at least 8.9 ps below its earliest pin.
+The tile's chains, stitched clock gate by clock gate before the tree, are
+now taken again by clock arrival once the tree stands, as the top's are,
+which took the hold cells at its scan inputs from 325 to 208.
+
+Results
+-------
+
+Tile route 8 and top route 10 are the layouts of release 1.1.
+Their whole sign-off runs (commit 97f5858, with ``--record``) gave SIGNOFF
+PASS at both levels, and the project's own checks passed.
+
+Tile, power by group on the workload window at TT:
+
+=====================  =========  ======  =========  ======
+group                  cells 1.0  mW 1.0  cells 1.1  mW 1.1
+=====================  =========  ======  =========  ======
+flops                  3,243      5.787   3,257      4.300
+logic                  6,622      2.507   7,150      2.576
+clock tree buffers     187        1.740   163        1.229
+buffers and inverters  4,358      0.986   3,400      1.033
+hold delay cells       1,553      0.170   721        0.061
+clock gates            27         0.064   41         0.086
+all own cells          15,990     11.253  14,732     9.283
+=====================  =========  ======  =========  ======
+
+The tile draws 17.5% less, and holds 698 hold cells, 4.7% of its cells,
+against 1,480 (9.3%).
+Its hold cells by class, from the flow's count at the ECO stage: 208 at scan
+inputs (325 before the chains were taken by clock arrival), 476 at data
+inputs, 14 at other pins.
+
+Top's own cells, without the tiles and SRAMs:
+
+=====================  =========  ======  =========  ======
+group                  cells 1.0  mW 1.0  cells 1.1  mW 1.1
+=====================  =========  ======  =========  ======
+flops                  11,413     11.988  11,442     9.463
+logic                  7,413      1.509   7,402      1.541
+clock tree buffers     653        4.225   671        3.275
+buffers and inverters  16,189     4.437   8,606      2.795
+hold delay cells       3,995      0.309   4,666      0.154
+clock gates            90         0.164   94         0.106
+all own cells          39,753     22.630  32,881     17.333
+=====================  =========  ======  =========  ======
+
+The top's own cells draw 23.4% less, and its buffers and inverters are
+46.8% fewer.
+Its sign-off figure is 132.6 mW against 153.6: the own cells 17.33 mW, the
+SRAMs by their model 16.97 mW, the specification's 4 mW for each SRAM
+24.0 mW, and the eight tiles at 9.28 mW, 74.3 mW.
+
+Buffers, inverters and hold cells by class:
+
+==============  ===========  ===========  ===========  ===========
+class           tile 1.0     tile 1.1     top 1.0      top 1.1
+==============  ===========  ===========  ===========  ===========
+synthesis            3,712        2,727        5,426        6,235
+hold                 1,480          698        4,130        5,031
+rebuffer               297          274        5,973          495
+load_slew                0            4        3,800        1,116
+max_length               0            0          722            0
+input, output          421          413            0            0
+clock tree             187          163          653          671
+scan_repeater            0            0          115          112
+port_buffer              0            0           10          222
+hold_drive               0            0            0           55
+==============  ===========  ===========  ===========  ===========
+
+Against the aims:
+
+=====================================  ========  ========  ================
+aim                                    1.0       1.1       met
+=====================================  ========  ========  ================
+tile power at least 10% lower          11.25 mW  9.28 mW   yes, 17.5% lower
+top's own power at least 10% lower     22.63 mW  17.33 mW  yes, 23.4% lower
+tile hold cells under 5% of its cells  9.3%      4.7%      yes
+top buffers and inverters 25% fewer    16,189    8,606     yes, 46.8% fewer
+=====================================  ========  ========  ================
+
+Timing and the other targets
+----------------------------
+
+========================  ================  ================
+figure                    release 1.0       release 1.1
+========================  ================  ================
+tile setup at SS          +58.1 ps          +34.5 ps
+tile hold at FF           +11.7 ps          +12.4 ps
+top setup at SS           +122.2 ps         +88.8 ps
+top hold at FF            +9.1 ps           +8.5 ps
+flat setup at SS          +58.0 ps          +26.2 ps
+flat hold at FF           +9.2 ps           +8.6 ps
+cluster skew, flat        46.6 ps           48.9 ps
+tile skew                 14.0 ps           13.1 ps
+static drop, tile         0.42%             0.43%
+static drop, top          1.35%             1.11%
+die                       68,486 um²        69,169 um²
+tile                      52.65 x 74.25 um  53.676 x 74.25 um
+========================  ================  ================
+
+The worst paths of release 1.1 in sign-off:
+
+* Tile setup at SS: ``term_negative_s23[1]`` to ``term_ay[39]`` in the
+  output stage (+34.5 ps).
+  Release 1.0 had +58.1 ps, the line buffer layout +47.0 ps, and taking the
+  chains by clock arrival cost the rest, since the scan wires grew longer
+  and repair resized the cells around them.
+* Tile hold at FF: the scan path ``refined_low_s15[4]`` to
+  ``refined_low_s15[3]/SI`` (+12.4 ps).
+* Top setup at SS: the column adder, ``g_column[3].north_terms_q[120]`` to
+  ``g_column[3].sum[162]`` (+88.8 ps).
+* Top hold at FF: ``u_target_buffer.write_address_q[6]`` to the SRAM's
+  ``addr_in[6]`` (+8.5 ps), an estimate through the SRAM's typical view.
+* Flat setup at SS: inside tile n2, ``source_position_q[64]`` to
+  ``difference_magnitude_s2[95]`` (+26.2 ps), with the launch clock late at
+  357.1 ps and the capture clock early at 297.6 ps under the 5% derates on
+  a clock network of about 340 ps (``make flat-timing``).
+* Flat hold at FF: the SRAM address path above (+8.6 ps).
+
+Costs and what was left
+-----------------------
+
+* The top's hold delay cells rose from 3,995 to 4,666.
+  The broadcast words now load straight from the shadow words, on another
+  gate's branch, with no multiplexer between them, and the flag line's slot
+  fields reach 28 gated entries from free-clock flops; both are zero-logic
+  paths that hold repair pads.
+  They draw 0.15 mW in all.
+* With the repair buffers gone, hold repair hung delay cells on write data
+  bits that run on to two SRAMs, which sign-off read at 437 ps of slew; the
+  ECO stage now puts a BUFx2 after each of them (55 in top route 10).
+  A cleaner cure, a buffer in front of each SRAM pin before hold repair, was
+  not tried.
+* The top's flat setup slack is +26.2 ps, where release 1.0 had +58.0.
+* The synthesis inverters behind the kit's QN-only flops (6,235 at the top,
+  2,727 in the tile) stay, because the registers keep their polarity for
+  the register checks.
