@@ -1,5 +1,7 @@
 # TOP PLACEMENT
-# The top reads the tile only through its abstract LEF and its slow Liberty.
+# The top reads the tile only through its abstract LEF and its slow Liberty. Every placement stage times with that
+# Liberty, so each stage's stamp holds both views: a new tile with the same outline changes no floorplan, and the
+# stages after it must still run again.
 TOP_PLACE := $(TOP_DIR)/place
 TOP_FLOW  := flow/hambo_fpc/config.tcl flow/hambo_fpc/ports.tcl $(wildcard flow/common/*.tcl) $(PNR_HOOKS) constraints/hambo_fpc.sdc
 TOP_TILE_VIEWS := $(TILE_LEF) $(TILE_ABSTRACT)/force_tile_slow.lib
@@ -9,7 +11,7 @@ TOP_TILE_VIEWS := $(TILE_LEF) $(TILE_ABSTRACT)/force_tile_slow.lib
 # $(call top_stage,STAGE,INPUTS)
 define top_stage
 $(TOP_PLACE)/$(1).sha: $(2) FORCE
-	@$$(STAMP) $$@ flow/hambo_fpc/$(1).tcl $(TOP_FLOW) $(2)
+	@$$(STAMP) $$@ flow/hambo_fpc/$(1).tcl $(TOP_FLOW) $(TOP_TILE_VIEWS) $(2)
 
 $(TOP_PLACE)/$(1).odb: $(TOP_PLACE)/$(1).sha
 	mkdir -p $(TOP_PLACE)
