@@ -16,16 +16,16 @@ force_tile,wire_length_um,61367.9
 hambo_fpc,bench_interactions_per_cycle,7.967
 hambo_fpc,bench_workload_end_ns,15932.5
 hambo_fpc,bench_workload_start_ns,5650.5
-hambo_fpc,cell_area_um2,6132.29
+hambo_fpc,cell_area_um2,6008
 hambo_fpc,core_area_um2,69169.2
 hambo_fpc,die_area_um2,69169.2
 hambo_fpc,excepted_endpoints,348
 hambo_fpc,exceptions,9
-hambo_fpc,hold_slack_ns,0.008545
+hambo_fpc,hold_slack_ns,0.00877
 hambo_fpc,max_delays_ns,31
 hambo_fpc,period_ns,1
-hambo_fpc,power_mw,132.561
-hambo_fpc,setup_slack_ns,0.088766
+hambo_fpc,power_mw,132.059
+hambo_fpc,setup_slack_ns,0.130642
 hambo_fpc,synth_cells,25159
 hambo_fpc,timed_endpoints,63592
-hambo_fpc,wire_length_um,462933
+hambo_fpc,wire_length_um,447363
