@@ -254,7 +254,7 @@ passes on the RTL and on both netlists of the top.
      - The broadcast words load once a pass and the slot index selects them,
        the flag data waits in a circular buffer, and the configuration
        registers load when the staged configuration moves.
-     - top sign-off ``power``: own cells 22.63 to 17.33 mW (top route 10),
+     - top sign-off ``power``: own cells 22.63 to 16.83 mW (top route 11),
        ``make equal-old``
    * - C3
      - The top carried 16,189 buffers and inverters for 7,413 logic cells at
@@ -263,7 +263,7 @@ passes on the RTL and on both netlists of the top.
      - medium
      - Global placement keeps none of its buffers, the crosstalk cures are
        off, and the ECO stage repairs setup only below the margin.
-     - top buffers and inverters 16,189 to 8,606 (top route 10, run records
+     - top buffers and inverters 16,189 to 8,161 (top route 11, run records
        "Top repair buffers" and "Power and area recovery")
    * - C4
      - The tile's 1,480 hold cells (9.3% of its cells) sat on its delay lines,

@@ -98,13 +98,13 @@ registers is:
 ==============  ==========  ==========  ==========  ==============================
 clock           SS          TT          FF          registers at SS, flat
 ==============  ==========  ==========  ==========  ==============================
-``clk``         329.2 ps    244.1 ps    197.4 ps    309.6 to 358.5 ps (48.9 ps)
-``ring_clk``    122.1 ps    89.9 ps     72.7 ps     224 registers of the ring
+``clk``         319.2 ps    236.9 ps    191.8 ps    299.3 to 352.1 ps (52.7 ps)
+``ring_clk``    117.6 ps    86.1 ps     69.2 ps     224 registers of the ring
 ==============  ==========  ==========  ==========  ==============================
 
 The corner figures are sign-off's mean arrival at the top's registers, and
 the last column is the range over every register of the cluster, tiles
-included, from the flat clock report, both on the layouts of top route 10
+included, from the flat clock report, both on the layouts of top route 11
 and tile route 8.
 Each tile's clock pin is clocked early by the tile's own tree (162.3 ps at
 SS), so its registers lie within that range.
@@ -158,19 +158,19 @@ length returns its data inverted.
 ==========  ================  ============================  ====================
 chains      through           flops                         inverted
 ==========  ================  ============================  ====================
-0 to 3      ``u_tile_n0``     1,187, 1,188, 1,188, 1,189    yes, no, no, yes
-4 to 7      ``u_tile_n1``     1,187, 1,188, 1,188, 1,189    yes, no, no, yes
-8 to 11     ``u_tile_n2``     1,187, 1,188, 1,188, 1,189    yes, no, no, yes
-12 to 15    ``u_tile_n3``     1,188, 1,188, 1,188, 1,189    no, no, no, yes
-16 to 19    ``u_tile_s0``     1,141, 1,141, 1,141, 1,143    yes, yes, yes, yes
-20 to 23    ``u_tile_s1``     1,141, 1,141, 1,141, 1,143    yes, yes, yes, yes
-24 to 27    ``u_tile_s2``     1,141, 1,141, 1,141, 1,143    yes, yes, yes, yes
-28 to 31    ``u_tile_s3``     1,141, 1,142, 1,141, 1,143    yes, no, yes, yes
+0 to 3      ``u_tile_n0``     1,183, 1,183, 1,183, 1,185    yes, yes, yes, yes
+4 to 7      ``u_tile_n1``     1,183, 1,184, 1,183, 1,185    yes, no, yes, yes
+8 to 11     ``u_tile_n2``     1,183, 1,184, 1,183, 1,185    yes, no, yes, yes
+12 to 15    ``u_tile_n3``     1,183, 1,184, 1,183, 1,185    yes, no, yes, yes
+16 to 19    ``u_tile_s0``     1,145, 1,146, 1,145, 1,147    yes, no, yes, yes
+20 to 23    ``u_tile_s1``     1,145, 1,146, 1,146, 1,147    yes, no, no, yes
+24 to 27    ``u_tile_s2``     1,145, 1,146, 1,146, 1,147    yes, no, no, yes
+28 to 31    ``u_tile_s3``     1,145, 1,146, 1,146, 1,147    yes, no, no, yes
 32          ring domain       224                           no
 ==========  ================  ============================  ====================
 
 The lengths and inversions are those that the scan shift check walked in the
-routed netlists of top route 10 and tile route 8, and a pattern shifted
+routed netlists of top route 11 and tile route 8, and a pattern shifted
 through every chain came back after exactly that many cycles
 (``make scan-shift-top``).
 The tile's own chains hold 814 and 815 flops.
@@ -203,13 +203,13 @@ The static drop limit of 3% per rail is shared as 1.0% for the tile and
 2.0% for the top, with each SRAM counted at 4 mW.
 
 ==============================  ==================  ==================
-figure, sustained workload      tile (route 8)      top (route 10)
+figure, sustained workload      tile (route 8)      top (route 11)
 ==============================  ==================  ==================
-power at TT                     9.28 mW             132.6 mW
+power at TT                     9.28 mW             132.1 mW
 static drop, limit              0.43%, 1.0%         1.11%, 2.0%
 ==============================  ==================  ==================
 
-The top's 132.6 mW counts the SRAMs twice.
+The top's 132.1 mW counts the SRAMs twice.
 Sign-off's power check adds the specification's 4 mW for each SRAM, which
 the specification takes for static IR drop, on top of the SRAM's own power
 model, and counts each tile copy at the tile's own figure.
@@ -218,18 +218,18 @@ By the power check's instance table the sum is:
 ==============================================  ==========
 part of the top's figure                        power, TT
 ==============================================  ==========
-the top's own cells                             17.33 mW
+the top's own cells                             16.83 mW
 the six SRAMs, by their model on the workload   16.97 mW
 the specification's 4 mW for each of six SRAMs  24.0 mW
 eight tile copies at 9.28 mW                    74.3 mW
 ==============================================  ==========
 
-Without the added 24.0 mW the cluster draws about 108.6 mW.
+Without the added 24.0 mW the cluster draws about 108.1 mW.
 The static drop at the SRAM pins rests on the same sum, so it counts their
 current twice too; the SRAM model is a typical view only, so its share is an
 estimate.
 The top's figure is that of a node on which the analysis hangs a tile's
-current (``u_tile_s2`` on VDD, ``u_tile_n0`` on VSS).
+current (``u_tile_s2`` on VDD, ``u_tile_n3`` on VSS).
 The grid was sized for 3.6 W/mm² over a tile, and the tile draws 2.33 W/mm²
 on the sustained workload.
 
@@ -237,7 +237,7 @@ Sign-off
 --------
 
 Both levels were signed off by the machine's sign-off command (``signoff
-run``) on the layouts of tile route 8 and top route 10, which checks function, equivalence, crossings, timing in
+run``) on the layouts of tile route 8 and top route 11, which checks function, equivalence, crossings, timing in
 both modes at SS and FF with extracted parasitics and 5% OCV, electrical
 limits, placement, routing, the grid, power and static drop, DRC and LVS.
 What it left out:

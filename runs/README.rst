@@ -32,6 +32,7 @@ top route 8         GDS, partial     +132.4    0        +9.8     0          n/a 
 top route 9         GDS, partial     +102.4    0        +8.3     0          n/a    6,049
 tile route 8        GDS, sign-off    +34.5     0        +12.4    2 tracks   0      2,415
 top route 10        GDS, sign-off    +88.8     0        +8.5     3 tracks   0      6,132
+top route 11        GDS, sign-off    +130.6    0        +8.8     9 tracks   0      6,008
 ==================  ===============  ========  =======  =======  =========  =====  ============
 
 WNS is that of ``clk`` at SS with ideal clocks.
@@ -70,7 +71,9 @@ Top route 9 keeps the top's repairs to the Liberty and SDC limits, with 56%
 fewer buffers and inverters of its own; sign-off ran its slack, electrical,
 structure, equivalence, clock, placement, routing, power and drop checks
 only, and its record is "Top repair buffers".
-Tile route 8 and top route 10 carry the power-recovery RTL, the repair
-limits, the derived tile input delays and the scan chains taken by clock
-arrival at both levels; they are the layouts of release 1.1, and their
-record is power_recovery.rst.
+Tile route 8 and top routes 10 and 11 carry the power-recovery RTL, the
+repair limits, the derived tile input delays and the scan chains taken by
+clock arrival at both levels.
+Top route 10 had been placed on the previous tile's timing, and its figures
+are withdrawn; tile route 8 and top route 11 are the layouts of release 1.1,
+and their record is power_recovery.rst.

@@ -131,11 +131,17 @@ The tile's spine inputs take minimum delays measured in the routed cluster
 at FF less 10 ps, except ``src_*``, whose earliest pin leaves no room
 (run record "Minimum input delays of the tile"); the derivation is in the
 constraints notes (Tile minimum delays).
-On the final layouts (tile route 8, top route 10) ``make port-budget`` read
-the earliest arrivals at FF, against the mean clock of each copy's flops, as
-22.1 ps for ``rst_n``, 8.9 for ``src_*``, 19.2 for ``tgt_*``, 31.9 for
-``pass_start`` and 26.5 for ``cfg_*``, so each group's minimum delay
-(5, 0, 6, 8 and 2 ps) still lies at least 8.9 ps below its earliest pin.
+On tile route 8 with top route 11 ``make port-budget`` read the earliest
+arrivals at FF, against the mean clock of each copy's flops, as 16.7 ps for
+``rst_n``, -0.2 for ``src_*``, 15.6 for ``tgt_*``, 18.9 for ``pass_start``
+and 19.4 for ``cfg_*``.
+Each derived minimum delay (5, 6, 8 and 2 ps) still lies 9.6 ps or more below
+its earliest pin, slightly less than the 10 ps of the derivation for
+``tgt_*``.
+The ``src_*`` group, which keeps release 1.0's 0, now has one pin
+(``u_tile_n1/src_y[14]``) 0.2 ps early of it; the tile alone still times
+every spine input at least 12.3 ps more strictly than the cluster does (the
+script's slack growth), and flat hold at FF passes at +8.8 ps.
 The tile's chains, stitched clock gate by clock gate before the tree, are
 now taken again by clock arrival once the tree stands, as the top's are,
 which took the hold cells at its scan inputs from 325 to 208.
@@ -143,9 +149,22 @@ which took the hold cells at its scan inputs from 325 to 208.
 Results
 -------
 
-Tile route 8 and top route 10 are the layouts of release 1.1.
-Their whole sign-off runs (commit 97f5858, with ``--record``) gave SIGNOFF
-PASS at both levels, and the project's own checks passed.
+Tile route 8 and top route 11 are the layouts of release 1.1.
+Their whole sign-off runs with ``--record`` (commits 97f5858 and be25df2)
+gave SIGNOFF PASS at both levels, and the project's own checks passed on
+them.
+
+Top route 10, signed off first, had been placed on the timing of the tile
+before its chains were reordered.
+That tile change left the top's floorplan database the same byte for byte,
+and the top's placement stages, which time with the tile's Liberty but did
+not stamp it, did not run again, while a clean clone placed the top afresh
+and routed a different layout (135,651 against 136,727 components).
+Every placement stage now stamps the tile's views (commit be25df2), and the
+working build then equalled the clean clone's top byte for byte: that is
+top route 11.
+Top route 10's figures (setup +88.8 ps, hold +8.5 ps, 8,606 buffers and
+inverters, 17.33 mW) are withdrawn.
 
 Tile, power by group on the workload window at TT:
 
@@ -172,37 +191,38 @@ Top's own cells, without the tiles and SRAMs:
 =====================  =========  ======  =========  ======
 group                  cells 1.0  mW 1.0  cells 1.1  mW 1.1
 =====================  =========  ======  =========  ======
-flops                  11,413     11.988  11,442     9.463
-logic                  7,413      1.509   7,402      1.541
-clock tree buffers     653        4.225   671        3.275
-buffers and inverters  16,189     4.437   8,606      2.795
-hold delay cells       3,995      0.309   4,666      0.154
-clock gates            90         0.164   94         0.106
-all own cells          39,753     22.630  32,881     17.333
+flops                  11,413     11.988  11,442     9.548
+logic                  7,413      1.509   7,385      1.555
+clock tree buffers     653        4.225   726        3.156
+buffers and inverters  16,189     4.437   8,161      2.345
+hold delay cells       3,995      0.309   4,075      0.118
+clock gates            90         0.164   94         0.109
+all own cells          39,753     22.630  31,883     16.830
 =====================  =========  ======  =========  ======
 
-The top's own cells draw 23.4% less, and its buffers and inverters are
-46.8% fewer.
-Its sign-off figure is 132.6 mW against 153.6: the own cells 17.33 mW, the
-SRAMs by their model 16.97 mW, the specification's 4 mW for each SRAM
+The top's own cells draw 25.6% less, and its buffers and inverters are
+49.6% fewer.
+Its sign-off figure is 132.1 mW against 153.6: the own cells 16.83 mW, the
+SRAMs by their model 16.96 mW, the specification's 4 mW for each SRAM
 24.0 mW, and the eight tiles at 9.28 mW, 74.3 mW.
 
 Buffers, inverters and hold cells by class:
 
-==============  ===========  ===========  ===========  ===========
-class           tile 1.0     tile 1.1     top 1.0      top 1.1
-==============  ===========  ===========  ===========  ===========
-synthesis            3,712        2,727        5,426        6,235
-hold                 1,480          698        4,130        5,031
-rebuffer               297          274        5,973          495
-load_slew                0            4        3,800        1,116
-max_length               0            0          722            0
-input, output          421          413            0            0
-clock tree             187          163          653          671
-scan_repeater            0            0          115          112
-port_buffer              0            0           10          222
-hold_drive               0            0            0           55
-==============  ===========  ===========  ===========  ===========
+=============  ========  ========  =======  =======
+class          tile 1.0  tile 1.1  top 1.0  top 1.1
+=============  ========  ========  =======  =======
+synthesis      3,712     2,727     5,426    6,241
+hold           1,480     698       4,130    4,365
+rebuffer       297       274       5,973    32
+load_slew      0         4         3,800    1,241
+max_length     0         0         722      0
+input, output  421       413       0        0
+clock tree     187       163       653      726
+scan_repeater  0         0         115      113
+port_buffer    0         0         10       224
+hold_drive     0         0         0        2
+remap          1         5         8        18
+=============  ========  ========  =======  =======
 
 Against the aims:
 
@@ -210,30 +230,31 @@ Against the aims:
 aim                                    1.0       1.1       met
 =====================================  ========  ========  ================
 tile power at least 10% lower          11.25 mW  9.28 mW   yes, 17.5% lower
-top's own power at least 10% lower     22.63 mW  17.33 mW  yes, 23.4% lower
+top's own power at least 10% lower     22.63 mW  16.83 mW  yes, 25.6% lower
 tile hold cells under 5% of its cells  9.3%      4.7%      yes
-top buffers and inverters 25% fewer    16,189    8,606     yes, 46.8% fewer
+top buffers and inverters 25% fewer    16,189    8,161     yes, 49.6% fewer
 =====================================  ========  ========  ================
 
 Timing and the other targets
 ----------------------------
 
-========================  ================  ================
+========================  ================  =================
 figure                    release 1.0       release 1.1
-========================  ================  ================
+========================  ================  =================
 tile setup at SS          +58.1 ps          +34.5 ps
 tile hold at FF           +11.7 ps          +12.4 ps
-top setup at SS           +122.2 ps         +88.8 ps
-top hold at FF            +9.1 ps           +8.5 ps
+top setup at SS           +122.2 ps         +130.6 ps
+top hold at FF            +9.1 ps           +8.8 ps
 flat setup at SS          +58.0 ps          +26.2 ps
-flat hold at FF           +9.2 ps           +8.6 ps
-cluster skew, flat        46.6 ps           48.9 ps
+flat hold at FF           +9.2 ps           +8.8 ps
+cluster skew, flat        46.6 ps           52.7 ps
 tile skew                 14.0 ps           13.1 ps
 static drop, tile         0.42%             0.43%
 static drop, top          1.35%             1.11%
+SLVT share, tile and top  7.5%, 1.3%        6.5%, 2.6%
 die                       68,486 um²        69,169 um²
 tile                      52.65 x 74.25 um  53.676 x 74.25 um
-========================  ================  ================
+========================  ================  =================
 
 The worst paths of release 1.1 in sign-off:
 
@@ -244,31 +265,35 @@ The worst paths of release 1.1 in sign-off:
   and repair resized the cells around them.
 * Tile hold at FF: the scan path ``refined_low_s15[4]`` to
   ``refined_low_s15[3]/SI`` (+12.4 ps).
-* Top setup at SS: the column adder, ``g_column[3].north_terms_q[120]`` to
-  ``g_column[3].sum[162]`` (+88.8 ps).
-* Top hold at FF: ``u_target_buffer.write_address_q[6]`` to the SRAM's
-  ``addr_in[6]`` (+8.5 ps), an estimate through the SRAM's typical view.
+* Top setup at SS: the column adder, ``g_column[1].south_terms_q[80]`` to
+  ``g_column[1].sum[121]`` (+130.6 ps).
+* Top hold at FF: the ring's scan path ``u_status_crossing.ring_pass_count[8]``
+  to ``u_ring_segment.data_shift[14]/SI`` (+8.8 ps).
 * Flat setup at SS: inside tile n2, ``source_position_q[64]`` to
   ``difference_magnitude_s2[95]`` (+26.2 ps), with the launch clock late at
   357.1 ps and the capture clock early at 297.6 ps under the 5% derates on
   a clock network of about 340 ps (``make flat-timing``).
-* Flat hold at FF: the SRAM address path above (+8.6 ps).
+* Flat hold at FF: +8.8 ps, the same ring scan path.
 
 Costs and what was left
 -----------------------
 
-* The top's hold delay cells rose from 3,995 to 4,666.
+* The top's hold delay cells stay at 4,075 (3,995 in release 1.0).
   The broadcast words now load straight from the shadow words, on another
   gate's branch, with no multiplexer between them, and the flag line's slot
   fields reach 28 gated entries from free-clock flops; both are zero-logic
-  paths that hold repair pads.
-  They draw 0.15 mW in all.
+  paths that hold repair pads, and they took back what the scan order and
+  the repair limits saved.
 * With the repair buffers gone, hold repair hung delay cells on write data
-  bits that run on to two SRAMs, which sign-off read at 437 ps of slew; the
-  ECO stage now puts a BUFx2 after each of them (55 in top route 10).
+  bits that run on to two SRAMs, which sign-off read at 437 ps of slew on
+  top route 10; the ECO stage now puts a BUFx2 after each such cell (2 in
+  top route 11).
   A cleaner cure, a buffer in front of each SRAM pin before hold repair, was
   not tried.
-* The top's flat setup slack is +26.2 ps, where release 1.0 had +58.0.
+* Flat setup is +26.2 ps, where release 1.0 had +58.0, on a tile path whose
+  launch and capture clocks sit 60 ps apart under the derates.
+* Global routing of top route 11 ended with 9 tracks of overflow on 9 gcell
+  edges and the tile's with 2; the router cleared both.
 * The synthesis inverters behind the kit's QN-only flops (6,235 at the top,
   2,727 in the tile) stay, because the registers keep their polarity for
   the register checks.
