@@ -1,6 +1,44 @@
 Releases
 ========
 
+1.1
+---
+
+The power and area recovery of release 1.0, at the same clock, outline rules
+and targets, built from a clean clone of commit c081fc6 with
+``make signoff`` and ``make release`` (run record "Release 1.1").
+It is signed off: SIGNOFF PASS for ``force_tile`` and ``hambo_fpc`` in the
+whole runs and under the release bars, with nothing open, and all eight of
+the project's own checks passing.
+
+What changed:
+
+* RTL (commit 039eb74): the tile's mass and delta lines share one circular
+  buffer, the top's broadcast set stops rotating, the flag delay line's data
+  waits in a circular buffer, and the columns' configuration port registers
+  load only when the staged configuration moves.
+  Ports and latency are unchanged.
+* Flow: the top's repairs are kept to the Liberty and SDC limits, a buffer
+  follows each hold delay cell that drives a pair of SRAMs, and both levels
+  take their scan chains again by clock arrival after the clock tree.
+* Constraints: the tile's spine inputs take minimum delays derived from the
+  top's column registers (constraints notes, Tile minimum delays).
+* The tile is 53.676 um wide and the die 366.498 x 188.730 um (69,169 um²).
+
+Against release 1.0, on the workload window at TT: the tile 11.25 to
+9.28 mW, the top's own cells 22.63 to 16.83 mW, the top's buffers and
+inverters 16,189 to 8,161, and the tile's hold cells 1,480 to 698 (run
+record "Power and area recovery").
+
+To rebuild it, check out commit c081fc6 with an empty build folder and
+run ``make signoff`` and then ``make release``.
+Release 1.0.1 stays buildable the same way from commit 93c3162, as its run
+record shows on a machine with no folder made by hand; the build reads
+nothing outside the checkout but the installed tools and kit.
+Release 1.0 (commit c0cf6b3) builds the same layouts but needs its run lock
+named on the command line, in a folder that exists (for example
+``make signoff SIGNOFF_LOCK=/tmp/hambo_fpc_signoff.lock``).
+
 1.0.1
 -----
 

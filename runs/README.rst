@@ -33,6 +33,7 @@ top route 9         GDS, partial     +102.4    0        +8.3     0          n/a 
 tile route 8        GDS, sign-off    +34.5     0        +12.4    2 tracks   0      2,415
 top route 10        GDS, sign-off    +88.8     0        +8.5     3 tracks   0      6,132
 top route 11        GDS, sign-off    +130.6    0        +8.8     9 tracks   0      6,008
+release 1.1         both, release    +130.6    0        +8.8     9 tracks   0      6,008
 ==================  ===============  ========  =======  =======  =========  =====  ============
 
 WNS is that of ``clk`` at SS with ideal clocks.
@@ -77,3 +78,5 @@ clock arrival at both levels.
 Top route 10 had been placed on the previous tile's timing, and its figures
 are withdrawn; tile route 8 and top route 11 are the layouts of release 1.1,
 and their record is power_recovery.rst.
+The clean rebuild of release 1.1, whose DEF files equal theirs byte for
+byte, is in release_1_1.rst.
