@@ -16,9 +16,8 @@ Clock tree
 The tree is bounded at 25 ps of skew and 50 ps of slew at SS, with clock wires
 estimated on M5.
 It has 187 buffers in 6 levels under 3,243 registers and 27 clock gates, and
-the builder reports::
-
-    [INFO CTS-0901]  Latency 172.7 - 180.3 ps, skew 7.6 ps, largest slew at a register 47.6 ps, wire 4535 um
+the builder reports a latency of 172.7 to 180.3 ps, 7.6 ps of skew, a
+largest slew at a register of 47.6 ps and 4,535 um of clock wire.
 
 After routing, sign-off measures 9.0 ps of skew and 33 ps of clock slew at
 the registers.
@@ -48,10 +47,10 @@ Global route
 ------------
 
 Signals use M2 to M5 with 15% of the tracks held back on each layer.
-The route of the repaired placement ends with no overflow::
-
-    M3              148369         39484           26.61%             0 /  0 /  0
-    [INFO GRT-9011] Tightest area (26.2, 2.3) (28.5, 4.6) um: 88% of what detailed routing can fill; 0.0% of the die is above 100%.
+The route of the repaired placement ends with no overflow.
+M3 uses 39,484 of its 148,369 track lengths (26.6%), and the tightest area,
+from (26.2, 2.3) to (28.5, 4.6) um, is filled to 88% of what detailed
+routing can take; no part of the die is above 100%.
 
 The congestion map (build/force_tile/route/reports/9_congestion.png) is
 densest along the south edge, where all 424 pins sit, and nowhere else above
@@ -99,10 +98,9 @@ Detailed route and ECO
 The router finished with no marker in every run.
 In runs 1 and 2 the routed stages read setup at SS as +87.5 ps, far above
 sign-off's +48.8 and +32.1 ps.
-A fresh session on the routed database showed the cause::
-
-    fresh: SS setup 87.4864273071289 FF hold 4.6912078857421875
-    [WARNING STA-9772] The design is placed, but its wires have no parasitics: see estimate_parasitics.
+A fresh session on the routed database showed the cause: it read setup at
+SS as +87.5 ps and hold at FF as +4.7 ps, and the timer warned that the
+placed design had no parasitics on its wires.
 
 Extraction without ``-for_timing`` hands nothing to the timer, so the ECO
 repaired hold on wires with no load, and the timing views were written the

@@ -67,10 +67,10 @@ Global and detailed route
 -------------------------
 
 The global route uses about 8% of the tracks on M2 to M7, and its tightest
-gcell is not in the spine::
-
-    [INFO GRT-9038] Overflow: 3 tracks on 3 gcell edges, 3 edges short of tracks.
-    [INFO GRT-9011] Tightest area (70.7, 0.0) (73.0, 2.3) um: 107% of what detailed routing can fill; 0.0% of the die is above 100%.
+gcell is not in the spine.
+It ends 3 tracks over on 3 gcell edges, and the tightest area, from
+(70.7, 0.0) to (73.0, 2.3) um, is filled to 107% of what detailed routing
+can take; no part of the die is above 100% on average.
 
 Detailed routing and the ECO's reroute end with no violation, and the
 check with fill finds none either.
