@@ -6,7 +6,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .PHONY: FORCE all synth-tile synth-top floorplan-tile place-tile cts-tile route-tile finish-tile views-tile \
         picture-tile slack-tile \
-        equiv-tile early-tile early-top bench-tile bench-top model-test ci signoff release
+        equiv-tile early-tile early-top bench-tile bench-top bench-tile-eco model-test ci signoff release
 
 all: place-tile views-tile picture-tile place-top
 
@@ -173,6 +173,7 @@ $(TILE_EQUIV)/passed: $(TILE_EQUIV)/inputs.sha
 # TOP LEVEL
 include flow/hambo_fpc/rules.mk
 include scripts/checks.mk
+include flow/eco.mk
 include flow/handoff.mk
 include formal/formal.mk
 
@@ -192,6 +193,10 @@ bench-top:
 	signoff run signoff/hambo_fpc.toml -j $(THREADS) --only lock,design,bench,coverage,mutants \
 	  --out build/signoff_bench_hambo_fpc
 
+# The ECO'd tile's configuration on the patched copy of the sources.
+bench-tile-eco: eco-copy
+	signoff run signoff/force_tile_eco.toml -j $(THREADS) --only lock,design,bench --out build/signoff_bench_force_tile_eco
+
 # Slack and limits of the routed tile, a few minutes, between layouts.
 slack-tile: $(TILE_GDS)
 	signoff run signoff/force_tile.toml --only slack,electrical --out build/signoff_tile_slack
@@ -206,18 +211,28 @@ SIGNOFF_LOCK ?= /tmp/hambo_fpc_signoff.lock
 
 SIGNOFF_JOBS ?= 8
 
-signoff: finish-tile views-tile finish-top views-top
+# Release 1.1's layouts are rebuilt and signed off first, then the ECO of release 1.2 on them. Each configuration
+# runs to its verdict before the next starts, and the make fails if any of them fails.
+SIGNOFF_CONFIGS := force_tile hambo_fpc force_tile_eco hambo_fpc_eco
+
+signoff: finish-tile views-tile finish-top views-top eco-synth eco-top
 	mkdir -p $(dir $(SIGNOFF_LOCK))
-	flock $(SIGNOFF_LOCK) signoff run signoff/force_tile.toml -j $(SIGNOFF_JOBS) --out build/signoff_force_tile
-	flock $(SIGNOFF_LOCK) signoff run signoff/hambo_fpc.toml -j $(SIGNOFF_JOBS) --out build/signoff_hambo_fpc
-	$(MAKE) --no-print-directory own-checks
+	@failed=0; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  flock $(SIGNOFF_LOCK) signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) --out build/signoff_$$config || failed=1; \
+	done; \
+	$(MAKE) --no-print-directory own-checks || failed=1; \
+	$(MAKE) --no-print-directory own-checks-eco || failed=1; \
+	test $$failed -eq 0
 
 # RELEASE
-# After make signoff: both levels under the release bars, where no item may be open, then the hand-off views.
+# After make signoff: every configuration under the release bars, where no item may be open, then the hand-off
+# views of release 1.2.
 release:
 	mkdir -p $(dir $(SIGNOFF_LOCK))
-	flock $(SIGNOFF_LOCK) signoff run signoff/force_tile.toml -j $(SIGNOFF_JOBS) --release --out build/release_force_tile
-	flock $(SIGNOFF_LOCK) signoff run signoff/hambo_fpc.toml -j $(SIGNOFF_JOBS) --release --out build/release_hambo_fpc
+	for config in $(SIGNOFF_CONFIGS); do \
+	  flock $(SIGNOFF_LOCK) signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) --release --out build/release_$$config || exit 1; \
+	done
 	$(MAKE) --no-print-directory handoff check-views check-views-selftest
 
 # MODEL
@@ -226,7 +241,7 @@ model-test:
 
 # CONTINUOUS INTEGRATION
 # Every step runs, and the count of passes and failures closes the log.
-CI_STEPS := model-test bench-tile bench-top place-tile equiv-tile views-tile early-tile place-top early-top check-floorplan
+CI_STEPS := model-test bench-tile bench-top bench-tile-eco place-tile equiv-tile views-tile early-tile place-top early-top check-floorplan
 
 ci:
 	@passed=0; failed=0; \

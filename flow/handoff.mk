@@ -10,6 +10,15 @@ HANDOFF_TOP  := $(HANDOFF)/hambo_fpc
 HANDOFF_ROLES := slow typical fast
 HANDOFF_MODES := func shift
 
+# Release 1.2 hands off the ECO'd tile: its GDS, abstract, netlists, parasitics and Liberty, and the top's GDS merged
+# with it. The top's own database is that of release 1.1, and so are its abstract, netlists, parasitics and SDC.
+HANDOFF_TILE_FINAL    := $(ECO_TILE)
+HANDOFF_TILE_GDS      := $(ECO_TILE_GDS)
+HANDOFF_TILE_LEF      := $(ECO_TILE_LEF)
+HANDOFF_TILE_ABSTRACT := $(ECO_ABSTRACT)
+HANDOFF_TILE_LIBS     := $(ECO_TILE_LIBS)
+HANDOFF_TOP_GDS       := $(ECO_TOP_GDS)
+
 TILE_HANDOFF := $(HANDOFF_TILE)/force_tile.gds $(HANDOFF_TILE)/force_tile.lef \
   $(HANDOFF_TILE)/force_tile.v $(HANDOFF_TILE)/force_tile_physical.v \
   $(foreach role,$(HANDOFF_ROLES),$(HANDOFF_TILE)/force_tile_$(role).lib $(HANDOFF_TILE)/force_tile_$(role).spef) \
@@ -46,36 +55,36 @@ $(2): $(1) FORCE
 	@cmp -s $(1) $$@ || { cp $(1) $$@ && $$(call handoff_record,$$@) && echo "hand-off: $$@"; }
 endef
 
-$(eval $(call handoff_copy,$(TILE_GDS),$(HANDOFF_TILE)/force_tile.gds))
-$(eval $(call handoff_copy,$(TILE_LEF),$(HANDOFF_TILE)/force_tile.lef))
-$(foreach role,$(HANDOFF_ROLES),$(eval $(call handoff_copy,$(TILE_ABSTRACT)/force_tile_$(role).lib,$(HANDOFF_TILE)/force_tile_$(role).lib)))
-$(eval $(call handoff_copy,$(TOP_GDS),$(HANDOFF_TOP)/hambo_fpc.gds))
+$(eval $(call handoff_copy,$(HANDOFF_TILE_GDS),$(HANDOFF_TILE)/force_tile.gds))
+$(eval $(call handoff_copy,$(HANDOFF_TILE_LEF),$(HANDOFF_TILE)/force_tile.lef))
+$(foreach role,$(HANDOFF_ROLES),$(eval $(call handoff_copy,$(HANDOFF_TILE_ABSTRACT)/force_tile_$(role).lib,$(HANDOFF_TILE)/force_tile_$(role).lib)))
+$(eval $(call handoff_copy,$(HANDOFF_TOP_GDS),$(HANDOFF_TOP)/hambo_fpc.gds))
 $(foreach role,$(HANDOFF_ROLES),$(eval $(call handoff_copy,$(TOP_VIEWS)/hambo_fpc_$(role).spef,$(HANDOFF_TOP)/hambo_fpc_$(role).spef)))
 $(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_copy,$(TOP_VIEWS)/hambo_fpc_$(mode).sdc,$(HANDOFF_TOP)/hambo_fpc_$(mode).sdc)))
 
 # The tile's SPEF of each corner is written beside its Liberty by the same session.
-$(foreach role,$(HANDOFF_ROLES),$(eval $(call handoff_copy,$(TILE_ABSTRACT)/force_tile_$(role).spef,$(HANDOFF_TILE)/force_tile_$(role).spef)))
-$(TILE_ABSTRACT)/force_tile_%.spef: $(TILE_ABSTRACT)/force_tile_%.lib
+$(foreach role,$(HANDOFF_ROLES),$(eval $(call handoff_copy,$(HANDOFF_TILE_ABSTRACT)/force_tile_$(role).spef,$(HANDOFF_TILE)/force_tile_$(role).spef)))
+$(HANDOFF_TILE_ABSTRACT)/force_tile_%.spef: $(HANDOFF_TILE_ABSTRACT)/force_tile_%.lib
 	@test -s $@
 
 # TILE NETLISTS AND CONSTRAINTS
-$(HANDOFF_WORK)/force_tile.sha: $(TILE_FINAL)/force_tile.odb FORCE
+$(HANDOFF_WORK)/force_tile.sha: $(HANDOFF_TILE_FINAL)/force_tile.odb FORCE
 	@$(STAMP) $@ flow/force_tile/handoff.tcl $(TILE_ROUTE_FLOW) $<
 
 $(HANDOFF_TILE)/force_tile.v $(HANDOFF_TILE)/force_tile_physical.v &: $(HANDOFF_WORK)/force_tile.sha
 	mkdir -p $(HANDOFF_TILE) $(HANDOFF_WORK)/logs
-	VIEW=netlist HANDOFF_DIR=$(HANDOFF_TILE) $(call pnr,flow/force_tile/handoff.tcl,$(HANDOFF_WORK)/logs/force_tile_netlist.log)
+	VIEW=netlist FINAL_DIR=$(HANDOFF_TILE_FINAL) HANDOFF_DIR=$(HANDOFF_TILE) $(call pnr,flow/force_tile/handoff.tcl,$(HANDOFF_WORK)/logs/force_tile_netlist.log)
 	$(call handoff_record,$(HANDOFF_TILE)/force_tile.v) && $(call handoff_record,$(HANDOFF_TILE)/force_tile_physical.v)
 
 $(HANDOFF_TILE)/force_tile_%.sdc: $(HANDOFF_WORK)/force_tile.sha
 	mkdir -p $(HANDOFF_TILE) $(HANDOFF_WORK)/logs
-	VIEW=$* HANDOFF_DIR=$(HANDOFF_TILE) $(call pnr,flow/force_tile/handoff.tcl,$(HANDOFF_WORK)/logs/force_tile_$*.log)
+	VIEW=$* FINAL_DIR=$(HANDOFF_TILE_FINAL) HANDOFF_DIR=$(HANDOFF_TILE) $(call pnr,flow/force_tile/handoff.tcl,$(HANDOFF_WORK)/logs/force_tile_$*.log)
 	$(call handoff_record,$@)
 
 # TOP ABSTRACT, LIBERTY AND NETLISTS
 # The Liberty of each corner is written in a session of its own.
-$(HANDOFF_WORK)/hambo_fpc.sha: $(TOP_FINAL)/hambo_fpc.odb FORCE
-	@$(STAMP) $@ flow/hambo_fpc/14_handoff.tcl $(TOP_ROUTE_FLOW) $<
+$(HANDOFF_WORK)/hambo_fpc.sha: $(TOP_FINAL)/hambo_fpc.odb $(HANDOFF_TILE_LIBS) FORCE
+	@$(STAMP) $@ flow/hambo_fpc/14_handoff.tcl $(TOP_ROUTE_FLOW) $(HANDOFF_TILE_LIBS) $<
 
 $(HANDOFF_TOP)/hambo_fpc.lef: $(HANDOFF_WORK)/hambo_fpc.sha
 	mkdir -p $(HANDOFF_TOP) $(HANDOFF_WORK)/logs
@@ -84,13 +93,13 @@ $(HANDOFF_TOP)/hambo_fpc.lef: $(HANDOFF_WORK)/hambo_fpc.sha
 
 $(HANDOFF_TOP)/hambo_fpc_%.lib: $(HANDOFF_WORK)/hambo_fpc.sha
 	mkdir -p $(HANDOFF_TOP) $(HANDOFF_WORK)/logs
-	VIEW=$(TOP_VIEW_$*) HANDOFF_DIR=$(HANDOFF_TOP) HANDOFF_WORK=$(HANDOFF_WORK) \
+	VIEW=$(TOP_VIEW_$*) TILE_LIB=$(HANDOFF_TILE_ABSTRACT)/force_tile_slow.lib HANDOFF_DIR=$(HANDOFF_TOP) HANDOFF_WORK=$(HANDOFF_WORK) \
 	  $(call pnr,flow/hambo_fpc/14_handoff.tcl,$(HANDOFF_WORK)/logs/hambo_fpc_$*.log)
 	$(call handoff_record,$@)
 
 $(HANDOFF_TOP)/hambo_fpc.v $(HANDOFF_TOP)/hambo_fpc_physical.v &: $(HANDOFF_WORK)/hambo_fpc.sha
 	mkdir -p $(HANDOFF_TOP) $(HANDOFF_WORK)/logs
-	VIEW=netlist HANDOFF_DIR=$(HANDOFF_TOP) $(call pnr,flow/hambo_fpc/14_handoff.tcl,$(HANDOFF_WORK)/logs/hambo_fpc_netlist.log)
+	VIEW=netlist TILE_LIB=$(HANDOFF_TILE_ABSTRACT)/force_tile_slow.lib HANDOFF_DIR=$(HANDOFF_TOP) $(call pnr,flow/hambo_fpc/14_handoff.tcl,$(HANDOFF_WORK)/logs/hambo_fpc_netlist.log)
 	$(call handoff_record,$(HANDOFF_TOP)/hambo_fpc.v) && $(call handoff_record,$(HANDOFF_TOP)/hambo_fpc_physical.v)
 
 # NOTES AND MANIFEST
@@ -117,7 +126,7 @@ check_views = mkdir -p $(2) && \
   { CHECK_SOURCE=model CHECK_FIGURES=$(2)/model.txt CHECK_LIBERTY=$(1)/hambo_fpc/hambo_fpc_slow.lib \
       CHECK_WRAPPER=$(2)/wrapper.v CHECK_WRAPPER_TOP=hambo_fpc_model CHECK_INPUTS="$(1)/hambo_fpc/hambo_fpc_slow.lib $(2)/wrapper.v" \
       $(call pnr_check,scripts/port_timing.tcl,$(2)/model.log) || { tail -5 $(2)/model.log; echo "FAIL port timing of the model"; false; }; } && \
-  python3 scripts/check_views.py --views $(1) --tile-def $(TILE_FINAL)/force_tile.def --top-def $(TOP_FINAL)/hambo_fpc.def \
+  python3 scripts/check_views.py --views $(1) --tile-def $(HANDOFF_TILE_FINAL)/force_tile.def --top-def $(TOP_FINAL)/hambo_fpc.def \
     --layout-figures $(2)/layout.txt --model-figures $(2)/model.txt 2>&1 | tee $(2)/check.log
 
 ifneq ($(TILE_VIEWS_FROM),place)

@@ -13,6 +13,11 @@ TOP_FINAL_DIR  ?= build/signoff_hambo_fpc
 FINAL_TILE_NETLIST := $(TILE_FINAL_DIR)/layout/final.v
 FINAL_TOP_NETLIST  := $(TOP_FINAL_DIR)/layout/final.v
 
+# The tile's views and the top's cases that go with those layouts.
+CHECK_TILE_LIB  ?= $(TILE_ABSTRACT)/force_tile_slow.lib
+CHECK_TILE_LEF  ?= $(TILE_LEF)
+CHECK_TOP_CASES ?= tests/cases/top
+
 # Every check runs, whatever the one before it found, and the count closes the log.
 OWN_CHECKS := check-sources flat-timing clock-report scan-shift-tile scan-shift-top latency-top four-state check-targets
 
@@ -129,7 +134,7 @@ SCAN_SIM_FILES := $(CELL_MODELS_DIR)/*.v rtl/hambo_pkg.sv tb/scan/scan_chain_che
 
 # $(call scan_walk,LEVEL,NETLIST,NAME)
 scan_walk = SCAN_LEVEL=$(1) SCAN_NETLIST=$(2) SCAN_CHAIN_FILE=$(SCAN_DIR)/$(3)_chains.txt \
-  SCAN_TILE_LIB=$(TILE_ABSTRACT)/force_tile_slow.lib SCAN_TILE_CHAIN_FILE=$(SCAN_DIR)/tile_chains.txt \
+  SCAN_TILE_LIB=$(CHECK_TILE_LIB) SCAN_TILE_CHAIN_FILE=$(SCAN_DIR)/tile_chains.txt \
   $(call pnr_check,scripts/scan_chains.tcl,$(SCAN_DIR)/$(3)_chains.log) || \
   { grep -E '^(FAIL|scan)' $(SCAN_DIR)/$(3)_chains.log; tail -3 $(SCAN_DIR)/$(3)_chains.log; false; }
 
@@ -160,7 +165,7 @@ latency-top: $(CELL_MODELS_DIR)/done
 	@mkdir -p $(LATENCY_DIR)
 	@$(call simulate_netlist,hambo_fpc_tb hambo_fpc_latency_probe,$(CELL_MODELS_DIR)/*.v rtl/hambo_pkg.sv \
 	  tb/models/fakeram_256x128.sv $(FINAL_TILE_NETLIST) $(FINAL_TOP_NETLIST) tb/hambo_fpc_tb.sv \
-	  tb/latency/pass_latency_monitor.sv tb/latency/hambo_fpc_latency_probe.sv,,+test=workload,\
+	  tb/latency/pass_latency_monitor.sv tb/latency/hambo_fpc_latency_probe.sv,,+test=workload +cases=$(CHECK_TOP_CASES),\
 	  $(LATENCY_DIR)/workload.log,1)
 	@grep -E '^(pass [0-9]|FIGURE|LATENCY|BENCH|hambo_fpc_tb)' $(LATENCY_DIR)/workload.log
 	@grep -q '^BENCH PASS' $(LATENCY_DIR)/workload.log && grep -q '^LATENCY PASS' $(LATENCY_DIR)/workload.log
@@ -172,7 +177,7 @@ TARGETS_DIR := $(OWN_DIR)/targets
 
 # $(call targets_run,LEVEL,FINAL_DIR)
 targets_run = TARGETS_LEVEL=$(1) TARGETS_NETLIST=$(2)/layout/final.v TARGETS_DEF=$(2)/layout/final.def \
-  TARGETS_TILE_LEF=$(TILE_LEF) $(call pnr_check,scripts/check_targets.tcl,$(TARGETS_DIR)/$(1).log)
+  TARGETS_TILE_LEF=$(CHECK_TILE_LEF) $(call pnr_check,scripts/check_targets.tcl,$(TARGETS_DIR)/$(1).log)
 
 check-targets:
 	@mkdir -p $(TARGETS_DIR)

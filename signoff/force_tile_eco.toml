@@ -1,0 +1,32 @@
+include = ["signoff/force_tile.limits.toml", "signoff/force_tile_sources.toml", "signoff/force_tile_checks.toml"]
+design = "build/eco/designs/force_tile.json"
+
+[vars]
+layout = "build/eco/force_tile/force_tile.def"
+
+[files]
+synth = "build/eco/synth/force_tile.v"
+def = "$layout"
+gds = "build/eco/force_tile/force_tile.gds"
+
+# Release 1.2 is a metal-only change on tile route 8: one D pin moves to another net, and the gate that drove
+# it stays in place with no load.
+[frozen]
+start = "build/force_tile/final/force_tile.def"
+keep = ["pins", "pin_order", "outline", "clock_tree", "placement", "base_layers"]
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 2
