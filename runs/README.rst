@@ -80,3 +80,6 @@ are withdrawn; tile route 8 and top route 11 are the layouts of release 1.1,
 and their record is power_recovery.rst.
 The clean rebuild of release 1.1, whose DEF files equal theirs byte for
 byte, is in release_1_1.rst.
+The gap between the flow's 177 ps and sign-off's 437 ps of slew at a hold
+delay cell on SRAM write data, first seen on top route 10, is traced on the
+layout of top route 11 in sram_slew_gap.rst, which changed no layout.
