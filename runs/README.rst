@@ -83,3 +83,5 @@ byte, is in release_1_1.rst.
 The gap between the flow's 177 ps and sign-off's 437 ps of slew at a hold
 delay cell on SRAM write data, first seen on top route 10, is traced on the
 layout of top route 11 in sram_slew_gap.rst, which changed no layout.
+The coincident-source vectors of release 1.2, with their bench, coverage and
+mutant runs, are in the run record "Coincident sources in release 1.2".
