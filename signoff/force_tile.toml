@@ -9,3 +9,7 @@ synth = "build/force_tile/synth/force_tile.v"
 def = "$layout"
 gds = "build/force_tile/final/force_tile.gds"
 
+[power]
+workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"

@@ -6,11 +6,6 @@ sdc = ["constraints/force_tile.sdc"]
 name = "shift"
 sdc = ["constraints/force_tile.sdc"]
 
-[power]
-workload = "test=workload"
-from_ns = "workload_start_ns"
-to_ns = "workload_end_ns"
-
 # Spine inputs: the top launches 300 ps after its clock. Each group's least delay is derived from the routed
 # cluster at FF (constraints notes, Tile ports), and holds in both modes because hold does not depend on the period.
 [[timing.port]]

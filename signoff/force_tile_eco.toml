@@ -9,6 +9,12 @@ synth = "build/eco/synth/force_tile.v"
 def = "$layout"
 gds = "build/eco/force_tile/force_tile.gds"
 
+# The patched copy's runs carry their cases folder in their names.
+[power]
+workload = "test=workload,cases=tile"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
+
 # Release 1.2 is a metal-only change on tile route 8: one D pin moves to another net, and the gate that drove
 # it stays in place with no load.
 [frozen]

@@ -15,3 +15,8 @@ name = "force_tile"
 lef = "$tile_views/force_tile.lef"
 gds = "build/force_tile/final/force_tile.gds"
 lib = { slow = "$tile_views/force_tile_slow.lib", typical = "$tile_views/force_tile_typical.lib", fast = "$tile_views/force_tile_fast.lib" }
+
+[power]
+workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"

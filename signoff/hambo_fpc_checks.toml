@@ -6,11 +6,6 @@ sdc = ["constraints/hambo_fpc.sdc"]
 name = "shift"
 sdc = ["constraints/hambo_fpc.sdc"]
 
-[power]
-workload = "test=workload"
-from_ns = "workload_start_ns"
-to_ns = "workload_end_ns"
-
 [[macro]]
 name = "fakeram_256x128"
 

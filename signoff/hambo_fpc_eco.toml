@@ -10,6 +10,12 @@ synth = "build/hambo_fpc/synth/hambo_fpc.v"
 def = "$layout"
 gds = "build/eco/hambo_fpc/hambo_fpc.gds"
 
+# The patched copy's runs carry their cases folder in their names.
+[power]
+workload = "test=workload,cases=top"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
+
 # All eight instances take the one ECO'd tile, whose abstract equals release 1.1's.
 [[macro]]
 name = "force_tile"
