@@ -84,11 +84,3 @@ reason = "the RTL ties the scan outputs low; the chains are stitched by location
 what = "unread_input"
 names = ["cfg_softening[19]"]
 reason = "the softening register holds a square, so the tile ignores its sign bit (plan, Arithmetic, Steps of one interaction, step 5)"
-
-# Sources held for one and two cycles, bubbles, empty loads and resets in a full pipeline
-[[extra_bench]]
-top = "force_tile_stream_tb"
-files = ["tb/extra/force_tile_stream_tb.sv"]
-plusargs = ["+hold=1 +seed=1", "+hold=2 +seed=2", "+hold=1 +empty_percent=20 +seed=3",
-            "+hold=2 +empty_percent=20 +bubble_percent=30 +seed=4", "+hold=1 +resets=8 +seed=5",
-            "+hold=2 +resets=8 +empty_percent=10 +seed=7", "+hold=0 +resets=6 +empty_percent=10 +seed=6"]

@@ -36,3 +36,9 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 2
+
+# Sources held for one and two cycles, bubbles, empty loads and resets in a full pipeline, on the patched copy's cases
+[[extra_bench]]
+top = "force_tile_stream_tb"
+files = ["tb/extra/force_tile_stream_tb.sv"]
+plusargs = ["+hold=1 +seed=1 +cases=build/eco/src/tests/cases/tile", "+hold=2 +seed=2 +cases=build/eco/src/tests/cases/tile", "+hold=1 +empty_percent=20 +seed=3 +cases=build/eco/src/tests/cases/tile", "+hold=2 +empty_percent=20 +bubble_percent=30 +seed=4 +cases=build/eco/src/tests/cases/tile", "+hold=1 +resets=8 +seed=5 +cases=build/eco/src/tests/cases/tile", "+hold=2 +resets=8 +empty_percent=10 +seed=7 +cases=build/eco/src/tests/cases/tile", "+hold=0 +resets=6 +empty_percent=10 +seed=6 +cases=build/eco/src/tests/cases/tile"]

@@ -20,3 +20,15 @@ lib = { slow = "$tile_views/force_tile_slow.lib", typical = "$tile_views/force_t
 workload = "test=workload"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
+
+# Exact pass latency across group sizes, configuration changes and a compute reset
+[[extra_bench]]
+top = "hambo_fpc_pass_tb"
+files = ["tb/extra/hambo_fpc_pass_tb.sv"]
+plusargs = ["+seed=1", "+seed=2 +stall_percent=0"]
+
+# Configuration fetched after rst_n at ten clk phases against ring_clk, with a SOFTENING write during the fetch
+[[extra_bench]]
+top = "hambo_fpc_refetch_tb"
+files = ["tb/extra/hambo_fpc_refetch_tb.sv"]
+plusargs = ["+trials=10"]

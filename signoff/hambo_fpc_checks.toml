@@ -54,15 +54,3 @@ reason = "four-phase request and acknowledge, each through a two-flop synchroniz
 scheme = "qualified"
 from = ["u_config_crossing.hold_q*", "u_status_crossing.hold_q*"]
 reason = "held words, taken only after the synchronized request has arrived and not changed until it is acknowledged"
-
-# Exact pass latency across group sizes, configuration changes and a compute reset
-[[extra_bench]]
-top = "hambo_fpc_pass_tb"
-files = ["tb/extra/hambo_fpc_pass_tb.sv"]
-plusargs = ["+seed=1", "+seed=2 +stall_percent=0"]
-
-# Configuration fetched after rst_n at ten clk phases against ring_clk, with a SOFTENING write during the fetch
-[[extra_bench]]
-top = "hambo_fpc_refetch_tb"
-files = ["tb/extra/hambo_fpc_refetch_tb.sv"]
-plusargs = ["+trials=10"]

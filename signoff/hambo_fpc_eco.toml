@@ -44,3 +44,15 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 0
+
+# Exact pass latency, on the patched copy's cases across group sizes, configuration changes and a compute reset
+[[extra_bench]]
+top = "hambo_fpc_pass_tb"
+files = ["tb/extra/hambo_fpc_pass_tb.sv"]
+plusargs = ["+seed=1 +cases=build/eco/src/tests/cases/top", "+seed=2 +stall_percent=0 +cases=build/eco/src/tests/cases/top"]
+
+# Configuration fetched after rst_n at ten clk phases against ring_clk, with a SOFTENING write during the fetch
+[[extra_bench]]
+top = "hambo_fpc_refetch_tb"
+files = ["tb/extra/hambo_fpc_refetch_tb.sv"]
+plusargs = ["+trials=10"]

@@ -160,7 +160,9 @@ module force_tile_stream_tb;
     bit    new_entry;
     logic [SOURCE_BITS-1:0] source;
 
-    path = {"tests/cases/tile/", name};
+    if (!$value$plusargs("cases=%s", path))
+      path = "tests/cases/tile";
+    path = {path, "/", name};
     count_word[0] = '0;
     $readmemh({path, ".count"}, count_word);
     line_count = int'(count_word[0]);

@@ -177,7 +177,9 @@ module hambo_fpc_pass_tb;
     int    targets;
     int    results;
 
-    path = {"tests/cases/top/", name};
+    if (!$value$plusargs("cases=%s", path))
+      path = "tests/cases/top";
+    path = {path, "/", name};
     counts[2] = 'x;
     $readmemh({path, "/count.hex"}, counts);
     sources = int'(counts[0]);
