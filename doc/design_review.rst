@@ -20,6 +20,14 @@ around each reset, a source that changes while the line is full, scan
 through the new structures).
 The findings came back while the RTL was drafted and were folded in before
 it was committed; P1 and P4 changed the design.
+For the functional ECO of release 1.2, one reviewer who had no part in it
+read the requirements, the plan and the patch, and worked the cases E1 to
+E9 (sources at a target's position with and without softening, negative and
+zero masses, one LSB off on one and on two axes, a coincident target in a
+full group and an empty target slot, 33-bit differences, the ends of the
+coordinate range, scan through the ECO'd tile, and what a cleared sum flag
+does downstream).
+E1 and E2 were fixed before the patch landed.
 Each row gives the failing case, its severity, the fix, and the test or run
 that covers it.
 Runs named ``test=...`` are runs of the top testbench, and every one of them
@@ -340,3 +348,81 @@ passes on the RTL and on both netlists of the top.
        locked benches alone); side-by-side proofs of old and new structures.
      - sign-off ``mutants``, ``make equal-old`` (run record "Old and new
        structures")
+   * - E1
+     - The tile's stream bench read its vectors from a fixed folder, so the
+       ECO'd tile's coverage and mutant runs compared the patched RTL with
+       release 1.1's vectors (``BENCH FAIL cycle 424 ... terms 0...0,
+       expected feadc...``) and the ECO configuration failed with no mutant
+       on.
+     - high
+     - The stream bench and the top's pass bench take the cases folder as a
+       plusarg, and each configuration lists its own extra benches, the ECO
+       ones on the patched copy.
+     - sign-off ``coverage`` and ``mutants`` of ``force_tile_eco``
+   * - E2
+     - Worked by the plan, a source (5, 6, 7) on target (5, 6, 7) under
+       SOFTENING 4 gives a potential term of −512, where the patched RTL and
+       model give 0, because the plan and the interface specification still
+       described release 1.1.
+     - high
+     - Plan, Steps of one interaction, steps 5 and 6, and the interface
+       specification (tile ports and Results) give the 1.2 function with a
+       note of 1.1's.
+     - tile ``test=basic`` line 46 and ``test=coincident``
+   * - E3
+     - Sources at a target's position under zero and non-zero softening, with
+       negative and zero masses, on the ECO'd routed netlist: coincident,
+       basic and random runs pass (909, 14 and 2,336 valid terms), and
+       release 1.1's routed netlist fails the coincident run.
+     - none
+     - None needed.
+     - sign-off ``gatesim`` of ``force_tile_eco``; run record "Coincident
+       sources in release 1.2"
+   * - E4
+     - The changed expected vectors: every changed line (1 in basic, 73 in
+       random) has the same stimulus, a coincident interaction under
+       non-zero softening, zero accelerations before and after, and only the
+       potential going to zero; the generator rewrites every case file byte
+       for byte.
+     - none
+     - None needed.
+     - ``make model-test`` on the patched copy
+   * - E5
+     - Whether the cleared sum flag alone zeroes every term: it clears the
+       root's significand at stage 16, so every product, the potential and
+       the fixed-point conversion give zero, saturation included (it needs a
+       significand), and a negative zero is 0.
+     - none
+     - None needed.
+     - tile ``test=coincident`` passes 3 and 4 (largest softening and
+       scales)
+   * - E6
+     - One LSB off on one axis and on two under the largest softening: the
+       squares align to zero in the sum, but the flag stays set and the
+       potential is not zero.
+     - none
+     - None needed.
+     - model test ``test_one_unit_away_still_counts``; tile
+       ``test=coincident``
+   * - E7
+     - A 33-bit difference whose low 32 bits are zero would be ±2^32, which
+       two 32-bit coordinates cannot give (at most 2^32 − 1 apart).
+     - none
+     - None needed; the ends of the range are in the new case.
+     - model test ``test_differences_near_33_bits_count``; top coincident
+       case at the ends of the range
+   * - E8
+     - Scan through new cells: the ECO'd netlist differs from release 1.1's
+       in one connection (the flag's D pin), with 14,733 instances on both
+       sides and the flag's SI and SE unchanged; its scan shift passes on 4
+       chains.
+     - none
+     - None needed.
+     - own check ``scan-shift-tile`` on the ECO'd tile
+   * - E9
+     - The OR gate that drove the flag stays placed with no load and
+       switching inputs, so one cell no longer serves the function.
+     - low
+     - Kept: a metal-only change leaves the base layers as they are, and
+       the structure check does not flag a gate without a load.
+     - sign-off ``structure`` and ``frozen`` of ``force_tile_eco``

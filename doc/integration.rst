@@ -13,12 +13,38 @@ specification.
 Every figure below names the run that gave it; the runs are listed in the
 runs table.
 
+Change in release 1.2
+---------------------
+
+Release 1.2 changes one case of the tile's function.
+A source at exactly a target's position now adds nothing to that target's
+result, whatever SOFTENING holds (interface specification, Results).
+In release 1.1 it added −m/ε to the potential when SOFTENING was not zero,
+so a host that subtracted that self term from every potential must stop
+doing so.
+Ports, word formats, the ring, resets, the 40-cycle latency and the
+throughput are those of release 1.1.
+
+The ECO'd tile drops into the same place:
+
+* its abstract LEF is byte for byte release 1.1's, so the outline, pins and
+  blockages are unchanged;
+* no cell was added, moved, resized or removed, and two nets inside the tile
+  were routed again on its own layers (run record "ECO of release 1.2");
+* its Liberty tables at SS, TT and FF differ from release 1.1's by at most
+  0.06 ps, and the scan chains are unchanged;
+* the top's database is release 1.1's top route 11, and only its GDS is
+  merged again with the ECO'd tile.
+
 Views
 -----
 
 ``make handoff`` builds every view of both levels into ``build/handoff/``,
 one folder a level, and writes ``MANIFEST.tsv`` beside them with each file's
 SHA-256, size, the commit and the make target that made it.
+In release 1.2 the tile's views (GDS, LEF, netlists, SPEF, Liberty and SDC)
+come from the ECO'd tile and the top's GDS is merged with it, while the top's
+other views come from its unchanged database.
 ``make check-views`` reads the views back and fails where they disagree:
 the LEF's outline and pins against the DEF's, the netlists' ports against
 the LEF's pins, and the top's slow Liberty against the routed top's own

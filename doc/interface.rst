@@ -116,6 +116,12 @@ Passes leave in the order they were queued.
 A new pass's results never meet the previous pass's, because passes are at
 least V cycles apart.
 
+A source at exactly a target's position adds nothing to that target's result,
+whatever the softening, so a list that holds the target's own particle needs
+no correction by the host.
+In release 1.1 such a source added −m/ε to the potential when SOFTENING was
+not zero.
+
 Pass schedule
 ~~~~~~~~~~~~~
 
@@ -310,6 +316,10 @@ The interaction is valid when the source slot is valid and ``tgt_valid`` is
 high.
 Its terms are on the output ports in cycle c + 24, and the outputs are all
 zeros when ``term_valid`` is low.
+A valid interaction whose source and target positions are equal in all three
+coordinates gives four zero terms, whatever ``cfg_softening`` holds.
+Release 1.1 gave such an interaction zero accelerations but the potential
+term −m/ε when the softening was not zero.
 A ``pass_start`` in cycle c loads ``cfg_softening`` into the tile when the
 strobe reaches the softened sum (its value in cycle c + 6 is taken) and the
 two scales when it reaches the conversion to fixed point (their values in

@@ -28,6 +28,8 @@ cluster computes, with the softening length ε set over the ring,
 * potential φ = − Σ m_j / (r² + ε²)^(1/2)
 
 with r² the squared distance between s_j and t.
+The sums run over the sources that are not at the target's own position, so
+a list that holds the target's own particle needs no correction by the host.
 Positions are integers in coordinate units.
 Every step below is defined bit for bit, and the reference model (model/)
 follows it exactly.
@@ -94,7 +96,8 @@ Steps of one interaction
    ε² is the SOFTENING register, converted from the 20-bit format with
    E = e − 127.
    Its sign bit is ignored, because the register holds a square.
-   If all four terms are zero, S is zero.
+   If qx, qy and qz are all zero, S is zero whatever ε² holds, so a source at
+   the target's own position contributes nothing.
    Otherwise Emax is the largest exponent of the non-zero terms, and each
    non-zero term is aligned with four guard bits and truncated:
    A_i = floor(M_i · 2^4 / 2^(Emax − E_i)), which is zero for a shift of 16 or
@@ -104,8 +107,7 @@ Steps of one interaction
    carried.
 
 6. Inverse square root y = 1/√S, by a seed table and one Newton step.
-   If S is zero, the interaction's four terms are zero (a source at the
-   target's own position with no softening).
+   If S is zero, the interaction's four terms are zero.
    Let p = E mod 2 (0 or 1).
    The table is indexed by {p, M[10:5]} (128 entries).
    Entry (p, j) holds Y0 = round(4096 / √u_mid), with
@@ -141,6 +143,13 @@ Steps of one interaction
 
 A tile whose interaction is not valid (no source in its slot, or an empty
 target slot) outputs zeros.
+
+Release 1.1 took S as zero only when all four terms were zero.
+With a non-zero softening, a source at the target's own position then gave
+zero accelerations and the potential term −m/ε, which the host had to
+subtract from every potential whose list held the target's own particle.
+Release 1.2 changes only this case, as an ECO on release 1.1's layouts
+(runs/, ECO of release 1.2).
 
 Accumulation
 ~~~~~~~~~~~~
