@@ -227,13 +227,15 @@ signoff: finish-tile views-tile finish-top views-top eco-synth eco-top
 
 # RELEASE
 # After make signoff: every configuration under the release bars, where no item may be open, then the hand-off
-# views of release 1.2.
+# views of release 1.2. A configuration that fails its bars is reported at the end, after the views are built.
 release:
 	mkdir -p $(dir $(SIGNOFF_LOCK))
+	@failed=0; \
 	for config in $(SIGNOFF_CONFIGS); do \
-	  flock $(SIGNOFF_LOCK) signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) --release --out build/release_$$config || exit 1; \
-	done
-	$(MAKE) --no-print-directory handoff check-views check-views-selftest
+	  flock $(SIGNOFF_LOCK) signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) --release --out build/release_$$config || failed=1; \
+	done; \
+	$(MAKE) --no-print-directory handoff check-views check-views-selftest || failed=1; \
+	test $$failed -eq 0
 
 # MODEL
 model-test:

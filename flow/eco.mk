@@ -1,4 +1,5 @@
-.PHONY: eco-copy eco-synth eco-tile eco-views eco-top eco-cone eco-picture own-checks-eco coincident-top
+.PHONY: eco-copy eco-synth eco-tile eco-views eco-top eco-cone eco-picture own-checks-eco coincident-top \
+        top-unchanged
 
 # RELEASE 1.2 ECO
 # Release 1.1's RTL and scripts stay as they are, so make still builds its layouts. The change of function is a
@@ -112,7 +113,7 @@ own-checks-eco:
 	  TILE_FINAL_DIR=build/signoff_force_tile_eco TOP_FINAL_DIR=build/signoff_hambo_fpc_eco \
 	  CHECK_TILE_LIB=$(ECO_ABSTRACT)/force_tile_slow.lib CHECK_TILE_LEF=$(ECO_TILE_LEF) \
 	  CHECK_TOP_CASES=$(ECO_SRC)/tests/cases/top BENCH_RTL="$(ECO_TOP_RTL)" \
-	  OWN_CHECKS="$(OWN_CHECKS) coincident-top"
+	  OWN_CHECKS="$(OWN_CHECKS) coincident-top top-unchanged"
 
 # The coincident case of the patched cases on the routed top with eight copies of the ECO'd tile.
 coincident-top: $(CELL_MODELS_DIR)/done
@@ -140,3 +141,19 @@ doc/images/force_tile_eco.png: $(ECO_TILE_GDS) $(TILE_GDS) flow/force_tile/eco_p
 	    { tail -5 $(ECO_DIR)/picture/$$side.log; exit 1; }; \
 	done
 	convert $(ECO_DIR)/picture/before.png $(ECO_DIR)/picture/after.png +append -resize 800x -colors 64 $@
+
+# The top's layout in release 1.2 is top route 11's, which sign-off's frozen check cannot hold, because it refuses
+# a start that equals the final layout. This check stands in: the DEF and netlist that the top's ECO configuration
+# signed off must equal those of release 1.1's run, byte for byte.
+TOP_START_DIR ?= build/signoff_hambo_fpc
+
+top-unchanged:
+	@failed=0; \
+	for file in layout/final.def layout/final.v; do \
+	  if cmp -s $(TOP_START_DIR)/$$file $(TOP_FINAL_DIR)/$$file; then \
+	    echo "top-unchanged: $(TOP_FINAL_DIR)/$$file equals $(TOP_START_DIR)/$$file"; \
+	  else \
+	    echo "FAIL top-unchanged: $(TOP_FINAL_DIR)/$$file differs from $(TOP_START_DIR)/$$file"; failed=1; \
+	  fi; \
+	done; \
+	test $$failed -eq 0 && echo "top-unchanged PASS" || { echo "top-unchanged FAIL"; false; }
