@@ -34,6 +34,8 @@ tile route 8        GDS, sign-off    +34.5     0        +12.4    2 tracks   0   
 top route 10        GDS, sign-off    +88.8     0        +8.5     3 tracks   0      6,132
 top route 11        GDS, sign-off    +130.6    0        +8.8     9 tracks   0      6,008
 release 1.1         both, release    +130.6    0        +8.8     9 tracks   0      6,008
+tile ECO 1          ECO, sign-off    +34.5     0        +12.4    n/a        0      2,415
+top ECO 1           ECO, open        +130.6    0        +8.8     n/a        0      6,008
 ==================  ===============  ========  =======  =======  =========  =====  ============
 
 WNS is that of ``clk`` at SS with ideal clocks.
@@ -85,3 +87,7 @@ delay cell on SRAM write data, first seen on top route 10, is traced on the
 layout of top route 11 in sram_slew_gap.rst, which changed no layout.
 The coincident-source vectors of release 1.2, with their bench, coverage and
 mutant runs, are in the run record "Coincident sources in release 1.2".
+Tile ECO 1 is the ECO of release 1.2 on tile route 8, and top ECO 1 the top
+of top route 11 with eight copies of it, whose frozen check sign-off could
+not run on an unchanged top; their record is "ECO of release 1.2", and the
+global route is incremental, so no overflow figure is given.
