@@ -235,6 +235,8 @@ edge and is cleared under reset, so whenever the tiles see ``tgt_valid`` high
 the target registers were loaded from the bus on that edge in both versions.
 With ``tgt_valid`` low the tile takes its target port only under its own
 reset, into stages whose valid bits are clear, as for mutant 98.
+The run record Proofs for the surviving mutants of the top turns these three
+arguments into formal proofs by k-induction.
 
 Not covered
 -----------
