@@ -169,8 +169,10 @@ Power on the workload at TT is 9.28 mW for the tile and 132.1 mW for the top,
 and the static drop 0.43% and 1.11%, as in release 1.1.
 The tile's mutants are all caught (30 of 30, 20 of 20 in control logic) and
 coverage is 100% of lines and branches at both levels.
-The top's mutant check passes at 93.3% and 85.0% with survivors 28 and others
-of release 1.1 (run record "Top mutant survivors").
+The top's mutant check passes at 93.3% and 85.0% with the survivors 28, 98
+and 109 of release 1.1, which ``make mutant-proofs`` proves equivalent by
+k-induction, split at the tile ports (run record "Proofs for the surviving
+mutants of the top").
 
 The new case
 ------------
