@@ -263,10 +263,19 @@ Sign-off
 --------
 
 Both levels were signed off by the machine's sign-off command (``signoff
-run``) on the layouts of tile route 8 and top route 11, which checks function, equivalence, crossings, timing in
-both modes at SS and FF with extracted parasitics and 5% OCV, electrical
-limits, placement, routing, the grid, power and static drop, DRC and LVS.
-What it left out:
+run``) on the layouts of tile route 8 and top route 11, which checks
+function, equivalence, crossings, timing in both modes at SS and FF with
+extracted parasitics and 5% OCV, electrical limits, placement, routing, the
+grid, power and static drop, DRC and LVS.
+For release 1.2 the ECO'd tile has a configuration of its own, with the same
+limits, a frozen table on tile route 8 and goals on the frozen figures, and
+it passes.
+The top with eight ECO'd tiles has one too, which passes every check but the
+frozen check and the goals on its figures: sign-off refuses a frozen start
+that equals the final layout, and the top's layout is unchanged by design,
+so an own check holds its DEF and netlist to release 1.1's instead (run
+record "ECO of release 1.2").
+What sign-off left out:
 
 * The DRC deck samples windows of the die: 36 of the tile's 48 and 141 of
   the top's 703, so windows outside those drawn were not checked.
