@@ -1,6 +1,49 @@
 Releases
 ========
 
+1.2
+---
+
+A change of function made as an ECO on the layouts of release 1.1, built
+from a clean clone of commit 6c4396e with ``make signoff`` and
+``make release`` (run record "Release 1.2").
+The ECO'd tile is signed off: SIGNOFF PASS in the whole run and under the
+release bars.
+The top with it passes every check but the frozen check and the goals on
+its figures, which sign-off cannot run on an unchanged top.
+They stand in signoff/pending with a ``tool:`` reason, an own check holds
+the top to release 1.1's layout instead, and that configuration is SIGNOFF
+OPEN in the whole run and fails the release bars.
+
+What changed:
+
+* Function: an interaction whose three differences are all zero gives four
+  zero terms whatever SOFTENING holds, so a source at a target's own
+  position adds nothing to its result (plan, Steps of one interaction).
+  In release 1.1 it added −m/ε to the potential when SOFTENING was not zero.
+  Ports, word formats, the ring, resets, latency and throughput are
+  unchanged.
+* RTL and tests: a patch in eco/ that make applies to a copy of the RTL,
+  model and cases; the checkout's RTL stays that of release 1.1.
+* Tile: a metal-only ECO on tile route 8 moves one register's D pin to an
+  existing net and routes two nets again; no cell is added, moved or
+  removed, and the abstract LEF is release 1.1's byte for byte (run record
+  "ECO of release 1.2").
+* Top: its database is top route 11, unchanged, and its GDS is merged with
+  the ECO'd tile.
+* Hand-off: the ECO'd tile's GDS, LEF, netlists, SPEF and Liberty, and the
+  top's merged GDS, beside the top's other views of release 1.1, with their
+  manifest and the view check.
+
+``make signoff`` at this commit rebuilds release 1.1's layouts, signs them
+off (``force_tile``, ``hambo_fpc``), then builds the ECO and signs off the
+ECO'd tile and the top with it (``force_tile_eco``, ``hambo_fpc_eco``).
+To rebuild release 1.2, check out commit 6c4396e with an empty build
+folder and run ``make signoff`` and then ``make release``.
+Release 1.1 stays buildable from its own commit, c081fc6, in the same way;
+its layouts are also the first half of release 1.2's build, and equal
+release 1.1's byte for byte.
+
 1.1
 ---
 

@@ -36,6 +36,7 @@ top route 11        GDS, sign-off    +130.6    0        +8.8     9 tracks   0   
 release 1.1         both, release    +130.6    0        +8.8     9 tracks   0      6,008
 tile ECO 1          ECO, sign-off    +34.5     0        +12.4    n/a        0      2,415
 top ECO 1           ECO, open        +130.6    0        +8.8     n/a        0      6,008
+release 1.2         four, release    +130.6    0        +8.8     n/a        0      6,008
 ==================  ===============  ========  =======  =======  =========  =====  ============
 
 WNS is that of ``clk`` at SS with ideal clocks.
@@ -91,3 +92,6 @@ Tile ECO 1 is the ECO of release 1.2 on tile route 8, and top ECO 1 the top
 of top route 11 with eight copies of it, whose frozen check sign-off could
 not run on an unchanged top; their record is "ECO of release 1.2", and the
 global route is incremental, so no overflow figure is given.
+Release 1.2 is the clean rebuild of release 1.1 and the ECO, whose record is
+release_1_2.rst; the top's ECO configuration fails the release bars on its
+open frozen check.
