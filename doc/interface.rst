@@ -213,6 +213,17 @@ addr    name          access  reset   contents
 
 Other addresses read as zero and ignore writes.
 A write to SOFTENING or SCALE returns the new value.
+
+SOFTENING holds ε², which cannot be negative.
+The register keeps bits 19:0 of a write (bits 31:20 read as zero) and
+returns bit 19, the float's sign, as written, but the cluster ignores it:
+the tile takes only bits 18:0 (exponent and fraction), so a value with the
+sign bit set gives the same results as the same value with it clear.
+A host that wants to reject a negative softening has to do so before it
+writes the register; the cluster reports nothing.
+The top's case ``top_softening_sign`` (SOFTENING 0xbf800, that is 1.0 with
+the sign bit set) checks this against the model, whose results for it equal
+those of 1.0.
 A read or write of PASS_COUNT or STATUS returns the ring domain's copy, which
 is refreshed from the compute domain at least every 400 ns.
 Writing 1 to a STATUS overflow bit clears that flag in the compute domain.
@@ -298,7 +309,7 @@ port                   dir    width  function
 ``tgt_valid``          in     1      a target is broadcast in this cycle
 ``tgt_x/y/z``          in     32     target position
 ``pass_start``         in     1      this target is the first of a pass
-``cfg_softening``      in     20     ε², 20-bit float
+``cfg_softening``      in     20     ε², 20-bit float; bit 19 (sign) is ignored
 ``cfg_scale_acc``      in     8      scale of the accelerations, signed
 ``cfg_scale_pot``      in     8      scale of the potential, signed
 ``term_valid``         out    1      the terms below belong to a valid interaction

@@ -115,15 +115,24 @@ own-checks-eco:
 	  CHECK_TOP_CASES=$(ECO_SRC)/tests/cases/top BENCH_RTL="$(ECO_TOP_RTL)" \
 	  OWN_CHECKS="$(OWN_CHECKS) coincident-top top-unchanged"
 
-# The coincident case of the patched cases on the routed top with eight copies of the ECO'd tile.
+# The coincident lists of the patched cases on the routed top with eight copies of the ECO'd tile, under SOFTENING
+# 1.0, zero, and 1.0 with the sign bit set.
+COINCIDENT_CASES := top_coincident top_coincident_zero top_softening_sign
+
 coincident-top: $(CELL_MODELS_DIR)/done
 	@mkdir -p $(OWN_DIR)/coincident
-	@$(call simulate_netlist,hambo_fpc_tb hambo_fpc_latency_probe,$(CELL_MODELS_DIR)/*.v rtl/hambo_pkg.sv \
-	  tb/models/fakeram_256x128.sv $(FINAL_TILE_NETLIST) $(FINAL_TOP_NETLIST) tb/hambo_fpc_tb.sv \
-	  tb/latency/pass_latency_monitor.sv tb/latency/hambo_fpc_latency_probe.sv,,\
-	  +test=short +cases=$(ECO_SRC)/tests/cases/top_coincident,$(OWN_DIR)/coincident/short.log,1)
-	@grep -E '^(pass [0-9]|FIGURE|LATENCY|BENCH|hambo_fpc_tb)' $(OWN_DIR)/coincident/short.log
-	@grep -q '^BENCH PASS' $(OWN_DIR)/coincident/short.log && grep -q '^LATENCY PASS' $(OWN_DIR)/coincident/short.log
+	@failed=0; \
+	for case in $(COINCIDENT_CASES); do \
+	  $(call simulate_netlist,hambo_fpc_tb hambo_fpc_latency_probe,$(CELL_MODELS_DIR)/*.v rtl/hambo_pkg.sv \
+	    tb/models/fakeram_256x128.sv $(FINAL_TILE_NETLIST) $(FINAL_TOP_NETLIST) tb/hambo_fpc_tb.sv \
+	    tb/latency/pass_latency_monitor.sv tb/latency/hambo_fpc_latency_probe.sv,,\
+	    +test=short +cases=$(ECO_SRC)/tests/cases/$$case,$(OWN_DIR)/coincident/$$case.log,1); \
+	  echo "--- $$case"; \
+	  grep -E '^(pass [0-9]|FIGURE|LATENCY|BENCH|hambo_fpc_tb)' $(OWN_DIR)/coincident/$$case.log; \
+	  grep -q '^BENCH PASS' $(OWN_DIR)/coincident/$$case.log && grep -q '^LATENCY PASS' $(OWN_DIR)/coincident/$$case.log \
+	    || failed=1; \
+	done; \
+	test $$failed -eq 0
 
 # PICTURE OF THE CHANGE
 # The same window before and after: the flag register, the inverter and the OR gate outlined, the square flag's
