@@ -226,14 +226,18 @@ signoff: finish-tile views-tile finish-top views-top eco-synth eco-top
 	test $$failed -eq 0
 
 # RELEASE
-# After make signoff: every configuration under the release bars, where no item may be open, then the hand-off
-# views of release 1.2. A configuration that fails its bars is reported at the end, after the views are built.
+# After make signoff: every configuration under the release bars, where no item may be open, then the check that
+# the top's layout that the ECO configuration signed off is release 1.1's byte for byte, then the hand-off views of
+# release 1.2.1. If that check fails, no view is built. A configuration that fails its bars is reported at the end,
+# after the views are built.
 release:
 	mkdir -p $(dir $(SIGNOFF_LOCK))
 	@failed=0; \
 	for config in $(SIGNOFF_CONFIGS); do \
 	  flock $(SIGNOFF_LOCK) signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) --release --out build/release_$$config || failed=1; \
 	done; \
+	$(MAKE) --no-print-directory top-unchanged TOP_START_DIR=build/release_hambo_fpc \
+	  TOP_FINAL_DIR=build/release_hambo_fpc_eco || exit 1; \
 	$(MAKE) --no-print-directory handoff check-views check-views-selftest || failed=1; \
 	test $$failed -eq 0
 

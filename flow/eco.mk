@@ -151,9 +151,10 @@ doc/images/force_tile_eco.png: $(ECO_TILE_GDS) $(TILE_GDS) flow/force_tile/eco_p
 	done
 	convert $(ECO_DIR)/picture/before.png $(ECO_DIR)/picture/after.png +append -resize 800x -colors 64 $@
 
-# The top's layout in release 1.2 is top route 11's, which sign-off's frozen check cannot hold, because it refuses
-# a start that equals the final layout. This check stands in: the DEF and netlist that the top's ECO configuration
-# signed off must equal those of release 1.1's run, byte for byte.
+# The top's layout from release 1.2 on is top route 11's, unchanged, so the top's ECO configuration has no frozen
+# table (a layout compared with itself could not fail). This check is the record that the top is unchanged: the DEF
+# and netlist that the top's ECO configuration signed off must equal those of release 1.1's run, byte for byte. make
+# release runs it on the release runs' folders before it builds any view.
 TOP_START_DIR ?= build/signoff_hambo_fpc
 
 top-unchanged:
