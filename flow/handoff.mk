@@ -10,8 +10,9 @@ HANDOFF_TOP  := $(HANDOFF)/hambo_fpc
 HANDOFF_ROLES := slow typical fast
 HANDOFF_MODES := func shift
 
-# Release 1.2 hands off the ECO'd tile: its GDS, abstract, netlists, parasitics and Liberty, and the top's GDS merged
-# with it. The top's own database is that of release 1.1, and so are its abstract, netlists, parasitics and SDC.
+# Release 1.2 and 1.2.1 hand off the ECO'd tile: its GDS, abstract, netlists, parasitics and Liberty, and the top's
+# GDS merged with it. The top's own database is that of release 1.1, and so are its abstract, netlists, parasitics
+# and SDC.
 HANDOFF_TILE_FINAL    := $(ECO_TILE)
 HANDOFF_TILE_GDS      := $(ECO_TILE_GDS)
 HANDOFF_TILE_LEF      := $(ECO_TILE_LEF)
