@@ -28,6 +28,8 @@ full group and an empty target slot, 33-bit differences, the ends of the
 coordinate range, scan through the ECO'd tile, and what a cleared sum flag
 does downstream).
 E1 and E2 were fixed before the patch landed.
+For release 1.2.1 we read the RTL for what SOFTENING's sign bit does; S1 is
+that finding, left for the next RTL change.
 Each row gives the failing case, its severity, the fix, and the test or run
 that covers it.
 Runs named ``test=...`` are runs of the top testbench, and every one of them
@@ -426,3 +428,13 @@ passes on the RTL and on both netlists of the top.
      - Kept: a metal-only change leaves the base layers as they are, and
        the structure check does not flag a gate without a load.
      - sign-off ``structure`` and ``frozen`` of ``force_tile_eco``
+   * - S1
+     - SOFTENING with bit 19 set: the ring segment keeps and returns the
+       sign bit, the tile reads bits 18:0 only, so a negative ε² acts as
+       the positive one and the read-back does not show what the cluster
+       uses.
+     - low
+     - None in release 1.2.1 (RTL unchanged); for the next RTL change, keep
+       bits 18:0 in the ring segment so that bit 19 reads as zero.
+     - model test ``test_softening_sign_ignored``; top case
+       ``top_softening_sign`` in the patched bench and ``coincident-top``

@@ -88,38 +88,43 @@ gone.
 Frozen figures
 --------------
 
-=========================  ================  ==========================
-figure                     tile (goal)       top (goal)
-=========================  ================  ==========================
-cells added                0 (0)             not measured
-cells removed              0 (0)             not measured
-cells resized              0                 not measured
-cells moved                0 (0)             not measured
-nets rerouted              2 (at most 2)     not measured
-kept                       pins, pin order,  netlist, placement, base
-                           outline, clock    layers, clock tree, pins,
-                           tree, placement,  outline
-                           base layers
-=========================  ================  ==========================
+==================  ================
+figure              tile (goal)
+==================  ================
+cells added         0 (0)
+cells removed       0 (0)
+cells resized       0
+cells moved         0 (0)
+nets rerouted       2 (at most 2)
+kept                pins, pin order,
+                    outline, clock
+                    tree, placement,
+                    base layers
+==================  ================
 
 The ECO'd tile's abstract LEF equals release 1.1's byte for byte, and its
 Liberty tables at SS, TT and FF differ from release 1.1's by at most
 0.06 ps.
 
-The top's figures are not measured, because sign-off stops its frozen check
-when the start equals the final layout::
+The top has no frozen figures.
+Its layout is top route 11's, unchanged, so a frozen table would compare
+the DEF that the configuration signs off with itself, which could not fail.
+In release 1.2 the top's ECO configuration had such a table, whose start and
+layout named the same file, and sign-off refused to run it::
 
   OPEN  frozen       0 of 1 items passed, 9 s
           error run: frozen.start is the final layout itself
 
-This happens even with a byte-identical copy of the DEF as the final layout,
-and the top's layout in release 1.2 is top route 11's by design.
-The check and the goals on its figures stay in the top's ECO configuration
-and are listed in signoff/pending with a ``tool:`` reason, so that
-configuration is SIGNOFF OPEN and not PASS.
-The own check ``top-unchanged`` stands in: it holds the DEF and netlist that
-the top's ECO run signed off to those of release 1.1's run, byte for byte,
-and it failed as it must on a copy of the DEF with one placement moved::
+We had listed that refusal and the goals on its figures as ``tool:`` rows in
+signoff/pending, which was wrong: the configuration asked for a check that
+has nothing to compare, so the configuration, not the tool, was at fault.
+From release 1.2.1 the top's ECO configuration has no frozen table and no
+goals, signoff/pending is empty, and the own check ``top-unchanged`` is the
+record that the top is unchanged.
+It holds the DEF and netlist that the top's ECO run signed off to those of
+release 1.1's run, byte for byte, in ``make signoff`` and, on the release
+runs, in ``make release`` before any view is built.
+It failed as it must on a copy of the DEF with one placement moved::
 
   FAIL top-unchanged: /tmp/eco/bad/layout/final.def differs from build/signoff_hambo_fpc/layout/final.def
   top-unchanged FAIL
@@ -158,8 +163,8 @@ run                    verdict
 ``force_tile_eco``     SIGNOFF PASS, 28 passed (frozen 6 of 6, goals 4 of 4, equiv
                        against the patched synthesis, rtl against the patched copy)
 ``hambo_fpc_eco``      SIGNOFF OPEN, 28 passed, open: frozen and the goals on its
-                       figures (``tool:`` rows above); levels PASS on the ECO'd tile's
-                       run
+                       figures (then ``tool:`` rows, withdrawn in release 1.2.1); levels
+                       PASS on the ECO'd tile's run
 own checks, ECO pair   10 passed, 0 failed (flat timing, flat skew 52.7 ps, scan shift
                        of 4 and 33 chains, latency 40 cycles on 16 passes, four-state
                        run, targets, ``coincident-top``, ``top-unchanged``)
@@ -219,5 +224,8 @@ Not checked
 * The mutant that puts the softening back into the zero test was not among
   the mutant check's draw; release 1.1's RTL is that mutant, and the new runs
   fail on it.
-* The top's coincident case runs with one configuration (SOFTENING 1.0); zero
-  softening with coincident sources at the top is covered by ``top/edge``.
+* In release 1.2 the top's coincident case ran with one configuration
+  (SOFTENING 1.0), and zero softening with coincident sources at the top was
+  covered only by ``top/edge``.
+  Release 1.2.1 runs the same lists under zero softening and under 1.0 with
+  the sign bit set (run record "Cases of release 1.2.1").
