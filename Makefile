@@ -6,7 +6,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .PHONY: FORCE all synth-tile synth-top floorplan-tile place-tile cts-tile route-tile finish-tile views-tile \
         picture-tile slack-tile \
-        equiv-tile early-tile early-top bench-tile bench-top bench-tile-eco model-test ci signoff release
+        equiv-tile early-tile early-top bench-tile bench-top bench-tile-eco model-test ci signoff release speed-study
 
 all: place-tile views-tile picture-tile place-top
 
@@ -176,6 +176,7 @@ include scripts/checks.mk
 include flow/eco.mk
 include flow/handoff.mk
 include formal/formal.mk
+include flow/speed_study.mk
 
 # SIGN-OFF
 # Early runs hold each level's constraints and taps to the limits before routing.
