@@ -43,3 +43,36 @@ $(SPEED_DIR)/flat/groups.tsv: $(SPEED_DIR)/inputs.sha | $(SPEED_DIR)/tile/groups
 $(SPEED_DIR)/summary.txt: $(SPEED_LEVEL_REPORTS) scripts/speed_summary.py
 	python3 scripts/speed_summary.py $(SPEED_DIR) $(SPEED_PERIODS) > $@.tmp
 	mv $@.tmp $@
+
+# SYNTHESIS AT THE NEW PERIODS
+# Each level's RTL synthesized again with clk at each period, from a copy of its SDC in which only the functional
+# period differs. It shows how much of the logic depth is a choice of synthesis rather than of the pipeline. No
+# layout follows, and the release's netlists stay as they are.
+.PHONY: speed-study-synthesis
+
+SPEED_SYNTH_DIR     := $(SPEED_DIR)/synthesis
+SPEED_SYNTH_PERIODS := 909 833 800
+
+speed-study-synthesis: $(foreach period,$(SPEED_SYNTH_PERIODS),$(SPEED_SYNTH_DIR)/force_tile_$(period)/force_tile.v \
+  $(SPEED_SYNTH_DIR)/hambo_fpc_$(period)/hambo_fpc.v)
+	@for file in $(SPEED_SYNTH_DIR)/*/wns.rpt; do \
+	  echo "$$(dirname $$file | xargs basename): $$(tr '\n' ' ' < $$file) $$(tr '\n' ' ' < $$(dirname $$file)/area.rpt)"; \
+	done
+
+# The functional period is the only number that changes, and the copy must show it.
+speed_sdc = mkdir -p $(@D) && sed 's/"shift" ? 10000.0 : 1000.0}\]/"shift" ? 10000.0 : $*.0}]/' $< > $@ && \
+  grep -q ': $*.0}\]' $@
+
+.PRECIOUS: $(SPEED_SYNTH_DIR)/force_tile_%/force_tile.sdc $(SPEED_SYNTH_DIR)/hambo_fpc_%/hambo_fpc.sdc
+
+$(SPEED_SYNTH_DIR)/force_tile_%/force_tile.sdc: constraints/force_tile.sdc
+	$(speed_sdc)
+
+$(SPEED_SYNTH_DIR)/hambo_fpc_%/hambo_fpc.sdc: constraints/hambo_fpc.sdc
+	$(speed_sdc)
+
+$(SPEED_SYNTH_DIR)/force_tile_%/force_tile.v: $(SPEED_SYNTH_DIR)/force_tile_%/force_tile.sdc $(TILE_RTL) $(SYNTH_SCRIPTS)
+	$(call synthesize,force_tile,$(TILE_RTL),$<,$(@D),,)
+
+$(SPEED_SYNTH_DIR)/hambo_fpc_%/hambo_fpc.v: $(SPEED_SYNTH_DIR)/hambo_fpc_%/hambo_fpc.sdc $(TOP_RTL) $(SYNTH_SCRIPTS)
+	$(call synthesize,hambo_fpc,$(TOP_RTL),$<,$(@D),force_tile,$(SRAM_LIB))
