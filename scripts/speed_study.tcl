@@ -302,6 +302,7 @@ proc path_figures {end} {
   set cell 0.0
   set wire 0.0
   set depth 0
+  set kinds [dict create]
   set previous ""
   foreach point $points {
     set pin [$point pin]
@@ -311,6 +312,9 @@ proc path_figures {end} {
       if {[$last_pin instance] eq [$pin instance] && ![$pin is_top_level_port]} {
         set cell [expr {$cell + $time - $last_time}]
         incr depth
+        set master [get_property [$pin instance] ref_name]
+        regexp {^([A-Z]+[0-9]*)x} $master -> master
+        dict incr kinds $master
       } else {
         set wire [expr {$wire + $time - $last_time}]
       }
@@ -340,7 +344,10 @@ proc path_figures {end} {
     if {[set $name] ne "-"} { set $name [format %.1f [set $name]] }
   }
   set setup [format %.1f [ps [$end margin]]]
-  list $depth [format %.1f $cell] [format %.1f $wire] $launch $capture $skew $crpr $setup
+  # The two most frequent cells on the path show a ripple chain, such as full adders or AND gates in a row.
+  set common [lrange [lsort -stride 2 -index 1 -integer -decreasing $kinds] 0 3]
+  set cells [expr {[llength $common] ? [join [lmap {name count} $common { string cat $name : $count }] " "] : "-"}]
+  list $depth [format %.1f $cell] [format %.1f $wire] $launch $capture $skew $crpr $setup $cells
 }
 
 # PERIODS
@@ -348,7 +355,7 @@ set table [open $reports/periods.tsv w]
 puts $table "period\twns\ttns\tfailing\tendpoints"
 set groups [open $reports/groups.tsv w]
 puts $groups [join {period group clock bounded endpoints failing tns slack depth cell wire launch capture skew crpr
-  setup derate startpoint endpoint} \t]
+  setup cells derate startpoint endpoint} \t]
 
 foreach period $periods {
   create_clock -name clk -period $period [get_ports clk]

@@ -24,7 +24,7 @@ REQUIRED = {
 
 PERIOD_COLUMNS = ["period", "wns", "tns", "failing", "endpoints"]
 GROUP_COLUMNS = ["period", "group", "clock", "bounded", "endpoints", "failing", "tns", "slack", "depth", "cell", "wire",
-                 "launch", "capture", "skew", "crpr", "setup", "derate", "startpoint", "endpoint"]
+                 "launch", "capture", "skew", "crpr", "setup", "cells", "derate", "startpoint", "endpoint"]
 CLOCK_COLUMNS = ["pins", "count", "early_min", "early_mean", "early_max", "late_min", "late_mean", "late_max",
                  "nominal_mean"]
 NUMBERS = {"wns", "tns", "failing", "endpoints", "bounded", "slack", "depth", "cell", "wire", "crpr", "setup", "derate",
@@ -205,7 +205,7 @@ def main():
     for level in LEVELS:
         out.append(f"GROUPS, {level.upper()} (worst slack in ps, failing endpoints; cells and wire at {reference} ps)")
         header = f"{'group':22}" + "".join(f" {period:>13}" for period in periods)
-        out.append(header + f" {'depth':>5} {'cell':>6} {'wire':>5} {'skew':>6} {'derate':>6}  closes at")
+        out.append(header + f" {'depth':>5} {'cell':>6} {'wire':>5} {'skew':>6} {'derate':>6} {'closes at':>9}  most cells")
         groups = levels[level]["groups"]
         order = [group for group in REQUIRED[level] if group in groups]
         order += sorted(group for group in groups if group not in order)
@@ -217,7 +217,7 @@ def main():
             period = closing_period(rows, reference)
             closes = "bounded" if period is None else f"{period:.0f} ps"
             out.append(f"{group:22}{cells} {int(base['depth']):5d} {base['cell']:6.1f} {base['wire']:5.1f} {skew:>6} "
-                       f"{base['derate']:6.1f}  {closes}")
+                       f"{base['derate']:6.1f} {closes:>9}  {base['cells']}")
         out.append("")
 
     out.append("POWER ESTIMATE AT TT ON THE SUSTAINED WORKLOAD (mW, scaled by frequency from release 1.1)")
