@@ -81,6 +81,9 @@ and ``build/speed_study/top/833/clocks.rpt``::
 Slack by level and period
 -------------------------
 
+Speed study at af1ef78, and in the last column the run with sign-off's
+parasitics at af1ef78:
+
 =====  ======  ========  ==========  =======  ==========================
 level  period  WNS (ps)  TNS (ps)    failing  WNS, sign-off's parasitics
 =====  ======  ========  ==========  =======  ==========================
@@ -116,7 +119,8 @@ below 1008 ps, because 16 of the 24 tile stages were closed with 29 to
 Tile stages
 -----------
 
-Worst slack of each stage (ps) and failing endpoints at 909, 833 and 800 ps:
+Worst slack of each stage (ps) and failing endpoints at 909, 833 and 800 ps,
+speed study at af1ef78 (``build/speed_study/tile/groups.tsv``):
 
 ============  ======  ======  ======  ======  ==========
 stage         1000    909     833     800     failing
@@ -204,6 +208,9 @@ stage 24 through 23 AND gates, the carry of the 40-bit rounding increment
 Top groups
 ----------
 
+Speed study at af1ef78 (``build/speed_study/top/groups.tsv``), slack in ps
+and failing endpoints at 909, 833 and 800 ps, then each group's worst path:
+
 ====================  ======  ======  ======  ======  =========
 group                 1000    909     833     800     failing
 ====================  ======  ======  ======  ======  =========
@@ -268,7 +275,8 @@ east edge, 290 ps in all for a depth of 2::
 Flat cluster
 ------------
 
-The flat run gives each tile stage its worst path over the eight copies.
+The flat run (speed study at af1ef78, ``build/speed_study/flat/groups.tsv``)
+gives each tile stage its worst path over the eight copies.
 Every tile stage but stage 2 has the same slack and path as the tile alone,
 with a longer clock path on both sides that CRPR takes back (skew −43.6 to
 −60.6 ps, CRPR 30.8 to 38.5 ps).
@@ -308,8 +316,9 @@ The top's own figure is the one that sign-off judges.
 Clock insertion and derates
 ---------------------------
 
-Mean arrival of ``clk`` at SS in ps: nominal with the clock network
-underated, and early and late as the timer uses them.
+Mean arrival of ``clk`` at SS in ps, nominal with the clock network
+underated, and early and late as the timer uses them (speed study at
+af1ef78, ``clock.tsv`` of each level):
 
 =====  ===============  ======  =======  =====  =====  ==========
 level  pins             count   nominal  early  late   late−early
@@ -334,6 +343,9 @@ their budgets count from a reference register's late arrival.
 Port budgets
 ------------
 
+The SDCs' budgets as the speed study read them back (``budgets.tsv``), as
+shares of each period:
+
 ==========================  ===  =====  =====  =====  =====
 budget                      ps   1000   909    833    800
 ==========================  ===  =====  =====  =====  =====
@@ -353,8 +365,9 @@ At the top, at 800 ps, the stream ports keep +2.6 ps, the scan ports
 Synthesis at the new periods
 ----------------------------
 
-The synthesis probe synthesized each level's RTL again with only the
-functional period changed in a copy of its SDC.
+The synthesis probe (``make speed-study-synthesis`` at 742d388) synthesized
+each level's RTL again with only the functional period changed in a copy of
+its SDC.
 The estimate is synthesis's own estimate of the worst slack after layout
 (wires, tree, port buffers), read from each run's synthesis log.
 The 1000 ps rows are release 1.1's synthesis in the working build.
@@ -388,8 +401,8 @@ by 88 ps at the top (+34 ps, +122.4 ps, +130.6 ps).
 Cures at 833 ps
 ---------------
 
-The gain is what each stage or group needs for 30 ps of slack at 833 ps,
-flat where the flat figure is worse.
+The gain is what each stage or group needs for 30 ps of slack at 833 ps in
+the speed study at af1ef78, flat where the flat figure is worse.
 Tile latency is 24 and pass latency 40 cycles, and the specification allows
 48.
 
@@ -434,10 +447,12 @@ run (run record "Power and area recovery", Baseline), it adds about 1 mW at
 
 A new tile stage is not needed at 833 ps.
 If one were, it would have to sit after stage 23.
-A stage before stage 21 moves the scale load to cycle c + 22, beyond the
-hold window of c to c + 22 that the interface gives, the pass scheduler's
-configuration spacing of 22 and the locked tile testbench's 22 lines, so
-neither the configuration timing nor the locked testbench would hold.
+A stage before stage 21 makes the tile take the scales in cycle c + 22.
+That is the last cycle of the interface's hold window, with none to spare,
+and one cycle later than the pass scheduler's configuration spacing of 22
+and the locked tile testbench's 22 lines assume, so neither the
+configuration timing nor the locked testbench would hold.
+We argue this from the RTL and the testbench, and did not simulate it.
 A stage after stage 23 would make the tile latency 25 and the pass latency
 41 and leave the configuration timing as it is, for about 160 flops a tile
 (1,290 in the cluster).
@@ -449,10 +464,13 @@ It would help the port paths, whose budgets count from a late register.
 Power estimate
 --------------
 
-Scaled from release 1.1's power run on the sustained workload at TT (run
-record "Power and area recovery", Results), switching and internal power by
-frequency and leakage unchanged.
-Leakage is taken from that run's instance tables: 0.025 mW in the tile,
+Scaled by ``scripts/speed_summary.py`` from release 1.1's power run on the
+sustained workload at TT (run record "Power and area recovery", Results,
+commits 97f5858 and be25df2), switching and internal power by frequency and
+leakage unchanged.
+Leakage is summed from the instance tables of release 1.1's sign-off runs in
+the working build, which give the same totals (9.283 mW in the tile, and
+33.79 mW for the top's own cells and the SRAMs' model): 0.025 mW in the tile,
 0.052 mW in the top's own cells and 0.773 mW in the six SRAMs' own model.
 The specification's 4 mW for each SRAM is scaled as switching power.
 This is an estimate.
