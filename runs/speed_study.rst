@@ -406,24 +406,26 @@ the speed study at af1ef78, flat where the flat figure is worse.
 Tile latency is 24 and pass latency 40 cycles, and the specification allows
 48.
 
-=======================================  ==========  ====================================  =========================================  ============
-stage or group                           gain (ps)   what the reports show                 cure                                       latency
-=======================================  ==========  ====================================  =========================================  ============
-tile 2, 5, 9, 11, 13 to 15, 17, 19, 21   133 to 175  7 to 16 full adders on the path       faster adders, synthesis for 800 ps        none
-tile 6, 10, 16, 18, 20, 22               47 to 161   chains of OR and AND gates            the same                                   none
-tile 24                                  168         23 AND gates, the rounding increment  the same, or the increment's carry         none
-                                                                                           moved into stage 23 (+201 ps at 1000)
-tile 3, 7, 8, 12                         6 to 78     partly ripple                         the same                                   none
-stage 2 flat, tile n2                    15 more     slew at the source pins of tile n2    drive or repeat the top's next-source      none
-                                                                                           wires into tile n2
-column adder, adder tree, accumulators   57 to 75    5 to 8 full adders in a row           top synthesized for 800 ps, in reserve a   none, or +1
-                                                                                           register stage after the column adder
-feeder and broadcast                     39          8 full adders, ``groups_ready``       top synthesized for 800 ps                 none
-result port                              43          3 cells, 290 ps, on the east wire     result registers and port buffers at the   none
-                                                                                           east edge, larger flop and buffer
-stream ports                             none top,   budget read from the cluster mean     none for the top's sign-off                none
-                                         6 flat
-=======================================  ==========  ====================================  =========================================  ============
+======================================  ==========  ====================================  ========================================  ============  ==============  ========================
+stage or group                          gain (ps)   what the reports show                 cure                                      latency       flops           configuration, testbench
+======================================  ==========  ====================================  ========================================  ============  ==============  ========================
+tile 2, 5, 9, 11, 13 to 15, 17, 19, 21  133 to 175  7 to 16 full adders on the path       faster adders, synthesis for 800 ps       none          none            hold
+tile 6, 10, 16, 18, 20, 22              47 to 161   chains of OR and AND gates            the same                                  none          none            hold
+tile 24                                 168         23 AND gates, the rounding increment  the same, or the increment's carry        none          none, or about  hold
+                                                                                          moved into stage 23 (+201 ps at 1000)                   160 a tile
+tile 3, 7, 8, 12                        6 to 78     partly ripple                         the same                                  none          none            hold
+stage 2 flat, tile n2                   15 more     slew at the source pins of tile n2    drive or repeat the top's next-source     none          none            hold
+                                                                                          wires into tile n2
+column adder, adder tree, accumulators  57 to 75    5 to 8 full adders in a row           top synthesized for 800 ps, in reserve a  none, or +1   none, or about  hold
+                                                                                          register stage after the column adder                   660
+feeder and broadcast                    39          8 full adders, ``groups_ready``       top synthesized for 800 ps                none          none            hold
+result port                             43          3 cells, 290 ps, on the east wire     result registers and port buffers at the  none          none            hold
+                                                                                          east edge, larger flop and buffer
+stream ports                            none top,   budget read from the cluster mean     none for the top's sign-off               none          none            hold
+                                        6 flat
+a new tile stage, if one were needed    n/a         not needed at 833 ps                  after stage 23 only                       +1 (tile 25,  about 160 a     hold after stage 23,
+                                                                                                                                    pass 41)      tile            not before stage 21
+======================================  ==========  ====================================  ========================================  ============  ==============  ========================
 
 Retiming inside a stage and faster adders add no register, so the pass
 latency stays 40 cycles, the scales are still taken in cycle c + 21, and
