@@ -368,6 +368,9 @@ Synthesis at the new periods
 The synthesis probe (``make speed-study-synthesis`` at 742d388) synthesized
 each level's RTL again with only the functional period changed in a copy of
 its SDC.
+It reads the checkout's RTL, which is release 1.1's; release 1.2's patch
+changes only the input of one register in the tile's stage 8, which is not
+on a worst path.
 The estimate is synthesis's own estimate of the worst slack after layout
 (wires, tree, port buffers), read from each run's synthesis log.
 The 1000 ps rows are release 1.1's synthesis in the working build.
