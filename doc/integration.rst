@@ -13,6 +13,18 @@ specification.
 Every figure below names the run that gave it; the runs are listed in the
 runs table.
 
+Change in release 1.2.1
+-----------------------
+
+Release 1.2.1 hands off release 1.2's function and views.
+Every view but the notes is release 1.2's, byte for byte, and the two GDS
+files differ only in the dates in their headers (run record "Release
+1.2.1").
+What changed is the sign-off of the top with the ECO'd tile, which now
+passes under the release bars (Sign-off, below), and the cases.
+SOFTENING's sign bit is ignored by the cluster, as it was in release 1.2
+(interface specification, Registers).
+
 Change in release 1.2
 ---------------------
 
@@ -270,11 +282,12 @@ grid, power and static drop, DRC and LVS.
 For release 1.2 the ECO'd tile has a configuration of its own, with the same
 limits, a frozen table on tile route 8 and goals on the frozen figures, and
 it passes.
-The top with eight ECO'd tiles has one too, which passes every check but the
-frozen check and the goals on its figures: sign-off refuses a frozen start
-that equals the final layout, and the top's layout is unchanged by design,
-so an own check holds its DEF and netlist to release 1.1's instead (run
-record "ECO of release 1.2").
+The top with eight ECO'd tiles has one too, with no frozen table, since
+its layout is top route 11's unchanged and a frozen table would compare it
+with itself; the own check ``top-unchanged`` holds its DEF and netlist to
+release 1.1's byte for byte instead (run record "ECO of release 1.2").
+All four configurations pass, also under the release bars (run record
+"Release 1.2.1").
 What sign-off left out:
 
 * The DRC deck samples windows of the die: 36 of the tile's 48 and 141 of

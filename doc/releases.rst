@@ -1,19 +1,53 @@
 Releases
 ========
 
+1.2.1
+-----
+
+Release 1.2's layouts and views, signed off, built from a clean clone of
+commit 7c2200f with ``make signoff`` and ``make release`` (run record
+"Release 1.2.1").
+All four configurations (``force_tile``, ``hambo_fpc``, ``force_tile_eco``,
+``hambo_fpc_eco``) give SIGNOFF PASS in the whole runs and under the release
+bars, with nothing open, and every own check passes on both pairs.
+The final DEF files equal release 1.2's byte for byte, and so does every
+view but the notes and the two GDS files, which differ only in the dates in
+their headers.
+
+What changed from 1.2:
+
+* The top's ECO configuration has no frozen table and no goals on frozen
+  figures.
+  Its layout is top route 11's, unchanged, and a frozen table would compare
+  that layout with itself.
+  signoff/pending is empty.
+* The own check ``top-unchanged`` is the record that the top is unchanged.
+  It holds the top's signed-off DEF and netlist to release 1.1's byte for
+  byte, and ``make release`` runs it before it builds any view.
+* Cases, in the ECO's patch: the top's coincident lists also run under zero
+  softening and under SOFTENING 1.0 with the sign bit set, which the cluster
+  ignores (interface specification, Registers; run record "Cases of release
+  1.2.1").
+  The RTL is unchanged.
+
+To rebuild it, check out commit 7c2200f with an empty build folder and run
+``make signoff`` and then ``make release``.
+
 1.2
 ---
 
+Superseded by 1.2.1, because its top configuration failed the release bars.
 A change of function made as an ECO on the layouts of release 1.1, built
 from a clean clone of commit 6c4396e with ``make signoff`` and
 ``make release`` (run record "Release 1.2").
 The ECO'd tile is signed off: SIGNOFF PASS in the whole run and under the
 release bars.
 The top with it passes every check but the frozen check and the goals on
-its figures, which sign-off cannot run on an unchanged top.
-They stand in signoff/pending with a ``tool:`` reason, an own check holds
-the top to release 1.1's layout instead, and that configuration is SIGNOFF
-OPEN in the whole run and fails the release bars.
+its figures, whose start named the top's final layout itself, which
+sign-off refuses to compare.
+They stood in signoff/pending with a ``tool:`` reason, withdrawn in 1.2.1
+because the configuration, not the tool, was at fault, and that
+configuration is SIGNOFF OPEN in the whole run and fails the release bars.
 
 What changed:
 

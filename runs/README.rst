@@ -37,6 +37,7 @@ release 1.1         both, release    +130.6    0        +8.8     9 tracks   0   
 tile ECO 1          ECO, sign-off    +34.5     0        +12.4    n/a        0      2,415
 top ECO 1           ECO, open        +130.6    0        +8.8     n/a        0      6,008
 release 1.2         four, release    +130.6    0        +8.8     n/a        0      6,008
+release 1.2.1       four, release    +130.6    0        +8.8     n/a        0      6,008
 ==================  ===============  ========  =======  =======  =========  =====  ============
 
 WNS is that of ``clk`` at SS with ideal clocks.
@@ -95,3 +96,10 @@ global route is incremental, so no overflow figure is given.
 Release 1.2 is the clean rebuild of release 1.1 and the ECO, whose record is
 release_1_2.rst; the top's ECO configuration fails the release bars on its
 open frozen check.
+Release 1.2.1 is the same build with the top's ECO configuration freed of
+that frozen table and two more top cases; all four configurations pass,
+also under the release bars, and its record is release_1_2_1.rst, with the
+cases in cases_1_2_1.rst.
+The speed grade study timed tile ECO 1, top route 11 and the flat cluster at
+909, 833 and 800 ps without changing them, and its record is
+speed_study.rst.
