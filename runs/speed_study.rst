@@ -19,6 +19,9 @@ speed study, sign-off's parasitics     af1ef78    ``make speed-study SPEED_DIR=b
                                                   ``SPEED_TILE_SPEF=build/signoff_force_tile_eco/parasitics/SS.spef``
                                                   ``SPEED_TOP_SPEF=build/signoff_hambo_fpc_eco/parasitics/SS.spef``
 synthesis probe                        742d388    ``make speed-study-synthesis`` (18 s)
+speed study, clean clone               d75f787    ``make speed-study`` (33 s) in a clone whose build began empty and was
+                                                  built by ``make signoff`` and ``make release`` (run record "Release
+                                                  1.2.1"); its summary equals the speed study's byte for byte
 =====================================  =========  ========================================================
 
 Every figure below is from the speed study unless the table names another
