@@ -6,7 +6,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .PHONY: FORCE all synth-tile synth-top floorplan-tile place-tile cts-tile route-tile finish-tile views-tile \
         picture-tile slack-tile \
-        equiv-tile early-tile early-top bench-tile bench-top bench-tile-eco model-test ci signoff release speed-study
+        equiv-tile early-tile early-top bench-tile bench-top model-test ci signoff release
 
 all: place-tile views-tile picture-tile place-top
 
@@ -31,18 +31,33 @@ SYNTH_SCRIPTS := tools/synth.tcl flow/common/platform.tcl
 synth-tile: $(TILE_NETLIST)
 synth-top: $(TOP_NETLIST)
 
-$(TILE_DIR)/synth/inputs.sha: FORCE
-	@$(STAMP) $@ $(TILE_RTL) constraints/force_tile.sdc $(SYNTH_SCRIPTS)
+# Synthesis aims at a shorter functional period than the SDC's 833 ps, because its own estimate of the wires, the
+# clock tree and the flat cluster's slower slews is what the layout then loses (see the constraints notes, Synthesis
+# target). It reads a copy of each SDC in which only the functional period differs, and the copy must show it.
+TILE_SYNTH_PS := 800
+TOP_SYNTH_PS  := 800
+
+synth_sdc = mkdir -p $(@D) && sed 's/^set clk_func_period 833\.0$$/set clk_func_period $(1).0/' $< > $@.tmp && \
+  grep -qx 'set clk_func_period $(1).0' $@.tmp && mv $@.tmp $@
+
+$(TILE_DIR)/synth/force_tile.sdc: constraints/force_tile.sdc
+	$(call synth_sdc,$(TILE_SYNTH_PS))
+
+$(TOP_DIR)/synth/hambo_fpc.sdc: constraints/hambo_fpc.sdc
+	$(call synth_sdc,$(TOP_SYNTH_PS))
+
+$(TILE_DIR)/synth/inputs.sha: $(TILE_DIR)/synth/force_tile.sdc FORCE
+	@$(STAMP) $@ $(TILE_RTL) $< $(SYNTH_SCRIPTS)
 
 $(TILE_NETLIST): $(TILE_DIR)/synth/inputs.sha
-	$(call synthesize,force_tile,$(TILE_RTL),constraints/force_tile.sdc,$(TILE_DIR)/synth,,)
+	$(call synthesize,force_tile,$(TILE_RTL),$(TILE_DIR)/synth/force_tile.sdc,$(TILE_DIR)/synth,,)
 
 # The top sees force_tile as a hardened block, so the tile is a black box here.
-$(TOP_DIR)/synth/inputs.sha: FORCE
-	@$(STAMP) $@ $(TOP_RTL) constraints/hambo_fpc.sdc $(SYNTH_SCRIPTS)
+$(TOP_DIR)/synth/inputs.sha: $(TOP_DIR)/synth/hambo_fpc.sdc FORCE
+	@$(STAMP) $@ $(TOP_RTL) $< $(SYNTH_SCRIPTS)
 
 $(TOP_NETLIST): $(TOP_DIR)/synth/inputs.sha
-	$(call synthesize,hambo_fpc,$(TOP_RTL),constraints/hambo_fpc.sdc,$(TOP_DIR)/synth,force_tile,$(SRAM_LIB))
+	$(call synthesize,hambo_fpc,$(TOP_RTL),$(TOP_DIR)/synth/hambo_fpc.sdc,$(TOP_DIR)/synth,force_tile,$(SRAM_LIB))
 
 # TILE PLACEMENT
 # Each stage reads the database of the one before and writes its own, as odb and DEF.
@@ -173,10 +188,8 @@ $(TILE_EQUIV)/passed: $(TILE_EQUIV)/inputs.sha
 # TOP LEVEL
 include flow/hambo_fpc/rules.mk
 include scripts/checks.mk
-include flow/eco.mk
 include flow/handoff.mk
 include formal/formal.mk
-include flow/speed_study.mk
 
 # SIGN-OFF
 # Early runs hold each level's constraints and taps to the limits before routing.
@@ -194,10 +207,6 @@ bench-top:
 	signoff run signoff/hambo_fpc.toml -j $(THREADS) --only lock,design,bench,coverage,mutants \
 	  --out build/signoff_bench_hambo_fpc
 
-# The ECO'd tile's configuration on the patched copy of the sources.
-bench-tile-eco: eco-copy
-	signoff run signoff/force_tile_eco.toml -j $(THREADS) --only lock,design,bench --out build/signoff_bench_force_tile_eco
-
 # Slack and limits of the routed tile, a few minutes, between layouts.
 slack-tile: $(TILE_GDS)
 	signoff run signoff/force_tile.toml --only slack,electrical --out build/signoff_tile_slack
@@ -212,33 +221,28 @@ SIGNOFF_LOCK ?= /tmp/hambo_fpc_signoff.lock
 
 SIGNOFF_JOBS ?= 8
 
-# Release 1.1's layouts are rebuilt and signed off first, then the ECO of release 1.2 on them. Each configuration
-# runs to its verdict before the next starts, and the make fails if any of them fails.
-SIGNOFF_CONFIGS := force_tile hambo_fpc force_tile_eco hambo_fpc_eco
+# Each configuration runs to its verdict before the next starts, then the own checks, and the make fails if any of
+# them fails.
+SIGNOFF_CONFIGS := force_tile hambo_fpc
 
-signoff: finish-tile views-tile finish-top views-top eco-synth eco-top
+signoff: finish-tile views-tile finish-top views-top
 	mkdir -p $(dir $(SIGNOFF_LOCK))
 	@failed=0; \
 	for config in $(SIGNOFF_CONFIGS); do \
 	  flock $(SIGNOFF_LOCK) signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) --out build/signoff_$$config || failed=1; \
 	done; \
 	$(MAKE) --no-print-directory own-checks || failed=1; \
-	$(MAKE) --no-print-directory own-checks-eco || failed=1; \
 	test $$failed -eq 0
 
 # RELEASE
-# After make signoff: every configuration under the release bars, where no item may be open, then the check that
-# the top's layout that the ECO configuration signed off is release 1.1's byte for byte, then the hand-off views of
-# release 1.2.1. If that check fails, no view is built. A configuration that fails its bars is reported at the end,
-# after the views are built.
+# After make signoff: every configuration under the release bars, where no item may be open, then the hand-off
+# views. A configuration that fails its bars is reported at the end, after the views are built.
 release:
 	mkdir -p $(dir $(SIGNOFF_LOCK))
 	@failed=0; \
 	for config in $(SIGNOFF_CONFIGS); do \
 	  flock $(SIGNOFF_LOCK) signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) --release --out build/release_$$config || failed=1; \
 	done; \
-	$(MAKE) --no-print-directory top-unchanged TOP_START_DIR=build/release_hambo_fpc \
-	  TOP_FINAL_DIR=build/release_hambo_fpc_eco || exit 1; \
 	$(MAKE) --no-print-directory handoff check-views check-views-selftest || failed=1; \
 	test $$failed -eq 0
 
@@ -248,7 +252,7 @@ model-test:
 
 # CONTINUOUS INTEGRATION
 # Every step runs, and the count of passes and failures closes the log.
-CI_STEPS := model-test bench-tile bench-top bench-tile-eco place-tile equiv-tile views-tile early-tile place-top early-top check-floorplan
+CI_STEPS := model-test bench-tile bench-top place-tile equiv-tile views-tile early-tile place-top early-top check-floorplan
 
 ci:
 	@passed=0; failed=0; \

@@ -3,7 +3,9 @@
 set sdc_mode func
 if {[info exists ::env(SIGNOFF_MODE)]} { set sdc_mode $::env(SIGNOFF_MODE) }
 
-set clk_period [expr {$sdc_mode eq "shift" ? 10000.0 : 1000.0}]
+# clk runs at 833 ps in functional operation (the 1.2 GHz grade) and at 10 ns in scan shift.
+set clk_func_period 833.0
+set clk_period [expr {$sdc_mode eq "shift" ? 10000.0 : $clk_func_period}]
 
 # CLOCK
 create_clock -name clk -period $clk_period [get_ports clk]

@@ -3,7 +3,10 @@
 set sdc_mode func
 if {[info exists ::env(SIGNOFF_MODE)]} { set sdc_mode $::env(SIGNOFF_MODE) }
 
-set clk_period      [expr {$sdc_mode eq "shift" ? 10000.0 : 1000.0}]
+# clk runs at 833 ps in functional operation (the 1.2 GHz grade) and at 10 ns in scan shift. The bounds on the
+# reset synchronizers and the crossings below are one functional clk period in both modes.
+set clk_func_period 833.0
+set clk_period      [expr {$sdc_mode eq "shift" ? 10000.0 : $clk_func_period}]
 set ring_clk_period [expr {$sdc_mode eq "shift" ? 10000.0 : 20000.0}]
 
 # CLOCKS
@@ -98,10 +101,15 @@ if {$sdc_mode eq "shift"} {
 set_input_delay {*}$clk_outside 0 [get_ports rst_n]
 set_input_delay {*}$ring_outside 0 [get_ports ring_rst_n]
 set reset_first_stages [get_pins {u_reset_sync.stage1*/D u_ring_reset_sync.stage1*/D}]
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}] -to $reset_first_stages
+# The bound is one functional clk period (833 ps): the deasserting edge then reaches the first stage within the
+# cycle in which it arrives, so the count of cycles from rst_n to ready (two synchronizer stages) holds. ring_rst_n
+# takes the same bound, though ring_clk is slower, so that both synchronizers see their edge within one cycle of clk.
+set_max_delay $clk_func_period -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}] -to $reset_first_stages
 
 # The raw resets also hold src_ready, tgt_ready and the ring outputs low, through a gate with no register between.
-# Each such path is bounded to one period of the output's clock, its output budget included.
+# Each such path is bounded to one period of the output's clock in the mode at hand, its output budget included
+# (in the functional mode 833 ps, of which the output budget takes 400 ps). A functional bound in the shift mode
+# would leave less than the 4 ns output budget there.
 set_max_delay $clk_period -from [get_ports rst_n] -to [get_ports {src_ready tgt_ready}]
 set_max_delay $ring_clk_period -from [get_ports ring_rst_n] -to [get_ports {ring_out_data ring_out_mark}]
 
@@ -118,8 +126,10 @@ set into_clk [get_pins {
   u_config_crossing.config_received*/D
   u_config_crossing.overflow_clear*/D
 }]
-# Configuration handshake and word into the compute domain, one clk period at most.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to $into_clk
+# Configuration handshake and word into the compute domain, one functional clk period (833 ps) at most: the word
+# register loads two clk cycles after the request's first stage, so a word that settles within one cycle is
+# stable when it is taken, and the request reaches its synchronizer within the cycle in which it changed.
+set_max_delay $clk_func_period -ignore_clock_latency -from [get_clocks ring_clk] -to $into_clk
 # No hold check across the asynchronous clocks on these endpoints.
 set_false_path -hold -from [get_clocks ring_clk] -to $into_clk
 
@@ -130,7 +140,9 @@ set into_ring_clk [get_pins {
   u_status_crossing.ring_overflow*/D
   u_status_crossing.ring_config_request*/D
 }]
-# Status handshake and word into the ring domain, one clk period at most.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to $into_ring_clk
+# Status handshake and word into the ring domain, one functional clk period (833 ps) at most: the launching
+# registers change on clk, and a bound of one clk cycle keeps each path far inside the ring_clk cycle (20 ns) in
+# which the synchronized request makes the ring registers take the word.
+set_max_delay $clk_func_period -ignore_clock_latency -from [get_clocks clk] -to $into_ring_clk
 # No hold check across the asynchronous clocks on these endpoints.
 set_false_path -hold -from [get_clocks clk] -to $into_ring_clk

@@ -5,11 +5,15 @@
             "rtl/force_fixed_sign.sv", "rtl/force_delay_line.sv", "rtl/delay_buffer.sv", "rtl/force_seed_table.sv",
             "rtl/force_tile.sv"],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 1.0, "target_ns": 1.0}],
+  "clocks": [{"port": "clk", "period_ns": 0.833, "target_ns": 0.833}],
   "reset": {"port": "rst_n", "active": "low", "sync": true},
-  "bench": {"top": "force_tile_tb", "files": ["tb/force_tile_tb.sv"], "inc": [], "data": ["tests/cases/tile"], "seconds": 10,
-            "plusargs": ["+test=basic", "+test=random", "+test=config", "+test=random +reset_at=1500", "+test=config +reset_at=200",
-                         "+test=config +reset_at=209", "+test=workload"]},
+  "bench": {"top": "force_tile_tb", "files": ["tb/force_tile_tb.sv"], "inc": [], "seconds": 10,
+            "data": ["tests/cases/tile"],
+            "plusargs": ["+test=basic +period_ns=0.833", "+test=random +period_ns=0.833",
+                         "+test=config +period_ns=0.833", "+test=random +reset_at=1500 +period_ns=0.833",
+                         "+test=config +reset_at=200 +period_ns=0.833",
+                         "+test=config +reset_at=209 +period_ns=0.833", "+test=workload +period_ns=0.833",
+                         "+test=coincident +period_ns=0.833"]},
   "spec": "doc/interface.rst",
   "model": "model/hambo_model.py",
   "macros": [],

@@ -10,13 +10,18 @@
             "rtl/reduction_tree.sv", "rtl/flag_delay_line.sv", "rtl/accumulator_bank.sv",
             "rtl/hambo_fpc.sv"],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 1.0, "target_ns": 1.0}, {"port": "ring_clk", "period_ns": 20.0, "target_ns": 20.0}],
+  "clocks": [{"port": "clk", "period_ns": 0.833, "target_ns": 0.833}, {"port": "ring_clk", "period_ns": 20.0, "target_ns": 20.0}],
   "reset": {"port": "rst_n", "active": "low", "sync": true},
   "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": true}],
-  "bench": {"top": "hambo_fpc_tb", "files": ["tb/hambo_fpc_tb.sv"], "inc": [], "data": ["tests/cases/top"], "seconds": 40,
-            "plusargs": ["+test=workload", "+test=stalls +seed=1", "+test=stalls +seed=2", "+test=short", "+test=edge",
-                         "+test=ring_update", "+test=ring_update +ring_phase_ns=12.37", "+test=resets",
-                         "+test=crossing +sweep=ring", "+test=crossing +sweep=clk"]},
+  "bench": {"top": "hambo_fpc_tb", "files": ["tb/hambo_fpc_tb.sv"], "inc": [], "seconds": 40,
+            "data": ["tests/cases/top", "tests/cases/top_coincident", "tests/cases/top_softening_sign"],
+            "plusargs": ["+test=workload +period_ns=0.833", "+test=stalls +seed=1 +period_ns=0.833",
+                         "+test=stalls +seed=2 +period_ns=0.833", "+test=short +period_ns=0.833",
+                         "+test=edge +period_ns=0.833", "+test=ring_update +period_ns=0.833",
+                         "+test=ring_update +ring_phase_ns=12.37 +period_ns=0.833", "+test=resets +period_ns=0.833",
+                         "+test=crossing +sweep=ring +period_ns=0.833", "+test=crossing +sweep=clk +period_ns=0.833",
+                         "+test=short +cases=tests/cases/top_coincident +period_ns=0.833",
+                         "+test=short +cases=tests/cases/top_softening_sign +period_ns=0.833"]},
   "spec": "doc/interface.rst",
   "model": "model/hambo_model.py",
   "macros": ["fakeram_256x128", "force_tile"],

@@ -10,15 +10,13 @@ HANDOFF_TOP  := $(HANDOFF)/hambo_fpc
 HANDOFF_ROLES := slow typical fast
 HANDOFF_MODES := func shift
 
-# Release 1.2 and 1.2.1 hand off the ECO'd tile: its GDS, abstract, netlists, parasitics and Liberty, and the top's
-# GDS merged with it. The top's own database is that of release 1.1, and so are its abstract, netlists, parasitics
-# and SDC.
-HANDOFF_TILE_FINAL    := $(ECO_TILE)
-HANDOFF_TILE_GDS      := $(ECO_TILE_GDS)
-HANDOFF_TILE_LEF      := $(ECO_TILE_LEF)
-HANDOFF_TILE_ABSTRACT := $(ECO_ABSTRACT)
-HANDOFF_TILE_LIBS     := $(ECO_TILE_LIBS)
-HANDOFF_TOP_GDS       := $(ECO_TOP_GDS)
+# The tile's views come from its final database, and the top's GDS is merged with the tile's layout.
+HANDOFF_TILE_FINAL    := $(TILE_FINAL)
+HANDOFF_TILE_GDS      := $(TILE_GDS)
+HANDOFF_TILE_LEF      := $(TILE_LEF)
+HANDOFF_TILE_ABSTRACT := $(TILE_ABSTRACT)
+HANDOFF_TILE_LIBS     := $(TILE_LIBS)
+HANDOFF_TOP_GDS       := $(TOP_GDS)
 
 TILE_HANDOFF := $(HANDOFF_TILE)/force_tile.gds $(HANDOFF_TILE)/force_tile.lef \
   $(HANDOFF_TILE)/force_tile.v $(HANDOFF_TILE)/force_tile_physical.v \

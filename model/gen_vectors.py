@@ -17,6 +17,9 @@ COORD_MAX = (1 << 31) - 1
 # V of the top's default build; the top_v4 and top_v8 cases cover other sizes
 TARGETS = 10
 
+# sign of a 20-bit float
+SIGN_BIT = 1 << 19
+
 # cfg ports must hold from a pass_start in cycle c to cycle c + 22
 CONFIG_HOLD = 23
 
@@ -308,6 +311,102 @@ def tile_workload(lists=2, seed=43):
     return bench
 
 
+def tile_coincident(seed=47):
+    """Sources at a target's own position and one LSB from it, under zero and non-zero softenings."""
+    rnd = random.Random(seed)
+    bench = TileBench()
+    one = encode_float20(0, 127, 0)
+    masses = [one, encode_float20(1, 128, 1024), encode_float20(0, 0, 0), encode_float20(1, 0, 321),
+              encode_float20(0, 255, 2047), encode_float20(1, 1, 0), encode_float20(0, 130, 77)]
+    top = (COORD_MAX,) * 3
+    bottom = (COORD_MIN,) * 3
+    mixed = (COORD_MAX, COORD_MIN, 0)
+
+    # (softening, SCALE.ACC, SCALE.POT, position, targets in the group)
+    passes = [
+        (encode_float20(0, 127, 0), 24, 24, (0, 0, 0), TARGETS),
+        (0, 24, 24, (0, 0, 0), TARGETS),
+        (encode_float20(0, 1, 0), 24, 24, (-123456, 7, 99), TARGETS),
+        (encode_float20(0, 255, 2047), 127, 90, (5, -5, 5), TARGETS),
+        (encode_float20(0, 0, 1365), 24, 24, (1 << 20, -(1 << 20), 3), 3),
+        (encode_float20(0, 147, 1024), 40, 34, (77, 88, -99), 1),
+        (encode_float20(0, 127, 2047), 36, 36, top, TARGETS),
+        (0, 36, 36, bottom, TARGETS),
+        (encode_float20(0, 129, 0), 36, 36, mixed, 7),
+        (encode_float20(0, 127, 0), 36, 36, bottom, TARGETS),
+        (0, 24, 24, (-7, -7, -7), TARGETS),
+        (encode_float20(0, 140, 5), 30, 30, (-7, -7, -7), TARGETS),
+    ]
+
+    last_start = 0
+    for number, (softening, scale_acc, scale_pot, position, size) in enumerate(passes):
+        config = Config(softening, scale_acc, scale_pot)
+        even = number % 2 == 0
+
+        # the position itself, its one-LSB neighbours and far points, the position first or last
+        group = [position] + [step(position, offset) for offset in ONE_LSB_OFFSETS]
+        group += [far_point(rnd, position) for _ in range(TARGETS - len(group))]
+        group = group[:size]
+        if not even:
+            group.reverse()
+
+        # coincident sources in mid-list with several masses, between one-LSB and far sources
+        sources = [Source(*far_point(rnd, position), one)]
+        for mass in rnd.sample(masses, 3):
+            sources.append(Source(*position, mass))
+            sources.append(Source(*step(position, rnd.choice(ONE_LSB_OFFSETS)), rnd.choice(masses)))
+        sources += [None, Source(*far_point(rnd, position), encode_float20(1, 127, 0))]
+
+        # a coincident interaction in the first cycle of even passes and the last of odd ones
+        if even:
+            sources.insert(0, Source(*position, one))
+        else:
+            sources.append(Source(*position, one))
+
+        # Unused ports carry the position, so only the valid bits and the held source decide.
+        junk_config = number % 3 == 1
+        for index, source in enumerate(sources):
+            for slot in range(TARGETS):
+                stimulus = idle_stimulus(config)
+                shown = source or Source(*position, one)
+                if slot == 0:
+                    stimulus.update(src_load=1, src_valid=int(source is not None), src_mass=shown.mass)
+                    stimulus.update(src_x=shown.x, src_y=shown.y, src_z=shown.z)
+                else:
+                    stimulus.update(src_x=position[0], src_y=position[1], src_z=position[2])
+                    stimulus.update(src_valid=rnd.getrandbits(1), src_mass=one)
+                target = group[slot] if slot < len(group) else position
+                stimulus.update(tgt_valid=int(slot < len(group)), tgt_x=target[0], tgt_y=target[1], tgt_z=target[2])
+                stimulus["pass_start"] = int(index == 0 and slot == 0)
+                if stimulus["pass_start"]:
+                    last_start = len(bench.lines)
+                elif junk_config and len(bench.lines) - last_start >= CONFIG_HOLD:
+                    stimulus["cfg_softening"] = 0 if softening else one
+                bench.cycle(stimulus)
+    bench.drain()
+    return bench
+
+
+# one LSB on one axis and on two, in both directions
+ONE_LSB_OFFSETS = [(1, 0, 0), (0, -1, 0), (0, 0, 1), (1, 1, 0), (0, -1, 1), (-1, 0, -1), (-1, 1, 0)]
+
+
+def step(position, offset):
+    """position moved by offset, turned back inward at the ends of the range."""
+    return tuple(coordinate - delta if not COORD_MIN <= coordinate + delta <= COORD_MAX else coordinate + delta
+                 for coordinate, delta in zip(position, offset))
+
+
+def far_point(rnd, position):
+    """The far end of the range, a point exactly 2^31 away on every axis, or a near one."""
+    pick = rnd.random()
+    if pick < 0.4:
+        return tuple(COORD_MAX if coordinate < 0 else COORD_MIN for coordinate in position)
+    if pick < 0.7:
+        return tuple(coordinate - (1 << 31) if coordinate >= 0 else coordinate + (1 << 31) for coordinate in position)
+    return tuple(clip(coordinate + rnd.randint(-(1 << 12), 1 << 12)) for coordinate in position)
+
+
 # TOP CASES
 
 def build_streams(rnd, lists, targets_per_group, flag_full_list=True, flag_full_group=1.0, reserved=False):
@@ -546,6 +645,65 @@ def top_resets():
     return build_streams(rnd, lists, TARGETS), config
 
 
+def top_coincident():
+    rnd = random.Random(53)
+    tags = Tags(rnd)
+    one = encode_float20(0, 127, 0)
+    lists = []
+
+    def near(center, count):
+        return [Source(*point, random_mass(rnd, spread=3)) for point in cluster_points(rnd, center, 1 << 12, count)]
+
+    # three rounds with coincident sources of positive, negative and zero mass in mid-list
+    center = (1000, -2000, 3000)
+    sources = near(center, 20)
+    sources[9] = Source(*center, one)
+    sources[12] = Source(*center, encode_float20(1, 129, 512))
+    sources[14] = Source(*center, 0)
+    sources[3] = Source(*step(center, (1, 0, 0)), one)
+    sources[10] = Source(*step(center, (0, 0, -1)), encode_float20(1, 127, 0))
+    sources[5] = Source(*step(center, (0, 1, 1)), one)
+    sources[17] = Source(*step(center, (-1, 0, 1)), encode_float20(0, 126, 99))
+    full = [far_point(rnd, center) for _ in range(TARGETS)]
+    full[4] = center
+    full[0] = (sources[1].x, sources[1].y, sources[1].z)
+    full[7] = step(center, (0, -1, 0))
+    full[8] = step(center, (1, 0, 1))
+    partial = [step(center, (0, 1, 0)), center, (sources[19].x, sources[19].y, sources[19].z)]
+    groups = [[Target(*point, tags.next()) for point in group] for group in (full, partial)]
+    lists.append((sources, groups))
+
+    # one round with three empty tiles, against a lone target at the coincident source
+    center = (-77, 5, -(1 << 20))
+    sources = near(center, 5)
+    sources[2] = Source(*center, encode_float20(1, 127, 2047))
+    lists.append((sources, [[Target(*center, tags.next())]]))
+
+    # the ends of the coordinate range, with differences of 2^31 and 2^32 - 1
+    top = (COORD_MAX,) * 3
+    bottom = (COORD_MIN,) * 3
+    mixed = (COORD_MAX, COORD_MIN, 0)
+    large = encode_float20(0, 127 + 24, 0)
+    sources = [Source(*top, large), Source(*step(top, (1, 0, 0)), large), Source(*bottom, encode_float20(1, 127 + 24, 0)),
+               Source(*step(bottom, (0, 1, 1)), large), Source(*mixed, large), Source(0, 0, 0, large),
+               Source(-1, -1, -1, large), Source(*step(mixed, (0, 0, 1)), encode_float20(1, 127 + 20, 0)), Source(*bottom, one)]
+    group = [top, bottom, mixed, (0, 0, 0), (-1, -1, -1), step(top, (0, 1, 1)), step(bottom, (1, 0, 0)),
+             (COORD_MIN, COORD_MAX, 0), (COORD_MIN, 0, COORD_MAX), step(mixed, (1, 1, 0))]
+    lists.append((sources, [[Target(*point, tags.next()) for point in group]]))
+
+    # coincident sources last in one round and first in the next, met by the last and first targets
+    first = (40000, 40000, -40000)
+    second = (40001, 40000, -40000)
+    sources = near(first, 16)
+    sources[7] = Source(*first, encode_float20(0, 128, 0))
+    sources[8] = Source(*second, encode_float20(1, 127, 1000))
+    group = [second] + [far_point(rnd, first) for _ in range(TARGETS - 2)] + [first]
+    lists.append((sources, [[Target(*point, tags.next()) for point in group]]))
+
+    config = Config(encode_float20(0, 127, 0), 36, 36)
+    return build_streams(rnd, lists, TARGETS), config
+
+
 # MAIN
 
 def main():
@@ -557,7 +715,7 @@ def main():
     summary = []
 
     tile_sets = (("basic", tile_basic()), ("config", tile_config()), ("random", tile_random()),
-                 ("workload", tile_workload()))
+                 ("workload", tile_workload()), ("coincident", tile_coincident()))
     for name, bench in tile_sets:
         write_tile_set(output / "tile", name, bench)
         valid = [line for line in bench.lines if (int(line, 16) >> 252) & 1]
@@ -581,6 +739,19 @@ def main():
 
     (source_words, target_words), config = top_resets()
     summary += write_top_case(output / "top" / "resets", source_words, target_words, config)
+
+    # The coincident lists under SOFTENING 1.0, under zero softening, and under 1.0 with the sign bit set, which the
+    # cluster ignores because the register holds a square: the third case's results equal the first's.
+    (source_words, target_words), config = top_coincident()
+    summary += write_top_case(output / "top_coincident" / "short", source_words, target_words, config)
+    zero = Config(0, config.scale_acc, config.scale_pot)
+    summary += write_top_case(output / "top_coincident_zero" / "short", source_words, target_words, zero)
+    signed = Config(config.softening | SIGN_BIT, config.scale_acc, config.scale_pot)
+    summary += write_top_case(output / "top_softening_sign" / "short", source_words, target_words, signed)
+    unsigned_run = run_cluster(source_words, target_words, config, TARGETS)
+    signed_run = run_cluster(source_words, target_words, signed, TARGETS)
+    assert signed_run.results == unsigned_run.results and signed_run.saturated == unsigned_run.saturated
+    assert run_cluster(source_words, target_words, zero, TARGETS).results != unsigned_run.results
 
     (source_words, target_words), config = top_stalls(31, 4, [1, 9, 12, 505, 512, 24, 5])
     summary += write_top_case(output / "top_v4" / "stalls", source_words, target_words, config, targets=4)

@@ -235,13 +235,16 @@ def interaction(source, target, config):
         assert -(1 << COORD_BITS) < difference < (1 << COORD_BITS)
     dx, dy, dz = [int_to_fp(difference) for difference in differences]
 
+    # A source at the target's own position gives four zero terms whatever the
+    # softening, so the softened sum is formed only for a distance (release 1.2).
+    if dx is None and dy is None and dz is None:
+        return Terms(True, 0, 0, 0, 0)
+
     # softened sum, with the sign of SOFTENING ignored because it holds a square
     softening = decode_float20(config.softening)
     if softening is not None:
         softening = Fp(0, softening.mantissa, softening.exponent)
     total = softened_sum([fmul(dx, dx), fmul(dy, dy), fmul(dz, dz), softening])
-    if total is None:
-        return Terms(True, 0, 0, 0, 0)
 
     # inverse square root and products
     y = inverse_sqrt(total)

@@ -158,20 +158,116 @@ def test_three_four_five():
     assert terms.pot == pytest.approx(-1 / 5 * 2 ** 30, rel=2e-3)
 
 
-def test_softening_only():
-    """Zero distance with softening 4 (e 129): S = 4, y = 1/2, no force.
+def test_softening_one_unit_away():
+    """Source one unit away on x with softening 3 (e 128, f 1024): S = 4, y = 1/2.
 
-    S has p 0, so it is the same table entry as 16 and y is exactly 1/2.
-    The potential is -m / 2, so SCALE.POT 10 gives -512.
+    qx = M 2048, E 0 and the softening is M 3072, E 1. Aligned to E 1:
+    (2048 * 16 >> 1) + 3072 * 16 = 65536, 17 bits, so S = M 2048, E 2 (4).
+    S has p 0, the entry of 16 again, so y is exactly 1/2, w = 1/8 and u = -1/2.
+    SCALE.ACC and SCALE.POT 10 give 128 and -512.
     """
-    softening = encode_float20(0, 129, 0)
-    terms = interaction(Source(5, 6, 7, ONE), Target(5, 6, 7), Config(softening, 10, 10))
-    assert terms == (True, 0, 0, 0, -512)
+    softening = encode_float20(0, 128, 1024)
+    terms = interaction(Source(6, 6, 7, ONE), Target(5, 6, 7), Config(softening, 10, 10))
+    assert terms == (True, 128, 0, 0, -512)
+
+    # one unit on x and y with softening 2 is again S = 4
+    terms = interaction(Source(6, 7, 7, ONE), Target(5, 6, 7), Config(encode_float20(0, 128, 0), 10, 10))
+    assert terms == (True, 128, 128, 0, -512)
 
 
 def test_zero_distance_without_softening():
     terms = interaction(Source(-9, 9, 123, ONE), Target(-9, 9, 123), Config(0, 127, 127))
     assert terms == (True, 0, 0, 0, 0)
+
+
+def test_softening_sign_ignored():
+    """SOFTENING holds a square, so its sign bit (bit 19) changes no term; the top's top_softening_sign case sets it.
+
+    Sources lie 0 to 3 units from the target on each axis, where a softening of 1 to 8 is a large part of the sum.
+    """
+    rnd = random.Random(19)
+    for softening in (encode_float20(0, 127, 0), encode_float20(0, 128, 1024), encode_float20(0, 130, 77)):
+        for _ in range(50):
+            target = Target(rnd.randint(-1000, 1000), rnd.randint(-1000, 1000), rnd.randint(-1000, 1000))
+            source = Source(target.x + rnd.randint(-3, 3), target.y + rnd.randint(-3, 3), target.z + rnd.randint(-3, 3),
+                            ONE)
+            plain = interaction(source, target, Config(softening, 20, 20))
+            assert interaction(source, target, Config(softening | 1 << 19, 20, 20)) == plain
+
+
+# COINCIDENT SOURCES
+
+SOFTENINGS = [
+    encode_float20(0, 129, 0),            # 4, which gave a potential of -m / 2 in release 1.1
+    encode_float20(0, 1, 0),              # smallest
+    encode_float20(0, 255, 2047),         # largest
+    encode_float20(0, 127, 1234),
+    encode_float20(0, 0, 1234),           # flushed to zero
+]
+
+MASSES = [ONE, MINUS_ONE, encode_float20(0, 255, 2047), encode_float20(1, 255, 2047),
+          encode_float20(0, 1, 0), encode_float20(1, 0, 77), 0]
+
+CORNERS = [(0, 0, 0), (2 ** 31 - 1, 2 ** 31 - 1, 2 ** 31 - 1), (-2 ** 31, -2 ** 31, -2 ** 31),
+           (2 ** 31 - 1, -2 ** 31, 0), (-9, 9, 123)]
+
+
+def test_zero_distance_with_softening():
+    # four zero terms whatever the softening, mass, position and scales
+    for softening in SOFTENINGS:
+        for mass in MASSES:
+            for position in CORNERS:
+                for scales in ((10, 10), (127, 127), (-128, -128)):
+                    terms = interaction(Source(*position, mass), Target(*position), Config(softening, *scales))
+                    assert terms == (True, 0, 0, 0, 0), (softening, mass, position, scales)
+
+
+def test_one_unit_away_still_counts():
+    # one LSB on one or two axes from the target gives a potential under every softening
+    for softening in SOFTENINGS:
+        for offset in ((1, 0, 0), (0, -1, 0), (0, 0, 1), (1, -1, 0), (0, 1, -1), (-1, 0, 1)):
+            for position in CORNERS:
+                moved = [coordinate - step if abs(coordinate + step) >= 2 ** 31 else coordinate + step
+                         for coordinate, step in zip(position, offset)]
+                terms = interaction(Source(*moved, ONE), Target(*position), Config(softening, 40, 100))
+                assert terms.valid and terms.pot < 0, (softening, offset, position)
+
+                # the largest softening puts the accelerations below the grid
+                if softening != encode_float20(0, 255, 2047):
+                    for axis in range(3):
+                        assert (terms[1 + axis] != 0) == (moved[axis] != position[axis])
+
+
+def test_differences_near_33_bits_count():
+    # No pair of coordinates gives a difference of 2^32, whose low 32 bits would be zero.
+    top = 2 ** 31 - 1
+    bottom = -2 ** 31
+    assert top - bottom == 2 ** 32 - 1
+
+    # differences of 2^31 and 2^32 - 1, low 31 bits zero or all ones, still count
+    config = Config(encode_float20(0, 127, 0), 100, 60)
+    for source, target in ((bottom, 0), (0, bottom), (top, -1), (top, bottom), (bottom, top)):
+        terms = interaction(Source(source, 0, 0, ONE), Target(target, 0, 0), config)
+        assert terms.valid and terms.pot < 0
+        assert (terms.ax > 0) == (source > target) and terms.ax != 0
+
+
+def test_coincident_source_adds_nothing_to_a_list():
+    huge = encode_float20(0, 255, 2047)
+    softening = encode_float20(0, 127, 0)
+    target = target_word(Target(5, 5, 5, tag=0x77), end=True, last=True)
+    near = [source_word(Source(6, 5, 5, ONE)), source_word(Source(5, 4, 4, MINUS_ONE))]
+    alone = near[:]
+    alone[-1] |= 1 << 127
+    coincident = [near[0], source_word(Source(5, 5, 5, huge)), near[1] | (1 << 127)]
+    config = Config(softening, 30, 30)
+    assert run_cluster(coincident, [target], config).results == run_cluster(alone, [target], config).results
+
+    # 512 sources of the largest mass at the target itself set no flag, with or without softening
+    for config in (Config(softening, 0, 0), Config(0, 0, 0)):
+        run = run_cluster(sources_at((5, 5, 5), huge, 512), [target], config)
+        assert decode_result_word(run.results[0]) == (0x77, 0, 0, 0, 0)
+        assert run.overflow == 0
 
 
 def test_invalid_slots():
@@ -247,10 +343,10 @@ def test_sum_saturation_and_overflow_flags():
     assert decode_result_word(run.results[0]) == (0x1234, RESULT_MAX, RESULT_MAX, RESULT_MIN, RESULT_MIN)
     assert run.overflow == 0b1111
 
-    # only the potential overflows when the source sits beside the target on x
-    run = run_cluster(sources_at((0, 0, 0), huge, 512), [target], Config(encode_float20(0, 127, 0), 0, 0))
+    # only the potential overflows when the accelerations are scaled down
+    run = run_cluster(sources_at((1, 0, 0), huge, 512), [target], Config(encode_float20(0, 127, 0), -128, 0))
     tag, ax, ay, az, pot = decode_result_word(run.results[0])
-    assert (ax, ay, az, pot) == (0, 0, 0, RESULT_MIN)
+    assert 0 < ax < RESULT_MAX and (ay, az, pot) == (0, 0, RESULT_MIN)
     assert run.overflow == 0b1000
 
 

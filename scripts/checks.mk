@@ -1,5 +1,5 @@
 .PHONY: own-checks flat-timing clock-report scan-shift-tile scan-shift-top latency-top check-targets check-sources \
-        port-budget hold-cells-tile
+        port-budget hold-cells-tile hold-cells-top coincident-top
 
 include tb/bench.mk
 
@@ -18,8 +18,12 @@ CHECK_TILE_LIB  ?= $(TILE_ABSTRACT)/force_tile_slow.lib
 CHECK_TILE_LEF  ?= $(TILE_LEF)
 CHECK_TOP_CASES ?= tests/cases/top
 
+# Simulations of the routed netlists run the clock at the functional period of the design's description.
+CHECK_PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("designs/hambo_fpc.json"))["clocks"][0]["period_ns"])')
+
 # Every check runs, whatever the one before it found, and the count closes the log.
-OWN_CHECKS := check-sources flat-timing clock-report scan-shift-tile scan-shift-top latency-top four-state check-targets
+OWN_CHECKS := check-sources flat-timing clock-report scan-shift-tile scan-shift-top latency-top coincident-top four-state \
+  check-targets
 
 own-checks:
 	@passed=0; failed=0; \
@@ -94,7 +98,13 @@ port-budget:
 hold-cells-tile:
 	@mkdir -p $(OWN_DIR)
 	@HOLD_DATABASE=$(TILE_FINAL)/force_tile.odb $(call pnr_check,scripts/hold_cells.tcl,$(OWN_DIR)/hold_cells_tile.log)
-	@grep -E '^(hold cells|  )' $(OWN_DIR)/hold_cells_tile.log
+	@grep -E '^(hold cells|zero-logic|  )' $(OWN_DIR)/hold_cells_tile.log
+
+# The routed top's hold cells, the same way.
+hold-cells-top:
+	@mkdir -p $(OWN_DIR)
+	@HOLD_DATABASE=$(TOP_FINAL)/hambo_fpc.odb $(call pnr_check,scripts/hold_cells.tcl,$(OWN_DIR)/hold_cells_top.log)
+	@grep -E '^(hold cells|zero-logic|  )' $(OWN_DIR)/hold_cells_top.log
 
 # CLOCK TREE
 # Skew and insertion at SS in the functional mode, and the clock path slew wherever an SDC limits it.
@@ -165,10 +175,29 @@ latency-top: $(CELL_MODELS_DIR)/done
 	@mkdir -p $(LATENCY_DIR)
 	@$(call simulate_netlist,hambo_fpc_tb hambo_fpc_latency_probe,$(CELL_MODELS_DIR)/*.v rtl/hambo_pkg.sv \
 	  tb/models/fakeram_256x128.sv $(FINAL_TILE_NETLIST) $(FINAL_TOP_NETLIST) tb/hambo_fpc_tb.sv \
-	  tb/latency/pass_latency_monitor.sv tb/latency/hambo_fpc_latency_probe.sv,,+test=workload +cases=$(CHECK_TOP_CASES),\
+	  tb/latency/pass_latency_monitor.sv tb/latency/hambo_fpc_latency_probe.sv,,+test=workload +cases=$(CHECK_TOP_CASES) +period_ns=$(CHECK_PERIOD_NS),\
 	  $(LATENCY_DIR)/workload.log,1)
 	@grep -E '^(pass [0-9]|FIGURE|LATENCY|BENCH|hambo_fpc_tb)' $(LATENCY_DIR)/workload.log
 	@grep -q '^BENCH PASS' $(LATENCY_DIR)/workload.log && grep -q '^LATENCY PASS' $(LATENCY_DIR)/workload.log
+
+# COINCIDENT SOURCES
+# The coincident lists on both routed netlists, under SOFTENING 1.0, zero, and 1.0 with the sign bit set.
+COINCIDENT_CASES := top_coincident top_coincident_zero top_softening_sign
+
+coincident-top: $(CELL_MODELS_DIR)/done
+	@mkdir -p $(OWN_DIR)/coincident
+	@failed=0; \
+	for case in $(COINCIDENT_CASES); do \
+	  $(call simulate_netlist,hambo_fpc_tb hambo_fpc_latency_probe,$(CELL_MODELS_DIR)/*.v rtl/hambo_pkg.sv \
+	    tb/models/fakeram_256x128.sv $(FINAL_TILE_NETLIST) $(FINAL_TOP_NETLIST) tb/hambo_fpc_tb.sv \
+	    tb/latency/pass_latency_monitor.sv tb/latency/hambo_fpc_latency_probe.sv,,\
+	    +test=short +cases=tests/cases/$$case +period_ns=$(CHECK_PERIOD_NS),$(OWN_DIR)/coincident/$$case.log,1); \
+	  echo "--- $$case"; \
+	  grep -E '^(pass [0-9]|FIGURE|LATENCY|BENCH|hambo_fpc_tb)' $(OWN_DIR)/coincident/$$case.log; \
+	  grep -q '^BENCH PASS' $(OWN_DIR)/coincident/$$case.log && grep -q '^LATENCY PASS' $(OWN_DIR)/coincident/$$case.log \
+	    || failed=1; \
+	done; \
+	test $$failed -eq 0
 
 # SPECIFICATION TARGETS
 # Targets that neither sign-off nor the floorplan check measures: the SLVT share, clock gates on scan_en, the top's

@@ -11,11 +11,9 @@ typical, fast) and the constraints of the func and shift modes. The top's GDS ho
 comes from the final routed database, and the Liberty of each corner was written in a session of its own from
 extracted parasitics.
 
-Release 1.2.1 (views as in release 1.2): the tile's views come from the ECO'd tile, whose function differs from
-release 1.1's in one case (a source at a target's own position gives four zero terms whatever the softening). Its
-abstract LEF and pins are release 1.1's. The top's views other than its GDS come from its unchanged database of
-release 1.1, and its GDS is merged with the ECO'd tile. Release 1.2.1 changes the sign-off configuration of the
-top and adds cases; no layout changed from release 1.2.
+Release 1.3 is the 1.2 GHz grade: clk at 833 ps in the functional mode, scan shift at 10 ns, with the function of
+release 1.2 (a source at a target's own position gives four zero terms whatever the softening). Both levels were
+synthesized and laid out again at that period, so the tile's outline, pins and abstract are those of release 1.3.
 
 The SRAM (fakeram_256x128) has a typical timing view only, which stands in at SS and FF under the SDC's 10%
 derate on the SRAM cells (late 1.10, early 0.90). The top's SS and FF Liberty arcs through the SRAMs therefore

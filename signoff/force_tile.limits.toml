@@ -10,11 +10,11 @@ ir_drop_pct = 1.0              # the tile's share of the 3% per rail
 top_layer = "M5"
 top_supply_layer = "M5"
 
-# Compute clock in functional mode.
+# Compute clock in functional mode: the 1.2 GHz grade.
 [[timing.clock]]
 name = "clk"
 modes = ["func"]
-period_ns = 1.0
+period_ns = 0.833
 uncertainty_ns = [0.010, 0.030]
 
 # Scan shift at 100 MHz.
@@ -27,5 +27,5 @@ uncertainty_ns = [0.010, 0.030]
 # Any other clock.
 [[timing.clock]]
 name = "*"
-period_ns = 1.0
+period_ns = 0.833
 uncertainty_ns = [0.010, 0.030]

@@ -10,7 +10,7 @@ def = "$layout"
 gds = "build/force_tile/final/force_tile.gds"
 
 [power]
-workload = "test=workload"
+workload = "test=workload,period_ns=0.833"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
 
@@ -18,6 +18,8 @@ to_ns = "workload_end_ns"
 [[extra_bench]]
 top = "force_tile_stream_tb"
 files = ["tb/extra/force_tile_stream_tb.sv"]
-plusargs = ["+hold=1 +seed=1", "+hold=2 +seed=2", "+hold=1 +empty_percent=20 +seed=3",
-            "+hold=2 +empty_percent=20 +bubble_percent=30 +seed=4", "+hold=1 +resets=8 +seed=5",
-            "+hold=2 +resets=8 +empty_percent=10 +seed=7", "+hold=0 +resets=6 +empty_percent=10 +seed=6"]
+plusargs = ["+hold=1 +seed=1 +period_ns=0.833", "+hold=2 +seed=2 +period_ns=0.833",
+            "+hold=1 +empty_percent=20 +seed=3 +period_ns=0.833",
+            "+hold=2 +empty_percent=20 +bubble_percent=30 +seed=4 +period_ns=0.833",
+            "+hold=1 +resets=8 +seed=5 +period_ns=0.833", "+hold=2 +resets=8 +empty_percent=10 +seed=7 +period_ns=0.833",
+            "+hold=0 +resets=6 +empty_percent=10 +seed=6 +period_ns=0.833"]

@@ -11,13 +11,13 @@ top_layer = "M7"
 top_supply_layer = "M9"
 
 [power]
-macro_mw.fakeram_256x128 = 4.0
+macro_mw.fakeram_256x128 = 4.8   # 4 mW at 1.0 GHz, scaled to the 1.2 GHz grade
 
-# Compute clock in functional mode.
+# Compute clock in functional mode: the 1.2 GHz grade.
 [[timing.clock]]
 name = "clk"
 modes = ["func"]
-period_ns = 1.0
+period_ns = 0.833
 uncertainty_ns = [0.010, 0.030]
 
 # Ring clock, asynchronous to the compute clock.
@@ -37,7 +37,7 @@ uncertainty_ns = [0.010, 0.030]
 # Any other clock.
 [[timing.clock]]
 name = "*"
-period_ns = 1.0
+period_ns = 0.833
 uncertainty_ns = [0.010, 0.030]
 
 # West edge: source and target streams, ready included.
