@@ -54,7 +54,7 @@ set cts_max_skew 25.0                    ;# ps, 5 under the 30 ps plan, kept for
 set cts_max_slew 50.0                    ;# ps at SS, so that the clock pins stay under 60 ps at TT
 set cts_buffers  {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts_root     BUFx12f_ASAP7_75t_L
-set setup_margin 10.0
+set setup_margin 50.0                   ;# ps; the tile is closed alone with room for the flat cluster, which reads it slower
 set hold_margin  12.0                    ;# ps; sign-off read 1.7 ps less than the flow, and flat timing 4 to 6 ps less again
 
 # ROUTING
