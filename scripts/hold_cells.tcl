@@ -108,3 +108,83 @@ puts [format "hold cells %s: %d, input port registers %d, delay lines %d, scan %
 dict for {register count} $ports {
   puts [format "  input port register %-24s %4d" $register $count]
 }
+
+# REGISTER TO REGISTER BY CLOCK BRANCH
+# For a chain between two registers: whether the path holds logic, and the clock gate in front of each register
+# (free where none is). Zero-logic paths between branches are padded for the skew between the branches alone.
+proc is_register {inst} {
+  return [expr {[$inst findITerm CLK] ne "NULL" && ![[$inst getMaster] isBlock]}]
+}
+
+proc passes_through {inst} {
+  set master [[$inst getMaster] getName]
+  return [expr {[regexp {^(BUF|INV|HB)} $master] && [llength [input_nets $inst]] == 1}]
+}
+
+# The launching register and whether logic stands between it and the chain.
+proc chain_launch {net} {
+  set logic 0
+  for {set depth 0} {$net ne "NULL" && $depth < 50} {incr depth} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} { return [list NULL $logic] }
+    if {[is_register $driver] || [[$driver getMaster] isBlock]} { return [list $driver $logic] }
+    if {![passes_through $driver]} { set logic 1 }
+    set net [lindex [input_nets $driver] 0]
+  }
+  return [list NULL $logic]
+}
+
+proc clock_branch {inst} {
+  set clock [$inst findITerm CLK]
+  if {$clock eq "NULL"} { set clock [$inst findITerm clk] }
+  if {$clock eq "NULL"} { return none }
+  set net [$clock getNet]
+  for {set depth 0} {$net ne "NULL" && $depth < 40} {incr depth} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} { return free }
+    if {[string match ICG* [[$driver getMaster] getName]]} { return [$driver getName] }
+    set next [$driver findITerm A]
+    if {$next eq "NULL"} { return free }
+    set net [$next getNet]
+  }
+  return free
+}
+
+set kinds [dict create]
+set gates [dict create]
+foreach inst [$block getInsts] {
+  if {![is_hold $inst]} continue
+  set upstream [driver_of [lindex [input_nets $inst] 0]]
+  if {$upstream ne "NULL" && [is_hold $upstream]} continue
+  set sink [chain_sink $inst]
+  if {$sink eq "NULL" || [[$sink getMTerm] getName] eq "SI"} continue
+  set capture [$sink getInst]
+  if {![is_register $capture]} continue
+  lassign [chain_launch [chain_source_net $inst]] launch logic
+  if {$launch eq "NULL" || [[$launch getMaster] isBlock]} continue
+  set count 0
+  for {set cell $inst} {$cell ne "NULL" && [is_hold $cell]} {} {
+    incr count
+    set next NULL
+    foreach iterm [[output_net $cell] getITerms] {
+      if {[$iterm isInputSignal] && [is_hold [$iterm getInst]]} { set next [$iterm getInst] }
+    }
+    set cell $next
+  }
+  set from [clock_branch $launch]
+  set to [clock_branch $capture]
+  set branch [expr {$from eq $to ? "same branch" : "[expr {$from eq "free" ? "free" : "gated"}] to [expr {$to eq "free" ? "free" : "gated"}]"}]
+  set kind "[expr {$logic ? "logic" : "no logic"}], $branch"
+  dict incr kinds $kind $count
+  if {!$logic && $from ne $to} {
+    dict incr gates "$from -> $to" $count
+  }
+}
+puts "hold cells between registers by path kind:"
+dict for {kind count} $kinds {
+  puts [format "  %-32s %5d" $kind $count]
+}
+puts "zero-logic hold cells by launching and capturing clock gate, the 20 largest:"
+foreach {pair count} [lrange [lsort -stride 2 -index 1 -integer -decreasing $gates] 0 39] {
+  puts [format "  %-90s %5d" $pair $count]
+}
