@@ -20,9 +20,12 @@ Clocks and modes
 ==========  ===============  ===============  ==============
 clock       ``func``         ``shift``        ``scan_en``
 ==========  ===============  ===============  ==============
-clk         1.0 ns           10 ns            0 in func
+clk         833 ps           10 ns            0 in func
 ring_clk    20 ns            10 ns            timed in shift
 ==========  ===============  ===============  ==============
+
+The functional period of ``clk`` is set once in each file (``clk_func_period``, 833 ps for the 1.2 GHz grade).
+The bounds on the resets and the crossings at the top use it in both modes, so the shift mode loosens none of them.
 
 Both clocks have 30 ps of setup and 10 ps of hold uncertainty.
 Cells and nets are derated by 5% early and late.
@@ -32,6 +35,9 @@ The tile's timing views are written without the driver, because the model would 
 
 Port budgets count from the mean clock arrival at the registers (``at_mean_arrival``), so they stay right once
 the clock tree is built.
+The functional budgets of the stream, result and spine ports are kept in picoseconds from the 1000 ps period,
+so at 833 ps they take a larger share of it (400 ps is 48.0%, 500 ps 60.0% and 300 ps 36.0%).
+The scan ports take 40% of the period in both modes, which is 333.2 ps in ``func``.
 
 Top ports
 ---------
@@ -44,7 +50,7 @@ ports                                    clock       func (max, min)    shift (m
 ``src_ready``, ``tgt_ready`` (out)       clk         400 ps, 0          4 ns, 0
 ``res_valid``, ``res_data`` (out)        clk         500 ps, 0          4 ns, 0
 ``ring_in_*``, ``ring_out_*``            ring_clk    8 ns, 0            4 ns, 0
-``scan_in[31:0]``, ``scan_out[31:0]``    clk         400 ps, 0          4 ns, 0
+``scan_in[31:0]``, ``scan_out[31:0]``    clk         333.2 ps, 0        4 ns, 0
 ``scan_in[32]``, ``scan_out[32]``        ring_clk    8 ns, 0            4 ns, 0
 ``scan_en`` (in)                         clk         case analysis 0    4 ns, 0
 =======================================  ==========  =================  ================
@@ -63,8 +69,11 @@ For an input, the top's share is made up of:
 * the skew between the top's registers and the tile's, at most 60 ps by the clock plan.
 
 That is 240 ps, and we give the top 300 ps.
-The tile keeps 1000 − 30 − 300 = 670 ps from the pin to its input register, which its input buffer and at most
-one tile width of wire use only in part.
+None of these terms depends on the period, so the budget stays at 300 ps at 833 ps.
+The tile keeps 833 − 30 − 300 = 503 ps from the pin to its input register (670 ps at 1000 ps), which its input
+buffer and at most one tile width of wire use only in part.
+The speed study timed the spine transport of the cluster as built with 287 ps to spare at 833 ps into the tiles
+and 571 ps out of them (Speed grade study, Flat cluster).
 Outputs are the mirror image: the tile's output register and pin buffer must be done 300 ps before the next
 edge, and the top's wire to its capture register, its setup and the skew fit in those 300 ps.
 The minimum input delays are taken from the routed cluster (see Tile minimum delays below).
@@ -81,7 +90,7 @@ ports                                                    direction   max       m
 ``cfg_softening``, ``cfg_scale_acc``, ``cfg_scale_pot``  in          300 ps    2 ps
 ``term_valid``, ``term_ax``, ``term_ay``, ``term_az``,   out         300 ps    0
 ``term_pot``
-``scan_in``, ``scan_out``                                both        400 ps    0
+``scan_in``, ``scan_out``                                both        333.2 ps  0
 every port in shift                                      both        4 ns      as in func
 =======================================================  ==========  ========  ========
 
@@ -157,6 +166,12 @@ They rest on the top as built.
 When the top's column registers, its clock tree or the tile's pin row change, ``make port-budget`` must be run
 again, and each group's earliest arrival at FF must stay at or above its minimum delay.
 
+The arrivals above were measured on release 1.0's cluster, routed for 1000 ps.
+For the 1.2 GHz grade both levels are synthesized and routed again, which moves the column registers, their
+clock tree and the tile's input cells, so the arrivals must be measured again on the new layout
+(``make port-budget``).
+Until then the minimum delays above are kept.
+
 The ``term_*`` outputs are captured by the column's term registers (``north_terms_q``, ``south_terms_q``)
 behind their own clock gates.
 At every output pin the cluster's hold slack was lower than that of the tile alone, by 7.9 ps at the median
@@ -171,21 +186,77 @@ Exceptions
 
 All exceptions are at the top.
 Each has its reason in a comment right above it in the SDC.
+The bounds on the reset synchronizers and the crossings are one functional ``clk`` period, 833 ps, in both modes.
+The bound from ``rst_n`` to the ready outputs is one ``clk`` period of the mode at hand, because in the shift mode
+the ready outputs' budget of 4 ns alone is longer than 833 ps.
 
-* ``rst_n`` and ``ring_rst_n`` are asynchronous.
-  The path from each port to the first stage of its synchronizer (``u_reset_sync`` and ``u_ring_reset_sync``)
-  is bounded by ``set_max_delay 1000 -ignore_clock_latency``, and hold is false from both ports.
+===========================  ========================================  ====================  =====================
+from                         to                                        bound                 clock latency
+===========================  ========================================  ====================  =====================
+``rst_n``, ``ring_rst_n``    first stage of ``u_reset_sync`` and       833 ps                ignored
+                             ``u_ring_reset_sync``
+``rst_n``                    ``src_ready``, ``tgt_ready``              one ``clk`` period,   counted
+                                                                       400 ps budget inside
+``ring_rst_n``               ``ring_out_data``, ``ring_out_mark``      one ``ring_clk``      counted
+                                                                       period, 40% inside
+``ring_clk``                 configuration request and word into       833 ps                ignored
+                             ``clk``
+``clk``                      status request and word into              833 ps                ignored
+                             ``ring_clk``
+===========================  ========================================  ====================  =====================
+
+* ``rst_n`` and ``ring_rst_n`` are asynchronous, and hold is false from both ports.
+  Each port gets an input delay of 0 on its own clock only so that the flow's timer sees the bound.
+  The deasserting edge must reach the synchronizer's first stage within the cycle in which it arrives, so that
+  the counts of cycles after ``rst_n`` rises (two synchronizer stages before the ready outputs) hold.
+  ``ring_rst_n`` takes the same bound although ``ring_clk`` is slower, so that both synchronizers see their edge
+  within one ``clk`` cycle.
 * The raw ``rst_n`` also holds ``src_ready`` and ``tgt_ready`` low, and the raw ``ring_rst_n`` holds the ring
   outputs low, through a gate with no register between.
   Each of these paths is bounded to one period of the output's clock, with the output budget counted in.
+  For the ready outputs that is 833 ps in the functional mode, of which the output budget takes 400 ps, and for the ring outputs 20 ns,
+  of which it takes 8 ns.
 * ``clk`` and ``ring_clk`` are asynchronous.
   Every path between them is either a request or acknowledge into a two-flop synchronizer
   (``u_config_crossing`` and ``u_status_crossing``, each with ``u_request_sync`` and ``u_acknowledge_sync``) or
   a held word (``hold_q``) that is taken only after the synchronized request has arrived.
-  The exceptions name these endpoints, and each is bounded to one ``clk`` period by
-  ``set_max_delay -ignore_clock_latency`` from the other clock, with hold false on the same endpoints.
+  The exceptions name these endpoints, and hold is false on them.
+  Into ``clk`` the word register loads two ``clk`` cycles after the request's first stage, so a word that
+  settles within one cycle is stable when it is taken, and the request reaches its synchronizer within the cycle
+  in which it changed.
+  Into ``ring_clk`` the launching registers change on ``clk``, and one ``clk`` cycle keeps each path far inside
+  the 20 ns ``ring_clk`` cycle in which the synchronized request makes the ring registers take the word.
   A timing run of the synthesized top finds no other path between the clocks, so a crossing added later
   without an entry here is timed as a synchronous path and shows as a setup failure.
   Clock groups are not used, because they would remove the bound.
 
-The same crossings are listed for the crossing check in ``signoff/hambo_fpc.toml``.
+The speed study kept these bounds at 1000 ps and timed the layouts of release 1.2 against them (Speed grade
+study, Top groups).
+From its reports, and not timed, the same layouts against 833 ps bounds give the following:
+
+* The crossings keep 636 ps.
+* The reset ports' paths into the synchronizers, which keep 611.4 ps against 1000 ps, keep about 444 ps.
+* The raw ``rst_n`` to ``src_ready`` and ``tgt_ready`` misses by 10.8 ps.
+  This bound counts the clock latency, and the path spends most of it on the reference register's clock
+  arrival (343.7 ps) and the 400 ps output budget.
+
+The new layout must meet the ready bound, and sign-off's timing checks it with the other bounds.
+
+The same crossings are listed for the crossing check in ``signoff/hambo_fpc_checks.toml``.
+
+Synthesis target
+----------------
+
+Synthesis aims at 800 ps for both levels, while the SDC gives 833 ps.
+It reads a copy of each SDC in which only ``clk_func_period`` differs (``TILE_SYNTH_PS`` and ``TOP_SYNTH_PS`` in
+the Makefile), so the bounds on the resets and the crossings and the scan budgets tighten with it.
+Synthesis sizes its netlist against its own estimate of the layout (wires, clock tree and port buffers), and
+that estimate is what the layout then loses.
+The speed study found the estimates pessimistic against the layouts of release 1.1 by 25 to 30 ps in the tile
+(+4 ps estimated, +29.0 ps in the study and +34.5 ps in sign-off) and by 88 ps at the top (+34 ps, +122.4 ps and
++130.6 ps) (Speed grade study, Synthesis at the new periods).
+Aimed at 800 ps, the tile's estimate is +6 ps and the top's −2 ps, the top's worst estimated path being a tile
+scan path to a scan port rather than one of its adders.
+Read at 833 ps these are about +39 and +31 ps, before the pessimism found above, so both levels are expected to
+close 833 ps with 30 ps to spare.
+Only the routed layouts can show it.

@@ -17,7 +17,7 @@ Ports
 =================  =====  =====  ==========  ====================================
 port               dir    width  clock       function
 =================  =====  =====  ==========  ====================================
-``clk``            in     1                  compute clock, 1.0 GHz
+``clk``            in     1                  compute clock, 1.2 GHz (833 ps)
 ``rst_n``          in     1      async       compute reset, active low
 ``ring_clk``       in     1                  ring clock, 50 MHz
 ``ring_rst_n``     in     1      async       ring reset, active low

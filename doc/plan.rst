@@ -7,8 +7,9 @@ every target, the acceleration and potential that the sources exert on it.
 Eight identical force tiles compute one interaction each per cycle.
 The top level holds the list buffers, the feeder that deals sources to the
 tiles, the reduction tree and the accumulators.
-We build it on ASAP7 at 1.0 GHz as a two-level hierarchy: one hardened
-``force_tile``, placed eight times, and the top ``hambo_fpc``.
+We build it on ASAP7 at 1.2 GHz (``clk`` at 833 ps) as a two-level
+hierarchy: one hardened ``force_tile``, placed eight times, and the top
+``hambo_fpc``.
 
 The ports, the register ring, the pass schedule and the reset behaviour are
 defined in the Hambo-FPC interface specification.
@@ -194,6 +195,10 @@ east output register, ``res_valid`` high                   40
 
 The bound is 48 cycles, so 8 cycles are left for stages that closure may add.
 Any stage added later is entered in this table and in ``PASS_LATENCY``.
+The 1.2 GHz grade adds no stage.
+The tile latency stays 24 cycles and the pass latency 40, which is 33.3 ns at
+833 ps, and the shorter period is met by synthesizing the same stages for
+speed (see Timing).
 
 Tile pipeline
 ~~~~~~~~~~~~~
@@ -305,7 +310,12 @@ that its cells need at 58%.
 The derivation of every size, the track budgets and the grid are in the top
 floorplan notes (Hambo-FPC top floorplan, Sizes and margins).
 
-The tile is 53.676 um wide and 74.25 um tall at 58% utilization.
+The tile is 74.25 um tall and, at 58% utilization, 53.676 um wide at 1000 ps.
+Synthesized for speed, the tile has about 2% more cell area than at 1000 ps
+(Speed grade study, Synthesis at the new periods).
+The tile flow sizes the outline from that area at 58%, so at the 1.2 GHz
+grade the tile is 54.702 um wide and the die 370.116 x 188.730 um
+(69,852 um², 1.96 to 1), with 10.1 um channels between the tiles.
 Its 424 signal pins sit on its south edge on M5 at every second track
 (0.096 um), inputs to the west and terms to the east, in the order of the
 spine.
@@ -329,7 +339,9 @@ synchronizer.
 The sender holds the data word stable while its request is high, so the
 receiver's capture needs no synchronizer of its own.
 Each crossing is bounded by ``set_max_delay -ignore_clock_latency`` of one
-``clk`` period.
+functional ``clk`` period, 833 ps, in both modes.
+The bound and its reason in each direction are given in the constraints notes
+(Constraints, Exceptions).
 
 Clock gates have their test enable on ``scan_en``.
 They gate each tile stage by its valid bit and each entry of the tile's line
@@ -361,6 +373,28 @@ state and the ring.
 The behaviour of each reset and its minimum length are in the interface
 specification.
 
+The path from each reset port to the first stage of its synchronizer is
+bounded to one functional ``clk`` period, 833 ps, in both modes, so the
+deasserting edge is taken within the cycle in which it arrives and the counts
+of cycles in the interface specification hold at the new period.
+Those counts do not change, so every length in ``clk`` cycles is shorter in
+time by the ratio of the periods:
+
+===============================================  ==============  =======  =======
+figure                                           cycles          1000 ps  833 ps
+===============================================  ==============  =======  =======
+``rst_n`` low, at least                          16 ``clk``      16 ns    13.3 ns
+ready outputs high after ``rst_n`` rises, at     8 ``clk``       8 ns     6.7 ns
+most
+tile ``rst_n`` low, at least                     4 ``clk``       4 ns     3.3 ns
+``ring_rst_n`` low, at least                     4 ``ring_clk``  80 ns    80 ns
+===============================================  ==============  =======  =======
+
+The raw ``rst_n`` also holds the ready outputs low through a gate, and that
+path is bounded to one functional period with the 400 ps output budget inside
+it.
+Its figures are in the constraints notes (Constraints, Exceptions).
+
 Power
 -----
 
@@ -377,9 +411,25 @@ the drop along its M5 straps between stacks is counted in the tile's share.
 The strap sizes come from a drop run of the grid alone at 3.6 W/mm², which is
 recorded in the floorplan notes.
 
+The static drop counts each SRAM macro at 4.8 mW, which is the specification's
+figure for the 1.2 GHz grade.
+It is the 4 mW taken at 1.0 GHz scaled with the access rate (1000/833), so the
+six macros count 28.8 mW.
+Scaled in the same way from release 1.1's power run, the top with its eight
+tiles draws about 158.3 mW at 833 ps against 132.1 mW at 1000 ps (Speed grade
+study, Power estimate).
+That figure keeps release 1.1's layout and activity per cycle and was not
+measured.
+It stays below the 237.9 mW of the grid-only run (Hambo-FPC top floorplan,
+Grid-only drop), so the strap sizes are kept, and sign-off measures both
+shares again on the new layouts.
+
 Timing
 ------
 
+``clk`` runs at 833 ps (1.2 GHz) in the functional mode and at 10 ns in scan
+shift, and ``ring_clk`` at 20 ns and 10 ns.
+These are the specification's periods.
 Setup is timed at SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV on
 cells and nets and 10% on the SRAMs, whose only view is typical.
 The setup uncertainty is 30 ps and the hold uncertainty 10 ps.
@@ -387,6 +437,56 @@ LVT is the base flavour, and SLVT is limited to 32% of each level's cells.
 Every flop is a scan flop from the first placement.
 Tile ports are registered on both sides, so the spine transport has a full
 cycle.
+
+Budgets at 833 ps
+~~~~~~~~~~~~~~~~~
+
+Every budget that followed from the period is derived again below.
+The specification keeps the top's port budgets in picoseconds, and the tile's
+spine budgets stay at 300 ps, so the port paths lose the whole 167 ps of the
+shorter period and each budget's share of the period grows.
+The ring ports and every port in shift are shares of periods that do not
+change.
+The scan ports in the functional mode are 40% of the period, as the
+specification gives any other port, so they shrink with it.
+
+=========================================  ===============  ===============  =================================
+budget                                     at 1000 ps       at 833 ps        from
+=========================================  ===============  ===============  =================================
+tile stage, top register path              970 ps           803 ps           period less 30 ps uncertainty
+top stream inputs, ready outputs           400 ps (40%)     400 ps (48.0%)   the specification's budgets
+top results                                500 ps (50%)     500 ps (60.0%)   the specification's budgets
+tile spine inputs and term outputs         300 ps (30%)     300 ps (36.0%)   Constraints, Tile ports
+scan ports of both levels, ``func``        400 ps (40%)     333.2 ps (40%)   the specification's 40%
+ring ports                                 8 ns (40%)       8 ns (40%)       the specification's 40%
+every port in shift                        4 ns (40%)       4 ns (40%)       the specification's 40%
+reset synchronizers, crossings             1000 ps          833 ps           one functional period
+raw ``rst_n`` to ready outputs             1000 ps          833 ps           one period of the outputs' clock
+=========================================  ===============  ===============  =================================
+
+A register-to-register path in either level has 803 ps for clock to output,
+logic, wire, setup and the derates.
+The derates cost a tile stage's worst path 7.1 to 11.2 ps after CRPR, 0.9 to
+1.3% of the period (Speed grade study, Clock insertion and derates).
+Behind a stream input 403 ps are left for the wire and logic to the first
+register (833 − 30 − 400), and ahead of the result port 303 ps for the
+register and the wire to the east edge (833 − 30 − 500), against 570 and
+470 ps at 1000 ps.
+Behind a spine input the tile keeps 503 ps (833 − 30 − 300) instead of
+670 ps.
+
+As built for 1000 ps, the tile misses 833 ps by 138.0 ps at stage 24 and the
+top by 44.6 ps at the column adder (Speed grade study, Slack by level and
+period).
+The misses lie in ripple adders and gate chains inside the stages, so both
+levels are synthesized again for speed and routed on the present floorplans,
+with the same registers.
+Synthesis aims at 800 ps, for the reason given in the constraints notes
+(Constraints, Synthesis target).
+
+The throughput goal of 7.5 interactions a cycle is counted in cycles and does
+not change.
+At 833 ps it is 9.0 · 10^9 interactions a second.
 
 Test
 ----
