@@ -103,14 +103,17 @@ set_input_delay {*}$ring_outside 0 [get_ports ring_rst_n]
 set reset_first_stages [get_pins {u_reset_sync.stage1*/D u_ring_reset_sync.stage1*/D}]
 # The bound is one functional clk period (833 ps): the deasserting edge then reaches the first stage within the
 # cycle in which it arrives, so the count of cycles from rst_n to ready (two synchronizer stages) holds. ring_rst_n
-# takes the same bound, though ring_clk is slower, so that both synchronizers see their edge within one cycle of clk.
+# takes the same bound, far inside the 20 ns ring_clk cycle of its own synchronizer, since one figure for both
+# ports costs the layout nothing.
 set_max_delay $clk_func_period -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}] -to $reset_first_stages
 
 # The raw resets also hold src_ready, tgt_ready and the ring outputs low, through a gate with no register between.
 # Each such path is bounded to one period of the output's clock in the mode at hand, its output budget included
 # (in the functional mode 833 ps, of which the output budget takes 400 ps). A functional bound in the shift mode
-# would leave less than the 4 ns output budget there.
-set_max_delay $clk_period -from [get_ports rst_n] -to [get_ports {src_ready tgt_ready}]
+# would leave less than the 4 ns output budget there. The bound ignores clock latency, as the synchronizer bounds
+# do: rst_n has no launching register, and the timer adds the reference register's arrival to the launch of a
+# max delay but not to its capture, which took about 350 ps of the 403 ps from a path of three gates.
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n] -to [get_ports {src_ready tgt_ready}]
 set_max_delay $ring_clk_period -from [get_ports ring_rst_n] -to [get_ports {ring_out_data ring_out_mark}]
 
 # Hold means nothing for an asynchronous reset.

@@ -195,7 +195,7 @@ from                         to                                        bound    
 ===========================  ========================================  ====================  =====================
 ``rst_n``, ``ring_rst_n``    first stage of ``u_reset_sync`` and       833 ps                ignored
                              ``u_ring_reset_sync``
-``rst_n``                    ``src_ready``, ``tgt_ready``              one ``clk`` period,   counted
+``rst_n``                    ``src_ready``, ``tgt_ready``              one ``clk`` period,   ignored
                                                                        400 ps budget inside
 ``ring_rst_n``               ``ring_out_data``, ``ring_out_mark``      one ``ring_clk``      counted
                                                                        period, 40% inside
@@ -209,8 +209,8 @@ from                         to                                        bound    
   Each port gets an input delay of 0 on its own clock only so that the flow's timer sees the bound.
   The deasserting edge must reach the synchronizer's first stage within the cycle in which it arrives, so that
   the counts of cycles after ``rst_n`` rises (two synchronizer stages before the ready outputs) hold.
-  ``ring_rst_n`` takes the same bound although ``ring_clk`` is slower, so that both synchronizers see their edge
-  within one ``clk`` cycle.
+  ``ring_rst_n`` takes the same bound, far inside the 20 ns ``ring_clk`` cycle of its own synchronizer, since
+  one figure for both ports costs the layout nothing.
 * The raw ``rst_n`` also holds ``src_ready`` and ``tgt_ready`` low, and the raw ``ring_rst_n`` holds the ring
   outputs low, through a gate with no register between.
   Each of these paths is bounded to one period of the output's clock, with the output budget counted in.
@@ -236,11 +236,14 @@ From its reports, and not timed, the same layouts against 833 ps bounds give the
 
 * The crossings keep 636 ps.
 * The reset ports' paths into the synchronizers, which keep 611.4 ps against 1000 ps, keep about 444 ps.
-* The raw ``rst_n`` to ``src_ready`` and ``tgt_ready`` misses by 10.8 ps.
-  This bound counts the clock latency, and the path spends most of it on the reference register's clock
-  arrival (343.7 ps) and the 400 ps output budget.
+* The raw ``rst_n`` to ``src_ready`` and ``tgt_ready`` misses by 10.8 ps if the bound counts clock latency.
+  The timer adds the reference register's arrival (343.7 ps) to the launch of a max delay from a port but adds
+  nothing at the capture, so that bound left 89 ps for a path of three gates.
 
-The new layout must meet the ready bound, and sign-off's timing checks it with the other bounds.
+The ready bound therefore ignores clock latency, as the synchronizer bounds do, and leaves the path 403 ps
+(833 ps less the 400 ps output budget and the 30 ps uncertainty). On the first layout of the grade, with the
+latency counted, it missed by 108.4 ps after the clock tree, where the path itself took 79.6 ps.
+Sign-off's timing checks it with the other bounds.
 
 The same crossings are listed for the crossing check in ``signoff/hambo_fpc_checks.toml``.
 

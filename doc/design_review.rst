@@ -438,3 +438,262 @@ passes on the RTL and on both netlists of the top.
        bits 18:0 in the ring segment so that bit 19 reads as zero.
      - model test ``test_softening_sign_ignored``; top case
        ``top_softening_sign`` in the patched bench and ``coincident-top``
+
+The 1.2 GHz grade
+-----------------
+
+For the 1.2 GHz grade (``clk`` at 833 ps in the functional mode, 10 ns in
+scan shift, ``ring_clk`` at 20 ns, release 1.2's function, tile latency 24
+and pass latency 40), one reviewer who had no part in it read the interface
+specification, the plan, the constraints notes, the top floorplan notes,
+both levels' constraints and the specification's limits, the RTL, the two
+testbenches and the run record "Speed grade study".
+The cases H1 to H13 cover the port budgets against the clock insertion that
+they count from, the spine transport, the bounds on the resets and the
+crossings, reset lengths in cycles, hold on short paths after the faster
+synthesis, and IR drop and power at 833 ps.
+No layout of the grade had been signed off when they were worked, and we
+ran nothing.
+Figures are read from the named records, most of them from the speed
+study's timing of release 1.2's layouts at 833 ps, or derived from those by
+arithmetic, and each row says which.
+H2 and H5 fail on those layouts, and H4, H10 and H11 are risks that only
+the new layouts can settle.
+H3, H7, H9 and H13 are faults of the text or of the coverage, and H1, H6,
+H8 and H12 hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - H1
+     - None for the stream inputs, the ready outputs, the scan ports and the
+       ring ports. After the clock tree each budget counts from the top
+       register nearest the mean arrival, whose late arrival was 343.7 ps at
+       SS (read, speed study), and before the tree from the ideal edge.
+       Behind a stream input the plan's 403 ps (833 − 30 − 400) lose up to
+       33.1 ps to the derates on that register's clock path, so about 370 ps
+       are left (derived), and the stream port group keeps +35.6 ps at the
+       top as built (read). The scan ports' 40% is 333.2 ps where the study
+       kept 400 ps, so the top's scan ports and the tile scan paths gain 66.8 ps,
+       to about +109.9 and +112.8 ps (derived). Sign-off's clock rule keeps
+       the registers on port paths within 5% of the period or 30 ps of the
+       mean on ASAP7 (41.7 ps at 833 ps, against 50 ps at 1000 ps), and the
+       top's port skew was 27.2 ps on its last record (run record "Top
+       repair buffers"), inside either figure.
+     - none
+     - None needed.
+     - sign-off ``slack`` (setup, ``func``, SS) and ``clocks`` at the top on
+       the new layout
+   * - H2
+     - The plan (Timing, Budgets at 833 ps) leaves 303 ps ahead of the
+       result port for the register and the wire to the east edge
+       (833 − 30 − 500), but the derates take 15.1 ps of it. As built the
+       path spends 276.0 ps in cells (130.6 ps of clock to output in an
+       SDFHx1, an inverter and the port buffer) and 15.6 ps in wire, and
+       misses by 12.6 ps at the top and 9.4 ps flat (read, speed study, Top
+       groups). It needs 42.6 ps for the 30 ps margin (derived).
+     - medium
+     - Result registers and port buffers at the east edge, sized for the
+       wire, as the speed study concludes. The plan's figure should read
+       about 288 ps after the derates.
+     - sign-off ``slack`` (setup, ``func``, SS) at the top, result port
+       group, on the new layout
+   * - H3
+     - The port budgets hold for a neighbour only if the chip's tree clocks
+       the cluster's ``clk`` port early by the insertion delay. The
+       integration notes (Clocks) still give ``clk`` at 1.0 GHz and the
+       insertion of top route 11, 319.2 ps at SS, which is 38.3% of 833 ps
+       against 31.9% of 1000 ps (derived).
+     - low
+     - The integration notes give 833 ps and the new layout's insertion at
+       SS, TT and FF.
+     - open, needs ``make clock-report`` on the new layout and the notes
+       brought to it
+   * - H4
+     - The spine transport holds on arrival time. The top's share of the
+       300 ps input budget is derived in the constraints notes (Tile ports)
+       as about 240 ps (60 ps clock to output, 120 ps of wire with one
+       repeater, 60 ps skew), none of it tied to the period, and the tile
+       keeps 503 ps behind each spine input. At 833 ps the 1000 ps layouts
+       keep 287 ps into the tiles and 571 ps out flat, and the tile alone
+       +246.9 ps on its spine inputs and +310.1 ps on its terms (read). The
+       tile's registers clock 17.4 ps after the top's (343.6 against
+       326.2 ps nominal, read), well inside the 60 ps. The budget carries no
+       slew, though. Flat, stage 2 of tile n2 is 15.2 ps worse than in the
+       tile alone, from the slew of the top's next-source wires at n2's
+       pins, which the tile alone drives with ``BUFx4_ASAP7_75t_R``. Sign-off
+       does not judge flat timing.
+     - medium
+     - Drive or repeat the next-source wires into tile n2, and close the
+       tile alone with at least 45 ps, as the speed study concludes.
+     - ``make flat-timing`` (setup, ``func``, SS), the only run that sees
+       the slew at the tile's pins
+   * - H5
+     - The bound from ``rst_n`` to ``src_ready`` and ``tgt_ready`` counts
+       clock latency. The port's input delay of 0 counts from the reference
+       register's late arrival (343.7 ps at SS), and the ready port's
+       required time takes its 400 ps output delay and no capture latency,
+       so the path has 89.3 ps of the 833 ps (833 − 343.7 − 400). On the
+       1000 ps layout it used 100.1 ps (1000 − 156.2 − 343.7 − 400, from the
+       reset group's +156.2 ps), so it misses by 10.8 ps (derived). The
+       written reason, one period of the output's clock with the budget
+       inside, would leave about 433 ps from a change of ``rst_n`` at the
+       mean clock. Before the tree the reference is the ideal edge, so
+       synthesis and placement see 433 ps (400 ps at the 800 ps synthesis
+       target) and show no miss. In the shift mode the bound is 10 ns and
+       holds.
+     - medium
+     - Proposed: ``-ignore_clock_latency`` on this bound, as the speed study
+       suggested, checked in the timing report to leave about 433 ps.
+       Otherwise the new top must bring an input buffer, a gate and a port
+       buffer under 89 ps, less whatever the insertion delay grows. The
+       constraints notes (Exceptions) then give the latency as ignored.
+     - sign-off ``slack`` (setup, ``func``, SS, reset ports) on the new top,
+       and open until then, because no run before the clock tree can show
+       it
+   * - H6
+     - None for the bound on ``rst_n`` into ``u_reset_sync`` and for the
+       crossings, in either mode. The reset path used about 389 ps at
+       1000 ps and keeps about 444 ps at 833 ps, and the crossings keep
+       about 636 ps (derived from 611.4 and 802.7 ps). A rise taken at the
+       first or second edge after it arrives clears ``reset`` two edges
+       later and sets ``ready_q`` one edge after that, so ready rises 3 or
+       4 edges after ``rst_n`` (5 with a slow first stage), inside the
+       interface's 8. Into ``clk``, ``request_q`` and ``hold_q`` change on
+       the same ``ring_clk`` edge, and ``config_received`` and
+       ``overflow_clear`` load on ``capture``, two ``clk`` edges after the
+       first stage takes the request, so a word settled within 833 ps is
+       stable a period before it is taken. Into ``ring_clk`` the status
+       word and request change on the same ``clk`` edge, and the ring
+       registers take the word at least two ``ring_clk`` edges (40 ns, 20 ns
+       in shift) after the first stage sees the request. In shift the same
+       bounds are only tighter than a 10 ns clock needs.
+     - none
+     - None needed.
+     - sign-off ``slack`` (reset ports, crossings) and ``crossings`` at the
+       top, ``test=resets``, ``test=crossing +sweep=clk`` and
+       ``+sweep=ring``, the refetch extra bench
+   * - H7
+     - The constraints give ``ring_rst_n`` the 833 ps bound so that both
+       synchronizers see their edge within one ``clk`` cycle.
+       ``u_ring_reset_sync`` is clocked by ``ring_clk``, so it takes the
+       edge at the next ``ring_clk`` edge, up to 20 ns later, and nothing in
+       the RTL pairs it with ``u_reset_sync``. The interface's count (the
+       segment out of reset at the second ``ring_clk`` edge after the rise)
+       needs a path well inside one ``ring_clk`` period, 20 ns in ``func``
+       and 10 ns in shift. The bound holds with the margin of ``rst_n``'s,
+       but its reason does not.
+     - low
+     - Proposed: the SDC comment and the constraints notes (Exceptions)
+       give the ring reason. The tighter bound may stay.
+     - sign-off ``slack`` (reset ports), ``test=resets`` (first packet on
+       the third ``ring_clk`` edge, a packet on the second edge lost)
+   * - H8
+     - None. The minimum lengths are 16 ``clk`` cycles for ``rst_n``
+       (13.3 ns at 833 ps), 4 for the tile's ``rst_n`` (3.3 ns) and 4
+       ``ring_clk`` cycles for ``ring_rst_n`` (80 ns). The synchronizers
+       count edges, and ``tile_column`` drives ``tile_rst_n`` from the
+       synchronized reset, so the tiles are held about 16 cycles. The top
+       testbench holds the resets for ``RESET_CYCLES`` (16) and
+       ``RING_RESET_CYCLES`` (4) and the tile testbench for 4 cycles. Its
+       times in nanoseconds (2,000 ns to settle, 800 ns a transfer, 1,000 ns
+       between status reads) are ring-side times turned into cycles at
+       ``+period_ns``. The one count in the RTL that stands for a time is
+       the status crossing's hold-off of 127 ``clk`` cycles after a compute
+       reset, which must outlast three ``ring_clk`` cycles (60 ns). It is
+       105.8 ns at 833 ps, against 127 ns at 1000 ps (derived).
+     - none
+     - None needed.
+     - ``test=resets`` and ``test=crossing`` at ``+period_ns=0.833``, the
+       refetch extra bench, ``force_tile_stream_tb`` with ``+resets``
+   * - H9
+     - ``make bench-v4`` and ``make bench-v8`` run the top testbench without
+       ``+period_ns``, so at its default of 1.0 ns, and the four-state bench
+       fixes ``clk`` at 1.0 ns. In RTL simulation the period sets only the
+       ratio to ``ring_clk`` (24 ``clk`` cycles a ``ring_clk`` cycle at
+       833 ps, against 20) and the nanosecond waits, so V = 4, V = 8 and the
+       four-state start are not run at the grade's ratio.
+     - low
+     - Proposed: ``+period_ns=0.833`` in the group-size runs, and a period
+       plusarg in the four-state bench.
+     - open, needs those runs at 833 ps
+   * - H10
+     - The tile's minimum input delays come from release 1.0's layouts
+       (tile route 6, top route 7), each group's earliest arrival at FF less
+       10 ps. ``src_*`` keeps 0 where that rule gives −8 ps, because
+       ``u_tile_n3``'s pins arrived 2.1 ps after the tile's mean, with the
+       ``north_next`` registers of column 2 clocked about 32 ps early
+       (read, constraints notes, Tile minimum delays). Hold does not depend
+       on the period, but the faster build moves the column registers,
+       their tree and the tile's input cells, and the tile is built first,
+       on these delays. If the rebuilt top clocks a column register more
+       than 2.1 ps earlier against its tile (columns already differ by
+       10.6 ps at FF), the tile alone no longer covers those pins, and past
+       10.7 ps (their least slack growth) the cluster's hold slack falls
+       below the tile alone's. The term outputs are already up to 15.3 ps
+       stricter in the cluster than in the tile alone (at least 18.6 ps of
+       flat hold slack), and faster tile output registers take from that.
+     - medium
+     - Keep the top's hold check through the tile's views as the guard.
+       After the first routed pair, run ``make port-budget``, and where a
+       group's earliest arrival at FF is below its minimum delay, lower
+       that delay and rebuild the tile.
+     - ``make port-budget`` (every group at or above its minimum delay),
+       ``make flat-timing`` (hold at FF, both modes), sign-off ``slack``
+       (hold at FF) at the top
+   * - H11
+     - Synthesized for speed, the tile's SLVT share goes from 6.2% to 14.5%
+       at the 800 ps target and the top's from 0.4% to 2.3% (synthesis
+       probe). A faster flop launches sooner at FF on every zero-logic path
+       it starts: the tile's delay lines (796 of its 1,412 hold cells on
+       tile route 7, before the line buffer), its scan paths between gated
+       branches, and at the top the source buffer's capture gates into the
+       transport's first stage and the shadow words' gates into the
+       broadcast gate (1,641 of the 1,691 hold cells on zero-logic paths
+       between gated branches of top route 11, by the hold-cell report).
+       Release 1.1 signed off hold at FF with +12.4 ps in the tile and
+       +8.8 ps at the top, and release 1.0's worst top hold path ran from a
+       shadow word to the broadcast bus. The tile's outline is sized from
+       its synthesized area at 58%, so hold cells come out of the margin to
+       the routed figure. Hold of the faster netlists was not measured.
+     - low
+     - Count the new layouts' hold cells by path kind and clock branch
+       against release 1.1's (698 in the tile, 4.7% of its cells).
+     - ``make hold-cells-tile`` and ``make hold-cells-top``, sign-off
+       ``slack`` (hold at FF, ``func`` and ``shift``) at both levels,
+       ``make check-floorplan``
+   * - H12
+     - None. Scaled with the switching power (speed study, Power estimate,
+       not measured), the tile goes from 9.28 to 11.14 mW and the top with
+       its tiles from 132.1 to 158.3 mW. At release 1.1's drop per
+       milliwatt that is about 0.52% in the tile against the
+       specification's 1.0% and about 1.33% at the top against its 2.0%
+       (derived from 0.43% and 1.11%). The tile's drop did not follow its
+       power between releases (0.42% at 11.25 mW, 0.43% at 9.28 mW), so its
+       figure is a guide only. 158.3 mW stays below the 237.9 mW of the
+       grid-only run, so the grid sized at 1.0 GHz holds by estimate. The
+       estimate leaves out the faster build's extra cells (about 2% in the
+       tile) and its SLVT leakage.
+     - none
+     - None needed.
+     - sign-off ``power`` and ``ir`` at both levels on the new layouts, with
+       the workload at 0.833 ns
+   * - H13
+     - Sign-off adds the specification's 4.8 mW to each SRAM on top of the
+       power of its own model (read, sign-off's layout rules), so at 833 ps
+       an SRAM draws about 8.17 mW in the drop (20.21 / 6 + 4.8), 49.0 mW
+       for the six, where the plan (Power) counts 28.8 mW. The 158.3 mW
+       total already holds both. Over the macro's 16.72 x 84 um that is
+       5.8 W/mm², above the 3.6 W/mm² of the grid-only run (4.9 W/mm² at
+       1000 ps). Scaled linearly, the grid-only 0.57% at the SRAM pins
+       (VSS) becomes about 0.92%, within 2.0% (derived).
+     - low
+     - Proposed: the plan counts each SRAM as its model plus 4.8 mW.
+     - sign-off ``ir`` at the top (SRAM pins); open for a grid-only drop at
+       the SRAMs' 5.8 W/mm²
