@@ -97,9 +97,11 @@ if {$sdc_mode eq "shift"} {
 # RESETS
 # Both resets are asynchronous at the port and enter their own domain through a two-flop synchronizer, so the way
 # into its first stage is bounded to one clk period instead of being timed against a clock edge.
-# The ports get an input delay of 0 on their own clock only so that the flow's timer sees the bounds.
-set_input_delay {*}$clk_outside 0 [get_ports rst_n]
-set_input_delay {*}$ring_outside 0 [get_ports ring_rst_n]
+# The ports get an input delay of 0 on their own clock only so that the flow's timer sees the bounds. It counts
+# from the clock's edge at the port and not from the registers' mean arrival, because the timer keeps a reference
+# register's arrival in a bounded path's launch even where the bound ignores clock latency.
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_input_delay -clock ring_clk 0 [get_ports ring_rst_n]
 set reset_first_stages [get_pins {u_reset_sync.stage1*/D u_ring_reset_sync.stage1*/D}]
 # The bound is one functional clk period (833 ps): the deasserting edge then reaches the first stage within the
 # cycle in which it arrives, so the count of cycles from rst_n to ready (two synchronizer stages) holds. ring_rst_n

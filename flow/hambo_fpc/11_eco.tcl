@@ -11,7 +11,9 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signa
 
 # REPAIR ON EXTRACTED WIRES
 # Repair reads the routed parasitics. Only new and resized cells move, and only their nets are routed again.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+# Extraction reaches the timer only through a parasitics file, so it is written and read back; without that,
+# repair saw the placement estimate and read 177 ps of slew where sign-off read 437 ps.
+read_extracted $route_dir/10_detail_route.spef
 global_route -start_incremental
 repair_design
 # Setup repair runs only if a path is under the margin. On a layout that met the margin by 57 ps it still
@@ -66,7 +68,8 @@ check_slvt_share $slvt_limit
 save_layout $route_dir/11_eco
 
 # TIMING ON EXTRACTED WIRES
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+read_extracted $route_dir/11_eco.spef
+report_check_types -max_slew -max_capacitance -violators > $reports/11_electrical.rpt
 report_checks -path_delay max -scenes SS -group_path_count 5 -format full_clock_expanded > $reports/11_setup.rpt
 report_checks -path_delay min -scenes FF -group_path_count 5 -format full_clock_expanded > $reports/11_hold.rpt
 report_stage 11_eco $reports/11_summary.rpt

@@ -28,6 +28,29 @@ foreach inst [$block getInsts] {
 }
 puts "ring zone: $ring_members registers"
 
+# RESULT ZONE
+# The result registers drive the east edge's ports through an inverter and the port buffer, within 500 ps less
+# their clock's arrival. They are held to the die's east strip beside the result pins, so that the wire to the
+# edge is short.
+set die [$block getDieArea]
+set result_pins [lmap port [$block getBTerms] {
+  expr {[regexp {^res_(valid|data)} [$port getName]] ? $port : [continue]}
+}]
+set pin_ys [lmap port $result_pins { [[lindex [$port getBPins] 0] getBBox] yMin }]
+set margin [expr {round($result_zone_margin * $dbu)}]
+set result_zone [odb::dbRegion_create $block result_zone]
+$result_zone setRegionType INCLUSIVE
+odb::dbBox_create $result_zone [expr {[$die xMax] - round($result_zone_width * $dbu)}] \
+  [expr {[tcl::mathfunc::min {*}$pin_ys] - $margin}] [$die xMax] [expr {[tcl::mathfunc::max {*}$pin_ys] + $margin}]
+set result_members 0
+foreach inst [$block getInsts] {
+  if {[regexp {^u_accumulator_bank\.res_(valid|data)} [$inst getName]]} {
+    $result_zone addInst $inst
+    incr result_members
+  }
+}
+puts "result zone: $result_members registers by [llength $result_pins] pins"
+
 # GLOBAL PLACEMENT
 # The timing-driven passes size and buffer the netlist on a rough placement. Their changes are not kept, so that
 # repair buffers the nets once the cells stand where they stay.

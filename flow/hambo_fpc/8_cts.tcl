@@ -242,6 +242,150 @@ foreach inst [$block getInsts] {
 }
 detailed_placement
 
+# REGISTERS ON THE TAPS
+# A register that the tree builder hangs on a tap's own net is clocked some 200 ps before the rest (res_valid in
+# the east zone), which the result port's hold then paid for with delay cells in its setup path. Each such
+# register is moved to the tree net nearby whose clock comes nearest the registers' mean.
+set arrivals {}
+foreach pin [get_pins -hierarchical */CLK] {
+  if {[string match SDFH* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+}
+set register_mean_now [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+set moved_early 0
+foreach tap $taps {
+  foreach iterm [[[$tap findITerm Y] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    lassign [$iterm getAvgXY] - x y
+    set best ""
+    set best_score 1e12
+    foreach driver $tree_drivers {
+      if {[lsearch -exact $taps $driver] >= 0} continue
+      lassign [$driver getLocation] driver_x driver_y
+      set distance [um [expr {abs($driver_x - $x) + abs($driver_y - $y)}]]
+      set miss [expr {abs([pin_latency [$driver getName]/Y] - $register_mean_now)}]
+      set score [expr {$distance <= $sram_clock_reach ? $miss : 1e6 + $distance}]
+      if {$score < $best_score} {
+        set best $driver
+        set best_score $score
+      }
+    }
+    if {$best eq ""} continue
+    $iterm disconnect
+    $iterm connect [[$best findITerm Y] getNet]
+    puts "clock: [$inst getName] moved from [$tap getName] to [$best getName]"
+    incr moved_early
+  }
+}
+estimate_parasitics -placement
+puts "clock: $moved_early registers moved off the taps"
+
+# LATER LAUNCHING BRANCHES
+# Where the registers behind one clock gate feed those behind another through no logic, a word at a time (the
+# source buffer's capture registers into the transport, the shadow words into the broadcast word), the branches
+# are balanced only to the tree's own skew, and the derates on their own paths then left hold repair to pad every
+# bit. Each launching branch is instead made skew_step later than every branch it feeds, by delay cells in front
+# of its gate's clock pin, working back from the last hop, so that the data changes well after the capturing
+# edge. The tiles are left out: delaying them, and the column registers that feed them in turn, moved the
+# columns' configuration and target registers so late that paths into them with logic needed more hold cells
+# than the tiles' terms had saved.
+proc clock_gate_of {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$net ne "NULL" && $depth < 40} {incr depth} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "NULL"} { return "" }
+    if {[string match ICG* [[$driver getMaster] getName]]} { return [$driver getName] }
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} { return "" }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+proc is_register {inst} {
+  return [expr {![[$inst getMaster] isBlock] && [$inst findITerm CLK] ne "NULL" &&
+    ![string match ICG* [[$inst getMaster] getName]]}]
+}
+
+# The clock gate of the register that drives a net through buffers and inverters alone, if any.
+proc launching_source {net} {
+  for {set depth 0} {$net ne "NULL" && $depth < 8} {incr depth} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "NULL"} { return "" }
+    if {[is_register $driver]} { return [clock_gate_of $driver] }
+    if {![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} { return "" }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+# Zero-logic bits from each gate to each other one.
+set hops [dict create]
+set gate_registers [dict create]
+foreach inst [$block getInsts] {
+  if {![is_register $inst]} continue
+  set to [clock_gate_of $inst]
+  if {$to eq ""} continue
+  dict lappend gate_registers $to [$inst getName]/CLK
+  set data [$inst findITerm D]
+  if {$data eq "NULL" || [$data getNet] eq "NULL"} continue
+  set from [launching_source [$data getNet]]
+  if {$from ne "" && $from ne $to} { dict incr hops [list $from $to] }
+}
+
+set feeds [dict create]
+dict for {pair bits} $hops {
+  if {$bits >= $skew_word_bits} { dict lappend feeds [lindex $pair 0] [lindex $pair 1] }
+}
+
+proc skew_steps {node feeds depth} {
+  if {![dict exists $feeds $node] || $depth > 8} { return 0 }
+  set steps 0
+  foreach next [dict get $feeds $node] {
+    set steps [expr {max($steps, 1 + [skew_steps $next $feeds [expr {$depth + 1}]])}]
+  }
+  return $steps
+}
+
+proc pin_of {name} { return [get_pins [string map {[ \\[ ] \\]} $name]] }
+
+# A branch's arrival is the mean over its gate's registers.
+proc branch_arrival {gate} {
+  global gate_registers
+  set arrivals [lmap pin [dict get $gate_registers $gate] { get_property [pin_of $pin] arrival_max_rise }]
+  return [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+}
+
+set order [lsort -integer -index 1 [lmap node [dict keys $feeds] { list $node [skew_steps $node $feeds 0] }]]
+foreach entry $order {
+  set node [lindex $entry 0]
+  set inst [$block findInst $node]
+  set clock_pin CLK
+  set target [tcl::mathfunc::max {*}[lmap next [dict get $feeds $node] { expr {[branch_arrival $next] + $skew_step} }]]
+  set start [branch_arrival $node]
+  set added 0
+  while {[branch_arrival $node] < $target && $added < $skew_max_cells} {
+    lassign [[$inst findITerm $clock_pin] getAvgXY] - x y
+    insert_buffer -buffer_cell $skew_cell -load_pins [pin_of $node/$clock_pin] -location [list [um $x] [um $y]] \
+      -buffer_name clk_skew -net_name clk_skew_wire
+    estimate_parasitics -placement
+    incr added
+  }
+  puts [format "clock: %s feeds %d, aimed at %.1f ps, from %.1f to %.1f ps after %d delay cells" $node \
+    [llength [dict get $feeds $node]] $target $start [branch_arrival $node] $added]
+}
+detailed_placement
+estimate_parasitics -placement
+
 # PORT BUDGETS AFTER THE TREE
 set ::clock_tree_built 1
 read_modes

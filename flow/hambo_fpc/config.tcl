@@ -52,6 +52,8 @@ set place_density  0.55
 set place_seed     7
 set ring_zone_width 40.0   ;# um of the spine west part for the ring domain
 set ring_zone_height 12.0  ;# um about the spine axis, clear of the first column's pins
+set result_zone_width 8.0  ;# um of the east zone beside the result pins
+set result_zone_margin 2.0 ;# um beyond the first and last result pin
 
 # SCAN
 set scan_chains    32      ;# through the tiles, the ring's chain comes on top
@@ -72,6 +74,10 @@ set sram_buffer_delay 25   ;# ps of that buffer with an SRAM clock pin as its lo
 set tile_delay_cell BUFx4_ASAP7_75t_L
 set tile_clock_slew 30     ;# ps, slew at the tile clock pins for the tile's tree delay
 set tile_clock_step 10     ;# ps within which a tile pin counts as on time
+set skew_word_bits 32      ;# zero-logic bits between two gates' branches that make a word
+set skew_step      25      ;# ps that a launching branch comes after each branch it feeds through no logic
+set skew_max_cells 8
+set skew_cell      BUFx2_ASAP7_75t_L
 
 # FILL
 set decap_cells  {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_* DECAPx1_ASAP7_75t_*}
@@ -79,5 +85,5 @@ set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 
 # REPAIR
 set setup_margin   10
-set hold_margin    10
+set hold_margin    4       ;# ps; sign-off read the top's hold 1.3 ps under the flow's in release 1.1
 set slvt_limit     0.32
