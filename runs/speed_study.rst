@@ -7,6 +7,10 @@ and the top of top route 11, at SS with ``clk`` at 909, 833 and 800 ps, and
 at 1000 ps as the reference, to set that grade's period and the changes it
 needs.
 Nothing was optimized and no layout, RTL or constraint changed.
+The study's make rules and scripts (``make speed-study``,
+``make speed-study-synthesis``) were taken out of main when release 1.3
+moved the cluster to 833 ps; they run from commit a4ce080, with release 1.2's
+build beside them.
 
 Runs
 ----
