@@ -227,25 +227,58 @@ set tile_target [expr {$register_mean - $tile_insertion}]
 puts [format "clock: registers at %.1f ps on average at SS, tile tree %.1f ps, tile pins aimed at %.1f ps" \
   $register_mean $tile_insertion $tile_target]
 
+# A tile's terms go through no logic to registers of its column, so each tile is aimed tile_term_lead after the
+# mean of the registers that take its terms where this is later than the registers' mean. Aimed at the mean alone, the tiles
+# of the two eastern columns clocked 30 to 60 ps before their term registers, and hold repair padded each term
+# bit with two to six cells.
+proc term_register_pins {tile} {
+  set pins {}
+  foreach iterm [$tile getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    set nets [list [$iterm getNet]]
+    while {[llength $nets]} {
+      set nets [lassign $nets net]
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal]} continue
+        set inst [$load getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(BUF|INV)} $master]} {
+          lappend nets [[$inst findITerm Y] getNet]
+        } elseif {[string match SDFH* $master] && [[$load getMTerm] getName] eq "D"} {
+          lappend pins [$inst getName]/CLK
+        }
+      }
+    }
+  }
+  return $pins
+}
+
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $tile_master} continue
   set pin [$inst getName]/clk
+  set target $tile_target
+  set arrivals [lmap term [term_register_pins $inst] { pin_latency [string map {[ \\[ ] \\]} $term] }]
+  if {[llength $arrivals]} {
+    set target [expr {max($tile_target,
+      [tcl::mathop::+ {*}$arrivals] / double([llength $arrivals]) - $tile_insertion + $tile_term_lead)}]
+  }
   set added 0
-  while {[pin_latency $pin] < $tile_target - $tile_clock_step && $added < 20} {
+  while {[pin_latency $pin] < $target - $tile_clock_step && $added < 20} {
     lassign [[$inst findITerm clk] getAvgXY] - x y
     insert_buffer -buffer_cell $tile_delay_cell -load_pins [get_pins $pin] -location [list [um $x] [um $y]] \
       -buffer_name clk_tile_delay -net_name clk_tile_wire
     estimate_parasitics -placement
     incr added
   }
-  puts [format "clock: %s at %.1f ps after %d delay cells" $pin [pin_latency $pin] $added]
+  puts [format "clock: %s aimed at %.1f ps, at %.1f ps after %d delay cells" $pin $target [pin_latency $pin] $added]
 }
 detailed_placement
 
 # REGISTERS ON THE TAPS
 # A register that the tree builder hangs on a tap's own net is clocked some 200 ps before the rest (res_valid in
 # the east zone), which the result port's hold then paid for with delay cells in its setup path. Each such
-# register is moved to the tree net nearby whose clock comes nearest the registers' mean.
+# register is moved to the tree net nearby whose clock comes nearest the registers' mean, and gets delay cells
+# in front of its clock pin until it comes within tile_clock_step of that mean, as sign-off's port skew asks.
 set arrivals {}
 foreach pin [get_pins -hierarchical */CLK] {
   if {[string match SDFH* [get_property [get_cells -of_objects $pin] ref_name]]} {
@@ -276,7 +309,17 @@ foreach tap $taps {
     if {$best eq ""} continue
     $iterm disconnect
     $iterm connect [[$best findITerm Y] getNet]
-    puts "clock: [$inst getName] moved from [$tap getName] to [$best getName]"
+    estimate_parasitics -placement
+    set pin [string map {[ \\[ ] \\]} [$inst getName]]/CLK
+    set added 0
+    while {[pin_latency $pin] < $register_mean_now - $tile_clock_step && $added < 8} {
+      insert_buffer -buffer_cell $skew_cell -load_pins [get_pins $pin] -location [list [um $x] [um $y]] \
+        -buffer_name clk_skew -net_name clk_skew_wire
+      estimate_parasitics -placement
+      incr added
+    }
+    puts [format "clock: %s moved from %s to %s, at %.1f ps after %d delay cells" [$inst getName] [$tap getName] \
+      [$best getName] [pin_latency $pin] $added]
     incr moved_early
   }
 }

@@ -74,6 +74,7 @@ set sram_buffer_delay 25   ;# ps of that buffer with an SRAM clock pin as its lo
 set tile_delay_cell BUFx4_ASAP7_75t_L
 set tile_clock_slew 30     ;# ps, slew at the tile clock pins for the tile's tree delay
 set tile_clock_step 10     ;# ps within which a tile pin counts as on time
+set tile_term_lead 15      ;# ps by which a tile's registers follow those that take its terms
 set skew_word_bits 32      ;# zero-logic bits between two gates' branches that make a word
 set skew_step      25      ;# ps that a launching branch comes after each branch it feeds through no logic
 set skew_max_cells 8
