@@ -6,7 +6,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .PHONY: FORCE all synth-tile synth-top floorplan-tile place-tile cts-tile route-tile finish-tile views-tile \
         picture-tile slack-tile \
-        equiv-tile early-tile early-top bench-tile bench-top model-test ci signoff release
+        equiv-tile early-tile early-top bench-tile bench-top model-test ci signoff release record-figures
 
 all: place-tile views-tile picture-tile place-top
 
@@ -233,6 +233,12 @@ signoff: finish-tile views-tile finish-top views-top
 	done; \
 	$(MAKE) --no-print-directory own-checks || failed=1; \
 	test $$failed -eq 0
+
+# FIGURES ON RECORD
+# Sign-off's record check holds each whole run's main figures to runs/signoff.csv, which this writes from the
+# reports of the last whole runs.
+record-figures:
+	python3 scripts/signoff_figures.py runs/signoff.csv $(addprefix build/signoff_,$(SIGNOFF_CONFIGS))
 
 # RELEASE
 # After make signoff: every configuration under the release bars, where no item may be open, then the hand-off

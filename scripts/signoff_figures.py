@@ -1,0 +1,33 @@
+#!/usr/bin/env python3
+"""Write runs/signoff.csv from the figures of whole sign-off runs, for sign-off's record check."""
+import csv
+import json
+import sys
+from pathlib import Path
+
+FIGURES = ["bench_interactions_per_cycle", "bench_workload_end_ns", "bench_workload_start_ns", "cell_area_um2",
+           "core_area_um2", "die_area_um2", "excepted_endpoints", "exceptions", "hold_slack_ns", "max_delays_ns",
+           "period_ns", "power_mw", "setup_slack_ns", "synth_cells", "timed_endpoints", "wire_length_um"]
+
+
+def main():
+    if len(sys.argv) < 3:
+        sys.exit("usage: signoff_figures.py OUTPUT.csv BUILD_DIR/signoff_NAME ...")
+    rows = []
+    for folder in sys.argv[2:]:
+        report = json.loads((Path(folder) / "report.json").read_text())
+        if report.get("not_run"):
+            sys.exit(f"{folder}: a partial run ({', '.join(report['not_run'])} not run) records no figures")
+        figures = report["figures"]
+        for name in FIGURES:
+            if name in figures:
+                value = figures[name]
+                rows.append([report["name"], name, round(value, 6) if isinstance(value, float) else value])
+    with open(sys.argv[1], "w", newline="") as handle:
+        writer = csv.writer(handle, lineterminator="\n")
+        writer.writerow(["name", "figure", "value"])
+        writer.writerows(sorted(rows))
+
+
+if __name__ == "__main__":
+    main()
