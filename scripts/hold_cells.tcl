@@ -188,3 +188,36 @@ puts "zero-logic hold cells by launching and capturing clock gate, the 20 larges
 foreach {pair count} [lrange [lsort -stride 2 -index 1 -integer -decreasing $gates] 0 39] {
   puts [format "  %-90s %5d" $pair $count]
 }
+
+# BY LAUNCH AND END
+# Every chain by what launches it (a register, a tile or SRAM, or nothing, which is an input port) and the pin
+# where it ends, and whether logic stands between.
+set ends [dict create]
+foreach inst [$block getInsts] {
+  if {![is_hold $inst]} continue
+  set sink [chain_sink $inst]
+  if {$sink eq "NULL"} {
+    set end "output port"
+  } elseif {[[$sink getMTerm] getName] eq "SI"} {
+    set end "scan input"
+  } elseif {[[[$sink getInst] getMaster] isBlock]} {
+    set end "[[[$sink getInst] getMaster] getName] pin"
+  } elseif {[is_register [$sink getInst]]} {
+    set end "register"
+  } else {
+    set end "logic"
+  }
+  lassign [chain_launch [chain_source_net $inst]] launch logic
+  if {$launch eq "NULL"} {
+    set from "input port"
+  } elseif {[[$launch getMaster] isBlock]} {
+    set from [[$launch getMaster] getName]
+  } else {
+    set from "register"
+  }
+  dict incr ends "$from to $end[expr {$logic ? ", logic" : ""}]"
+}
+puts "hold cells by launch and end:"
+foreach {kind count} [lsort -stride 2 -index 1 -integer -decreasing $ends] {
+  puts [format "  %-48s %5d" $kind $count]
+}

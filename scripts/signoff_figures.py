@@ -9,6 +9,9 @@ FIGURES = ["bench_interactions_per_cycle", "bench_workload_end_ns", "bench_workl
            "core_area_um2", "die_area_um2", "excepted_endpoints", "exceptions", "hold_slack_ns", "max_delays_ns",
            "period_ns", "power_mw", "setup_slack_ns", "synth_cells", "timed_endpoints", "wire_length_um"]
 
+# Figures that only the top's runs give.
+OPTIONAL = ["bench_interactions_per_cycle", "max_delays_ns"]
+
 
 def main():
     if len(sys.argv) < 3:
@@ -16,9 +19,10 @@ def main():
     rows = []
     for folder in sys.argv[2:]:
         report = json.loads((Path(folder) / "report.json").read_text())
-        if report.get("not_run"):
-            sys.exit(f"{folder}: a partial run ({', '.join(report['not_run'])} not run) records no figures")
         figures = report["figures"]
+        missing = [name for name in FIGURES if name not in figures and name not in OPTIONAL]
+        if missing:
+            sys.exit(f"{folder}: no figure {', '.join(missing)}; run the checks that give it")
         for name in FIGURES:
             if name in figures:
                 value = figures[name]

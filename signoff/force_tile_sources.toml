@@ -89,7 +89,16 @@ sources.VDD = [
   ["M5", 5.988, 44.000],
   ["M5", 5.988, 52.000],
   ["M5", 5.988, 60.000],
-  ["M5", 5.988, 68.000]
+  ["M5", 5.988, 68.000],
+  ["M5", 54.588, 12.000],
+  ["M5", 54.588, 20.000],
+  ["M5", 54.588, 28.000],
+  ["M5", 54.588, 36.000],
+  ["M5", 54.588, 4.000],
+  ["M5", 54.588, 44.000],
+  ["M5", 54.588, 52.000],
+  ["M5", 54.588, 60.000],
+  ["M5", 54.588, 68.000]
 ]
 sources.VSS = [
   ["M5", 0.300, 16.000],
@@ -181,5 +190,14 @@ sources.VSS = [
   ["M5", 5.700, 56.000],
   ["M5", 5.700, 64.000],
   ["M5", 5.700, 72.000],
-  ["M5", 5.700, 8.000]
+  ["M5", 5.700, 8.000],
+  ["M5", 54.300, 16.000],
+  ["M5", 54.300, 24.000],
+  ["M5", 54.300, 32.000],
+  ["M5", 54.300, 40.000],
+  ["M5", 54.300, 48.000],
+  ["M5", 54.300, 56.000],
+  ["M5", 54.300, 64.000],
+  ["M5", 54.300, 72.000],
+  ["M5", 54.300, 8.000]
 ]

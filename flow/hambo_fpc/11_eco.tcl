@@ -15,6 +15,59 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signa
 # repair saw the placement estimate and read 177 ps of slew where sign-off read 437 ps.
 read_extracted $route_dir/10_detail_route.spef
 global_route -start_incremental
+
+# EARLY GATED BRANCHES
+# The tree builder balances a gated branch against the rest only coarsely, and on the routed wires the source
+# buffer's capture registers came some 30 ps before the registers' mean and set the cluster's skew 1 to 2 ps
+# over its 60 ps, which the placement estimate did not show. A gate whose registers come more than gate_balance
+# before the registers' mean gets delay cells in front of its clock pin until they come within it.
+set block [ord::get_db_block]
+proc um {value} { return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}] }
+proc escaped {name} { return [string map {[ \\[ ] \\]} $name] }
+proc branch_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      lappend pins {*}[branch_pins [[$inst findITerm Y] getNet]]
+    } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+      lappend pins [escaped [$inst getName]]/CLK
+    }
+  }
+  return $pins
+}
+proc branch_mean {pins} {
+  set arrivals [lmap pin $pins { get_property [get_pins $pin] arrival_max_rise }]
+  return [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+}
+set arrivals {}
+foreach pin [get_pins -hierarchical */CLK] {
+  if {[string match SDFH* [get_property [get_cells -of_objects $pin] ref_name]] &&
+      [get_full_name [lindex [get_property $pin clocks] 0]] eq "clk"} {
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+}
+set register_mean [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set pins [branch_pins [[$inst findITerm GCLK] getNet]]
+  if {![llength $pins]} continue
+  set start [branch_mean $pins]
+  set added 0
+  while {[branch_mean $pins] < $register_mean - $gate_balance && $added < 4} {
+    lassign [[$inst findITerm CLK] getAvgXY] - x y
+    insert_buffer -buffer_cell $clock_delay_cell -load_pins [get_pins [escaped [$inst getName]]/CLK] \
+      -location [list [um $x] [um $y]] -buffer_name clk_delay -net_name clk_delay_wire
+    estimate_parasitics -placement
+    read_spef $route_dir/10_detail_route.spef
+    incr added
+  }
+  if {$added} {
+    puts [format "clock: %s from %.1f to %.1f ps after %d delay cells, registers' mean %.1f ps" [$inst getName] \
+      $start [branch_mean $pins] $added $register_mean]
+  }
+}
 repair_design
 # Setup repair runs only if a path is under the margin. On a layout that met the margin by 57 ps it still
 # resized 3,116 cells and added 338 buffers, for slack that no path needed.
@@ -28,8 +81,6 @@ repair_hold $hold_margin
 # A delay cell drives like the smallest inverter. Where hold repair hangs one on a write data bit that runs on to
 # two SRAMs, sign-off read 437 ps of slew at its output against 320 (the flow's own extraction read 177), and a
 # second round of repair_design took the hold slack back. A buffer after such a cell drives the wire instead.
-set block [ord::get_db_block]
-proc um {value} { return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}] }
 proc pin_name {iterm} {
   return [string map {[ \\[ ] \\]} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
 }

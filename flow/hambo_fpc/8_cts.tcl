@@ -145,9 +145,11 @@ set register_mean [expr {[tcl::mathop::+ {*}$register_arrivals] / double([llengt
 
 # SRAMS ON THE REGISTER TREE
 # Each SRAM clock pin gets a buffer of its own beside it, fed from the tree net, within sram_clock_reach, whose
-# clock comes nearest the registers' mean less that buffer's delay. Hung on a leaf net directly, the pin's
-# 25 fF made the leaf's flops late. Only nets that reach the clk port with no clock gate between qualify,
-# since an SRAM behind a gate would miss its reads and writes.
+# clock comes nearest sram_clock_lead before the registers' mean, less that buffer's delay. Hung on a leaf net
+# directly, the pin's 25 fF made the leaf's flops late. The SRAM's inputs need some 50 ps of hold, so an SRAM
+# clocked at the mean took about 950 delay cells on its address and write data at 833 ps; 40 ps earlier it
+# takes under 300, and its read paths gain the time. Only nets that reach the clk port with no clock gate
+# between qualify, since an SRAM behind a gate would miss its reads and writes.
 proc ungated {inst} {
   set net [[$inst findITerm A] getNet]
   for {set depth 0} {$net ne "NULL" && $depth < 40} {incr depth} {
@@ -179,7 +181,7 @@ foreach sram $srams {
   foreach inst $tree_drivers {
     lassign [$inst getLocation] x y
     set distance [um [expr {abs($x - $sram_x) + abs($y - $sram_y)}]]
-    set miss [expr {abs([pin_latency [$inst getName]/Y] + $sram_buffer_delay - $register_mean)}]
+    set miss [expr {abs([pin_latency [$inst getName]/Y] + $sram_buffer_delay - ($register_mean - $sram_clock_lead))}]
     set score [expr {$distance <= $sram_clock_reach ? $miss : 1e6 + $distance}]
     if {$score < $best_score} {
       set best $inst
@@ -227,41 +229,10 @@ set tile_target [expr {$register_mean - $tile_insertion}]
 puts [format "clock: registers at %.1f ps on average at SS, tile tree %.1f ps, tile pins aimed at %.1f ps" \
   $register_mean $tile_insertion $tile_target]
 
-# A tile's terms go through no logic to registers of its column, so each tile is aimed tile_term_lead after the
-# mean of the registers that take its terms where this is later than the registers' mean. Aimed at the mean alone, the tiles
-# of the two eastern columns clocked 30 to 60 ps before their term registers, and hold repair padded each term
-# bit with two to six cells.
-proc term_register_pins {tile} {
-  set pins {}
-  foreach iterm [$tile getITerms] {
-    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
-    set nets [list [$iterm getNet]]
-    while {[llength $nets]} {
-      set nets [lassign $nets net]
-      foreach load [$net getITerms] {
-        if {![$load isInputSignal]} continue
-        set inst [$load getInst]
-        set master [[$inst getMaster] getName]
-        if {[regexp {^(BUF|INV)} $master]} {
-          lappend nets [[$inst findITerm Y] getNet]
-        } elseif {[string match SDFH* $master] && [[$load getMTerm] getName] eq "D"} {
-          lappend pins [$inst getName]/CLK
-        }
-      }
-    }
-  }
-  return $pins
-}
-
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $tile_master} continue
   set pin [$inst getName]/clk
   set target $tile_target
-  set arrivals [lmap term [term_register_pins $inst] { pin_latency [string map {[ \\[ ] \\]} $term] }]
-  if {[llength $arrivals]} {
-    set target [expr {max($tile_target,
-      [tcl::mathop::+ {*}$arrivals] / double([llength $arrivals]) - $tile_insertion + $tile_term_lead)}]
-  }
   set added 0
   while {[pin_latency $pin] < $target - $tile_clock_step && $added < 20} {
     lassign [[$inst findITerm clk] getAvgXY] - x y
@@ -313,8 +284,8 @@ foreach tap $taps {
     set pin [string map {[ \\[ ] \\]} [$inst getName]]/CLK
     set added 0
     while {[pin_latency $pin] < $register_mean_now - $tile_clock_step && $added < 8} {
-      insert_buffer -buffer_cell $skew_cell -load_pins [get_pins $pin] -location [list [um $x] [um $y]] \
-        -buffer_name clk_skew -net_name clk_skew_wire
+      insert_buffer -buffer_cell $clock_delay_cell -load_pins [get_pins $pin] -location [list [um $x] [um $y]] \
+        -buffer_name clk_delay -net_name clk_delay_wire
       estimate_parasitics -placement
       incr added
     }
@@ -325,109 +296,6 @@ foreach tap $taps {
 }
 estimate_parasitics -placement
 puts "clock: $moved_early registers moved off the taps"
-
-# LATER LAUNCHING BRANCHES
-# Where the registers behind one clock gate feed those behind another through no logic, a word at a time (the
-# source buffer's capture registers into the transport, the shadow words into the broadcast word), the branches
-# are balanced only to the tree's own skew, and the derates on their own paths then left hold repair to pad every
-# bit. Each launching branch is instead made skew_step later than every branch it feeds, by delay cells in front
-# of its gate's clock pin, working back from the last hop, so that the data changes well after the capturing
-# edge. The tiles are left out: delaying them, and the column registers that feed them in turn, moved the
-# columns' configuration and target registers so late that paths into them with logic needed more hold cells
-# than the tiles' terms had saved.
-proc clock_gate_of {inst} {
-  set net [[$inst findITerm CLK] getNet]
-  for {set depth 0} {$net ne "NULL" && $depth < 40} {incr depth} {
-    set driver NULL
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-    }
-    if {$driver eq "NULL"} { return "" }
-    if {[string match ICG* [[$driver getMaster] getName]]} { return [$driver getName] }
-    set input [$driver findITerm A]
-    if {$input eq "NULL"} { return "" }
-    set net [$input getNet]
-  }
-  return ""
-}
-
-proc is_register {inst} {
-  return [expr {![[$inst getMaster] isBlock] && [$inst findITerm CLK] ne "NULL" &&
-    ![string match ICG* [[$inst getMaster] getName]]}]
-}
-
-# The clock gate of the register that drives a net through buffers and inverters alone, if any.
-proc launching_source {net} {
-  for {set depth 0} {$net ne "NULL" && $depth < 8} {incr depth} {
-    set driver NULL
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-    }
-    if {$driver eq "NULL"} { return "" }
-    if {[is_register $driver]} { return [clock_gate_of $driver] }
-    if {![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} { return "" }
-    set net [[$driver findITerm A] getNet]
-  }
-  return ""
-}
-
-# Zero-logic bits from each gate to each other one.
-set hops [dict create]
-set gate_registers [dict create]
-foreach inst [$block getInsts] {
-  if {![is_register $inst]} continue
-  set to [clock_gate_of $inst]
-  if {$to eq ""} continue
-  dict lappend gate_registers $to [$inst getName]/CLK
-  set data [$inst findITerm D]
-  if {$data eq "NULL" || [$data getNet] eq "NULL"} continue
-  set from [launching_source [$data getNet]]
-  if {$from ne "" && $from ne $to} { dict incr hops [list $from $to] }
-}
-
-set feeds [dict create]
-dict for {pair bits} $hops {
-  if {$bits >= $skew_word_bits} { dict lappend feeds [lindex $pair 0] [lindex $pair 1] }
-}
-
-proc skew_steps {node feeds depth} {
-  if {![dict exists $feeds $node] || $depth > 8} { return 0 }
-  set steps 0
-  foreach next [dict get $feeds $node] {
-    set steps [expr {max($steps, 1 + [skew_steps $next $feeds [expr {$depth + 1}]])}]
-  }
-  return $steps
-}
-
-proc pin_of {name} { return [get_pins [string map {[ \\[ ] \\]} $name]] }
-
-# A branch's arrival is the mean over its gate's registers.
-proc branch_arrival {gate} {
-  global gate_registers
-  set arrivals [lmap pin [dict get $gate_registers $gate] { get_property [pin_of $pin] arrival_max_rise }]
-  return [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
-}
-
-set order [lsort -integer -index 1 [lmap node [dict keys $feeds] { list $node [skew_steps $node $feeds 0] }]]
-foreach entry $order {
-  set node [lindex $entry 0]
-  set inst [$block findInst $node]
-  set clock_pin CLK
-  set target [tcl::mathfunc::max {*}[lmap next [dict get $feeds $node] { expr {[branch_arrival $next] + $skew_step} }]]
-  set start [branch_arrival $node]
-  set added 0
-  while {[branch_arrival $node] < $target && $added < $skew_max_cells} {
-    lassign [[$inst findITerm $clock_pin] getAvgXY] - x y
-    insert_buffer -buffer_cell $skew_cell -load_pins [pin_of $node/$clock_pin] -location [list [um $x] [um $y]] \
-      -buffer_name clk_skew -net_name clk_skew_wire
-    estimate_parasitics -placement
-    incr added
-  }
-  puts [format "clock: %s feeds %d, aimed at %.1f ps, from %.1f to %.1f ps after %d delay cells" $node \
-    [llength [dict get $feeds $node]] $target $start [branch_arrival $node] $added]
-}
-detailed_placement
-estimate_parasitics -placement
 
 # PORT BUDGETS AFTER THE TREE
 set ::clock_tree_built 1

@@ -71,14 +71,12 @@ set trunk_layers   M6-M7
 set sram_clock_reach 40.0  ;# um from an SRAM clock pin to the tree net that feeds it
 set sram_clock_cell BUFx4_ASAP7_75t_L
 set sram_buffer_delay 25   ;# ps of that buffer with an SRAM clock pin as its load, at SS
+set sram_clock_lead 40     ;# ps that an SRAM is clocked before the registers' mean, for the hold of its inputs
 set tile_delay_cell BUFx4_ASAP7_75t_L
 set tile_clock_slew 30     ;# ps, slew at the tile clock pins for the tile's tree delay
 set tile_clock_step 10     ;# ps within which a tile pin counts as on time
-set tile_term_lead 15      ;# ps by which a tile's registers follow those that take its terms
-set skew_word_bits 32      ;# zero-logic bits between two gates' branches that make a word
-set skew_step      25      ;# ps that a launching branch comes after each branch it feeds through no logic
-set skew_max_cells 8
-set skew_cell      BUFx2_ASAP7_75t_L
+set clock_delay_cell BUFx2_ASAP7_75t_L
+set gate_balance   20      ;# ps that a gated branch may come before the registers' mean
 
 # FILL
 set decap_cells  {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_* DECAPx1_ASAP7_75t_*}
