@@ -236,9 +236,10 @@ signoff: finish-tile views-tile finish-top views-top
 
 # FIGURES ON RECORD
 # Sign-off's record check holds each whole run's main figures to runs/signoff.csv, which this writes from the
-# reports of the last whole runs.
+# reports of the last runs, which may leave out checks that give none of the figures.
 record-figures:
-	python3 scripts/signoff_figures.py runs/signoff.csv $(addprefix build/signoff_,$(SIGNOFF_CONFIGS))
+	python3 scripts/signoff_figures.py --add-power hambo_fpc=build/signoff_force_tile:8 runs/signoff.csv \
+	  $(addprefix build/signoff_,$(SIGNOFF_CONFIGS))
 
 # RELEASE
 # After make signoff: every configuration under the release bars, where no item may be open, then the hand-off
