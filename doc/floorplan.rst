@@ -1,7 +1,7 @@
 Hambo-FPC top floorplan
 =======================
 
-The top is a die of 366.498 x 188.730 um (69,169 um2, 1.94 to 1), within the
+The top is a die of 370.116 x 188.730 um (69,852 um2, 1.96 to 1), within the
 specification's 72,000 um2.
 The six SRAMs stand in three columns at the west end, and the eight tiles in
 two rows of four east of them, north and south of a spine that runs from the
@@ -10,8 +10,9 @@ The top's floorplan sets the tile's outline: the tile takes the height that
 the die leaves beside the spine and the width that its cells need at 58%.
 Both flows read these numbers from one settings file
 (flow/common/floorplan.tcl), and every size below follows from it, the SRAM
-LEF, the site and the tile's synthesized cell area (2,268.2 um2 with every
-flop counted at the size of its scan twin, since release 1.1).
+LEF, the site and the tile's synthesized cell area (2,312.1 um2 with every
+flop counted at the size of its scan twin, as synthesized for 800 ps in
+release 1.3; 2,268.2 um2 in release 1.1).
 
 Zones
 -----
@@ -27,11 +28,11 @@ source SRAMs 0      34.992 to 51.712    as above            list 0 even and odd
 SRAM channel 1      51.712 to 69.984    full height         source buffer logic
 source SRAMs 1      69.984 to 86.704    as above            list 1 even and odd
 SRAM channel 2      86.704 to 104.976   full height         source transport, feeder
-tile columns 0-3    104.976 + 63.936 k  0 to 74.25 (MX),    ``u_tile_s0..s3`` and ``u_tile_n0..n3``
+tile columns 0-3    104.976 + 64.800 k  0 to 74.25 (MX),    ``u_tile_s0..s3`` and ``u_tile_n0..n3``
                                         114.48 to 188.73
-tile channels       10.260 wide         tile rows           wires and repeaters only
-spine               104.976 to 350.460  74.25 to 114.48     tile port registers, column adders, tree
-east zone           350.460 to 366.498  full height         accumulators, result registers
+tile channels       10.098 wide         tile rows           wires and repeaters only
+spine               104.976 to 354.078  74.25 to 114.48     tile port registers, column adders, tree
+east zone           354.078 to 370.116  full height         accumulators, result registers
 ==================  ==================  ==================  =========================================
 
 Sizes and margins
@@ -60,8 +61,9 @@ We derive the outline in this order.
   Four rows below the core keep the tile's M5 straps clear of its pin row and
   one row above it keeps the last rail inside, so the core has 270 rows
   (72.9 um, an even count for both orientations).
-  At 58% the tile's 2,268.2 um2 of cells need 3,910.7 um2 of core, so the
-  tile is 3,910.7 / 72.9 = 53.64 um wide, 53.676 um on the site grid.
+  At 58% the tile's 2,312.1 um2 of cells need 3,986.4 um2 of core, so the
+  tile is 3,986.4 / 72.9 = 54.68 um wide, 54.702 um on the site grid
+  (53.676 um in release 1.1, from 2,268.2 um2).
   Release 1.0's tile had 2,224.6 um2 of cells and was 52.65 um wide; the
   line buffer of release 1.1 added the rest.
   The 58% counts the synthesized cells with scan flops.
@@ -83,16 +85,16 @@ We derive the outline in this order.
   no taps.
 * Tiles.
   The tile pitch is the tile width plus a 10 um channel, snapped up to the
-  same grid, 63.936 um, so the channels are 10.260 um, within the 12 um
+  same grid, 64.800 um, so the channels are 10.098 um, within the 12 um
   limit.
   Soft placement blockages cover the channels, so global placement keeps out
   while repair buffers may still go in.
 * East zone.
   16 um of rows over the full height east of the last tile column.
 * Area.
-  The die is 366.498 um wide, 69,169 um2, 2,831 um2 (3.9%) under the
-  specification's 72,000 um2 and 1.94 times as wide as tall.
-  The widest tile that would still fit is about 57.6 um, 3.9 um more than
+  The die is 370.116 um wide, 69,852 um2, 2,148 um2 (3.0%) under the
+  specification's 72,000 um2 and 1.96 times as wide as tall.
+  The widest tile that would still fit is about 57.6 um, 2.9 um more than
   the tile needs.
   Both floorplan scripts stop with an error when the die would exceed the
   goal.

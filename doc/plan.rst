@@ -291,7 +291,7 @@ The figures and the choice are recorded in the runs table (runs/).
 Floorplan
 ---------
 
-The die is 366.5 x 188.7 um (69,169 um2), within the specification's
+The die is 370.1 x 188.7 um (69,852 um2), within the specification's
 72,000 um2.
 The six SRAMs stand in three columns at the west end, targets in the west
 column and sources next to the tiles, each macro turned so that its pins

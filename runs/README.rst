@@ -38,6 +38,23 @@ tile ECO 1          ECO, sign-off    +34.5     0        +12.4    n/a        0   
 top ECO 1           ECO, open        +130.6    0        +8.8     n/a        0      6,008
 release 1.2         four, release    +130.6    0        +8.8     n/a        0      6,008
 release 1.2.1       four, release    +130.6    0        +8.8     n/a        0      6,008
+tile route 9        GDS, flow        +24.7     0        +12.9    n/a        n/a    2,486
+tile route 10       GDS, sign-off    +68.4     0        +12.0    n/a        0      2,492
+top route 12        GDS, flow        -43.3     -86.5    +10.4    n/a        n/a    n/a
+top route 13        GDS, flow        +10.5     0        +6.9     n/a        n/a    n/a
+top route 14        GDS, flow        -3.7      -7.2     -1.2     n/a        n/a    n/a
+top route 15        GDS, flow        -15.8     -31.5    +6.8     n/a        n/a    n/a
+top route 16        GDS, flow        +18.3     0        +6.9     n/a        n/a    n/a
+top route 17        GDS, flow        +11.8     0        +6.8     n/a        n/a    n/a
+top route 19        GDS, flow        +22.0     0        +3.5     n/a        n/a    n/a
+top route 20        GDS, flow        +62.4     0        +4.9     n/a        n/a    n/a
+top route 21        GDS, sign-off    +40.3     0        +3.3     n/a        0      6,168
+top route 22        GDS, flow        +35.7     0        +6.7     n/a        n/a    n/a
+top route 23        GDS, flow        +35.9     0        +6.8     n/a        n/a    n/a
+top route 24        GDS, flow        +45.1     0        +6.2     n/a        n/a    n/a
+top route 25        GDS, partial     +40.1     0        +6.6     n/a        n/a    n/a
+top route 26        GDS, partial     +44.3     0        +6.5     n/a        n/a    n/a
+top route 27        GDS, partial     +44.3     0        +6.5     n/a        n/a    6,233
 ==================  ===============  ========  =======  =======  =========  =====  ============
 
 WNS is that of ``clk`` at SS with ideal clocks.
@@ -103,3 +120,11 @@ cases in cases_1_2_1.rst.
 The speed grade study timed tile ECO 1, top route 11 and the flat cluster at
 909, 833 and 800 ps without changing them, and its record is
 speed_study.rst.
+Tile routes 9 and 10 and top routes 12 to 27 are the layouts of the 1.2 GHz
+grade, ``clk`` at 833 ps, and their record is "Closure at 833 ps".
+Rows marked "flow" give the layout tool's figures at the ECO stage; top
+route 21's come from its whole sign-off run (which failed only the record,
+the drop on stale feed points and the tile's verdict), tile route 10's from
+the tile's whole run, and top routes 25 to 27's from runs of sign-off's
+slack check alone.
+The global route's overflow of these runs was not recorded.
