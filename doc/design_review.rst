@@ -697,3 +697,25 @@ H8 and H12 hold.
      - Proposed: the plan counts each SRAM as its model plus 4.8 mW.
      - sign-off ``ir`` at the top (SRAM pins); open for a grid-only drop at
        the SRAMs' 5.8 W/mm²
+   * - H14
+     - Found while closing the top, after the review: with
+       ``-ignore_clock_latency`` on the ``rst_n`` to ready bound, top route
+       15 still missed by 15.8 ps, because the input delay of ``rst_n``
+       counted from the reference register's arrival (387.6 ps) and the
+       timer keeps that in the launch even where the bound ignores latency.
+     - medium
+     - Both reset ports take their input delay of 0 from the clock's edge
+       (``-clock`` alone); the path then keeps about 314 ps (constraints
+       notes, Exceptions).
+     - sign-off ``slack`` (path delay group) at the top
+   * - H15
+     - Found while closing the top: delaying launching clock branches and
+       aiming the tiles after their term registers cut the top's hold cells
+       from 6,299 to 3,929, but took the cluster's flat clock skew to 142 ps
+       against the plan's 60 ps (top route 21, ``make clock-report``).
+     - high
+     - Taken out; only early gated branches are brought toward the mean,
+       and the SRAMs, which the skew target does not count, are clocked
+       40 ps early (run record "Closure at 833 ps", Clock skew). The
+       cluster's skew is 59.0 ps, 1 ps under the target.
+     - ``make clock-report`` in ``make signoff``
