@@ -13,6 +13,17 @@ specification.
 Every figure below names the run that gave it; the runs are listed in the
 runs table.
 
+Change in release 1.3
+---------------------
+
+Release 1.3 is the 1.2 GHz grade: ``clk`` runs at 833 ps in the functional
+mode, with release 1.2's function, and both levels were laid out again.
+Every view is new and is written at 833 ps.
+The tile is 1.026 um wider (54.702 x 74.25 um), so its abstract, its pins'
+x positions on the south edge and the top's die (370.116 x 188.730 um)
+change; the pin order, the pin edges and the layers do not.
+The cluster's clock insertion is in Clocks below.
+
 Change in release 1.2.1
 -----------------------
 
@@ -92,18 +103,18 @@ Outline and pins
 ========  ====================  =============================================
 level     outline (um)          pins
 ========  ====================  =============================================
-top       366.498 x 188.730     M6, every second track (0.128 um), west and
+top       370.116 x 188.730     M6, every second track (0.128 um), west and
                                 east edges, grouped about the spine axis at
                                 y = 94.365 um
-tile      53.676 x 74.250       M5, every second track (0.096 um), 424 pins
+tile      54.702 x 74.250       M5, every second track (0.096 um), 424 pins
                                 on the south edge, 40.70 um centred
 ========  ====================  =============================================
 
 .. image:: images/force_tile_routed.png
    :width: 320
 
-The routed tile of tile route 8 (53.676 x 74.25 um), drawn from the layout
-built at commit 97f5858, which release 1.1 rebuilt, with its 424 pins along
+The routed tile of tile route 10 (54.702 x 74.25 um), drawn from the layout
+built at commit 91224a0, which release 1.3 rebuilt, with its 424 pins along
 the south edge and its M5 straps.
 
 ==========  ===============================================================
@@ -126,7 +137,7 @@ Clusters are chained on the ring from west to east.
 Clocks
 ------
 
-``clk`` runs at 1.0 GHz and ``ring_clk`` at 50 MHz, asynchronous to each
+``clk`` runs at 1.2 GHz (833 ps) and ``ring_clk`` at 50 MHz, asynchronous to each
 other.
 In scan shift both run at 100 MHz.
 The chip's clock tree must deliver each clock to the port so that the port
@@ -136,15 +147,15 @@ registers is:
 ==============  ==========  ==========  ==========  ==============================
 clock           SS          TT          FF          registers at SS, flat
 ==============  ==========  ==========  ==========  ==============================
-``clk``         319.2 ps    236.9 ps    191.8 ps    299.3 to 352.1 ps (52.7 ps)
-``ring_clk``    117.6 ps    86.1 ps     69.2 ps     224 registers of the ring
+``clk``         333.1 ps    246.8 ps    199.7 ps    304.5 to 363.5 ps (59.0 ps)
+``ring_clk``    117.5 ps    86.6 ps     70.0 ps     224 registers of the ring
 ==============  ==========  ==========  ==========  ==============================
 
 The corner figures are sign-off's mean arrival at the top's registers, and
 the last column is the range over every register of the cluster, tiles
-included, from the flat clock report, both on the layouts of top route 11
-and tile route 8.
-Each tile's clock pin is clocked early by the tile's own tree (162.3 ps at
+included, from the flat clock report, both on the layouts of top route 27
+and tile route 10 (release 1.3).
+Each tile's clock pin is clocked early by the tile's own tree (162.4 ps at
 SS), so its registers lie within that range.
 
 Resets
@@ -196,19 +207,20 @@ length returns its data inverted.
 ==========  ================  ============================  ====================
 chains      through           flops                         inverted
 ==========  ================  ============================  ====================
-0 to 3      ``u_tile_n0``     1,183, 1,183, 1,183, 1,185    yes, yes, yes, yes
-4 to 7      ``u_tile_n1``     1,183, 1,184, 1,183, 1,185    yes, no, yes, yes
-8 to 11     ``u_tile_n2``     1,183, 1,184, 1,183, 1,185    yes, no, yes, yes
-12 to 15    ``u_tile_n3``     1,183, 1,184, 1,183, 1,185    yes, no, yes, yes
-16 to 19    ``u_tile_s0``     1,145, 1,146, 1,145, 1,147    yes, no, yes, yes
-20 to 23    ``u_tile_s1``     1,145, 1,146, 1,146, 1,147    yes, no, no, yes
-24 to 27    ``u_tile_s2``     1,145, 1,146, 1,146, 1,147    yes, no, no, yes
-28 to 31    ``u_tile_s3``     1,145, 1,146, 1,146, 1,147    yes, no, no, yes
+0 to 3      ``u_tile_n0``     1,164, 1,164, 1,164, 1,166    no, no, no, no
+4 to 7      ``u_tile_n1``     1,164, 1,165, 1,164, 1,166    no, yes, no, no
+8 to 11     ``u_tile_n2``     1,164, 1,164, 1,164, 1,166    no, no, no, no
+12 to 15    ``u_tile_n3``     1,164, 1,165, 1,164, 1,166    no, yes, no, no
+16 to 19    ``u_tile_s0``     1,164, 1,165, 1,165, 1,166    no, yes, yes, no
+20 to 23    ``u_tile_s1``     1,164, 1,165, 1,165, 1,166    no, yes, yes, no
+24 to 27    ``u_tile_s2``     1,164, 1,165, 1,165, 1,166    no, yes, yes, no
+28 to 31    ``u_tile_s3``     1,164, 1,165, 1,165, 1,166    no, yes, yes, no
 32          ring domain       224                           no
 ==========  ================  ============================  ====================
 
 The lengths and inversions are those that the scan shift check walked in the
-routed netlists of top route 11 and tile route 8, and a pattern shifted
+routed netlists of top route 27 and tile route 10 (release 1.3), and a
+pattern shifted
 through every chain came back after exactly that many cycles
 (``make scan-shift-top``).
 The tile's own chains hold 814 and 815 flops.
@@ -238,60 +250,54 @@ The cluster must be placed on the chip's bump grid so that a VDD bump lies
 over its centre, or the grid's M9 straps no longer fall under the pads.
 
 The static drop limit of 3% per rail is shared as 1.0% for the tile and
-2.0% for the top, with each SRAM counted at 4 mW.
+2.0% for the top, with each SRAM counted at the specification's 4.8 mW for
+the 1.2 GHz grade.
 
 ==============================  ==================  ==================
-figure, sustained workload      tile (route 8)      top (route 11)
+figure, sustained workload      tile (route 10)     top (route 27)
 ==============================  ==================  ==================
-power at TT                     9.28 mW             132.1 mW
-static drop, limit              0.43%, 1.0%         1.11%, 2.0%
+power at TT                     11.42 mW            161.68 mW
+static drop, limit              0.51%, 1.0%         1.27%, 2.0%
 ==============================  ==================  ==================
 
-The top's 132.1 mW counts the SRAMs twice.
-Sign-off's power check adds the specification's 4 mW for each SRAM, which
+The top's 161.68 mW counts the SRAMs twice.
+Sign-off's power check adds the specification's 4.8 mW for each SRAM, which
 the specification takes for static IR drop, on top of the SRAM's own power
 model, and counts each tile copy at the tile's own figure.
 By the power check's instance table the sum is:
 
-==============================================  ==========
-part of the top's figure                        power, TT
-==============================================  ==========
-the top's own cells                             16.83 mW
-the six SRAMs, by their model on the workload   16.97 mW
-the specification's 4 mW for each of six SRAMs  24.0 mW
-eight tile copies at 9.28 mW                    74.3 mW
-==============================================  ==========
+================================================  ==========
+part of the top's figure                          power, TT
+================================================  ==========
+the top's own cells                               21.36 mW
+the six SRAMs, by their model on the workload     20.19 mW
+the specification's 4.8 mW for each of six SRAMs  28.80 mW
+eight tile copies at 11.42 mW                     91.33 mW
+================================================  ==========
 
-Without the added 24.0 mW the cluster draws about 108.1 mW.
+Without the added 28.80 mW the cluster draws about 132.9 mW at 833 ps.
 The static drop at the SRAM pins rests on the same sum, so it counts their
 current twice too; the SRAM model is a typical view only, so its share is an
 estimate.
 The top's figure is that of a node on which the analysis hangs a tile's
 current (``u_tile_s2`` on VDD, ``u_tile_n3`` on VSS).
-The grid was sized for 3.6 W/mm² over a tile, and the tile draws 2.33 W/mm²
+The grid was sized for 3.6 W/mm² over a tile, and the tile draws 2.81 W/mm²
 on the sustained workload.
 
 Sign-off
 --------
 
 Both levels were signed off by the machine's sign-off command (``signoff
-run``) on the layouts of tile route 8 and top route 11, which checks
-function, equivalence, crossings, timing in both modes at SS and FF with
-extracted parasitics and 5% OCV, electrical limits, placement, routing, the
-grid, power and static drop, DRC and LVS.
-For release 1.2 the ECO'd tile has a configuration of its own, with the same
-limits, a frozen table on tile route 8 and goals on the frozen figures, and
-it passes.
-The top with eight ECO'd tiles has one too, with no frozen table, since
-its layout is top route 11's unchanged and a frozen table would compare it
-with itself; the own check ``top-unchanged`` holds its DEF and netlist to
-release 1.1's byte for byte instead (run record "ECO of release 1.2").
-All four configurations pass, also under the release bars (run record
-"Release 1.2.1").
+run``) on the layouts of tile route 10 and top route 27 at 833 ps, which
+checks function, equivalence, crossings, timing in both modes at SS and FF
+with extracted parasitics and 5% OCV, electrical limits, placement, routing,
+the grid, power and static drop, DRC and LVS.
+Both configurations pass, also under the release bars (run record "Release
+1.3").
 What sign-off left out:
 
-* The DRC deck samples windows of the die: 36 of the tile's 48 and 141 of
-  the top's 703, so windows outside those drawn were not checked.
+* The DRC deck samples windows of the die: 36 of the tile's 48 and 145 of
+  the top's 722, so windows outside those drawn were not checked.
 * The kit has no LVS deck: the GDS's metal and vias were traced to the cells'
   pins, no device was extracted, and the tile was traced to its pins at the
   top without being checked inside.

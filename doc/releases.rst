@@ -1,8 +1,39 @@
 Releases
 ========
 
+1.3
+---
+
+The 1.2 GHz grade: ``clk`` at 833 ps in the functional mode, with release
+1.2's function, built from a clean clone of commit 5ab5e5e with
+``make signoff`` and ``make release`` (run record "Release 1.3").
+It is signed off: SIGNOFF PASS for ``force_tile`` and ``hambo_fpc`` in the
+whole runs and under the release bars, with nothing open, and every own
+check passes.
+
+What changed from 1.2.1:
+
+* Clock: ``clk`` at 833 ps in the functional mode; scan shift stays at
+  10 ns and ``ring_clk`` at 20 ns.
+  The specification's limits take each SRAM at 4.8 mW for the drop.
+  The reset and crossing bounds are one functional period (constraints
+  notes, Exceptions).
+* Function: release 1.2's, now in the RTL, the model and the cases
+  themselves; the ECO patch, the two ``_eco`` configurations and their
+  checks are gone.
+  The pipeline is unchanged: tile latency 24, pass latency 40 cycles.
+* Layouts: both levels synthesized for 800 ps and laid out again (tile
+  route 10, top route 27); the tile is 54.702 x 74.25 um and the top
+  370.116 x 188.730 um (run record "Closure at 833 ps").
+* Hand-off: every view of both levels at 833 ps, from the new layouts.
+
+To rebuild it, check out commit 5ab5e5e with an empty build folder and run
+``make signoff`` and then ``make release``.
+
 1.2.1
 -----
+
+The 1.0 GHz release.
 
 Release 1.2's layouts and views, signed off, built from a clean clone of
 commit 7c2200f with ``make signoff`` and ``make release`` (run record
@@ -31,7 +62,8 @@ What changed from 1.2:
   The RTL is unchanged.
 
 To rebuild it, check out commit 7c2200f with an empty build folder and run
-``make signoff`` and then ``make release``.
+``make signoff`` and then ``make release``; that commit still holds the ECO
+machinery, which later commits took out.
 
 1.2
 ---
