@@ -55,6 +55,7 @@ top route 24        GDS, flow        +45.1     0        +6.2     n/a        n/a 
 top route 25        GDS, partial     +40.1     0        +6.6     n/a        n/a    n/a
 top route 26        GDS, partial     +44.3     0        +6.5     n/a        n/a    n/a
 top route 27        GDS, partial     +44.3     0        +6.5     n/a        n/a    6,233
+release 1.3         both, release    +44.3     0        +6.5     n/a        0      6,233
 ==================  ===============  ========  =======  =======  =========  =====  ============
 
 WNS is that of ``clk`` at SS with ideal clocks.
@@ -128,3 +129,5 @@ the drop on stale feed points and the tile's verdict), tile route 10's from
 the tile's whole run, and top routes 25 to 27's from runs of sign-off's
 slack check alone.
 The global route's overflow of these runs was not recorded.
+Release 1.3 is the clean rebuild of tile route 10 and top route 27, whose
+record is release_1_3.rst.
