@@ -1,5 +1,5 @@
-.PHONY: own-checks flat-timing clock-report scan-shift-tile scan-shift-top latency-top check-targets check-sources \
-        port-budget hold-cells-tile hold-cells-top coincident-top
+.PHONY: own-checks flat-timing clock-report clock-budget scan-shift-tile scan-shift-top latency-top check-targets \
+        check-sources port-budget hold-cells-tile hold-cells-top coincident-top
 
 include tb/bench.mk
 
@@ -119,6 +119,21 @@ clock-report:
 	  done; \
 	done; \
 	test $$failed -eq 0 && echo "clock-report PASS" || { echo "clock-report FAIL"; false; }
+
+# Insertion of clk level by level, from the port to the top's registers, the SRAMs and the tile's registers, in the
+# functional mode at each corner. It fails only on a tree that cannot be walked or timed.
+BUDGET_DIR     := $(OWN_DIR)/clock_budget
+BUDGET_CORNERS := SS TT FF
+
+clock-budget:
+	@mkdir -p $(BUDGET_DIR)
+	@failed=0; \
+	for corner in $(BUDGET_CORNERS); do \
+	  log=$(BUDGET_DIR)/func_$${corner}.log; \
+	  $(call flat_run,scripts/clock_budget.tcl,func,$$corner,$$log) || failed=1; \
+	  grep -E '^(clock budget|ring_clk|summary|FIGURE)' $$log || { tail -5 $$log; failed=1; }; \
+	done; \
+	test $$failed -eq 0 && echo "clock-budget PASS" || { echo "clock-budget FAIL"; false; }
 
 # CELL MODELS
 # The kit ships simulation models of its RVT cells only. The netlists use LVT and SLVT, whose models are the same
