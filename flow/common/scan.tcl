@@ -281,23 +281,64 @@ proc scan_clock_arrivals {} {
   return $arrivals
 }
 
-proc scan_reorder_by_arrival {head flops tail arrivals} {
-  set block [ord::get_db_block]
-  set leaves [dict create]
-  set index 0
-  foreach flop $flops {
-    dict lappend leaves [[[$flop findITerm CLK] getNet] getName] [list $index $flop]
-    incr index
+# The clock cells from the root down to a flop's clock pin.
+proc scan_clock_path {flop} {
+  global scan_clock_paths
+  set net [[$flop findITerm CLK] getNet]
+  set leaf [$net getName]
+  if {[info exists scan_clock_paths($leaf)]} { return $scan_clock_paths($leaf) }
+  set path {}
+  for {set depth 0} {$depth < 40} {incr depth} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "NULL"} break
+    set path [linsert $path 0 [$driver getName]]
+    set input [$driver findITerm CLK]
+    if {$input eq "NULL"} { set input [$driver findITerm A] }
+    if {$input eq "NULL"} break
+    set net [$input getNet]
+  }
+  set scan_clock_paths($leaf) $path
+  return $path
+}
+
+# Entries {path index flop} are ordered branch by branch down the clock tree, the branch with the latest flop
+# first at every level, and in their old order within a leaf.
+proc scan_branch_order {entries depth arrivals} {
+  set branches [dict create]
+  foreach entry $entries {
+    dict lappend branches [lindex $entry 0 $depth] $entry
+  }
+  if {[dict size $branches] == 1 && [dict keys $branches] eq ""} {
+    return [lmap entry [lsort -integer -index 1 $entries] { lindex $entry 2 }]
   }
   set keyed {}
-  dict for {leaf members} $leaves {
-    set latest [tcl::mathfunc::max {*}[lmap entry $members { dict get $arrivals [[lindex $entry 1] getName] }]]
-    lappend keyed [list $latest [lindex [lindex $members 0] 0] $members]
+  dict for {branch members} $branches {
+    set latest [tcl::mathfunc::max {*}[lmap entry $members { dict get $arrivals [[lindex $entry 2] getName] }]]
+    lappend keyed [list $latest [lindex $members 0 1] $branch $members]
   }
   set order {}
-  foreach leaf [lsort -real -decreasing -index 0 [lsort -integer -index 1 $keyed]] {
-    foreach entry [lindex $leaf 2] { lappend order [lindex $entry 1] }
+  foreach branch [lsort -real -decreasing -index 0 [lsort -integer -index 1 $keyed]] {
+    if {[lindex $branch 2] eq ""} {
+      lappend order {*}[lmap entry [lsort -integer -index 1 [lindex $branch 3]] { lindex $entry 2 }]
+    } else {
+      lappend order {*}[scan_branch_order [lindex $branch 3] [expr {$depth + 1}] $arrivals]
+    }
   }
+  return $order
+}
+
+proc scan_reorder_by_branch {head flops tail arrivals} {
+  set block [ord::get_db_block]
+  set entries {}
+  set index 0
+  foreach flop $flops {
+    lappend entries [list [scan_clock_path $flop] $index $flop]
+    incr index
+  }
+  set order [scan_branch_order $entries 0 $arrivals]
 
   # Each scan input and the tail are joined straight to the output before them, past any buffer that repair
   # had put on the old scan path. The repeated wires at both ends keep their dont_touch.

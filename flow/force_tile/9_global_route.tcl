@@ -18,7 +18,6 @@ report_stage 9_global_route_before_repair $reports/9_before_repair.rpt
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_hold $hold_margin
 detailed_placement
 check_placement -verbose
 global_route -end_incremental

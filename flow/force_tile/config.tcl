@@ -52,8 +52,13 @@ set scan_max_flops 3000
 set route_dir    [expr {[info exists ::env(ROUTE_DIR)] ? $::env(ROUTE_DIR) : "build/force_tile/route"}]
 set cts_max_skew 25.0                    ;# ps, 5 under the 30 ps plan, kept for routing
 set cts_max_slew 50.0                    ;# ps at SS, so that the clock pins stay under 60 ps at TT
-set cts_buffers  {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set cts_root     BUFx12f_ASAP7_75t_L
+set cts_buffers  {BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set cts_root     BUFx16f_ASAP7_75t_SL
+set cts_cluster_size 24                ;# gates and registers under one leaf buffer
+set gate_cell    ICGx4_ASAP7_75t_SL    ;# every clock gate and its copies
+set gate_sinks   16                    ;# registers at most on one gate, which then needs no buffer
+set gate_span    20.0                  ;# um of half-perimeter at most over one gate's registers, for the slew at their pins
+set leaf_cell    BUFx4_ASAP7_75t_SL    ;# drives a group of free registers, about as fast as a gate copy
 set setup_margin 50.0                   ;# ps; the tile is closed alone with room for the flat cluster, which reads it slower
 set hold_margin  12.0                    ;# ps; sign-off read 1.7 ps less than the flow, and flat timing 4 to 6 ps less again
 

@@ -1,0 +1,205 @@
+# CLOCK GATES BY THEIR REGISTERS
+# Each clock gate that drives more than max_sinks registers, or registers spread over more than max_span um of
+# half-perimeter, is split into copies, one for each group of nearby registers, and every copy is placed at its
+# group's centre. The gates then drive their registers directly, so
+# that two gates whose registers sit together share the tree above them, and the tree below a gate is gone.
+# A copy takes the same enable and test enable, so the netlist's function is unchanged.
+
+proc gate_sink_groups {sinks max_sinks max_span} {
+  if {[llength $sinks] <= 1} { return [list $sinks] }
+  set xs {}
+  set ys {}
+  foreach sink $sinks {
+    lassign [$sink getAvgXY] - x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set span [expr {($width + $height) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+  if {[llength $sinks] <= $max_sinks && $span <= $max_span} { return [list $sinks] }
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set keyed {}
+  foreach sink $sinks x $xs y $ys {
+    lappend keyed [list [expr {$axis == 0 ? $x : $y}] $sink]
+  }
+  set sorted [lmap item [lsort -real -index 0 $keyed] { lindex $item 1 }]
+
+  # The cut shares the registers out evenly over the groups that they need, so that the copies carry like loads.
+  set groups [expr {max(2, int(ceil([llength $sinks] / double($max_sinks))))}]
+  set cut [expr {int(round([llength $sinks] * ($groups / 2) / double($groups)))}]
+  return [concat [gate_sink_groups [lrange $sorted 0 [expr {$cut - 1}]] $max_sinks $max_span] \
+                 [gate_sink_groups [lrange $sorted $cut end] $max_sinks $max_span]]
+}
+
+proc clone_clock_gates {max_sinks max_span gate_master} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set master [$db findMaster $gate_master]
+  set gates {}
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} { lappend gates $inst }
+  }
+
+  set copies 0
+  set resized 0
+  foreach gate $gates {
+    set output [[$gate findITerm GCLK] getNet]
+    if {$output eq "NULL"} continue
+    set sinks [lmap iterm [$output getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    if {[llength $sinks] == 0} continue
+    if {[[$gate getMaster] getName] ne $gate_master} {
+      $gate swapMaster $master
+      incr resized
+    }
+
+    set index 0
+    foreach group [gate_sink_groups $sinks $max_sinks $max_span] {
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach sink $group {
+        lassign [$sink getAvgXY] - x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+      set x [expr {round($sum_x / [llength $group])}]
+      set y [expr {round($sum_y / [llength $group])}]
+
+      if {$index == 0} {
+        $gate setLocation $x $y
+        $gate setPlacementStatus PLACED
+      } else {
+        set name [$gate getName]_copy$index
+        set copy [odb::dbInst_create $block $master $name]
+        foreach pin {CLK ENA SE} {
+          [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+        }
+        set net [odb::dbNet_create $block ${name}_clock]
+        $net setSigType CLOCK
+        [$copy findITerm GCLK] connect $net
+        foreach sink $group {
+          $sink disconnect
+          $sink connect $net
+        }
+        $copy setLocation $x $y
+        $copy setPlacementStatus PLACED
+        incr copies
+      }
+      incr index
+    }
+  }
+  puts "clock gates: [llength $gates] gates, $copies copies added, $resized resized to $gate_master, at most $max_sinks registers\
+    within $max_span um each"
+}
+
+
+# SINGLE-LOAD ROOTS
+# The tree builder starts each tree with a buffer that drives only the next level. Where the net's own driver can
+# take that load, the buffer is taken out and its loads join the net, which saves one level on every register.
+proc drop_single_load_root {net} {
+  set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+  if {[llength $loads] != 1} { return 0 }
+  set root [[lindex $loads 0] getInst]
+  if {![string match BUF* [[$root getMaster] getName]]} { return 0 }
+  set output [[$root findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {![$iterm isInputSignal]} continue
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$root findITerm A] disconnect
+  odb::dbInst_destroy $root
+  odb::dbNet_destroy $output
+  return 1
+}
+
+# LEAF BUFFERS FOR FREE REGISTERS
+# Each group of nearby registers that no gate drives gets a buffer, chosen to match a gate copy's delay, so that
+# they sit one cell below the tree's leaves as gated registers do. Before the tree, every group gets one and the
+# tree builder takes the buffers as sinks. Once the tree stands, a group gets one only if it comes more than
+# balance before the registers' mean, where the builder brought a gate's clock pin and the free registers to the
+# same time and so left the free ones a gate's delay early.
+proc clock_port_of {net} {
+  for {set depth 0} {$depth < 40} {incr depth} {
+    foreach port [$net getBTerms] { return [$port getName] }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "NULL"} { return "" }
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} { set input [$driver findITerm CLK] }
+    if {$input eq "NULL"} { return "" }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+proc register_arrival {iterm} {
+  set name [string map {[ \\[ ] \\]} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
+  return [get_property [get_pins $name] arrival_max_rise]
+}
+
+proc buffer_free_registers {clock max_sinks max_span master prefix {balance ""}} {
+  set block [ord::get_db_block]
+  set mean 0.0
+  if {$balance ne ""} {
+    set arrivals {}
+    foreach pin [get_pins -hierarchical */CLK] {
+      if {[regexp {^(SDF|DFF)} [get_property [get_cells -of_objects $pin] ref_name]] &&
+          [get_full_name [lindex [get_property $pin clocks] 0]] eq $clock} {
+        lappend arrivals [get_property $pin arrival_max_rise]
+      }
+    }
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+  }
+  set nets {}
+  foreach net [$block getNets] {
+    set ports [lmap port [$net getBTerms] { $port getName }]
+    if {[$net getSigType] ne "CLOCK" && $clock ni $ports} continue
+    set registers [lmap iterm [$net getITerms] {
+      expr {[$iterm isInputSignal] && [regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]] ? $iterm : [continue]}
+    }]
+    if {![llength $registers]} continue
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [[$iterm getInst] getMaster] }
+    }
+    if {$driver ne "" && ![string match BUF* [$driver getName]]} continue
+    if {[clock_port_of $net] ne $clock} continue
+    lappend nets [list $net $registers]
+  }
+  set index 0
+  set count 0
+  foreach entry $nets {
+    lassign $entry net registers
+    foreach group [gate_sink_groups $registers $max_sinks $max_span] {
+      if {$balance ne ""} {
+        set early [lmap sink $group { register_arrival $sink }]
+        if {[tcl::mathop::+ {*}$early] / double([llength $early]) >= $mean - $balance} continue
+      }
+      incr count [llength $group]
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach sink $group {
+        lassign [$sink getAvgXY] - x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+      set name ${prefix}_$index
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+      $buffer setLocation [expr {round($sum_x / [llength $group])}] [expr {round($sum_y / [llength $group])}]
+      $buffer setPlacementStatus PLACED
+      set leaf [odb::dbNet_create $block ${name}_wire]
+      $leaf setSigType CLOCK
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $leaf
+      foreach sink $group {
+        $sink disconnect
+        $sink connect $leaf
+      }
+      incr index
+    }
+  }
+  puts [format "clock leaves: %d free registers of %s on %d buffers of %s" $count $clock $index $master]
+}
