@@ -40,16 +40,17 @@ proc stage_kind {cell local master} {
   if {![$lib_cell is_buffer]} { stop "cannot classify [get_full_name $cell] ($master) on a clock path" }
   switch -regexp -- $local {
     {^clk_feed$}                    { return feed }
-    {^clk_trunk_driver$}            { return trunk }
-    {^clk_tap_[0-9]+$}              { return tap }
+    {^clk_trunk_driver(_east)?$}    { return trunk }
+    {^clk_(tap|tile_driver)_[0-9]+$} { return tap }
+    {^clk_leaf_[0-9]+$}             { return tree }
     {^clk_(delay|tile_delay|sram_)} { return delay }
     {^clkbuf_}                      { return tree }
   }
   return delay
 }
 
-# The stage that each named top cell must hang on.
-array set upstream {feed port trunk feed tap trunk}
+# The stages that each named top cell may hang on. The SRAM zone's tap hangs on the feed.
+array set upstream {feed port trunk feed tap {trunk feed}}
 
 proc path_to {pin source} {
   global paths upstream
@@ -79,7 +80,9 @@ proc path_to {pin source} {
     set path [path_to [lindex $clock_inputs 0] $source]
     if {[info exists upstream($kind)]} {
       set before [expr {[llength $path] ? [lindex $path end 0] : "port"}]
-      if {$before ne $upstream($kind)} { stop "$cell_name hangs on a $before stage, not on the $upstream($kind)" }
+      if {$before ni $upstream($kind)} {
+        stop "$cell_name hangs on a $before stage, not on [join $upstream($kind) { or }]"
+      }
     }
     lappend path [list $kind $cell_name $master {*}[arrival $driver]]
   }

@@ -3,6 +3,7 @@ source flow/common/setup.tcl
 source flow/common/checks.tcl
 source flow/common/corners.tcl
 source flow/hambo_fpc/ports.tcl
+source flow/hambo_fpc/clock.tcl
 open_layout $route_dir/10_detail_route.odb
 repair_to_limits
 set_propagated_clock [all_clocks]
@@ -16,58 +17,82 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signa
 read_extracted $route_dir/10_detail_route.spef
 global_route -start_incremental
 
-# EARLY GATED BRANCHES
-# The tree builder balances a gated branch against the rest only coarsely, and on the routed wires the source
-# buffer's capture registers came some 30 ps before the registers' mean and set the cluster's skew 1 to 2 ps
-# over its 60 ps, which the placement estimate did not show. A gate whose registers come more than gate_balance
-# before the registers' mean gets delay cells in front of its clock pin until they come within it.
+# BALANCE ON THE ROUTED WIRES
+# The placement estimate prices the trunk's long wires far above their extraction, and the tree builder balances
+# each tap's tree alone, so the branches land apart on the routed wires. The tile pairs far along the trunk come
+# last, and cells can only delay a branch, so the latest tile pair sets a common aim. Every branch that comes more
+# than its step before its aim gets cells until it comes within: a tile pair by copies of its driver in front of
+# its pins (its registers count the tile's own tree), a tap by copies of the tap cell below its output, and an
+# SRAM by delay cells behind its stub, placed at the SRAM's buffer. A column's tap is aimed column_lead before the
+# aim, so that the column's term registers do not come after the tiles' registers that feed them, the SRAM zone's
+# tap sram_zone_lead before it for the hold of the stream inputs, and each SRAM sram_clock_lead before it for the
+# hold of its own inputs. Gates are left as they are, because a delay cell in front of one adds a level to its
+# registers' clock and moves its enable's hold.
 set block [ord::get_db_block]
 proc um {value} { return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}] }
-proc escaped {name} { return [string map {[ \\[ ] \\]} $name] }
-proc branch_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
-      lappend pins {*}[branch_pins [[$inst findITerm Y] getNet]]
-    } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
-      lappend pins [escaped [$inst getName]]/CLK
-    }
-  }
-  return $pins
+proc loads_of {net} {
+  return [lmap iterm [$net getITerms] {
+    expr {[$iterm isInputSignal] ? "[escaped [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]" : [continue]}
+  }]
 }
-proc branch_mean {pins} {
-  set arrivals [lmap pin $pins { get_property [get_pins $pin] arrival_max_rise }]
-  return [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+proc location_of {inst} {
+  lassign [$inst getLocation] x y
+  return [list [um $x] [um $y]]
 }
-set arrivals {}
-foreach pin [get_pins -hierarchical */CLK] {
-  if {[string match SDFH* [get_property [get_cells -of_objects $pin] ref_name]] &&
-      [get_full_name [lindex [get_property $pin clocks] 0]] eq "clk"} {
-    lappend arrivals [get_property $pin arrival_max_rise]
-  }
-}
-set register_mean [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
-foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} continue
-  set pins [branch_pins [[$inst findITerm GCLK] getNet]]
-  if {![llength $pins]} continue
-  set start [branch_mean $pins]
+proc pad_branch {name net pins offset aim step location cell} {
+  global route_dir
+  set start [expr {[mean_arrival $pins] + $offset}]
   set added 0
-  while {[branch_mean $pins] < $register_mean - $gate_balance && $added < 4} {
-    lassign [[$inst findITerm CLK] getAvgXY] - x y
-    insert_buffer -buffer_cell $clock_delay_cell -load_pins [get_pins [escaped [$inst getName]]/CLK] \
-      -location [list [um $x] [um $y]] -buffer_name clk_delay -net_name clk_delay_wire
+  while {[mean_arrival $pins] + $offset < $aim - $step && $added < 12} {
+    insert_buffer -buffer_cell $cell -load_pins [get_pins [loads_of $net]] -location $location \
+      -buffer_name clk_delay -net_name clk_delay_wire
     estimate_parasitics -placement
     read_spef $route_dir/10_detail_route.spef
     incr added
   }
-  if {$added} {
-    puts [format "clock: %s from %.1f to %.1f ps after %d delay cells, registers' mean %.1f ps" [$inst getName] \
-      $start [branch_mean $pins] $added $register_mean]
-  }
+  puts [format "clock: %s from %.1f to %.1f ps after %d cells, aim %.1f ps" $name $start \
+    [expr {[mean_arrival $pins] + $offset}] $added [expr {$aim - $step}]]
+  return $added
 }
+
+set tile_tree [tile_tree_delay]
+set tile_drivers [lmap inst [$block getInsts] {
+  expr {[string match clk_tile_driver_* [$inst getName]] ? $inst : [continue]}
+}]
+set aim 0.0
+foreach inst $tile_drivers {
+  set aim [expr {max($aim, [mean_arrival [loads_of [[$inst findITerm Y] getNet]]] + $tile_tree)}]
+}
+puts [format "clock: aim %.1f ps, the latest tile pair with a tile tree of %.1f ps" $aim $tile_tree]
+
+set padded 0
+foreach inst $tile_drivers {
+  set net [[$inst findITerm Y] getNet]
+  $net setDoNotTouch 0
+  incr padded [pad_branch [$inst getName] $net [loads_of $net] $tile_tree $aim $tap_balance [location_of $inst] \
+    $tile_driver_cell]
+  [[$inst findITerm Y] getNet] setDoNotTouch 1
+}
+set taps [lsort -dictionary [lmap inst [$block getInsts] {
+  expr {[string match clk_tap_* [$inst getName]] ? [$inst getName] : [continue]}
+}]]
+foreach name $taps {
+  set inst [$block findInst $name]
+  set net [[$inst findITerm Y] getNet]
+  set pins [registers_below $net]
+  if {![llength $pins]} continue
+  set lead $column_lead
+  if {$name eq [lindex $taps 0]} { set lead $sram_zone_lead }
+  if {$name eq [lindex $taps end]} { set lead 0 }
+  incr padded [pad_branch $name $net $pins $lead $aim $tap_balance [location_of $inst] $tap_cell]
+}
+foreach inst [$block getInsts] {
+  if {![string match clk_sram_stub_* [$inst getName]]} continue
+  set buffer [$block findInst [string map {_stub {}} [$inst getName]]]
+  incr padded [pad_branch [$inst getName] [[$inst findITerm Y] getNet] [loads_of [[$buffer findITerm Y] getNet]] \
+    $sram_clock_lead $aim $sram_balance [location_of $buffer] $clock_delay_cell]
+}
+puts "clock: $padded delay cells to balance the tree"
 repair_design
 # Setup repair runs only if a path is under the margin. On a layout that met the margin by 57 ps it still
 # resized 3,116 cells and added 338 buffers, for slack that no path needed.
@@ -75,6 +100,8 @@ set worst [tcl::mathfunc::min {*}[lmap scene {SS FF SS_shift FF_shift} { worst_s
 if {$worst < $setup_margin} {
   repair_timing -setup -setup_margin $setup_margin
 }
+# Hold is repaired here alone, on the extracted wires. The estimates of the tree and global route stages price
+# the clock's long wires too high, and padded paths there that met hold once routed.
 repair_hold $hold_margin
 
 # DELAY CELLS IN FRONT OF SRAM PAIRS

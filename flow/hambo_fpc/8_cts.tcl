@@ -3,7 +3,9 @@ source flow/common/setup.tcl
 source flow/common/checks.tcl
 source flow/common/scan.tcl
 source flow/common/corners.tcl
+source flow/common/clock_gates.tcl
 source flow/hambo_fpc/ports.tcl
+source flow/hambo_fpc/clock.tcl
 open_layout $results_dir/7_detail_place.odb 0
 repair_to_limits
 set_routing_layers -signal $min_signal_layer-$max_signal_layer
@@ -36,9 +38,14 @@ foreach iterm [$clock_net getITerms] {
 }
 puts "clock: [llength $srams] SRAM clock pins taken off clk"
 
+# CLOCK GATES
+clone_clock_gates $gate_sinks $gate_span $gate_cell
+global_connect
+detailed_placement
+
 # TAPS
 # One tap in the SRAM zone, one at the centre of each tile column and one in the east zone, all on the spine
-# axis. Each tap drives both tiles of its column directly and the local tree of its part of the spine.
+# axis. Each tap drives the local tree of its part of the spine.
 set tap_places [list [expr {$tile_field_x / 2.0}]]
 for {set column 0} {$column < 4} {incr column} {
   set box [[$block findInst u_tile_n$column] getBBox]
@@ -76,9 +83,14 @@ foreach x $tap_places {
   lappend tap_nets $net
 }
 
-# Every sink on clk goes to the tap nearest it along the spine.
+# Every sink on clk but the tiles' clock pins goes to the tap nearest it along the spine.
 set moved 0
+set tile_pins {}
 foreach iterm [$clock_net getITerms] {
+  if {[[[$iterm getInst] getMaster] getName] eq $tile_master} {
+    lappend tile_pins $iterm
+    continue
+  }
   lassign [$iterm getAvgXY] - x
   set best 0
   for {set index 1} {$index < [llength $tap_places]} {incr index} {
@@ -91,10 +103,11 @@ foreach iterm [$clock_net getITerms] {
 puts "clock: $moved sinks moved to [llength $tap_nets] taps"
 
 # TRUNK
-# clk enters on the west edge at the spine axis. A feed buffer halfway takes it to the trunk driver, which sits
+# clk enters on the west edge at the spine axis. A feed buffer at the port takes it to the trunk driver, which sits
 # midway between the outer taps, so that the trunk's wire to the SRAM zone and to the east zone are of one length.
+# The port's own driver then sees no long wire.
 set trunk_x [expr {([lindex $tap_places 0] + [lindex $tap_places end]) / 2.0}]
-set feed [place_clock_buffer clk_feed $trunk_cell [expr {$trunk_x / 2.0}] $spine_axis]
+set feed [place_clock_buffer clk_feed $trunk_cell $feed_inset $spine_axis]
 set driver [place_clock_buffer clk_trunk_driver $trunk_cell $trunk_x $spine_axis]
 set feed_net [clock_net clk_feed_wire]
 [$feed findITerm A] connect $clock_net
@@ -103,31 +116,89 @@ set feed_net [clock_net clk_feed_wire]
 [$driver findITerm Y] connect $trunk_net
 global_connect
 
+# The SRAM zone's tap hangs on the feed, which passes it on the way to the trunk driver. Its registers then come
+# early enough that the ECO stage can aim them sram_zone_lead before the mean, for the hold of the stream inputs.
+set zone_tap [lindex $taps 0]
+[$zone_tap findITerm A] disconnect
+[$zone_tap findITerm A] connect $feed_net
+
+# TILE DRIVERS
+# The tiles' clock pins face the spine. Each column's pair hangs on a driver of its own on the trunk, beside the
+# column's tap, which skips the tap's tree. A tile's own tree is longer than the top's below a tap, so this brings
+# both sets of registers together without delay cells, and keeps the tiles' pins off the trunk's wire.
+set tile_drivers {}
+for {set column 0} {$column < 4} {incr column} {
+  set x [expr {[lindex $tap_places [expr {$column + 1}]] + $tile_driver_offset}]
+  set tile_driver [place_clock_buffer clk_tile_driver_$column $tile_driver_cell $x $spine_axis]
+  set net [clock_net clk_tile_wire_$column]
+  [$tile_driver findITerm A] connect $trunk_net
+  [$tile_driver findITerm Y] connect $net
+  foreach pin $tile_pins {
+    if {[[$pin getInst] getName] in [list u_tile_n$column u_tile_s$column]} {
+      $pin disconnect
+      $pin connect $net
+    }
+  }
+  lappend tile_drivers $tile_driver
+}
+global_connect
+
+# The trunk's wire is split at its driver into a west and an east half, each with a driver of its own beside the
+# first, so that each driver sees half the wire and the far taps and tile drivers half the delay along it.
+set east_driver [place_clock_buffer clk_trunk_driver_east $trunk_cell $trunk_x $spine_axis]
+set east_net [clock_net clk_trunk_east_wire]
+[$east_driver findITerm A] connect $feed_net
+[$east_driver findITerm Y] connect $east_net
+foreach iterm [$trunk_net getITerms] {
+  if {![$iterm isInputSignal]} continue
+  lassign [$iterm getAvgXY] - x
+  if {[um $x] > $trunk_x} {
+    $iterm disconnect
+    $iterm connect $east_net
+  }
+}
+global_connect
+
 # The trunk runs on M6 with M7 branches, at twice the spacing. The kit's width table on M6 and M7 (0.032, then
 # 0.16 um) has no double width, and the router tapers any wider rule to the least width, so the rule keeps the
 # spacing alone.
 create_ndr -name clock_trunk -spacing {M6:M7 *2}
-set trunk_nets [list [$clock_net getName] clk_feed_wire clk_trunk_wire]
+set trunk_nets [list [$clock_net getName] clk_feed_wire clk_trunk_wire clk_trunk_east_wire]
 foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net $net
   set_net_routing -layers $trunk_layers [get_nets $net]
 }
 detailed_placement
-foreach name {clk_feed clk_trunk_driver} {
+foreach name {clk_feed clk_trunk_driver clk_trunk_driver_east} {
   set_dont_touch [get_cells $name]
 }
 foreach net $trunk_nets {
   set_dont_touch [get_nets $net]
 }
-foreach tap $taps {
-  set_dont_touch [get_cells [$tap getName]]
+foreach cell [concat $taps $tile_drivers] {
+  set_dont_touch [get_cells [$cell getName]]
+}
+for {set column 0} {$column < 4} {incr column} {
+  set_dont_touch [get_nets clk_tile_wire_$column]
 }
 
 # LOCAL TREES
 # The tree builder keeps the trunk, which is under dont_touch, and builds the trees below the taps and on
-# ring_clk. It is run on the whole clock rather than on the tap nets, because only then are the branches behind
-# the clock gates balanced against the rest.
-build_clock_tree $cts_max_skew $cts_max_slew -buf_list $cts_buffers -root_buf $tap_cell
+# ring_clk. The gates are leaves of these trees and drive their registers directly.
+set tree_nets [lmap net $tap_nets { $net getName }]
+lappend tree_nets [[[$block findBTerm ring_clk] getNet] getName]
+build_clock_tree $cts_max_skew $cts_max_slew -buf_list $cts_buffers -root_buf $tap_cell -clk_nets $tree_nets \
+  -sink_clustering_size $cts_cluster_size
+set dropped 0
+foreach net $tap_nets {
+  incr dropped [drop_single_load_root $net]
+}
+puts "clock: $dropped single-load roots below the taps taken out"
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+buffer_free_registers clk $gate_sinks $gate_span $leaf_cell clk_leaf $leaf_balance
+global_connect
+detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -143,13 +214,36 @@ foreach pin [get_pins -hierarchical */CLK] {
 }
 set register_mean [expr {[tcl::mathop::+ {*}$register_arrivals] / double([llength $register_arrivals])}]
 
-# SRAMS ON THE REGISTER TREE
-# Each SRAM clock pin gets a buffer of its own beside it, fed from the tree net, within sram_clock_reach, whose
-# clock comes nearest sram_clock_lead before the registers' mean, less that buffer's delay. Hung on a leaf net
-# directly, the pin's 25 fF made the leaf's flops late. The SRAM's inputs need some 50 ps of hold, so an SRAM
-# clocked at the mean took about 950 delay cells on its address and write data at 833 ps; 40 ps earlier it
-# takes under 300, and its read paths gain the time. Only nets that reach the clk port with no clock gate
-# between qualify, since an SRAM behind a gate would miss its reads and writes.
+# SRAM CLOCKS FROM THE FEED
+# The SRAM's inputs need some 50 ps of hold, so an SRAM clocked at the registers' mean took about 950 delay cells
+# on its address and write data at 833 ps; clocked sram_clock_lead earlier it takes a few hundred, and its read
+# paths gain the time. Each SRAM clock pin gets a buffer of its own beside it, fed through a stub buffer from the
+# feed, which comes well before the registers. The ECO stage delays each stub on the routed wires until its SRAM
+# comes sram_clock_lead before the mean. Hung on a leaf net directly, the pin's 25 fF made the leaf's flops late.
+set index 0
+foreach sram $srams {
+  set pin [$sram findITerm clk]
+  lassign [$pin getAvgXY] - sram_x sram_y
+  set stub [place_clock_buffer clk_sram_stub_$index $sram_stub_cell $feed_inset $spine_axis]
+  set buffer [place_clock_buffer clk_sram_$index $sram_clock_cell [um $sram_x] [um $sram_y]]
+  set stub_net [clock_net clk_sram_stub_wire_$index]
+  set net [clock_net clk_sram_wire_$index]
+  $feed_net setDoNotTouch 0
+  [$stub findITerm A] connect $feed_net
+  $feed_net setDoNotTouch 1
+  [$stub findITerm Y] connect $stub_net
+  [$buffer findITerm A] connect $stub_net
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  puts [format "clock: %s through %s from the feed" [$sram getName] [$buffer getName]]
+  incr index
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+# Registers that the tree builder hangs on a tap's own net are moved below, to a buffer of the tree that reaches
+# the clk port with no clock gate between.
 proc ungated {inst} {
   set net [[$inst findITerm A] getNet]
   for {set depth 0} {$net ne "NULL" && $depth < 40} {incr depth} {
@@ -173,58 +267,13 @@ foreach inst [$block getInsts] {
   if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || ![ungated $inst]} continue
   lappend tree_drivers $inst
 }
-foreach sram $srams {
-  set pin [$sram findITerm clk]
-  lassign [$pin getAvgXY] - sram_x sram_y
-  set best ""
-  set best_score 1e12
-  foreach inst $tree_drivers {
-    lassign [$inst getLocation] x y
-    set distance [um [expr {abs($x - $sram_x) + abs($y - $sram_y)}]]
-    set miss [expr {abs([pin_latency [$inst getName]/Y] + $sram_buffer_delay - ($register_mean - $sram_clock_lead))}]
-    set score [expr {$distance <= $sram_clock_reach ? $miss : 1e6 + $distance}]
-    if {$score < $best_score} {
-      set best $inst
-      set best_score $score
-    }
-  }
-  set name clk_sram_[llength [lsearch -all -glob [lmap inst [$block getInsts] { $inst getName }] clk_sram_*]]
-  set buffer [place_clock_buffer $name $sram_clock_cell [um $sram_x] [um $sram_y]]
-  set net [clock_net ${name}_wire]
-  [$buffer findITerm A] connect [[$best findITerm Y] getNet]
-  [$buffer findITerm Y] connect $net
-  $pin connect $net
-  puts [format "clock: %s through %s from %s" [$sram getName] $name [[[$best findITerm Y] getNet] getName]]
-}
-global_connect
-detailed_placement
-estimate_parasitics -placement
 
-# TILES CLOCKED EARLY
+# TILE PINS
 # Each tile's registers sit behind its own tree, whose delay its slow Liberty gives as max_clock_tree_path. The
-# tile pin is to see the clock that much before the spine's registers, so that both are clocked together.
-# Delay cells go in front of a pin that is earlier than that, each followed by a new look at the latency.
-set handle [open $tile_lib_dir/force_tile_slow.lib]
-set liberty [read $handle]
-close $handle
-# The table runs over the slew at the tile pin, and the value at tile_clock_slew is taken.
-set clock_pin [string first {pin("clk")} $liberty]
-set tree_path [string first max_clock_tree_path $liberty $clock_pin]
-if {$clock_pin < 0 || $tree_path < 0 ||
-    ![regexp {cell_rise\((\w+)\)\s*\{\s*values\("([^"]+)"\)} [string range $liberty $tree_path [expr {$tree_path + 400}]] -> template values]} {
-  error "clock: no max_clock_tree_path for clk in the tile's slow Liberty"
-}
-set values [split $values ,]
-set slews [list 0]
-set template_start [string first "lu_table_template($template)" $liberty]
-if {$template_start >= 0} {
-  regexp {index_1\s*\("([^"]+)"\)} [string range $liberty $template_start [expr {$template_start + 400}]] -> slews
-  set slews [split $slews ,]
-}
-set tile_insertion [lindex $values 0]
-foreach slew $slews value $values {
-  if {$slew ne "" && $value ne "" && $slew <= $tile_clock_slew} { set tile_insertion $value }
-}
+# tile pins hang on the trunk with no delay cells, and the report shows how far each lies from the registers' mean
+# less that delay. The placement estimate prices the trunk's long wires far above their extraction (release 1.3's
+# trunk read 405 ps here and 333 ps at sign-off), so the balance is judged on the routed wires in the ECO stage.
+set tile_insertion [tile_tree_delay]
 set tile_target [expr {$register_mean - $tile_insertion}]
 puts [format "clock: registers at %.1f ps on average at SS, tile tree %.1f ps, tile pins aimed at %.1f ps" \
   $register_mean $tile_insertion $tile_target]
@@ -232,16 +281,7 @@ puts [format "clock: registers at %.1f ps on average at SS, tile tree %.1f ps, t
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $tile_master} continue
   set pin [$inst getName]/clk
-  set target $tile_target
-  set added 0
-  while {[pin_latency $pin] < $target - $tile_clock_step && $added < 20} {
-    lassign [[$inst findITerm clk] getAvgXY] - x y
-    insert_buffer -buffer_cell $tile_delay_cell -load_pins [get_pins $pin] -location [list [um $x] [um $y]] \
-      -buffer_name clk_tile_delay -net_name clk_tile_wire
-    estimate_parasitics -placement
-    incr added
-  }
-  puts [format "clock: %s aimed at %.1f ps, at %.1f ps after %d delay cells" $pin $target [pin_latency $pin] $added]
+  puts [format "clock: %s at %.1f ps, aim %.1f ps" $pin [pin_latency $pin] $tile_target]
 }
 detailed_placement
 
@@ -302,9 +342,9 @@ set ::clock_tree_built 1
 read_modes
 estimate_parasitics -placement
 
-# SCAN ORDER BY CLOCK ARRIVAL
-# The top's flops follow each tile's chain in the order of their clock, latest first, so that its scan paths need
-# no hold padding. Placement and stitching came before the tree, which spreads the top's registers over 47 ps.
+# SCAN ORDER BY CLOCK BRANCH
+# The top's flops in each tile's chain are taken again branch by branch down the built tree, as in the tile, so
+# that consecutive flops share their gate or the buffer above it.
 set arrivals [scan_clock_arrivals]
 set reordered 0
 set buffers {}
@@ -312,11 +352,11 @@ foreach name {n0 n1 n2 n3 s0 s1 s2 s3} {
   for {set k 0} {$k < $scan_chains / 8} {incr k} {
     set pin [[$block findInst u_tile_$name] findITerm "scan_out\[$k\]"]
     lassign [scan_segment_from [$pin getNet] buffers] head flops tail
-    scan_reorder_by_arrival $head $flops $tail $arrivals
+    scan_reorder_by_branch $head $flops $tail $arrivals
     incr reordered [llength $flops]
   }
 }
-puts "scan: $reordered top flops taken again by clock arrival, [scan_drop_idle_buffers $buffers] idle buffers dropped"
+puts "scan: $reordered top flops taken again by clock branch, [scan_drop_idle_buffers $buffers] idle buffers dropped"
 estimate_parasitics -placement
 
 # SCAN HEADS OPEN TO HOLD REPAIR
@@ -341,7 +381,6 @@ foreach port [$block getBTerms] {
 # REPAIR
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_hold $hold_margin
 buffer_bare_ports $port_buffer_cell
 detailed_placement
 optimize_mirroring

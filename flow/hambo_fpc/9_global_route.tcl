@@ -19,7 +19,6 @@ estimate_parasitics -global_routing
 # REPAIR ON THE ROUTES
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_hold $hold_margin
 buffer_bare_ports $port_buffer_cell
 detailed_placement
 global_route -start_incremental

@@ -62,21 +62,31 @@ set scan_repeater_step 90.0   ;# um between repeaters on the scan port wires
 set scan_repeater_cell BUFx8_ASAP7_75t_L
 
 # CLOCK TREE
-set trunk_cell     BUFx16f_ASAP7_75t_L
-set tap_cell       BUFx12f_ASAP7_75t_L
-set cts_buffers    {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set trunk_cell     BUFx24_ASAP7_75t_SL
+set tap_cell       BUFx16f_ASAP7_75t_SL
+set feed_inset     3.0     ;# um from the west edge to the feed buffer
+set tile_driver_cell BUFx12f_ASAP7_75t_SL
+set tile_driver_offset 4.0 ;# um east of the column's tap
+set cts_buffers    {BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set cts_cluster_size 24    ;# gates and registers under one leaf buffer
+set gate_cell      ICGx4_ASAP7_75t_SL  ;# every clock gate and its copies
+set gate_sinks     16      ;# registers at most on one gate, which then needs no buffer
+set gate_span      20      ;# um of half-perimeter at most over one gate's registers, for the slew at their pins
+set leaf_cell      BUFx4_ASAP7_75t_SL  ;# drives a group of free registers, about as fast as a gate copy
+set leaf_balance   12.0    ;# ps before the registers' mean from which a group of free registers gets one
 set cts_max_skew   30      ;# ps, the tree builder's own limit below the trunk
 set cts_max_slew   60      ;# ps at register clock pins, the kit's sign-off limit
 set trunk_layers   M6-M7
-set sram_clock_reach 40.0  ;# um from an SRAM clock pin to the tree net that feeds it
-set sram_clock_cell BUFx4_ASAP7_75t_L
-set sram_buffer_delay 25   ;# ps of that buffer with an SRAM clock pin as its load, at SS
-set sram_clock_lead 40     ;# ps that an SRAM is clocked before the registers' mean, for the hold of its inputs
-set tile_delay_cell BUFx4_ASAP7_75t_L
+set sram_clock_cell BUFx8_ASAP7_75t_SL
+set sram_stub_cell BUFx4_ASAP7_75t_SL  ;# from the feed to an SRAM's clock buffer, delayed in the ECO stage
+set sram_clock_lead 40     ;# ps that an SRAM is clocked before the aim, for the hold of its inputs
 set tile_clock_slew 30     ;# ps, slew at the tile clock pins for the tile's tree delay
 set tile_clock_step 10     ;# ps within which a tile pin counts as on time
 set clock_delay_cell BUFx2_ASAP7_75t_L
-set gate_balance   20      ;# ps that a gated branch may come before the registers' mean
+set tap_balance    8       ;# ps that a tap's registers or a tile pair's may come before their aim
+set sram_zone_lead 15      ;# ps that the SRAM zone's registers come before the aim, for the stream inputs' hold
+set column_lead    15      ;# ps that a column's registers come before the aim, ahead of the tiles' terms
+set sram_balance   5       ;# ps within which an SRAM counts as on its aim
 
 # FILL
 set decap_cells  {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_* DECAPx1_ASAP7_75t_*}

@@ -3,7 +3,7 @@
 # Liberty, so each stage's stamp holds both views: a new tile with the same outline changes no floorplan, and the
 # stages after it must still run again.
 TOP_PLACE := $(TOP_DIR)/place
-TOP_FLOW  := flow/hambo_fpc/config.tcl flow/hambo_fpc/ports.tcl $(wildcard flow/common/*.tcl) $(PNR_HOOKS) constraints/hambo_fpc.sdc
+TOP_FLOW  := flow/hambo_fpc/config.tcl flow/hambo_fpc/ports.tcl flow/hambo_fpc/clock.tcl $(wildcard flow/common/*.tcl) $(PNR_HOOKS) constraints/hambo_fpc.sdc
 TOP_TILE_VIEWS := $(TILE_LEF) $(TILE_ABSTRACT)/force_tile_slow.lib
 
 .PHONY: floorplan-top grid-drop-top place-top picture-top sources-top check-floorplan
