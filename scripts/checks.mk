@@ -22,8 +22,8 @@ CHECK_TOP_CASES ?= tests/cases/top
 CHECK_PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("designs/hambo_fpc.json"))["clocks"][0]["period_ns"])')
 
 # Every check runs, whatever the one before it found, and the count closes the log.
-OWN_CHECKS := check-sources flat-timing clock-report scan-shift-tile scan-shift-top latency-top coincident-top four-state \
-  check-targets
+OWN_CHECKS := check-sources flat-timing clock-report clock-budget scan-shift-tile scan-shift-top latency-top coincident-top \
+  four-state check-targets
 
 own-checks:
 	@passed=0; failed=0; \
