@@ -420,9 +420,9 @@ puts [format "summary clk %-15s %6d  insertion mean %6.1f ps (late %6.1f)" clust
 # The plan's aims are read on the midpoint, as the release 1.3 figures that they follow were (333.1 ps for the
 # top's registers), and the late figure is given beside. They are aims, so they do not set the exit code.
 if {$corner eq "SS"} {
-  foreach {label value late limit} [list "tile tree, pin to registers" $tree $tree_late 120.0 \
-                                         "cluster mean register arrival" $cluster $cluster_late 260.0] {
-    puts [format "summary target %-30s mean %6.1f ps (late %6.1f), at most %.0f: %s" $label $value $late $limit \
+  foreach {label value value_late limit} [list "tile tree, pin to registers" $tree $tree_late 120.0 \
+                                               "cluster mean register arrival" $cluster $cluster_late 260.0] {
+    puts [format "summary target %-30s mean %6.1f ps (late %6.1f), at most %.0f: %s" $label $value $value_late $limit \
       [expr {$value <= $limit ? "within" : "over"}]]
   }
 }
