@@ -30,6 +30,8 @@ does downstream).
 E1 and E2 were fixed before the patch landed.
 For release 1.2.1 we read the RTL for what SOFTENING's sign bit does; S1 is
 that finding, left for the next RTL change.
+The 1.2 GHz grade added H1 to H15, and the clock distribution of release 1.4
+added K1 to K22 (sections below).
 Each row gives the failing case, its severity, the fix, and the test or run
 that covers it.
 Runs named ``test=...`` are runs of the top testbench, and every one of them
@@ -719,3 +721,348 @@ H8 and H12 hold.
        40 ps early (run record "Closure at 833 ps", Clock skew). The
        cluster's skew is 59.0 ps, 1 ps under the target.
      - ``make clock-report`` in ``make signoff``
+
+Clock distribution and hold
+---------------------------
+
+For release 1.4 (the same period, function and latency, with gate copies by
+their registers, an SLVT tree, the feed buffer at the ``clk`` port and a
+driver for each column's tile pins), one reviewer who had no part in the
+change read the plan's sections on clocks, timing and test and on release
+1.4, the clock tree, scan and ECO scripts of both levels, both SDC files,
+the constraints and integration notes and the record "Closure at 833 ps".
+The reviewer ran nothing and read figures from ``make clock-budget`` and
+``make clock-report`` on release 1.3's sign-off layouts and on the first
+layout of the change (top route 28, flow extraction), or derived them by
+arithmetic, and each row says which.
+The cases K1 to K12 cover the insertion aims, the skew across the cluster
+and at the tile boundary, the hold classes of release 1.3, the scan order,
+the SRAM lead and what the integrator sees, and K13 to K22 hold.
+The fix column says what the flow does now, from top route 29 on.
+No gating structure of the RTL was changed, so no row covers one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - K1
+     - No level has a written insertion budget, and the levels as built do
+       not add up to the cluster's 260 ps. On the first layout the mean
+       register arrival at SS is 272.1 ps, 294.3 ps late (read), against
+       339.5 ps in release 1.3. Of it, 100.2 ps pass before the trunk
+       driver's output (feed 29.3 ps, feed wire and driver 70.9 ps) and
+       31.7 ps more before a column. Tile registers are 70% of the cluster
+       (26,056 of 37,274), so the tile path sets the figure. With a tile
+       driver of about 20 ps and the tile tree at its own 120 ps (about
+       111 ps midpoint), tile registers come at about 263 ps and the
+       cluster at about 268 ps, 289 ps late (derived, late about 8% over
+       the midpoint as read). The target is missed even where the tile
+       meets its own. ``make clock-budget`` prints "over" and passes.
+     - high
+     - The budget is written by level in the plan (Clocks, Insertion budget) and
+       read at every sign-off by ``make clock-budget``, now an own check that
+       prints each aim with "within" or "over". The SRAM zone's tap and the
+       SRAMs hang on the feed, the trunk is split at its driver and the tiles
+       hang on drivers of their own, and the tile's tree lost its
+       single-load root. The released pair reads the cluster's mean against
+       260 ps in the run record "Clock distribution and hold at 833 ps".
+       The aim stays an aim and does not fail the check.
+     - ``make clock-budget`` at SS in ``make signoff``, on the routed
+       pair
+   * - K2
+     - The tile's tree misses its 120 ps. On the first layout it takes
+       137.5 ps from the pin to the registers at SS, 149.7 ps late (read),
+       in five levels: root 28.9 ps, three tree levels 78.8 ps and the gate
+       copies 29.1 ps. The top's flow read 141.6 ps from the new tile's
+       slow Liberty. Taking out the gate trees saved 21.4 ps of release
+       1.3's 158.9 ps, and clustering 24 sinks a leaf left three levels
+       under the root for about 260 sinks (about 200 copies from 3,196
+       gated registers and 61 ungated registers, derived). The flow passes
+       ``-sink_clustering_size`` without ``-sink_clustering_enable``, which
+       the kit's stock clock script always adds, so the size may not take
+       effect at all.
+     - high
+     - Each group of the tile's free registers gets a buffer before the
+       tree is built, and the builder's single-load root below the clock
+       pin is taken out (tile route 13). The tile's tree reads about
+       106 ps mean and 116 ps late at SS on the flow's extraction. The
+       tree builder clusters sinks always, so no enable option is given.
+     - ``make clock-budget`` (tile tree at SS), ``make clock-report``
+       (tile skew)
+   * - K3
+     - The cluster's skew is 72.2 ps against 60 ps on the first layout
+       (``make clock-report``, FAIL), from 231.2 ps
+       (``u_flag_delay_line.g_stage[6]``, column 1's ``south_next_valid``)
+       to 303.4 ps (``u_target_broadcast.broadcast_word``). The local
+       trees are now built on each tap's net alone, so the builder no
+       longer balances the taps against each other, which is why release
+       1.3 built on the whole clock. The taps hang on one trunk wire driven
+       from its middle and arrive from 136.6 to 175.5 ps at SS and from
+       99.5 to 138.2 ps at FF (read). The spread is wire, so it stays at
+       FF. The tile drivers carry it to the tile pins (111.3 to 143.8 ps on
+       the trunk wire), and their own delay puts every tile about 10 to
+       20 ps later against the top, for about 80 ps in all (derived). The
+       ECO stage moves only gated branches, and the earliest registers are
+       ungated. The same spread leaves the stream inputs' capture registers
+       on the late SRAM-zone tap against a reference register at the mean,
+       so the input port hold cells (462) stay.
+     - high
+     - Taken: the ECO stage balances whole branches on the routed wires,
+       each tile driver, tap and SRAM against one aim set by the latest
+       tile pair, and the trunk is split into two halves with a driver
+       each. The flat skew is measured in ``make clock-report`` on the
+       released pair.
+     - ``make clock-report`` (flat, ``func``, SS) in ``make signoff``
+   * - K4
+     - The ECO stage puts up to four ``BUFx2`` delay cells in front of the
+       clock pin of each gate copy whose registers come more than 20 ps
+       before the mean. On the first layout 1,629 registers sat behind one
+       and 319 behind two (24.1 and 22.0 ps a cell at SS, 14.0 and
+       12.2 ps at FF, read), and the skew stayed at 72.2 ps. A zero-logic
+       transfer from an undelayed copy into a delayed one keeps about
+       33.0 − 16.8 − 14.7 − 1.8 = −0.3 ps of hold at FF (clock to output
+       33.0 ps, hold 6.8 ps and 10 ps uncertainty from release 1.3's flat
+       hold report, the cell derated late, the gates' derates), under the
+       flow's 4 ps margin, so every such bit takes a hold cell. The cell
+       also adds a second level above those registers, moves the copy
+       after its scan order was fixed (K8) and moves the clock gating hold
+       check at ENA by 14 to 56 ps at FF.
+     - medium
+     - Taken: gates are no longer delayed one by one. Only whole branches
+       (taps, tile drivers, SRAM stubs) get cells, so registers under one
+       tap keep their relation and the scan order.
+     - ``make hold-cells-top`` (zero-logic class), ``make clock-report``,
+       sign-off ``slack`` (hold, FF, ``func`` and ``shift``)
+   * - K5
+     - The SRAMs are not clocked 40 ps early. Each SRAM buffer is chosen so
+       that its tree net's arrival plus ``sram_buffer_delay`` (25 ps)
+       comes 40 ps before the registers' mean, but that level takes
+       65.1 ps at SS on the first layout and 67.9 ps in release 1.3
+       (read, the wire from the tree net and a ``BUFx4`` into the 25 fF
+       pin). The SRAM pins came 4.9 ps before the top's mean (273.5
+       against 278.4 ps), the latest 17.5 ps after it, and in release 1.3
+       3.5 ps before (329.6 against 333.1 ps). The SRAM input hold class
+       (421 cells) and the SRAM read paths rest on a lead that the
+       extracted wires do not show.
+     - medium
+     - Taken: each SRAM's buffer is fed through a stub from the feed, well
+       before the registers, and the ECO stage delays each stub on the
+       routed wires until its SRAM comes 40 ps before the aim, within 5 ps.
+       The SRAM pin class fell from 421 to under 20 cells on the flow's
+       figures.
+     - ``make clock-budget`` (SRAM pins 40 ps before the top's mean at SS
+       and FF, within 10 ps), ``make hold-cells-top`` (SRAM class)
+   * - K6
+     - The tile pins are aimed at nothing. The delay cells in front of them
+       are gone, and the comment that the ECO stage judges their balance on
+       the routed wires has no step behind it, since ``11_eco.tcl`` delays
+       clock gates only. Each tile's offset against its column is then the
+       difference of two trees, tile driver and tile tree (about 20 + 137.5
+       ps at SS, 12 + 89.4 ps at FF) against tap, tap tree and gate (about
+       34 + 79.6 + 28.1 + 4.8 ps at SS, 23 + 51.4 + 17.7 + 3.1 ps at FF).
+       Tiles come about 11 ps late at SS and 6 ps late at FF as the first
+       layout stands, and about 15 ps and 11 ps early once the tile meets
+       120 ps (derived). Early tiles take hold from the terms into the
+       column term registers (1,566 cells in release 1.3, 585 with tiles
+       aimed 30 ps after their term registers). Late tiles take it from
+       the tile's spine inputs, whose minimum delays (``src_*`` 0,
+       ``rst_n`` 5, ``tgt_*`` 6, ``pass_start`` 8, ``cfg_*`` 2 ps) rest on
+       release 1.0's cluster.
+     - medium
+     - Taken: each tile pair is aimed on the routed wires by copies of its
+       driver, and each column's tap 15 ps before the aim, so the term
+       registers come before the tiles that feed them. ``make
+       port-budget`` was run on the released pair (run record).
+     - ``make port-budget``, ``make hold-cells-top`` (tile to register
+       class), ``make flat-timing`` (hold, FF, both modes)
+   * - K7
+     - Nothing keeps the launch and capture of a zero-logic transfer under
+       one gate or one buffer level. Each gate's registers are cut into
+       copies on their own, by halving along the longer side, and the tree
+       builder then clusters copies and ungated registers by place, 24 to a
+       leaf. The shadow words and the broadcast word, the transport stages
+       and the source buffer's capture registers each have their own gates,
+       so the copies of a pair share a leaf only by chance. Two copies on
+       different leaves of one tap differ by a leaf buffer and a gate
+       (about 35 ps at FF), which is 3.5 ps of derates, plus whatever the
+       leaves differ by under the builder's 30 ps bound at the top. That
+       leaves about 33.0 − 16.8 − 3.5 = 12.7 ps less that difference at FF,
+       before the 4 ps margin (derived). A gate whose registers span two
+       taps, such as the broadcast word's, puts copies on taps up to
+       38.7 ps apart at FF (K3). The transport stages are apart by design,
+       so no grouping pairs them. No report gives the depth of the common
+       point of a padded path.
+     - high
+     - Partly taken: gate copies leave most zero-logic pairs under one tap
+       and one leaf level, and the class fell from 2,100 to about 500 to 800
+       cells. The rest are the source buffer's capture registers into the
+       transport's first stage, which the SRAM zone's lead puts on an earlier
+       branch, and shadow copies into broadcast copies on other leaves. One
+       gate for the transport chain in the RTL was not made: its copies
+       would still split by place between the SRAM zone's tap and the
+       column's, so the cause would stay. Recorded as a miss of the
+       1,455-cell aim.
+     - ``make hold-cells-top`` (zero-logic class against 2,100, and the
+       aim of 1,455 in all), sign-off ``slack`` (hold, FF)
+   * - K8
+     - The chains are ordered by clock arrival in the clock tree stage, on
+       the placement estimate (which priced release 1.3's trunk at 405 ps
+       against 333 ps at sign-off) and before the ECO's delay cells. A copy
+       that gets one delay cell is clocked 14.0 ps later at FF than when
+       its chain was ordered, so the scan hop into it keeps about −0.3 ps
+       of hold at FF in the shift mode, as in K4. The order also puts each
+       top segment's latest leaf right after the tile's earliest, so the
+       hop out of each tile takes the spread of both (the top's registers
+       run from 159.3 to 221.4 ps at FF on the first layout), on all 32
+       chains.
+     - medium
+     - Partly taken: the ECO stage now delays whole branches only, so the
+       order within a tap stands. The chains are still ordered on the
+       placement estimate, and the hops between taps are counted in the
+       scan class of ``make hold-cells-top``.
+     - ``make hold-cells-top`` (scan class against 860), ``make
+       scan-shift-top``, sign-off ``slack`` (hold, FF, ``shift``)
+   * - K9
+     - The reorder keeps each leaf's flops in their old order and puts the
+       earliest leaf last, so a chain can end on the first stage of
+       ``u_reset_sync`` or of a crossing's request or acknowledge
+       synchronizer, which are ungated. That stage then drives the wire to
+       the scan output's first repeater (up to the 90 um repeater step),
+       which slows its resolution, and a port of the cluster in the
+       functional mode. Sign-off's crossing check does not judge scan
+       paths, and the chain walk reports only lengths and inversions.
+     - low
+     - Open: the branch order can still put a synchronizer's first stage at
+       a segment's tail. Sign-off's ``crossings`` passed on the released
+       pair, and ``make scan-shift-top`` shifts every chain. Left for the
+       next change of the scan order.
+     - ``make scan-shift-top``, sign-off ``crossings`` at the top
+   * - K10
+     - What the integrator sees changes by corner. On the first layout the
+       top's insertion is 278.4, 227.1 and 201.0 ps at SS, TT and FF,
+       against release 1.3's 333.1, 246.8 and 199.7 ps (read), so the
+       spread from SS to FF falls from 133.4 to 77.4 ps. The feed at the
+       port drives the wire to the trunk driver alone, so feed and trunk
+       grew at FF (65.4 to 72.9 ps) while they shrank at SS (113.8 to
+       100.2 ps). A chip tree balanced on the new SS figure with cells of
+       release 1.3's ratio (1.67) clocks the cluster about 34 ps late at FF
+       (derived), which the stream inputs' minimum delay of 0 does not
+       cover. The integration notes (Clocks) still give release 1.3's
+       figures and a tile pin clocked early by its own tree (162.4 ps).
+     - medium
+     - Taken: the integration notes give sign-off's insertion at SS, TT and
+       FF of the released pair and say how the tile pins are fed.
+     - ``make clock-budget`` at SS, TT and FF, ``make check-views``
+   * - K11
+     - The cut at multiples of 16 leaves small copies. 17 registers give
+       copies of 16 and 1, and 130 give eight of 16 and one of 2. An
+       ``ICGx4`` in SLVT with one SDFH clock pin switches in about 18 ps at
+       SS, against about 28 ps with sixteen (about 11.5 fF with the wire,
+       the kit's SS Liberty at 10 to 20 ps input slew), so copies of one
+       gate differ by about 10 ps, and transfers between them lose it.
+     - low
+     - Taken: the registers are shared out evenly over the groups that they
+       need (17 registers give copies of 9 and 8).
+     - the clock tree stage log, ``make hold-cells-top``
+   * - K12
+     - Every copy hangs on the ungated tree, so the clock that never stops
+       now reaches at least 200 gate clock pins in each tile and 660 at the
+       top (3,196 and 10,597 gated registers at 16 a copy), 2.2 fF each,
+       where a gate had one pin before. That is about 5 pF more that
+       switches every cycle, about 3 mW at 0.7 V and 833 ps before the
+       wires (derived), in a cluster of about 133 mW, and the SLVT gates
+       leak more. An idle tile saves less by its gates.
+     - low
+     - Measured: the run record gives the clock network's power at TT on
+       the sustained workload against release 1.3, from sign-off's power
+       check.
+     - sign-off ``power`` at both levels
+   * - K13
+     - None for the clock gating setup check at a far copy. The longest
+       enable, ``reset`` from ``u_reset_sync`` to the east zone's copies
+       (about 330 um), keeps several hundred picoseconds of the 803 ps at
+       SS, and a copy's clock now comes at the leaves (derived).
+     - none
+     - None needed.
+     - sign-off ``slack`` (setup, SS)
+   * - K14
+     - None at ENA for a copy on its launching register's tap without delay
+       cells (about 41 ps of clock to output and OR against 10 ps of
+       uncertainty and the gate's hold at FF), nor at SE, where
+       ``scan_en`` is 0 by case analysis in ``func`` and has 4 ns with a
+       minimum of 0 in ``shift``.
+     - none
+     - None needed.
+     - sign-off ``slack`` (hold, FF, both modes)
+   * - K15
+     - None for gates whose enable holds ``reset``. Copies share CLK, ENA
+       and SE with their gate, so every copy opens while ``reset`` is
+       held and all close on one edge after it. The ring domain has no
+       gates.
+     - none
+     - None needed.
+     - ``test=resets``, ``make scan-shift-top``
+   * - K16
+     - None for equivalence. Sign-off's ``equiv`` proves clock gates as
+       enables and takes cloned and resized cells, and each copy is joined
+       to its gate's CLK, ENA and SE nets. CI's ``equiv-tile`` reads the
+       netlist before the clock tree, so only ``make signoff`` covers the
+       copies.
+     - none
+     - None needed.
+     - sign-off ``equiv`` at both levels
+   * - K17
+     - None for chain domains and lengths. The clone and the reorder keep
+       each segment's flops, chain 32 alone holds ``ring_clk`` and is not
+       reordered, and the chains hold 1,164 to 1,166 flops (tile chains
+       814 and 815), under 3,000.
+     - none
+     - None needed.
+     - ``make scan-shift-tile``, ``make scan-shift-top``
+   * - K18
+     - None for a scan hop inside one copy, whose clock is common up to the
+       gate's output (about 33.0 − 16.8 − 1.8 = +14 ps at FF in
+       ``shift``, derived).
+     - none
+     - None needed.
+     - sign-off ``slack`` (hold, FF, ``shift``)
+   * - K19
+     - None for the SLVT share. About 230 copies a tile and 750 at the top
+       with the SLVT tree add about 1.7 and 2.6 points to 11.6% and 5.5%,
+       under 32% (derived), checked in the clock tree and ECO stages.
+     - none
+     - None needed.
+     - ``check_slvt_share`` in both stages, sign-off
+   * - K20
+     - None for the slew under a copy. An ``ICGx4`` with at most 16 clock
+       pins of 0.46 fF within 20 um drives about 11.5 fF, well inside
+       50 ps in the tile and 60 ps at the top.
+     - none
+     - None needed.
+     - sign-off electrical checks
+   * - K21
+     - None for the reset and crossing bounds. They ignore clock latency
+       and both reset ports count from the clock's edge, so the insertion
+       does not enter. The bound from ``ring_rst_n`` to the ring outputs
+       counts latency, 110.8 ps of ``ring_clk`` under 20 ns.
+     - none
+     - None needed.
+     - sign-off ``slack`` (reset ports, crossings)
+   * - K22
+     - None by reading for port skew and the port budgets. The port
+       registers sit on the SRAM-zone and east taps, the late ones, and
+       the top's latest register is 25.0 ps after its mean on the first
+       layout, inside sign-off's 41.65 ps. The budgets count from the mean
+       register and move with it, and the result port gives up at most
+       that lateness from the +98.4 ps that the flow read on top route 23.
+       Each tile's skew is 11.0 ps against 30 ps, and the staged
+       configuration registers' copies share their strobe, so every bit
+       loads on one edge.
+     - none
+     - None needed.
+     - sign-off ``clocks`` and ``slack`` at the top, ``make clock-report``

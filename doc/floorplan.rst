@@ -267,42 +267,57 @@ Clock tree
 ----------
 
 ``clk`` enters on the west edge at the spine axis.
-A feed buffer halfway takes it to the trunk driver, which sits on the axis
-midway between the outer taps, so that the trunk's wires to the SRAM zone
-and to the east zone are of one length.
-The trunk drives six taps on the axis:
+A feed buffer at the port takes it to two trunk drivers side by side on the
+axis midway between the outer taps, one for each half of the trunk, so that
+the trunk's wires to the SRAM zone and to the east zone are of one length
+and each driver sees half the wire.
+The feed buffer sits at the port because the port's own driver (a BUFx4 by
+the specification's limits) spent 35 ps on the long wire to a feed buffer
+halfway.
+Along the trunk sit the taps and, beside each column's tap, a tile driver:
 
-==========  ==================================  =====================================
-tap         place                               sinks
-==========  ==================================  =====================================
-0           middle of the SRAM zone             buffer logic of the SRAM channels
-1 to 4      centre of tile column 0 to 3        both tiles' clock pins, column logic
-5           middle of the east zone             accumulators, result registers
-==========  ==================================  =====================================
+==============  ==================================  ===================================
+branch          place                               sinks
+==============  ==================================  ===================================
+tap 0           middle of the SRAM zone, on feed    buffer logic of the SRAM channels
+taps 1 to 4     centre of tile column 0 to 3        column logic
+tile drivers    4 um east of taps 1 to 4            both tiles' clock pins
+tap 5           middle of the east zone             accumulators, result registers
+SRAM buffers    beside each SRAM's clock pin        one SRAM, through a stub on feed
+==============  ==================================  ===================================
 
-Every sink goes to the tap nearest it along the spine.
+Every other sink goes to the tap nearest it along the spine.
 The trunk's nets run on M6 and M7 at twice the spacing.
 The kit's width table on those layers has no double width (0.032 um, then
 0.16 um), and the router tapers any wider rule to the least width, so the
 rule keeps the spacing alone.
-The feed, driver and taps are under ``dont_touch``, and the tree builder is
-run on the whole clock, which keeps them and builds the trees below the
-taps.
-Run on the tap nets alone it left the branches behind the 86 clock gates
-unbalanced, with 392 ps between the earliest and latest register.
+The feed, the drivers and the taps are under ``dont_touch``.
 
-The SRAM clock pins are taken off the net before the tree is built,
-because the builder would put them on a macro tree of their own.
-Afterwards each gets a BUFx4 beside it, fed from the ungated tree net within
-40 um whose arrival comes nearest the registers' mean less 25 ps.
-Hung on a leaf net directly, an SRAM's 25 fF made that leaf's flops late,
-and a leaf behind a clock gate stopped the SRAM's reads and writes.
+Before the tree is built, every clock gate is copied for each group of at
+most 16 nearby registers within 20 um (ICGx4 in SLVT, at the group's
+centre, on the gate's own enable and test enable), so that a gate drives its
+registers with no tree below it.
+The tree builder then runs on the tap nets and on ``ring_clk`` alone, with
+SLVT buffers, and the gates are leaves of those trees.
+The builder starts each tree with a buffer that drives only the next level.
+That buffer is taken out, and the tap drives the level itself.
+Where a group of registers that no gate drives comes more than 12 ps before
+the registers' mean, it gets a BUFx4 of its own, as fast as a gate copy.
+The tile's tree is built the same way from its clock pin, where every group
+of free registers gets its buffer before the tree is built.
 
-Each tile's clock pin is to see the clock earlier than the spine's
-registers by the tile's own tree delay, which the tile's slow Liberty gives
-as ``max_clock_tree_path`` (taken at 30 ps of slew).
-The builder already places macro pins early, and the stage adds a delay
-buffer in front of a tile pin that is more than 10 ps earlier than its aim.
+The placement estimate prices the trunk's long wires far above their
+extraction, so the branches are balanced on the routed wires in the ECO
+stage.
+The latest tile pair sets the aim.
+Each tile driver, tap and SRAM that comes early gets copies of its own cell
+or delay cells until it comes within 8 ps of its aim (5 ps for an SRAM).
+A column's tap is aimed 15 ps before the aim, so that its term registers do
+not come after the tiles that feed them, the SRAM zone's tap 15 ps before
+it, for the hold of the stream inputs, and each SRAM 40 ps before it, for
+the hold of its own inputs.
+Gates are not delayed one by one, because a delay cell in front of a gate
+adds a level to its registers' clock and moves the hold of its enable.
 
 ``ring_clk`` drives a tree of its own over the ring zone.
 The ring's registers, its reset synchronizer and both crossings are held to

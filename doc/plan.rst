@@ -324,13 +324,23 @@ Clocks
 ------
 
 ``clk`` enters on the west edge at the spine's axis.
-Its trunk runs east along the spine on M6 with M7 branches, and a tap at
-each tile column feeds both tiles' clock pins and the spine's local trees.
-The SRAM clock pins hang on the register tree, not on a separate macro tree.
-Each tile's clock pin is clocked early by the tile's own insertion delay, so
-tile and spine registers are clocked together.
+A feed buffer at the port drives the trunk, which runs east along the spine
+on M6 with M7 branches from two drivers in its middle, one for each half.
+At each tile column a tap feeds the spine's local tree and a tile driver
+beside it feeds both tiles' clock pins, and a tile's registers then come
+with the spine's because the tile's own tree is longer than the top's below
+a tap.
+The SRAM zone's tap and the six SRAM clock buffers hang on the feed, so that
+they can be clocked ahead of the rest.
+Every clock gate is copied for each group of at most 16 nearby registers and
+placed among them, so a gate drives its registers with no tree below it, and
+the trees are built of SLVT buffers on the ungated nets alone.
+The branches are balanced on the routed wires, and the SRAMs come 40 ps and
+the SRAM zone 15 ps before the other registers, for the hold of their inputs.
 The skew targets at SS are 30 ps inside a tile and 60 ps across the cluster,
-measured flat.
+measured flat, with an aim of 10 ps of margin to each.
+The floorplan notes (Clock tree) give the tree's rules, and the insertion
+budget below its levels.
 
 ``ring_clk`` drives a small tree in the spine's west part.
 Configuration moves from ``ring_clk`` to ``clk``, and status back, by a
