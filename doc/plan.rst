@@ -373,6 +373,55 @@ A one-hot pointer may be left with no bit or several bits set by a scan load,
 and only a reset makes its delay right again, like the rest of the datapath
 state.
 
+Insertion budget
+~~~~~~~~~~~~~~~~
+
+The budget is the mean arrival at SS from the ``clk`` port, as the midpoint
+of the early and late arrival, level by level (``make clock-budget``).
+The aims are at most 120 ps for the tile's tree from its pin and at most
+260 ps for the cluster's mean register arrival.
+
+The top's registers:
+
+=========================  ==========  ==========  =====================================
+level                      release     release     how
+                           1.3         1.4
+=========================  ==========  ==========  =====================================
+feed                       69.5 ps     30.4 ps     buffer at the port
+trunk, to the taps         90.7 ps     94.2 ps     two drivers, one for each half
+tap trees                  84.0 ps     56.6 ps     SLVT, no single-load root
+gates                      23.2 ps     28.4 ps     copies by their registers
+gate trees                 61.6 ps     0           none, the gates drive the registers
+balance and delay cells    2.0 ps      44.8 ps     taps aimed on the routed wires
+wires to the pins          1.9 ps      0.6 ps
+mean                       333.1 ps    255.0 ps
+=========================  ==========  ==========  =====================================
+
+The tiles' registers:
+
+=========================  ==========  ==========  =====================================
+level                      release     release     how
+                           1.3         1.4
+=========================  ==========  ==========  =====================================
+feed                       69.5 ps     30.4 ps     buffer at the port
+trunk, to the tile pins    113.8 ps    131.9 ps    tile drivers, aimed on the routed wires
+tile tree                  158.9 ps    105.6 ps    aim 120 ps
+mean                       342.2 ps    267.9 ps
+=========================  ==========  ==========  =====================================
+
+The cluster's mean, over 37,274 registers, went from 339.5 ps to 264.0 ps,
+against an aim of 260 ps.
+
+The release 1.3 column is sign-off's pair of release 1.3, the release 1.4
+column the released pair (run record "Clock distribution and hold at
+833 ps").
+The tile's registers are 70% of the cluster's, so the cluster's mean follows
+the tile's path: feed, trunk, tile driver and the tile's own tree.
+The balance cells bring the earlier branches to the latest tile pair, which
+the trunk's wire makes some 20 ps later than the nearest, and keep the
+cluster's skew at 42.1 ps.
+The cluster's mean misses its aim by 4.0 ps.
+
 Resets
 ------
 
