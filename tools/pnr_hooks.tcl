@@ -26,3 +26,9 @@ proc check_routed_layout {report} {
 proc repair_to_limits {} {
   set_signoff_parts -noise_cures 0
 }
+
+# LAYERS OF ONE NET
+# The router keeps the named nets to the given layers, as the clock trunk needs.
+proc route_net_on_layers {net layers} {
+  set_net_routing -layers $layers [get_nets $net]
+}
