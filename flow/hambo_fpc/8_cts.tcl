@@ -166,7 +166,7 @@ create_ndr -name clock_trunk -spacing {M6:M7 *2}
 set trunk_nets [list [$clock_net getName] clk_feed_wire clk_trunk_wire clk_trunk_east_wire]
 foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net $net
-  set_net_routing -layers $trunk_layers [get_nets $net]
+  route_net_on_layers $net $trunk_layers
 }
 detailed_placement
 foreach name {clk_feed clk_trunk_driver clk_trunk_driver_east} {
