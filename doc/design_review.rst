@@ -769,9 +769,9 @@ No gating structure of the RTL was changed, so no row covers one.
        prints each aim with "within" or "over". The SRAM zone's tap and the
        SRAMs hang on the feed, the trunk is split at its driver and the tiles
        hang on drivers of their own, and the tile's tree lost its
-       single-load root. The released pair reads the cluster's mean against
-       260 ps in the run record "Clock distribution and hold at 833 ps".
-       The aim stays an aim and does not fail the check.
+       single-load root. The released pair reads the cluster's mean at
+       264.0 ps against 260 ps (run record "Clock distribution and hold at
+       833 ps"). The aim stays an aim and does not fail the check.
      - ``make clock-budget`` at SS in ``make signoff``, on the routed
        pair
    * - K2
@@ -789,8 +789,8 @@ No gating structure of the RTL was changed, so no row covers one.
      - high
      - Each group of the tile's free registers gets a buffer before the
        tree is built, and the builder's single-load root below the clock
-       pin is taken out (tile route 13). The tile's tree reads about
-       106 ps mean and 116 ps late at SS on the flow's extraction. The
+       pin is taken out (tile route 14). The tile's tree reads 105.6 ps
+       mean and 115.7 ps late at SS on sign-off's parasitics. The
        tree builder clusters sinks always, so no enable option is given.
      - ``make clock-budget`` (tile tree at SS), ``make clock-report``
        (tile skew)
@@ -815,8 +815,8 @@ No gating structure of the RTL was changed, so no row covers one.
      - Taken: the ECO stage balances whole branches on the routed wires,
        each tile driver, tap and SRAM against one aim set by the latest
        tile pair, and the trunk is split into two halves with a driver
-       each. The flat skew is measured in ``make clock-report`` on the
-       released pair.
+       each. The released pair's flat skew is 42.1 ps (``make
+       clock-report``).
      - ``make clock-report`` (flat, ``func``, SS) in ``make signoff``
    * - K4
      - The ECO stage puts up to four ``BUFx2`` delay cells in front of the
@@ -853,8 +853,7 @@ No gating structure of the RTL was changed, so no row covers one.
      - Taken: each SRAM's buffer is fed through a stub from the feed, well
        before the registers, and the ECO stage delays each stub on the
        routed wires until its SRAM comes 40 ps before the aim, within 5 ps.
-       The SRAM pin class fell from 421 to under 20 cells on the flow's
-       figures.
+       The SRAM pin class fell from 421 to 8 cells (top route 37).
      - ``make clock-budget`` (SRAM pins 40 ps before the top's mean at SS
        and FF, within 10 ps), ``make hold-cells-top`` (SRAM class)
    * - K6
@@ -876,8 +875,10 @@ No gating structure of the RTL was changed, so no row covers one.
      - medium
      - Taken: each tile pair is aimed on the routed wires by copies of its
        driver, and each column's tap 15 ps before the aim, so the term
-       registers come before the tiles that feed them. ``make
-       port-budget`` was run on the released pair (run record).
+       registers come before the tiles that feed them (84 term hold cells
+       on top route 37). ``make port-budget`` on the released pair found
+       every tile input group at or above its minimum delay at FF (run
+       record "Release 1.4").
      - ``make port-budget``, ``make hold-cells-top`` (tile to register
        class), ``make flat-timing`` (hold, FF, both modes)
    * - K7
@@ -899,8 +900,8 @@ No gating structure of the RTL was changed, so no row covers one.
        point of a padded path.
      - high
      - Partly taken: gate copies leave most zero-logic pairs under one tap
-       and one leaf level, and the class fell from 2,100 to about 500 to 800
-       cells. The rest are the source buffer's capture registers into the
+       and one leaf level, and the class fell from 2,100 to 805 cells (top
+       route 37). The rest are the source buffer's capture registers into the
        transport's first stage, which the SRAM zone's lead puts on an earlier
        branch, and shadow copies into broadcast copies on other leaves. One
        gate for the transport chain in the RTL was not made: its copies
@@ -978,9 +979,10 @@ No gating structure of the RTL was changed, so no row covers one.
        wires (derived), in a cluster of about 133 mW, and the SLVT gates
        leak more. An idle tile saves less by its gates.
      - low
-     - Measured: the run record gives the clock network's power at TT on
-       the sustained workload against release 1.3, from sign-off's power
-       check.
+     - Measured, not cured: the clock network draws 2.13 mW a tile (1.47
+       in release 1.3) and 8.44 mW at the top (3.96) at TT on the sustained
+       workload, and the cluster 8.9 mW more. Fewer or smaller copies were
+       not tried.
      - sign-off ``power`` at both levels
    * - K13
      - None for the clock gating setup check at a far copy. The longest
