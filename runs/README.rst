@@ -56,6 +56,22 @@ top route 25        GDS, partial     +40.1     0        +6.6     n/a        n/a 
 top route 26        GDS, partial     +44.3     0        +6.5     n/a        n/a    n/a
 top route 27        GDS, partial     +44.3     0        +6.5     n/a        n/a    6,233
 release 1.3         both, release    +44.3     0        +6.5     n/a        0      6,233
+tile route 11       GDS, flow        +62.0     0        +13.0    n/a        n/a    n/a
+tile route 12       GDS, flow        +62.6     0        +12.9    n/a        n/a    n/a
+tile route 13       GDS, flow        +63.6     0        +13.0    n/a        n/a    n/a
+tile route 14       GDS, sign-off    +67.5     0        +12.9    n/a        0      2,514
+top route 28        GDS, flow        +24.4     0        +7.4     n/a        n/a    n/a
+top route 29        GDS, flow        +34.2     0        +7.0     n/a        n/a    n/a
+top route 30        GDS, flow        +46.5     0        +6.2     n/a        n/a    n/a
+top route 31        GDS, flow        +52.4     0        +6.0     n/a        n/a    n/a
+top route 31a       GDS, flow        +30.7     0        +6.0     n/a        n/a    n/a
+top route 32        stopped          n/a       n/a      n/a      n/a        n/a    n/a
+top route 33        GDS, flow        +58.7     0        +3.6     n/a        n/a    n/a
+top route 34        GDS, flow        +72.1     0        +1.7     n/a        n/a    n/a
+top route 35        GDS, flow        +28.2     0        +5.4     n/a        n/a    n/a
+top route 36        GDS, flow        +46.3     0        +5.1     n/a        n/a    n/a
+top route 37        GDS, sign-off    +43.0     0        +4.8     n/a        0      6,304
+release 1.4         both, release    +43.0     0        +4.8     n/a        0      6,304
 ==================  ===============  ========  =======  =======  =========  =====  ============
 
 WNS is that of ``clk`` at SS with ideal clocks.
@@ -131,3 +147,14 @@ slack check alone.
 The global route's overflow of these runs was not recorded.
 Release 1.3 is the clean rebuild of tile route 10 and top route 27, whose
 record is release_1_3.rst.
+The formal comparisons and the surviving mutants' proofs were run again on
+release 1.3's RTL, and their record is "Formal runs on release 1.3's RTL".
+Tile routes 11 to 14 and top routes 28 to 37 rebuild the clock of both
+levels at 833 ps, and their record is "Clock distribution and hold at
+833 ps".
+Their "flow" rows give the layout tool's figures at the ECO stage, and tile
+route 14's and top route 37's rows come from their whole sign-off runs.
+Top route 32 was stopped in its ECO stage, and three runs between top routes
+34 and 35 stopped at once on a script fault and are not in the table.
+Release 1.4 is the clean rebuild of tile route 14 and top route 37, whose
+record is release_1_4.rst.
