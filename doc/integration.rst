@@ -13,6 +13,19 @@ specification.
 Every figure below names the run that gave it; the runs are listed in the
 runs table.
 
+Change in release 1.4
+---------------------
+
+Release 1.4 rebuilds the clock of both levels at the same period, function
+and outline, and both levels were laid out again (tile route 14, top route
+37).
+Every view is new, and the pins, the outline, the layers and the port
+budgets do not change.
+The cluster's clock insertion fell, by a different amount at each corner,
+so the chip's tree must be balanced again (Clocks, below).
+The tile's clock pin now loads its tree's first level directly, and its
+Liberty gives the new tree's delay.
+
 Change in release 1.3
 ---------------------
 
@@ -113,9 +126,9 @@ tile      54.702 x 74.250       M5, every second track (0.096 um), 424 pins
 .. image:: images/force_tile_routed.png
    :width: 320
 
-The routed tile of tile route 10 (54.702 x 74.25 um), drawn from the layout
-built at commit 91224a0, which release 1.3 rebuilt, with its 424 pins along
-the south edge and its M5 straps.
+The routed tile of tile route 14 (54.702 x 74.25 um), drawn from the layout
+built at commit bcb1025, which release 1.4's clean clone rebuilt byte for
+byte, with its 424 pins along the south edge and its M5 straps.
 
 ==========  ===============================================================
 top edge    ports, from the spine axis outwards
@@ -147,16 +160,23 @@ registers is:
 ==============  ==========  ==========  ==========  ==============================
 clock           SS          TT          FF          registers at SS, flat
 ==============  ==========  ==========  ==========  ==============================
-``clk``         333.1 ps    246.8 ps    199.7 ps    304.5 to 363.5 ps (59.0 ps)
-``ring_clk``    117.5 ps    86.6 ps     70.0 ps     224 registers of the ring
+``clk``         255.0 ps    206.2 ps    181.6 ps    237.9 to 279.9 ps (42.1 ps)
+``ring_clk``    110.3 ps    82.9 ps     68.3 ps     224 registers of the ring
 ==============  ==========  ==========  ==========  ==============================
 
 The corner figures are sign-off's mean arrival at the top's registers, and
 the last column is the range over every register of the cluster, tiles
-included, from the flat clock report, both on the layouts of top route 27
-and tile route 10 (release 1.3).
-Each tile's clock pin is clocked early by the tile's own tree (162.4 ps at
-SS), so its registers lie within that range.
+included, from the flat clock report, both on the layouts of top route 37
+and tile route 14 (release 1.4).
+The tiles' registers come at 267.9, 218.1 and 192.7 ps at SS, TT and FF,
+and the cluster's mean is 264.0, 214.5 and 189.4 ps.
+Release 1.3's top registers came at 333.1, 246.8 and 199.7 ps, so the
+spread between SS and FF fell from 133.4 to 73.4 ps, and a chip tree that
+was balanced on release 1.3 must be balanced again at every corner.
+Each column's tile pins hang on a tile driver of their own on the trunk,
+and each tile's tree takes 105.6 ps at SS from its pin to its registers.
+The SRAMs are clocked ahead of the registers (249.6 ps at SS, 145.4 ps at
+FF), for the hold of their inputs.
 
 Resets
 ------
@@ -207,19 +227,19 @@ length returns its data inverted.
 ==========  ================  ============================  ====================
 chains      through           flops                         inverted
 ==========  ================  ============================  ====================
-0 to 3      ``u_tile_n0``     1,164, 1,164, 1,164, 1,166    no, no, no, no
-4 to 7      ``u_tile_n1``     1,164, 1,165, 1,164, 1,166    no, yes, no, no
-8 to 11     ``u_tile_n2``     1,164, 1,164, 1,164, 1,166    no, no, no, no
-12 to 15    ``u_tile_n3``     1,164, 1,165, 1,164, 1,166    no, yes, no, no
-16 to 19    ``u_tile_s0``     1,164, 1,165, 1,165, 1,166    no, yes, yes, no
-20 to 23    ``u_tile_s1``     1,164, 1,165, 1,165, 1,166    no, yes, yes, no
-24 to 27    ``u_tile_s2``     1,164, 1,165, 1,165, 1,166    no, yes, yes, no
-28 to 31    ``u_tile_s3``     1,164, 1,165, 1,165, 1,166    no, yes, yes, no
+0 to 3      ``u_tile_n0``     1,166, 1,166, 1,166, 1,168    no, no, no, no
+4 to 7      ``u_tile_n1``     1,166, 1,166, 1,166, 1,168    no, no, no, no
+8 to 11     ``u_tile_n2``     1,166, 1,166, 1,166, 1,168    no, no, no, no
+12 to 15    ``u_tile_n3``     1,166, 1,167, 1,166, 1,168    no, yes, no, no
+16 to 19    ``u_tile_s0``     1,162, 1,163, 1,163, 1,164    no, yes, yes, no
+20 to 23    ``u_tile_s1``     1,162, 1,163, 1,163, 1,164    no, yes, yes, no
+24 to 27    ``u_tile_s2``     1,162, 1,163, 1,163, 1,164    no, yes, yes, no
+28 to 31    ``u_tile_s3``     1,163, 1,163, 1,163, 1,164    yes, yes, yes, no
 32          ring domain       224                           no
 ==========  ================  ============================  ====================
 
 The lengths and inversions are those that the scan shift check walked in the
-routed netlists of top route 27 and tile route 10 (release 1.3), and a
+routed netlists of top route 37 and tile route 14 (release 1.4), and a
 pattern shifted
 through every chain came back after exactly that many cycles
 (``make scan-shift-top``).
@@ -254,13 +274,13 @@ The static drop limit of 3% per rail is shared as 1.0% for the tile and
 the 1.2 GHz grade.
 
 ==============================  ==================  ==================
-figure, sustained workload      tile (route 10)     top (route 27)
+figure, sustained workload      tile (route 14)     top (route 37)
 ==============================  ==================  ==================
-power at TT                     11.42 mW            161.68 mW
-static drop, limit              0.51%, 1.0%         1.27%, 2.0%
+power at TT                     12.04 mW            170.62 mW
+static drop, limit              0.44%, 1.0%         1.34%, 2.0%
 ==============================  ==================  ==================
 
-The top's 161.68 mW counts the SRAMs twice.
+The top's 170.62 mW counts the SRAMs twice.
 Sign-off's power check adds the specification's 4.8 mW for each SRAM, which
 the specification takes for static IR drop, on top of the SRAM's own power
 model, and counts each tile copy at the tile's own figure.
@@ -269,31 +289,33 @@ By the power check's instance table the sum is:
 ================================================  ==========
 part of the top's figure                          power, TT
 ================================================  ==========
-the top's own cells                               21.36 mW
+the top's own cells                               25.29 mW
 the six SRAMs, by their model on the workload     20.19 mW
 the specification's 4.8 mW for each of six SRAMs  28.80 mW
-eight tile copies at 11.42 mW                     91.33 mW
+eight tile copies at 12.04 mW                     96.34 mW
 ================================================  ==========
 
-Without the added 28.80 mW the cluster draws about 132.9 mW at 833 ps.
+Without the added 28.80 mW the cluster draws about 141.8 mW at 833 ps, of
+which the clock network (tree buffers, clock gates and their copies) takes
+2.13 mW in each tile and 8.44 mW in the top.
 The static drop at the SRAM pins rests on the same sum, so it counts their
 current twice too; the SRAM model is a typical view only, so its share is an
 estimate.
 The top's figure is that of a node on which the analysis hangs a tile's
 current (``u_tile_s2`` on VDD, ``u_tile_n3`` on VSS).
-The grid was sized for 3.6 W/mm² over a tile, and the tile draws 2.81 W/mm²
+The grid was sized for 3.6 W/mm² over a tile, and the tile draws 2.97 W/mm²
 on the sustained workload.
 
 Sign-off
 --------
 
 Both levels were signed off by the machine's sign-off command (``signoff
-run``) on the layouts of tile route 10 and top route 27 at 833 ps, which
+run``) on the layouts of tile route 14 and top route 37 at 833 ps, which
 checks function, equivalence, crossings, timing in both modes at SS and FF
 with extracted parasitics and 5% OCV, electrical limits, placement, routing,
 the grid, power and static drop, DRC and LVS.
 Both configurations pass, also under the release bars (run record "Release
-1.3").
+1.4").
 What sign-off left out:
 
 * The DRC deck samples windows of the die: 36 of the tile's 48 and 145 of

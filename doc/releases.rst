@@ -1,6 +1,37 @@
 Releases
 ========
 
+1.4
+---
+
+The 1.2 GHz grade with a new clock, built from a clean clone of commit
+bcb1025 with ``make signoff`` and ``make release`` (run record "Release
+1.4").
+It is signed off: SIGNOFF PASS for ``force_tile`` and ``hambo_fpc`` in the
+whole runs and under the release bars, with nothing open, and every own
+check passes.
+
+What changed from 1.3:
+
+* Clock: every clock gate is copied among its registers and drives them with
+  no tree below it, the trees are SLVT, the feed buffer sits at the port,
+  the trunk has two drivers, each column's tiles hang on a tile driver, and
+  the SRAM zone and the SRAMs hang on the feed.
+  The branches are balanced on the routed wires (run record "Clock
+  distribution and hold at 833 ps").
+* Hold is repaired once, on the extracted wires, and the scan chains are
+  ordered branch by branch down the built tree.
+* Period, function, RTL, latency, outline, pins and port budgets are
+  release 1.3's.
+* Layouts: tile route 14 and top route 37.
+  The mean clock insertion at SS is 264.0 ps over the cluster (339.5 ps)
+  and the top holds 2,385 hold cells (6,162); the cluster draws 8.9 mW more.
+* Hand-off: every view of both levels at 833 ps, from the new layouts.
+* ``make clock-budget`` is an own check.
+
+To rebuild it, check out commit bcb1025 with an empty build folder and run
+``make signoff`` and then ``make release``.
+
 1.3
 ---
 
