@@ -32,6 +32,18 @@ proc gate_sink_groups {sinks max_sinks max_span} {
                  [gate_sink_groups [lrange $sorted $cut end] $max_sinks $max_span]]
 }
 
+# The mean place of a group of pins, in database units.
+proc sinks_centre {sinks} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach sink $sinks {
+    lassign [$sink getAvgXY] - x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  return [list [expr {round($sum_x / [llength $sinks])}] [expr {round($sum_y / [llength $sinks])}]]
+}
+
 proc clone_clock_gates {max_sinks max_span gate_master} {
   set block [ord::get_db_block]
   set db [ord::get_db]
@@ -55,15 +67,7 @@ proc clone_clock_gates {max_sinks max_span gate_master} {
 
     set index 0
     foreach group [gate_sink_groups $sinks $max_sinks $max_span] {
-      set sum_x 0.0
-      set sum_y 0.0
-      foreach sink $group {
-        lassign [$sink getAvgXY] - x y
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
-      }
-      set x [expr {round($sum_x / [llength $group])}]
-      set y [expr {round($sum_y / [llength $group])}]
+      lassign [sinks_centre $group] x y
 
       if {$index == 0} {
         $gate setLocation $x $y
@@ -179,16 +183,9 @@ proc buffer_free_registers {clock max_sinks max_span master prefix {balance ""}}
         if {[tcl::mathop::+ {*}$early] / double([llength $early]) >= $mean - $balance} continue
       }
       incr count [llength $group]
-      set sum_x 0.0
-      set sum_y 0.0
-      foreach sink $group {
-        lassign [$sink getAvgXY] - x y
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
-      }
       set name ${prefix}_$index
       set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-      $buffer setLocation [expr {round($sum_x / [llength $group])}] [expr {round($sum_y / [llength $group])}]
+      $buffer setLocation {*}[sinks_centre $group]
       $buffer setPlacementStatus PLACED
       set leaf [odb::dbNet_create $block ${name}_wire]
       $leaf setSigType CLOCK
