@@ -89,8 +89,9 @@ SLVT share, tile and top    11.6%, 5.5%         21.8%, 9.1%
 The outline (370.116 x 188.730 um, tile 54.702 x 74.25 um) and the pins
 are release 1.3's.
 
-The main build at commit 2dbb01a, after the trunk's layer setting moved into
-the layout hooks, rebuilt both levels from synthesis on, and their DEF
-files equal these byte for byte.
+The main build rebuilt both levels from their first layout stage at commit
+2dbb01a, after the trunk's layer setting moved into the layout hooks, and
+again at commit c269b7a, after the clock gate script shared one procedure,
+and both times their DEF files equal these byte for byte.
 CI (``.ci/run``, an empty home folder, a fresh clone of commit bf47c49)
 passed 10 of 10 in 17 min.
