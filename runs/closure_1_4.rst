@@ -9,7 +9,8 @@ Release 1.4 keeps the period, the function, the latency of 40, the outline
 and the port budgets, and rebuilds the clock of both levels.
 Every figure on this page is the flow's own (extraction in the layout tool,
 flat timing of the two netlists with those parasitics) unless it says
-sign-off; the release record gives sign-off's figures of the released pair.
+sign-off.
+The release record gives sign-off's figures of the released pair.
 
 Where the time went
 -------------------
@@ -148,8 +149,8 @@ top route 37    +36.3 ps   +5.6 ps   2,385  40.5 ps   263.0 ps  trunk split in t
 
 Three runs between top routes 34 and 35 stopped at once on ``dont_touch``
 cells and nets that the stage then tried to rewire (the free registers'
-buffers before the taps, the feed net, the SRAM buffer); they changed the
-scripts and nothing else.
+buffers before the taps, the feed net, the SRAM buffer).
+They changed the scripts and nothing else.
 Each top run was placed again on the tile views of its day, so two runs of
 the same tree differ by their placement too, by some 200 hold cells.
 
@@ -183,8 +184,8 @@ all hold cells                        6,162            2,164            2,385
   copies would still split by place between the two taps, so no RTL change
   was made.
 * Tile terms fell once each column's tap came 15 ps before its tiles.
-* Scan hops fell with the branch order; about one hop a chain in each group
-  of leaves still leaves its branch.
+* Scan hops fell with the branch order.
+  The hops that remain join two groups of leaves under different buffers.
 * SRAM pins fell to a handful once each SRAM was aimed on the routed wires
   40 ps before the aim, through its stub.
 * Input ports rose.
@@ -209,7 +210,7 @@ Release 1.3 is the clean clone's pair (tile route 10, top route 27), release
 1.4 tile route 14 and top route 37, both from sign-off's whole runs and the
 own checks on them (sign-off's parasitics).
 Insertion is the mean arrival, midpoint of early and late, from
-``make clock-budget``; skew is the flat clock report's, at SS.
+``make clock-budget``, and skew is the flat clock report's, at SS.
 
 =====================================  ==================  ==================
 figure                                 release 1.3         release 1.4
@@ -264,8 +265,8 @@ What failed or went unchecked
 
 * Top routes 28 to 36 and tile routes 11 to 13 are recorded above and were
   not kept.
-* The flow's figures on this page are on its own extraction; the release
-  record gives sign-off's.
+* The flow's figures on this page are on its own extraction, and the
+  release record gives sign-off's.
 * No useful skew was used beyond the three leads above, which keep the skew
   targets.
 * The RTL cure for chains that load together was weighed, not made.
