@@ -233,3 +233,40 @@ check-targets:
 	    || { tail -5 $(TARGETS_DIR)/$$level.log; failed=1; }; \
 	done; \
 	test $$failed -eq 0 && echo "check-targets PASS" || { echo "check-targets FAIL"; false; }
+
+# SLVT TRACE
+# Every SLVT cell of the routed tile, traced through the stage databases to the stage that made it SLVT, with the
+# setup path through it at SS and the slack with its LVT twin, and the cells that could return to LVT at each
+# kept margin. A run on another release names its stage and sign-off folders on make's command line. This is no
+# pass or fail check.
+.PHONY: slvt-trace
+
+SLVT_TILE_DIR    ?= $(TILE_DIR)
+SLVT_SIGNOFF_DIR ?= $(TILE_FINAL_DIR)
+SLVT_DIR         ?= $(OWN_DIR)/slvt
+SLVT_MARGINS     ?= 0 10 20 30 40
+SLVT_STAGES := synth:synth/force_tile.v 4_scan_swap:place/4_scan_swap.odb 5_global_place:place/5_global_place.odb \
+  6_scan_stitch:place/6_scan_stitch.odb 7_detail_place:place/7_detail_place.odb 8_cts:route/8_cts.odb \
+  9_global_route:route/9_global_route.odb 10_detail_route:route/10_detail_route.odb 11_eco:route/11_eco.odb \
+  final:final/force_tile.odb
+
+slvt-trace:
+	@mkdir -p $(SLVT_DIR)/masters
+	@for pair in $(SLVT_STAGES); do \
+	  stage=$${pair%%:*}; \
+	  SLVT_LAYOUT=$(SLVT_TILE_DIR)/$${pair#*:} SLVT_MASTERS=$(SLVT_DIR)/masters/$$stage.tsv \
+	    $(call pnr_check,scripts/slvt_masters.tcl,$(SLVT_DIR)/masters/$$stage.log) || \
+	    { grep '^slvt masters' $(SLVT_DIR)/masters/$$stage.log || tail -3 $(SLVT_DIR)/masters/$$stage.log; exit 1; }; \
+	  grep '^slvt masters' $(SLVT_DIR)/masters/$$stage.log; \
+	done
+	@SLVT_LAYOUT=$(SLVT_SIGNOFF_DIR)/layout/final.def SLVT_SPEF=$(SLVT_SIGNOFF_DIR)/parasitics/SS.spef \
+	  SLVT_SDC=constraints/force_tile.sdc SLVT_OUT=$(SLVT_DIR) SLVT_MARGINS="$(SLVT_MARGINS)" \
+	  $(call pnr_check,scripts/slvt_trace.tcl,$(SLVT_DIR)/trace.log) || \
+	  { grep -E '^(FAIL|slvt trace)' $(SLVT_DIR)/trace.log || tail -3 $(SLVT_DIR)/trace.log; exit 1; }
+	@grep '^slvt trace' $(SLVT_DIR)/trace.log
+	@python3 scripts/slvt_summary.py --trace $(SLVT_DIR) --masters $(SLVT_DIR)/masters \
+	  --stages $(foreach pair,$(SLVT_STAGES),$(firstword $(subst :, ,$(pair)))) \
+	  --title "SLVT trace of $(SLVT_SIGNOFF_DIR)/layout/final.def at SS, stages from $(SLVT_TILE_DIR)" \
+	  --cells $(SLVT_DIR)/traced.tsv \
+	  > $(SLVT_DIR)/summary.txt
+	@cat $(SLVT_DIR)/summary.txt
