@@ -1,12 +1,14 @@
-# CLOCK GATES BY THEIR REGISTERS
-# Each clock gate that drives more than max_sinks registers, or registers spread over more than max_span um of
-# half-perimeter, is split into copies, one for each group of nearby registers, and every copy is placed at its
-# group's centre. The gates then drive their registers directly, so
-# that two gates whose registers sit together share the tree above them, and the tree below a gate is gone.
+# CLOCK GATES BY LOAD
+# Each clock gate's registers are split into groups by their estimated load and span, and every group gets a
+# copy of the gate and a leaf buffer beside it, at the group's centre. The copy is a small LVT gate that drives
+# only its buffer, and the buffer is the smallest that meets the slew at the clock pins. Few gate clock pins
+# then hang on the tree that never stops (each takes 2.3 fF, five registers' worth), and the gated branches
+# stay short, so that two gates whose registers sit together share the tree above them.
 # A copy takes the same enable and test enable, so the netlist's function is unchanged.
 
-proc gate_sink_groups {sinks max_sinks max_span} {
-  if {[llength $sinks] <= 1} { return [list $sinks] }
+set clock_wire_cap 0.17   ;# fF/um, the kit's M2 to M5 estimate
+
+proc sink_box {sinks} {
   set xs {}
   set ys {}
   foreach sink $sinks {
@@ -14,10 +16,37 @@ proc gate_sink_groups {sinks max_sinks max_span} {
     lappend xs $x
     lappend ys $y
   }
-  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set span [expr {($width + $height) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
-  if {[llength $sinks] <= $max_sinks && $span <= $max_span} { return [list $sinks] }
+  set dbu [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
+  set width  [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / $dbu}]
+  set height [expr {([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
+  return [list $xs $ys $width $height]
+}
+
+# The pins' capacitance from the slow library, and the wire as a Steiner tree over the group's box.
+proc sink_pin_cap {sink} {
+  global sink_pin_caps
+  set key [[[$sink getInst] getMaster] getName]/[[$sink getMTerm] getName]
+  if {![info exists sink_pin_caps($key)]} {
+    set port [lindex [get_lib_pins */$key] 0]
+    set sink_pin_caps($key) [expr {$port eq "" ? 0.5 : [get_property $port capacitance]}]
+  }
+  return $sink_pin_caps($key)
+}
+
+proc group_load {sinks} {
+  global clock_wire_cap
+  lassign [sink_box $sinks] - - width height
+  set pins 0.0
+  foreach sink $sinks { set pins [expr {$pins + [sink_pin_cap $sink]}] }
+  set wire [expr {($width + $height) / 2.0 + 0.7 * sqrt([llength $sinks] * $width * $height)}]
+  return [expr {$pins + $wire * $clock_wire_cap}]
+}
+
+proc gate_sink_groups {sinks max_load max_span} {
+  if {[llength $sinks] <= 1} { return [list $sinks] }
+  lassign [sink_box $sinks] xs ys width height
+  set load [group_load $sinks]
+  if {$load <= $max_load && $width + $height <= $max_span} { return [list $sinks] }
   set axis [expr {$width >= $height ? 0 : 1}]
   set keyed {}
   foreach sink $sinks x $xs y $ys {
@@ -25,11 +54,12 @@ proc gate_sink_groups {sinks max_sinks max_span} {
   }
   set sorted [lmap item [lsort -real -index 0 $keyed] { lindex $item 1 }]
 
-  # The cut shares the registers out evenly over the groups that they need, so that the copies carry like loads.
-  set groups [expr {max(2, int(ceil([llength $sinks] / double($max_sinks))))}]
+  # The cut shares the registers out evenly over the groups that they need, so that the buffers carry like loads.
+  set groups [expr {max(2, int(ceil($load / double($max_load))), int(ceil(($width + $height) / double($max_span))))}]
   set cut [expr {int(round([llength $sinks] * ($groups / 2) / double($groups)))}]
-  return [concat [gate_sink_groups [lrange $sorted 0 [expr {$cut - 1}]] $max_sinks $max_span] \
-                 [gate_sink_groups [lrange $sorted $cut end] $max_sinks $max_span]]
+  set cut [expr {max(1, min([llength $sinks] - 1, $cut))}]
+  return [concat [gate_sink_groups [lrange $sorted 0 [expr {$cut - 1}]] $max_load $max_span] \
+                 [gate_sink_groups [lrange $sorted $cut end] $max_load $max_span]]
 }
 
 # The mean place of a group of pins, in database units.
@@ -44,7 +74,34 @@ proc sinks_centre {sinks} {
   return [list [expr {round($sum_x / [llength $sinks])}] [expr {round($sum_y / [llength $sinks])}]]
 }
 
-proc clone_clock_gates {max_sinks max_span gate_master} {
+# The smallest buffer of leaf_buffers, a list of {master max_load_fF} in rising order, that takes the load.
+proc leaf_master {load leaf_buffers} {
+  foreach entry $leaf_buffers {
+    lassign $entry master limit
+    if {$load <= $limit} { return $master }
+  }
+  return [lindex $leaf_buffers end 0]
+}
+
+# A leaf buffer at the group's centre takes the group off net and drives it from net's new branch.
+proc hang_leaf_buffer {net group name leaf_buffers} {
+  set block [ord::get_db_block]
+  set master [leaf_master [group_load $group] $leaf_buffers]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $buffer setLocation {*}[sinks_centre $group]
+  $buffer setPlacementStatus PLACED
+  set leaf [odb::dbNet_create $block ${name}_wire]
+  $leaf setSigType CLOCK
+  foreach sink $group {
+    $sink disconnect
+    $sink connect $leaf
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $leaf
+  return $master
+}
+
+proc clone_clock_gates {max_load max_span gate_master leaf_buffers} {
   set block [ord::get_db_block]
   set db [ord::get_db]
   set master [$db findMaster $gate_master]
@@ -54,24 +111,20 @@ proc clone_clock_gates {max_sinks max_span gate_master} {
   }
 
   set copies 0
-  set resized 0
+  set buffers [dict create]
   foreach gate $gates {
     set output [[$gate findITerm GCLK] getNet]
     if {$output eq "NULL"} continue
     set sinks [lmap iterm [$output getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
     if {[llength $sinks] == 0} continue
-    if {[[$gate getMaster] getName] ne $gate_master} {
-      $gate swapMaster $master
-      incr resized
-    }
+    if {[[$gate getMaster] getName] ne $gate_master} { $gate swapMaster $master }
 
     set index 0
-    foreach group [gate_sink_groups $sinks $max_sinks $max_span] {
+    foreach group [gate_sink_groups $sinks $max_load $max_span] {
       lassign [sinks_centre $group] x y
-
       if {$index == 0} {
-        $gate setLocation $x $y
-        $gate setPlacementStatus PLACED
+        set copy $gate
+        set net $output
       } else {
         set name [$gate getName]_copy$index
         set copy [odb::dbInst_create $block $master $name]
@@ -85,15 +138,16 @@ proc clone_clock_gates {max_sinks max_span gate_master} {
           $sink disconnect
           $sink connect $net
         }
-        $copy setLocation $x $y
-        $copy setPlacementStatus PLACED
         incr copies
       }
+      $copy setLocation $x $y
+      $copy setPlacementStatus PLACED
+      dict incr buffers [hang_leaf_buffer $net $group [$copy getName]_leaf $leaf_buffers]
       incr index
     }
   }
-  puts "clock gates: [llength $gates] gates, $copies copies added, $resized resized to $gate_master, at most $max_sinks registers\
-    within $max_span um each"
+  puts "clock gates: [llength $gates] gates, $copies copies added as $gate_master, at most $max_load fF within\
+    $max_span um each, leaf buffers [dict get $buffers]"
 }
 
 
@@ -139,12 +193,27 @@ proc clock_port_of {net} {
   return ""
 }
 
+proc behind_gate {net} {
+  for {set depth 0} {$depth < 40} {incr depth} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "NULL"} { return 0 }
+    if {[string match ICG* [[$driver getMaster] getName]]} { return 1 }
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} { return 0 }
+    set net [$input getNet]
+  }
+  return 0
+}
+
 proc register_arrival {iterm} {
   set name [string map {[ \\[ ] \\]} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
   return [get_property [get_pins $name] arrival_max_rise]
 }
 
-proc buffer_free_registers {clock max_sinks max_span master prefix {balance ""}} {
+proc buffer_free_registers {clock max_load max_span stand_in leaf_buffers prefix {balance ""}} {
   set block [ord::get_db_block]
   set mean 0.0
   if {$balance ne ""} {
@@ -170,33 +239,33 @@ proc buffer_free_registers {clock max_sinks max_span master prefix {balance ""}}
       if {[$iterm isOutputSignal]} { set driver [[$iterm getInst] getMaster] }
     }
     if {$driver ne "" && ![string match BUF* [$driver getName]]} continue
-    if {[clock_port_of $net] ne $clock} continue
+    if {[clock_port_of $net] ne $clock || [behind_gate $net]} continue
     lappend nets [list $net $registers]
   }
+
+  # A stand-in buffer of about a gate copy's delay comes ahead of each leaf buffer, so that free registers sit
+  # as deep below the tree's leaves as gated ones.
   set index 0
   set count 0
   foreach entry $nets {
     lassign $entry net registers
-    foreach group [gate_sink_groups $registers $max_sinks $max_span] {
+    foreach group [gate_sink_groups $registers $max_load $max_span] {
       if {$balance ne ""} {
         set early [lmap sink $group { register_arrival $sink }]
         if {[tcl::mathop::+ {*}$early] / double([llength $early]) >= $mean - $balance} continue
       }
       incr count [llength $group]
       set name ${prefix}_$index
-      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-      $buffer setLocation {*}[sinks_centre $group]
-      $buffer setPlacementStatus PLACED
-      set leaf [odb::dbNet_create $block ${name}_wire]
-      $leaf setSigType CLOCK
-      [$buffer findITerm A] connect $net
-      [$buffer findITerm Y] connect $leaf
-      foreach sink $group {
-        $sink disconnect
-        $sink connect $leaf
-      }
+      set head [odb::dbInst_create $block [[ord::get_db] findMaster $stand_in] ${name}_head]
+      $head setLocation {*}[sinks_centre $group]
+      $head setPlacementStatus PLACED
+      set branch [odb::dbNet_create $block ${name}_head_wire]
+      $branch setSigType CLOCK
+      [$head findITerm A] connect $net
+      [$head findITerm Y] connect $branch
+      hang_leaf_buffer $branch $group $name $leaf_buffers
       incr index
     }
   }
-  puts [format "clock leaves: %d free registers of %s on %d buffers of %s" $count $clock $index $master]
+  puts [format "clock leaves: %d free registers of %s on %d pairs of %s and a leaf buffer" $count $clock $index $stand_in]
 }

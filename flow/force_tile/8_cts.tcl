@@ -8,8 +8,8 @@ open_layout $results_dir/7_detail_place.odb 0
 set_routing_layers -signal $min_layer-$max_layer
 
 # CLOCK GATES
-clone_clock_gates $gate_sinks $gate_span $gate_cell
-buffer_free_registers clk $gate_sinks $gate_span $leaf_cell clk_leaf
+clone_clock_gates $gate_load $gate_span $gate_cell $leaf_buffers
+buffer_free_registers clk $gate_load $gate_span $stand_in_cell $leaf_buffers clk_leaf
 global_connect
 detailed_placement
 estimate_parasitics -placement

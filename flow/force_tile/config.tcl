@@ -55,10 +55,11 @@ set cts_max_slew 50.0                    ;# ps at SS, so that the clock pins sta
 set cts_buffers  {BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set cts_root     BUFx16f_ASAP7_75t_SL
 set cts_cluster_size 24                ;# gates and registers under one leaf buffer
-set gate_cell    ICGx4_ASAP7_75t_SL    ;# every clock gate and its copies
-set gate_sinks   16                    ;# registers at most on one gate, which then needs no buffer
-set gate_span    20.0                  ;# um of half-perimeter at most over one gate's registers, for the slew at their pins
-set leaf_cell    BUFx4_ASAP7_75t_SL    ;# drives a group of free registers, about as fast as a gate copy
+set gate_cell    ICGx2_ASAP7_75t_L     ;# every clock gate and its copies, each driving one leaf buffer
+set gate_load    30.0                  ;# fF at most on one leaf buffer, pins and estimated wire
+set gate_span    30.0                  ;# um of half-perimeter at most over one leaf buffer's registers
+set leaf_buffers {{BUFx4_ASAP7_75t_L 12} {BUFx6f_ASAP7_75t_L 20} {BUFx8_ASAP7_75t_L 24} {BUFx12f_ASAP7_75t_L 37}}
+set stand_in_cell BUFx2_ASAP7_75t_L    ;# ahead of a free group's leaf buffer, about a gate copy's delay
 set setup_margin 50.0                   ;# ps; the tile is closed alone with room for the flat cluster, which reads it slower
 set hold_margin  12.0                    ;# ps; sign-off read 1.7 ps less than the flow, and flat timing 4 to 6 ps less again
 
