@@ -106,6 +106,25 @@ hold-cells-top:
 	@HOLD_DATABASE=$(TOP_FINAL)/hambo_fpc.odb $(call pnr_check,scripts/hold_cells.tcl,$(OWN_DIR)/hold_cells_top.log)
 	@grep -E '^(hold cells|zero-logic|  )' $(OWN_DIR)/hold_cells_top.log
 
+# POWER BY CLASS
+# Sign-off's power tables of both levels and of the cluster by class and threshold voltage. The registers' clock
+# pin share comes from an own session on exactly the power check's inputs. This is no check of a limit, and it
+# fails only where the classes do not meet sign-off's figures.
+POWER_CLASSES_DIR ?= $(OWN_DIR)/power_classes
+
+# $(call power_session,LEVEL,FINAL_DIR)
+power_session = POWER_FOLDER=$(2) POWER_TABLE=$(POWER_CLASSES_DIR)/$(1)_instances.tsv \
+  $(call pnr_check,scripts/power_classes.tcl,$(POWER_CLASSES_DIR)/$(1)_session.log) && \
+  grep -q '^power classes: table written' $(POWER_CLASSES_DIR)/$(1)_session.log || \
+  { grep -E '^(power classes|Error)' $(POWER_CLASSES_DIR)/$(1)_session.log; false; }
+
+.PHONY: power-classes
+power-classes:
+	@mkdir -p $(POWER_CLASSES_DIR)
+	@$(call power_session,tile,$(TILE_FINAL_DIR))
+	@$(call power_session,top,$(TOP_FINAL_DIR))
+	@python3 scripts/power_classes.py $(TILE_FINAL_DIR) $(TOP_FINAL_DIR) $(POWER_CLASSES_DIR) $(POWER_CLASSES_DIR)
+
 # CLOCK TREE
 # Skew and insertion at SS in the functional mode, and the clock path slew wherever an SDC limits it.
 clock-report:
