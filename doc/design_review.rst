@@ -30,8 +30,9 @@ does downstream).
 E1 and E2 were fixed before the patch landed.
 For release 1.2.1 we read the RTL for what SOFTENING's sign bit does; S1 is
 that finding, left for the next RTL change.
-The 1.2 GHz grade added H1 to H15, and the clock distribution of release 1.4
-added K1 to K22 (sections below).
+The 1.2 GHz grade added H1 to H15, the clock distribution of release 1.4
+added K1 to K22, and the clock power of release 1.5 added L1 to L15
+(sections below).
 Each row gives the failing case, its severity, the fix, and the test or run
 that covers it.
 Runs named ``test=...`` are runs of the top testbench, and every one of them
@@ -1068,3 +1069,299 @@ No gating structure of the RTL was changed, so no row covers one.
      - none
      - None needed.
      - sign-off ``clocks`` and ``slack`` at the top, ``make clock-report``
+
+Clock power
+-----------
+
+For release 1.5 (the same period, function, RTL and latency, with gate copies
+grouped by load and span, LVT wherever the insertion budget allows, and each
+level's setup margin in the repairs taken from what the flat cluster needs),
+one reviewer who had no part in the change read the plan's sections on
+clocks, timing and test and on releases 1.4 and 1.5, the record "Clock
+distribution and hold at 833 ps", the constraints notes, both SDC files, the
+clock tree, ECO and scan scripts of both levels, the clock budget, clock
+report and hold cell scripts, and the change as it was drafted.
+The tile was laid out in five forms while it was reviewed:
+
+* a, the trial of commit 047b25f, an LVT ``ICGx2`` and an LVT leaf buffer
+  for each group of up to 30 fF,
+* b, one LVT ``ICGx2`` to ``ICGx5`` a group, chosen by load, up to 22 fF
+  within 30 um, with a setup margin of 50 ps,
+* c, as b with SLVT ``ICGx2`` to ``ICGx4``, a margin of 30 ps and the SLVT
+  data cells returned to LVT at 30 ps in the ECO stage,
+* d, as c with an LVT tree,
+* e, as c with groups of up to 18 fF, the candidate (41 gates and 131
+  copies).
+
+Release 1.4's figures are read from the released pair (tile route 14, top
+route 37), its sign-off reports and the own checks on it, or timed on that
+pair flat with sign-off's parasitics.
+Layouts b, c and e were timed or counted at their ECO stage on the flow's
+extraction, beside release 1.4's tile at the same stage, and their hold
+cells counted on the ECO or final database.
+The power of a, d and e is read from sign-off's power check run alone on
+each final tile, as given with the layouts.
+Other figures are derived from the kit's NLDM Liberty at SS, TT and FF.
+Each row says which.
+No top layout of the change had been finished, and no whole sign-off run
+or own check was run.
+L1 to L3 are faults that the candidate still has, L4 to L9 and L14 are
+risks and gaps with their failing case, and the other rows hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - The bounds leave 6.0 ps on the cluster's mean (264.0 ps against
+       270 ps) and 14.4 ps on the tile's tree (105.6 ps against 120 ps) at
+       SS (read, ``make clock-budget`` on release 1.4). The cluster's mean
+       follows the tile's path, because the ECO stage aims every top branch
+       at the latest tile pair. Layout e's registers come 10.0 ps later than
+       release 1.4's at SS (130.9 against 120.9 ps from the ``clk`` pin,
+       timed, and 7.8 ps by the measure given with the layouts). Its copies
+       carry 18.6 registers on average against 11.2 and take 36.2 ps
+       against 28.7 ps, and the tree above them still has three buffer
+       levels for 165 of its 172 gates, although it drives 113 fewer gate
+       clock pins (counted). Added to release 1.4's sign-off figures, that puts
+       the tile's tree at about 113 to 116 ps and the cluster's mean at
+       about 272 to 274 ps (derived), over the cluster's bound. Layouts b and c
+       came 15.6 and 9.9 ps later (timed), d 22 ps and a more still (read).
+       An LVT tree buffer takes about a fifth more than its SLVT twin
+       (``BUFx12f`` at 40 fF, 40.3 against 33.2 ps at SS, derived), so no
+       level on the tile's path can go LVT without time found elsewhere, as
+       d showed. Each picosecond added in the tile also moves the aim of
+       every top branch and adds balance cells there.
+     - high
+     - Hold the tile's copy level within about 6 ps of release 1.4's at SS,
+       which with SLVT copies means about 14 fF a copy (an SLVT ``ICGx4``
+       takes 34.5 ps there, derived), or take a buffer level out of the
+       tree above the copies on purpose and show it in the clock tree stage
+       log before routing. Take the slower cells at the top, where every
+       register sits behind at least one balance cell of 16.1 to 20.6 ps at
+       SS (read), so that a top gate or tap tree up to about 16 ps slower
+       only replaces balance cells.
+     - ``make clock-budget`` at SS (tile tree and cluster lines), which
+       fails on neither bound (L3)
+   * - L2
+     - The slew that the copies must keep at the clock pins has no number
+       that a check holds. Neither SDC sets ``set_max_transition
+       -clock_path``, so ``make clock-report`` holds no pin to a limit, and
+       sign-off's electrical checks read the kit's 320 ps. The tree
+       builder's 50 ps (tile) and 60 ps (top) hold only its own nets on the
+       placement estimate. Layout e's register clock pins reach 59.8 ps at
+       SS with a median of 48.2 ps, against 41.5 and 28.7 ps in release 1.4
+       at the same stage, and b and c reached 64.4 and 66.3 ps (timed). From
+       30 to 60 ps of clock slew, the ``SDFHx1``'s clock to output grows by
+       5.3 ps at SS and its scan input's hold by 3.0 ps at FF (derived). On
+       release 1.4 the top already has 323 gate clock pins above 60 ps at
+       SS, up to 75.1 ps at the shadow words' copies, and its trunk drivers'
+       inputs reach 117.9 ps (timed, flat on sign-off's parasitics).
+     - high
+     - Write the limit into both SDC files as ``set_max_transition
+       -clock_path``, so that ``make clock-report`` reads it at every pin
+       of the tree in both modes at SS and FF and fails where one is over.
+       A limit of 60 ps would fail release 1.4 at 336 pins, so the top's
+       tap trees must drive their gate pins harder or carry fewer copies a
+       leaf. Size the copies' load table on that limit and on the extracted
+       wire, since the estimate of 0.17 fF/um let the drafts pass the
+       builder's own 50 ps.
+     - ``make clock-report`` (clock path slew), once an SDC sets the
+       limit. None now.
+   * - L3
+     - No check that fails holds the bounds that decide the release.
+       ``make clock-report`` fails a tile above 30 ps and the cluster above
+       60 ps, against 20 and 50 ps now. ``make clock-budget`` prints
+       "within" or "over" against 120 and 260 ps and always passes, so a
+       cluster's mean of 274 ps (L1) passes. ``make hold-cells-tile`` and
+       ``make hold-cells-top`` print the counts, have no limit and are not
+       among the own checks. Release 1.4 sits on the hold cell bounds (678
+       and 2,385) and 5.3 and 7.9 ps under the skew bounds (14.7 and
+       42.1 ps, read), and layout e has 676 hold cells (counted), so a
+       small change can break any of them unseen.
+     - high
+     - Set the clock report's limits to 20 and 50 ps, let the clock budget
+       fail above 120 ps for the tile's tree and above 270 ps for the
+       cluster's mean (the 260 ps aim stays a printed aim), and add a hold
+       cell check with the limits 678 and 2,385 to the own checks. Each
+       limit is seen to fail once on release 1.4 with a tighter value.
+     - ``make own-checks`` in ``make signoff``, once changed. None now.
+   * - L4
+     - Larger groups move the hold cells between classes, and the tile's
+       count has no room. Layouts a, b and c had 896, 733 and 736 hold
+       cells against the bound of 678 (a read, b and c counted), and e has
+       676 (read from its hold cell count on the final database). Against release 1.4, e's
+       zero-logic class rose from 86 to 97, mostly between copies of
+       consecutive stage gates (``gen_stage_gate[11]`` into ``[12]``), the
+       input port class from 337 to 377 and the delay lines from 47 to 67,
+       while the scan class fell from 248 to 183. Layout e's copies take 7.6
+       to 23.1 ps at FF against 12.2 to 19.0 ps (timed), and a zero-logic
+       hop between two copies keeps about 33.0 − 16.8 − 2.3 = 13.9 ps at FF
+       less their difference (terms as in K7), against the tile's hold
+       margin of 12 ps. Hold cells cost little power, 0.057 mW for the
+       tile's 678 and 0.171 mW for the top's 2,385 at TT (read, sign-off's
+       instance table), under 0.5% of the cluster, so their count binds and
+       their power does not.
+     - medium
+     - Give the copies of consecutive stage gates one delay at FF, by one
+       cell and like loads within each stage (release 1.4's even cut did
+       this by register count), and keep stage to stage transfers under one
+       copy where the load allows. Count the classes against 678 and 2,385
+       on every layout.
+     - ``make hold-cells-tile`` and ``make hold-cells-top``, sign-off
+       ``slack`` (hold, FF, both modes)
+   * - L5
+     - The flat cluster asks of the tile only the flat aim of +30 ps. Flat,
+       the tile's worst path (``root_square_mantissa_s18`` into
+       ``weight_high_s19``) keeps +67.3 ps against +67.5 ps alone (read,
+       ``make flat-timing`` and sign-off on release 1.4), because the top's
+       clock is common to both ends of a tile path, and the paths across the
+       tile pins keep at least +407 ps at SS (timed). Layout e sets 30 ps
+       and returns SLVT data cells to LVT at that margin, but hold repair
+       runs after the return, and the tile leaves its ECO stage at +29.2 ps
+       at SS, under its own margin (read, c likewise at +28.5 ps). Release
+       1.4 signed off 4.1 ps above its ECO stage, so e would sign off near
+       +33 ps and the flat cluster with it (derived), 3 ps over the aim.
+       The clock tree stage still makes SLVT cells for the ECO stage to
+       return (e has 18.0% SLVT after the tree and 6.9% in its final
+       netlist, counted). With 50 ps, tile route 14's clock tree stage found
+       80 endpoints under the margin and resized 2,143 cells, 1,456 of them
+       to another threshold voltage, and its log says that before detailed
+       routing the repair sizes all cells together, most of them on paths
+       that met (read).
+     - medium
+     - Derive each level's margin in the constraints notes from the flat
+       aim and the difference between the ECO stage and sign-off on release
+       1.4 (+4.1 ps in the tile and +6.7 ps at the top). Return cells to LVT
+       with what hold repair costs kept in hand, or after it. Let the clock
+       tree stage's repair change only the cells of failing paths.
+     - ``make flat-timing`` (setup, SS, both modes), sign-off ``slack``,
+       ``make slvt-trace`` (no pass or fail)
+   * - L6
+     - Each gate clock pin on the tree that never stops costs about 2.1 µW
+       at TT in SLVT and 1.8 µW in LVT, whatever its drive (derived). The
+       pin takes about 2.3 fF from ``ICGx1`` to ``ICGx5``, which the tree
+       charges every cycle (about 1.35 µW at 0.7 V and 1.2 GHz), and the
+       idle gate draws about 0.61 fJ a cycle in SLVT and 0.39 fJ in LVT.
+       Layout e's 113 fewer gates are thus worth about 0.24 mW of the
+       0.49 mW that its clock network saved (2.13 to 1.64 mW, read), and
+       the rest is in the tree (32 clock buffers against 43, counted). The
+       tile's aim of 1.5 mW needs 0.14 mW more, about 65 gates' worth, and
+       each gate fewer makes the copies larger and slower (L1). Layout b
+       reached 1.45 mW with LVT copies, at 15.6 ps more insertion (read
+       and timed). At the top,
+       all 1,295 copies cost about 2.7 mW while the aim needs 3.44 mW less
+       (8.44 to 5.0 mW), so the top's tree (4.68 mW, 0.375 mW of it in 64
+       balance cells, read) must give most of it, and a later tile tree adds
+       balance cells to every top branch.
+     - medium
+     - Put this arithmetic in the plan's power budget by class, so that
+       the tree's share of each aim is known before layout. The bounds come
+       first, and an aim that three attempts miss is listed with its best
+       figure.
+     - sign-off ``power`` at both levels, ``make power-classes``
+   * - L7
+     - The copy tables fail quietly on a bad entry. ``master_for_load``
+       compares a load with each entry's limit, and an entry with no limit
+       compares as a string and falls through to the last cell. The top's
+       stage as it stood at the start of the change, with release 1.4's
+       settings, would have run without an error in this way, with 16 registers read
+       as 16 fF and every copy kept as an SLVT ``ICGx4``.
+     - low
+     - Let ``master_for_load`` stop on a limit that is not a number.
+     - the clock tree stage logs (copies by master)
+   * - L8
+     - A copy's delay below its clock pin is skew, since the tree builder
+       balances the copies' clock pins only. Layout b's LVT copies took
+       21.1 to 56.5 ps at SS and spread its registers over 18.4 ps against
+       14.8 ps in release 1.4 at the same stage (timed), about 18 ps
+       against the 20 ps bound at sign-off (derived). Layout e's SLVT
+       copies (12.9 to 41.1 ps) keep 13.5 ps (timed). A mix of thresholds,
+       or a light copy beside a full one of another cell, brings the spread
+       back.
+     - low
+     - Keep one threshold voltage among a tile's copies, and print the
+       spread of the copy level in the clock tree stage log.
+     - ``make clock-report`` (tile skew, 20 ps once L3 is fixed)
+   * - L9
+     - The SLVT share given with layout e (12.4%) matches no count that we
+       could make. Its final netlist holds 1,043 SLVT of 15,074 cells
+       (6.9%) by the rule of ``make check-targets``, which leaves taps,
+       fillers and decaps out, and the flow's stage check counts taps too.
+       Release 1.4's 21.8% is of the first kind.
+     - low
+     - Take the share in the records from ``make check-targets``.
+     - ``make check-targets`` (SLVT share)
+   * - L10
+     - None for the tile terms against the top's columns. Flat, the terms
+       into the columns' term registers keep +15.0 ps of hold at FF
+       (``u_tile_n0/term_az[35]`` into column 0's ``north_terms_q``) and the
+       spine inputs at least +33.4 ps (``src_mass`` into ``u_tile_n2``,
+       timed on release 1.4). Layout e's registers come 5.2 ps later at FF
+       and 10.0 ps later at SS (timed), and the top balances that at SS with
+       SLVT cells that scale about 1.6 from FF to SS, so the tiles come
+       about 1 ps earlier against the columns at FF (derived).
+     - none
+     - None needed. The tile's minimum input delays rest on the top as
+       built and are measured again once the top is rebuilt on the new
+       tile.
+     - ``make flat-timing`` (hold, FF, both modes), ``make port-budget``,
+       ``make hold-cells-top`` (tile to register class)
+   * - L11
+     - None for scan shift at 100 MHz. Layout e keeps +5,247 ps of shift
+       setup at SS and +12.7 ps of shift hold at FF in its ECO stage
+       (read), and ``scan_en`` reaches the test enables with 4 ns. Hold in
+       shift is that of the functional mode plus the scan hops of L4.
+     - none
+     - None needed.
+     - sign-off ``slack`` (``shift``), ``make scan-shift-tile``, ``make
+       scan-shift-top``
+   * - L12
+     - None for reset and the gate enables. Copies share their gate's
+       enable, which includes the synchronized reset, so every copy opens
+       while reset is held and all close on one edge. The enables keep at
+       least +252.3 ps (tile) and +129.5 ps (top) of setup at SS and +47.9
+       and +50.5 ps of hold at FF (timed on release 1.4). A copy's own
+       delay lies after its enable's check, and a slower launching copy
+       takes about 8 ps from the setup side in layout e (timed).
+     - none
+     - None needed.
+     - ``test=resets``, sign-off ``slack`` (clock gating checks)
+   * - L13
+     - None for a configuration change. The copies of the softening and
+       scale gates share the strobe in their enable, so every bit of a
+       configuration register loads on the same edge whatever copy it sits
+       on, and the top holds the staged values until the strobe has passed
+       the last stage that uses them. The scale gate's enable from
+       ``strobe[21]`` keeps +47.9 ps of hold at FF (timed on release 1.4).
+       A configuration register on a slower copy launches later into the
+       datapath, which setup at SS covers.
+     - none
+     - None needed.
+     - sign-off ``slack``, ``test=config``
+   * - L14
+     - No gate drives registers of two levels, since the tiles are
+       hardened. At the top a group takes the tap nearest its copy, and the
+       ECO stage aims each tap on the mean of all registers below it, so a
+       group across the line between two taps moves with its tap. The top's
+       span grows from 20 to 30 um in the drafted settings, which can take a
+       stream input's capture registers from the SRAM zone's tap, clocked
+       15 ps early for their hold, to column 0's, and each such bit then
+       takes a hold cell in the input port class (795 in release 1.4,
+       read).
+     - low
+     - Keep the SRAM zone's registers in groups of their own tap.
+     - ``make hold-cells-top`` (input port class)
+   * - L15
+     - None for the free registers. Layout e's 61 free registers arrive
+       126.6 ps on average against 131.0 ps for the gated ones at SS
+       (timed), under the 12 ps from which a group gets a leaf buffer, and
+       the tile's spread stays at 13.5 ps with them.
+     - none
+     - None needed.
+     - ``make clock-report`` (tile skew)
