@@ -63,8 +63,9 @@ TOP_ROUTE_FLOW := $(TOP_FLOW) $(TILE_LIBS)
 .PHONY: cts-top route-top finish-top views-top slack-top
 
 # $(call top_route_stage,STAGE,PREVIOUS_DATABASE)
+# The tile's views are prerequisites as well as stamped inputs, or a stage could stamp a stale fast or typical view.
 define top_route_stage
-$(TOP_ROUTE)/$(1).sha: $(2) FORCE
+$(TOP_ROUTE)/$(1).sha: $(2) $(TILE_LIBS) FORCE
 	@$$(STAMP) $$@ flow/hambo_fpc/$(1).tcl $(TOP_ROUTE_FLOW) $(2)
 
 $(TOP_ROUTE)/$(1).odb: $(TOP_ROUTE)/$(1).sha
