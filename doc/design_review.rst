@@ -1099,13 +1099,16 @@ pair flat with sign-off's parasitics.
 Layouts b, c and e were timed or counted at their ECO stage on the flow's
 extraction, beside release 1.4's tile at the same stage, and their hold
 cells counted on the ECO or final database.
-The power of a, d and e is read from sign-off's power check run alone on
-each final tile, as given with the layouts.
+The power of a, b, d and e is read from sign-off's power check run alone
+on each final tile, as given with the layouts.
 Other figures are derived from the kit's NLDM Liberty at SS, TT and FF.
 Each row says which.
-No top layout of the change had been finished, and no whole sign-off run
-or own check was run.
-L1 to L3 are faults that the candidate still has, L4 to L9 and L14 are
+The first top of the change (94 gates and 688 copies in SLVT by the same
+rules, on layout e's views) was taken from the main build at its ECO stage,
+before it was named for review, and timed flat with layout e on the flow's
+extraction.
+No whole sign-off run or own check was run.
+L1 to L4 are faults that the candidate still has, L5 to L10 and L14 are
 risks and gaps with their failing case, and the other rows hold.
 
 .. list-table::
@@ -1118,25 +1121,26 @@ risks and gaps with their failing case, and the other rows hold.
      - fix
      - covered by
    * - L1
-     - The bounds leave 6.0 ps on the cluster's mean (264.0 ps against
-       270 ps) and 14.4 ps on the tile's tree (105.6 ps against 120 ps) at
-       SS (read, ``make clock-budget`` on release 1.4). The cluster's mean
-       follows the tile's path, because the ECO stage aims every top branch
-       at the latest tile pair. Layout e's registers come 10.0 ps later than
-       release 1.4's at SS (130.9 against 120.9 ps from the ``clk`` pin,
-       timed, and 7.8 ps by the measure given with the layouts). Its copies
-       carry 18.6 registers on average against 11.2 and take 36.2 ps
-       against 28.7 ps, and the tree above them still has three buffer
-       levels for 165 of its 172 gates, although it drives 113 fewer gate
-       clock pins (counted). Added to release 1.4's sign-off figures, that puts
-       the tile's tree at about 113 to 116 ps and the cluster's mean at
-       about 272 to 274 ps (derived), over the cluster's bound. Layouts b and c
-       came 15.6 and 9.9 ps later (timed), d 22 ps and a more still (read).
-       An LVT tree buffer takes about a fifth more than its SLVT twin
-       (``BUFx12f`` at 40 fF, 40.3 against 33.2 ps at SS, derived), so no
-       level on the tile's path can go LVT without time found elsewhere, as
-       d showed. Each picosecond added in the tile also moves the aim of
-       every top branch and adds balance cells there.
+     - The bounds leave 6.0 ps on the cluster's mean (264.0 ps against 270
+       ps) and 14.4 ps on the tile's tree (105.6 ps against 120 ps) at SS
+       (read, ``make clock-budget`` on release 1.4). The first cluster of the
+       change reads 270.3 ps, with the tile's tree at 112.0 ps (122.8 ps
+       late), in the clock budget's own script run flat on the flow's
+       extraction (timed), where release 1.4's released pair read 263.0 ps on
+       the same kind of extraction (read). The cluster's mean follows the
+       tile's path, because the ECO stage aims every top branch at the latest
+       tile pair. Layout e's registers come 10.0 ps later than release 1.4's
+       at SS (130.9 against 120.9 ps from the ``clk`` pin, timed, and 7.8 ps
+       by the measure given with the layouts). Its copies carry 18.6
+       registers on average against 11.2 and take 36.2 ps against 28.7 ps,
+       and the tree above them still has three buffer levels for 165 of its
+       172 gates, although it drives 113 fewer gate clock pins (counted).
+       Layouts b and c came 15.6 and 9.9 ps later (timed), d 22 ps and a more
+       still (read). An LVT tree buffer takes about a fifth more than its
+       SLVT twin (``BUFx12f`` at 40 fF, 40.3 against 33.2 ps at SS, derived),
+       so no level on the tile's path can go LVT without time found
+       elsewhere, as d showed. Each picosecond added in the tile also moves
+       the aim of every top branch and adds balance cells there.
      - high
      - Hold the tile's copy level within about 6 ps of release 1.4's at SS,
        which with SLVT copies means about 14 fF a copy (an SLVT ``ICGx4``
@@ -1178,7 +1182,7 @@ risks and gaps with their failing case, and the other rows hold.
        ``make clock-report`` fails a tile above 30 ps and the cluster above
        60 ps, against 20 and 50 ps now. ``make clock-budget`` prints
        "within" or "over" against 120 and 260 ps and always passes, so a
-       cluster's mean of 274 ps (L1) passes. ``make hold-cells-tile`` and
+       cluster's mean of 270.3 ps (L1) passes. ``make hold-cells-tile`` and
        ``make hold-cells-top`` print the counts, have no limit and are not
        among the own checks. Release 1.4 sits on the hold cell bounds (678
        and 2,385) and 5.3 and 7.9 ps under the skew bounds (14.7 and
@@ -1192,27 +1196,28 @@ risks and gaps with their failing case, and the other rows hold.
        limit is seen to fail once on release 1.4 with a tighter value.
      - ``make own-checks`` in ``make signoff``, once changed. None now.
    * - L4
-     - Larger groups move the hold cells between classes, and the tile's
-       count has no room. Layouts a, b and c had 896, 733 and 736 hold
-       cells against the bound of 678 (a read, b and c counted), and e has
-       676 (read from its hold cell count on the final database). Against release 1.4, e's
-       zero-logic class rose from 86 to 97, mostly between copies of
+     - Larger groups move the hold cells between classes, and neither count
+       has room. The first top of the change has 2,698 hold cells against
+       2,385 (counted on its ECO stage). Layouts a, b and c had 896, 733 and
+       736 against the tile's bound of 678 (a read, b and c counted), and e
+       has 676 (read from its count on the final database). Against release
+       1.4, e's zero-logic class rose from 86 to 97, mostly between copies of
        consecutive stage gates (``gen_stage_gate[11]`` into ``[12]``), the
        input port class from 337 to 377 and the delay lines from 47 to 67,
        while the scan class fell from 248 to 183. Layout e's copies take 7.6
-       to 23.1 ps at FF against 12.2 to 19.0 ps (timed), and a zero-logic
-       hop between two copies keeps about 33.0 − 16.8 − 2.3 = 13.9 ps at FF
-       less their difference (terms as in K7), against the tile's hold
-       margin of 12 ps. Hold cells cost little power, 0.057 mW for the
-       tile's 678 and 0.171 mW for the top's 2,385 at TT (read, sign-off's
-       instance table), under 0.5% of the cluster, so their count binds and
-       their power does not.
-     - medium
+       to 23.1 ps at FF against 12.2 to 19.0 ps (timed), and a zero-logic hop
+       between two copies keeps about 33.0 − 16.8 − 2.3 = 13.9 ps at FF less
+       their difference (terms as in K7), against the tile's hold margin of
+       12 ps. Hold cells cost little power, 0.057 mW for the tile's 678 and
+       0.171 mW for the top's 2,385 at TT (read, sign-off's instance table),
+       under 0.5% of the cluster, so their count binds and their power does
+       not.
+     - high
      - Give the copies of consecutive stage gates one delay at FF, by one
        cell and like loads within each stage (release 1.4's even cut did
        this by register count), and keep stage to stage transfers under one
        copy where the load allows. Count the classes against 678 and 2,385
-       on every layout.
+       on every layout. The top's growth is traced in L10.
      - ``make hold-cells-tile`` and ``make hold-cells-top``, sign-off
        ``slack`` (hold, FF, both modes)
    * - L5
@@ -1270,8 +1275,8 @@ risks and gaps with their failing case, and the other rows hold.
        compares a load with each entry's limit, and an entry with no limit
        compares as a string and falls through to the last cell. The top's
        stage as it stood at the start of the change, with release 1.4's
-       settings, would have run without an error in this way, with 16 registers read
-       as 16 fF and every copy kept as an SLVT ``ICGx4``.
+       settings, would have run without an error in this way, with 16
+       registers read as 16 fF and every copy kept as an SLVT ``ICGx4``.
      - low
      - Let ``master_for_load`` stop on a limit that is not a number.
      - the clock tree stage logs (copies by master)
@@ -1298,20 +1303,25 @@ risks and gaps with their failing case, and the other rows hold.
      - Take the share in the records from ``make check-targets``.
      - ``make check-targets`` (SLVT share)
    * - L10
-     - None for the tile terms against the top's columns. Flat, the terms
-       into the columns' term registers keep +15.0 ps of hold at FF
-       (``u_tile_n0/term_az[35]`` into column 0's ``north_terms_q``) and the
-       spine inputs at least +33.4 ps (``src_mass`` into ``u_tile_n2``,
-       timed on release 1.4). Layout e's registers come 5.2 ps later at FF
-       and 10.0 ps later at SS (timed), and the top balances that at SS with
-       SLVT cells that scale about 1.6 from FF to SS, so the tiles come
-       about 1 ps earlier against the columns at FF (derived).
-     - none
-     - None needed. The tile's minimum input delays rest on the top as
-       built and are measured again once the top is rebuilt on the new
-       tile.
-     - ``make flat-timing`` (hold, FF, both modes), ``make port-budget``,
-       ``make hold-cells-top`` (tile to register class)
+     - The tile terms into the top's columns took 407 hold cells on the
+       first top of the change against 84 in release 1.4 (counted on its
+       ECO stage), most of the top's excess over 2,385. After padding, those
+       paths keep +20.7 ps at FF flat (``u_tile_s2/term_pot[8]`` into column
+       2's ``south_terms_q``) and the spine inputs at least +43.2 ps (timed,
+       against +15.0 and +33.4 ps in release 1.4). The tile's term registers
+       come 0.7 ps after the tile's mean at FF in layout e and 0.3 ps in
+       release 1.4 (timed), and the tiles move about 1 ps earlier against
+       the columns at FF (derived, from 5.2 ps later at FF and 10.0 ps at SS
+       against SLVT balance cells that scale about 1.6), so the cause lies
+       on the top's side, in the column term registers' copies against their
+       tap's mean, and was not traced.
+     - medium
+     - Trace the term class by the copy of each capturing register before
+       the top is balanced again, and aim each column's tap on its term
+       registers if they are the late ones. Measure the tile's minimum input
+       delays again on the rebuilt top.
+     - ``make hold-cells-top`` (tile to register class), ``make
+       flat-timing`` (hold, FF, both modes), ``make port-budget``
    * - L11
      - None for scan shift at 100 MHz. Layout e keeps +5,247 ps of shift
        setup at SS and +12.7 ps of shift hold at FF in its ECO stage
