@@ -22,8 +22,8 @@ CHECK_TOP_CASES ?= tests/cases/top
 CHECK_PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("designs/hambo_fpc.json"))["clocks"][0]["period_ns"])')
 
 # Every check runs, whatever the one before it found, and the count closes the log.
-OWN_CHECKS := check-sources flat-timing clock-report clock-budget scan-shift-tile scan-shift-top latency-top coincident-top \
-  four-state check-targets
+OWN_CHECKS := check-sources flat-timing clock-report clock-budget hold-cells-tile hold-cells-top scan-shift-tile \
+  scan-shift-top latency-top coincident-top four-state check-targets
 
 own-checks:
 	@passed=0; failed=0; \
@@ -94,17 +94,24 @@ port-budget:
 	done
 
 # HOLD CELLS
-# The routed tile's hold cells by what they pad.
+# The routed tile's hold cells by what they pad. Neither level may have more than release 1.4 had.
+HOLD_LIMIT_TILE ?= 678
+HOLD_LIMIT_TOP  ?= 2385
+
 hold-cells-tile:
 	@mkdir -p $(OWN_DIR)
-	@HOLD_DATABASE=$(TILE_FINAL)/force_tile.odb $(call pnr_check,scripts/hold_cells.tcl,$(OWN_DIR)/hold_cells_tile.log)
-	@grep -E '^(hold cells|zero-logic|  )' $(OWN_DIR)/hold_cells_tile.log
+	@HOLD_LIMIT=$(HOLD_LIMIT_TILE) HOLD_DATABASE=$(TILE_FINAL)/force_tile.odb \
+	  $(call pnr_check,scripts/hold_cells.tcl,$(OWN_DIR)/hold_cells_tile.log); status=$$?; \
+	  grep -E '^(hold cells|zero-logic|FAIL|  )' $(OWN_DIR)/hold_cells_tile.log; \
+	  grep -q '^hold cells [0-9]*, at most' $(OWN_DIR)/hold_cells_tile.log && test $$status -eq 0
 
 # The routed top's hold cells, the same way.
 hold-cells-top:
 	@mkdir -p $(OWN_DIR)
-	@HOLD_DATABASE=$(TOP_FINAL)/hambo_fpc.odb $(call pnr_check,scripts/hold_cells.tcl,$(OWN_DIR)/hold_cells_top.log)
-	@grep -E '^(hold cells|zero-logic|  )' $(OWN_DIR)/hold_cells_top.log
+	@HOLD_LIMIT=$(HOLD_LIMIT_TOP) HOLD_DATABASE=$(TOP_FINAL)/hambo_fpc.odb \
+	  $(call pnr_check,scripts/hold_cells.tcl,$(OWN_DIR)/hold_cells_top.log); status=$$?; \
+	  grep -E '^(hold cells|zero-logic|FAIL|  )' $(OWN_DIR)/hold_cells_top.log; \
+	  grep -q '^hold cells [0-9]*, at most' $(OWN_DIR)/hold_cells_top.log && test $$status -eq 0
 
 # POWER BY CLASS
 # Sign-off's power tables of both levels and of the cluster by class and threshold voltage. The registers' clock
@@ -150,7 +157,7 @@ clock-budget:
 	for corner in $(BUDGET_CORNERS); do \
 	  log=$(BUDGET_DIR)/func_$${corner}.log; \
 	  $(call flat_run,scripts/clock_budget.tcl,func,$$corner,$$log) || failed=1; \
-	  grep -E '^(clock budget|ring_clk|summary|FIGURE)' $$log || { tail -5 $$log; failed=1; }; \
+	  grep -E '^(clock budget|ring_clk|summary|FAIL|FIGURE)' $$log || { tail -5 $$log; failed=1; }; \
 	done; \
 	test $$failed -eq 0 && echo "clock-budget PASS" || { echo "clock-budget FAIL"; false; }
 

@@ -418,12 +418,24 @@ puts [format "summary clk %-15s %6d  insertion mean %6.1f ps (late %6.1f)" clust
 
 # TARGETS AT SS
 # The plan's aims are read on the midpoint, as the release 1.3 figures that they follow were (333.1 ps for the
-# top's registers), and the late figure is given beside. They are aims, so they do not set the exit code.
+# top's registers), and the late figure is given beside. An aim does not set the exit code, a bound does.
+set over_bound 0
 if {$corner eq "SS"} {
   foreach {label value value_late limit} [list "tile tree, pin to registers" $tree $tree_late 120.0 \
                                                "cluster mean register arrival" $cluster $cluster_late 260.0] {
     puts [format "summary target %-30s mean %6.1f ps (late %6.1f), at most %.0f: %s" $label $value $value_late $limit \
       [expr {$value <= $limit ? "within" : "over"}]]
+  }
+  set tile_bound    [expr {[info exists ::env(BOUND_TILE_TREE)] ? $::env(BOUND_TILE_TREE) : 120.0}]
+  set cluster_bound [expr {[info exists ::env(BOUND_CLUSTER_MEAN)] ? $::env(BOUND_CLUSTER_MEAN) : 270.0}]
+  foreach {label value limit} [list "tile tree, pin to registers" $tree $tile_bound \
+                                    "cluster mean register arrival" $cluster $cluster_bound] {
+    if {$value > $limit} {
+      puts [format "FAIL bound %-30s mean %6.1f ps, at most %.1f" $label $value $limit]
+      set over_bound 1
+    } else {
+      puts [format "summary bound %-31s mean %6.1f ps, at most %.1f: ok" $label $value $limit]
+    }
   }
 }
 
@@ -433,4 +445,4 @@ foreach {figure value} [list top $mean(top) sram $mean(sram) tile $mean(tile) ti
 puts [format "FIGURE clock_insertion_tile_tree_late_ps_%s %.1f" $corner $tree_late]
 puts [format "FIGURE clock_insertion_cluster_late_ps_%s %.1f" $corner $cluster_late]
 
-exit 0
+exit $over_bound

@@ -14,9 +14,10 @@ proc verdict {pass line} {
 # SKEW AND INSERTION
 # A register's arrival is taken midway between its early and late arrival, so the OCV derates do not count as skew.
 # Only the kit's flops count, so the SRAMs and the clock gates are left out.
+# The limits are the release's bounds, 10 ps under the plan's 30 and 60 ps.
 if {$corner eq "SS" && $mode eq "func"} {
-  set tile_limit    30.0
-  set cluster_limit 60.0
+  set tile_limit    [expr {[info exists ::env(SKEW_LIMIT_TILE)] ? $::env(SKEW_LIMIT_TILE) : 20.0}]
+  set cluster_limit [expr {[info exists ::env(SKEW_LIMIT_CLUSTER)] ? $::env(SKEW_LIMIT_CLUSTER) : 50.0}]
   foreach clock {clk ring_clk} {
     set arrivals {}
     set sinks {}

@@ -221,3 +221,13 @@ puts "hold cells by launch and end:"
 foreach {kind count} [lsort -stride 2 -index 1 -integer -decreasing $ends] {
   puts [format "  %-48s %5d" $kind $count]
 }
+
+# LIMIT
+# The count may not exceed the previous release's, which the make rule passes.
+if {[info exists ::env(HOLD_LIMIT)]} {
+  if {$total > $::env(HOLD_LIMIT)} {
+    puts "FAIL hold cells $total, more than $::env(HOLD_LIMIT)"
+    exit 1
+  }
+  puts "hold cells $total, at most $::env(HOLD_LIMIT)  ok"
+}
