@@ -1,9 +1,9 @@
 # CLOCK GATES BY LOAD
 # Each clock gate's registers are split into groups by their estimated load and span, and every group gets a
-# copy of the gate and a leaf buffer beside it, at the group's centre. The copy is a small LVT gate that drives
-# only its buffer, and the buffer is the smallest that meets the slew at the clock pins. Few gate clock pins
-# then hang on the tree that never stops (each takes 2.3 fF, five registers' worth), and the gated branches
-# stay short, so that two gates whose registers sit together share the tree above them.
+# copy of the gate at its centre, the smallest that meets the slew at the clock pins. The copies drive their
+# registers directly, so that two gates whose registers sit together share the tree above them. Every gate's
+# clock pin takes 2.3 fF (five registers' worth) of the tree that never stops, so the groups are as large as the
+# largest gate can drive.
 # A copy takes the same enable and test enable, so the netlist's function is unchanged.
 
 set clock_wire_cap 0.17   ;# fF/um, the kit's M2 to M5 estimate
@@ -74,19 +74,23 @@ proc sinks_centre {sinks} {
   return [list [expr {round($sum_x / [llength $sinks])}] [expr {round($sum_y / [llength $sinks])}]]
 }
 
-# The smallest buffer of leaf_buffers, a list of {master max_load_fF} in rising order, that takes the load.
-proc leaf_master {load leaf_buffers} {
-  foreach entry $leaf_buffers {
+# The smallest cell of a list of {master max_load_fF} in rising order that takes the load. A group that no cell
+# takes is a single register or a tight cluster that the cut cannot split further, and gets the largest.
+proc master_for_load {load choices} {
+  foreach entry $choices {
+    if {[llength $entry] != 2 || ![string is double -strict [lindex $entry 1]]} {
+      error "clock cells: '$entry' is not a master and its largest load"
+    }
     lassign $entry master limit
     if {$load <= $limit} { return $master }
   }
-  return [lindex $leaf_buffers end 0]
+  return [lindex $choices end 0]
 }
 
 # A leaf buffer at the group's centre takes the group off net and drives it from net's new branch.
 proc hang_leaf_buffer {net group name leaf_buffers} {
   set block [ord::get_db_block]
-  set master [leaf_master [group_load $group] $leaf_buffers]
+  set master [master_for_load [group_load $group] $leaf_buffers]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   $buffer setLocation {*}[sinks_centre $group]
   $buffer setPlacementStatus PLACED
@@ -101,30 +105,28 @@ proc hang_leaf_buffer {net group name leaf_buffers} {
   return $master
 }
 
-proc clone_clock_gates {max_load max_span gate_master leaf_buffers} {
+proc clone_clock_gates {max_load max_span gate_cells} {
   set block [ord::get_db_block]
   set db [ord::get_db]
-  set master [$db findMaster $gate_master]
   set gates {}
   foreach inst [$block getInsts] {
     if {[string match ICG* [[$inst getMaster] getName]]} { lappend gates $inst }
   }
 
   set copies 0
-  set buffers [dict create]
+  set masters [dict create]
   foreach gate $gates {
     set output [[$gate findITerm GCLK] getNet]
     if {$output eq "NULL"} continue
     set sinks [lmap iterm [$output getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
     if {[llength $sinks] == 0} continue
-    if {[[$gate getMaster] getName] ne $gate_master} { $gate swapMaster $master }
 
     set index 0
     foreach group [gate_sink_groups $sinks $max_load $max_span] {
-      lassign [sinks_centre $group] x y
+      set master [$db findMaster [master_for_load [group_load $group] $gate_cells]]
       if {$index == 0} {
         set copy $gate
-        set net $output
+        $gate swapMaster $master
       } else {
         set name [$gate getName]_copy$index
         set copy [odb::dbInst_create $block $master $name]
@@ -140,14 +142,14 @@ proc clone_clock_gates {max_load max_span gate_master leaf_buffers} {
         }
         incr copies
       }
-      $copy setLocation $x $y
+      $copy setLocation {*}[sinks_centre $group]
       $copy setPlacementStatus PLACED
-      dict incr buffers [hang_leaf_buffer $net $group [$copy getName]_leaf $leaf_buffers]
+      dict incr masters [$master getName]
       incr index
     }
   }
-  puts "clock gates: [llength $gates] gates, $copies copies added as $gate_master, at most $max_load fF within\
-    $max_span um each, leaf buffers [dict get $buffers]"
+  puts "clock gates: [llength $gates] gates, $copies copies added, at most $max_load fF within $max_span um each:\
+    [dict get $masters]"
 }
 
 
@@ -213,7 +215,7 @@ proc register_arrival {iterm} {
   return [get_property [get_pins $name] arrival_max_rise]
 }
 
-proc buffer_free_registers {clock max_load max_span stand_in leaf_buffers prefix {balance ""}} {
+proc buffer_free_registers {clock max_load max_span leaf_buffers prefix {balance ""}} {
   set block [ord::get_db_block]
   set mean 0.0
   if {$balance ne ""} {
@@ -243,8 +245,6 @@ proc buffer_free_registers {clock max_load max_span stand_in leaf_buffers prefix
     lappend nets [list $net $registers]
   }
 
-  # A stand-in buffer of about a gate copy's delay comes ahead of each leaf buffer, so that free registers sit
-  # as deep below the tree's leaves as gated ones.
   set index 0
   set count 0
   foreach entry $nets {
@@ -255,17 +255,9 @@ proc buffer_free_registers {clock max_load max_span stand_in leaf_buffers prefix
         if {[tcl::mathop::+ {*}$early] / double([llength $early]) >= $mean - $balance} continue
       }
       incr count [llength $group]
-      set name ${prefix}_$index
-      set head [odb::dbInst_create $block [[ord::get_db] findMaster $stand_in] ${name}_head]
-      $head setLocation {*}[sinks_centre $group]
-      $head setPlacementStatus PLACED
-      set branch [odb::dbNet_create $block ${name}_head_wire]
-      $branch setSigType CLOCK
-      [$head findITerm A] connect $net
-      [$head findITerm Y] connect $branch
-      hang_leaf_buffer $branch $group $name $leaf_buffers
+      hang_leaf_buffer $net $group ${prefix}_$index $leaf_buffers
       incr index
     }
   }
-  puts [format "clock leaves: %d free registers of %s on %d pairs of %s and a leaf buffer" $count $clock $index $stand_in]
+  puts [format "clock leaves: %d free registers of %s on %d buffers" $count $clock $index]
 }

@@ -143,3 +143,53 @@ proc read_extracted {spef} {
   write_spef $spef
   read_spef $spef
 }
+
+# SLVT BACK TO LVT
+# Repair picks SLVT where it meets a path's margin fastest, also where LVT would have met it. Each SLVT data cell
+# is swapped to its LVT twin, from the largest slack down, and kept there if every path that the swap can slow
+# (through its outputs and through the drivers of its inputs) keeps margin at SS in both modes. The twin has the
+# same footprint and pins, so no wire changes. Clock cells are left alone, since the clock budget chose them.
+proc return_to_lvt {margin} {
+  set candidates {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match *_ASAP7_75t_SL $master] || [regexp {^(ICG|TAP|FILL|DECAP)} $master]} continue
+    if {[string match clk* [$inst getName]] || [lvt_clock_cell $inst]} continue
+    set cell [get_cells [string map {[ \\[ ] \\]} [$inst getName]]]
+    set outputs [get_pins -of_objects $cell -filter "direction == output"]
+    set slack [tcl::mathfunc::min {*}[lmap pin $outputs { lvt_pin_slack $pin }]]
+    lappend candidates [list $slack $cell [string map {_ASAP7_75t_SL _ASAP7_75t_L} $master] $master]
+  }
+
+  set returned 0
+  foreach entry [lsort -real -decreasing -index 0 $candidates] {
+    lassign $entry - cell twin master
+    set pins [get_pins -of_objects $cell -filter "direction == output"]
+    foreach input [get_pins -of_objects $cell -filter "direction == input"] {
+      set net [get_nets -quiet -of_objects $input]
+      if {$net ne ""} { lappend pins {*}[sta::net_driver_pins $net] }
+    }
+    replace_cell $cell $twin
+    if {[tcl::mathfunc::min {*}[lmap pin $pins { lvt_pin_slack $pin }]] >= $margin} {
+      incr returned
+    } else {
+      replace_cell $cell $master
+    }
+  }
+  puts [format "threshold: %d of %d SLVT data cells back to LVT at a %.1f ps setup margin" $returned \
+    [llength $candidates] $margin]
+}
+
+# The worst setup slack at the pin over the loaded scenes, which is that of SS.
+proc lvt_pin_slack {pin} {
+  set slack [get_property $pin slack_max]
+  return [expr {[string is double -strict $slack] ? $slack : inf}]
+}
+
+proc lvt_clock_cell {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} { return 1 }
+  }
+  return 0
+}

@@ -13,6 +13,7 @@ read_spef $route_dir/10_detail_route.spef
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+return_to_lvt $setup_margin
 # Hold is repaired here alone, on the extracted wires. The estimates of the tree and global route stages price
 # the clock's long wires too high, and padded paths there that met hold once routed.
 repair_hold $hold_margin

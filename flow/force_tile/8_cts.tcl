@@ -8,8 +8,7 @@ open_layout $results_dir/7_detail_place.odb 0
 set_routing_layers -signal $min_layer-$max_layer
 
 # CLOCK GATES
-clone_clock_gates $gate_load $gate_span $gate_cell $leaf_buffers
-buffer_free_registers clk $gate_load $gate_span $stand_in_cell $leaf_buffers clk_leaf
+clone_clock_gates $gate_load $gate_span $gate_cells
 global_connect
 detailed_placement
 estimate_parasitics -placement
@@ -20,6 +19,16 @@ estimate_parasitics -placement
 build_clock_tree $cts_max_skew $cts_max_slew -buf_list $cts_buffers -root_buf $cts_root -clk_nets clk \
   -sink_clustering_size $cts_cluster_size
 drop_single_load_root [[[ord::get_db_block] findBTerm clk] getNet]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# FREE REGISTERS
+# The builder brings the gates' clock pins and the free registers to one time, which leaves the free ones a
+# gate's delay early. A group that comes leaf_balance before the mean gets a leaf buffer. Hung before the tree,
+# the buffers were taken for early sinks and padded by as much again.
+buffer_free_registers clk $gate_load $gate_span $leaf_buffers clk_leaf $leaf_balance
+global_connect
+detailed_placement
 set_propagated_clock [all_clocks]
 
 # PORT BUDGETS AFTER THE TREE

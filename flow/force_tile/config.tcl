@@ -52,16 +52,17 @@ set scan_max_flops 3000
 set route_dir    [expr {[info exists ::env(ROUTE_DIR)] ? $::env(ROUTE_DIR) : "build/force_tile/route"}]
 set cts_max_skew 25.0                    ;# ps, 5 under the 30 ps plan, kept for routing
 set cts_max_slew 50.0                    ;# ps at SS, so that the clock pins stay under 60 ps at TT
-set cts_buffers  {BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set cts_buffers  {BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set cts_root     BUFx16f_ASAP7_75t_SL
 set cts_cluster_size 24                ;# gates and registers under one leaf buffer
-set gate_cell    ICGx2_ASAP7_75t_L     ;# every clock gate and its copies, each driving one leaf buffer
-set gate_load    30.0                  ;# fF at most on one leaf buffer, pins and estimated wire
-set gate_span    30.0                  ;# um of half-perimeter at most over one leaf buffer's registers
-set leaf_buffers {{BUFx4_ASAP7_75t_L 12} {BUFx6f_ASAP7_75t_L 20} {BUFx8_ASAP7_75t_L 24} {BUFx12f_ASAP7_75t_L 37}}
-set stand_in_cell BUFx2_ASAP7_75t_L    ;# ahead of a free group's leaf buffer, about a gate copy's delay
-set setup_margin 50.0                   ;# ps; the tile is closed alone with room for the flat cluster, which reads it slower
-set hold_margin  12.0                    ;# ps; sign-off read 1.7 ps less than the flow, and flat timing 4 to 6 ps less again
+# Each gate cell with the load in fF that it drives with 45 ps of slew at SS (the kit's tables, 20 ps in).
+set gate_cells   {{ICGx2_ASAP7_75t_SL 8.3} {ICGx3_ASAP7_75t_SL 12.2} {ICGx4_ASAP7_75t_SL 16.0} {ICGx5_ASAP7_75t_SL 19.2}}
+set gate_load    18.0                  ;# fF at most on one gate copy, pins and estimated wire
+set gate_span    30.0                  ;# um of half-perimeter at most over one copy's registers
+set leaf_buffers {{BUFx4_ASAP7_75t_L 12} {BUFx6f_ASAP7_75t_L 20} {BUFx8_ASAP7_75t_L 24}}
+set leaf_balance 12.0                   ;# ps before the registers' mean from which a free group gets a leaf buffer
+set setup_margin 30.0                   ;# ps, the flat cluster's aim, which times the tile's own paths as the tile alone does
+set hold_margin  12.0                    ;# ps; sign-off read 1.7 ps less than the flow
 
 # ROUTING
 set route_adjustment 0.15                ;# share of each layer's tracks held back in global route

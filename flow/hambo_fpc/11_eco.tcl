@@ -39,16 +39,44 @@ proc location_of {inst} {
   lassign [$inst getLocation] x y
   return [list [um $x] [um $y]]
 }
-proc pad_branch {name net pins offset aim step location cell} {
+proc pad_branch {name net pins offset aim step location cell {sizes {}}} {
   global route_dir
   set start [expr {[mean_arrival $pins] + $offset}]
   set added 0
-  while {[mean_arrival $pins] + $offset < $aim - $step && $added < 12} {
+  set middle [expr {$aim - $step / 2.0}]
+  set delta 18.0
+  while {[mean_arrival $pins] + $offset < $aim - $step && $middle - [mean_arrival $pins] - $offset > $delta / 2.0 &&
+         $added < 12} {
+    set before [mean_arrival $pins]
     insert_buffer -buffer_cell $cell -load_pins [get_pins [loads_of $net]] -location $location \
       -buffer_name clk_delay -net_name clk_delay_wire
     estimate_parasitics -placement
     read_spef $route_dir/10_detail_route.spef
+    set delta [expr {[mean_arrival $pins] - $before}]
     incr added
+  }
+
+  # One cell moves a branch by some 20 ps, more than the step. A cell goes in only if it brings the branch nearer
+  # the middle of its window, and the last one takes the size of sizes that lands the branch nearest that middle.
+  if {$added > 0 && [llength $sizes]} {
+    set last [[lindex [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }] 0] getInst]
+    set best [[$last getMaster] getName]
+    set best_error [expr {abs([mean_arrival $pins] + $offset - $middle)}]
+    foreach size $sizes {
+      if {$size eq $best} continue
+      replace_cell [get_cells [escaped [$last getName]]] $size
+      estimate_parasitics -placement
+      read_spef $route_dir/10_detail_route.spef
+      set error [expr {abs([mean_arrival $pins] + $offset - $middle)}]
+      if {$error < $best_error} {
+        set best $size
+        set best_error $error
+      }
+    }
+    replace_cell [get_cells [escaped [$last getName]]] $best
+    puts [format "clock: %s takes %s last, %.1f ps from the middle of its window" $name $best $best_error]
+    estimate_parasitics -placement
+    read_spef $route_dir/10_detail_route.spef
   }
   puts [format "clock: %s from %.1f to %.1f ps after %d cells, aim %.1f ps" $name $start \
     [expr {[mean_arrival $pins] + $offset}] $added [expr {$aim - $step}]]
@@ -70,7 +98,7 @@ foreach inst $tile_drivers {
   set net [[$inst findITerm Y] getNet]
   $net setDoNotTouch 0
   incr padded [pad_branch [$inst getName] $net [loads_of $net] $tile_tree $aim $tap_balance [location_of $inst] \
-    $tile_driver_cell]
+    $tile_driver_cell $pad_sizes]
   [[$inst findITerm Y] getNet] setDoNotTouch 1
 }
 set taps [lsort -dictionary [lmap inst [$block getInsts] {
@@ -84,7 +112,7 @@ foreach name $taps {
   set lead $column_lead
   if {$name eq [lindex $taps 0]} { set lead $sram_zone_lead }
   if {$name eq [lindex $taps end]} { set lead 0 }
-  incr padded [pad_branch $name $net $pins $lead $aim $tap_balance [location_of $inst] $tap_cell]
+  incr padded [pad_branch $name $net $pins $lead $aim $tap_balance [location_of $inst] $tap_cell $pad_sizes]
 }
 foreach inst [$block getInsts] {
   if {![string match clk_sram_stub_* [$inst getName]]} continue
@@ -100,6 +128,7 @@ set worst [tcl::mathfunc::min {*}[lmap scene {SS FF SS_shift FF_shift} { worst_s
 if {$worst < $setup_margin} {
   repair_timing -setup -setup_margin $setup_margin
 }
+return_to_lvt $lvt_margin
 # Hold is repaired here alone, on the extracted wires. The estimates of the tree and global route stages price
 # the clock's long wires too high, and padded paths there that met hold once routed.
 repair_hold $hold_margin

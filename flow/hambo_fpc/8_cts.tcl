@@ -39,7 +39,7 @@ foreach iterm [$clock_net getITerms] {
 puts "clock: [llength $srams] SRAM clock pins taken off clk"
 
 # CLOCK GATES
-clone_clock_gates $gate_sinks $gate_span $gate_cell
+clone_clock_gates $gate_load $gate_span $gate_cells
 global_connect
 detailed_placement
 
@@ -196,7 +196,7 @@ foreach net $tap_nets {
 puts "clock: $dropped single-load roots below the taps taken out"
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-buffer_free_registers clk $gate_sinks $gate_span $leaf_cell clk_leaf $leaf_balance
+buffer_free_registers clk $gate_load $gate_span $leaf_buffers clk_leaf $leaf_balance
 global_connect
 detailed_placement
 set_propagated_clock [all_clocks]

@@ -69,10 +69,11 @@ set tile_driver_cell BUFx12f_ASAP7_75t_SL
 set tile_driver_offset 4.0 ;# um east of the column's tap
 set cts_buffers    {BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set cts_cluster_size 24    ;# gates and registers under one leaf buffer
-set gate_cell      ICGx4_ASAP7_75t_SL  ;# every clock gate and its copies
-set gate_sinks     16      ;# registers at most on one gate, which then needs no buffer
-set gate_span      20      ;# um of half-perimeter at most over one gate's registers, for the slew at their pins
-set leaf_cell      BUFx4_ASAP7_75t_SL  ;# drives a group of free registers, about as fast as a gate copy
+# Each gate cell with the load in fF that it drives with 45 ps of slew at SS (the kit's tables, 20 ps in).
+set gate_cells     {{ICGx2_ASAP7_75t_SL 8.3} {ICGx3_ASAP7_75t_SL 12.2} {ICGx4_ASAP7_75t_SL 16.0} {ICGx5_ASAP7_75t_SL 19.2}}
+set gate_load      18.0    ;# fF at most on one gate copy, pins and estimated wire
+set gate_span      24.0    ;# um of half-perimeter at most over one copy's registers
+set leaf_buffers   {{BUFx4_ASAP7_75t_L 12} {BUFx6f_ASAP7_75t_L 20} {BUFx8_ASAP7_75t_L 24}}  ;# about a gate copy's delay
 set leaf_balance   12.0    ;# ps before the registers' mean from which a group of free registers gets one
 set cts_max_skew   30      ;# ps, the tree builder's own limit below the trunk
 set cts_max_slew   60      ;# ps at register clock pins, the kit's sign-off limit
@@ -86,6 +87,7 @@ set clock_delay_cell BUFx2_ASAP7_75t_L
 set tap_balance    8       ;# ps that a tap's registers or a tile pair's may come before their aim
 set sram_zone_lead 15      ;# ps that the SRAM zone's registers come before the aim, for the stream inputs' hold
 set column_lead    15      ;# ps that a column's registers come before the aim, ahead of the tiles' terms
+set pad_sizes      {BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx10_ASAP7_75t_SL}  ;# for the last balance cell of a tap or tile pair
 set sram_balance   5       ;# ps within which an SRAM counts as on its aim
 
 # FILL
@@ -94,5 +96,6 @@ set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 
 # REPAIR
 set setup_margin   10
+set lvt_margin     30      ;# ps of setup that an SLVT cell's return to LVT keeps, the flat cluster's aim
 set hold_margin    4       ;# ps; sign-off read the top's hold 1.3 ps under the flow's in release 1.1
 set slvt_limit     0.32
