@@ -1,31 +1,31 @@
 name,figure,value
 force_tile,bench_workload_end_ns,4298.019
 force_tile,bench_workload_start_ns,8.757
-force_tile,cell_area_um2,2514.4668
+force_tile,cell_area_um2,2474.47386
 force_tile,core_area_um2,3987.7758
 force_tile,die_area_um2,4061.6235
 force_tile,excepted_endpoints,0
 force_tile,exceptions,1
-force_tile,hold_slack_ns,0.012862
+force_tile,hold_slack_ns,0.01214
 force_tile,period_ns,0.833
-force_tile,power_mw,12.043041
-force_tile,setup_slack_ns,0.067485
+force_tile,power_mw,11.398269
+force_tile,setup_slack_ns,0.033238
 force_tile,synth_cells,13576
-force_tile,timed_endpoints,17470
-force_tile,wire_length_um,63390.405
+force_tile,timed_endpoints,17131
+force_tile,wire_length_um,62592.24
 hambo_fpc,bench_interactions_per_cycle,7.967
 hambo_fpc,bench_workload_end_ns,14142.555
 hambo_fpc,bench_workload_start_ns,5577.649
-hambo_fpc,cell_area_um2,6303.83796
+hambo_fpc,cell_area_um2,6176.51082
 hambo_fpc,core_area_um2,69851.99268
 hambo_fpc,die_area_um2,69851.99268
 hambo_fpc,excepted_endpoints,348
 hambo_fpc,exceptions,9
-hambo_fpc,hold_slack_ns,0.004766
+hambo_fpc,hold_slack_ns,0.005733
 hambo_fpc,max_delays_ns,30.833
 hambo_fpc,period_ns,0.833
-hambo_fpc,power_mw,170.623403
-hambo_fpc,setup_slack_ns,0.043
+hambo_fpc,power_mw,164.158575
+hambo_fpc,setup_slack_ns,0.035438
 hambo_fpc,synth_cells,24447
-hambo_fpc,timed_endpoints,67195
-hambo_fpc,wire_length_um,436475.556
+hambo_fpc,timed_endpoints,66184
+hambo_fpc,wire_length_um,439666.628
