@@ -110,6 +110,8 @@ class Level:
         self.power = defaultdict(lambda: defaultdict(float))
         self.notes_out = []
         self.tiles = []
+        self.capped = 0
+        self.capped_w = 0.0
         self.compare_session()
         self.classify()
 
@@ -189,8 +191,14 @@ class Level:
                 # The session's share of the internal power is applied to sign-off's figure, which the session
                 # meets to within rounding only.
                 clock_pin = float(own["clock_pin_w"])
-                if clock_pin < 0 or clock_pin > own["internal_w"] * (1 + 1e-5):
-                    fail(f"{self.name}: register {name} draws {clock_pin} W at CLK, more than its internal power")
+                if clock_pin < 0:
+                    fail(f"{self.name}: register {name} draws {clock_pin} W at CLK")
+                # A register whose data pins never toggle can draw more at its clock pin with them held still
+                # than in the workload, because its clock tables depend on the state. Its share is then all of
+                # its internal power, and the report counts such registers.
+                if clock_pin > own["internal_w"] * (1 + 1e-5):
+                    self.capped += 1
+                    self.capped_w += clock_pin - own["internal_w"]
                 share = min(1.0, clock_pin / own["internal_w"]) if own["internal_w"] else 0.0
                 clock = share * row["internal_w"] * 1e3
                 register_internal += row["internal_w"] * 1e3
@@ -223,6 +231,9 @@ class Level:
             self.notes_out.append(f"Registers: {register_internal:.4f} mW internal in sign-off's table, of which "
                                   f"{register_clock:.4f} mW ({100 * register_clock / register_internal:.1f} %) at "
                                   f"the clock pins. The rest, with the output nets and leakage, is in data cells.")
+        if self.capped:
+            self.notes_out.append(f"Registers whose clock pin alone drew more than their internal power in the workload, "
+                                  f"counted at all of it: {self.capped}, {self.capped_w * 1e3:.4f} mW over in the session.")
 
     def totals(self, group):
         dynamic = sum(value for (kind, _), value in self.power[group].items() if kind == "dynamic")
