@@ -263,3 +263,41 @@ scan path to a scan port rather than one of its adders.
 Read at 833 ps these are about +39 and +31 ps, before the pessimism found above, so both levels are expected to
 close 833 ps with 30 ps to spare.
 Only the routed layouts can show it.
+
+Repair margins
+--------------
+
+Each level's setup repair keeps a margin, and each level returns its SLVT data cells to LVT in the ECO stage
+wherever the margin stays.
+The margins come from what the flat cluster needs of the level, against the specification's setup requirement
+and our flat aim of +30 ps.
+
+* Flat timing reads a tile's own paths as the tile alone does.
+  On release 1.4's pair, with sign-off's parasitics, the tile's worst path
+  (``root_square_mantissa_s18[7]`` into ``weight_high_s19[16]``) kept +67.3 ps in every tile copy flat and
+  +67.3 ps alone at SS, and the tile's worst hold path (+12.9 ps at FF) was the same both ways.
+  The common part of the clock path is taken out by the reconvergence pessimism removal in both.
+* The tile's ports are timed against their budgets alone and against the top's registers flat, so they need
+  no margin of the tile beyond their budgets.
+* The flow's extraction reads setup 2.9 to 6.8 ps more pessimistic than sign-off's.
+
+So the tile's repairs keep the flat aim itself, 30 ps, at the clock tree, global route and ECO stages, and the
+return to LVT keeps the same 30 ps.
+Release 1.4 kept 50 ps there, because flat timing had been expected to read the tile slower, and the clock tree
+stage made 1,135 of the tile's 3,002 SLVT data cells to meet it (``make slvt-trace``), although none of them sat
+under 60 ps of slack in the routed tile.
+
+The top's worst path sets the flat cluster's worst, 0.4 ps under the top alone on release 1.4 (+42.6 against
++43.0 ps).
+The top's repairs keep 10 ps as before, because its clock tree stage reads 26 ps more pessimistic than the
+routed top and its ECO stage meets the margin with room (+36.3 ps on release 1.4), and its return to LVT keeps
+30 ps, the flat aim.
+Hold repair runs after the return to LVT and may take a path under the margin, never under zero.
+
+On tile route 15 and top route 38 both levels kept the aim alone (+33.2 and +35.4 ps at SS in sign-off), and the
+flat cluster read +21.0 ps.
+Its worst path is a stream input (``tgt_valid`` into ``u_target_buffer.write_entry[4]``), whose input delay
+counts from the cluster's mean arrival in flat timing and from the top's own in the top alone, while its register
+sits on the SRAM zone's tap, 15 ps early for the stream inputs' hold.
+The top alone reads such a path 14 ps better than the flat cluster, so the top's return to LVT would need about
+44 ps kept on its stream input paths to leave the flat aim, and it keeps 30 ps.

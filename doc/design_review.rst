@@ -1150,6 +1150,13 @@ risks and gaps with their failing case, and the other rows hold.
        register sits behind at least one balance cell of 16.1 to 20.6 ps at
        SS (read), so that a top gate or tap tree up to about 16 ps slower
        only replaces balance cells.
+       Done: the copies take the smallest SLVT gate that drives their group
+       with 45 ps of slew at SS instead of 60 ps (trial g), and the top's
+       ECO stage adds a balance cell only where it brings a branch nearer
+       its aim and sizes the last one (trials h and i). A tree of our own
+       with one level fewer was tried in the tile and was slower, and LVT
+       tap trees at the top were not tried. The released pair's figures
+       are in the run record "Clock power at 833 ps".
      - ``make clock-budget`` at SS (tile tree and cluster lines), which
        fails on neither bound (L3)
    * - L2
@@ -1175,6 +1182,11 @@ risks and gaps with their failing case, and the other rows hold.
        leaf. Size the copies' load table on that limit and on the extracted
        wire, since the estimate of 0.17 fF/um let the drafts pass the
        builder's own 50 ps.
+       Not done as written: sign-off's ``clocks`` check already holds every
+       register clock pin to 60 ps at TT, the kit's limit, and the copies'
+       table is now sized for 45 ps at SS. No SDC sets a clock path limit,
+       so ``make clock-report`` still holds none, and the slew at SS is not
+       held by any check.
      - ``make clock-report`` (clock path slew), once an SDC sets the
        limit. None now.
    * - L3
@@ -1194,6 +1206,9 @@ risks and gaps with their failing case, and the other rows hold.
        cluster's mean (the 260 ps aim stays a printed aim), and add a hold
        cell check with the limits 678 and 2,385 to the own checks. Each
        limit is seen to fail once on release 1.4 with a tighter value.
+       Done in commit 37bd7d6, with the limits as written; each was seen to
+       fail on release 1.4's layouts (264.0 ps against 250 ps, 42.1 ps
+       against 30 ps and 678 cells against 600).
      - ``make own-checks`` in ``make signoff``, once changed. None now.
    * - L4
      - Larger groups move the hold cells between classes, and neither count
@@ -1217,7 +1232,11 @@ risks and gaps with their failing case, and the other rows hold.
        cell and like loads within each stage (release 1.4's even cut did
        this by register count), and keep stage to stage transfers under one
        copy where the load allows. Count the classes against 678 and 2,385
-       on every layout. The top's growth is traced in L10.
+       on every layout.
+       Tried: one cell for all copies of a gate (trial j) spread the tile's
+       registers to 17.4 ps and gave the top 2,771 hold cells, so each copy
+       keeps the smallest cell for its own load. The counts now fail above
+       the bounds (L3). The top's growth is traced in L10.
      - ``make hold-cells-tile`` and ``make hold-cells-top``, sign-off
        ``slack`` (hold, FF, both modes)
    * - L5
@@ -1245,6 +1264,9 @@ risks and gaps with their failing case, and the other rows hold.
        1.4 (+4.1 ps in the tile and +6.7 ps at the top). Return cells to LVT
        with what hold repair costs kept in hand, or after it. Let the clock
        tree stage's repair change only the cells of failing paths.
+       Done in part: the margins are derived in the constraints notes
+       (Repair margins). The return to LVT still runs before hold repair,
+       and the clock tree stage's repair is the tool's own.
      - ``make flat-timing`` (setup, SS, both modes), sign-off ``slack``,
        ``make slvt-trace`` (no pass or fail)
    * - L6
@@ -1279,6 +1301,7 @@ risks and gaps with their failing case, and the other rows hold.
        registers read as 16 fF and every copy kept as an SLVT ``ICGx4``.
      - low
      - Let ``master_for_load`` stop on a limit that is not a number.
+       Done: it stops on an entry that is not a master and a number.
      - the clock tree stage logs (copies by master)
    * - L8
      - A copy's delay below its clock pin is skew, since the tree builder
@@ -1292,6 +1315,8 @@ risks and gaps with their failing case, and the other rows hold.
      - low
      - Keep one threshold voltage among a tile's copies, and print the
        spread of the copy level in the clock tree stage log.
+       Done in part: every copy is SLVT at both levels. The spread is not
+       printed in the log; ``make clock-report`` fails a tile over 20 ps.
      - ``make clock-report`` (tile skew, 20 ps once L3 is fixed)
    * - L9
      - The SLVT share given with layout e (12.4%) matches no count that we
@@ -1301,6 +1326,7 @@ risks and gaps with their failing case, and the other rows hold.
        Release 1.4's 21.8% is of the first kind.
      - low
      - Take the share in the records from ``make check-targets``.
+       Done: the run record takes the share from ``make check-targets``.
      - ``make check-targets`` (SLVT share)
    * - L10
      - The tile terms into the top's columns took 407 hold cells on the
@@ -1320,6 +1346,12 @@ risks and gaps with their failing case, and the other rows hold.
        the top is balanced again, and aim each column's tap on its term
        registers if they are the late ones. Measure the tile's minimum input
        delays again on the rebuilt top.
+       Found in part: that top read the tile's fast and typical views of
+       release 1.4, because the top's stages stamped the views without
+       building them first (fixed in commit 050d2f5), and its balance cells
+       overshot the columns' aims by up to 17 ps. With the views rebuilt
+       and the last balance cell sized, the class came to 217 cells on
+       trial m's top. The capture by copy was not traced.
      - ``make hold-cells-top`` (tile to register class), ``make
        flat-timing`` (hold, FF, both modes), ``make port-budget``
    * - L11
@@ -1366,6 +1398,9 @@ risks and gaps with their failing case, and the other rows hold.
        read).
      - low
      - Keep the SRAM zone's registers in groups of their own tap.
+       Done in part: the top's span is 24 um. At 30 um the input port class
+       took 886 cells and at 24 um 825, against 795 in release 1.4. Groups
+       are not yet kept to one tap.
      - ``make hold-cells-top`` (input port class)
    * - L15
      - None for the free registers. Layout e's 61 free registers arrive

@@ -293,18 +293,21 @@ The kit's width table on those layers has no double width (0.032 um, then
 rule keeps the spacing alone.
 The feed, the drivers and the taps are under ``dont_touch``.
 
-Before the tree is built, every clock gate is copied for each group of at
-most 16 nearby registers within 20 um (ICGx4 in SLVT, at the group's
-centre, on the gate's own enable and test enable), so that a gate drives its
-registers with no tree below it.
+Before the tree is built, every clock gate is copied for each group of
+nearby registers of at most 18 fF of pins and estimated wire, within 24 um
+(30 um in the tile), at the group's centre and on the gate's own enable and
+test enable, so that a gate drives its registers with no tree below it.
+Each copy is the smallest SLVT gate, ICGx2 to ICGx5, that drives its group
+with 45 ps of slew at SS.
 The tree builder then runs on the tap nets and on ``ring_clk`` alone, with
 SLVT buffers, and the gates are leaves of those trees.
 The builder starts each tree with a buffer that drives only the next level.
 That buffer is taken out, and the tap drives the level itself.
 Where a group of registers that no gate drives comes more than 12 ps before
-the registers' mean, it gets a BUFx4 of its own, as fast as a gate copy.
-The tile's tree is built the same way from its clock pin, where every group
-of free registers gets its buffer before the tree is built.
+the registers' mean, it gets an LVT leaf buffer of its own, sized by load,
+about as slow as a gate copy.
+The tile's tree is built the same way from its clock pin, and its free
+registers are handled the same way after the tree.
 
 The placement estimate prices the trunk's long wires far above their
 extraction, so the branches are balanced on the routed wires in the ECO
@@ -312,6 +315,9 @@ stage.
 The latest tile pair sets the aim.
 Each tile driver, tap and SRAM that comes early gets copies of its own cell
 or delay cells until it comes within 8 ps of its aim (5 ps for an SRAM).
+A cell goes in only where it brings the branch nearer the middle of that
+window, and the last cell of a tile driver or tap takes the size, BUFx10 to
+BUFx24, that lands the branch nearest it.
 A column's tap is aimed 15 ps before the aim, so that its term registers do
 not come after the tiles that feed them, the SRAM zone's tap 15 ps before
 it, for the hold of the stream inputs, and each SRAM 40 ps before it, for

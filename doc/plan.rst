@@ -332,9 +332,11 @@ with the spine's because the tile's own tree is longer than the top's below
 a tap.
 The SRAM zone's tap and the six SRAM clock buffers hang on the feed, so that
 they can be clocked ahead of the rest.
-Every clock gate is copied for each group of at most 16 nearby registers and
-placed among them, so a gate drives its registers with no tree below it, and
-the trees are built of SLVT buffers on the ungated nets alone.
+Every clock gate is copied for each group of nearby registers of at most
+18 fF of estimated load, within 30 um in the tile and 24 um at the top, and
+placed among them, so a gate drives its registers with no tree below it.
+Each copy is the smallest SLVT gate that drives its group with 45 ps of slew
+at SS, and the trees are built of SLVT buffers on the ungated nets alone.
 The branches are balanced on the routed wires, and the SRAMs come 40 ps and
 the SRAM zone 15 ps before the other registers, for the hold of their inputs.
 The skew targets at SS are 30 ps inside a tile and 60 ps across the cluster,
@@ -383,44 +385,48 @@ The aims are at most 120 ps for the tile's tree from its pin and at most
 
 The top's registers:
 
-=========================  ==========  ==========  =====================================
-level                      release     release     how
-                           1.3         1.4
-=========================  ==========  ==========  =====================================
-feed                       69.5 ps     30.4 ps     buffer at the port
-trunk, to the taps         90.7 ps     94.2 ps     two drivers, one for each half
-tap trees                  84.0 ps     56.6 ps     SLVT, no single-load root
-gates                      23.2 ps     28.4 ps     copies by their registers
-gate trees                 61.6 ps     0           none, the gates drive the registers
-balance and delay cells    2.0 ps      44.8 ps     taps aimed on the routed wires
-wires to the pins          1.9 ps      0.6 ps
-mean                       333.1 ps    255.0 ps
-=========================  ==========  ==========  =====================================
+=========================  ==========  ==========  ==========  =====================================
+level                      release     release     release     how
+                           1.3         1.4         1.5
+=========================  ==========  ==========  ==========  =====================================
+feed                       69.5 ps     30.4 ps     30.5 ps     buffer at the port
+trunk, to the taps         90.7 ps     94.2 ps     97.3 ps     two drivers, one for each half
+tap trees                  84.0 ps     56.6 ps     55.7 ps     SLVT, no single-load root
+gates                      23.2 ps     28.4 ps     29.9 ps     copies by load
+gate trees                 61.6 ps     0           0           none, the gates drive the registers
+balance and delay cells    2.0 ps      44.8 ps     41.2 ps     taps aimed on the routed wires
+wires to the pins          1.9 ps      0.6 ps      0.9 ps
+mean                       333.1 ps    255.0 ps    255.5 ps
+=========================  ==========  ==========  ==========  =====================================
 
 The tiles' registers:
 
-=========================  ==========  ==========  =====================================
-level                      release     release     how
-                           1.3         1.4
-=========================  ==========  ==========  =====================================
-feed                       69.5 ps     30.4 ps     buffer at the port
-trunk, to the tile pins    113.8 ps    131.9 ps    tile drivers, aimed on the routed wires
-tile tree                  158.9 ps    105.6 ps    aim 120 ps
-mean                       342.2 ps    267.9 ps
-=========================  ==========  ==========  =====================================
+=========================  ==========  ==========  ==========  =====================================
+level                      release     release     release     how
+                           1.3         1.4         1.5
+=========================  ==========  ==========  ==========  =====================================
+feed                       69.5 ps     30.4 ps     30.5 ps     buffer at the port
+trunk, to the tile pins    113.8 ps    131.9 ps    132.1 ps    tile drivers, aimed on the routed wires
+tile tree                  158.9 ps    105.6 ps    109.1 ps    aim 120 ps
+mean                       342.2 ps    267.9 ps    271.7 ps
+=========================  ==========  ==========  ==========  =====================================
 
-The cluster's mean, over 37,274 registers, went from 339.5 ps to 264.0 ps,
-against an aim of 260 ps.
+The cluster's mean, over 37,274 registers, went from 339.5 ps to 264.0 ps
+in release 1.4 and is 266.8 ps in release 1.5, against an aim of 260 ps and
+a bound of 270 ps.
 
 The release 1.3 column is sign-off's pair of release 1.3, the release 1.4
 column the released pair (run record "Clock distribution and hold at
-833 ps").
+833 ps"), and the release 1.5 column tile route 15 and top route 38 (run
+record "Clock power at 833 ps").
+The larger copies of release 1.5 take 3.5 ps more in the tile's tree, and its
+fewer gate pins let the top's balance cells give some of it back.
 The tile's registers are 70% of the cluster's, so the cluster's mean follows
 the tile's path: feed, trunk, tile driver and the tile's own tree.
 The balance cells bring the earlier branches to the latest tile pair, which
 the trunk's wire makes some 20 ps later than the nearest, and keep the
 cluster's skew at 42.1 ps.
-The cluster's mean misses its aim by 4.0 ps.
+The cluster's mean misses its aim by 6.8 ps in release 1.5.
 
 Resets
 ------
@@ -482,6 +488,55 @@ measured.
 It stays below the 237.9 mW of the grid-only run (Hambo-FPC top floorplan,
 Grid-only drop), so the strap sizes are kept, and sign-off measures both
 shares again on the new layouts.
+
+Power budget by class
+~~~~~~~~~~~~~~~~~~~~~
+
+Power is read from sign-off's power check at TT on the sustained workload and split by class with
+``make power-classes``.
+A register's internal power is split into the share that its clock pin draws, taken from an own session that
+reads the power check's inputs with every other register pin held still, and the rest, which counts with the
+data cells.
+The SRAMs are counted once, from their Liberty model.
+
+The tile, in mW:
+
+===================  ========  ========  ========
+class                release   release   budget
+                     1.3       1.4       1.5
+===================  ========  ========  ========
+clock gates          0.090     1.283     1.50
+clock tree buffers   1.384     0.852
+register clock pins  2.995     2.972     2.97
+data cells           6.867     6.880     6.80
+hold cells           0.080     0.057     0.06
+tile                 11.416    12.043    11.33
+===================  ========  ========  ========
+
+The top's own cells, in mW:
+
+===================  ========  ========  ========
+class                release   release   budget
+                     1.3       1.4       1.5
+===================  ========  ========  ========
+clock gates          0.132     3.758     5.00
+clock tree buffers   3.829     4.684
+register clock pins  6.474     6.412     6.41
+data cells           10.499    10.266    10.27
+hold cells           0.431     0.171     0.17
+top's own cells      21.365    25.291    21.85
+===================  ========  ========  ========
+
+With the SRAMs' 20.19 mW the cluster drew 132.9 mW in release 1.3 and 141.8 mW in release 1.4, and the budget
+comes to 132.7 mW.
+The register clock pins and the data cells are set by the design and its activity, so the budget is met in the
+clock network: at most 1.5 mW in a tile and 5.0 mW at the top, against 1.47 and 3.96 mW in release 1.3, whose
+gates had trees below them.
+Each gate clock pin on the tree that never stops costs about 2 uW at TT (2.3 fF), whatever the gate's drive, and
+every copy of a gate adds one, so the budget sets how many copies the insertion and hold bounds can be met with.
+The tile's data cells give 0.08 mW back when its SLVT cells return to LVT (Constraints notes, Repair margins).
+Leakage is under 1% of the cluster at TT, so the threshold voltages matter for the SLVT share and for leakage
+at SS more than for this budget.
 
 Timing
 ------
