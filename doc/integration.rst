@@ -13,6 +13,17 @@ specification.
 Every figure below names the run that gave it; the runs are listed in the
 runs table.
 
+Change in release 1.5
+---------------------
+
+Release 1.5 rebuilds the clock gates' copies of both levels for power, at
+the same period, function, outline, pins, layers and port budgets, and both
+levels were laid out again (tile route 15, top route 38).
+Every view is new.
+The cluster draws 135.4 mW at TT on the workload, 6.4 mW less than release
+1.4, and its clock insertion moved by 2 to 3 ps (Clocks, below), so a chip
+tree balanced on release 1.4 must be checked again.
+
 Change in release 1.4
 ---------------------
 
@@ -126,8 +137,8 @@ tile      54.702 x 74.250       M5, every second track (0.096 um), 424 pins
 .. image:: images/force_tile_routed.png
    :width: 320
 
-The routed tile of tile route 14 (54.702 x 74.25 um), drawn from the layout
-built at commit bcb1025, which release 1.4's clean clone rebuilt byte for
+The routed tile of tile route 15 (54.702 x 74.25 um), drawn from the layout
+built at commit dd5c659, which release 1.5's clean clone rebuilt byte for
 byte, with its 424 pins along the south edge and its M5 straps.
 
 ==========  ===============================================================
@@ -160,22 +171,23 @@ registers is:
 ==============  ==========  ==========  ==========  ==============================
 clock           SS          TT          FF          registers at SS, flat
 ==============  ==========  ==========  ==========  ==============================
-``clk``         255.0 ps    206.2 ps    181.6 ps    237.9 to 279.9 ps (42.1 ps)
-``ring_clk``    110.3 ps    82.9 ps     68.3 ps     224 registers of the ring
+``clk``         255.5 ps    206.5 ps    181.6 ps    239.0 to 283.7 ps (44.7 ps)
+``ring_clk``    110.9 ps    83.4 ps     68.8 ps     224 registers of the ring
 ==============  ==========  ==========  ==========  ==============================
 
 The corner figures are sign-off's mean arrival at the top's registers, and
 the last column is the range over every register of the cluster, tiles
-included, from the flat clock report, both on the layouts of top route 37
-and tile route 14 (release 1.4).
-The tiles' registers come at 267.9, 218.1 and 192.7 ps at SS, TT and FF,
-and the cluster's mean is 264.0, 214.5 and 189.4 ps.
-Release 1.3's top registers came at 333.1, 246.8 and 199.7 ps, so the
-spread between SS and FF fell from 133.4 to 73.4 ps, and a chip tree that
-was balanced on release 1.3 must be balanced again at every corner.
+included, from the flat clock report, both on the layouts of top route 38
+and tile route 15 (release 1.5).
+The tiles' registers come at 271.7, 221.1 and 195.5 ps at SS, TT and FF,
+and the cluster's mean is 266.8, 216.7 and 191.3 ps (release 1.4: 264.0,
+214.5 and 189.4 ps).
+Release 1.3's top registers came at 333.1, 246.8 and 199.7 ps, so a chip
+tree that was balanced on release 1.3 must be balanced again at every
+corner.
 Each column's tile pins hang on a tile driver of their own on the trunk,
-and each tile's tree takes 105.6 ps at SS from its pin to its registers.
-The SRAMs are clocked ahead of the registers (249.6 ps at SS, 145.4 ps at
+and each tile's tree takes 109.1 ps at SS from its pin to its registers.
+The SRAMs are clocked ahead of the registers (244.8 ps at SS, 142.6 ps at
 FF), for the hold of their inputs.
 
 Resets
@@ -239,7 +251,7 @@ chains      through           flops                         inverted
 ==========  ================  ============================  ====================
 
 The lengths and inversions are those that the scan shift check walked in the
-routed netlists of top route 37 and tile route 14 (release 1.4), and a
+routed netlists of top route 38 and tile route 15 (release 1.5), and a
 pattern shifted
 through every chain came back after exactly that many cycles
 (``make scan-shift-top``).
@@ -274,13 +286,13 @@ The static drop limit of 3% per rail is shared as 1.0% for the tile and
 the 1.2 GHz grade.
 
 ==============================  ==================  ==================
-figure, sustained workload      tile (route 14)     top (route 37)
+figure, sustained workload      tile (route 15)     top (route 38)
 ==============================  ==================  ==================
-power at TT                     12.04 mW            170.62 mW
-static drop, limit              0.44%, 1.0%         1.34%, 2.0%
+power at TT                     11.40 mW            164.16 mW
+static drop, limit              0.49%, 1.0%         1.27%, 2.0%
 ==============================  ==================  ==================
 
-The top's 170.62 mW counts the SRAMs twice.
+The top's 164.16 mW counts the SRAMs twice.
 Sign-off's power check adds the specification's 4.8 mW for each SRAM, which
 the specification takes for static IR drop, on top of the SRAM's own power
 model, and counts each tile copy at the tile's own figure.
@@ -289,15 +301,15 @@ By the power check's instance table the sum is:
 ================================================  ==========
 part of the top's figure                          power, TT
 ================================================  ==========
-the top's own cells                               25.29 mW
+the top's own cells                               23.98 mW
 the six SRAMs, by their model on the workload     20.19 mW
 the specification's 4.8 mW for each of six SRAMs  28.80 mW
-eight tile copies at 12.04 mW                     96.34 mW
+eight tile copies at 11.40 mW                     91.19 mW
 ================================================  ==========
 
-Without the added 28.80 mW the cluster draws about 141.8 mW at 833 ps, of
+Without the added 28.80 mW the cluster draws about 135.4 mW at 833 ps, of
 which the clock network (tree buffers, clock gates and their copies) takes
-2.13 mW in each tile and 8.44 mW in the top.
+1.66 mW in each tile and 7.16 mW in the top.
 The static drop at the SRAM pins rests on the same sum, so it counts their
 current twice too; the SRAM model is a typical view only, so its share is an
 estimate.
@@ -310,12 +322,12 @@ Sign-off
 --------
 
 Both levels were signed off by the machine's sign-off command (``signoff
-run``) on the layouts of tile route 14 and top route 37 at 833 ps, which
+run``) on the layouts of tile route 15 and top route 38 at 833 ps, which
 checks function, equivalence, crossings, timing in both modes at SS and FF
 with extracted parasitics and 5% OCV, electrical limits, placement, routing,
 the grid, power and static drop, DRC and LVS.
 Both configurations pass, also under the release bars (run record "Release
-1.4").
+1.5").
 What sign-off left out:
 
 * The DRC deck samples windows of the die: 36 of the tile's 48 and 145 of
@@ -331,5 +343,6 @@ What sign-off left out:
 
 The project's own checks (flat timing across both levels, flat clock skew,
 scan shift through every chain, the latency of the routed top's workload, a
-four-state run and the specification's other targets) passed on the same
+four-state run, the clock budget, the hold cell counts and the specification's
+other targets) passed on the same
 layouts.

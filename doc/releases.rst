@@ -1,6 +1,39 @@
 Releases
 ========
 
+1.5
+---
+
+The 1.2 GHz grade with the clock's power recovered, built from a clean clone
+of commit dd5c659 with ``make signoff`` and ``make release`` (run record
+"Release 1.5").
+It is signed off: SIGNOFF PASS for ``force_tile`` and ``hambo_fpc`` in the
+whole runs and under the release bars, with nothing open, and every own
+check passes.
+
+What changed from 1.4:
+
+* Clock gates are copied by load (18 fF) and span (30 um in the tile, 24 um
+  at the top), each copy the smallest SLVT gate that keeps 45 ps of slew at
+  SS: 172 gates a tile and 958 at the top, against 285 and 1,295.
+* The tile's repairs keep 30 ps, the flat aim, instead of 50 ps, and both
+  levels return SLVT data cells to LVT in the ECO stage where 30 ps stays.
+* The top's ECO stage adds a balance cell only where it brings a branch
+  nearer its aim and sizes the last one.
+* Period, function, RTL, latency, outline, pins and port budgets are
+  release 1.4's.
+* Layouts: tile route 15 and top route 38.
+  The cluster draws 135.4 mW (141.8 mW), the tile's SLVT share is 5.8%
+  (21.8%), the cluster's mean insertion at SS is 266.8 ps (264.0 ps) and
+  the hold cells are 648 a tile and 2,175 at the top (678 and 2,385).
+* Hand-off: every view of both levels at 833 ps, from the new layouts.
+* ``make clock-budget`` and ``make clock-report`` fail on the release's
+  bounds, and ``make hold-cells-tile`` and ``make hold-cells-top`` are own
+  checks with release 1.4's counts as limits.
+
+To rebuild it, check out commit dd5c659 with an empty build folder and run
+``make signoff`` and then ``make release``.
+
 1.4
 ---
 

@@ -72,6 +72,11 @@ top route 35        GDS, flow        +28.2     0        +5.4     n/a        n/a 
 top route 36        GDS, flow        +46.3     0        +5.1     n/a        n/a    n/a
 top route 37        GDS, sign-off    +43.0     0        +4.8     n/a        0      6,304
 release 1.4         both, release    +43.0     0        +4.8     n/a        0      6,304
+tile trials a-j     GDS, flow        +28.1     0        +12.3    n/a        n/a    n/a
+top trials g-m      GDS, flow        +24.2     0        +4.4     n/a        n/a    n/a
+tile route 15       GDS, sign-off    +33.2     0        +12.1    n/a        0      2,474
+top route 38        GDS, sign-off    +35.4     0        +5.7     n/a        0      6,177
+release 1.5         both, release    +35.4     0        +5.7     n/a        0      6,177
 ==================  ===============  ========  =======  =======  =========  =====  ============
 
 WNS is that of ``clk`` at SS with ideal clocks.
@@ -158,3 +163,13 @@ Top route 32 was stopped in its ECO stage, and three runs between top routes
 34 and 35 stopped at once on a script fault and are not in the table.
 Release 1.4 is the clean rebuild of tile route 14 and top route 37, whose
 record is release_1_4.rst.
+The tile trials a to j and the top trials g to m rebuild the clock gates'
+copies for power at 833 ps, and their record is "Clock power at 833 ps"
+(power_1_5.rst), with each trial's figures.
+Their rows give the lowest of the layout tool's figures at the ECO stage
+over the trials (the highest were +69.8 and +13.0 ps in the tile, where trial
+b kept release 1.4's 50 ps margin, and +29.3 and +6.6 ps at the top).
+Trial m went to sign-off as tile route 15 and top route 38, whose rows come
+from their whole sign-off runs.
+Release 1.5 is the clean rebuild of tile route 15 and top route 38, whose
+record is release_1_5.rst.
