@@ -15,16 +15,36 @@ include tools/tools.mk
 design_files = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 STAMP = STAMP_WORDS="$(TOOL_VERSIONS) $(THREADS)" flow/common/stamp
 
+# PAIRS
+# The released 2:1 pair builds by default. PAIR=square builds the square derivative from the same RTL and
+# scripts, with its settings in flow/square/, into folders and sign-off configurations of its own. Every target has
+# a twin for it, square-TARGET.
+PAIR ?=
+ifeq ($(PAIR),square)
+LEVEL_SUFFIX := _square
+export FLOW_OUTLINE := square
+else ifeq ($(PAIR),)
+LEVEL_SUFFIX :=
+unexport FLOW_OUTLINE
+else
+$(error PAIR is either empty or square)
+endif
+TILE_LEVEL := force_tile$(LEVEL_SUFFIX)
+TOP_LEVEL  := hambo_fpc$(LEVEL_SUFFIX)
+
+square-%:
+	@$(MAKE) --no-print-directory PAIR=square $*
+
 # SYNTHESIS
-TILE_DIR     := build/force_tile
+TILE_DIR     := build/$(TILE_LEVEL)
 TILE_RTL     := $(call design_files,designs/force_tile.json)
 TILE_NETLIST := $(TILE_DIR)/synth/force_tile.v
 
-TOP_DIR      := build/hambo_fpc
+TOP_DIR      := build/$(TOP_LEVEL)
 TOP_RTL      := $(call design_files,designs/hambo_fpc.json)
 TOP_NETLIST  := $(TOP_DIR)/synth/hambo_fpc.v
 SRAM_LIB     := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib
-export TOP_NETLIST
+export TOP_NETLIST TILE_DIR TOP_DIR
 
 SYNTH_SCRIPTS := tools/synth.tcl flow/common/platform.tcl
 
@@ -62,7 +82,8 @@ $(TOP_NETLIST): $(TOP_DIR)/synth/inputs.sha
 # TILE PLACEMENT
 # Each stage reads the database of the one before and writes its own, as odb and DEF.
 TILE_PLACE := $(TILE_DIR)/place
-TILE_FLOW  := flow/force_tile/config.tcl $(wildcard flow/common/*.tcl) $(PNR_HOOKS) constraints/force_tile.sdc
+OUTLINE_SETTINGS := $(if $(LEVEL_SUFFIX),$(wildcard flow/$(PAIR)/*.tcl))
+TILE_FLOW  := flow/force_tile/config.tcl $(wildcard flow/common/*.tcl) $(OUTLINE_SETTINGS) $(PNR_HOOKS) constraints/force_tile.sdc
 export TILE_NETLIST
 
 # $(call tile_stage,STAGE,PREVIOUS_DATABASE)
@@ -131,7 +152,7 @@ $(TILE_GDS): $(TILE_FINAL)/force_tile.odb flow/common/stream_gds.py
 	  > $(TILE_FINAL)/gds.log 2>&1 || { tail -20 $(TILE_FINAL)/gds.log; false; }
 
 # The picture in the documents is drawn at 1200 pixels and brought down to 640 in 64 colours, under 300 KB.
-doc/images/force_tile_routed.png: $(TILE_FINAL)/force_tile.odb flow/common/picture.tcl
+doc/images/$(TILE_LEVEL)_routed.png: $(TILE_FINAL)/force_tile.odb flow/common/picture.tcl
 	mkdir -p doc/images
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TILE_FINAL)/force_tile.def PICTURE_OUT=$(TILE_FINAL)/force_tile.png \
 	  openroad -exit -no_init -threads $(THREADS) flow/common/picture.tcl > $(TILE_FINAL)/picture.log 2>&1
@@ -194,38 +215,53 @@ include formal/formal.mk
 # SIGN-OFF
 # Early runs hold each level's constraints and taps to the limits before routing.
 early-tile: $(TILE_PLACE)/7_detail_place.odb
-	signoff run signoff/force_tile.toml --early $(TILE_PLACE)/7_detail_place.def --out build/signoff_early_force_tile
+	signoff run signoff/$(TILE_LEVEL).toml --early $(TILE_PLACE)/7_detail_place.def --out build/signoff_early_$(TILE_LEVEL)
 
 early-top: $(TOP_DIR)/place/7_detail_place.odb $(TILE_LEF) $(TILE_LIBS)
-	signoff run signoff/hambo_fpc.toml --early $(TOP_DIR)/place/7_detail_place.def --out build/signoff_early_hambo_fpc
+	signoff run signoff/$(TOP_LEVEL).toml --early $(TOP_DIR)/place/7_detail_place.def --out build/signoff_early_$(TOP_LEVEL)
 
 bench-tile:
-	signoff run signoff/force_tile.toml -j $(THREADS) --only lock,design,bench,coverage,mutants \
-	  --out build/signoff_bench_force_tile
+	signoff run signoff/$(TILE_LEVEL).toml -j $(THREADS) --only lock,design,bench,coverage,mutants \
+	  --out build/signoff_bench_$(TILE_LEVEL)
 
 bench-top:
-	signoff run signoff/hambo_fpc.toml -j $(THREADS) --only lock,design,bench,coverage,mutants \
-	  --out build/signoff_bench_hambo_fpc
+	signoff run signoff/$(TOP_LEVEL).toml -j $(THREADS) --only lock,design,bench,coverage,mutants \
+	  --out build/signoff_bench_$(TOP_LEVEL)
 
 # Slack and limits of the routed tile, a few minutes, between layouts.
 slack-tile: $(TILE_GDS)
-	signoff run signoff/force_tile.toml --only slack,electrical --out build/signoff_tile_slack
+	signoff run signoff/$(TILE_LEVEL).toml --only slack,electrical --out build/signoff_tile_slack$(LEVEL_SUFFIX)
 
 slack-top: $(TOP_GDS)
-	signoff run signoff/hambo_fpc.toml --only slack,electrical --out build/signoff_top_slack
+	signoff run signoff/$(TOP_LEVEL).toml --only slack,electrical --out build/signoff_top_slack$(LEVEL_SUFFIX)
 
-# The whole sign-off of both levels rebuilds the tile through GDS first. Only one whole run may go at a time on
-# this machine, so each waits for the run lock. The default lives in /tmp, which every machine has; a lock set on
+# The whole sign-off builds both pairs through GDS and their views first, the square derivative in a make of its
+# own, which a make with -j 2 runs beside the released pair. Only one whole run may go at a time on this machine,
+# so each configuration waits for the run lock. The default lives in /tmp, which every machine has; a lock set on
 # the command line may name a folder that does not exist yet, and the rules make it.
 SIGNOFF_LOCK ?= /tmp/hambo_fpc_signoff.lock
 
 SIGNOFF_JOBS ?= 8
 
-# Each configuration runs to its verdict before the next starts, then the own checks, and the make fails if any of
-# them fails.
-SIGNOFF_CONFIGS := force_tile hambo_fpc
+SIGNOFF_CONFIGS := $(TILE_LEVEL) $(TOP_LEVEL)
 
-signoff: finish-tile views-tile finish-top views-top
+.PHONY: layouts signoff-pair release-pair
+
+layouts: finish-tile views-tile finish-top views-top
+
+ifeq ($(PAIR),)
+signoff: layouts square-layouts
+	@failed=0; \
+	$(MAKE) --no-print-directory signoff-pair || failed=1; \
+	$(MAKE) --no-print-directory PAIR=square signoff-pair || failed=1; \
+	test $$failed -eq 0
+else
+signoff: signoff-pair
+endif
+
+# Each configuration runs to its verdict before the next starts, then the pair's own checks, and the make fails if
+# any of them fails.
+signoff-pair: layouts
 	mkdir -p $(dir $(SIGNOFF_LOCK))
 	@failed=0; \
 	for config in $(SIGNOFF_CONFIGS); do \
@@ -236,15 +272,29 @@ signoff: finish-tile views-tile finish-top views-top
 
 # FIGURES ON RECORD
 # Sign-off's record check holds each whole run's main figures to runs/signoff.csv, which this writes from the
-# reports of the last runs, which may leave out checks that give none of the figures.
+# reports of the last runs of both pairs, which may leave out checks that give none of the figures.
+RECORD_CONFIGS := force_tile hambo_fpc force_tile_square hambo_fpc_square
+
 record-figures:
-	python3 scripts/signoff_figures.py --add-power hambo_fpc=build/signoff_force_tile:8 runs/signoff.csv \
-	  $(addprefix build/signoff_,$(SIGNOFF_CONFIGS))
+	python3 scripts/signoff_figures.py --add-power hambo_fpc=build/signoff_force_tile:8 \
+	  --add-power hambo_fpc_square=build/signoff_force_tile_square:8 runs/signoff.csv \
+	  $(addprefix build/signoff_,$(RECORD_CONFIGS))
 
 # RELEASE
-# After make signoff: every configuration under the release bars, where no item may be open, then the hand-off
-# views. A configuration that fails its bars is reported at the end, after the views are built.
+# After make signoff: every configuration of both pairs under the release bars, where no item may be open, then
+# each pair's hand-off views. A configuration that fails its bars is reported at the end, after the views are
+# built.
+ifeq ($(PAIR),)
 release:
+	@failed=0; \
+	$(MAKE) --no-print-directory release-pair || failed=1; \
+	$(MAKE) --no-print-directory PAIR=square release-pair || failed=1; \
+	test $$failed -eq 0
+else
+release: release-pair
+endif
+
+release-pair:
 	mkdir -p $(dir $(SIGNOFF_LOCK))
 	@failed=0; \
 	for config in $(SIGNOFF_CONFIGS); do \
@@ -259,7 +309,8 @@ model-test:
 
 # CONTINUOUS INTEGRATION
 # Every step runs, and the count of passes and failures closes the log.
-CI_STEPS := model-test bench-tile bench-top place-tile equiv-tile views-tile early-tile place-top early-top check-floorplan
+CI_STEPS := model-test bench-tile bench-top place-tile equiv-tile views-tile early-tile place-top early-top check-floorplan \
+  square-check-settings
 
 ci:
 	@passed=0; failed=0; \

@@ -1,10 +1,11 @@
 .PHONY: handoff check-views check-views-selftest
 
 # HAND-OFF VIEWS
-# One folder per level under build/handoff, each file from the final layout. The tile's Liberty and SPEF must come
-# from the routed tile, so a run with TILE_VIEWS_FROM=place writes no hand-off.
-HANDOFF      := build/handoff
-HANDOFF_WORK := build/handoff_work
+# One folder per level under each pair's hand-off folder, each file from the final layout, and a manifest for each
+# pair. The tile's Liberty and SPEF must come from the routed tile, so a run with TILE_VIEWS_FROM=place writes no
+# hand-off.
+HANDOFF      := build/handoff$(LEVEL_SUFFIX)
+HANDOFF_WORK := build/handoff_work$(LEVEL_SUFFIX)
 HANDOFF_TILE := $(HANDOFF)/force_tile
 HANDOFF_TOP  := $(HANDOFF)/hambo_fpc
 HANDOFF_ROLES := slow typical fast
@@ -35,10 +36,11 @@ handoff: $(HANDOFF)/MANIFEST.tsv
 endif
 
 # RUN RECORD
-# Every file written here leaves a line with the run that wrote it, which the manifest takes up.
+# Every file written here leaves a line with the run that wrote it, which the manifest takes up. A derivative's run
+# names its pair, because make square-handoff reaches these rules through a make of its own.
 HANDOFF_COMMIT := $(shell git rev-parse HEAD)
 HANDOFF_TREE   := $(shell test -z "$$(git status --porcelain)" && echo clean || echo modified)
-HANDOFF_RUN    := make $(or $(MAKECMDGOALS),all)
+HANDOFF_RUN    := make $(if $(PAIR),PAIR=$(PAIR) )$(or $(MAKECMDGOALS),all)
 
 # $(call handoff_record,FILE)
 handoff_record = mkdir -p $(dir $(patsubst $(HANDOFF)/%,$(HANDOFF_WORK)/records/%,$(1))) && \
@@ -102,9 +104,13 @@ $(HANDOFF_TOP)/hambo_fpc.v $(HANDOFF_TOP)/hambo_fpc_physical.v &: $(HANDOFF_WORK
 	$(call handoff_record,$(HANDOFF_TOP)/hambo_fpc.v) && $(call handoff_record,$(HANDOFF_TOP)/hambo_fpc_physical.v)
 
 # NOTES AND MANIFEST
-$(HANDOFF)/NOTES.txt: scripts/handoff_manifest.py FORCE
+# The released pair's notes are fixed text. A derivative's name the pair and take its outlines from the final DEFs.
+NOTES_LAYOUTS := $(if $(PAIR),$(TOP_FINAL)/hambo_fpc.odb $(HANDOFF_TILE_FINAL)/force_tile.odb)
+NOTES_PAIR    := $(if $(PAIR),--pair $(PAIR) --top-def $(TOP_FINAL)/hambo_fpc.def --tile-def $(HANDOFF_TILE_FINAL)/force_tile.def)
+
+$(HANDOFF)/NOTES.txt: scripts/handoff_manifest.py $(NOTES_LAYOUTS) FORCE
 	@mkdir -p $(HANDOFF)
-	@python3 scripts/handoff_manifest.py notes $@.tmp
+	@python3 scripts/handoff_manifest.py notes $@.tmp $(NOTES_PAIR)
 	@cmp -s $@.tmp $@ && rm $@.tmp || { mv $@.tmp $@ && $(call handoff_record,$@); }
 
 $(HANDOFF)/MANIFEST.tsv: $(TILE_HANDOFF) $(TOP_HANDOFF) $(HANDOFF)/NOTES.txt scripts/handoff_manifest.py

@@ -44,7 +44,8 @@ foreach port $pin_order {
   set bits [llength [get_ports -quiet $port\[*\]]]
   incr pin_count [expr {$bits ? $bits : [llength [get_ports $port]]}]
 }
-set pin_span [expr {$pin_count * $pin_pitch}]
+set pin_step [expr {[tcl::mathop::+ {*}$pin_steps] / [llength $pin_steps]}]
+set pin_span [expr {$pin_count * $pin_step}]
 if {$pin_span + 2 * $pin_edge_spare > $width} {
   error [format "floorplan: %d pins over %.2f um do not fit the %.3f um edge" $pin_count $pin_span $width]
 }
@@ -58,9 +59,11 @@ initialize_floorplan -site $site_name \
 source $platform_dir/openRoad/make_tracks.tcl
 
 # PINS
-# Pins run west to east in the order of the list, bit 0 first, centred on the edge.
-set x [expr {($width - $pin_span) / 2.0 + $pin_pitch / 2.0}]
+# Pins run west to east in the order of the list, bit 0 first, centred on the edge, each the next of pin_steps
+# after the one before.
+set x [expr {($width - $pin_span) / 2.0 + [lindex $pin_steps 0] / 2.0}]
 set x [expr {round(($x - 0.012) / 0.048) * 0.048 + 0.012}]
+set pin_index 0
 foreach port $pin_order {
   set bits [lsort -dictionary [lmap bit [get_ports -quiet $port\[*\]] { get_name $bit }]]
   if {![llength $bits]} {
@@ -69,7 +72,8 @@ foreach port $pin_order {
   foreach bit $bits {
     place_pin -pin_name $bit -layer $pin_layer -location [list $x [expr {$pin_length / 2.0}]] \
       -pin_size [list $pin_width $pin_length]
-    set x [expr {$x + $pin_pitch}]
+    set x [expr {$x + [lindex $pin_steps [expr {$pin_index % [llength $pin_steps]}]]}]
+    incr pin_index
   }
 }
 

@@ -1,7 +1,8 @@
 # INPUTS
 set design_name  force_tile
-set results_dir  [expr {[info exists ::env(RESULTS_DIR)] ? $::env(RESULTS_DIR) : "build/force_tile/place"}]
-set netlist      [expr {[info exists ::env(TILE_NETLIST)] ? $::env(TILE_NETLIST) : "build/force_tile/synth/force_tile.v"}]
+set tile_dir     [expr {[info exists ::env(TILE_DIR)] ? $::env(TILE_DIR) : "build/force_tile"}]
+set results_dir  [expr {[info exists ::env(RESULTS_DIR)] ? $::env(RESULTS_DIR) : "$tile_dir/place"}]
+set netlist      [expr {[info exists ::env(TILE_NETLIST)] ? $::env(TILE_NETLIST) : "$tile_dir/synth/force_tile.v"}]
 set sdc_file     constraints/force_tile.sdc
 
 # FLOORPLAN
@@ -14,7 +15,7 @@ set pin_edge_spare 2.0                   ;# um at least between the pin field an
 # Tiles in the south row are placed MX, so the same order serves both rows. Inputs come from the feeder in the
 # west and terms go east to the tree.
 set pin_layer    M5
-set pin_pitch    0.096
+set pin_steps    {0.096}                 ;# um from one pin to the next, taken in turn
 set pin_width    0.024
 set pin_length   0.288
 set pin_order {
@@ -49,7 +50,7 @@ set scan_chains   4
 set scan_max_flops 3000
 
 # CLOCK TREE AND REPAIR
-set route_dir    [expr {[info exists ::env(ROUTE_DIR)] ? $::env(ROUTE_DIR) : "build/force_tile/route"}]
+set route_dir    [expr {[info exists ::env(ROUTE_DIR)] ? $::env(ROUTE_DIR) : "$tile_dir/route"}]
 set cts_max_skew 25.0                    ;# ps, 5 under the 30 ps plan, kept for routing
 set cts_max_slew 50.0                    ;# ps at SS, so that the clock pins stay under 60 ps at TT
 set cts_buffers  {BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
@@ -69,7 +70,13 @@ set route_adjustment 0.15                ;# share of each layer's tracks held ba
 set route_iterations 64
 
 # FINISH
-set final_dir    [expr {[info exists ::env(FINAL_DIR)] ? $::env(FINAL_DIR) : "build/force_tile/final"}]
+set final_dir    [expr {[info exists ::env(FINAL_DIR)] ? $::env(FINAL_DIR) : "$tile_dir/final"}]
 # Fill comes in both flavours, because a gap takes the implant of the cells beside it.
 set decap_cells  {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_* DECAPx1_ASAP7_75t_*}
 set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+
+# DERIVATIVE OUTLINE
+# A derivative's tile settings replace the numbers above.
+if {[info exists ::env(FLOW_OUTLINE)]} {
+  source flow/$::env(FLOW_OUTLINE)/force_tile.tcl
+}

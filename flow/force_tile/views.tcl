@@ -1,7 +1,7 @@
 source flow/force_tile/config.tcl
 source flow/common/setup.tcl
 set view $::env(VIEW)
-set views_dir [expr {[info exists ::env(VIEWS_DIR)] ? $::env(VIEWS_DIR) : "build/force_tile/abstract"}]
+set views_dir [expr {[info exists ::env(VIEWS_DIR)] ? $::env(VIEWS_DIR) : "$tile_dir/abstract"}]
 set layout [expr {[info exists ::env(VIEWS_FROM)] ? $::env(VIEWS_FROM) : "$final_dir/$design_name.odb"}]
 file mkdir $views_dir
 

@@ -23,7 +23,7 @@ set tile_width  [um [$tile_view getWidth]]
 set tile_height [um [$tile_view getHeight]]
 
 # DIE AND ZONES
-# The die is two SRAMs tall with the stream gap between them. The tile's abstract must have the outline that this
+# The die is a column of SRAMs tall with the gaps between them. The tile's abstract must have the outline that this
 # floorplan gave it, and the spine takes what the two tile rows leave.
 set die_height   [expr {[die_rows] * $row_height}]
 set tile_rows    [expr {int(round($tile_height / $row_height))}]
@@ -35,12 +35,7 @@ set spine_top    [expr {$die_height - $tile_height}]
 set spine_height [expr {$spine_top - $spine_bottom}]
 set spine_axis   [expr {$die_height / 2.0}]
 
-set sram_columns_x {}
-set x 0.0
-for {set column 0} {$column < 3} {incr column} {
-  lappend sram_columns_x $x
-  set x [snap_up [expr {$x + $sram_width + $sram_channel}] $macro_grid]
-}
+set sram_columns_x [lindex [sram_column_x] 0]
 set tile_field_x [tile_field_x]
 set tile_pitch   [tile_pitch $tile_width]
 set die_width    [die_width $tile_width]
@@ -55,8 +50,8 @@ puts [format "die %.3f x %.3f um, spine %.3f um, tile field from x %.3f, tile pi
   $die_width $die_height $spine_height $tile_field_x $tile_pitch]
 
 # SRAM COLUMNS
-# Targets take the west column and sources the two columns next to the
-# tiles. Every macro's pins face the channel east of it.
+# The settings give each macro its column, place in the column and orientation. The macros of a column stand one
+# SRAM and a gap apart from the north edge down, and the last one ends at the south edge.
 set target_macros {}
 set source_macros {}
 foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
@@ -72,16 +67,35 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
 if {[llength $target_macros] != 2 || [llength $source_macros] != 4} {
   error "expected 2 target and 4 source SRAMs, found [llength $target_macros] and [llength $source_macros]"
 }
+set sram_macros [concat $target_macros $source_macros]
 
-# SRAM pins run on M4, whose tracks repeat every 0.048 um from 0.012. North macros are turned R180, so that
-# their clock pin, at the macro's top corner, comes to the spine as the south macros' does. Their pins then sit
-# 0.036 um off the grid of the origin, which the north origin makes up.
-set sram_north_y [expr {[snap_down [expr {$die_height - $sram_height - 0.024}] 0.048] + 0.024}]
-set sram_south_y 0
-set sram_columns [list $target_macros [lrange $source_macros 0 1] [lrange $source_macros 2 3]]
-foreach pair $sram_columns x $sram_columns_x {
-  place_macro -macro_name [[lindex $pair 0] getName] -location [list $x $sram_north_y] -orientation R180 -exact
-  place_macro -macro_name [[lindex $pair 1] getName] -location [list $x $sram_south_y] -orientation MY -exact
+# SRAM pins run on M4, whose tracks repeat every 0.048 um from 0.012. A macro turned R180 or MX has its pins
+# 0.036 um off the grid of its origin, which its origin makes up.
+proc sram_origin_y {y orientation} {
+  if {$orientation in {R180 MX}} {
+    return [expr {[snap_down [expr {$y - 0.024}] 0.048] + 0.024}]
+  }
+  return [snap_down $y 0.048]
+}
+
+set sram_step [expr {([sram_rows] + $sram_gap_rows) * $row_height}]
+set placed {}
+foreach column $sram_columns x $sram_columns_x {
+  if {[llength $column] != $sram_stack} {
+    error "floorplan: an SRAM column holds [llength $column] macros, the settings give $sram_stack"
+  }
+  for {set place 0} {$place < $sram_stack} {incr place} {
+    lassign [lindex $column $place] index orientation
+    set inst [lindex $sram_macros $index]
+    set y [expr {$die_height - $sram_height - $place * $sram_step}]
+    if {$place == $sram_stack - 1} { set y 0 }
+    place_macro -macro_name [$inst getName] -location [list $x [sram_origin_y $y $orientation]] \
+      -orientation $orientation -exact
+    lappend placed $index
+  }
+}
+if {[lsort -integer $placed] ne {0 1 2 3 4 5}} {
+  error "floorplan: the SRAM columns place macros $placed, not each of the six once"
 }
 
 # TILES

@@ -46,7 +46,7 @@ detailed_placement
 # TAPS
 # One tap in the SRAM zone, one at the centre of each tile column and one in the east zone, all on the spine
 # axis. Each tap drives the local tree of its part of the spine.
-set tap_places [list [expr {$tile_field_x / 2.0}]]
+set tap_places [list [expr {$tile_field_x * $zone_tap_share}]]
 for {set column 0} {$column < 4} {incr column} {
   set box [[$block findInst u_tile_n$column] getBBox]
   lappend tap_places [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]

@@ -1,14 +1,16 @@
 # INPUTS
 set design_name  hambo_fpc
-set results_dir  [expr {[info exists ::env(RESULTS_DIR)] ? $::env(RESULTS_DIR) : "build/hambo_fpc/place"}]
-set netlist      [expr {[info exists ::env(TOP_NETLIST)] ? $::env(TOP_NETLIST) : "build/hambo_fpc/synth/hambo_fpc.v"}]
+set top_dir      [expr {[info exists ::env(TOP_DIR)] ? $::env(TOP_DIR) : "build/hambo_fpc"}]
+set tile_dir     [expr {[info exists ::env(TILE_DIR)] ? $::env(TILE_DIR) : "build/force_tile"}]
+set results_dir  [expr {[info exists ::env(RESULTS_DIR)] ? $::env(RESULTS_DIR) : "$top_dir/place"}]
+set netlist      [expr {[info exists ::env(TOP_NETLIST)] ? $::env(TOP_NETLIST) : "$top_dir/synth/hambo_fpc.v"}]
 set sdc_file     constraints/hambo_fpc.sdc
-set tile_lef     [expr {[info exists ::env(TILE_LEF)] ? $::env(TILE_LEF) : "build/force_tile/abstract/force_tile.lef"}]
-set tile_lib     [expr {[info exists ::env(TILE_LIB)] ? $::env(TILE_LIB) : "build/force_tile/abstract/force_tile_slow.lib"}]
+set tile_lef     [expr {[info exists ::env(TILE_LEF)] ? $::env(TILE_LEF) : "$tile_dir/abstract/force_tile.lef"}]
+set tile_lib     [expr {[info exists ::env(TILE_LIB)] ? $::env(TILE_LIB) : "$tile_dir/abstract/force_tile_slow.lib"}]
 set tile_lib_dir [file dirname $tile_lib]
-set route_dir    [expr {[info exists ::env(ROUTE_DIR)] ? $::env(ROUTE_DIR) : "build/hambo_fpc/route"}]
-set final_dir    [expr {[info exists ::env(FINAL_DIR)] ? $::env(FINAL_DIR) : "build/hambo_fpc/final"}]
-set views_dir    [expr {[info exists ::env(VIEWS_DIR)] ? $::env(VIEWS_DIR) : "build/hambo_fpc/views"}]
+set route_dir    [expr {[info exists ::env(ROUTE_DIR)] ? $::env(ROUTE_DIR) : "$top_dir/route"}]
+set final_dir    [expr {[info exists ::env(FINAL_DIR)] ? $::env(FINAL_DIR) : "$top_dir/final"}]
+set views_dir    [expr {[info exists ::env(VIEWS_DIR)] ? $::env(VIEWS_DIR) : "$top_dir/views"}]
 set sram_master  fakeram_256x128
 set tile_master  force_tile
 # FLOORPLAN
@@ -65,6 +67,7 @@ set scan_repeater_cell BUFx8_ASAP7_75t_L
 set trunk_cell     BUFx24_ASAP7_75t_SL
 set tap_cell       BUFx16f_ASAP7_75t_SL
 set feed_inset     3.0     ;# um from the west edge to the feed buffer
+set zone_tap_share 0.5     ;# of the SRAM zone's width from the west edge, where its tap stands
 set tile_driver_cell BUFx12f_ASAP7_75t_SL
 set tile_driver_offset 4.0 ;# um east of the column's tap
 set cts_buffers    {BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
@@ -99,3 +102,9 @@ set setup_margin   10
 set lvt_margin     30      ;# ps of setup that an SLVT cell's return to LVT keeps, the flat cluster's aim
 set hold_margin    4       ;# ps; sign-off read the top's hold 1.3 ps under the flow's in release 1.1
 set slvt_limit     0.32
+
+# DERIVATIVE OUTLINE
+# A derivative's top settings replace the numbers above.
+if {[info exists ::env(FLOW_OUTLINE)]} {
+  source flow/$::env(FLOW_OUTLINE)/hambo_fpc.tcl
+}

@@ -3,7 +3,8 @@
 # Liberty, so each stage's stamp holds both views: a new tile with the same outline changes no floorplan, and the
 # stages after it must still run again.
 TOP_PLACE := $(TOP_DIR)/place
-TOP_FLOW  := flow/hambo_fpc/config.tcl flow/hambo_fpc/ports.tcl flow/hambo_fpc/clock.tcl $(wildcard flow/common/*.tcl) $(PNR_HOOKS) constraints/hambo_fpc.sdc
+TOP_FLOW  := flow/hambo_fpc/config.tcl flow/hambo_fpc/ports.tcl flow/hambo_fpc/clock.tcl $(wildcard flow/common/*.tcl) \
+  $(OUTLINE_SETTINGS) $(PNR_HOOKS) constraints/hambo_fpc.sdc
 TOP_TILE_VIEWS := $(TILE_LEF) $(TILE_ABSTRACT)/force_tile_slow.lib
 
 .PHONY: floorplan-top grid-drop-top place-top picture-top sources-top check-floorplan
@@ -44,13 +45,14 @@ $(TOP_PLACE)/grid_drop.log: $(TOP_PLACE)/3_grid.odb flow/hambo_fpc/grid_drop.tcl
 
 # The feed points of both levels follow the grid. Sign-off reads the committed copies.
 sources-top: $(TOP_PLACE)/3_grid.odb
-	cp $(TOP_PLACE)/hambo_fpc_sources.toml signoff/hambo_fpc_sources.toml
-	cp $(TOP_PLACE)/force_tile_sources.toml signoff/force_tile_sources.toml
+	cp $(TOP_PLACE)/hambo_fpc_sources.toml signoff/$(TOP_LEVEL)_sources.toml
+	cp $(TOP_PLACE)/force_tile_sources.toml signoff/$(TILE_LEVEL)_sources.toml
 
 # FLOORPLAN CHECK
+# The pair's placed DEFs against the settings that the pair's flow read, the derivative's through FLOW_OUTLINE.
 check-floorplan: $(TOP_PLACE)/7_detail_place.odb $(TILE_PLACE)/7_detail_place.odb
-	TOP_DEF=$(TOP_PLACE)/7_detail_place.def TILE_DEF=$(TILE_PLACE)/7_detail_place.def \
-	  openroad -exit -no_init -threads $(THREADS) scripts/check_floorplan.tcl
+	TOP_DEF=$(TOP_PLACE)/7_detail_place.def TILE_DEF=$(TILE_PLACE)/7_detail_place.def TILE_LEF=$(TILE_LEF) \
+	  $(if $(LEVEL_SUFFIX),FLOW_OUTLINE=$(PAIR)) openroad -exit -no_init -threads $(THREADS) scripts/check_floorplan.tcl
 
 # TOP CLOCK TREE, ROUTING AND FILL
 # From the clock tree on, the stages repair at SS and FF together and read the tile's Liberty of both corners.
@@ -125,11 +127,14 @@ TOP_VIEW_fast    := FF
 # Drawn at 1200 pixels and brought down to 640 in 64 colours, under 300 KB for the repository.
 TOP_PICTURE_LEFS := $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(TILE_LEF)
 
-doc/images/hambo_fpc_placed.png: $(TOP_PLACE)/7_detail_place.png
+.PHONY: pictures
+pictures: doc/images/$(TILE_LEVEL)_routed.png doc/images/$(TOP_LEVEL)_routed.png
+
+doc/images/$(TOP_LEVEL)_placed.png: $(TOP_PLACE)/7_detail_place.png
 	mkdir -p doc/images
 	convert $< -resize 640x640 -colors 64 $@
 
-doc/images/hambo_fpc_routed.png: $(TOP_FINAL)/hambo_fpc.odb flow/common/picture.tcl
+doc/images/$(TOP_LEVEL)_routed.png: $(TOP_FINAL)/hambo_fpc.odb flow/common/picture.tcl
 	mkdir -p doc/images
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(TOP_FINAL)/hambo_fpc.def PICTURE_OUT=$(TOP_FINAL)/hambo_fpc.png \
 	  PICTURE_LEFS="$(TOP_PICTURE_LEFS)" \
