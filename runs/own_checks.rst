@@ -207,3 +207,137 @@ Not checked
   read the export of a whole top sign-off run while that run went on, so its
   verdict was not known yet. The layout of run 4 is the one that the top's
   last whole run judged (top_signoff.rst).
+
+Square derivative
+-----------------
+
+The own checks now follow ``PAIR``. ``make square-own-checks`` reads the
+derivative's whole sign-off runs (build/signoff_force_tile_square and
+build/signoff_hambo_fpc_square), its tile views and its committed feed
+points (signoff/hambo_fpc_square_sources.toml and
+signoff/force_tile_square_sources.toml), and writes to
+build/own_checks_square. The released pair reads and writes what it did
+before, with the same bounds. Both pairs share every bound, and a bound
+given with the suffix ``_square`` (``HOLD_LIMIT_TOP_square=3000``) holds the
+derivative alone. ``check-targets`` holds the derivative's outline to the
+``aspect_range`` of its own settings, because the specification gives the
+ratio of the released pair only.
+
+The floorplan check reads every setting through the flow's settings files
+with the pair's ``FLOW_OUTLINE``. It takes each SRAM's column, place and
+orientation from ``sram_columns``, holds the top's width over height to
+``aspect_range`` and its area to ``die_area_goal``, and stops when a setting
+or a DEF cannot be read. ``make check-settings`` computes the die, the tile
+channels and the tile's pin edge from a pair's settings and the released
+pair's synthesized tile, as the two floorplan scripts do, and
+``square-check-settings`` is now a CI step.
+
+We ran the floorplan checks with make's ``-o`` on both placed databases,
+because the layouts of both pairs were being rebuilt at the time and make
+must not redo a stage.
+
+==========================  ======================  ======================
+figure                      released pair           square derivative
+==========================  ======================  ======================
+die (um)                    370.116 x 188.730       275.886 x 257.040
+width over height           1.961 (1.8 to 2.2)      1.073 (0.9 to 1.1)
+die area (um2)              69,852                  70,914
+tile (um)                   54.702 x 74.250         39.528 x 102.330
+tile pin spare at each end  7.00 um                 4.50 um
+tile channels               10.10 um                10.15 um
+tile utilization, placed    60.2%                   60.3%
+SRAMs misoriented or moved  0                       0
+rows without a tap          0 of 4,171              0 of 4,944
+floorplan check             pass                    3 failures
+``check-settings``          pass                    pass
+==========================  ======================  ======================
+
+The settings check gives exactly the die and tile that the derivative's
+floorplan logs print, and the released pair's figures of the floorplan
+notes.
+
+The derivative fails on scan chain 16, whose walk stops after the tile's 814
+flops and 68 of its 249 top flops, so 181 top flops count as off the chains:
+
+::
+
+    scan chain 16                882 flops      at most 3000             FAIL
+      chain 16: broken after 68 flops
+    scan flops off chains        181 of 11442   0                        FAIL
+    check_floorplan: 3 failures
+
+The walk stops at ``u_source_buffer.read_buffer_q``. Its scan output net
+reaches the next flop's SI (``u_source_buffer.capture_even[13]``) only
+through seven repeaters of a functional net that placement repair buffered
+(two inverters and five buffers, ``load_slew`` and ``rebuffer`` cells), one
+more than the walk follows. On the released pair that flop drives the next
+SI directly. The flow was left as it is, and the stitching of this chain
+must be looked at in the derivative's layout. The third failure is the clock
+figure of the same chain.
+
+Other runs on the existing layouts (the feed point checks with ``-o`` on
+the grid's database):
+
+==================================  ==============================================
+run                                 result
+==================================  ==============================================
+``make check-sources``              pass, both files those of the built grid
+``make PAIR=square check-sources``  fail, signoff/hambo_fpc_square_sources.toml and
+                                    signoff/force_tile_square_sources.toml are not
+                                    committed yet (``make square-sources-top``)
+``make check-targets``              pass, outline 1.96 against 1.75 to 2.25
+``make hold-cells-tile``            pass, 648 at most 678
+``make square-hold-cells-tile``     pass, 637 at most 678
+``make square-hold-cells-top``      pass, 2,133 at most 2,385
+``make square-check-targets``       fail, the derivative's whole sign-off runs do
+                                    not exist yet
+``make square-flat-timing``         fail, as above
+target check, derivative's DEF      pass, outline 1.07 against 0.9 to 1.1, on
+                                    build/hambo_fpc_square/final
+==================================  ==============================================
+
+Each changed check was seen to fail once on a bad input. The settings cases
+ran ``make square-check-settings`` in a scratch copy of the tree with one
+line added to flow/square/floorplan.tcl or flow/square/force_tile.tcl.
+
+==============================================  ==================================================================
+bad input                                       output
+==============================================  ==================================================================
+``set die_area_goal 70000.0``                   ``die area  70914 um2  at most 70000 um2  FAIL``
+``set aspect_range {0.9 1.05}``                 ``die width over height  1.073  0.9 to 1.05  FAIL``
+``set tile_channel 13.0``                       ``tile channel  13.176 um  0 to 12 um  FAIL``, with the area and aspect
+``set pin_steps {0.096}``                       ``tile pin spare at each end  -0.59 um  at least 2.0 um  FAIL``
+``sram_columns`` with macro 3 twice             ``SRAM columns  2 of 3  2, each macro once  FAIL``
+``SETTINGS_TILE_NETLIST`` on a missing file     ``FAIL settings: no synthesized tile netlist at ...``
+``aspect_range`` deleted                        ``Error: check_settings.tcl, 77 can't read "aspect_range"``
+==============================================  ==================================================================
+
+The floorplan cases ran scripts/check_floorplan.tcl as the rule does on the
+released pair's placed DEFs:
+
+* With ``FLOW_OUTLINE=square`` the released top fails on its outline and on
+  every SRAM (``die width over height 1.961 0.9 to 1.1 FAIL``,
+  ``u_target_buffer.u_even.u_macro is R180, expected MX``,
+  ``macros misoriented 4``, ``SRAMs off their place 6 of 6``).
+* A copy of the top's DEF with ``u_source_buffer.u_list0_even.u_macro``
+  turned from S to N fails with ``is R0, expected R180`` and
+  ``macros misoriented 1``.
+* A scratch copy with ``die_area_goal`` at 60000.0 fails with
+  ``die area 69852 um2 at most 60000 um2 FAIL``.
+* A missing ``TOP_DEF`` stops with ``hambo_fpc: cannot read the DEF in
+  TOP_DEF``, and ``FLOW_OUTLINE=missing`` stops both levels with
+  ``cannot read the settings``.
+
+scripts/check_targets.tcl on the released top's sign-off DEF failed with
+``FLOW_OUTLINE=square`` (``top outline width to height 1.96 ... 0.9 to 1.1``)
+and stopped with ``FLOW_OUTLINE=missing``. ``make PAIR=square
+HOLD_LIMIT_TILE_square=100 hold-cells-tile`` failed with ``FAIL hold cells
+637, more than 100``, and the released tile kept its limit of 678 under the
+same setting.
+
+Not run: the derivative's own checks on its whole sign-off runs, which do
+not exist yet, ``four-state``, which simulates the shared RTL and writes one
+log for both pairs, ``power-classes``, ``slvt-trace`` and ``port-budget`` of
+either pair, the whole of ``make ci`` and the derivative's hand-off. Its
+notes were written to a scratch file from its final DEFs, and the released
+pair's notes came out byte for byte as before.

@@ -1,7 +1,15 @@
 source flow/common/platform.tcl
 
 set level [expr {[info exists ::env(CHECK_LEVEL)] ? $::env(CHECK_LEVEL) : "top"}]
+set design [expr {$level eq "tile" ? "force_tile" : "hambo_fpc"}]
+set outline [expr {[info exists ::env(FLOW_OUTLINE)] ? $::env(FLOW_OUTLINE) : "released"}]
 set failures 0
+
+proc stop {message} {
+  global design
+  puts "$design: $message"
+  exit 1
+}
 
 proc figure {name value limit pass} {
   global failures
@@ -15,13 +23,27 @@ proc figure {name value limit pass} {
 
 proc um {value} { return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}] }
 
-# Settings are read from the flow's own configuration, in a fresh interpreter.
-proc flow_setting {file name} {
+# Settings are read from the flow's own configuration, in a fresh interpreter, so that FLOW_OUTLINE brings in a
+# derivative's settings exactly as in the flow. A setting that cannot be read stops the check.
+proc flow_eval {files script} {
   set reader [interp create]
-  $reader eval [list source $file]
-  set value [$reader eval [list set $name]]
+  set failed [catch {
+    foreach file $files { $reader eval [list source $file] }
+    $reader eval $script
+  } value]
   interp delete $reader
+  if {$failed} { stop "cannot read the settings ($script from [join $files {, }]): $value" }
   return $value
+}
+
+proc flow_setting {file name} { return [flow_eval [list $file] [list set $name]] }
+
+proc read_layout {variable} {
+  if {![info exists ::env($variable)] || ![file readable $::env($variable)]} {
+    stop "cannot read the DEF in $variable ([expr {[info exists ::env($variable)] ? $::env($variable) : "not set"}])"
+  }
+  read_def $::env($variable)
+  return $::env($variable)
 }
 
 # NETLIST WALKS
@@ -37,9 +59,12 @@ proc output_net {inst} {
 }
 
 # The next stop of a scan chain after a net: a scan flop's SI, a tile's
-# scan input, or the chain's output port, passing through repeaters.
+# scan input, or the chain's output port, passing through repeaters. Where
+# the chain shares a functional net that repair buffered, the next SI can
+# sit several levels down that net's buffer tree (seven on one chain of the
+# square derivative), so the walk goes twelve levels deep.
 proc next_stop {net end_port {depth 0}} {
-  if {$net eq "NULL" || $depth > 6} { return {} }
+  if {$net eq "NULL" || $depth > 12} { return {} }
   foreach port [$net getBTerms] {
     if {[$port getName] eq $end_port} { return [list port $port] }
   }
@@ -208,9 +233,9 @@ proc check_pin_layers {top_layer} {
 if {$level eq "tile"} {
   read_lef $tech_lef
   foreach lef $cell_lefs { read_lef $lef }
-  read_def $::env(TILE_DEF)
+  set def [read_layout TILE_DEF]
   set block [ord::get_db_block]
-  puts "force_tile: $::env(TILE_DEF)"
+  puts "force_tile: $def, outline $outline"
 
   # Utilization
   set target 58.0
@@ -259,13 +284,14 @@ foreach line [split $tile_report "\n"] {
 }
 figure "tile check ran" [expr {[dict size $tile_lengths] ? "yes" : "no"}] "yes" [dict size $tile_lengths]
 
+if {![info exists ::env(TILE_LEF)] || ![file readable $::env(TILE_LEF)]} { stop "cannot read the tile's LEF in TILE_LEF" }
 read_lef $tech_lef
 foreach lef $cell_lefs { read_lef $lef }
 read_lef $sram_lef
 read_lef $::env(TILE_LEF)
-read_def $::env(TOP_DEF)
+set def [read_layout TOP_DEF]
 set block [ord::get_db_block]
-puts "hambo_fpc: $::env(TOP_DEF)"
+puts "hambo_fpc: $def, outline $outline"
 
 # Pins
 check_pin_sides {
@@ -277,24 +303,108 @@ set top_layer [flow_setting flow/hambo_fpc/config.tcl max_signal_layer]
 figure "top signal layer" $top_layer "M7" [expr {$top_layer eq "M7"}]
 check_pin_layers M7
 
+# Outline
+# Width over height and area of the die, against the settings that sized it.
+set die [$block getDieArea]
+set die_width [um [$die dx]]
+set die_height [um [$die dy]]
+set aspect [expr {$die_width / $die_height}]
+set area [expr {$die_width * $die_height}]
+set aspect_range [flow_setting flow/common/floorplan.tcl aspect_range]
+set area_goal [flow_setting flow/common/floorplan.tcl die_area_goal]
+if {[llength $aspect_range] != 2 || ![string is double -strict [lindex $aspect_range 0]] ||
+    ![string is double -strict [lindex $aspect_range 1]] || ![string is double -strict $area_goal]} {
+  stop "aspect_range {$aspect_range} or die_area_goal $area_goal is not a number"
+}
+lassign $aspect_range lowest highest
+puts [format "die %.3f x %.3f um" $die_width $die_height]
+figure "die width over height" [format "%.3f" $aspect] "$lowest to $highest" \
+  [expr {$aspect >= $lowest && $aspect <= $highest}]
+figure "die area" [format "%.0f um2" $area] [format "at most %.0f um2" $area_goal] [expr {$area <= $area_goal}]
+
 # Macros
-set wrong 0
-set srams 0
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  set orient [$inst getOrient]
-  if {$master eq "fakeram_256x128"} {
-    incr srams
-    set box [$inst getBBox]
-    set north [expr {[$box yMin] > [[$block getDieArea] dy] / 2}]
-    set expected [expr {$north ? "R180" : "MY"}]
-    if {$orient ne $expected} { incr wrong; puts "  [$inst getName] is $orient, expected $expected" }
-  } elseif {$master eq "force_tile"} {
-    set expected [expr {[string match u_tile_n* [$inst getName]] ? "R0" : "MX"}]
-    if {$orient ne $expected} { incr wrong; puts "  [$inst getName] is $orient, expected $expected" }
+# Each SRAM is found as the flow finds it (target buffer first, then source buffer, each by name) and must stand in
+# its column of sram_columns, at its place from the north, in the orientation given there.
+set sram_master [flow_setting flow/hambo_fpc/config.tcl sram_master]
+set tile_master [flow_setting flow/hambo_fpc/config.tcl tile_master]
+set sram_columns [flow_setting flow/common/floorplan.tcl sram_columns]
+set sram_columns_x [lindex [flow_eval {flow/common/platform.tcl flow/common/floorplan.tcl} sram_column_x] 0]
+if {[llength $sram_columns_x] != [llength $sram_columns]} {
+  stop "sram_zone has [llength $sram_columns_x] SRAM columns, sram_columns [llength $sram_columns]"
+}
+
+set target_macros {}
+set source_macros {}
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
+  if {[[$inst getMaster] getName] ne $sram_master} continue
+  if {[regexp -nocase {tgt|target} [$inst getName]]} {
+    lappend target_macros $inst
+  } elseif {[regexp -nocase {src|source} [$inst getName]]} {
+    lappend source_macros $inst
   }
 }
+set sram_macros [concat $target_macros $source_macros]
+
+set expected [dict create]
+foreach column $sram_columns x $sram_columns_x {
+  set place 0
+  foreach entry $column {
+    lassign $entry index orientation
+    if {$index >= 0 && $index < [llength $sram_macros]} {
+      dict set expected [lindex $sram_macros $index] [list $orientation $x $place]
+    }
+    incr place
+  }
+}
+
+# The place in a column counts the macros at the column's x from the north.
+set column_macros [dict create]
+foreach inst $sram_macros {
+  dict lappend column_macros [[$inst getBBox] xMin] $inst
+}
+set column_place [dict create]
+dict for {x insts} $column_macros {
+  set place 0
+  foreach inst [lsort -command {apply {{a b} {expr {[[$b getBBox] yMin] - [[$a getBBox] yMin]}}}} $insts] {
+    dict set column_place $inst $place
+    incr place
+  }
+}
+
+set wrong 0
+set misplaced 0
+set dbu [$block getDbUnitsPerMicron]
+foreach inst $sram_macros {
+  set name [$inst getName]
+  if {![dict exists $expected $inst]} {
+    incr wrong
+    incr misplaced
+    puts "  $name is in no column of sram_columns"
+    continue
+  }
+  lassign [dict get $expected $inst] orientation x place
+  if {[$inst getOrient] ne $orientation} {
+    incr wrong
+    puts "  $name is [$inst getOrient], expected $orientation"
+  }
+  set measured_x [um [[$inst getBBox] xMin]]
+  if {abs($measured_x - $x) > 0.5 / $dbu || [dict get $column_place $inst] != $place} {
+    incr misplaced
+    puts [format "  %s is at x %.3f um, place %d of its column, expected x %.3f um, place %d" $name $measured_x \
+      [dict get $column_place $inst] $x $place]
+  }
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $tile_master} continue
+  set orientation [expr {[string match u_tile_n* [$inst getName]] ? "R0" : "MX"}]
+  if {[$inst getOrient] ne $orientation} {
+    incr wrong
+    puts "  [$inst getName] is [$inst getOrient], expected $orientation"
+  }
+}
+set srams [llength $sram_macros]
 figure "macros misoriented" "$wrong" "0" [expr {$wrong == 0 && $srams == 6}]
+figure "SRAMs off their place" "$misplaced of $srams" "0" [expr {$misplaced == 0 && $srams == 6}]
 
 # Channels and keep-outs
 set blockages [$block getBlockages]

@@ -91,12 +91,24 @@ verdict [expr {$gates > 0}] "$level clock gates" $gates "at least one"
 verdict [expr {$wrong == 0}] "$level gates off scan_en" $wrong "0"
 
 # OUTLINE AND ARRANGEMENT
-# "About twice as wide as tall" is taken as a ratio from 1.75 to 2.25.
+# "About twice as wide as tall" is taken as a ratio from 1.75 to 2.25. The specification gives no ratio for a
+# derivative outline (FLOW_OUTLINE), which is held to the aspect_range of its own settings instead.
 if {$level eq "top"} {
+  set ratio_limits {1.75 2.25}
+  if {[info exists ::env(FLOW_OUTLINE)]} {
+    set reader [interp create]
+    set failed [catch {$reader eval {source flow/common/floorplan.tcl; set aspect_range}} ratio_limits]
+    interp delete $reader
+    if {$failed || [llength $ratio_limits] != 2} {
+      puts "FAIL check targets: no aspect_range in the settings of outline $::env(FLOW_OUTLINE): $ratio_limits"
+      exit 1
+    }
+  }
+  lassign $ratio_limits lowest highest
   set die [$block getDieArea]
   set ratio [expr {double([$die dx]) / [$die dy]}]
-  verdict [expr {$ratio >= 1.75 && $ratio <= 2.25}] "top outline width to height" \
-    [format "%.2f (%.1f x %.1f um)" $ratio [um [$die dx]] [um [$die dy]]] "1.75 to 2.25"
+  verdict [expr {$ratio >= $lowest && $ratio <= $highest}] "top outline width to height" \
+    [format "%.2f (%.1f x %.1f um)" $ratio [um [$die dx]] [um [$die dy]]] "$lowest to $highest"
 
   set middle [expr {([$die yMin] + [$die yMax]) / 2.0}]
   set north {}

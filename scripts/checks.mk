@@ -1,15 +1,15 @@
 .PHONY: own-checks flat-timing clock-report clock-budget scan-shift-tile scan-shift-top latency-top check-targets \
-        check-sources port-budget hold-cells-tile hold-cells-top coincident-top
+        check-sources port-budget hold-cells-tile hold-cells-top coincident-top check-settings
 
 include tb/bench.mk
 
-OWN_DIR := build/own_checks
+OWN_DIR := build/own_checks$(LEVEL_SUFFIX)
 
 # FINAL LAYOUTS
-# Each level's netlist and parasitics as its whole sign-off run wrote them. A run on other layouts names these
-# folders on make's command line.
-TILE_FINAL_DIR ?= build/signoff_force_tile
-TOP_FINAL_DIR  ?= build/signoff_hambo_fpc
+# Each level's netlist and parasitics as the pair's whole sign-off run wrote them. A run on other layouts names
+# these folders on make's command line.
+TILE_FINAL_DIR ?= build/signoff_$(TILE_LEVEL)
+TOP_FINAL_DIR  ?= build/signoff_$(TOP_LEVEL)
 FINAL_TILE_NETLIST := $(TILE_FINAL_DIR)/layout/final.v
 FINAL_TOP_NETLIST  := $(TOP_FINAL_DIR)/layout/final.v
 
@@ -19,7 +19,15 @@ CHECK_TILE_LEF  ?= $(TILE_LEF)
 CHECK_TOP_CASES ?= tests/cases/top
 
 # Simulations of the routed netlists run the clock at the functional period of the design's description.
-CHECK_PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("designs/hambo_fpc.json"))["clocks"][0]["period_ns"])')
+CHECK_PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("designs/$(TOP_LEVEL).json"))["clocks"][0]["period_ns"])')
+
+# BOUNDS BY PAIR
+# Both pairs are held to the same bounds: the hold cell limits below, and SKEW_LIMIT_TILE, SKEW_LIMIT_CLUSTER,
+# BOUND_TILE_TREE and BOUND_CLUSTER_MEAN, whose defaults are in the clock scripts. A bound set with the pair's
+# suffix (HOLD_LIMIT_TOP_square, SKEW_LIMIT_CLUSTER_square) holds that pair alone.
+pair_bound = $(or $($(1)$(LEVEL_SUFFIX)),$($(1)))
+CLOCK_BOUNDS := $(strip $(foreach name,SKEW_LIMIT_TILE SKEW_LIMIT_CLUSTER BOUND_TILE_TREE BOUND_CLUSTER_MEAN,\
+  $(if $(call pair_bound,$(name)),$(name)=$(call pair_bound,$(name)))))
 
 # Every check runs, whatever the one before it found, and the count closes the log.
 OWN_CHECKS := check-sources flat-timing clock-report clock-budget hold-cells-tile hold-cells-top scan-shift-tile \
@@ -36,15 +44,16 @@ own-checks:
 	test $$failed -eq 0
 
 # FEED POINTS
-# Sign-off reads the committed feed points of both levels, which the top's grid writes. They must be those of the
-# grid that was built.
+# Sign-off reads the committed feed points of both levels of the pair, which the top's grid writes under the
+# levels' own names. They must be those of the grid that was built.
 check-sources: $(TOP_DIR)/place/3_grid.odb
 	@failed=0; \
 	for name in hambo_fpc force_tile; do \
-	  if cmp -s $(TOP_DIR)/place/$${name}_sources.toml signoff/$${name}_sources.toml; then \
-	    echo "signoff/$${name}_sources.toml is that of the built grid"; \
+	  committed=signoff/$${name}$(LEVEL_SUFFIX)_sources.toml; \
+	  if cmp -s $(TOP_DIR)/place/$${name}_sources.toml $$committed; then \
+	    echo "$$committed is that of the built grid"; \
 	  else \
-	    echo "FAIL signoff/$${name}_sources.toml differs from the built grid's, run make sources-top"; failed=1; \
+	    echo "FAIL $$committed differs from the built grid's, run make $(if $(PAIR),$(PAIR)-)sources-top"; failed=1; \
 	  fi; \
 	done; \
 	test $$failed -eq 0
@@ -55,7 +64,7 @@ FLAT_MODES   := func shift
 FLAT_CORNERS := SS FF
 
 # $(call flat_run,SCRIPT,MODE,CORNER,LOG)
-flat_run = FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_REPORTS=$(OWN_DIR)/flat \
+flat_run = $(CLOCK_BOUNDS) FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_REPORTS=$(OWN_DIR)/flat \
   FLAT_TOP_NETLIST=$(FINAL_TOP_NETLIST) FLAT_TOP_SPEF=$(TOP_FINAL_DIR)/parasitics/$(3).spef \
   FLAT_TILE_NETLIST=$(FINAL_TILE_NETLIST) FLAT_TILE_SPEF=$(TILE_FINAL_DIR)/parasitics/$(3).spef \
   $(call pnr_check,$(1),$(4))
@@ -100,7 +109,7 @@ HOLD_LIMIT_TOP  ?= 2385
 
 hold-cells-tile:
 	@mkdir -p $(OWN_DIR)
-	@HOLD_LIMIT=$(HOLD_LIMIT_TILE) HOLD_DATABASE=$(TILE_FINAL)/force_tile.odb \
+	@HOLD_LIMIT=$(call pair_bound,HOLD_LIMIT_TILE) HOLD_DATABASE=$(TILE_FINAL)/force_tile.odb \
 	  $(call pnr_check,scripts/hold_cells.tcl,$(OWN_DIR)/hold_cells_tile.log); status=$$?; \
 	  grep -E '^(hold cells|zero-logic|FAIL|  )' $(OWN_DIR)/hold_cells_tile.log; \
 	  grep -q '^hold cells [0-9]*, at most' $(OWN_DIR)/hold_cells_tile.log && test $$status -eq 0
@@ -108,7 +117,7 @@ hold-cells-tile:
 # The routed top's hold cells, the same way.
 hold-cells-top:
 	@mkdir -p $(OWN_DIR)
-	@HOLD_LIMIT=$(HOLD_LIMIT_TOP) HOLD_DATABASE=$(TOP_FINAL)/hambo_fpc.odb \
+	@HOLD_LIMIT=$(call pair_bound,HOLD_LIMIT_TOP) HOLD_DATABASE=$(TOP_FINAL)/hambo_fpc.odb \
 	  $(call pnr_check,scripts/hold_cells.tcl,$(OWN_DIR)/hold_cells_top.log); status=$$?; \
 	  grep -E '^(hold cells|zero-logic|FAIL|  )' $(OWN_DIR)/hold_cells_top.log; \
 	  grep -q '^hold cells [0-9]*, at most' $(OWN_DIR)/hold_cells_top.log && test $$status -eq 0
@@ -242,7 +251,8 @@ coincident-top: $(CELL_MODELS_DIR)/done
 
 # SPECIFICATION TARGETS
 # Targets that neither sign-off nor the floorplan check measures: the SLVT share, clock gates on scan_en, the top's
-# outline and the arrangement of tiles and SRAMs.
+# outline and the arrangement of tiles and SRAMs. The derivative's outline is held to its own settings, which
+# FLOW_OUTLINE brings in.
 TARGETS_DIR := $(OWN_DIR)/targets
 
 # $(call targets_run,LEVEL,FINAL_DIR)
@@ -296,3 +306,17 @@ slvt-trace:
 	  --cells $(SLVT_DIR)/traced.tsv \
 	  > $(SLVT_DIR)/summary.txt
 	@cat $(SLVT_DIR)/summary.txt
+
+# SETTINGS
+# The die, the tile channels and the tile's pin edge that the pair's settings give, computed as the floorplan
+# scripts compute them, so that a derivative's settings are checked without its layout. The tile's size comes from
+# the released pair's synthesized netlist, which the derivative shares, because both are synthesized from the same
+# RTL in the same way.
+SETTINGS_TILE_NETLIST ?= build/force_tile/synth/force_tile.v
+
+check-settings:
+	@mkdir -p $(OWN_DIR)
+	@SETTINGS_NETLIST=$(SETTINGS_TILE_NETLIST) $(call pnr_check,scripts/check_settings.tcl,$(OWN_DIR)/settings.log); \
+	  status=$$?; \
+	  grep -E '^(settings|FAIL|check_settings|Error|[a-zA-Z].* (ok|FAIL)$$)' $(OWN_DIR)/settings.log || tail -5 $(OWN_DIR)/settings.log; \
+	  grep -q '^check_settings: 0 failures' $(OWN_DIR)/settings.log && test $$status -eq 0
