@@ -82,8 +82,9 @@ $(TOP_NETLIST): $(TOP_DIR)/synth/inputs.sha
 # TILE PLACEMENT
 # Each stage reads the database of the one before and writes its own, as odb and DEF.
 TILE_PLACE := $(TILE_DIR)/place
-OUTLINE_SETTINGS := $(if $(LEVEL_SUFFIX),$(wildcard flow/$(PAIR)/*.tcl))
-TILE_FLOW  := flow/force_tile/config.tcl $(wildcard flow/common/*.tcl) $(OUTLINE_SETTINGS) $(PNR_HOOKS) constraints/force_tile.sdc
+OUTLINE_SETTINGS = $(if $(LEVEL_SUFFIX),flow/$(PAIR)/floorplan.tcl flow/$(PAIR)/$(1).tcl)
+TILE_FLOW  := flow/force_tile/config.tcl $(wildcard flow/common/*.tcl) $(call OUTLINE_SETTINGS,force_tile) $(PNR_HOOKS) \
+  constraints/force_tile.sdc
 export TILE_NETLIST
 
 # $(call tile_stage,STAGE,PREVIOUS_DATABASE)

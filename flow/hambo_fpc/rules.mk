@@ -4,7 +4,7 @@
 # stages after it must still run again.
 TOP_PLACE := $(TOP_DIR)/place
 TOP_FLOW  := flow/hambo_fpc/config.tcl flow/hambo_fpc/ports.tcl flow/hambo_fpc/clock.tcl $(wildcard flow/common/*.tcl) \
-  $(OUTLINE_SETTINGS) $(PNR_HOOKS) constraints/hambo_fpc.sdc
+  $(call OUTLINE_SETTINGS,hambo_fpc) $(PNR_HOOKS) constraints/hambo_fpc.sdc
 TOP_TILE_VIEWS := $(TILE_LEF) $(TILE_ABSTRACT)/force_tile_slow.lib
 
 .PHONY: floorplan-top grid-drop-top place-top picture-top sources-top check-floorplan

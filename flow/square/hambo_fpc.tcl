@@ -1,3 +1,13 @@
 # SQUARE TOP
 # Both SRAM columns cover the spine's axis, so the SRAM zone's tap stands in the west channel.
 set zone_tap_share 0.125
+
+# The rows stop 1.35 um from each SRAM, so that the gaps between the macros of a column (2.376 and 2.64 um) hold no
+# rows. With rows there, the grid put a 0.5 um M8 strap into each gap, too near the tile rows' bands.
+set sram_halo_y    1.35
+
+# The flat cluster reads a stream input about 10 ps worse than the top alone, because the tiles' later registers
+# move the mean arrival from which the port budgets count, so repair keeps 40 ps at the top alone. Only some 30
+# endpoints of the first layout stood under that.
+set setup_margin   40
+set lvt_margin     40
