@@ -1410,3 +1410,229 @@ risks and gaps with their failing case, and the other rows hold.
      - none
      - None needed.
      - ``make clock-report`` (tile skew)
+
+Square derivative
+-----------------
+
+The square derivative (``force_tile_square`` and ``hambo_fpc_square``) keeps
+the RTL, the period, the port budgets and the latency, and changes the
+outline to 275.886 x 257.04 um with two columns of three SRAMs and tiles of
+39.528 x 102.33 um.
+One reviewer who had no part in it read the plan's section "Square
+derivative", the top floorplan notes (Derivative: the square cluster), the
+derivative's settings, the grid, clock tree and scan scripts of the top,
+the stage logs and reports of both derivative levels beside those of the
+released pair, and sign-off's partial slack runs of both derivative levels.
+
+We timed the derivative flat in the functional mode at SS and FF with the
+project's own clock budget, clock report and flat timing scripts, on the
+netlists and parasitics of sign-off's partial slack runs, and timed the
+worst paths from and into every SRAM, from the streams and to the results
+on the same design.
+We counted on the final databases the tile pins that lie under the top's
+spine straps, the cells by zone, the M8 shapes between the stacked macros
+and the places of the stream and write data registers, and we counted the
+routed segments that cross each channel between tile columns in the final
+DEF of both tops.
+Other figures are read from the stage reports, the own checks' hold cell
+logs and sign-off's partial reports, or derived from the settings, the SRAM
+LEF and the grid stage's bump list.
+Each row says which.
+We did not run the shift mode flat, a drop analysis, our own DRC, the scan
+shift, the chain walk or the latency check, and no layout was rebuilt.
+M4, M7 and M10 are faults or unmeasured risks of the derivative, M3, M5,
+M9, M11 and M12 are smaller faults in the notes or the build, and the other
+rows hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - None for the tile's pins. The 424 pins take 30.53 um with 4.50 um
+       to spare at each end (read, settings check). The top's spine straps
+       on M5 stop 0.53 um (VDD) and 0.80 um (VSS) short of the pin edge,
+       and 46 of u_tile_n0's 424 pins lie on a track within a spacing of
+       one (counted), 10.8%, the same share as the released pair's 6 of 56
+       per 5.4 um. Both detailed routes end with no signal marker (read), and
+       the tile's busiest gcell is at 76% (read).
+     - none
+     - None needed.
+     - sign-off ``routing`` and ``drc`` at both levels
+   * - M2
+     - None for the spine's fill. The spine holds 4,002.7 um² of cells in
+       18,592 instances and the east zone 426.8 um² (counted), about 40.5%
+       of the spine's 9,877 um², against the notes' 41%.
+     - none
+     - None needed.
+     - ``make check-floorplan``, top global route
+   * - M3
+     - The busiest cut carries more bits than the notes count. Between tile
+       columns 2 and 3 (x = 215.244 um) 1,040 routed nets cross, 1,009 of
+       them inside the spine, with 520 M4, 381 M6 and 190 M2 segments there
+       (counted, final DEF), against the notes' 720 bits. The notes' free
+       tracks (about 700 M4 and 720 M6) are then 1.4 times the bits, not
+       twice. The released top has 972 at its busiest cut by the same
+       count, so the 720 was already low there.
+     - low
+     - Count the bits at each cut from the routed top and put that figure
+       and its ratio to the free tracks in the notes.
+       Done: the notes give the routed count and the ratio of 1.4.
+     - top global route (usage by layer), sign-off ``routing``
+   * - M4
+     - The top's grid has two M8 spacing faults between VDD and VSS. The
+       grid stage writes a 0.5 um VDD strap from x = 14.392 to 57.808 um
+       into each gap between stacked macros (y 84.586 to 85.086 and 171.946
+       to 172.446 um), 0.744 and 0.736 um from the 1 um VSS straps of the
+       tile rows' bands (read, grid stage DEF and the final database). The
+       routed top keeps the 2 markers at detailed route, ECO and finish
+       (read). The released pair has none, because its 20.25 um gap held
+       no such strap. The gaps as built are 2.64 and 2.376 um.
+     - high
+     - Keep the grid stage from putting a strap into the gaps between
+       stacked macros, or widen the gaps to a size at which any strap there
+       keeps the kit's spacing to the bands, and let the floorplan check
+       fail on a grid marker before placement.
+       Done in part: the derivative's rows stop 1.35 um from each SRAM, so
+       the gaps hold no rows and the grid stage writes no strap there
+       (counted on the next grid stage's DEF). The floorplan check does not
+       look for grid markers.
+     - sign-off ``drc`` and ``grid`` at the top, the finish stage's DRC
+       report, ``make check-floorplan`` once extended
+   * - M5
+     - The congestion moved to the west channel. The top's global route
+       reads its tightest gcell at (16.0, 85.5) to (18.2, 87.8) um, 117% of
+       what detailed routing can fill, with 0.3% of the die above 100%
+       (read), against 111% and 0.1% on the released top. It lies at the
+       gap between the two lower west macros, beside their M4 pins, where
+       the grid fault of row M4 also lies. Detailed routing left no signal marker (read).
+     - low
+     - Widen the gaps between stacked macros by a few rows each, which
+       the area allows (about 74.5 um² a row), and recount the tightest
+       gcell.
+     - top global route, sign-off ``routing``
+   * - M6
+     - None for the feeder's and the tree's long wires. Flat at SS the
+       outer macros' reads keep at least +201.0 ps (target even into a
+       shadow gate's enable) and +379.6 ps (list 1 even into
+       ``capture_even``), the writes into the macros at least +280.1 ps,
+       and the results +119.9 ps (timed). Every flat path other than the
+       stream inputs keeps at least +32.2 ps, so the tiles' terms into the
+       tree keep at least that (timed).
+     - none
+     - None needed.
+     - ``make flat-timing`` (setup, SS), sign-off ``slack``
+   * - M7
+     - The zone tap's place costs the stream inputs their margin. Flat at
+       SS the worst path is ``tgt_data[112]`` into
+       ``u_target_buffer.ready_q``, +17.4 ps, and ``src_valid`` into
+       ``fill_index`` keeps +23.7 ps (timed), against the flat aim of
+       +30 ps and +21.0 ps in release 1.5. The capture clock arrives at
+       206.7 ps against the 263.2 ps from which the input budget counts
+       (timed), 56.5 ps early against 45.0 ps in release 1.5 (read).
+       ``ready_q`` stands in the east channel at x = 61.4 um, 52 um from
+       the zone tap at x = 9.5 um (counted), while the write data
+       registers stand beside the ports. Sign-off's partial top run reads
+       +27.3 ps of setup at SS (read).
+     - medium
+     - Aim the zone tap no earlier than the stream inputs' hold needs, or
+       give the stream control registers in the east channel the column
+       tap, and keep the stream capture registers in the west channel.
+       Time the stream inputs flat against the aim.
+       Done otherwise: the derivative's top repairs with a 40 ps setup
+       margin and returns SLVT cells to LVT at 40 ps, since flat reads the
+       stream inputs about 10 ps worse than the top alone. The next layout
+       reads +32.2 ps flat at SS and +44.1 ps for the top alone (timed on
+       sign-off's partial runs); the zone tap was not moved.
+     - ``make flat-timing`` (setup, SS), ``make hold-cells-top`` (input
+       port class)
+   * - M8
+     - None for the clock tree. Flat at SS the tile's tree takes 112.0 ps
+       from its pin (123.0 ps late), the cluster's mean is 242.3 ps, each
+       tile's skew 13.9 ps and the cluster's 42.8 ps (timed), against the
+       bounds of 120, 270, 20 and 50 ps and release 1.5's 109.1, 266.8,
+       13.2 and 44.7 ps. The shorter trunk gives back more than the taller
+       tile takes, 50.7 ps to the tile pins against 73.0 ps in release
+       1.4's budget (timed, read). The tile's far corner is 19.8 + 102.3 = 122.1 um from its
+       clock pin, against 101.6 um in the released tile (derived), which
+       fits the 2.9 ps of growth.
+     - none
+     - None needed.
+     - ``make clock-budget`` and ``make clock-report`` at SS
+   * - M9
+     - The SRAMs are not clocked 40 ps ahead, as the plan says. Flat at
+       SS their clock pins arrive at 224.7 ps on average (219.3 to
+       231.5 ps), 8.0 ps before the top's registers and 21.7 ps before the
+       tiles' (timed). Their inputs hold by padding, with 48 of the top's
+       2,133 hold cells ending at SRAM pins (read), and the flat hold at
+       FF is +3.9 ps into ``u_target_buffer.u_odd``'s ``wd_in[101]``
+       (timed), against +5.7 ps in release 1.5. Sign-off's partial top run
+       reads +3.8 ps (read).
+     - low
+     - State the SRAMs' lead as built in the plan, or make the ECO stage
+       reach it, and count the hold cells at the SRAM pins against the
+       released pair.
+     - ``make clock-budget`` (SRAM line), ``make hold-cells-top``,
+       sign-off ``slack`` (hold, FF)
+   * - M10
+     - The drop of the derivative was not measured, and its VSS bumps sit
+       away from its edges. The grid stage places 49 VDD and 36 VSS bumps
+       (read), the VSS ones at x = 37.943 to 237.943 um and y = 28.52 to
+       228.52 um, so the east zone's accumulators and the west channel lie
+       20 to 38 um from the nearest VSS bump column, against 5.1 um at
+       both edges of the released die (derived). Each VSS bump carries
+       about 11% more current than in the released top at the same power
+       (derived). The tile's 200 via stacks, each strap fed every 8 um,
+       hold its share by construction (counted). Neither the grid-only drop
+       nor sign-off's ``ir`` has run on the derivative. A VDD bump over
+       every cluster's centre in a 4 by 4 array also needs a cluster pitch
+       that is a multiple of 40 um, 280 um here, which the notes do not
+       state.
+     - medium
+     - Run the grid-only drop and sign-off's ``ir`` on the derivative
+       before its release, and if the VSS share is short, move the bump
+       grid so that a VSS column falls near each edge. State the cluster
+       pitch on the chip in the notes.
+     - sign-off ``ir`` and ``power`` at both levels, the grid-only drop
+   * - M11
+     - The top's chains are uneven. The north chains carry 451 or 452 top
+       flops and the south chains 249 or 250 (read, scan stitch log), so
+       the longest chain holds 815 + 452 = 1,267 flops against 1,169 in the
+       released pair, 8.4% more shift cycles. The repeaters fell from 117 to
+       81 (read). Whether a chain ends on a synchronizer's first stage (K9)
+       was not walked on the derivative.
+     - low
+     - Share the top's flops between the chains by count rather than by
+       side of the spine, and walk the chain ends.
+     - ``make scan-shift-top``, the scan stitch log
+   * - M12
+     - The notes' derivation holds (952 rows, 379 tile rows with 374 in the
+       core, 39.528 um, pitch 49.680 um, zone 71.28 um, 275.886 x
+       257.04 um, 70,914 um², 1.073, all derived), but several figures are
+       off. The widest tile that fits is 40.50 um (750 sites), not about
+       40.7 um, because at 751 sites the pitch snaps to 50.976 um and the die
+       to 280.8 um, 72,177 um² (derived). The east zone starts at
+       259.848 um, tile column 3's east edge, and is 16.038 um (read), not
+       at 259.886 um. The north macros stand at y = 173.016 um, not
+       173.04 um, so the gaps are 2.64 and 2.376 um, not 2.16 um (read).
+       The zone saves 33.70 um, not a whole column of 34.99 um, because the
+       columns stand 1.424 um apart. The tile's far corner is 1.2 times as
+       far from its clock pin as before, not twice (M8).
+     - low
+     - Correct the figures in the notes and the plan.
+       Done.
+     - ``make check-floorplan``, ``make check-settings``
+   * - M13
+     - None for the west channel. It holds 291.8 um² of cells in 2,131
+       instances, about 6% of its rows, with the 230 write data registers
+       of both buffers and the zone tap at x = 9.5 um, and the east channel
+       1,335.3 um² (counted). Of the 117 ``capture_even`` registers, 88
+       stand in the west channel (counted).
+     - none
+     - None needed.
+     - ``make check-floorplan``, top global route

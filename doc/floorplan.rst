@@ -350,3 +350,147 @@ M5 track meet the column's spine registers, and 0.1% of the die is above
 The spine centre, where the column adders meet the tree, is not where the
 route is tightest.
 Detailed routing leaves no marker.
+
+Derivative: the square cluster
+------------------------------
+
+A second chip places sixteen clusters in a 4 by 4 array on a square die, so
+its cluster must be about as tall as wide: width over height between 0.9
+and 1.1, within the same 72,000 um2.
+The derivative (levels ``force_tile_square`` and ``hambo_fpc_square``) keeps
+the RTL, the period, the layers, the tile utilization of 58% and the
+west-to-east data flow, and changes only the floorplan.
+Its numbers are in flow/square/, which replaces the settings above for
+``make PAIR=square`` (or ``make square-TARGET``); the scripts are the same.
+
+=================  ========================  ======================  ==========================================
+zone               x (um)                    y (um)                  contents
+=================  ========================  ======================  ==========================================
+west channel       0 to 18.144               full height             ports' buffers, clock feed, even banks' logic
+west SRAMs         18.144 to 34.864          173.016 to 257.016      target even, list 0 even, list 1 even
+                                             (MX),
+                                             86.64 to 170.64 (R0),
+                                             0 to 84 (R0)
+east SRAMs         36.288 to 53.008          as above (R180, MY,     target odd, list 0 odd, list 1 odd
+                                             MY)
+east channel       53.008 to 71.280          full height             odd banks' logic, source transport, feeder
+tile columns 0-3   71.280 + 49.680 k         0 to 102.33 (MX),       ``u_tile_s0..s3`` and ``u_tile_n0..n3``
+                                             154.71 to 257.04 (R0)
+tile channels      10.152 wide               tile rows               wires and repeaters only
+spine              71.280 to 259.848         102.33 to 154.71        tile port registers, column adders, tree
+east zone          259.848 to 275.886        full height             accumulators, result registers
+=================  ========================  ======================  ==========================================
+
+We derive the outline in this order.
+
+* Die height.
+  Two columns of three SRAMs give 3 x 312 rows, and 8 rows between the
+  macros of a column hold their halos, so the die is
+  3 x 312 + 2 x 8 = 952 rows, or 257.04 um.
+  A macro is 84 um tall, 0.24 um less than its rows, and a macro turned MX
+  or R180 has its origin snapped for its pins' M4 grid, so the gaps come
+  out at 2.64 um (south) and 2.376 um (north).
+  The rows stop 1.35 um from each macro in the derivative, so the gaps hold
+  no rows (see the review, row M4).
+  No stream gap is needed: the macros block M1 to M4 only, so the streams
+  and the trunk cross them on M6 and M7.
+* Spine height.
+  The same top logic now runs over a shorter spine.
+  In the released top (top route 38) the spine and east zone held 4,298 um2
+  of cells and the SRAM channels 1,877 um2.
+  The spine is 194 rows (52.38 um).
+  Over the 204.6 um from the SRAM zone to the east edge it offers
+  10,717 um2, against 10,666 um2 in the released top, so the fill stays
+  near 41%.
+  The row count is even, so that the tiles' rows come out odd and their
+  cores even.
+* Tile outline.
+  The tile is (952 - 194) / 2 = 379 rows tall (102.33 um), with the same four
+  pin rows and one north row, so its core has 374 rows (100.98 um).
+  At 58% the tile's 2,312.1 um2 of cells need 3,986.4 um2 of core, so the
+  tile is 3,986.4 / 100.98 = 39.48 um wide, 39.528 um on the site grid.
+  The tile is 2.59 times as tall as wide, against 0.74 in the released pair.
+* Tile pins.
+  The 424 signal pins at every second M5 track would take 40.70 um, more
+  than the 35.53 um that the edge leaves inside 2 um at each corner.
+  They take two tracks of every three instead (steps of 0.048 and 0.096 um
+  in turn, 0.072 um on average), 30.53 um centred with 4.50 um to spare at
+  each end.
+  Every pin keeps an empty track on one side, so the tile's router and the
+  top's can leave each pin on its own track or drop to M4 beside it.
+* SRAM zone.
+  The west column faces the west edge (R0, MX), where an 18.144 um channel
+  takes the ports' buffers, the clock feed and the pins of the even banks.
+  The east column faces an 18.272 um channel beside the tiles (MY, R180).
+  The two columns stand back to back 1.424 um apart, inside their 1 um row
+  halos, so no rows are left between them.
+  Each channel keeps more than 14 um of rows after its halos, so the tap
+  step gives taps there.
+  Each list buffer has one macro in each column, so each channel serves one
+  bank of every buffer.
+  The zone is 71.28 um wide, 33.7 um less than the released three columns.
+* Tiles and channels.
+  The tile pitch is 39.528 + 10 um snapped up to 0.432 um, 49.680 um, so the
+  channels are 10.152 um, within the 12 um limit.
+* East zone.
+  16 um as before.
+* Area.
+  The die is 71.28 + 3 x 49.68 + 39.528 + 16 = 275.886 um wide (on the site
+  grid) and 257.04 um tall: 70,914 um2, 1,086 um2 (1.5%) under the
+  specification's 72,000 um2, and 1.073 times as wide as tall.
+
+The room comes from the zone and the tiles.
+Three macros a column save an SRAM column and its channel (33.70 um) of width, and the
+tiles lose width in the proportion that they gain height, while the spine
+keeps its area on a shorter run.
+A first estimate of about 280 um at 10 um channels sat on the edge of the
+area budget because it took the tile at 41 um; at 58% it comes out at
+39.53 um.
+Area binds before aspect: a tile up to 40.50 um wide (2.5% more cell
+area) still fits 72,000 um2, where the aspect limit of 1.1 would allow a die
+of 282.7 um.
+With more area, the tile channels can narrow from 10.15 um before anything
+else.
+
+Ports, clock and streams.
+The ports are placed as in the released top, grouped about the spine axis
+(y = 128.52 um) on both edges, which is the west channel on the west edge.
+``clk`` enters there, the feed buffer stands 3 um in, and the SRAM zone's
+tap stands in the west channel (0.125 of the zone's width, x = 8.9 um) on
+the feed, beside the stream inputs whose hold it serves.
+The trunk drivers stand midway between the outer taps (x = 138.4 um), so
+the feed's wire crosses both SRAM columns on M6 and M7 and runs 135 um to
+them, against 204 um in the released top.
+The tiles' clock pins sit in the middle of their spine edges, as before,
+and each tile's far corner is 122 um of Manhattan wire from it, 1.2 times
+the released tile's 102 um, so the tile's own tree is a little longer.
+Both streams enter in the west channel and write the even banks there
+directly; the odd banks' write data and every read of the west column cross
+the west column on M6 and M7 to the east channel and the spine.
+The outer macros' read pins lie up to 128 um from the spine axis (94 um in
+the released top).
+
+Track budgets.
+The spine's 52.38 um gives 1,091 M4 and 818 M6 tracks.
+The rails' via pads take about 390 M4 tracks and the spine's twelve M8
+straps (at 2 to 22 um each side of the axis) about 100 M6 tracks, which
+leaves about 700 M4 and 720 M6 tracks.
+The routed top (top route 1 of the derivative) carries 1,040 nets across
+its busiest cut, 1,009 of them inside the spine, so the spine's free tracks
+are about 1.4 times the nets there.
+The released top carries 972 nets at its busiest cut by the same count,
+where the notes above estimate 720 bits.
+Over a tile row, 102.33 um gives 1,599 M6 tracks, of which the 25 M8 straps
+and their stacks take about 420.
+
+Power grid.
+The straps and pitches are those of the released top.
+The M8 bands count from each tile row's pin edge as before and now run to
+100 um, 13 VDD and 12 VSS straps a row, and every tile sees the same 200 via
+stacks (8 VDD and 8 VSS M5 straps), each strap fed every 8 um as in the
+released tile, so the tile's own drop does not grow with its height.
+The bumps on the 40 um grid give 49 VDD and 36 VSS bumps over this die.
+
+Scan chains are stitched by the same rules: the top's groups follow the
+tile columns, and the repeaters on the scan port wires follow the shorter
+distances.

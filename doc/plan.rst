@@ -320,6 +320,40 @@ Its 424 signal pins sit on its south edge on M5 at every second track
 (0.096 um), inputs to the west and terms to the east, in the order of the
 spine.
 
+Square derivative
+~~~~~~~~~~~~~~~~~
+
+A derivative for a chip that tiles sixteen clusters in a 4 by 4 array needs
+a cluster about as tall as wide (0.9 to 1.1) within the same 72,000 um2.
+It keeps the RTL, the period, the port budgets, the latency, the layers, the
+threshold voltage rules, the tile utilization of 58% and the west-to-east
+data flow, and is built as its own pair of levels, ``force_tile_square``
+and ``hambo_fpc_square``, from the same scripts with its own settings.
+The six SRAMs stand as two columns of three, back to back, with a channel
+on the west edge and one beside the tiles, which sets the die height at
+257.04 um.
+The spine is 52.38 um tall for the same top logic, and the tiles become
+39.528 x 102.33 um, with their 424 pins at two M5 tracks of every three
+on a 39.5 um spine edge.
+The die is 275.886 x 257.04 um (70,914 um2, 1.07 to 1).
+The derivation is in the top floorplan notes (Derivative: the square
+cluster).
+The released 2:1 pair stays as it is.
+
+Its hazards come from the shape:
+
+* The tile is 2.6 times as tall as wide, and its far corner is 1.2 times as
+  far from its clock pin and its pins as before, so its tree and internal
+  wires grow.
+* The spine is shorter, so the trunk and the feeder's fan-out shorten while
+  the spine's fill stays near 41%.
+* The SRAM columns are three macros deep, so the read paths of the outer
+  macros lengthen.
+
+We hold it to release 1.5's clock figures: a tile tree of at most 120 ps
+and a cluster mean of at most 270 ps at SS, skew of at most 20 ps in a tile
+and 50 ps across the cluster flat, and IR drop within the locked shares.
+
 Clocks
 ------
 
