@@ -14,6 +14,7 @@ gds = "build/hambo_fpc_square/final/hambo_fpc.gds"
 name = "force_tile"
 lef = "$tile_views/force_tile.lef"
 gds = "build/force_tile_square/final/force_tile.gds"
+report = "build/signoff_force_tile_square/report.json"
 lib = { slow = "$tile_views/force_tile_slow.lib", typical = "$tile_views/force_tile_typical.lib", fast = "$tile_views/force_tile_fast.lib" }
 
 [power]

@@ -1,515 +1,509 @@
 [power]
 sources.VDD = [
-  ["M9", 21.943, 2.520],
-  ["M9", 21.943, 8.520],
-  ["M9", 21.943, 14.520],
-  ["M9", 13.943, 2.520],
-  ["M9", 13.943, 8.520],
-  ["M9", 13.943, 14.520],
-  ["M9", 21.943, 42.520],
-  ["M9", 21.943, 48.520],
-  ["M9", 21.943, 54.520],
-  ["M9", 13.943, 42.520],
-  ["M9", 13.943, 48.520],
-  ["M9", 13.943, 54.520],
-  ["M9", 21.943, 82.520],
-  ["M9", 21.943, 88.520],
-  ["M9", 21.943, 94.520],
-  ["M9", 13.943, 82.520],
-  ["M9", 13.943, 88.520],
-  ["M9", 13.943, 94.520],
-  ["M9", 21.943, 122.520],
-  ["M9", 21.943, 128.520],
-  ["M9", 21.943, 134.520],
-  ["M9", 13.943, 122.520],
-  ["M9", 13.943, 128.520],
-  ["M9", 13.943, 134.520],
-  ["M9", 21.943, 162.520],
-  ["M9", 21.943, 168.520],
-  ["M9", 21.943, 174.520],
-  ["M9", 13.943, 162.520],
-  ["M9", 13.943, 168.520],
-  ["M9", 13.943, 174.520],
-  ["M9", 21.943, 202.520],
-  ["M9", 21.943, 208.520],
-  ["M9", 21.943, 214.520],
-  ["M9", 13.943, 202.520],
-  ["M9", 13.943, 208.520],
-  ["M9", 13.943, 214.520],
-  ["M9", 21.943, 242.520],
-  ["M9", 21.943, 248.520],
-  ["M9", 21.943, 254.520],
-  ["M9", 13.943, 242.520],
-  ["M9", 13.943, 248.520],
-  ["M9", 13.943, 254.520],
-  ["M9", 61.943, 2.520],
-  ["M9", 61.943, 8.520],
-  ["M9", 61.943, 14.520],
-  ["M9", 53.943, 2.520],
-  ["M9", 53.943, 8.520],
-  ["M9", 53.943, 14.520],
-  ["M9", 61.943, 42.520],
-  ["M9", 61.943, 48.520],
-  ["M9", 61.943, 54.520],
-  ["M9", 53.943, 42.520],
-  ["M9", 53.943, 48.520],
-  ["M9", 53.943, 54.520],
-  ["M9", 61.943, 82.520],
-  ["M9", 61.943, 88.520],
-  ["M9", 61.943, 94.520],
-  ["M9", 53.943, 82.520],
-  ["M9", 53.943, 88.520],
-  ["M9", 53.943, 94.520],
-  ["M9", 61.943, 122.520],
-  ["M9", 61.943, 128.520],
-  ["M9", 61.943, 134.520],
-  ["M9", 53.943, 122.520],
-  ["M9", 53.943, 128.520],
-  ["M9", 53.943, 134.520],
-  ["M9", 61.943, 162.520],
-  ["M9", 61.943, 168.520],
-  ["M9", 61.943, 174.520],
-  ["M9", 53.943, 162.520],
-  ["M9", 53.943, 168.520],
-  ["M9", 53.943, 174.520],
-  ["M9", 61.943, 202.520],
-  ["M9", 61.943, 208.520],
-  ["M9", 61.943, 214.520],
-  ["M9", 53.943, 202.520],
-  ["M9", 53.943, 208.520],
-  ["M9", 53.943, 214.520],
-  ["M9", 61.943, 242.520],
-  ["M9", 61.943, 248.520],
-  ["M9", 61.943, 254.520],
-  ["M9", 53.943, 242.520],
-  ["M9", 53.943, 248.520],
-  ["M9", 53.943, 254.520],
-  ["M9", 101.943, 2.520],
-  ["M9", 101.943, 8.520],
-  ["M9", 101.943, 14.520],
-  ["M9", 93.943, 2.520],
-  ["M9", 93.943, 8.520],
-  ["M9", 93.943, 14.520],
-  ["M9", 101.943, 42.520],
-  ["M9", 101.943, 48.520],
-  ["M9", 101.943, 54.520],
-  ["M9", 93.943, 42.520],
-  ["M9", 93.943, 48.520],
-  ["M9", 93.943, 54.520],
-  ["M9", 101.943, 82.520],
-  ["M9", 101.943, 88.520],
-  ["M9", 101.943, 94.520],
-  ["M9", 93.943, 82.520],
-  ["M9", 93.943, 88.520],
-  ["M9", 93.943, 94.520],
-  ["M9", 101.943, 122.520],
-  ["M9", 101.943, 128.520],
-  ["M9", 101.943, 134.520],
-  ["M9", 93.943, 122.520],
-  ["M9", 93.943, 128.520],
-  ["M9", 93.943, 134.520],
-  ["M9", 101.943, 162.520],
-  ["M9", 101.943, 168.520],
-  ["M9", 101.943, 174.520],
-  ["M9", 93.943, 162.520],
-  ["M9", 93.943, 168.520],
-  ["M9", 93.943, 174.520],
-  ["M9", 101.943, 202.520],
-  ["M9", 101.943, 208.520],
-  ["M9", 101.943, 214.520],
-  ["M9", 93.943, 202.520],
-  ["M9", 93.943, 208.520],
-  ["M9", 93.943, 214.520],
-  ["M9", 101.943, 242.520],
-  ["M9", 101.943, 248.520],
-  ["M9", 101.943, 254.520],
-  ["M9", 93.943, 242.520],
-  ["M9", 93.943, 248.520],
-  ["M9", 93.943, 254.520],
-  ["M9", 141.943, 2.520],
-  ["M9", 141.943, 8.520],
-  ["M9", 141.943, 14.520],
-  ["M9", 133.943, 2.520],
-  ["M9", 133.943, 8.520],
-  ["M9", 133.943, 14.520],
-  ["M9", 141.943, 42.520],
-  ["M9", 141.943, 48.520],
-  ["M9", 141.943, 54.520],
-  ["M9", 133.943, 42.520],
-  ["M9", 133.943, 48.520],
-  ["M9", 133.943, 54.520],
-  ["M9", 141.943, 82.520],
-  ["M9", 141.943, 88.520],
-  ["M9", 141.943, 94.520],
-  ["M9", 133.943, 82.520],
-  ["M9", 133.943, 88.520],
-  ["M9", 133.943, 94.520],
-  ["M9", 141.943, 122.520],
-  ["M9", 141.943, 128.520],
-  ["M9", 141.943, 134.520],
-  ["M9", 133.943, 122.520],
-  ["M9", 133.943, 128.520],
-  ["M9", 133.943, 134.520],
-  ["M9", 141.943, 162.520],
-  ["M9", 141.943, 168.520],
-  ["M9", 141.943, 174.520],
-  ["M9", 133.943, 162.520],
-  ["M9", 133.943, 168.520],
-  ["M9", 133.943, 174.520],
-  ["M9", 141.943, 202.520],
-  ["M9", 141.943, 208.520],
-  ["M9", 141.943, 214.520],
-  ["M9", 133.943, 202.520],
-  ["M9", 133.943, 208.520],
-  ["M9", 133.943, 214.520],
-  ["M9", 141.943, 242.520],
-  ["M9", 141.943, 248.520],
-  ["M9", 141.943, 254.520],
-  ["M9", 133.943, 242.520],
-  ["M9", 133.943, 248.520],
-  ["M9", 133.943, 254.520],
-  ["M9", 181.943, 2.520],
-  ["M9", 181.943, 8.520],
-  ["M9", 181.943, 14.520],
-  ["M9", 173.943, 2.520],
-  ["M9", 173.943, 8.520],
-  ["M9", 173.943, 14.520],
-  ["M9", 181.943, 42.520],
-  ["M9", 181.943, 48.520],
-  ["M9", 181.943, 54.520],
-  ["M9", 173.943, 42.520],
-  ["M9", 173.943, 48.520],
-  ["M9", 173.943, 54.520],
-  ["M9", 181.943, 82.520],
-  ["M9", 181.943, 88.520],
-  ["M9", 181.943, 94.520],
-  ["M9", 173.943, 82.520],
-  ["M9", 173.943, 88.520],
-  ["M9", 173.943, 94.520],
-  ["M9", 181.943, 122.520],
-  ["M9", 181.943, 128.520],
-  ["M9", 181.943, 134.520],
-  ["M9", 173.943, 122.520],
-  ["M9", 173.943, 128.520],
-  ["M9", 173.943, 134.520],
-  ["M9", 181.943, 162.520],
-  ["M9", 181.943, 168.520],
-  ["M9", 181.943, 174.520],
-  ["M9", 173.943, 162.520],
-  ["M9", 173.943, 168.520],
-  ["M9", 173.943, 174.520],
-  ["M9", 181.943, 202.520],
-  ["M9", 181.943, 208.520],
-  ["M9", 181.943, 214.520],
-  ["M9", 173.943, 202.520],
-  ["M9", 173.943, 208.520],
-  ["M9", 173.943, 214.520],
-  ["M9", 181.943, 242.520],
-  ["M9", 181.943, 248.520],
-  ["M9", 181.943, 254.520],
-  ["M9", 173.943, 242.520],
-  ["M9", 173.943, 248.520],
-  ["M9", 173.943, 254.520],
-  ["M9", 221.943, 2.520],
-  ["M9", 221.943, 8.520],
-  ["M9", 221.943, 14.520],
-  ["M9", 213.943, 2.520],
-  ["M9", 213.943, 8.520],
-  ["M9", 213.943, 14.520],
-  ["M9", 221.943, 42.520],
-  ["M9", 221.943, 48.520],
-  ["M9", 221.943, 54.520],
-  ["M9", 213.943, 42.520],
-  ["M9", 213.943, 48.520],
-  ["M9", 213.943, 54.520],
-  ["M9", 221.943, 82.520],
-  ["M9", 221.943, 88.520],
-  ["M9", 221.943, 94.520],
-  ["M9", 213.943, 82.520],
-  ["M9", 213.943, 88.520],
-  ["M9", 213.943, 94.520],
-  ["M9", 221.943, 122.520],
-  ["M9", 221.943, 128.520],
-  ["M9", 221.943, 134.520],
-  ["M9", 213.943, 122.520],
-  ["M9", 213.943, 128.520],
-  ["M9", 213.943, 134.520],
-  ["M9", 221.943, 162.520],
-  ["M9", 221.943, 168.520],
-  ["M9", 221.943, 174.520],
-  ["M9", 213.943, 162.520],
-  ["M9", 213.943, 168.520],
-  ["M9", 213.943, 174.520],
-  ["M9", 221.943, 202.520],
-  ["M9", 221.943, 208.520],
-  ["M9", 221.943, 214.520],
-  ["M9", 213.943, 202.520],
-  ["M9", 213.943, 208.520],
-  ["M9", 213.943, 214.520],
-  ["M9", 221.943, 242.520],
-  ["M9", 221.943, 248.520],
-  ["M9", 221.943, 254.520],
-  ["M9", 213.943, 242.520],
-  ["M9", 213.943, 248.520],
-  ["M9", 213.943, 254.520],
-  ["M9", 261.943, 2.520],
-  ["M9", 261.943, 8.520],
-  ["M9", 261.943, 14.520],
-  ["M9", 253.943, 2.520],
-  ["M9", 253.943, 8.520],
-  ["M9", 253.943, 14.520],
-  ["M9", 261.943, 42.520],
-  ["M9", 261.943, 48.520],
-  ["M9", 261.943, 54.520],
-  ["M9", 253.943, 42.520],
-  ["M9", 253.943, 48.520],
-  ["M9", 253.943, 54.520],
-  ["M9", 261.943, 82.520],
-  ["M9", 261.943, 88.520],
-  ["M9", 261.943, 94.520],
-  ["M9", 253.943, 82.520],
-  ["M9", 253.943, 88.520],
-  ["M9", 253.943, 94.520],
-  ["M9", 261.943, 122.520],
-  ["M9", 261.943, 128.520],
-  ["M9", 261.943, 134.520],
-  ["M9", 253.943, 122.520],
-  ["M9", 253.943, 128.520],
-  ["M9", 253.943, 134.520],
-  ["M9", 261.943, 162.520],
-  ["M9", 261.943, 168.520],
-  ["M9", 261.943, 174.520],
-  ["M9", 253.943, 162.520],
-  ["M9", 253.943, 168.520],
-  ["M9", 253.943, 174.520],
-  ["M9", 261.943, 202.520],
-  ["M9", 261.943, 208.520],
-  ["M9", 261.943, 214.520],
-  ["M9", 253.943, 202.520],
-  ["M9", 253.943, 208.520],
-  ["M9", 253.943, 214.520],
-  ["M9", 261.943, 242.520],
-  ["M9", 261.943, 248.520],
-  ["M9", 261.943, 254.520],
-  ["M9", 253.943, 242.520],
-  ["M9", 253.943, 248.520],
-  ["M9", 253.943, 254.520]
+  ["M9", 13.943, 32.520],
+  ["M9", 13.943, 38.520],
+  ["M9", 13.943, 44.520],
+  ["M9", 5.943, 32.520],
+  ["M9", 5.943, 38.520],
+  ["M9", 5.943, 44.520],
+  ["M9", 13.943, 72.520],
+  ["M9", 13.943, 78.520],
+  ["M9", 13.943, 84.520],
+  ["M9", 5.943, 72.520],
+  ["M9", 5.943, 78.520],
+  ["M9", 5.943, 84.520],
+  ["M9", 13.943, 112.520],
+  ["M9", 13.943, 118.520],
+  ["M9", 13.943, 124.520],
+  ["M9", 5.943, 112.520],
+  ["M9", 5.943, 118.520],
+  ["M9", 5.943, 124.520],
+  ["M9", 13.943, 152.520],
+  ["M9", 13.943, 158.520],
+  ["M9", 13.943, 164.520],
+  ["M9", 5.943, 152.520],
+  ["M9", 5.943, 158.520],
+  ["M9", 5.943, 164.520],
+  ["M9", 13.943, 192.520],
+  ["M9", 13.943, 198.520],
+  ["M9", 13.943, 204.520],
+  ["M9", 5.943, 192.520],
+  ["M9", 5.943, 198.520],
+  ["M9", 5.943, 204.520],
+  ["M9", 13.943, 232.520],
+  ["M9", 13.943, 238.520],
+  ["M9", 13.943, 244.520],
+  ["M9", 5.943, 232.520],
+  ["M9", 5.943, 238.520],
+  ["M9", 5.943, 244.520],
+  ["M9", 53.943, 32.520],
+  ["M9", 53.943, 38.520],
+  ["M9", 53.943, 44.520],
+  ["M9", 45.943, 32.520],
+  ["M9", 45.943, 38.520],
+  ["M9", 45.943, 44.520],
+  ["M9", 53.943, 72.520],
+  ["M9", 53.943, 78.520],
+  ["M9", 53.943, 84.520],
+  ["M9", 45.943, 72.520],
+  ["M9", 45.943, 78.520],
+  ["M9", 45.943, 84.520],
+  ["M9", 53.943, 112.520],
+  ["M9", 53.943, 118.520],
+  ["M9", 53.943, 124.520],
+  ["M9", 45.943, 112.520],
+  ["M9", 45.943, 118.520],
+  ["M9", 45.943, 124.520],
+  ["M9", 53.943, 152.520],
+  ["M9", 53.943, 158.520],
+  ["M9", 53.943, 164.520],
+  ["M9", 45.943, 152.520],
+  ["M9", 45.943, 158.520],
+  ["M9", 45.943, 164.520],
+  ["M9", 53.943, 192.520],
+  ["M9", 53.943, 198.520],
+  ["M9", 53.943, 204.520],
+  ["M9", 45.943, 192.520],
+  ["M9", 45.943, 198.520],
+  ["M9", 45.943, 204.520],
+  ["M9", 53.943, 232.520],
+  ["M9", 53.943, 238.520],
+  ["M9", 53.943, 244.520],
+  ["M9", 45.943, 232.520],
+  ["M9", 45.943, 238.520],
+  ["M9", 45.943, 244.520],
+  ["M9", 93.943, 32.520],
+  ["M9", 93.943, 38.520],
+  ["M9", 93.943, 44.520],
+  ["M9", 85.943, 32.520],
+  ["M9", 85.943, 38.520],
+  ["M9", 85.943, 44.520],
+  ["M9", 93.943, 72.520],
+  ["M9", 93.943, 78.520],
+  ["M9", 93.943, 84.520],
+  ["M9", 85.943, 72.520],
+  ["M9", 85.943, 78.520],
+  ["M9", 85.943, 84.520],
+  ["M9", 93.943, 112.520],
+  ["M9", 93.943, 118.520],
+  ["M9", 93.943, 124.520],
+  ["M9", 85.943, 112.520],
+  ["M9", 85.943, 118.520],
+  ["M9", 85.943, 124.520],
+  ["M9", 93.943, 152.520],
+  ["M9", 93.943, 158.520],
+  ["M9", 93.943, 164.520],
+  ["M9", 85.943, 152.520],
+  ["M9", 85.943, 158.520],
+  ["M9", 85.943, 164.520],
+  ["M9", 93.943, 192.520],
+  ["M9", 93.943, 198.520],
+  ["M9", 93.943, 204.520],
+  ["M9", 85.943, 192.520],
+  ["M9", 85.943, 198.520],
+  ["M9", 85.943, 204.520],
+  ["M9", 93.943, 232.520],
+  ["M9", 93.943, 238.520],
+  ["M9", 93.943, 244.520],
+  ["M9", 85.943, 232.520],
+  ["M9", 85.943, 238.520],
+  ["M9", 85.943, 244.520],
+  ["M9", 133.943, 32.520],
+  ["M9", 133.943, 38.520],
+  ["M9", 133.943, 44.520],
+  ["M9", 125.943, 32.520],
+  ["M9", 125.943, 38.520],
+  ["M9", 125.943, 44.520],
+  ["M9", 133.943, 72.520],
+  ["M9", 133.943, 78.520],
+  ["M9", 133.943, 84.520],
+  ["M9", 125.943, 72.520],
+  ["M9", 125.943, 78.520],
+  ["M9", 125.943, 84.520],
+  ["M9", 133.943, 112.520],
+  ["M9", 133.943, 118.520],
+  ["M9", 133.943, 124.520],
+  ["M9", 125.943, 112.520],
+  ["M9", 125.943, 118.520],
+  ["M9", 125.943, 124.520],
+  ["M9", 133.943, 152.520],
+  ["M9", 133.943, 158.520],
+  ["M9", 133.943, 164.520],
+  ["M9", 125.943, 152.520],
+  ["M9", 125.943, 158.520],
+  ["M9", 125.943, 164.520],
+  ["M9", 133.943, 192.520],
+  ["M9", 133.943, 198.520],
+  ["M9", 133.943, 204.520],
+  ["M9", 125.943, 192.520],
+  ["M9", 125.943, 198.520],
+  ["M9", 125.943, 204.520],
+  ["M9", 133.943, 232.520],
+  ["M9", 133.943, 238.520],
+  ["M9", 133.943, 244.520],
+  ["M9", 125.943, 232.520],
+  ["M9", 125.943, 238.520],
+  ["M9", 125.943, 244.520],
+  ["M9", 173.943, 32.520],
+  ["M9", 173.943, 38.520],
+  ["M9", 173.943, 44.520],
+  ["M9", 165.943, 32.520],
+  ["M9", 165.943, 38.520],
+  ["M9", 165.943, 44.520],
+  ["M9", 173.943, 72.520],
+  ["M9", 173.943, 78.520],
+  ["M9", 173.943, 84.520],
+  ["M9", 165.943, 72.520],
+  ["M9", 165.943, 78.520],
+  ["M9", 165.943, 84.520],
+  ["M9", 173.943, 112.520],
+  ["M9", 173.943, 118.520],
+  ["M9", 173.943, 124.520],
+  ["M9", 165.943, 112.520],
+  ["M9", 165.943, 118.520],
+  ["M9", 165.943, 124.520],
+  ["M9", 173.943, 152.520],
+  ["M9", 173.943, 158.520],
+  ["M9", 173.943, 164.520],
+  ["M9", 165.943, 152.520],
+  ["M9", 165.943, 158.520],
+  ["M9", 165.943, 164.520],
+  ["M9", 173.943, 192.520],
+  ["M9", 173.943, 198.520],
+  ["M9", 173.943, 204.520],
+  ["M9", 165.943, 192.520],
+  ["M9", 165.943, 198.520],
+  ["M9", 165.943, 204.520],
+  ["M9", 173.943, 232.520],
+  ["M9", 173.943, 238.520],
+  ["M9", 173.943, 244.520],
+  ["M9", 165.943, 232.520],
+  ["M9", 165.943, 238.520],
+  ["M9", 165.943, 244.520],
+  ["M9", 213.943, 32.520],
+  ["M9", 213.943, 38.520],
+  ["M9", 213.943, 44.520],
+  ["M9", 205.943, 32.520],
+  ["M9", 205.943, 38.520],
+  ["M9", 205.943, 44.520],
+  ["M9", 213.943, 72.520],
+  ["M9", 213.943, 78.520],
+  ["M9", 213.943, 84.520],
+  ["M9", 205.943, 72.520],
+  ["M9", 205.943, 78.520],
+  ["M9", 205.943, 84.520],
+  ["M9", 213.943, 112.520],
+  ["M9", 213.943, 118.520],
+  ["M9", 213.943, 124.520],
+  ["M9", 205.943, 112.520],
+  ["M9", 205.943, 118.520],
+  ["M9", 205.943, 124.520],
+  ["M9", 213.943, 152.520],
+  ["M9", 213.943, 158.520],
+  ["M9", 213.943, 164.520],
+  ["M9", 205.943, 152.520],
+  ["M9", 205.943, 158.520],
+  ["M9", 205.943, 164.520],
+  ["M9", 213.943, 192.520],
+  ["M9", 213.943, 198.520],
+  ["M9", 213.943, 204.520],
+  ["M9", 205.943, 192.520],
+  ["M9", 205.943, 198.520],
+  ["M9", 205.943, 204.520],
+  ["M9", 213.943, 232.520],
+  ["M9", 213.943, 238.520],
+  ["M9", 213.943, 244.520],
+  ["M9", 205.943, 232.520],
+  ["M9", 205.943, 238.520],
+  ["M9", 205.943, 244.520],
+  ["M9", 253.943, 32.520],
+  ["M9", 253.943, 38.520],
+  ["M9", 253.943, 44.520],
+  ["M9", 245.943, 32.520],
+  ["M9", 245.943, 38.520],
+  ["M9", 245.943, 44.520],
+  ["M9", 253.943, 72.520],
+  ["M9", 253.943, 78.520],
+  ["M9", 253.943, 84.520],
+  ["M9", 245.943, 72.520],
+  ["M9", 245.943, 78.520],
+  ["M9", 245.943, 84.520],
+  ["M9", 253.943, 112.520],
+  ["M9", 253.943, 118.520],
+  ["M9", 253.943, 124.520],
+  ["M9", 245.943, 112.520],
+  ["M9", 245.943, 118.520],
+  ["M9", 245.943, 124.520],
+  ["M9", 253.943, 152.520],
+  ["M9", 253.943, 158.520],
+  ["M9", 253.943, 164.520],
+  ["M9", 245.943, 152.520],
+  ["M9", 245.943, 158.520],
+  ["M9", 245.943, 164.520],
+  ["M9", 253.943, 192.520],
+  ["M9", 253.943, 198.520],
+  ["M9", 253.943, 204.520],
+  ["M9", 245.943, 192.520],
+  ["M9", 245.943, 198.520],
+  ["M9", 245.943, 204.520],
+  ["M9", 253.943, 232.520],
+  ["M9", 253.943, 238.520],
+  ["M9", 253.943, 244.520],
+  ["M9", 245.943, 232.520],
+  ["M9", 245.943, 238.520],
+  ["M9", 245.943, 244.520]
 ]
 sources.VSS = [
-  ["M9", 41.943, 22.520],
-  ["M9", 41.943, 28.520],
-  ["M9", 41.943, 34.520],
-  ["M9", 33.943, 22.520],
-  ["M9", 33.943, 28.520],
-  ["M9", 33.943, 34.520],
-  ["M9", 41.943, 62.520],
-  ["M9", 41.943, 68.520],
-  ["M9", 41.943, 74.520],
-  ["M9", 33.943, 62.520],
-  ["M9", 33.943, 68.520],
-  ["M9", 33.943, 74.520],
-  ["M9", 41.943, 102.520],
-  ["M9", 41.943, 108.520],
-  ["M9", 41.943, 114.520],
-  ["M9", 33.943, 102.520],
-  ["M9", 33.943, 108.520],
-  ["M9", 33.943, 114.520],
-  ["M9", 41.943, 142.520],
-  ["M9", 41.943, 148.520],
-  ["M9", 41.943, 154.520],
-  ["M9", 33.943, 142.520],
-  ["M9", 33.943, 148.520],
-  ["M9", 33.943, 154.520],
-  ["M9", 41.943, 182.520],
-  ["M9", 41.943, 188.520],
-  ["M9", 41.943, 194.520],
-  ["M9", 33.943, 182.520],
-  ["M9", 33.943, 188.520],
-  ["M9", 33.943, 194.520],
-  ["M9", 41.943, 222.520],
-  ["M9", 41.943, 228.520],
-  ["M9", 41.943, 234.520],
-  ["M9", 33.943, 222.520],
-  ["M9", 33.943, 228.520],
-  ["M9", 33.943, 234.520],
-  ["M9", 81.943, 22.520],
-  ["M9", 81.943, 28.520],
-  ["M9", 81.943, 34.520],
-  ["M9", 73.943, 22.520],
-  ["M9", 73.943, 28.520],
-  ["M9", 73.943, 34.520],
-  ["M9", 81.943, 62.520],
-  ["M9", 81.943, 68.520],
-  ["M9", 81.943, 74.520],
-  ["M9", 73.943, 62.520],
-  ["M9", 73.943, 68.520],
-  ["M9", 73.943, 74.520],
-  ["M9", 81.943, 102.520],
-  ["M9", 81.943, 108.520],
-  ["M9", 81.943, 114.520],
-  ["M9", 73.943, 102.520],
-  ["M9", 73.943, 108.520],
-  ["M9", 73.943, 114.520],
-  ["M9", 81.943, 142.520],
-  ["M9", 81.943, 148.520],
-  ["M9", 81.943, 154.520],
-  ["M9", 73.943, 142.520],
-  ["M9", 73.943, 148.520],
-  ["M9", 73.943, 154.520],
-  ["M9", 81.943, 182.520],
-  ["M9", 81.943, 188.520],
-  ["M9", 81.943, 194.520],
-  ["M9", 73.943, 182.520],
-  ["M9", 73.943, 188.520],
-  ["M9", 73.943, 194.520],
-  ["M9", 81.943, 222.520],
-  ["M9", 81.943, 228.520],
-  ["M9", 81.943, 234.520],
-  ["M9", 73.943, 222.520],
-  ["M9", 73.943, 228.520],
-  ["M9", 73.943, 234.520],
-  ["M9", 121.943, 22.520],
-  ["M9", 121.943, 28.520],
-  ["M9", 121.943, 34.520],
-  ["M9", 113.943, 22.520],
-  ["M9", 113.943, 28.520],
-  ["M9", 113.943, 34.520],
-  ["M9", 121.943, 62.520],
-  ["M9", 121.943, 68.520],
-  ["M9", 121.943, 74.520],
-  ["M9", 113.943, 62.520],
-  ["M9", 113.943, 68.520],
-  ["M9", 113.943, 74.520],
-  ["M9", 121.943, 102.520],
-  ["M9", 121.943, 108.520],
-  ["M9", 121.943, 114.520],
-  ["M9", 113.943, 102.520],
-  ["M9", 113.943, 108.520],
-  ["M9", 113.943, 114.520],
-  ["M9", 121.943, 142.520],
-  ["M9", 121.943, 148.520],
-  ["M9", 121.943, 154.520],
-  ["M9", 113.943, 142.520],
-  ["M9", 113.943, 148.520],
-  ["M9", 113.943, 154.520],
-  ["M9", 121.943, 182.520],
-  ["M9", 121.943, 188.520],
-  ["M9", 121.943, 194.520],
-  ["M9", 113.943, 182.520],
-  ["M9", 113.943, 188.520],
-  ["M9", 113.943, 194.520],
-  ["M9", 121.943, 222.520],
-  ["M9", 121.943, 228.520],
-  ["M9", 121.943, 234.520],
-  ["M9", 113.943, 222.520],
-  ["M9", 113.943, 228.520],
-  ["M9", 113.943, 234.520],
-  ["M9", 161.943, 22.520],
-  ["M9", 161.943, 28.520],
-  ["M9", 161.943, 34.520],
-  ["M9", 153.943, 22.520],
-  ["M9", 153.943, 28.520],
-  ["M9", 153.943, 34.520],
-  ["M9", 161.943, 62.520],
-  ["M9", 161.943, 68.520],
-  ["M9", 161.943, 74.520],
-  ["M9", 153.943, 62.520],
-  ["M9", 153.943, 68.520],
-  ["M9", 153.943, 74.520],
-  ["M9", 161.943, 102.520],
-  ["M9", 161.943, 108.520],
-  ["M9", 161.943, 114.520],
-  ["M9", 153.943, 102.520],
-  ["M9", 153.943, 108.520],
-  ["M9", 153.943, 114.520],
-  ["M9", 161.943, 142.520],
-  ["M9", 161.943, 148.520],
-  ["M9", 161.943, 154.520],
-  ["M9", 153.943, 142.520],
-  ["M9", 153.943, 148.520],
-  ["M9", 153.943, 154.520],
-  ["M9", 161.943, 182.520],
-  ["M9", 161.943, 188.520],
-  ["M9", 161.943, 194.520],
-  ["M9", 153.943, 182.520],
-  ["M9", 153.943, 188.520],
-  ["M9", 153.943, 194.520],
-  ["M9", 161.943, 222.520],
-  ["M9", 161.943, 228.520],
-  ["M9", 161.943, 234.520],
-  ["M9", 153.943, 222.520],
-  ["M9", 153.943, 228.520],
-  ["M9", 153.943, 234.520],
-  ["M9", 201.943, 22.520],
-  ["M9", 201.943, 28.520],
-  ["M9", 201.943, 34.520],
-  ["M9", 193.943, 22.520],
-  ["M9", 193.943, 28.520],
-  ["M9", 193.943, 34.520],
-  ["M9", 201.943, 62.520],
-  ["M9", 201.943, 68.520],
-  ["M9", 201.943, 74.520],
-  ["M9", 193.943, 62.520],
-  ["M9", 193.943, 68.520],
-  ["M9", 193.943, 74.520],
-  ["M9", 201.943, 102.520],
-  ["M9", 201.943, 108.520],
-  ["M9", 201.943, 114.520],
-  ["M9", 193.943, 102.520],
-  ["M9", 193.943, 108.520],
-  ["M9", 193.943, 114.520],
-  ["M9", 201.943, 142.520],
-  ["M9", 201.943, 148.520],
-  ["M9", 201.943, 154.520],
-  ["M9", 193.943, 142.520],
-  ["M9", 193.943, 148.520],
-  ["M9", 193.943, 154.520],
-  ["M9", 201.943, 182.520],
-  ["M9", 201.943, 188.520],
-  ["M9", 201.943, 194.520],
-  ["M9", 193.943, 182.520],
-  ["M9", 193.943, 188.520],
-  ["M9", 193.943, 194.520],
-  ["M9", 201.943, 222.520],
-  ["M9", 201.943, 228.520],
-  ["M9", 201.943, 234.520],
-  ["M9", 193.943, 222.520],
-  ["M9", 193.943, 228.520],
-  ["M9", 193.943, 234.520],
-  ["M9", 241.943, 22.520],
-  ["M9", 241.943, 28.520],
-  ["M9", 241.943, 34.520],
-  ["M9", 233.943, 22.520],
-  ["M9", 233.943, 28.520],
-  ["M9", 233.943, 34.520],
-  ["M9", 241.943, 62.520],
-  ["M9", 241.943, 68.520],
-  ["M9", 241.943, 74.520],
-  ["M9", 233.943, 62.520],
-  ["M9", 233.943, 68.520],
-  ["M9", 233.943, 74.520],
-  ["M9", 241.943, 102.520],
-  ["M9", 241.943, 108.520],
-  ["M9", 241.943, 114.520],
-  ["M9", 233.943, 102.520],
-  ["M9", 233.943, 108.520],
-  ["M9", 233.943, 114.520],
-  ["M9", 241.943, 142.520],
-  ["M9", 241.943, 148.520],
-  ["M9", 241.943, 154.520],
-  ["M9", 233.943, 142.520],
-  ["M9", 233.943, 148.520],
-  ["M9", 233.943, 154.520],
-  ["M9", 241.943, 182.520],
-  ["M9", 241.943, 188.520],
-  ["M9", 241.943, 194.520],
-  ["M9", 233.943, 182.520],
-  ["M9", 233.943, 188.520],
-  ["M9", 233.943, 194.520],
-  ["M9", 241.943, 222.520],
-  ["M9", 241.943, 228.520],
-  ["M9", 241.943, 234.520],
-  ["M9", 233.943, 222.520],
-  ["M9", 233.943, 228.520],
-  ["M9", 233.943, 234.520]
+  ["M9", 33.943, 12.520],
+  ["M9", 33.943, 18.520],
+  ["M9", 33.943, 24.520],
+  ["M9", 25.943, 12.520],
+  ["M9", 25.943, 18.520],
+  ["M9", 25.943, 24.520],
+  ["M9", 33.943, 52.520],
+  ["M9", 33.943, 58.520],
+  ["M9", 33.943, 64.520],
+  ["M9", 25.943, 52.520],
+  ["M9", 25.943, 58.520],
+  ["M9", 25.943, 64.520],
+  ["M9", 33.943, 92.520],
+  ["M9", 33.943, 98.520],
+  ["M9", 33.943, 104.520],
+  ["M9", 25.943, 92.520],
+  ["M9", 25.943, 98.520],
+  ["M9", 25.943, 104.520],
+  ["M9", 33.943, 132.520],
+  ["M9", 33.943, 138.520],
+  ["M9", 33.943, 144.520],
+  ["M9", 25.943, 132.520],
+  ["M9", 25.943, 138.520],
+  ["M9", 25.943, 144.520],
+  ["M9", 33.943, 172.520],
+  ["M9", 33.943, 178.520],
+  ["M9", 33.943, 184.520],
+  ["M9", 25.943, 172.520],
+  ["M9", 25.943, 178.520],
+  ["M9", 25.943, 184.520],
+  ["M9", 33.943, 212.520],
+  ["M9", 33.943, 218.520],
+  ["M9", 33.943, 224.520],
+  ["M9", 25.943, 212.520],
+  ["M9", 25.943, 218.520],
+  ["M9", 25.943, 224.520],
+  ["M9", 73.943, 12.520],
+  ["M9", 73.943, 18.520],
+  ["M9", 73.943, 24.520],
+  ["M9", 65.943, 12.520],
+  ["M9", 65.943, 18.520],
+  ["M9", 65.943, 24.520],
+  ["M9", 73.943, 52.520],
+  ["M9", 73.943, 58.520],
+  ["M9", 73.943, 64.520],
+  ["M9", 65.943, 52.520],
+  ["M9", 65.943, 58.520],
+  ["M9", 65.943, 64.520],
+  ["M9", 73.943, 92.520],
+  ["M9", 73.943, 98.520],
+  ["M9", 73.943, 104.520],
+  ["M9", 65.943, 92.520],
+  ["M9", 65.943, 98.520],
+  ["M9", 65.943, 104.520],
+  ["M9", 73.943, 132.520],
+  ["M9", 73.943, 138.520],
+  ["M9", 73.943, 144.520],
+  ["M9", 65.943, 132.520],
+  ["M9", 65.943, 138.520],
+  ["M9", 65.943, 144.520],
+  ["M9", 73.943, 172.520],
+  ["M9", 73.943, 178.520],
+  ["M9", 73.943, 184.520],
+  ["M9", 65.943, 172.520],
+  ["M9", 65.943, 178.520],
+  ["M9", 65.943, 184.520],
+  ["M9", 73.943, 212.520],
+  ["M9", 73.943, 218.520],
+  ["M9", 73.943, 224.520],
+  ["M9", 65.943, 212.520],
+  ["M9", 65.943, 218.520],
+  ["M9", 65.943, 224.520],
+  ["M9", 113.943, 12.520],
+  ["M9", 113.943, 18.520],
+  ["M9", 113.943, 24.520],
+  ["M9", 105.943, 12.520],
+  ["M9", 105.943, 18.520],
+  ["M9", 105.943, 24.520],
+  ["M9", 113.943, 52.520],
+  ["M9", 113.943, 58.520],
+  ["M9", 113.943, 64.520],
+  ["M9", 105.943, 52.520],
+  ["M9", 105.943, 58.520],
+  ["M9", 105.943, 64.520],
+  ["M9", 113.943, 92.520],
+  ["M9", 113.943, 98.520],
+  ["M9", 113.943, 104.520],
+  ["M9", 105.943, 92.520],
+  ["M9", 105.943, 98.520],
+  ["M9", 105.943, 104.520],
+  ["M9", 113.943, 132.520],
+  ["M9", 113.943, 138.520],
+  ["M9", 113.943, 144.520],
+  ["M9", 105.943, 132.520],
+  ["M9", 105.943, 138.520],
+  ["M9", 105.943, 144.520],
+  ["M9", 113.943, 172.520],
+  ["M9", 113.943, 178.520],
+  ["M9", 113.943, 184.520],
+  ["M9", 105.943, 172.520],
+  ["M9", 105.943, 178.520],
+  ["M9", 105.943, 184.520],
+  ["M9", 113.943, 212.520],
+  ["M9", 113.943, 218.520],
+  ["M9", 113.943, 224.520],
+  ["M9", 105.943, 212.520],
+  ["M9", 105.943, 218.520],
+  ["M9", 105.943, 224.520],
+  ["M9", 153.943, 12.520],
+  ["M9", 153.943, 18.520],
+  ["M9", 153.943, 24.520],
+  ["M9", 145.943, 12.520],
+  ["M9", 145.943, 18.520],
+  ["M9", 145.943, 24.520],
+  ["M9", 153.943, 52.520],
+  ["M9", 153.943, 58.520],
+  ["M9", 153.943, 64.520],
+  ["M9", 145.943, 52.520],
+  ["M9", 145.943, 58.520],
+  ["M9", 145.943, 64.520],
+  ["M9", 153.943, 92.520],
+  ["M9", 153.943, 98.520],
+  ["M9", 153.943, 104.520],
+  ["M9", 145.943, 92.520],
+  ["M9", 145.943, 98.520],
+  ["M9", 145.943, 104.520],
+  ["M9", 153.943, 132.520],
+  ["M9", 153.943, 138.520],
+  ["M9", 153.943, 144.520],
+  ["M9", 145.943, 132.520],
+  ["M9", 145.943, 138.520],
+  ["M9", 145.943, 144.520],
+  ["M9", 153.943, 172.520],
+  ["M9", 153.943, 178.520],
+  ["M9", 153.943, 184.520],
+  ["M9", 145.943, 172.520],
+  ["M9", 145.943, 178.520],
+  ["M9", 145.943, 184.520],
+  ["M9", 153.943, 212.520],
+  ["M9", 153.943, 218.520],
+  ["M9", 153.943, 224.520],
+  ["M9", 145.943, 212.520],
+  ["M9", 145.943, 218.520],
+  ["M9", 145.943, 224.520],
+  ["M9", 193.943, 12.520],
+  ["M9", 193.943, 18.520],
+  ["M9", 193.943, 24.520],
+  ["M9", 185.943, 12.520],
+  ["M9", 185.943, 18.520],
+  ["M9", 185.943, 24.520],
+  ["M9", 193.943, 52.520],
+  ["M9", 193.943, 58.520],
+  ["M9", 193.943, 64.520],
+  ["M9", 185.943, 52.520],
+  ["M9", 185.943, 58.520],
+  ["M9", 185.943, 64.520],
+  ["M9", 193.943, 92.520],
+  ["M9", 193.943, 98.520],
+  ["M9", 193.943, 104.520],
+  ["M9", 185.943, 92.520],
+  ["M9", 185.943, 98.520],
+  ["M9", 185.943, 104.520],
+  ["M9", 193.943, 132.520],
+  ["M9", 193.943, 138.520],
+  ["M9", 193.943, 144.520],
+  ["M9", 185.943, 132.520],
+  ["M9", 185.943, 138.520],
+  ["M9", 185.943, 144.520],
+  ["M9", 193.943, 172.520],
+  ["M9", 193.943, 178.520],
+  ["M9", 193.943, 184.520],
+  ["M9", 185.943, 172.520],
+  ["M9", 185.943, 178.520],
+  ["M9", 185.943, 184.520],
+  ["M9", 193.943, 212.520],
+  ["M9", 193.943, 218.520],
+  ["M9", 193.943, 224.520],
+  ["M9", 185.943, 212.520],
+  ["M9", 185.943, 218.520],
+  ["M9", 185.943, 224.520],
+  ["M9", 233.943, 12.520],
+  ["M9", 233.943, 18.520],
+  ["M9", 233.943, 24.520],
+  ["M9", 225.943, 12.520],
+  ["M9", 225.943, 18.520],
+  ["M9", 225.943, 24.520],
+  ["M9", 233.943, 52.520],
+  ["M9", 233.943, 58.520],
+  ["M9", 233.943, 64.520],
+  ["M9", 225.943, 52.520],
+  ["M9", 225.943, 58.520],
+  ["M9", 225.943, 64.520],
+  ["M9", 233.943, 92.520],
+  ["M9", 233.943, 98.520],
+  ["M9", 233.943, 104.520],
+  ["M9", 225.943, 92.520],
+  ["M9", 225.943, 98.520],
+  ["M9", 225.943, 104.520],
+  ["M9", 233.943, 132.520],
+  ["M9", 233.943, 138.520],
+  ["M9", 233.943, 144.520],
+  ["M9", 225.943, 132.520],
+  ["M9", 225.943, 138.520],
+  ["M9", 225.943, 144.520],
+  ["M9", 233.943, 172.520],
+  ["M9", 233.943, 178.520],
+  ["M9", 233.943, 184.520],
+  ["M9", 225.943, 172.520],
+  ["M9", 225.943, 178.520],
+  ["M9", 225.943, 184.520],
+  ["M9", 233.943, 212.520],
+  ["M9", 233.943, 218.520],
+  ["M9", 233.943, 224.520],
+  ["M9", 225.943, 212.520],
+  ["M9", 225.943, 218.520],
+  ["M9", 225.943, 224.520],
+  ["M9", 273.943, 12.520],
+  ["M9", 273.943, 18.520],
+  ["M9", 273.943, 24.520],
+  ["M9", 265.943, 12.520],
+  ["M9", 265.943, 18.520],
+  ["M9", 265.943, 24.520],
+  ["M9", 273.943, 52.520],
+  ["M9", 273.943, 58.520],
+  ["M9", 273.943, 64.520],
+  ["M9", 265.943, 52.520],
+  ["M9", 265.943, 58.520],
+  ["M9", 265.943, 64.520],
+  ["M9", 273.943, 92.520],
+  ["M9", 273.943, 98.520],
+  ["M9", 273.943, 104.520],
+  ["M9", 265.943, 92.520],
+  ["M9", 265.943, 98.520],
+  ["M9", 265.943, 104.520],
+  ["M9", 273.943, 132.520],
+  ["M9", 273.943, 138.520],
+  ["M9", 273.943, 144.520],
+  ["M9", 265.943, 132.520],
+  ["M9", 265.943, 138.520],
+  ["M9", 265.943, 144.520],
+  ["M9", 273.943, 172.520],
+  ["M9", 273.943, 178.520],
+  ["M9", 273.943, 184.520],
+  ["M9", 265.943, 172.520],
+  ["M9", 265.943, 178.520],
+  ["M9", 265.943, 184.520],
+  ["M9", 273.943, 212.520],
+  ["M9", 273.943, 218.520],
+  ["M9", 273.943, 224.520],
+  ["M9", 265.943, 212.520],
+  ["M9", 265.943, 218.520],
+  ["M9", 265.943, 224.520]
 ]

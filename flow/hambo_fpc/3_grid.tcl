@@ -67,10 +67,10 @@ m8_band $spine_axis -1 VSS [expr {$m8_pitch / 4.0}] $spine_reach $m8_spine_width
 
 # M9 under the bumps
 # VDD and VSS bumps sit on 40 um grids offset by half a pitch, with a VDD
-# bump over the die centre. The M9 straps alternate every 4 um, so each 16 um bump
+# bump at bump_offset from the die centre. The M9 straps alternate every 4 um, so each 16 um bump
 # covers two straps of its own net.
-set bump_vdd_x0 [expr {fmod($die_width / 2.0, $bump_pitch)}]
-set bump_vdd_y0 [expr {fmod($die_height / 2.0, $bump_pitch)}]
+set bump_vdd_x0 [expr {fmod($die_width / 2.0 + [lindex $bump_offset 0], $bump_pitch)}]
+set bump_vdd_y0 [expr {fmod($die_height / 2.0 + [lindex $bump_offset 1], $bump_pitch)}]
 set m9_vdd_x0 [expr {fmod($bump_vdd_x0 - $m9_pitch / 2.0 + $bump_pitch, $m9_pitch)}]
 add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $m9_pitch \
   -spacing [expr {$m9_pitch / 2.0 - $m9_width}] -starts_with POWER \

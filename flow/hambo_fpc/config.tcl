@@ -39,6 +39,7 @@ set m9_width       2.0
 set m9_pitch       8.0     ;# VDD to VDD, two straps under every 16 um bump
 set bump_pitch     40.0
 set bump_size      16.0
+set bump_offset    {0.0 0.0} ;# um from the die centre to a VDD bump, x and y
 set cut_pitch_m5_m8 0.078  ;# V6 cut spacing of the kit's deck
 set cut_pitch_m8_m9 0.114
 set m5_m8_max_rows 6       ;# keeps the M6 pads of a stack under 1 um M8 within the deck's 0.64 um (M6.W.2)

@@ -11,3 +11,12 @@ set sram_halo_y    1.35
 # endpoints of the first layout stood under that.
 set setup_margin   40
 set lvt_margin     40
+
+# The SRAM zone's east channel hangs on column 0's tap, 36 um west of it, and its registers came up to 25 ps before
+# the tap's mean, which set the flat cluster's skew at 50.2 ps. The builder keeps each tap's tree within 20 ps.
+set cts_max_skew   20
+
+# The bumps sit 8 um west and 10 um south of the die's centre, where 42 VSS bumps fall on the die against 36 with a
+# VDD bump over the centre, which left the tiles' VSS at 2.09% in sign-off's drop analysis. The M9 straps stay
+# where they were, since 8 um is their pitch.
+set bump_offset    {-8.0 -10.0}
