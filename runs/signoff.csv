@@ -13,6 +13,20 @@ force_tile,setup_slack_ns,0.033238
 force_tile,synth_cells,13576
 force_tile,timed_endpoints,17131
 force_tile,wire_length_um,62592.24
+force_tile_square,bench_workload_end_ns,4298.019
+force_tile_square,bench_workload_start_ns,8.757
+force_tile_square,cell_area_um2,2487.94578
+force_tile_square,core_area_um2,3991.53744
+force_tile_square,die_area_um2,4044.90024
+force_tile_square,excepted_endpoints,0
+force_tile_square,exceptions,1
+force_tile_square,hold_slack_ns,0.012462
+force_tile_square,period_ns,0.833
+force_tile_square,power_mw,11.56756
+force_tile_square,setup_slack_ns,0.0327
+force_tile_square,synth_cells,13576
+force_tile_square,timed_endpoints,17176
+force_tile_square,wire_length_um,66089.163
 hambo_fpc,bench_interactions_per_cycle,7.967
 hambo_fpc,bench_workload_end_ns,14142.555
 hambo_fpc,bench_workload_start_ns,5577.649
@@ -29,3 +43,19 @@ hambo_fpc,setup_slack_ns,0.035438
 hambo_fpc,synth_cells,24447
 hambo_fpc,timed_endpoints,66184
 hambo_fpc,wire_length_um,439666.628
+hambo_fpc_square,bench_interactions_per_cycle,7.967
+hambo_fpc_square,bench_workload_end_ns,14142.555
+hambo_fpc_square,bench_workload_start_ns,5577.649
+hambo_fpc_square,cell_area_um2,6182.47404
+hambo_fpc_square,core_area_um2,70913.73744
+hambo_fpc_square,die_area_um2,70913.73744
+hambo_fpc_square,excepted_endpoints,348
+hambo_fpc_square,exceptions,9
+hambo_fpc_square,hold_slack_ns,0.003204
+hambo_fpc_square,max_delays_ns,30.833
+hambo_fpc_square,period_ns,0.833
+hambo_fpc_square,power_mw,165.618119
+hambo_fpc_square,setup_slack_ns,0.038735
+hambo_fpc_square,synth_cells,24447
+hambo_fpc_square,timed_endpoints,66439
+hambo_fpc_square,wire_length_um,426629.294
