@@ -12,9 +12,11 @@ set sram_halo_y    1.35
 set setup_margin   40
 set lvt_margin     40
 
-# The SRAM zone's east channel hangs on column 0's tap, 36 um west of it, and its registers came up to 25 ps before
-# the tap's mean, which set the flat cluster's skew at 50.2 ps. The builder keeps each tap's tree within 20 ps.
-set cts_max_skew   20
+# The SRAM zone's east channel hangs on column 0's tap, 36 um west of it, and its registers come up to 25 ps before
+# the tap's mean, which set the flat cluster's skew at 50.2 ps. The column taps are aimed 10 ps before the aim
+# instead of 15 ps. Bounding the tree builder at 20 ps instead took the skew to 44.6 ps but the top's hold cells
+# from 1,817 to 2,520.
+set column_lead    10
 
 # The bumps sit 8 um west and 10 um south of the die's centre, where 42 VSS bumps fall on the die against 36 with a
 # VDD bump over the centre, which left the tiles' VSS at 2.09% in sign-off's drop analysis. The M9 straps stay
