@@ -46,16 +46,16 @@ hambo_fpc,wire_length_um,439666.628
 hambo_fpc_square,bench_interactions_per_cycle,7.967
 hambo_fpc_square,bench_workload_end_ns,14142.555
 hambo_fpc_square,bench_workload_start_ns,5577.649
-hambo_fpc_square,cell_area_um2,6182.47404
+hambo_fpc_square,cell_area_um2,6137.75718
 hambo_fpc_square,core_area_um2,70913.73744
 hambo_fpc_square,die_area_um2,70913.73744
 hambo_fpc_square,excepted_endpoints,348
 hambo_fpc_square,exceptions,9
-hambo_fpc_square,hold_slack_ns,0.003204
+hambo_fpc_square,hold_slack_ns,0.004533
 hambo_fpc_square,max_delays_ns,30.833
 hambo_fpc_square,period_ns,0.833
-hambo_fpc_square,power_mw,165.618119
-hambo_fpc_square,setup_slack_ns,0.038735
+hambo_fpc_square,power_mw,165.940593
+hambo_fpc_square,setup_slack_ns,0.044223
 hambo_fpc_square,synth_cells,24447
 hambo_fpc_square,timed_endpoints,66439
-hambo_fpc_square,wire_length_um,426629.294
+hambo_fpc_square,wire_length_um,426218.857
