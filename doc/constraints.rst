@@ -301,3 +301,9 @@ counts from the cluster's mean arrival in flat timing and from the top's own in 
 sits on the SRAM zone's tap, 15 ps early for the stream inputs' hold.
 The top alone reads such a path 14 ps better than the flat cluster, so the top's return to LVT would need about
 44 ps kept on its stream input paths to leave the flat aim, and it keeps 30 ps.
+
+The square derivative's top repairs at 40 ps and returns SLVT cells to LVT at 40 ps.
+Its first layout read +27.3 ps for the top alone and +17.4 ps flat at SS on a stream input
+(``tgt_data[112]`` into ``u_target_buffer.ready_q``), about 10 ps apart, and only 29 of its endpoints stood
+under 40 ps at the top alone, so the larger margin costs little.
+Its released layout reads +44.2 ps for the top alone and +32.2 ps flat.

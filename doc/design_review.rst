@@ -1515,6 +1515,8 @@ rows hold.
      - Widen the gaps between stacked macros by a few rows each, which
        the area allows (about 74.5 um² a row), and recount the tightest
        gcell.
+       Not done: the gaps hold no rows since row M4's fix, and the released
+       layout's global route ends with no overflow.
      - top global route, sign-off ``routing``
    * - M6
      - None for the feeder's and the tree's long wires. Flat at SS the
@@ -1548,7 +1550,9 @@ rows hold.
        margin and returns SLVT cells to LVT at 40 ps, since flat reads the
        stream inputs about 10 ps worse than the top alone. The next layout
        reads +32.2 ps flat at SS and +44.1 ps for the top alone (timed on
-       sign-off's partial runs); the zone tap was not moved.
+       sign-off's partial runs); the zone tap was not moved. The released
+       layout (square top route 5) reads +32.2 ps flat and +44.2 ps for the
+       top alone (timed, own flat timing check and sign-off's slack).
      - ``make flat-timing`` (setup, SS), ``make hold-cells-top`` (input
        port class)
    * - M8
@@ -1563,6 +1567,10 @@ rows hold.
        fits the 2.9 ps of growth.
      - none
      - None needed.
+       The cluster's skew later reached 50.2 ps (square top route 2) and
+       was brought back by aiming the column taps 10 ps before the aim. The
+       released layout (square top route 5) reads 112.0 ps, 243.4 ps,
+       13.9 ps and 49.0 ps (timed, own clock checks).
      - ``make clock-budget`` and ``make clock-report`` at SS
    * - M9
      - The SRAMs are not clocked 40 ps ahead, as the plan says. Flat at
@@ -1577,6 +1585,10 @@ rows hold.
      - State the SRAMs' lead as built in the plan, or make the ECO stage
        reach it, and count the hold cells at the SRAM pins against the
        released pair.
+       Not done: release 1.5's SRAMs come 10.7 ps before its top registers
+       by the same measure (read), so the derivative keeps the released
+       pair's behaviour, and its lead is counted against the latest tile
+       pair, 21.7 ps in the derivative.
      - ``make clock-budget`` (SRAM line), ``make hold-cells-top``,
        sign-off ``slack`` (hold, FF)
    * - M10
@@ -1598,6 +1610,10 @@ rows hold.
        before its release, and if the VSS share is short, move the bump
        grid so that a VSS column falls near each edge. State the cluster
        pitch on the chip in the notes.
+       Done: sign-off's ``ir`` read 2.09% on VSS with a VDD bump over the
+       centre. The derivative's bumps now sit 8 um west and 10 um south of
+       it (42 VDD and 42 VSS bumps), which read 1.17% and 1.90%, and the
+       integration notes give the 280 um pitch and the bump places.
      - sign-off ``ir`` and ``power`` at both levels, the grid-only drop
    * - M11
      - The top's chains are uneven. The north chains carry 451 or 452 top
@@ -1609,6 +1625,9 @@ rows hold.
      - low
      - Share the top's flops between the chains by count rather than by
        side of the spine, and walk the chain ends.
+       Not done: the longest chain stays far under the 3,000 flops a chain,
+       and sign-off's ``crossings`` passes on the derivative's top, which
+       fails a chain that ends on a synchronizer's first stage.
      - ``make scan-shift-top``, the scan stitch log
    * - M12
      - The notes' derivation holds (952 rows, 379 tile rows with 374 in the

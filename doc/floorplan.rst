@@ -458,6 +458,10 @@ The ports are placed as in the released top, grouped about the spine axis
 ``clk`` enters there, the feed buffer stands 3 um in, and the SRAM zone's
 tap stands in the west channel (0.125 of the zone's width, x = 8.9 um) on
 the feed, beside the stream inputs whose hold it serves.
+The east channel's registers hang on column 0's tap, 36 um west of it, and
+come up to 25 ps before that tap's mean, so the column taps are aimed 10 ps
+before the aim instead of 15 ps, which keeps the flat cluster's skew at
+49.0 ps (square top route 5).
 The trunk drivers stand midway between the outer taps (x = 138.4 um), so
 the feed's wire crosses both SRAM columns on M6 and M7 and runs 135 um to
 them, against 204 um in the released top.
@@ -489,7 +493,14 @@ The M8 bands count from each tile row's pin edge as before and now run to
 100 um, 13 VDD and 12 VSS straps a row, and every tile sees the same 200 via
 stacks (8 VDD and 8 VSS M5 straps), each strap fed every 8 um as in the
 released tile, so the tile's own drop does not grow with its height.
-The bumps on the 40 um grid give 49 VDD and 36 VSS bumps over this die.
+With a VDD bump over the die centre, the 40 um bump grid gives 49 VDD and
+only 36 VSS bumps over this die, with no VSS column within 38 um of the west
+or east edge, and sign-off's drop analysis read 2.09% on VSS at the tiles'
+nodes (square top route 2).
+The derivative's bumps therefore sit 8 um west and 10 um south of that
+place (``bump_offset``), which gives 42 of each and reads 1.17% on VDD and
+1.90% on VSS.
+The 8 um shift is the M9 pitch, so the M9 straps stay where they were.
 
 Scan chains are stitched by the same rules: the top's groups follow the
 tile columns, and the repeaters on the scan port wires follow the shorter

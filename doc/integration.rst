@@ -318,6 +318,73 @@ current (``u_tile_s2`` on VDD, ``u_tile_n3`` on VSS).
 The grid was sized for 3.6 W/mm² over a tile, and the tile draws 2.97 W/mm²
 on the sustained workload.
 
+Square derivative
+-----------------
+
+The square derivative is a second pair of hardened levels for a chip that
+places sixteen clusters in a 4 by 4 array.
+It has the same RTL, module names, ports, port budgets, resets, scan chains
+and clocks as the released pair, and another outline.
+Its sign-off configurations are ``force_tile_square`` and
+``hambo_fpc_square``, and ``make PAIR=square handoff`` builds its views into
+``build/handoff_square/`` with the same files and manifest as above.
+Its views carry the module names ``force_tile`` and ``hambo_fpc``, so the
+views of the two pairs must never be mixed in one design.
+
+========  ====================  =============================================
+level     outline (um)          pins
+========  ====================  =============================================
+top       275.886 x 257.040     M6, every second track (0.128 um), west and
+                                east edges, grouped about the spine axis at
+                                y = 128.52 um, in the same order as above
+tile      39.528 x 102.330      M5, two tracks of every three (steps of 0.048
+                                and 0.096 um), 424 pins on the south edge,
+                                30.53 um centred
+========  ====================  =============================================
+
+.. image:: images/force_tile_square_routed.png
+   :width: 160
+
+The routed square tile (39.528 x 102.33 um), drawn from the layout built at
+the commit of release 1.6, with its pins along the south edge.
+
+The clusters should stand on a pitch of 280 um in both directions, a
+multiple of the 40 um bump pitch, so that every cluster sees the bumps in
+the same place.
+The derivative's grid was drawn for a VDD bump 8 um west and 10 um south of
+the die centre, at (129.943, 118.52) um, so VDD bumps sit at
+(9.943 + 40i, 38.52 + 40j) and VSS bumps at (29.943 + 40i, 18.52 + 40j):
+42 of each over the die.
+
+The derivative's clocks arrive earlier than the released pair's, because
+its trunk is shorter, so a chip tree balanced on one pair must be balanced
+again for the other:
+
+==============  ==========  ==========  ==========  ==============================
+clock           SS          TT          FF          registers at SS, flat
+==============  ==========  ==========  ==========  ==============================
+``clk``         234.9 ps    187.3 ps    162.9 ps    212.0 to 261.0 ps (49.0 ps)
+``ring_clk``    95.1 ps     74.1 ps     63.1 ps     224 registers of the ring
+==============  ==========  ==========  ==========  ==============================
+
+The figures are the clock budget's mean arrival at the top's registers at
+each corner and the flat clock report's range over every register of the
+cluster, on square tile route 1 and square top route 5 with sign-off's
+parasitics.
+The tiles' registers come at 247.1, 198.2 and 173.3 ps at SS, TT and FF,
+each tile's tree takes 112.0 ps at SS from its pin, and the cluster's mean
+is 243.4, 194.9 and 170.2 ps.
+The SRAMs are clocked at 221.0 ps at SS and 129.4 ps at FF.
+
+On the sustained workload at TT the square tile draws 11.57 mW and the
+cluster 137.1 mW with the SRAMs counted once (sign-off's top figure is
+165.94 mW, with the SRAMs counted twice as above).
+Sign-off's static drop is 0.50% in the tile and, at the top, 1.17% on VDD
+and 1.90% on VSS, within the shares of 1.0% and 2.0%.
+Scan has the same 33 chains in the same order; the top's part of each
+chain differs, and ``make PAIR=square scan-shift-top`` gives each chain's
+length on the derivative's routed netlists.
+
 Sign-off
 --------
 
