@@ -336,8 +336,34 @@ HOLD_LIMIT_TILE_square=100 hold-cells-tile`` failed with ``FAIL hold cells
 same setting.
 
 Not run: the derivative's own checks on its whole sign-off runs, which do
-not exist yet, ``four-state``, which simulates the shared RTL and writes one
+not exist yet, ``four-state``, which simulates the RTL that both pairs have in common and writes one
 log for both pairs, ``power-classes``, ``slvt-trace`` and ``port-budget`` of
 either pair, the whole of ``make ci`` and the derivative's hand-off. Its
 notes were written to a scratch file from its final DEFs, and the released
 pair's notes came out byte for byte as before.
+
+After these runs the chain walk was allowed twelve repeater levels, since a
+chain that shares a buffered functional net runs through them, and
+``make square-check-floorplan`` passed on the first layout.
+On square top route 5 chain 9 broke again after 426 flops, at
+``u_reset_sync.stage2``, whose output is the reset's buffer tree, with the
+next SI deeper than twelve levels in it, although ``scan-shift-top`` shifted
+all 33 chains of that layout.
+The walk now goes 40 levels deep, as the clock walk does.
+Both pairs then pass (0 failures; chain 9 of the derivative holds 1,267
+flops), and a copy of the derivative's placed top DEF with one SI pin taken
+off its net (``u_accumulator_bank.pass_end3``) still fails:
+
+::
+
+    scan chain 4                 1104 flops     at most 3000             FAIL
+      chain 4: broken after 290 flops
+    scan flops off chains        162 of 11442   0                        FAIL
+    check_floorplan: 3 failures
+The feed points of the derivative were committed with
+``make square-sources-top``.
+Release 1.6's clean clone ran every own check on both pairs' whole runs,
+12 of 12 on each, ``four-state`` included (run record "Release 1.6"), and
+``make square-power-classes`` ran on the derivative in the working build
+(run record "Square derivative").
+``slvt-trace`` and ``port-budget`` were not run on the derivative.

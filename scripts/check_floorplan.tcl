@@ -61,10 +61,11 @@ proc output_net {inst} {
 # The next stop of a scan chain after a net: a scan flop's SI, a tile's
 # scan input, or the chain's output port, passing through repeaters. Where
 # the chain shares a functional net that repair buffered, the next SI can
-# sit several levels down that net's buffer tree (seven on one chain of the
-# square derivative), so the walk goes twelve levels deep.
+# sit deep in that net's buffer tree (the reset synchronizer's output on one
+# chain of the square derivative), so the walk goes as deep as the clock
+# walk below.
 proc next_stop {net end_port {depth 0}} {
-  if {$net eq "NULL" || $depth > 12} { return {} }
+  if {$net eq "NULL" || $depth > 40} { return {} }
   foreach port [$net getBTerms] {
     if {[$port getName] eq $end_port} { return [list port $port] }
   }
