@@ -1,6 +1,38 @@
 Releases
 ========
 
+1.6
+---
+
+Release 1.5's 2:1 pair and its square derivative, built from a clean clone
+with ``make signoff`` and ``make release`` (run record "Release 1.6").
+All four levels, ``force_tile``, ``hambo_fpc``, ``force_tile_square`` and
+``hambo_fpc_square``, are signed off: SIGNOFF PASS in the whole runs and
+under the release bars, with nothing open, and every own check passes on
+both pairs.
+
+What changed from 1.5:
+
+* The square derivative: the same RTL, function, period, latency, port
+  budgets and limits on a die of 275.886 x 257.04 um (70,914 um², 1.07 to
+  1), the SRAMs in two columns of three, tiles of 39.528 x 102.33 um with
+  their pins at two M5 tracks of every three (run record "Square
+  derivative").
+  Layouts: square tile route 1 and square top route 5.
+* The flow's scripts serve both outlines from settings files: the SRAM
+  arrangement, the tile's pin steps, the zone tap's place and the bumps'
+  offset are settings, and ``make PAIR=square`` or ``make square-TARGET``
+  builds the derivative into its own folders.
+  ``make signoff`` and ``make release`` run both pairs.
+* The own checks run on either pair, the floorplan check holds the die's
+  aspect and area, and CI checks the derivative's settings.
+* Release 1.5's pair is unchanged: its DEF files are rebuilt byte for byte.
+* Hand-off: every view of both pairs at 833 ps, the derivative's in its own
+  folder with its own manifest.
+
+To rebuild it, check out commit c867bf4 with an empty build folder and run
+``make signoff`` and then ``make release``.
+
 1.5
 ---
 

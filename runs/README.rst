@@ -77,6 +77,13 @@ top trials g-m      GDS, flow        +24.2     0        +4.4     n/a        n/a 
 tile route 15       GDS, sign-off    +33.2     0        +12.1    n/a        0      2,474
 top route 38        GDS, sign-off    +35.4     0        +5.7     n/a        0      6,177
 release 1.5         both, release    +35.4     0        +5.7     n/a        0      6,177
+sq. tile route 1    GDS, sign-off    +32.7     0        +12.5    0          0      2,488
+sq. top route 1     GDS, partial     +27.3     0        +3.8     0          2      n/a
+sq. top route 2     GDS, sign-off    +44.1     0        +4.5     0          0      n/a
+sq. top route 3     GDS, partial     +43.2     0        +6.4     0          n/a    n/a
+sq. top route 4     GDS, sign-off    +38.7     0        +3.2     0          0      6,182
+sq. top route 5     GDS, partial     +44.2     0        +4.5     0          n/a    6,138
+release 1.6         four, release    +44.2     0        +4.5     0          0      6,138
 ==================  ===============  ========  =======  =======  =========  =====  ============
 
 WNS is that of ``clk`` at SS with ideal clocks.
@@ -173,3 +180,12 @@ Trial m went to sign-off as tile route 15 and top route 38, whose rows come
 from their whole sign-off runs.
 Release 1.5 is the clean rebuild of tile route 15 and top route 38, whose
 record is release_1_5.rst.
+The square derivative's rows (sq.) are those of its tile and top, setup at
+SS and hold at FF for the level alone from sign-off's whole runs, or from
+its partial slack runs where the stage column says partial.
+Square top route 1's two markers are the grid's M8 spacing faults that the
+flow's DRC report kept to the final layout.
+Release 1.6 is the clean rebuild of release 1.5's pair and of square tile
+route 1 and square top route 5, and its row gives the derivative's top.
+Their records are square_1_6.rst and release_1_6.rst.
+
