@@ -130,10 +130,12 @@ set into_clk [get_pins {
   u_status_crossing.u_acknowledge_sync.stage1*/D
   u_config_crossing.config_received*/D
   u_config_crossing.overflow_clear*/D
+  u_config_crossing.config_arrived*/D
 }]
 # Configuration handshake and word into the compute domain, one functional clk period (833 ps) at most: the word
-# register loads two clk cycles after the request's first stage, so a word that settles within one cycle is
-# stable when it is taken, and the request reaches its synchronizer within the cycle in which it changed.
+# register, and the arrival and clear flags that the word's answer and written bits decide, load two clk cycles
+# after the request's first stage, so a word that settles within one cycle is stable when it is taken, and the
+# request reaches its synchronizer within the cycle in which it changed.
 set_max_delay $clk_func_period -ignore_clock_latency -from [get_clocks ring_clk] -to $into_clk
 # No hold check across the asynchronous clocks on these endpoints.
 set_false_path -hold -from [get_clocks ring_clk] -to $into_clk

@@ -603,7 +603,8 @@ module hambo_fpc
   logic        transfer_take;
   logic        transfer_busy;
   logic        transfer_pending;
-  logic [39:0] transfer_word;
+  logic [41:0] transfer_word;
+  logic        fetch_delivered;
   logic [31:0] ring_pass_count;
   logic [3:0]  ring_overflow;
   logic        ring_config_request;
@@ -634,6 +635,8 @@ module hambo_fpc
     .transfer_busy        (transfer_busy),
     .clk                  (clk),
     .reset                (reset),
+    .config_loaded        (config_loaded),
+    .fetch_delivered      (fetch_delivered),
     .config_arrived       (config_arrived),
     .config_received      (config_received),
     .overflow_clear_valid (overflow_clear_valid),
@@ -641,16 +644,17 @@ module hambo_fpc
   );
 
   status_crossing u_status_crossing (
-    .clk                 (clk),
-    .reset               (reset),
-    .pass_count          (pass_count),
-    .overflow            (overflow),
-    .config_request      (!config_loaded),
-    .ring_clk            (ring_clk),
-    .ring_reset          (ring_reset),
-    .ring_pass_count     (ring_pass_count),
-    .ring_overflow       (ring_overflow),
-    .ring_config_request (ring_config_request)
+    .clk                      (clk),
+    .reset                    (reset),
+    .pass_count               (pass_count),
+    .overflow                 (overflow),
+    .config_request           (!config_loaded),
+    .config_request_delivered (fetch_delivered),
+    .ring_clk                 (ring_clk),
+    .ring_reset               (ring_reset),
+    .ring_pass_count          (ring_pass_count),
+    .ring_overflow            (ring_overflow),
+    .ring_config_request      (ring_config_request)
   );
 
   // CHECKS

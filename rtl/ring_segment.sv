@@ -16,7 +16,7 @@ module ring_segment (
   input  logic        transfer_take,
   input  logic        transfer_busy,
   output logic        transfer_pending,
-  output logic [39:0] transfer_word
+  output logic [41:0] transfer_word      // answer and written flags, clear bits, then scale and softening
 );
 
   localparam int PACKET_BITS = 48;
@@ -74,6 +74,8 @@ module ring_segment (
   logic [19:0] softening;
   logic [15:0] scale;
   logic [3:0]  clear_pending;
+  logic        config_written;    // SOFTENING or SCALE written since the last take
+  logic        answer_pending;    // a fetch since the last take
   logic        in_flight;
 
   assign hop_count = packet[3:0];
@@ -114,11 +116,15 @@ module ring_segment (
   assign write_config = access && write && (address == ADDRESS_SOFTENING || address == ADDRESS_SCALE);
   assign write_status = access && write && address == ADDRESS_STATUS;
 
+  // A fetch starts a transfer even while another is in flight, because the compute side takes only a word that
+  // was taken after the fetch reached this side.
   always_ff @(posedge ring_clk) begin
     if (ring_reset) begin
       softening        <= '0;
       scale            <= '0;
       clear_pending    <= '0;
+      config_written   <= 1'b0;
+      answer_pending   <= 1'b0;
       transfer_pending <= 1'b0;
     end
     else begin
@@ -126,14 +132,16 @@ module ring_segment (
         softening <= data[19:0];
       if (access && write && address == ADDRESS_SCALE)
         scale <= data[15:0];
-      clear_pending <= (transfer_take ? 4'd0 : clear_pending) | (write_status ? data[3:0] : 4'd0);
-      if (write_config || write_status || (config_request && !in_flight))
+      clear_pending  <= (transfer_take ? 4'd0 : clear_pending) | (write_status ? data[3:0] : 4'd0);
+      config_written <= (config_written && !transfer_take) || write_config;
+      answer_pending <= (answer_pending && !transfer_take) || config_request;
+      if (write_config || write_status || config_request)
         transfer_pending <= 1'b1;
       else if (transfer_take)
         transfer_pending <= 1'b0;
     end
   end
 
-  assign transfer_word = {clear_pending, scale, softening};
+  assign transfer_word = {answer_pending, config_written, clear_pending, scale, softening};
 
 endmodule

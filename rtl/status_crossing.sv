@@ -5,6 +5,7 @@ module status_crossing (
   input  logic [31:0] pass_count,
   input  logic [3:0]  overflow,
   input  logic        config_request,
+  output logic        config_request_delivered,   // a word that carries the request has been acknowledged
 
   input  logic        ring_clk,
   input  logic        ring_reset,
@@ -46,6 +47,8 @@ module status_crossing (
     if (load)
       hold_q <= {config_request, overflow, pass_count};
   end
+
+  assign config_request_delivered = request_q && acknowledge_synced && hold_q[36];
 
   sync_2ff u_acknowledge_sync (
     .clk (clk),
