@@ -204,6 +204,9 @@ reset           shortest pulse
 ==============  =============================
 
 The two may be applied in any order, alone or together.
+Every cluster of one ring must take the same ``ring_rst_n``, because a
+segment reset alone cuts a packet that is leaving it, and its east neighbour
+acts on what is left.
 
 Port budgets
 ------------

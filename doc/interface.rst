@@ -95,6 +95,7 @@ A list that reaches 512 words ends there whether or not the flag is set.
 A group is 1 to V target words; the word with bit 112 set ends it, and the
 V-th word ends it whatever its flag.
 Bit 113 of a group's last word marks the last group of the current list.
+On the group's other words it is ignored.
 
 Lists and groups pair by order.
 The first list runs against the first group, then the next, until a group
@@ -132,7 +133,8 @@ The start S_P of pass P is the earliest cycle that satisfies all of:
 * S_P ≥ c_G + 3, where c_G is the cycle in which the group's last target was
   accepted;
 * S_P ≥ S_(P−1) + max(R_(P−1) · V, 8) for the pass before it;
-* no configuration change is waiting to be applied (below).
+* S_P ≥ S_(P−1) + 23 if a configuration arrived after pass P−1 started
+  (below).
 
 With no ring traffic, the schedule is therefore fixed by the cycles in which
 words are accepted, and the testbench predicts every result's cycle from them.
@@ -147,8 +149,11 @@ Two list buffers are used in turn.
 A list is filled into the free buffer while the other one is read, so a fill
 never meets a read of the same list.
 A buffer is released in the cycle after the last read of its list's last
-pass.
+pass, or in cycle c_G + ceil(V/2) + 5 if that is later, where c_G belongs to
+that pass's group, because the last-group flag is known only once the group
+is loaded.
 While both buffers hold lists, ``src_ready`` is low.
+Otherwise it is high.
 A fill may start in the cycle after the release.
 
 Target buffer.
@@ -160,6 +165,10 @@ targets a cycle.
 A group load has priority over a target fill on the same SRAM; ``tgt_ready``
 is low in the cycles when a load uses the SRAM that the next fill would write.
 ``tgt_ready`` is also low while the buffer is full.
+A load reads ceil(V/2) rows of both SRAMs whatever the group's size, so
+``tgt_ready`` is low for ceil(V/2) cycles for each group.
+The shadow registers hold one group more than the buffer, because a group's
+entries are free once it is loaded.
 A group that has been accepted is always loaded before its pass's first
 broadcast, because a pass is committed only when its group is complete and
 the load then takes at most ceil(V/2) + 3 cycles.
@@ -205,9 +214,11 @@ Registers
 addr    name          access  reset   contents
 ======  ============  ======  ======  =============================================
 0       SOFTENING     RW      0       bits 19:0, ε² in the 20-bit float format
-1       SCALE         RW      0       bits 7:0 ACC, bits 15:8 POT, signed
+1       SCALE         RW      0       bits 7:0 ACC, bits 15:8 POT, signed,
+                                      bits 31:16 read as zero
 2       PASS_COUNT    RO      0       bits 31:0, passes completed since ``rst_n``
-3       STATUS        RO/W1C  0       bits 3:0 overflow of ax, ay, az and potential;
+3       STATUS        RO/W1C  0       bits 3:0 overflow of ax (bit 0), ay (bit 1),
+                                      az (bit 2) and potential (bit 3),
                                       bit 8 a configuration transfer is in flight
 ======  ============  ======  ======  =============================================
 
@@ -224,15 +235,23 @@ writes the register; the cluster reports nothing.
 The top's case ``top_softening_sign`` (SOFTENING 0xbf800, that is 1.0 with
 the sign bit set) checks this against the model, whose results for it equal
 those of 1.0.
+A packet's access reads or writes the register at the ``ring_clk`` edge at
+which its first bit leaves the segment.
+A pass counts in PASS_COUNT from the cycle of its last result.
 A read or write of PASS_COUNT or STATUS returns the ring domain's copy, which
-is refreshed from the compute domain at least every 400 ns.
+is refreshed from the compute domain at least every 400 ns while ``rst_n`` is
+high; while ``rst_n`` is low it keeps its last value.
 Writing 1 to a STATUS overflow bit clears that flag in the compute domain.
+A clear that arrives in the cycle in which a pass sets the same flag leaves
+the flag set.
 
 Configuration transfer
 ~~~~~~~~~~~~~~~~~~~~~~
 
-A write to SOFTENING, SCALE or STATUS starts a transfer of the whole
-configuration (and the clear bits) to the compute domain.
+A write to SOFTENING or SCALE starts a transfer of the whole configuration,
+with any clear bits written since the last transfer, to the compute domain.
+A write to STATUS starts a transfer of its clear bits alone, and the compute
+domain keeps the configuration in use.
 A write during a transfer is sent by a second transfer after it.
 Each write is a transfer of its own, so a host that writes SOFTENING and then
 SCALE may see passes between the two that use the new softening with the old
@@ -240,8 +259,9 @@ scale; every pass still uses exactly one configuration.
 A transfer arrives within 400 ns of the write.
 The compute domain applies the new configuration from the first pass that
 starts after its arrival.
-That pass is held back until no strobe of an earlier pass is still in the tile
-pipeline, so every pass uses exactly one configuration.
+That pass starts no earlier than S_(P−1) + 23, when the strobe of the pass
+before it has passed the last stage that loads the configuration, so every
+pass uses exactly one configuration.
 
 Resets
 ------
@@ -261,22 +281,39 @@ reset             minimum length      what it clears
 ================  ==================  ==================================================
 
 ``src_ready`` and ``tgt_ready`` are low in every cycle in which ``rst_n`` is
-low, and rise no later than 8 cycles after ``rst_n`` rises.
+low, and rise no later than the eighth rising ``clk`` edge after ``rst_n``
+rises.
 ``res_valid`` is low from the third ``clk`` edge after ``rst_n`` falls until
 the first result of a new pass.
 After ``rst_n`` the compute domain asks the ring domain for its current
 configuration and starts no pass until that has arrived, so a compute reset
-alone keeps the host's settings.
+alone keeps the configuration that the ring registers hold.
+The answer to this fetch carries the ring registers as they are when the
+fetch reaches the ring domain out of reset, so registers written while
+``rst_n`` is low are taken, and after both resets the answer holds the reset
+values.
+Until the answer has arrived, the compute domain applies neither a
+configuration nor a clear from any other transfer, such as one that was held
+when ``rst_n`` rose or one that the ring domain took before its own reset
+acted.
+The fetched configuration arrives within 400 ns of the rise of ``rst_n``, or
+of ``ring_rst_n`` if that is later.
 A list or group that was being filled when ``rst_n`` fell is lost, and the host
 starts its streams afresh.
 
 ``ring_out_data`` and ``ring_out_mark`` are low in every cycle in which
 ``ring_rst_n`` is low, and the segment's registers are cleared.
 Packets that were inside the segment are lost.
+A packet whose access comes at one of the first two ``ring_clk`` edges after
+``ring_rst_n`` falls is still performed, but its reply is lost.
 The segment is in reset until the second ``ring_clk`` edge after
-``ring_rst_n`` rises, so a packet must start at least 3 cycles after that
-rise to be taken; bits that enter earlier are lost.
-A ring reset alone leaves the compute domain's configuration as it was.
+``ring_rst_n`` rises, so a packet is taken if its first bit is taken at the
+third ``ring_clk`` edge after that rise or later; bits that enter earlier are
+lost.
+A ring reset alone leaves the compute domain's configuration as it was until
+the next write of SOFTENING or SCALE or the next ``rst_n``, when the compute
+domain takes the ring registers, so after a ring reset the host writes both
+registers again.
 A transfer between the domains that either reset interrupts delivers either
 the whole word or nothing, and never hangs.
 

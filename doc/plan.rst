@@ -272,8 +272,9 @@ two configurations.
 The top keeps its configuration ports stable from the strobe's entry until it
 has passed the last configuration stage.
 When a new configuration has arrived from the ring, the feeder holds the next
-pass back until no earlier strobe is still in the tile pipeline, changes the
-staged values, and then starts it.
+pass back until the strobe of the pass before it has passed the last stage
+that loads the configuration (S_(P−1) + 23), changes the staged values, and
+then starts it.
 
 Size and the choice of V
 ------------------------
