@@ -221,9 +221,9 @@ from                         to                                        bound    
   (``u_config_crossing`` and ``u_status_crossing``, each with ``u_request_sync`` and ``u_acknowledge_sync``) or
   a held word (``hold_q``) that is taken only after the synchronized request has arrived.
   The exceptions name these endpoints, and hold is false on them.
-  Into ``clk`` the word register loads two ``clk`` cycles after the request's first stage, so a word that
-  settles within one cycle is stable when it is taken, and the request reaches its synchronizer within the cycle
-  in which it changed.
+  Into ``clk`` the word register, and the arrival and clear flags that the word's answer and written bits
+  decide, load two ``clk`` cycles after the request's first stage, so a word that settles within one cycle is
+  stable when it is taken, and the request reaches its synchronizer within the cycle in which it changed.
   Into ``ring_clk`` the launching registers change on ``clk``, and one ``clk`` cycle keeps each path far inside
   the 20 ns ``ring_clk`` cycle in which the synchronized request makes the ring registers take the word.
   A timing run of the synthesized top finds no other path between the clocks, so a crossing added later

@@ -385,6 +385,16 @@ four-phase handshake whose request and acknowledge each pass a two-flop
 synchronizer.
 The sender holds the data word stable while its request is high, so the
 receiver's capture needs no synchronizer of its own.
+The ring segment marks each configuration word with two flags: a written
+flag for a SOFTENING or SCALE write and an answer flag for a fetch, both
+since the word before.
+After ``rst_n`` the compute side applies only an answer that it captures
+after the status crossing has had a word carrying the fetch acknowledged.
+Any word that the ring side took before that acknowledge raised its request
+at least one ``ring_clk`` cycle earlier and is captured first, so a word that
+was held when the reset ended, or that the ring side took before its own
+reset acted, is dropped.
+Once loaded, only a word with the written flag changes the configuration.
 Each crossing is bounded by ``set_max_delay -ignore_clock_latency`` of one
 functional ``clk`` period, 833 ps, in both modes.
 The bound and its reason in each direction are given in the constraints notes
