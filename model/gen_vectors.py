@@ -645,6 +645,33 @@ def top_resets():
     return build_streams(rnd, lists, TARGETS), config
 
 
+def top_reset_values():
+    """One-round passes that tell the reset values (SOFTENING 0, SCALE 0) from a written pair.
+
+    Under SCALE 0 the terms are m/r^2 and m/r in units, so the sources are heavy and close to their targets, and
+    the written softening is near r^2 so that it changes every term.
+    """
+    rnd = random.Random(59)
+    tags = Tags(rnd)
+    lists = []
+
+    # a list of 7 against a group of 4 first, so that the first pass after a reset can start early
+    passes = 0
+    while passes < 120:
+        center = random_center(rnd)
+        count = 7 if not lists else rnd.randint(1, TILES)
+        sources = [Source(*position, encode_float20(rnd.getrandbits(1), 127 + rnd.randint(20, 26), rnd.getrandbits(11)))
+                   for position in cluster_points(rnd, center, 1 << 8, count)]
+        sizes = [4] if not lists else [rnd.randint(1, 4) for _ in range(rnd.randint(1, 3))]
+        groups = [mixed_group(rnd, tags, size, center, 1 << 8) for size in sizes]
+        passes += len(groups)
+        lists.append((sources, groups))
+
+    config = Config(0, 0, 0)
+    written = Config(encode_float20(0, 127 + 16, 1024), 6, -4)
+    return build_streams(rnd, lists, TARGETS), config, written
+
+
 def top_coincident():
     rnd = random.Random(53)
     tags = Tags(rnd)
@@ -739,6 +766,10 @@ def main():
 
     (source_words, target_words), config = top_resets()
     summary += write_top_case(output / "top" / "resets", source_words, target_words, config)
+
+    (source_words, target_words), config, written = top_reset_values()
+    summary += write_top_case(output / "top" / "reset_values", source_words, target_words, config,
+                              alternative=written)
 
     # The coincident lists under SOFTENING 1.0, under zero softening, and under 1.0 with the sign bit set, which the
     # cluster ignores because the register holds a square: the third case's results equal the first's.
