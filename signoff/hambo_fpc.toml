@@ -40,3 +40,10 @@ plusargs = ["+test=short +cases=tests/cases/top_coincident_zero +period_ns=0.833
 top = "hambo_fpc_refetch_tb"
 files = ["tb/extra/hambo_fpc_refetch_tb.sv"]
 plusargs = ["+trials=10 +period_ns=0.833"]
+
+# Configuration after writes during rst_n, after both resets in mid-transfer, and after a STATUS clear behind a ring reset
+[[extra_bench]]
+top = "hambo_fpc_config_reset_tb"
+files = ["tb/extra/hambo_fpc_config_reset_tb.sv"]
+plusargs = ["+case=write_in_reset +period_ns=0.833", "+case=both_resets +period_ns=0.833",
+            "+case=status_clear +period_ns=0.833"]
