@@ -286,6 +286,7 @@ module hambo_fpc_config_reset_tb;
 
   // After a reset the first pass must wait for the fetch and still start within its bound.
   bit fetch_pending;
+  int fetch_rise;
   int fetch_earliest;
   int fetch_latest;
   int fetch_start;
@@ -540,8 +541,9 @@ module hambo_fpc_config_reset_tb;
   // arrive before the second ring_clk edge and two clk edges after the later rise.
   task automatic arm_fetch_checks();
     fetch_pending = 1'b1;
+    fetch_rise = cycle;
     fetch_earliest = 32'h7fff_ffff;
-    fetch_latest = cycle + ns_to_cycles(TRANSFER_NS);
+    fetch_latest = fetch_rise + ns_to_cycles(TRANSFER_NS);
     fetch_start = -1;
     fork
       begin
@@ -597,7 +599,7 @@ module hambo_fpc_config_reset_tb;
     start_traffic(8, last_list);
     finish_traffic(20000);
     $display("write_in_reset: first pass after rst_n in cycle %0d, %0d cycles after the rise", fetch_start,
-             fetch_start - (fetch_latest - ns_to_cycles(TRANSFER_NS)));
+             fetch_start - fetch_rise);
 
     wait_ns(1000.0);
     run_traffic(first_list, last_list);
@@ -608,13 +610,14 @@ module hambo_fpc_config_reset_tb;
   // reset_values holds the reset values in cfg.hex and the written pair in cfg_alt.hex, and every trial must
   // see the reset values afterwards, because the ring registers are cleared.
   task automatic case_both_resets();
-    int  from_cycles;
-    int  to_cycles;
-    real step_ns;
-    int  trials;
-    int  packet;
-    real offset_ns;
-    int  leaked;
+    int    from_cycles;
+    int    to_cycles;
+    real   step_ns;
+    int    trials;
+    int    packet;
+    real   offset_ns;
+    int    leaked;
+    string swept;
 
     if (!$value$plusargs("from=%d", from_cycles))
       from_cycles = SEGMENT_DELAY - 4;
@@ -634,11 +637,13 @@ module hambo_fpc_config_reset_tb;
     for (int trial = 0; trial < trials; trial++) begin
       offset_ns = real'(from_cycles) * RING_PERIOD + real'(trial) * step_ns;
       if (trial % 2 == 1) begin
+        swept = "SCALE";
         write_register(ADDR_SOFTENING, cfg_alt[0], cfg_alt[0], "SOFTENING write before the swept one");
         wait_ns(TRANSFER_NS);
         ring_send(1'b1, ADDR_SCALE, cfg_alt[1], packet);
       end
       else begin
+        swept = "SOFTENING";
         ring_send(1'b1, ADDR_SOFTENING, cfg_alt[0], packet);
       end
       wait (packet_start_ns[packet] >= 0.0);
@@ -657,9 +662,8 @@ module hambo_fpc_config_reset_tb;
       finish_traffic(20000);
       if (phase_sets != SET_MAIN)
         leaked++;
-      $display("both_resets: trial %0d, %s write, fall %.2f ns after its first bit, first pass %0d cycles after the rise, passes with %s",
-               trial, (trial % 2 == 1) ? "SCALE" : "SOFTENING", offset_ns, fetch_start - (fetch_latest - ns_to_cycles(TRANSFER_NS)),
-               set_name(phase_sets));
+      $display("both_resets: trial %0d, %s write, fall at %.0f ns, first pass %0d cycles after the rise, with %s",
+               trial, swept, offset_ns, fetch_start - fetch_rise, set_name(phase_sets));
       wait_ns(1000.0);
     end
     $display("both_resets: %0d trials, %0d used a written value", trials, leaked);
@@ -730,6 +734,7 @@ module hambo_fpc_config_reset_tb;
     phase_mismatches = 0;
     phase_sets = 3'b000;
     fetch_pending = 1'b0;
+    fetch_rise = 0;
     fetch_earliest = 0;
     fetch_latest = 0;
     fetch_start = -1;
