@@ -487,7 +487,7 @@ module hambo_fpc_config_reset_tb;
       fail($sformatf("no answer to packet %0d", packet));
   endtask
 
-  // A write must come back done, with the value that the register keeps.
+  // An access must come back done, with the value that the register holds or keeps.
   task automatic check_answer(input int packet, input logic [31:0] expected, input string name);
     logic [PACKET_BITS-1:0] answer;
     ring_wait(packet);
@@ -569,11 +569,11 @@ module hambo_fpc_config_reset_tb;
   // rst_n alone for 3 us, with SOFTENING and then SCALE written while it is low. The ring_update case holds the
   // pairs A, B (cfg.hex) and C, D (cfg_alt.hex), and the mixed results are those of C with B.
   task automatic case_write_in_reset();
-    int   first_list;
-    int   last_list;
-    int   softening_packet;
-    int   scale_packet;
-    real  fall_ns;
+    int  first_list;
+    int  last_list;
+    int  softening_packet;
+    int  scale_packet;
+    real fall_ns;
 
     load_case("tests/cases/top/ring_update");
     first_list = 5;
@@ -662,7 +662,7 @@ module hambo_fpc_config_reset_tb;
       finish_traffic(20000);
       if (phase_sets != SET_MAIN)
         leaked++;
-      $display("both_resets: trial %0d, %s write, fall at %.0f ns, first pass %0d cycles after the rise, with %s",
+      $display("both_resets: trial %0d, %s write, fall %.0f ns after its first bit, first pass after %0d cycles, %s",
                trial, swept, offset_ns, fetch_start - fetch_rise, set_name(phase_sets));
       wait_ns(1000.0);
     end
