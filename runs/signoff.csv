@@ -30,19 +30,19 @@ force_tile_square,wire_length_um,66089.163
 hambo_fpc,bench_interactions_per_cycle,7.967
 hambo_fpc,bench_workload_end_ns,14142.555
 hambo_fpc,bench_workload_start_ns,5577.649
-hambo_fpc,cell_area_um2,6176.51082
+hambo_fpc,cell_area_um2,6230.60262
 hambo_fpc,core_area_um2,69851.99268
 hambo_fpc,die_area_um2,69851.99268
-hambo_fpc,excepted_endpoints,348
+hambo_fpc,excepted_endpoints,356
 hambo_fpc,exceptions,9
-hambo_fpc,hold_slack_ns,0.005733
+hambo_fpc,hold_slack_ns,0.005534
 hambo_fpc,max_delays_ns,30.833
 hambo_fpc,period_ns,0.833
-hambo_fpc,power_mw,164.158575
-hambo_fpc,setup_slack_ns,0.035438
-hambo_fpc,synth_cells,24447
-hambo_fpc,timed_endpoints,66184
-hambo_fpc,wire_length_um,439666.628
+hambo_fpc,power_mw,164.031453
+hambo_fpc,setup_slack_ns,0.036064
+hambo_fpc,synth_cells,24490
+hambo_fpc,timed_endpoints,66305
+hambo_fpc,wire_length_um,431862.369
 hambo_fpc_square,bench_interactions_per_cycle,7.967
 hambo_fpc_square,bench_workload_end_ns,14142.555
 hambo_fpc_square,bench_workload_start_ns,5577.649
