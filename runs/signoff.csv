@@ -46,16 +46,16 @@ hambo_fpc,wire_length_um,431862.369
 hambo_fpc_square,bench_interactions_per_cycle,7.967
 hambo_fpc_square,bench_workload_end_ns,14142.555
 hambo_fpc_square,bench_workload_start_ns,5577.649
-hambo_fpc_square,cell_area_um2,6137.75718
+hambo_fpc_square,cell_area_um2,6171.68484
 hambo_fpc_square,core_area_um2,70913.73744
 hambo_fpc_square,die_area_um2,70913.73744
-hambo_fpc_square,excepted_endpoints,348
+hambo_fpc_square,excepted_endpoints,356
 hambo_fpc_square,exceptions,9
-hambo_fpc_square,hold_slack_ns,0.004533
+hambo_fpc_square,hold_slack_ns,0.004318
 hambo_fpc_square,max_delays_ns,30.833
 hambo_fpc_square,period_ns,0.833
 hambo_fpc_square,power_mw,165.940593
-hambo_fpc_square,setup_slack_ns,0.044223
-hambo_fpc_square,synth_cells,24447
-hambo_fpc_square,timed_endpoints,66439
-hambo_fpc_square,wire_length_um,426218.857
+hambo_fpc_square,setup_slack_ns,0.044253
+hambo_fpc_square,synth_cells,24490
+hambo_fpc_square,timed_endpoints,66536
+hambo_fpc_square,wire_length_um,430843.242
