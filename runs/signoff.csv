@@ -38,7 +38,7 @@ hambo_fpc,exceptions,9
 hambo_fpc,hold_slack_ns,0.005534
 hambo_fpc,max_delays_ns,30.833
 hambo_fpc,period_ns,0.833
-hambo_fpc,power_mw,164.031453
+hambo_fpc,power_mw,164.031452
 hambo_fpc,setup_slack_ns,0.036064
 hambo_fpc,synth_cells,24490
 hambo_fpc,timed_endpoints,66305
@@ -54,7 +54,7 @@ hambo_fpc_square,exceptions,9
 hambo_fpc_square,hold_slack_ns,0.004318
 hambo_fpc_square,max_delays_ns,30.833
 hambo_fpc_square,period_ns,0.833
-hambo_fpc_square,power_mw,165.940593
+hambo_fpc_square,power_mw,165.386237
 hambo_fpc_square,setup_slack_ns,0.044253
 hambo_fpc_square,synth_cells,24490
 hambo_fpc_square,timed_endpoints,66536
