@@ -13,6 +13,23 @@ specification.
 Every figure below names the run that gave it; the runs are listed in the
 runs table.
 
+Change in release 1.7
+---------------------
+
+Release 1.7 mends the configuration path of both pairs (interface
+specification, Configuration transfer and Resets).
+A host sees two changes: a STATUS write no longer sends the configuration,
+and after ``rst_n`` the first pass waits for the answer to the cluster's
+own fetch, which takes the ring registers as they are then.
+After a ring reset alone, the host writes SOFTENING and SCALE again before
+it relies on them, as before.
+Both tops were laid out again (top route 39, square top route 6), and their
+views are new.
+The tiles, the outlines, the pins, the layers and the port budgets do not
+change, and the tiles' layouts are rebuilt byte for byte.
+The cluster's clock insertion moved by up to 6 ps (Clocks, below), so a
+chip tree balanced on release 1.6 must be checked again.
+
 Change in release 1.5
 ---------------------
 
@@ -171,23 +188,23 @@ registers is:
 ==============  ==========  ==========  ==========  ==============================
 clock           SS          TT          FF          registers at SS, flat
 ==============  ==========  ==========  ==========  ==============================
-``clk``         255.5 ps    206.5 ps    181.6 ps    239.0 to 283.7 ps (44.7 ps)
-``ring_clk``    110.9 ps    83.4 ps     68.8 ps     224 registers of the ring
+``clk``         252.1 ps    202.7 ps    177.5 ps    232.7 to 277.4 ps (44.7 ps)
+``ring_clk``    103.6 ps    78.5 ps     65.7 ps     228 registers of the ring
 ==============  ==========  ==========  ==========  ==============================
 
 The corner figures are sign-off's mean arrival at the top's registers, and
 the last column is the range over every register of the cluster, tiles
-included, from the flat clock report, both on the layouts of top route 38
-and tile route 15 (release 1.5).
-The tiles' registers come at 271.7, 221.1 and 195.5 ps at SS, TT and FF,
-and the cluster's mean is 266.8, 216.7 and 191.3 ps (release 1.4: 264.0,
-214.5 and 189.4 ps).
+included, from the flat clock report, both on the layouts of top route 39
+and tile route 15 (release 1.7).
+The tiles' registers come at 264.2, 214.4 and 189.2 ps at SS, TT and FF,
+and the cluster's mean is 260.6, 210.9 and 185.6 ps (release 1.5 and 1.6:
+266.8, 216.7 and 191.3 ps).
 Release 1.3's top registers came at 333.1, 246.8 and 199.7 ps, so a chip
 tree that was balanced on release 1.3 must be balanced again at every
 corner.
 Each column's tile pins hang on a tile driver of their own on the trunk,
-and each tile's tree takes 109.1 ps at SS from its pin to its registers.
-The SRAMs are clocked ahead of the registers (244.8 ps at SS, 142.6 ps at
+and each tile's tree takes 109.2 ps at SS from its pin to its registers.
+The SRAMs are clocked ahead of the registers (243.9 ps at SS, 142.2 ps at
 FF), for the hold of their inputs.
 
 Resets
@@ -242,19 +259,19 @@ length returns its data inverted.
 ==========  ================  ============================  ====================
 chains      through           flops                         inverted
 ==========  ================  ============================  ====================
-0 to 3      ``u_tile_n0``     1,166, 1,166, 1,166, 1,168    no, no, no, no
-4 to 7      ``u_tile_n1``     1,166, 1,166, 1,166, 1,168    no, no, no, no
-8 to 11     ``u_tile_n2``     1,166, 1,166, 1,166, 1,168    no, no, no, no
-12 to 15    ``u_tile_n3``     1,166, 1,167, 1,166, 1,168    no, yes, no, no
-16 to 19    ``u_tile_s0``     1,162, 1,163, 1,163, 1,164    no, yes, yes, no
-20 to 23    ``u_tile_s1``     1,162, 1,163, 1,163, 1,164    no, yes, yes, no
-24 to 27    ``u_tile_s2``     1,162, 1,163, 1,163, 1,164    no, yes, yes, no
-28 to 31    ``u_tile_s3``     1,163, 1,163, 1,163, 1,164    yes, yes, yes, no
-32          ring domain       224                           no
+0 to 3      ``u_tile_n0``     1,165, 1,165, 1,165, 1,167    yes, yes, yes, yes
+4 to 7      ``u_tile_n1``     1,165, 1,165, 1,165, 1,167    yes, yes, yes, yes
+8 to 11     ``u_tile_n2``     1,165, 1,165, 1,165, 1,167    yes, yes, yes, yes
+12 to 15    ``u_tile_n3``     1,165, 1,165, 1,165, 1,167    yes, yes, yes, yes
+16 to 19    ``u_tile_s0``     1,163, 1,164, 1,164, 1,165    yes, no, no, yes
+20 to 23    ``u_tile_s1``     1,164, 1,164, 1,164, 1,165    no, no, no, yes
+24 to 27    ``u_tile_s2``     1,164, 1,164, 1,164, 1,165    no, no, no, yes
+28 to 31    ``u_tile_s3``     1,164, 1,164, 1,164, 1,165    no, no, no, yes
+32          ring domain       228                           no
 ==========  ================  ============================  ====================
 
 The lengths and inversions are those that the scan shift check walked in the
-routed netlists of top route 38 and tile route 15 (release 1.5), and a
+routed netlists of top route 39 and tile route 15 (release 1.7), and a
 pattern shifted
 through every chain came back after exactly that many cycles
 (``make scan-shift-top``).
@@ -289,13 +306,13 @@ The static drop limit of 3% per rail is shared as 1.0% for the tile and
 the 1.2 GHz grade.
 
 ==============================  ==================  ==================
-figure, sustained workload      tile (route 15)     top (route 38)
+figure, sustained workload      tile (route 15)     top (route 39)
 ==============================  ==================  ==================
-power at TT                     11.40 mW            164.16 mW
+power at TT                     11.40 mW            164.03 mW
 static drop, limit              0.49%, 1.0%         1.27%, 2.0%
 ==============================  ==================  ==================
 
-The top's 164.16 mW counts the SRAMs twice.
+The top's 164.03 mW counts the SRAMs twice.
 Sign-off's power check adds the specification's 4.8 mW for each SRAM, which
 the specification takes for static IR drop, on top of the SRAM's own power
 model, and counts each tile copy at the tile's own figure.
@@ -304,15 +321,15 @@ By the power check's instance table the sum is:
 ================================================  ==========
 part of the top's figure                          power, TT
 ================================================  ==========
-the top's own cells                               23.98 mW
+the top's own cells                               23.86 mW
 the six SRAMs, by their model on the workload     20.19 mW
 the specification's 4.8 mW for each of six SRAMs  28.80 mW
 eight tile copies at 11.40 mW                     91.19 mW
 ================================================  ==========
 
-Without the added 28.80 mW the cluster draws about 135.4 mW at 833 ps, of
+Without the added 28.80 mW the cluster draws about 135.2 mW at 833 ps, of
 which the clock network (tree buffers, clock gates and their copies) takes
-1.66 mW in each tile and 7.16 mW in the top.
+1.66 mW in each tile and 7.15 mW in the top.
 The static drop at the SRAM pins rests on the same sum, so it counts their
 current twice too; the SRAM model is a typical view only, so its share is an
 estimate.
@@ -366,22 +383,22 @@ again for the other:
 ==============  ==========  ==========  ==========  ==============================
 clock           SS          TT          FF          registers at SS, flat
 ==============  ==========  ==========  ==========  ==============================
-``clk``         234.9 ps    187.3 ps    162.9 ps    212.0 to 261.0 ps (49.0 ps)
-``ring_clk``    95.1 ps     74.1 ps     63.1 ps     224 registers of the ring
+``clk``         237.5 ps    189.3 ps    164.7 ps    220.6 to 263.8 ps (43.2 ps)
+``ring_clk``    96.9 ps     75.8 ps     64.8 ps     228 registers of the ring
 ==============  ==========  ==========  ==========  ==============================
 
 The figures are the clock budget's mean arrival at the top's registers at
 each corner and the flat clock report's range over every register of the
-cluster, on square tile route 1 and square top route 5 with sign-off's
+cluster, on square tile route 1 and square top route 6 with sign-off's
 parasitics.
-The tiles' registers come at 247.1, 198.2 and 173.3 ps at SS, TT and FF,
-each tile's tree takes 112.0 ps at SS from its pin, and the cluster's mean
-is 243.4, 194.9 and 170.2 ps.
-The SRAMs are clocked at 221.0 ps at SS and 129.4 ps at FF.
+The tiles' registers come at 247.3, 198.7 and 174.0 ps at SS, TT and FF,
+each tile's tree takes 111.8 ps at SS from its pin, and the cluster's mean
+is 244.3, 195.8 and 171.2 ps.
+The SRAMs are clocked at 220.6 ps at SS and 129.1 ps at FF.
 
 On the sustained workload at TT the square tile draws 11.57 mW and the
-cluster 137.1 mW with the SRAMs counted once (sign-off's top figure is
-165.94 mW, with the SRAMs counted twice as above).
+cluster 136.6 mW with the SRAMs counted once (sign-off's top figure is
+165.39 mW, with the SRAMs counted twice as above).
 Sign-off's static drop is 0.50% in the tile and, at the top, 1.17% on VDD
 and 1.90% on VSS, within the shares of 1.0% and 2.0%.
 Scan has the same 33 chains in the same order; the top's part of each
@@ -392,12 +409,12 @@ Sign-off
 --------
 
 Both levels were signed off by the machine's sign-off command (``signoff
-run``) on the layouts of tile route 15 and top route 38 at 833 ps, which
+run``) on the layouts of tile route 15 and top route 39 at 833 ps, which
 checks function, equivalence, crossings, timing in both modes at SS and FF
 with extracted parasitics and 5% OCV, electrical limits, placement, routing,
 the grid, power and static drop, DRC and LVS.
 Both configurations pass, also under the release bars (run record "Release
-1.5").
+1.7").
 What sign-off left out:
 
 * The DRC deck samples windows of the die: 36 of the tile's 48 and 145 of
@@ -414,5 +431,6 @@ What sign-off left out:
 The project's own checks (flat timing across both levels, flat clock skew,
 scan shift through every chain, the latency of the routed top's workload, a
 four-state run, the clock budget, the hold cell counts and the specification's
-other targets) passed on the same
-layouts.
+other targets) passed on the same layouts, except the top's hold cell count
+(3,052 against the own bound of 2,385, and 2,660 at the square top), which
+costs power and area but no timing.

@@ -1,6 +1,38 @@
 Releases
 ========
 
+1.7
+---
+
+Release 1.6's two pairs with the configuration path mended, built from a
+clean clone with ``make signoff`` and ``make release`` (run records
+"Configuration after resets" and "Release 1.7").
+All four levels are signed off: SIGNOFF PASS in the whole runs and under
+the release bars, with nothing open.
+The own checks pass 11 of 12 on each pair: ``hold-cells-top`` fails at both
+tops (3,052 and 2,660 hold cells against 2,385).
+
+What changed from 1.6:
+
+* After ``rst_n`` the compute domain applies only the answer to its own
+  fetch, so registers written during the compute reset are taken, and a
+  word that was in flight when the reset ended, or that the ring side took
+  before its own reset acted, is dropped.
+* A STATUS write transfers its clear bits alone and leaves the
+  configuration in use.
+* The extra bench ``hambo_fpc_config_reset_tb`` runs the three sequences
+  that release 1.6 got wrong, on a new top case ``reset_values``.
+* The interface specification states the buffers, schedule, registers and
+  resets as they behave.
+* Both tops are laid out again on the new RTL (top route 39 and square top
+  route 6).
+  The tiles are unchanged, and their DEF files are rebuilt byte for byte.
+  The tops' hold cells rose from 2,175 and 1,834 (run record
+  "Configuration after resets", Hold cells).
+
+To rebuild it, check out commit 37c7aa6 with an empty build folder and run
+``make signoff`` and then ``make release``.
+
 1.6
 ---
 

@@ -84,6 +84,11 @@ sq. top route 3     GDS, partial     +43.2     0        +6.4     0          n/a 
 sq. top route 4     GDS, sign-off    +38.7     0        +3.2     0          0      6,182
 sq. top route 5     GDS, partial     +44.2     0        +4.5     0          n/a    6,138
 release 1.6         four, release    +44.2     0        +4.5     0          0      6,138
+top route 39        GDS, sign-off    +36.1     0        +5.5     0          0      6,231
+top trial n         GDS, flow        +10.7     0        +6.9     n/a        n/a    n/a
+sq. top route 6     GDS, sign-off    +44.3     0        +4.3     0          0      6,172
+sq. top trial a     GDS, flow        +40.7     0        +4.6     n/a        n/a    n/a
+release 1.7         four, release    +36.1     0        +5.5     0          0      6,231
 ==================  ===============  ========  =======  =======  =========  =====  ============
 
 WNS is that of ``clk`` at SS with ideal clocks.
@@ -188,4 +193,12 @@ flow's DRC report kept to the final layout.
 Release 1.6 is the clean rebuild of release 1.5's pair and of square tile
 route 1 and square top route 5, and its row gives the derivative's top.
 Their records are square_1_6.rst and release_1_6.rst.
-
+Top route 39 and square top route 6 are both tops on the mended
+configuration path, with the tiles of release 1.6, and their rows come from
+the whole sign-off runs of release 1.7's clean clone.
+Top trial n and square top trial a kept the source path's clock gates off
+the SRAM zone's tap, in the working build, and were not taken; their rows
+give the layout tool's figures at the ECO stage.
+Release 1.7 is the clean rebuild of all four levels, on a new machine, and
+its row gives the 2:1 top.
+Their records are config_1_7.rst and release_1_7.rst.
