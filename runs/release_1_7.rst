@@ -59,6 +59,8 @@ Both machines have 15 cores; the flow ran at four threads and sign-off at
 eight.
 CI (``.ci/run`` with an empty HOME in a fresh clone) passed 11 of 11 at
 commit bddd3ee in 1,036 s, on the first machine.
+On the new machine it passed 11 of 11 at commit e16e7a8, which holds this
+record but for this sentence, in 922 s.
 
 Misses:
 
