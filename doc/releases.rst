@@ -7,10 +7,11 @@ Releases
 Release 1.6's two pairs with the configuration path mended, built from a
 clean clone with ``make signoff`` and ``make release`` (run records
 "Configuration after resets" and "Release 1.7").
-All four levels are signed off: SIGNOFF PASS in the whole runs and under
-the release bars, with nothing open.
-The own checks pass 11 of 12 on each pair: ``hold-cells-top`` fails at both
-tops (3,052 and 2,660 hold cells against 2,385).
+The release is not signed off.
+All four levels give SIGNOFF PASS in the whole runs and under the release
+bars, but the own checks pass 11 of 12 on each pair: ``hold-cells-top``
+fails at both tops (3,052 and 2,660 hold cells against 2,385), and stands
+in ``signoff/pending``.
 
 What changed from 1.6:
 
