@@ -168,6 +168,31 @@ detailed_route -bottom_routing_layer $min_signal_layer -top_routing_layer $max_s
   -output_drc $reports/11_drc.rpt -verbose 1
 check_antennas
 
+# HOLD ON THE ROUTED REPAIR
+# Repair times its own cells on estimated wires. Once they are routed, endpoints beside them can come out under the
+# margin, such as SRAM write data pins whose driver also feeds a padded pin (run record "Hold cells at the tops").
+# Hold is therefore repaired once more on the extracted wires of the routed repair, and only the cells that it adds
+# or resizes are placed and routed again.
+proc hold_cell_count {} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match hold* [$inst getName]]} { incr count }
+  }
+  return $count
+}
+read_extracted $route_dir/11_eco_first.spef
+set first_round [hold_cell_count]
+global_route -start_incremental
+repair_hold $hold_margin
+set second_round [expr {[hold_cell_count] - $first_round}]
+detailed_placement
+check_placement -verbose
+global_route -end_incremental
+puts "eco: $second_round hold cells on the routed repair, after $first_round"
+detailed_route -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer \
+  -output_drc $reports/11_drc.rpt -verbose 1
+check_antennas
+
 # CHECKS
 check_supplies_connected
 check_slvt_share $slvt_limit

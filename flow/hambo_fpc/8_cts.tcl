@@ -83,9 +83,10 @@ foreach x $tap_places {
   lappend tap_nets $net
 }
 
-# Every sink on clk but the tiles' clock pins goes to the tap nearest it along the spine.
+# Every sink on clk but the tiles' clock pins goes first to the tap nearest it along the spine.
 set moved 0
 set tile_pins {}
+set tap_sinks {}
 foreach iterm [$clock_net getITerms] {
   if {[[[$iterm getInst] getMaster] getName] eq $tile_master} {
     lappend tile_pins $iterm
@@ -98,9 +99,147 @@ foreach iterm [$clock_net getITerms] {
   }
   $iterm disconnect
   $iterm connect [lindex $tap_nets $best]
+  lappend tap_sinks [list $iterm $best [um $x]]
   incr moved
 }
 puts "clock: $moved sinks moved to [llength $tap_nets] taps"
+
+# SINKS BETWEEN TWO TAPS
+# By place alone, a sink that stands between two taps takes the nearer one, so a gate a micron either side of the
+# midpoint can land on one tap while the registers that its registers feed with no logic between land on the
+# other. Each such transfer then pays in hold cells for the skew and the derates of two branches that share only
+# the trunk. A sink between two taps therefore goes with its zero-logic transfers: where more of them, in and out,
+# go to registers on the other tap than on its own, it takes the other tap. Transfers within the sink itself move
+# with it and are not counted. A sink with a register that takes an input port keeps its tap, since the SRAM
+# zone's tap comes early for the stream inputs' hold. The moves are taken in rounds, because a sink's partners
+# may move in an earlier round, and each sink moves once at most.
+proc sink_registers {iterm} {
+  set inst [$iterm getInst]
+  set master [[$inst getMaster] getName]
+  if {[string match ICG* $master]} {
+    set registers {}
+    foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+      if {[$load isInputSignal]} { lappend registers {*}[sink_registers $load] }
+    }
+    return $registers
+  }
+  if {[regexp {^(BUF|INV|HB)} $master]} {
+    set registers {}
+    foreach load [[[$inst findITerm Y] getNet] getITerms] {
+      if {[$load isInputSignal]} { lappend registers {*}[sink_registers $load] }
+    }
+    return $registers
+  }
+  if {[$inst findITerm CLK] ne "NULL" && [[$iterm getMTerm] getName] eq "CLK"} { return [list $inst] }
+  return {}
+}
+
+# Registers whose D pin a register's output reaches through buffers and inverters alone.
+proc zero_logic_loads {net {depth 0}} {
+  set loads {}
+  if {$net eq "NULL" || $depth > 8} { return $loads }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|INV|HB)} $master]} {
+      lappend loads {*}[zero_logic_loads [[$inst findITerm Y] getNet] [expr {$depth + 1}]]
+    } elseif {[[$iterm getMTerm] getName] eq "D" && [$inst findITerm CLK] ne "NULL"} {
+      lappend loads $inst
+    }
+  }
+  return $loads
+}
+
+proc register_output {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getNet] }
+  }
+  return NULL
+}
+
+proc takes_input_port {inst} {
+  set net [[$inst findITerm D] getNet]
+  for {set depth 0} {$net ne "NULL" && $depth < 4} {incr depth} {
+    foreach port [$net getBTerms] {
+      if {[$port getIoType] eq "INPUT"} { return 1 }
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "NULL" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} { return 0 }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
+set sink_count [llength $tap_sinks]
+set sink_of [dict create]
+set sink_tap {}
+set sink_place {}
+set sink_fixed {}
+for {set index 0} {$index < $sink_count} {incr index} {
+  lassign [lindex $tap_sinks $index] iterm tap x
+  lappend sink_tap $tap
+  lappend sink_place $x
+  set fixed 0
+  foreach register [sink_registers $iterm] {
+    dict set sink_of [$register getName] $index
+    if {[$register findITerm D] ne "NULL" && [takes_input_port $register]} { set fixed 1 }
+  }
+  lappend sink_fixed $fixed
+}
+
+# Zero-logic partners of each sink, by sink, with the number of transfers.
+set partners [lrepeat $sink_count {}]
+dict for {name index} $sink_of {
+  foreach load [zero_logic_loads [register_output [$block findInst $name]]] {
+    if {![dict exists $sink_of [$load getName]]} continue
+    set other [dict get $sink_of [$load getName]]
+    if {$other == $index} continue
+    set list [lindex $partners $index]
+    dict incr list $other
+    lset partners $index $list
+    set list [lindex $partners $other]
+    dict incr list $index
+    lset partners $other $list
+  }
+}
+
+set sink_moved [lrepeat $sink_count 0]
+set between_moves 0
+for {set round 0} {$round < 20} {incr round} {
+  set moves 0
+  for {set index 0} {$index < $sink_count} {incr index} {
+    if {[lindex $sink_moved $index] || [lindex $sink_fixed $index]} continue
+    set own [lindex $sink_tap $index]
+    set x [lindex $sink_place $index]
+    set counts [dict create]
+    dict for {other transfers} [lindex $partners $index] {
+      dict incr counts [lindex $sink_tap $other] $transfers
+    }
+    set own_count [expr {[dict exists $counts $own] ? [dict get $counts $own] : 0}]
+    foreach side {-1 1} {
+      set other_tap [expr {$own + $side}]
+      if {$other_tap < 0 || $other_tap >= [llength $tap_places]} continue
+      if {($x - [lindex $tap_places $own]) * $side <= 0} continue
+      if {![dict exists $counts $other_tap] || [dict get $counts $other_tap] <= $own_count} continue
+      set iterm [lindex $tap_sinks $index 0]
+      $iterm disconnect
+      $iterm connect [lindex $tap_nets $other_tap]
+      puts [format "clock: %s at x %.1f um from clk_tap_%d to clk_tap_%d, %d zero-logic transfers there, %d on its own" \
+        [[$iterm getInst] getName] $x $own $other_tap [dict get $counts $other_tap] $own_count]
+      lset sink_tap $index $other_tap
+      lset sink_moved $index 1
+      incr moves
+      break
+    }
+  }
+  incr between_moves $moves
+  if {$moves == 0} break
+}
+puts "clock: $between_moves sinks between two taps moved to the tap of their zero-logic transfers"
 
 # TRUNK
 # clk enters on the west edge at the spine axis. A feed buffer at the port takes it to the trunk driver, which sits

@@ -75,7 +75,11 @@ set cts_buffers    {BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set cts_cluster_size 24    ;# gates and registers under one leaf buffer
 # Each gate cell with the load in fF that it drives with 45 ps of slew at SS (the kit's tables, 20 ps in).
 set gate_cells     {{ICGx2_ASAP7_75t_SL 8.3} {ICGx3_ASAP7_75t_SL 12.2} {ICGx4_ASAP7_75t_SL 16.0} {ICGx5_ASAP7_75t_SL 19.2}}
-set gate_load      18.0    ;# fF at most on one gate copy, pins and estimated wire
+# A copy's delay grows with its load, so the registers of a full copy come after those of a light copy of another
+# gate beside them, and each zero-logic transfer from the light copy into the full one takes hold cells, as from
+# the shadow words, whose registers are spread thin, into the broadcast word. A copy of at most 9 fF takes the
+# smallest gate or the next, and the copies' delays spread less (run record "Hold cells at the tops").
+set gate_load      9.0     ;# fF at most on one gate copy, pins and estimated wire
 set gate_span      24.0    ;# um of half-perimeter at most over one copy's registers
 set leaf_buffers   {{BUFx4_ASAP7_75t_L 12} {BUFx6f_ASAP7_75t_L 20} {BUFx8_ASAP7_75t_L 24}}  ;# about a gate copy's delay
 set leaf_balance   12.0    ;# ps before the registers' mean from which a group of free registers gets one
