@@ -10,8 +10,7 @@ clean clone with ``make signoff`` and ``make release`` (run records
 The release is not signed off.
 All four levels give SIGNOFF PASS in the whole runs and under the release
 bars, but the own checks pass 11 of 12 on each pair: ``hold-cells-top``
-fails at both tops (3,052 and 2,660 hold cells against 2,385), and stands
-in ``signoff/pending``.
+fails at both tops (3,052 and 2,660 hold cells against 2,385).
 
 What changed from 1.6:
 
