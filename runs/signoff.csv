@@ -30,32 +30,32 @@ force_tile_square,wire_length_um,66089.163
 hambo_fpc,bench_interactions_per_cycle,7.967
 hambo_fpc,bench_workload_end_ns,14142.555
 hambo_fpc,bench_workload_start_ns,5577.649
-hambo_fpc,cell_area_um2,6230.60262
+hambo_fpc,cell_area_um2,6278.70204
 hambo_fpc,core_area_um2,69851.99268
 hambo_fpc,die_area_um2,69851.99268
 hambo_fpc,excepted_endpoints,356
 hambo_fpc,exceptions,9
-hambo_fpc,hold_slack_ns,0.005534
+hambo_fpc,hold_slack_ns,0.004398
 hambo_fpc,max_delays_ns,30.833
 hambo_fpc,period_ns,0.833
-hambo_fpc,power_mw,164.031452
-hambo_fpc,setup_slack_ns,0.036064
+hambo_fpc,power_mw,165.907949
+hambo_fpc,setup_slack_ns,0.034909
 hambo_fpc,synth_cells,24490
-hambo_fpc,timed_endpoints,66305
-hambo_fpc,wire_length_um,431862.369
+hambo_fpc,timed_endpoints,67283
+hambo_fpc,wire_length_um,435888.336
 hambo_fpc_square,bench_interactions_per_cycle,7.967
 hambo_fpc_square,bench_workload_end_ns,14142.555
 hambo_fpc_square,bench_workload_start_ns,5577.649
-hambo_fpc_square,cell_area_um2,6171.68484
+hambo_fpc_square,cell_area_um2,6243.71004
 hambo_fpc_square,core_area_um2,70913.73744
 hambo_fpc_square,die_area_um2,70913.73744
 hambo_fpc_square,excepted_endpoints,356
 hambo_fpc_square,exceptions,9
-hambo_fpc_square,hold_slack_ns,0.004318
+hambo_fpc_square,hold_slack_ns,0.004007
 hambo_fpc_square,max_delays_ns,30.833
 hambo_fpc_square,period_ns,0.833
-hambo_fpc_square,power_mw,165.386237
-hambo_fpc_square,setup_slack_ns,0.044253
+hambo_fpc_square,power_mw,166.740194
+hambo_fpc_square,setup_slack_ns,0.044489
 hambo_fpc_square,synth_cells,24490
-hambo_fpc_square,timed_endpoints,66536
-hambo_fpc_square,wire_length_um,430843.242
+hambo_fpc_square,timed_endpoints,67601
+hambo_fpc_square,wire_length_um,433404.306
