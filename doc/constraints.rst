@@ -293,6 +293,8 @@ The top's repairs keep 10 ps as before, because its clock tree stage reads 26 ps
 routed top and its ECO stage meets the margin with room (+36.3 ps on release 1.4), and its return to LVT keeps
 30 ps, the flat aim.
 Hold repair runs after the return to LVT and may take a path under the margin, never under zero.
+At the top it runs a second time on the extracted wires of its own routed cells, since endpoints beside them, such
+as SRAM write data pins whose driver also feeds a padded pin, can come out of the route under the margin.
 
 On tile route 15 and top route 38 both levels kept the aim alone (+33.2 and +35.4 ps at SS in sign-off), and the
 flat cluster read +21.0 ps.

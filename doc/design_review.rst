@@ -908,7 +908,11 @@ No gating structure of the RTL was changed, so no row covers one.
        gate for the transport chain in the RTL was not made: its copies
        would still split by place between the SRAM zone's tap and the
        column's, so the cause would stay. Recorded as a miss of the
-       1,455-cell aim.
+       1,455-cell aim. Since release 1.7.1 a sink between two taps takes
+       the tap of most of its zero-logic transfers, so the capture gates go
+       with the transport's first stage, and the top's copies take at most
+       9 fF, so a light shadow copy comes less far before a full broadcast
+       copy (run record "Hold cells at the tops").
      - ``make hold-cells-top`` (zero-logic class against 2,100, and the
        aim of 1,455 in all), sign-off ``slack`` (hold, FF)
    * - K8
@@ -1400,7 +1404,9 @@ risks and gaps with their failing case, and the other rows hold.
      - Keep the SRAM zone's registers in groups of their own tap.
        Done in part: the top's span is 24 um. At 30 um the input port class
        took 886 cells and at 24 um 825, against 795 in release 1.4. Groups
-       are not yet kept to one tap.
+       are not yet kept to one tap. Since release 1.7.1 a sink between two
+       taps may move to the tap of its zero-logic transfers, except a sink
+       whose registers take an input port, which keeps its tap.
      - ``make hold-cells-top`` (input port class)
    * - L15
      - None for the free registers. Layout e's 61 free registers arrive

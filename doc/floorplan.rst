@@ -286,7 +286,12 @@ tap 5           middle of the east zone             accumulators, result registe
 SRAM buffers    beside each SRAM's clock pin        one SRAM, through a stub on feed
 ==============  ==================================  ===================================
 
-Every other sink goes to the tap nearest it along the spine.
+Every other sink goes first to the tap nearest it along the spine.
+A sink that stands between two taps then takes the other one where more of
+its zero-logic transfers, in and out, go to registers on that tap than on
+its own, so that a gate beside the midpoint does not land on one tap while
+the registers that it feeds land on the other.
+Sinks whose registers take an input port keep their tap.
 The trunk's nets run on M6 and M7 at twice the spacing.
 The kit's width table on those layers has no double width (0.032 um, then
 0.16 um), and the router tapers any wider rule to the least width, so the
@@ -294,9 +299,13 @@ rule keeps the spacing alone.
 The feed, the drivers and the taps are under ``dont_touch``.
 
 Before the tree is built, every clock gate is copied for each group of
-nearby registers of at most 18 fF of pins and estimated wire, within 24 um
-(30 um in the tile), at the group's centre and on the gate's own enable and
-test enable, so that a gate drives its registers with no tree below it.
+nearby registers of at most 9 fF of pins and estimated wire, within 24 um
+(18 fF within 30 um in the tile), at the group's centre and on the gate's
+own enable and test enable, so that a gate drives its registers with no
+tree below it.
+At 9 fF a copy's delay depends less on its load, so the registers of a
+light copy do not come far before those of a full copy of another gate
+beside them.
 Each copy is the smallest SLVT gate, ICGx2 to ICGx5, that drives its group
 with 45 ps of slew at SS.
 The tree builder then runs on the tap nets and on ``ring_clk`` alone, with

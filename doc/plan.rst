@@ -368,8 +368,9 @@ a tap.
 The SRAM zone's tap and the six SRAM clock buffers hang on the feed, so that
 they can be clocked ahead of the rest.
 Every clock gate is copied for each group of nearby registers of at most
-18 fF of estimated load, within 30 um in the tile and 24 um at the top, and
-placed among them, so a gate drives its registers with no tree below it.
+18 fF of estimated load within 30 um in the tile, and 9 fF within 24 um at
+the top, and placed among them, so a gate drives its registers with no tree
+below it.
 Each copy is the smallest SLVT gate that drives its group with 45 ps of slew
 at SS, and the trees are built of SLVT buffers on the ungated nets alone.
 The branches are balanced on the routed wires, and the SRAMs come 40 ps and
