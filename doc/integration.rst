@@ -13,6 +13,20 @@ specification.
 Every figure below names the run that gave it; the runs are listed in the
 runs table.
 
+Change in release 1.7.1
+-----------------------
+
+Release 1.7.1 lays both tops of release 1.7 out again with the clock tree
+stage mended for the tops' hold cells (run record "Hold cells at the
+tops"), and their views are new.
+The RTL, the tiles, the outlines, the pins, the layers and the port budgets
+do not change, and the tiles' layouts are rebuilt byte for byte.
+The cluster's mean clock insertion at SS moved from 260.6 to 264.9 ps in the
+2:1 pair and from 244.3 to 244.8 ps in the square derivative (Clocks,
+below), so a chip tree balanced on release 1.7 must be checked again.
+The cluster draws about 1.9 mW (2:1) and 1.3 mW (square) more than in
+release 1.7, most of it in the top's clock gates and tree (Power, below).
+
 Change in release 1.7
 ---------------------
 
@@ -188,17 +202,17 @@ registers is:
 ==============  ==========  ==========  ==========  ==============================
 clock           SS          TT          FF          registers at SS, flat
 ==============  ==========  ==========  ==========  ==============================
-``clk``         252.1 ps    202.7 ps    177.5 ps    232.7 to 277.4 ps (44.7 ps)
-``ring_clk``    103.6 ps    78.5 ps     65.7 ps     228 registers of the ring
+``clk``         255.6 ps    206.8 ps    182.0 ps    238.4 to 280.8 ps (42.5 ps)
+``ring_clk``    113.1 ps    85.2 ps     70.4 ps     228 registers of the ring
 ==============  ==========  ==========  ==========  ==============================
 
 The corner figures are sign-off's mean arrival at the top's registers, and
 the last column is the range over every register of the cluster, tiles
-included, from the flat clock report, both on the layouts of top route 39
-and tile route 15 (release 1.7).
-The tiles' registers come at 264.2, 214.4 and 189.2 ps at SS, TT and FF,
-and the cluster's mean is 260.6, 210.9 and 185.6 ps (release 1.5 and 1.6:
-266.8, 216.7 and 191.3 ps).
+included, from the flat clock report, both on the layouts of top route 40
+and tile route 15 (release 1.7.1).
+The tiles' registers come at 268.8, 218.4 and 192.9 ps at SS, TT and FF,
+and the cluster's mean is 264.9, 214.9 and 189.6 ps (release 1.7: 260.6,
+210.9 and 185.6 ps).
 Release 1.3's top registers came at 333.1, 246.8 and 199.7 ps, so a chip
 tree that was balanced on release 1.3 must be balanced again at every
 corner.
@@ -271,7 +285,7 @@ chains      through           flops                         inverted
 ==========  ================  ============================  ====================
 
 The lengths and inversions are those that the scan shift check walked in the
-routed netlists of top route 39 and tile route 15 (release 1.7), and a
+routed netlists of top route 40 and tile route 15 (release 1.7.1), and a
 pattern shifted
 through every chain came back after exactly that many cycles
 (``make scan-shift-top``).
@@ -306,13 +320,13 @@ The static drop limit of 3% per rail is shared as 1.0% for the tile and
 the 1.2 GHz grade.
 
 ==============================  ==================  ==================
-figure, sustained workload      tile (route 15)     top (route 39)
+figure, sustained workload      tile (route 15)     top (route 40)
 ==============================  ==================  ==================
-power at TT                     11.40 mW            164.03 mW
+power at TT                     11.40 mW            165.91 mW
 static drop, limit              0.49%, 1.0%         1.27%, 2.0%
 ==============================  ==================  ==================
 
-The top's 164.03 mW counts the SRAMs twice.
+The top's 165.91 mW counts the SRAMs twice.
 Sign-off's power check adds the specification's 4.8 mW for each SRAM, which
 the specification takes for static IR drop, on top of the SRAM's own power
 model, and counts each tile copy at the tile's own figure.
@@ -321,15 +335,15 @@ By the power check's instance table the sum is:
 ================================================  ==========
 part of the top's figure                          power, TT
 ================================================  ==========
-the top's own cells                               23.86 mW
+the top's own cells                               25.73 mW
 the six SRAMs, by their model on the workload     20.19 mW
 the specification's 4.8 mW for each of six SRAMs  28.80 mW
 eight tile copies at 11.40 mW                     91.19 mW
 ================================================  ==========
 
-Without the added 28.80 mW the cluster draws about 135.2 mW at 833 ps, of
+Without the added 28.80 mW the cluster draws about 137.1 mW at 833 ps, of
 which the clock network (tree buffers, clock gates and their copies) takes
-1.66 mW in each tile and 7.15 mW in the top.
+1.66 mW in each tile and 8.84 mW in the top.
 The static drop at the SRAM pins rests on the same sum, so it counts their
 current twice too; the SRAM model is a typical view only, so its share is an
 estimate.
@@ -383,22 +397,22 @@ again for the other:
 ==============  ==========  ==========  ==========  ==============================
 clock           SS          TT          FF          registers at SS, flat
 ==============  ==========  ==========  ==========  ==============================
-``clk``         237.5 ps    189.3 ps    164.7 ps    220.6 to 263.8 ps (43.2 ps)
-``ring_clk``    96.9 ps     75.8 ps     64.8 ps     228 registers of the ring
+``clk``         236.7 ps    189.4 ps    165.4 ps    218.0 to 266.7 ps (48.7 ps)
+``ring_clk``    89.6 ps     69.8 ps     59.5 ps     228 registers of the ring
 ==============  ==========  ==========  ==========  ==============================
 
 The figures are the clock budget's mean arrival at the top's registers at
 each corner and the flat clock report's range over every register of the
-cluster, on square tile route 1 and square top route 6 with sign-off's
+cluster, on square tile route 1 and square top route 7 with sign-off's
 parasitics.
-The tiles' registers come at 247.3, 198.7 and 174.0 ps at SS, TT and FF,
-each tile's tree takes 111.8 ps at SS from its pin, and the cluster's mean
-is 244.3, 195.8 and 171.2 ps.
-The SRAMs are clocked at 220.6 ps at SS and 129.1 ps at FF.
+The tiles' registers come at 248.4, 199.5 and 174.7 ps at SS, TT and FF,
+each tile's tree takes 112.0 ps at SS from its pin, and the cluster's mean
+is 244.8, 196.5 and 171.9 ps.
+The SRAMs are clocked at 229.6 ps at SS and 133.9 ps at FF.
 
 On the sustained workload at TT the square tile draws 11.57 mW and the
-cluster 136.6 mW with the SRAMs counted once (sign-off's top figure is
-165.39 mW, with the SRAMs counted twice as above).
+cluster 137.9 mW with the SRAMs counted once (sign-off's top figure is
+166.74 mW, with the SRAMs counted twice as above).
 Sign-off's static drop is 0.50% in the tile and, at the top, 1.17% on VDD
 and 1.90% on VSS, within the shares of 1.0% and 2.0%.
 Scan has the same 33 chains in the same order; the top's part of each
@@ -409,12 +423,12 @@ Sign-off
 --------
 
 Both levels were signed off by the machine's sign-off command (``signoff
-run``) on the layouts of tile route 15 and top route 39 at 833 ps, which
+run``) on the layouts of tile route 15 and top route 40 at 833 ps, which
 checks function, equivalence, crossings, timing in both modes at SS and FF
 with extracted parasitics and 5% OCV, electrical limits, placement, routing,
 the grid, power and static drop, DRC and LVS.
 Both configurations pass, also under the release bars (run record "Release
-1.7").
+1.7.1").
 What sign-off left out:
 
 * The DRC deck samples windows of the die: 36 of the tile's 48 and 145 of
@@ -431,6 +445,5 @@ What sign-off left out:
 The project's own checks (flat timing across both levels, flat clock skew,
 scan shift through every chain, the latency of the routed top's workload, a
 four-state run, the clock budget, the hold cell counts and the specification's
-other targets) passed on the same layouts, except the top's hold cell count
-(3,052 against the own bound of 2,385, and 2,660 at the square top), which
-costs power and area but no timing.
+other targets) passed on the same layouts, with 2,055 hold cells at the top
+and 2,314 at the square top against the own bound of 2,385.

@@ -1,6 +1,39 @@
 Releases
 ========
 
+1.7.1
+-----
+
+Release 1.7's two pairs with both tops laid out again by a mended clock
+tree stage, built from a clean clone with ``make signoff`` and
+``make release`` (run records "Hold cells at the tops" and "Release
+1.7.1").
+It is signed off: SIGNOFF PASS for ``force_tile``, ``hambo_fpc``,
+``force_tile_square`` and ``hambo_fpc_square`` in the whole runs and under
+the release bars, with nothing open, and the own checks pass 12 of 12 on
+each pair.
+
+What changed from 1.7:
+
+* A clock sink that stands between two taps takes the tap of most of its
+  zero-logic transfers, so the source buffer's capture gates no longer fall
+  on the SRAM zone's tap while the transport's first stage that they feed
+  stays on column 0's.
+* The top's clock gate copies take at most 9 fF instead of 18 fF, so a
+  light copy comes less far before a full one of another gate beside it.
+* The top's ECO stage repairs hold a second time on the extracted wires of
+  its routed repair.
+* Both tops are laid out again (top route 40 and square top route 7), with
+  2,055 and 2,314 hold cells against the own bound of 2,385 (release 1.7:
+  3,052 and 2,660).
+  The RTL is release 1.7's, and the tiles' DEF files are rebuilt byte for
+  byte.
+* The cluster draws about 1.9 mW (2:1) and 1.3 mW (square) more, and the
+  2:1 cluster's mean clock insertion at SS is 264.9 ps (260.6 ps).
+
+To rebuild it, check out commit d64bc73 with an empty build folder and run
+``make signoff`` and then ``make release``.
+
 1.7
 ---
 

@@ -89,6 +89,20 @@ top trial n         GDS, flow        +10.7     0        +6.9     n/a        n/a 
 sq. top route 6     GDS, sign-off    +44.3     0        +4.3     0          0      6,172
 sq. top trial a     GDS, flow        +40.7     0        +4.6     n/a        n/a    n/a
 release 1.7         four, release    +36.1     0        +5.5     0          0      6,231
+top trial o         ECO, flow        +14.4     0        +4.7     n/a        n/a    n/a
+top trial p         ECO, flow        +21.1     0        -2.2     n/a        n/a    n/a
+top trial q         ECO, flow        +18.2     0        +5.9     n/a        n/a    n/a
+top trial r         ECO, flow        +22.9     0        +5.1     n/a        n/a    n/a
+top trial s         ECO, flow        +28.1     0        +4.8     n/a        n/a    n/a
+top trial t         ECO, flow        +22.3     0        +4.6     n/a        n/a    n/a
+sq. top trial o     ECO, flow        +39.4     0        +1.6     n/a        n/a    n/a
+sq. top trial p     ECO, flow        n/a       n/a      n/a      n/a        n/a    n/a
+sq. top trial q     ECO, flow        +39.7     0        +4.1     n/a        n/a    n/a
+sq. top trial r     ECO, flow        +39.9     0        +1.8     n/a        n/a    n/a
+sq. top trial t     ECO, flow        +38.4     0        -0.2     n/a        n/a    n/a
+top route 40        GDS, sign-off    +34.9     0        +4.4     0          0      6,279
+sq. top route 7     GDS, sign-off    +44.5     0        +4.0     0          0      6,244
+release 1.7.1       four, release    +34.9     0        +4.4     0          0      6,279
 ==================  ===============  ========  =======  =======  =========  =====  ============
 
 WNS is that of ``clk`` at SS with ideal clocks.
@@ -202,3 +216,13 @@ give the layout tool's figures at the ECO stage.
 Release 1.7 is the clean rebuild of all four levels, on a new machine, and
 its row gives the 2:1 top.
 Their records are config_1_7.rst and release_1_7.rst.
+Top trials o to t and their square tops (sq.) lay both tops out again from
+release 1.7's placement with new rules for the clock tree stage, for the own
+bound on hold cells, in the working build.
+Their rows give the layout tool's figures at the ECO stage; square top
+trial p's were not read before its database was replaced.
+Top route 40 and square top route 7 are trial t with hold repaired again on
+the routed repair, and their rows come from the whole sign-off runs of
+release 1.7.1's clean clone.
+Release 1.7.1 is that clean rebuild, and its row gives the 2:1 top.
+Their records are hold_cells_1_7_1.rst and release_1_7_1.rst.
